@@ -1,0 +1,415 @@
+Arbelos-FDLM specification
+==========================
+
+Arbelos-FDLM computes the history current sources of up to four
+frequency-dependent transmission-line ends for a real-time network solver that
+abuts it on the south. In each 2 us step, 270 cycles of the 135 MHz core clock,
+the solver sends the three phase voltages of each line end and takes back the
+three history currents that it needs to solve the next step. Each line end runs
+in its own partition, ``fdlm_part``, which is hardened once and placed four
+times in the top level, ``fdlm``. This document is the reference for the RTL,
+the reference model (``model/fdlm_model.py``) and the testbench. The ports and
+registers are in ``doc/interface.rst``.
+
+Line model
+----------
+
+Every filter is a direct term plus a sum of pole terms,
+y(n) = d u(n) + sum Re(r x(n)) with x(n) = a x(n-1) + u(n). A line end uses 24
+filters, numbered as follows.
+
+===== ========== =============================== ========== ==========
+f     class      filter                          input      output
+===== ========== =============================== ========== ==========
+0-8   Tv         phase to mode, f = 3k + j       vp_j       part of vm_k
+9-11  H          propagation of mode k = f - 9   w_k(n-tau) hm_k
+12-14 Yc         characteristic admittance, k    vm_k       am_k
+15-23 Ti         mode to phase, f = 15 + 3i + k  im_k       part of ip_i
+===== ========== =============================== ========== ==========
+
+The modal currents are im = am - hm, the outgoing wave of mode k is
+b_k = am_k + im_k, and it travels to the partner end, where it arrives tau_k
+steps later.
+
+Direct and history parts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing y(n+1) = D u(n+1) + hist(n+1) splits each filter into the part that
+depends on the present input and the part that is already known one step
+ahead. Because x(n+1) itself contains u(n+1), the direct term is
+
+* D = d + sum Re(r), not d alone,
+
+and the history is hist(n+1) = P(n+1) + E u(n), with E = sum Re(r a) and
+P(n+1) = sum Re(r a^2 x(n-1)). Dropping sum Re(r) from D loses each pole's
+immediate response. With d = 0, one real pole a = r = 0.5, a zero state and a
+unit step at n + 1, the unsplit filter gives y(n+1) = 0.5 and the split with
+D = d gives 0. The model's check compares the whole split line model with the
+unsplit convolution.
+
+The solver stamps G = Dti diag(Dyc) Dtv into its own matrix, where Dtv and Dti
+are the 3x3 matrices of the transformations' D and Dyc the three Yc D terms.
+The block returns the history current source Ih(n+1) = ip(n+1) - G vp(n+1),
+which with the split above is
+
+  Ih(n+1) = Dti (diag(Dyc) htv(n+1) + hyc(n+1) - hm(n+1)) + hti(n+1)
+
+where htv_k is the sum of the history of the three Tv filters of mode k and
+hti_i that of the three Ti filters of phase i. The host folds the constant
+products of this expression into the 75 partition constants below, so that the
+block forms Ih(n+1) from vp(n) with three layers of multiply-accumulates.
+
+Number formats
+--------------
+
+============================= ====== ===============================================
+quantity                      bits   scale
+============================= ====== ===============================================
+voltages, currents, values v  24     signed, full scale 2^23
+waves b and w                 21     signed, one LSB is 8 LSB of a value
+constants, coefficients k     16     signed, 12 fraction bits (range -8 to 8)
+pole term b                   16     signed, b_raw x 2^-(15 + e), e = 0 to 15
+state z (complex pole)        2 x 24 signed, same scale as a value
+state Z (real pole)           48     signed, 24 fraction bits below a value's LSB
+accumulators P                48     signed, 12 fraction bits below a value's LSB
+============================= ====== ===============================================
+
+The helper functions used below are exact integer operations.
+
+=============== ============================================================
+function        definition
+=============== ============================================================
+sat_w(x)        x limited to [-2^(w-1), 2^(w-1) - 1]
+rs(x, s)        (x + 2^(s-1)) >> s, arithmetic shift, for s > 0; x for s = 0
+R(x)            sat_24(rs(x, 12)), a 48-bit accumulator rounded to a value
+U(v)            v x 2^12, a value at accumulator scale
+wrap48(x)       x modulo 2^48, as a signed 48-bit number
+=============== ============================================================
+
+A sum that feeds R is formed exactly, then wrapped to 48 bits before the
+rounding. Accumulators wrap rather than saturate, so the order in which terms
+are added never changes a result.
+
+Pole entries
+------------
+
+A pole entry is one coefficient word of 64 bits and one state word of 48 bits.
+A complex-conjugate pair is one entry, and a real pole is an entry with
+``bi`` = 0.
+
+===== ===== =====================================================
+bits  field meaning
+===== ===== =====================================================
+15:0  br    real part of b = 1 - a, scaled by 2^-(15 + e)
+31:16 bi    imaginary part of b
+47:32 kr    real part of k = r a^2 / b, 12 fraction bits
+63:48 ki    imaginary part of k (not used when bi = 0)
+===== ===== =====================================================
+
+The exponent e of the entry at coefficient address A is the 4-bit field
+``[4 A[3:0] + 3 : 4 A[3:0]]`` of word 240 + A[7:4]. Holding b = 1 - a with an
+exponent keeps slow poles exact: a 1 Hz pole at 2 us has b = 1.257e-5, which is
+stored as b_raw = 13,493 with e = 15.
+
+The state is normalized, z = b x, so that it stays within the input's range:
+z(n) = z(n-1) + b (u(n) - z(n-1)), and Re(r a^2 x) = Re(k z). The state word
+holds zr in bits 47:24 and zi in bits 23:0. For a real pole the word is one
+48-bit number Z, whose upper 24 bits are zr and whose lower 24 bits are
+fraction bits. A real slow pole needs them: with 24 bits alone, an update
+b (u - z) rounds to zero whenever |u - z| is below 0.5 / b, which is 0.47% of
+full scale for a 1 Hz pole.
+
+Entry update
+~~~~~~~~~~~~
+
+For an entry with input u(n) and old state (zr, zi), or Z, the lane computes
+with s = 15 + e and d = sat_24(u - zr):
+
+======== ===================================================================
+entry    new state
+======== ===================================================================
+complex  zr' = sat_24(zr + rs(br d + bi zi, s))
+         zi' = sat_24(zi + rs(bi d - br zi, s))
+real     Z' = sat_48(Z + sh(br d, 9 - e)), sh(x, m) = x 2^m for m >= 0 and rs(x, -m) for m < 0
+======== ===================================================================
+
+For a real entry, zr' is Z'[47:24]. The entry then adds its contribution to the
+accumulator of its filter group:
+
+======== ==============================
+entry    contribution c
+======== ==============================
+complex  kr zr' - ki zi'
+real     kr zr'
+======== ==============================
+
+The contribution uses the new state, so the pass run with the inputs of step n
+gives P(n+2). In the first step after a restart every old state reads as zero.
+
+Filter groups
+~~~~~~~~~~~~~
+
+The direct unit needs only the sums of the Tv filters of each mode and of the
+Ti filters of each phase, so the contributions are collected in twelve group
+accumulators:
+
+===== =================== ==================
+group filters             name
+===== =================== ==================
+0-2   Tv 3k to 3k + 2     ptv_k
+3-5   H 9 + k             ph_k
+6-8   Yc 12 + k           pyc_k
+9-11  Ti 15 + 3i to 17+3i pti_i
+===== =================== ==================
+
+When the pass of step n ends, each group value is rounded, p_g = R(wrap48(sum of
+its contributions)), and kept for the direct unit's work at beat n + 1. After a
+restart the kept values are 0 until the first pass ends.
+
+Lanes and the coefficient memory
+--------------------------------
+
+The partition has LANES lanes (3 to 5, default 4). Lane l owns the coefficient
+and state addresses 42 l to 42 l + 41. It runs COUNT_l_0 entries of filter 0,
+then COUNT_l_1 entries of filter 1, and so on to filter 23, taking consecutive
+addresses from 42 l. If the counts add up to more than 42, the lane runs its
+first 42 entries and COUNT_ERROR is set. Running filters in this order (Tv, H,
+Yc, Ti) means that each entry's input is ready, or nearly so, when it issues:
+
+========== ======================================================
+input      ready
+========== ======================================================
+vp_j       at the beat
+wu_k(n)    before the beat, from the previous interval
+vm_k(n)    a few cycles after the beat
+im_k(n)    about 10 cycles after the beat
+========== ======================================================
+
+A lane stalls an entry whose input is not ready. All lanes advance together,
+one entry every 6 cycles, since each lane has one 16 x 24 multiplier and an
+entry needs six products. The coefficient memory is read in a fixed frame of six
+cycles: slot l reads the entry word of lane l, and a slot left free by the lanes
+serves the exponent words (one every 16 entries of a lane) and register
+accesses.
+
+Memory use per step
+~~~~~~~~~~~~~~~~~~~
+
+======== ================ ====================================================
+instance wrapper          use
+======== ================ ====================================================
+u_coef   fdlm_sram_256x64 one read per entry, exponent words, register accesses
+u_state_a, u_state_b
+         fdlm_sram_256x48 one bank read, the other written; they swap at each beat
+u_hist   fdlm_sram_256x64 three masked writes (partner's waves), three or six reads
+======== ================ ====================================================
+
+Every read takes two cycles: the macro's output (5.3 ns after the clock at the
+slow corner) goes straight into a register beside it.
+
+Direct unit
+-----------
+
+The direct unit has three 16 x 24 multiply-accumulators and does the work that
+follows each voltage beat. Its 75 constants are partition registers:
+
+===== ======== ============================= ========================
+index name     value                         used for
+===== ======== ============================= ========================
+0-8   Dtv_kj   D of Tv filter 3k + j         vm
+9-11  Dyc_k    D of Yc filter k              am
+12-14 Dh_k     D of H filter k               hm
+15-17 Eh_k     E of H filter k               hm
+18-20 Eyc_k    E of Yc filter k              hyc
+21-29 Etv_kj   E of Tv filter 3k + j         htv
+30-38 Dti_ik   D of Ti filter 15 + 3i + k    Ih
+39-47 Eti_ik   E of Ti filter 15 + 3i + k    Ih
+48-56 F_ij     sum_k Dti_ik Dyc_k Etv_kj     Ih
+57-65 Gm_ik    Dti_ik Eyc_k                  Ih
+66-74 K_ik     Dti_ik Dyc_k                  Ih
+===== ======== ============================= ========================
+
+The unit keeps, for each mode k, htv_k, hyc_k and hm_k of the coming step, and
+the interpolated delayed waves wu_k of the present and the next step. All are 0
+after reset and on a restart beat.
+
+At beat n, with vp(n) and the group values p from the pass of step n - 1, it
+computes, in this order of dependence:
+
+=============================================================================== =======
+computation                                                                     MACs
+=============================================================================== =======
+vm_k(n) = R(sum_j Dtv_kj vp_j(n) + U(htv_k))                                    9
+am_k(n) = R(Dyc_k vm_k(n) + U(hyc_k))                                           3
+im_k(n) = sat_24(am_k(n) - hm_k)                                                0
+b_k(n) = sat_21(rs(am_k(n) + im_k(n), 3)), sent to the partner                  0
+hm'_k = R(U(ph_k) + Dh_k wu_k(n+1) + Eh_k wu_k(n))                              6
+Q_i = sum_k K_ik ptv_k + sum_k Dti_ik sat_24(pyc_k - hm'_k) + U(pti_i)          6
+Ih_i(n+1) = R(sum_j F_ij vp_j(n) + sum_k Gm_ik vm_k(n) + sum_k Eti_ik im_k(n)
++ Q_i)                                                                          27
+htv'_k = R(U(ptv_k) + sum_j Etv_kj vp_j(n))                                     9
+hyc'_k = R(U(pyc_k) + Eyc_k vm_k(n))                                            3
+=============================================================================== =======
+
+htv, hyc and hm then take the primed values for beat n + 1. The inputs of the
+lanes' pass for step n are vp(n), vm(n), im(n) and wu(n). The history-current
+beat carries Ih(n+1), and the three wave beats carry b(n) with the step number
+of beat n.
+
+Delayed waves
+~~~~~~~~~~~~~
+
+The wave history is u_hist, one 64-bit word for each step modulo 256: mode k of
+the partner's wave of step m is held in bits 21k + 20 to 21k of word m mod 256.
+A wave is written at its sender's step, with the bit mask of its mode.
+
+In the interval after beat n the unit prepares the delayed wave of step n + 2.
+For each mode it reads the newer sample s1 = w(n + 2 - D) and takes the older
+sample s0 = w(n + 1 - D) from the previous interval's read, so each mode reads
+one slot per step. In the interval after a restart or after a change of D it
+reads both slots. It then forms
+
+  w = s1 + rs(f (s0 - s1), 16),  wu_k(n+2) = 8 w
+
+which places the wave tau = D + f / 65536 steps back. The reads are made 64
+cycles after the beat. By then the partner has written step n + 2 - D, because
+D is at least 3 and the partner's beat of step n - 1 or earlier was taken before
+this end's beat of step n. With D = 255 the read slot, n + 2 - 255 = n + 3
+modulo 256, is never one that the partner can write before the read.
+
+A sample reads as zero when its step m precedes the end's last restart, or when
+its slot has not been written since that restart. The partition keeps one valid
+bit for each slot and counts the steps since the restart (at most 255) from the
+step numbers of its beats.
+
+Schedule
+--------
+
+In the interval after the beat of step n the direct unit and the lanes run side
+by side. The direct unit's first results (vm, then im) are ready a few cycles
+after the beat, and Ih(n+1) leaves within the latency budget. The lanes run
+every pole entry once with the inputs of step n and finish within the
+throughput budget, after which the partition returns its beat credit.
+
+=================================================================== ======
+throughput budget per step, LANES = 4                               cycles
+=================================================================== ======
+input register, first coefficient and state words already fetched   2
+42 entries per lane, 6 cycles each                                  252
+multiplier drain, group rounding, last state write                  6
+total, against 270                                                  260
+=================================================================== ======
+
+Pole capacity is 42 x LANES entries: 126, 168 or 210 for LANES = 3, 4 or 5.
+
+======================================================================= ======
+latency budget, voltage beat at the pins to current beat at the pins   cycles
+======================================================================= ======
+link input register and end decode (top)                                1
+two pipeline stages to the partition (top)                              2
+partition input register                                                1
+direct unit, vp(n) to Ih(n+1)                                           18
+partition output register                                               1
+two pipeline stages to the link (top)                                   2
+output slot, order queue and link output register (top)                 2
+total, against 32                                                       27
+======================================================================= ======
+
+Steps and partners
+------------------
+
+Steps are numbered once, by the step counter in ``fdlm_link_rx``, and only
+``vin_first`` opens a step. End order serves only the ORDER_ERROR check, so a
+change of the enabled ends never hides a step boundary. End enables and partner
+selections are written to pending registers and applied at the next
+``vin_first`` beat, so partners always agree on step numbers. Every voltage beat
+and every wave carries its step number. A wave is written at its sender's step
+and read at the receiver's.
+
+When an end is enabled, or its partner changes, or its partner is enabled, the
+end restarts: at its next beat all its states, group values, carried history
+terms and delayed-wave registers read as zero, and history samples of earlier
+steps read as zero. The wave crossbar (``fdlm_xbar``) delivers each end's waves
+to every end whose partner register selects it, by the enables and partners
+that were active in the wave's step. It keeps the selections of the present and
+the previous step for this, since the last waves of a step can still be on their
+way when the next step opens.
+
+Top level
+---------
+
+========================= ===================================================
+unit                      function
+========================= ===================================================
+fdlm_link_rx              vin pin register and input buffer, step counter, end
+                          decode, pending and active enables and partners,
+                          restart flags, beat credits, broadcast to partitions
+fdlm_link_tx              output slots, order queue, iout pin register
+fdlm_xbar                 each end's outgoing waves to its partner's history
+fdlm_ahb                  AHB-Lite slave on hclk
+fdlm_bridge               request and acknowledge handshake between hclk and
+                          core_clk, held payload, one-bit request tag
+fdlm_cfg                  core-side register bus, the top's registers, the
+                          partitions' request ports
+fdlm_sync                 two-stage synchronizer
+fdlm_rst_sync             reset synchronizer, asynchronous assert
+fdlm_clkgate              clock gate around sg13g2_slgcp_1
+========================= ===================================================
+
+A beat waits in the link's input buffer until its partition holds a credit and
+its end's output slot is free. The slot is reserved when the beat is sent and
+freed when its current leaves on ``iout``. An order queue of end numbers keeps
+the currents in the order of their beats. With ``iout_ready`` at 1 and beats at
+the workload's spacing, no beat ever waits.
+
+The partition's units are ``fdlm_seq`` (sequencer and coefficient memory
+port), ``fdlm_lane`` (one lane), ``fdlm_state`` (state banks and their swap),
+``fdlm_direct`` (direct unit and interpolation), ``fdlm_hist`` (wave history
+port and valid bits) and ``fdlm_part_regs`` (register decode, delays, counts
+and constants), with the memory and clock gate wrappers ``fdlm_sram_256x64``,
+``fdlm_sram_256x48`` and ``fdlm_clkgate``.
+
+Clocks, resets and modes
+------------------------
+
+========= ========= ================================ ======
+clock     port      func                             shift
+========= ========= ================================ ======
+core_clk  core_clk  7.407 ns, uncertainty 0.22 setup 40 ns
+hclk      hclk      10.0 ns, uncertainty 0.30 setup  40 ns
+========= ========= ================================ ======
+
+Hold uncertainty is 0.05 ns in both modes. The two clocks are asynchronous.
+Only ``fdlm_bridge`` and the reset synchronizers cross between them, each
+crossing bounded by a maximum delay of 7.4 ns.
+
+``core_rst_n`` and ``hresetn`` are asserted asynchronously and released through
+``fdlm_rst_sync``. The core reset reaches the partitions through two further
+register stages, so that all partitions leave reset in the same cycle.
+
+The two sides of ``fdlm_bridge`` are held in reset while either reset is
+asserted. Only a domain's own reset clears its flops asynchronously. The other
+domain's reset is synchronized, on assertion as well as on release, and clears
+the bridge's flops synchronously, so that a flop sampled by running logic never
+changes at an arbitrary time. After a reset, the core side takes a new request
+only when the register bus has no access open, and a response whose tag does
+not match the request is dropped.
+
+While the core side is in reset, ``vin_ready`` and ``iout_valid`` are 0 and the
+AHB port answers every transfer with ERROR. A reset of the fabric alone aborts
+only the open AHB transfer. A reset of the core alone clears the link, the step
+counter, the enables, partners and partition registers, and the AHB port answers
+ERROR until it has ended.
+
+========= ======= =========
+mode      scan_en test_mode
+========= ======= =========
+func      0       0
+shift     1       1
+========= ======= =========
+
+``test_mode`` stays at 1 through load and capture and selects the reset ports
+directly in place of every register on the reset paths, so that no scan data
+reaches a reset pin. The reset synchronizers and distribution stages are on no
+scan chain. Every clock gate is ``fdlm_clkgate`` around ``sg13g2_slgcp_1``,
+with its scan enable on ``scan_en``.
