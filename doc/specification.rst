@@ -244,14 +244,18 @@ am_k(n) = R(Dyc_k vm_k(n) + U(hyc_k))                                           
 im_k(n) = sat_24(am_k(n) - hm_k)                                                0
 b_k(n) = sat_21(rs(am_k(n) + im_k(n), 3)), sent to the partner                  0
 hm'_k = R(U(ph_k) + Dh_k wu_k(n+1) + Eh_k wu_k(n))                              6
-Q_i = sum_k K_ik ptv_k + sum_k Dti_ik sat_24(pyc_k - hm'_k) + U(pti_i)          6
+Q_i = sum_k K_ik ptv_k + sum_k Dti_ik sat_24(pyc_k - hm'_k) + U(pti_i)          18
 Ih_i(n+1) = R(sum_j F_ij vp_j(n) + sum_k Gm_ik vm_k(n) + sum_k Eti_ik im_k(n)
 + Q_i)                                                                          27
 htv'_k = R(U(ptv_k) + sum_j Etv_kj vp_j(n))                                     9
 hyc'_k = R(U(pyc_k) + Eyc_k vm_k(n))                                            3
 =============================================================================== =======
 
-htv, hyc and hm then take the primed values for beat n + 1. The inputs of the
+htv, hyc and hm then take the primed values for beat n + 1. hm' and Q depend
+only on values that are known when the pass of step n - 1 ends, so the unit
+computes them then, ahead of the beat, and only the 48 multiply-accumulates of
+vm, am, Ih, htv' and hyc' follow the beat. The credit is returned when the pass
+ends; a beat that arrives before hm' and Q are ready waits for them. The inputs of the
 lanes' pass for step n are vp(n), vm(n), im(n) and wu(n). The history-current
 beat carries Ih(n+1), and the three wave beats carry b(n) with the step number
 of beat n.
@@ -280,7 +284,10 @@ modulo 256, is never one that the partner can write before the read.
 A sample reads as zero when its step m precedes the end's last restart, or when
 its slot has not been written since that restart. The partition keeps one valid
 bit for each slot and counts the steps since the restart (at most 255) from the
-step numbers of its beats.
+step numbers of its beats. A restart beat of step r clears every valid bit but
+that of slot r, since the partner may already have written its wave of step r.
+A bit of slot r that was set 256 or more steps earlier therefore survives if
+the partner sends no wave in step r.
 
 Schedule
 --------
