@@ -1,7 +1,88 @@
 include = "signoff/fdlm.limits.toml"
 design = "design.json"
 
+# The partition's views, which an early run can take from elsewhere with -D part_views=FOLDER
+[vars]
+part_views = "build/fdlm_part/views"
+
 [files]
 synth = "build/fdlm/results/1_synth.v"
 odb = "build/fdlm/results/6_final.odb"
 gds = "build/fdlm/results/6_final.gds"
+
+# Functional mode holds the mode pins by case analysis, which the flow's reading of the same file leaves free
+[[mode]]
+name = "func"
+sdc = ["constraints/fdlm_func.sdc"]
+vars = { HOLD_MODE_PINS = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdlm_shift.sdc"]
+
+# Test mode bypasses the core reset's synchronizers
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes core_rst_n past u_rst_sync_core and the distribution stages to every core reset pin, and the tester holds it released while it shifts"
+
+# Core reset in functional mode
+# hresetn is no crossing: it is released in step with hclk, as AHB-Lite asks, and the SDC times it against hclk.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through u_rst_sync_core"
+
+# Each side's reset state, seen by the other side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.fabric_alive_q", "u_bridge.alive_q", "core_ready"]
+reason = "the other domain's reset, synchronized on assertion and release by u_sync_fabric, u_sync_alive and u_sync_echo, clears the bridge's flops synchronously"
+
+# Request and response tags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_tag_q", "u_bridge.response_tag_q"]
+reason = "one-bit request tag toggled per access and its echo as the response tag, through u_sync_request and u_sync_response"
+
+# Held payload
+[[crossing]]
+scheme = "qualified"
+from = ["bus_address", "bus_write", "bus_wdata", "bus_rdata"]
+reason = "request address, write flag and data, and the response data, held from the tag's change until the other side takes them on the synchronized tag"
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the registers by scan flip-flops and stitches the top's two chains after synthesis, and the RTL ties their outputs to 0"
+
+# Coefficient and wave history memories inside the partitions
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# State banks inside the partitions
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Hardened line-end partition, four copies
+[[macro]]
+name = "fdlm_part"
+lef = "$part_views/fdlm_part.lef"
+gds = "$part_views/fdlm_part.gds"
+lib = { slow = "$part_views/fdlm_part_slow.lib", typical = "$part_views/fdlm_part_typ.lib", fast = "$part_views/fdlm_part_fast.lib" }
+
+# Static drop at the workload's power
+# The chip's TopMetal2 straps are taken to alternate VDD and VSS at a 300 um pitch, 600 um a rail, placed evenly about
+# the block's vertical centre line. On the 3,640 um wide die the twelve that cross it lie at
+# x = (3,640 - 11 x 300) / 2 + 300 k = 170 + 300 k, with VDD for even k and VSS for odd k. Every tap falls inside a
+# partition, clear of the channels. The taps lie on the TopMetal1 spines along the block's horizontal centre line,
+# y = 825 on the 1,650 um die.
+[power]
+workload = "test=workload"
+mode = "func"
+sources.VDD = [["TopMetal1", 170.0, 825.0], ["TopMetal1", 770.0, 825.0], ["TopMetal1", 1370.0, 825.0], ["TopMetal1", 1970.0, 825.0], ["TopMetal1", 2570.0, 825.0], ["TopMetal1", 3170.0, 825.0]]
+sources.VSS = [["TopMetal1", 470.0, 825.0], ["TopMetal1", 1070.0, 825.0], ["TopMetal1", 1670.0, 825.0], ["TopMetal1", 2270.0, 825.0], ["TopMetal1", 2870.0, 825.0], ["TopMetal1", 3470.0, 825.0]]
