@@ -66,3 +66,131 @@ The first AHB command after a reset or a CORE_HOLD release may be answered with
 ERROR while the core side is still synchronizing the release. The testbench
 repeats it, at most 16 times, until it gets OKAY. Any other ERROR where OKAY is
 expected fails the run.
+
+Testbench
+---------
+
+The testbench drives ``core_clk`` at the period given by ``+period_ns`` and
+``hclk`` at 10 ns, started at a phase unrelated to the core clock. It resets both
+domains at the start and holds ``scan_en``, ``test_mode`` and ``scan_in`` at 0.
+It is the only master and the block the only slave on the AHB-Lite bus, so
+``ahb_hready`` follows ``ahb_hreadyout``. Inputs change on the falling edges of
+their clocks. Between beats and transfers the end, address, data and control
+fields carry random values, so the block must qualify them by valid or by the
+transfer type. Before the first beat the testbench reads ``PSTATUS`` of
+partition 0 once for the lane count, an access that the command file does not
+list.
+
+The testbench follows the ``ENABLE`` writes and the ``vin_first`` beats to know
+which beats return a current, and so which voltage beat each current answers.
+An aborted write to ``ENABLE`` leaves that unknown, and the latency check then
+stops until the next core reset.
+
+Every run applies the following checks. The first failure ends the run with
+``BENCH FAIL`` and the reason, which gives the cycle and, where they apply, the
+index of the command and the expected and received values.
+
+================= =================================================================
+check             rule
+================= =================================================================
+currents          each current beat taken equals the oldest expected beat in end
+                  and data, and none is taken while none is expected
+held current      a current beat, once offered, stays unchanged until it is taken
+latency           each beat taken between ``MARK`` 1 and 2 is offered within 32
+                  cycles, unless ``iout_ready`` was 0 in between
+core reset        ``vin_ready`` and ``iout_valid`` are 0 while ``core_rst_n`` is 0
+fabric reset      ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while ``hresetn`` is 0
+AHB response      OKAY is one cycle with ``ahb_hresp`` at 0, ERROR two cycles with
+                  ``ahb_hreadyout`` 0 and then 1, and the bus shows a ready OKAY
+                  outside transfers
+drain             ``DRAIN`` and ``END`` find every expected current within 4,000
+                  cycles and no current in the 300 cycles after
+unknown values    no X on ``vin_ready``, ``iout_valid``, ``ahb_hreadyout``,
+                  ``ahb_hresp`` and ``scan_out`` after reset, nor on an offered
+                  current beat or read data
+watchdog          every command ends within 20,000 core cycles beyond its own wait
+================= =================================================================
+
+At ``END`` the testbench prints these figures, and ``BENCH PASS`` last.
+
+==================== ==============================================================
+figure               measured as
+==================== ==============================================================
+``latency_cycles``   worst latency of a beat taken between ``MARK`` 1 and 2, from
+                     the edge that takes the voltage beat to the edge after which
+                     its current is first offered
+``step_cycles``      longest interval between two beats of one end, both taken
+                     between ``MARK`` 3 and 4, while beats are offered as fast as
+                     they are taken
+``poles``            entries configured for end 0 by the ``COUNT`` writes of the run,
+                     at most 42 for each lane
+``lanes``            ``PSTATUS[3:0]`` of partition 0
+==================== ==============================================================
+
+Runs
+----
+
+Each run plays one command file, named by ``+test``. All of them also exercise
+the register bus and compare every current.
+
+================ ==================================================================
+run              what it shows
+================ ==================================================================
+workload         four ends at full pole capacity, 30 steps paced at 270 cycles,
+                 coefficient reads while passes run, then 6 steps as fast as the
+                 block takes them, which give the latency and step figures and
+                 the activity for power
+core_reset       a core reset between two beats of one step, an access in the
+                 first cycle after it, dropped beats while no end is enabled,
+                 registers cleared and the coefficient memory kept
+fabric_reset     ``hresetn`` pulses during a coefficient read of ``u_part3`` and
+                 during a write, with the first transfer after each release
+                 answered with the addressed value while traffic goes on
+backpressure     ``iout_ready`` low for 300 cycles during paced and saturated
+                 traffic, so ``vin_ready`` falls and no current is lost
+ahb_errors       ERROR for byte and halfword sizes, misaligned and unmapped
+                 addresses and a core held in reset, OKAY with 0 for unlisted
+                 words
+delays           D = 3 and D = 255 with fractions, partners leading and lagging
+                 by 200 cycles, a delay change and a written D below 3
+partners         ends enabled in different steps and in mid-traffic, an end that
+                 is its own partner, a partner change, beats of disabled ends and
+                 a step out of order, with ``ERRORS`` and ``STEP`` read back
+slow_poles       poles from 1 Hz to 100 kHz, near full scale on one line and at
+                 0.4% of full scale on the other
+direct_terms     nonzero direct terms in every filter class
+random           random filter sets, delays, gaps, stalls and register reads, and
+                 a lane with one entry too many
+================ ==================================================================
+
+Partition with five lanes
+-------------------------
+
+The testbench cannot override ``LANES``, so ``tests/lanes5`` builds
+``fdlm_part`` with ``LANES`` = 5 in its own testbench and plays
+``tests/cases/lanes5.hex``. Register commands in end 0's window become
+partition register requests at the offset within the window, beats of end 0
+become partition beats with the step number and restart that the top would
+give, and end 0's outgoing waves return to its own wave input, since it is its
+own partner. End 0 starts enabled. Commands that have no meaning at this level
+are counted and skipped: accesses outside end 0's window other than writes to
+``ENABLE`` and ``PARTNER``, ``BAD``, ``FABRIC_RESET`` and ``IOUT_STALL``. The test requires 210 configured entries and ``PSTATUS`` reading 5
+lanes, compares every current, checks that each beat's credit returns within
+262 cycles, and requires at least one coefficient read while a pass runs. It
+ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``, and fails when the
+command file is missing.
+
+Running
+-------
+
+Run the testbench through sign-off, for example::
+
+  signoff run signoff/fdlm.toml --only lock,design,bench
+  signoff run signoff/fdlm_part.toml --only lock,design,bench
+
+The partition level runs the same testbench and judges ``dut.u_part0``. Run
+the five-lane test with::
+
+  make -C tests/lanes5
+
+It builds in ``build/lanes5`` unless you give another folder as ``BUILD``.

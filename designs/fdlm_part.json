@@ -1,0 +1,70 @@
+{
+  "top": "fdlm_part",
+  "files": [
+    "rtl/fdlm_sram_256x64.sv",
+    "rtl/fdlm_sram_256x48.sv",
+    "rtl/fdlm_mul.sv",
+    "rtl/fdlm_reduce.sv",
+    "rtl/fdlm_lane.sv",
+    "rtl/fdlm_seq.sv",
+    "rtl/fdlm_state.sv",
+    "rtl/fdlm_hist.sv",
+    "rtl/fdlm_direct.sv",
+    "rtl/fdlm_part_regs.sv",
+    "rtl/fdlm_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.407, "target_ns": 7.407}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "fdlm_tb",
+    "instance": "dut.u_part0",
+    "files": [
+      "rtl/fdlm_sync.sv",
+      "rtl/fdlm_rst_sync.sv",
+      "rtl/fdlm_ahb.sv",
+      "rtl/fdlm_bridge.sv",
+      "rtl/fdlm_cfg.sv",
+      "rtl/fdlm_link_rx.sv",
+      "rtl/fdlm_link_tx.sv",
+      "rtl/fdlm_xbar.sv",
+      "rtl/fdlm.sv",
+      "tb/fdlm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/core_reset.hex",
+      "tests/cases/fabric_reset.hex",
+      "tests/cases/backpressure.hex",
+      "tests/cases/ahb_errors.hex",
+      "tests/cases/delays.hex",
+      "tests/cases/partners.hex",
+      "tests/cases/slow_poles.hex",
+      "tests/cases/direct_terms.hex",
+      "tests/cases/random.hex"
+    ],
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=ahb_errors",
+      "+test=delays",
+      "+test=partners",
+      "+test=slow_poles",
+      "+test=direct_terms",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fdlm_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/fdlm_part/config.mk", "sdc": ["constraints/fdlm_part_func.sdc"]},
+  "goal": {"figure": "bench_step_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
