@@ -1,0 +1,667 @@
+// Direct unit and delayed-wave interpolation
+
+module fdlm_direct (
+  input  logic              core_clk,
+  input  logic              rst_n,
+  input  logic              beat,
+  input  logic              beat_restart,
+  input  logic [2:0][23:0]  vp,
+  input  logic [74:0][15:0] constants,
+  input  logic [11:0][23:0] groups,
+  input  logic [2:0][15:0]  fractions,
+  input  logic              sample_valid,
+  input  logic [1:0]        sample_mode,
+  input  logic [20:0]       newer,
+  input  logic [20:0]       older,
+  input  logic              shift,
+  output logic [11:0][23:0] lane_inputs,
+  output logic [2:0]        vm_ready,
+  output logic [2:0]        im_ready,
+  output logic              current_valid,
+  output logic [2:0][23:0]  current,
+  output logic              wave_valid,
+  output logic [1:0]        wave_mode,
+  output logic [20:0]       wave,
+  output logic              done,
+  output logic              history_done
+);
+
+  // Constant indexes
+  localparam int DTV = 0;
+  localparam int DYC = 9;
+  localparam int DH = 12;
+  localparam int EH = 15;
+  localparam int EYC = 18;
+  localparam int ETV = 21;
+  localparam int DTI = 30;
+  localparam int ETI = 39;
+  localparam int FOLD_F = 48;
+  localparam int FOLD_GM = 57;
+  localparam int FOLD_K = 66;
+
+  localparam logic [4:0] LAST_CYCLE = 5'd23;
+
+  // Count the cycles of the beat's schedule, cycle 1 being the one in which the beat is in the input register
+  logic [4:0] cycle_q;
+  logic [4:0] cycle;
+
+  assign cycle = beat ? 5'd1 : cycle_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_q <= '0;
+    end else if ((cycle != 5'd0) && (cycle != LAST_CYCLE)) begin
+      cycle_q <= cycle + 5'd1;
+    end else begin
+      cycle_q <= '0;
+    end
+  end
+
+  // Carried terms and results of the beat
+  logic [2:0][23:0] htv_q;
+  logic [2:0][23:0] hyc_q;
+  logic [2:0][23:0] hm_q;
+  logic [2:0][23:0] hm_next_q;
+  logic [2:0][23:0] vm_q;
+  logic [2:0][23:0] im_q;
+  logic [23:0]      am_q;
+  logic [2:0][20:0] wu_now_q;
+  logic [2:0][20:0] wu_next_q;
+  logic [2:0][20:0] wu_new_q;
+
+  logic             restart_now;
+  logic [2:0][23:0] wu_now;
+  logic [2:0][23:0] wu_next;
+
+  // Read the waves as zero in the cycle of a restart beat, before their registers clear
+  assign restart_now = beat && beat_restart;
+
+  for (genvar k = 0; k < 3; k++) begin : g_wave
+    assign wu_now[k] = restart_now ? 24'd0 : {wu_now_q[k], 3'd0};
+    assign wu_next[k] = restart_now ? 24'd0 : {wu_next_q[k], 3'd0};
+  end
+
+  // Operands and products of the four multiply-accumulators
+  logic [3:0][15:0] a_next;
+  logic [3:0][23:0] b_next;
+  logic [3:0]       select;
+  logic [3:0][15:0] a_q;
+  logic [3:0][23:0] b_q;
+  logic [3:0]       multiply_q;
+  logic [3:0][27:0] high;
+  logic [3:0][27:0] low;
+  logic [3:0][47:0] acc_q;
+  logic [3:0][23:0] rounded;
+
+  for (genvar m = 0; m < 4; m++) begin : g_mac
+    always_ff @(posedge core_clk) begin
+      if (select[m]) begin
+        a_q[m] <= a_next[m];
+        b_q[m] <= b_next[m];
+      end
+    end
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        multiply_q[m] <= 1'b0;
+      end else begin
+        multiply_q[m] <= select[m];
+      end
+    end
+
+    fdlm_mul u_mul (
+      .core_clk (core_clk),
+      .enable   (multiply_q[m]),
+      .a        (a_q[m]),
+      .b        (b_q[m]),
+      .high     (high[m]),
+      .low      (low[m])
+    );
+
+    assign rounded[m] = round_sum(acc_q[m][47:11]);
+  end
+
+  // Phase and mode multiply-accumulators 0 to 2
+  // Each forms hm' of mode k, then Ih of phase k, then htv' of mode k.
+  logic [2:0][23:0] dq;
+
+  for (genvar k = 0; k < 3; k++) begin : g_phase
+    assign dq[k] = saturate_24(27'(signed'(groups[6 + k])) - 27'(signed'(hm_next_q[k])));
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_phase_select
+    logic [15:0] a_value;
+    logic [23:0] b_value;
+
+    assign select[k] = (cycle >= 5'd1) && (cycle <= 5'd20);
+    assign a_next[k] = a_value;
+    assign b_next[k] = b_value;
+
+    always_comb begin
+      a_value = constants[DH + k];
+      b_value = wu_next[k];
+      unique case (cycle)
+        5'd1: begin
+          a_value = constants[DH + k];
+          b_value = wu_next[k];
+        end
+        5'd2: begin
+          a_value = constants[EH + k];
+          b_value = wu_now[k];
+        end
+        5'd3: begin
+          a_value = constants[FOLD_F + 3 * k];
+          b_value = vp[0];
+        end
+        5'd4: begin
+          a_value = constants[FOLD_F + 3 * k + 1];
+          b_value = vp[1];
+        end
+        5'd5: begin
+          a_value = constants[FOLD_F + 3 * k + 2];
+          b_value = vp[2];
+        end
+        5'd6: begin
+          a_value = constants[DTI + 3 * k];
+          b_value = dq[0];
+        end
+        5'd7: begin
+          a_value = constants[DTI + 3 * k + 1];
+          b_value = dq[1];
+        end
+        5'd8: begin
+          a_value = constants[DTI + 3 * k + 2];
+          b_value = dq[2];
+        end
+        5'd9: begin
+          a_value = constants[FOLD_K + 3 * k];
+          b_value = groups[0];
+        end
+        5'd10: begin
+          a_value = constants[FOLD_K + 3 * k + 1];
+          b_value = groups[1];
+        end
+        5'd11: begin
+          a_value = constants[FOLD_K + 3 * k + 2];
+          b_value = groups[2];
+        end
+        5'd12: begin
+          a_value = constants[FOLD_GM + 3 * k];
+          b_value = vm_q[0];
+        end
+        5'd13: begin
+          a_value = constants[FOLD_GM + 3 * k + 1];
+          b_value = vm_q[1];
+        end
+        5'd14: begin
+          a_value = constants[FOLD_GM + 3 * k + 2];
+          b_value = vm_q[2];
+        end
+        5'd15: begin
+          a_value = constants[ETI + 3 * k];
+          b_value = im_q[0];
+        end
+        5'd16: begin
+          a_value = constants[ETI + 3 * k + 1];
+          b_value = im_q[1];
+        end
+        5'd17: begin
+          a_value = constants[ETI + 3 * k + 2];
+          b_value = im_q[2];
+        end
+        5'd18: begin
+          a_value = constants[ETV + 3 * k];
+          b_value = vp[0];
+        end
+        5'd19: begin
+          a_value = constants[ETV + 3 * k + 1];
+          b_value = vp[1];
+        end
+        5'd20: begin
+          a_value = constants[ETV + 3 * k + 2];
+          b_value = vp[2];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Multiply-accumulator 3 forms vm, am and hyc', and later interpolates the waves
+  logic       interpolate_first;
+  logic       interpolate_second_q;
+  logic       interpolate_load_q;
+  logic       interpolate_add_q;
+  logic       interpolate_round_q;
+  logic [1:0] interpolate_mode_q;
+  logic [15:0] fraction;
+  logic [21:0] gap;
+
+  assign interpolate_first = sample_valid;
+  assign fraction = fractions[sample_mode];
+  assign gap = 22'(signed'(older)) - 22'(signed'(newer));
+
+  logic [15:0] a_value;
+  logic [23:0] b_value;
+
+  assign select[3] = ((cycle >= 5'd1) && (cycle <= 5'd15)) || interpolate_first || interpolate_second_q;
+  assign a_next[3] = a_value;
+  assign b_next[3] = b_value;
+
+  // Split f into f[15:1] against 2 (s0 - s1) and f[0] against s0 - s1, since f is unsigned
+  always_comb begin
+    a_value = constants[DTV];
+    b_value = vp[0];
+    if (interpolate_first) begin
+      a_value = {1'b0, fraction[15:1]};
+      b_value = 24'(signed'({gap, 1'b0}));
+    end else if (interpolate_second_q) begin
+      a_value = {15'd0, fraction[0]};
+      b_value = 24'(signed'(gap));
+    end else begin
+      unique case (cycle)
+        5'd1: begin
+          a_value = constants[DTV];
+          b_value = vp[0];
+        end
+        5'd2: begin
+          a_value = constants[DTV + 1];
+          b_value = vp[1];
+        end
+        5'd3: begin
+          a_value = constants[DTV + 2];
+          b_value = vp[2];
+        end
+        5'd4: begin
+          a_value = constants[DTV + 3];
+          b_value = vp[0];
+        end
+        5'd5: begin
+          a_value = constants[DTV + 4];
+          b_value = vp[1];
+        end
+        5'd6: begin
+          a_value = constants[DTV + 5];
+          b_value = vp[2];
+        end
+        5'd7: begin
+          a_value = constants[DTV + 6];
+          b_value = vp[0];
+        end
+        5'd8: begin
+          a_value = constants[DTV + 7];
+          b_value = vp[1];
+        end
+        5'd9: begin
+          a_value = constants[DTV + 8];
+          b_value = vp[2];
+        end
+        5'd10: begin
+          a_value = constants[DYC];
+          b_value = vm_q[0];
+        end
+        5'd11: begin
+          a_value = constants[DYC + 1];
+          b_value = vm_q[1];
+        end
+        5'd12: begin
+          a_value = constants[EYC];
+          b_value = vm_q[0];
+        end
+        5'd13: begin
+          a_value = constants[DYC + 2];
+          b_value = vm_q[2];
+        end
+        5'd14: begin
+          a_value = constants[EYC + 1];
+          b_value = vm_q[1];
+        end
+        5'd15: begin
+          a_value = constants[EYC + 2];
+          b_value = vm_q[2];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Follow each interpolation through the pipeline
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interpolate_second_q <= 1'b0;
+      interpolate_load_q <= 1'b0;
+      interpolate_add_q <= 1'b0;
+      interpolate_round_q <= 1'b0;
+      interpolate_mode_q <= '0;
+    end else begin
+      interpolate_second_q <= interpolate_first;
+      interpolate_load_q <= interpolate_second_q;
+      interpolate_add_q <= interpolate_load_q;
+      interpolate_round_q <= interpolate_add_q;
+      if (interpolate_first) begin
+        interpolate_mode_q <= sample_mode;
+      end
+    end
+  end
+
+  // Accumulate, starting each sum from its carried term and the rounding constant
+  logic [3:0]       load;
+  logic [3:0]       accumulate;
+  logic [3:0][47:0] preload;
+
+  for (genvar k = 0; k < 3; k++) begin : g_phase_sum
+    logic [47:0] start_value;
+
+    assign load[k] = (cycle == 5'd3) || (cycle == 5'd5) || (cycle == 5'd20);
+    assign preload[k] = start_value;
+    assign accumulate[k] = (cycle >= 5'd3) && (cycle <= 5'd22);
+
+    always_comb begin
+      unique case (cycle)
+        5'd5: start_value = scaled(groups[9 + k]);
+        5'd20: start_value = scaled(groups[k]);
+        default: start_value = scaled(groups[3 + k]);
+      endcase
+    end
+  end
+
+  logic        start_load;
+  logic [47:0] start_value;
+
+  assign load[3] = start_load;
+  assign preload[3] = start_value;
+  assign accumulate[3] = ((cycle >= 5'd3) && (cycle <= 5'd17)) || interpolate_load_q || interpolate_add_q;
+
+  // Start an interpolation from s1 2^16 + 2^15
+  always_comb begin
+    start_load = 1'b0;
+    start_value = scaled(htv_q[0]);
+    if (interpolate_load_q) begin
+      start_load = 1'b1;
+      start_value = {{11{newer[20]}}, newer, 1'b1, 15'd0};
+    end else begin
+      unique case (cycle)
+        5'd3: begin
+          start_load = 1'b1;
+          start_value = scaled(htv_q[0]);
+        end
+        5'd6: begin
+          start_load = 1'b1;
+          start_value = scaled(htv_q[1]);
+        end
+        5'd9: begin
+          start_load = 1'b1;
+          start_value = scaled(htv_q[2]);
+        end
+        5'd12: begin
+          start_load = 1'b1;
+          start_value = scaled(hyc_q[0]);
+        end
+        5'd13: begin
+          start_load = 1'b1;
+          start_value = scaled(hyc_q[1]);
+        end
+        5'd14: begin
+          start_load = 1'b1;
+          start_value = scaled(groups[6]);
+        end
+        5'd15: begin
+          start_load = 1'b1;
+          start_value = scaled(hyc_q[2]);
+        end
+        5'd16: begin
+          start_load = 1'b1;
+          start_value = scaled(groups[7]);
+        end
+        5'd17: begin
+          start_load = 1'b1;
+          start_value = scaled(groups[8]);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_sum
+    logic [47:0] base;
+    logic [47:0] product;
+
+    assign base = load[m] ? preload[m] : acc_q[m];
+    assign product = (48'(signed'(high[m])) <<< 12) + 48'(signed'(low[m]));
+
+    always_ff @(posedge core_clk) begin
+      if (accumulate[m]) begin
+        acc_q[m] <= base + product;
+      end
+    end
+  end
+
+  // Take each rounded result into its register
+  logic [2:0] vm_write;
+  logic [2:0] im_write;
+  logic       am_write;
+  logic [1:0] am_mode;
+  logic [23:0] im_value;
+  logic [2:0] hyc_write;
+
+  assign hyc_write = {cycle == 5'd18, cycle == 5'd17, cycle == 5'd15};
+
+  always_comb begin
+    vm_write = 3'b000;
+    im_write = 3'b000;
+    am_write = 1'b0;
+    am_mode = 2'd0;
+    unique case (cycle)
+      5'd6: vm_write = 3'b001;
+      5'd9: vm_write = 3'b010;
+      5'd12: vm_write = 3'b100;
+      5'd13: begin
+        am_write = 1'b1;
+        am_mode = 2'd0;
+      end
+      5'd14: begin
+        am_write = 1'b1;
+        am_mode = 2'd1;
+      end
+      5'd16: begin
+        am_write = 1'b1;
+        am_mode = 2'd2;
+      end
+      default: begin
+      end
+    endcase
+    if (am_write) begin
+      im_write[am_mode] = 1'b1;
+    end
+  end
+
+  assign im_value = saturate_24(27'(signed'(rounded[3])) - 27'(signed'(hm_q[am_mode])));
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      htv_q <= '0;
+      hyc_q <= '0;
+      hm_q <= '0;
+      hm_next_q <= '0;
+      vm_q <= '0;
+      im_q <= '0;
+      am_q <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (restart_now) begin
+          htv_q[k] <= '0;
+          hyc_q[k] <= '0;
+          hm_q[k] <= '0;
+        end else begin
+          if (cycle == 5'd23) begin
+            htv_q[k] <= rounded[k];
+          end
+          if (hyc_write[k]) begin
+            hyc_q[k] <= rounded[3];
+          end
+          if (cycle == 5'd17) begin
+            hm_q[k] <= hm_next_q[k];
+          end
+        end
+        if (cycle == 5'd5) begin
+          hm_next_q[k] <= rounded[k];
+        end
+        if (vm_write[k]) begin
+          vm_q[k] <= rounded[3];
+        end
+        if (im_write[k]) begin
+          im_q[k] <= im_value;
+        end
+      end
+      if (am_write) begin
+        am_q <= rounded[3];
+      end
+    end
+  end
+
+  // Tell the lanes which inputs are ready from the next cycle on
+  logic [2:0] vm_ready_q;
+  logic [2:0] im_ready_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vm_ready_q <= '0;
+      im_ready_q <= '0;
+    end else if (beat) begin
+      vm_ready_q <= '0;
+      im_ready_q <= '0;
+    end else begin
+      vm_ready_q <= vm_ready_q | vm_write;
+      im_ready_q <= im_ready_q | im_write;
+    end
+  end
+
+  assign vm_ready = vm_ready_q | vm_write;
+  assign im_ready = im_ready_q | im_write;
+
+  for (genvar k = 0; k < 3; k++) begin : g_inputs
+    assign lane_inputs[k] = vp[k];
+    assign lane_inputs[3 + k] = wu_now[k];
+    assign lane_inputs[6 + k] = vm_q[k];
+    assign lane_inputs[9 + k] = im_q[k];
+  end
+
+  // Send the history currents and the three outgoing waves
+  logic [1:0] wave_index;
+
+  assign current_valid = (cycle == 5'd20);
+  assign current = {rounded[2], rounded[1], rounded[0]};
+
+  always_comb begin
+    wave_valid = 1'b0;
+    wave_index = 2'd0;
+    unique case (cycle)
+      5'd14: begin
+        wave_valid = 1'b1;
+        wave_index = 2'd0;
+      end
+      5'd15: begin
+        wave_valid = 1'b1;
+        wave_index = 2'd1;
+      end
+      5'd17: begin
+        wave_valid = 1'b1;
+        wave_index = 2'd2;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign wave_mode = wave_index;
+  assign wave = outgoing_wave(am_q, im_q[wave_index]);
+
+  // Interpolate the delayed waves and move them on when the step's pass is over
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wu_now_q <= '0;
+      wu_next_q <= '0;
+      wu_new_q <= '0;
+    end else begin
+      if (restart_now) begin
+        wu_now_q <= '0;
+        wu_next_q <= '0;
+      end else if (shift) begin
+        wu_now_q <= wu_next_q;
+        wu_next_q <= wu_new_q;
+      end
+      if (interpolate_round_q) begin
+        wu_new_q[interpolate_mode_q] <= acc_q[3][36:16];
+      end
+    end
+  end
+
+  // Report the beat's work and the interpolations done
+  logic       done_q;
+  logic       history_done_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+      history_done_q <= 1'b0;
+    end else if (beat) begin
+      done_q <= 1'b0;
+      history_done_q <= 1'b0;
+    end else begin
+      if (cycle == LAST_CYCLE) begin
+        done_q <= 1'b1;
+      end
+      if (interpolate_round_q && (interpolate_mode_q == 2'd2)) begin
+        history_done_q <= 1'b1;
+      end
+    end
+  end
+
+  assign done = done_q;
+  assign history_done = history_done_q;
+
+  // U(v) plus the rounding constant 2^11
+  function automatic logic [47:0] scaled(input logic [23:0] value);
+    return {{12{value[23]}}, value, 1'b1, 11'd0};
+  endfunction
+
+  // R of a sum that already holds the rounding constant
+  // A sum just below 2^47 wraps to the bottom of the range when 2^11 is added, and rounds to the positive limit.
+  function automatic logic [23:0] round_sum(input logic [47:11] sum);
+    if (sum[47:11] == {1'b1, 36'd0}) begin
+      return 24'h7FFFFF;
+    end
+    if ((sum[47:35] != 13'h0000) && (sum[47:35] != 13'h1FFF)) begin
+      return sum[47] ? 24'h800000 : 24'h7FFFFF;
+    end
+    return sum[35:12];
+  endfunction
+
+  function automatic logic [23:0] saturate_24(input logic signed [26:0] value);
+    if (value > 27'sd8388607) begin
+      return 24'h7FFFFF;
+    end
+    if (value < -27'sd8388608) begin
+      return 24'h800000;
+    end
+    return value[23:0];
+  endfunction
+
+  // b = sat21(rs(am + im, 3))
+  function automatic logic [20:0] outgoing_wave(input logic [23:0] am, input logic [23:0] im);
+    logic signed [25:0] sum;
+    logic signed [22:0] shifted;
+    sum = 26'(signed'(am)) + 26'(signed'(im)) + 26'sd4;
+    shifted = 23'(sum >>> 3);
+    if (shifted > 23'sd1048575) begin
+      return 21'h0FFFFF;
+    end
+    if (shifted < -23'sd1048576) begin
+      return 21'h100000;
+    end
+    return shifted[20:0];
+  endfunction
+
+endmodule

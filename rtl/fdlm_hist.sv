@@ -1,0 +1,247 @@
+// Wave history
+
+module fdlm_hist (
+  input  logic             core_clk,
+  input  logic             rst_n,
+  input  logic             win_valid,
+  input  logic [1:0]       win_mode,
+  input  logic [7:0]       win_step,
+  input  logic [20:0]      win_data,
+  input  logic             beat,
+  input  logic [7:0]       beat_step,
+  input  logic             beat_restart,
+  input  logic [2:0][7:0]  delays,
+  input  logic             delay_changed,
+  output logic             sample_valid,
+  output logic [1:0]       sample_mode,
+  output logic [20:0]      newer,
+  output logic [20:0]      older
+);
+
+  localparam int SLOTS = 256;
+  // Issue the first read 64 cycles after the beat's edge
+  localparam logic [6:0] READ_CYCLE = 7'd63;
+
+  // Count the steps since the last restart from the beats' step numbers
+  logic [7:0] since_q;
+  logic [7:0] last_step_q;
+  logic [8:0] since_sum;
+
+  assign since_sum = 9'(since_q) + 9'(beat_step - last_step_q);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_q <= '0;
+      last_step_q <= '0;
+    end else if (beat) begin
+      last_step_q <= beat_step;
+      if (beat_restart) begin
+        since_q <= '0;
+      end else if (since_sum[8]) begin
+        since_q <= 8'd255;
+      end else begin
+        since_q <= since_sum[7:0];
+      end
+    end
+  end
+
+  // Remember the step of the latest wave, to keep one of this very step across a restart
+  // A partner ahead of this end in the step can deliver its wave before this end's restart beat.
+  logic       recent_q;
+  logic [7:0] recent_step_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_q <= 1'b0;
+      recent_step_q <= '0;
+    end else if (win_valid) begin
+      recent_q <= 1'b1;
+      recent_step_q <= win_step;
+    end else if (beat) begin
+      recent_q <= 1'b0;
+    end
+  end
+
+  // Mark each written slot valid until a restart
+  logic [SLOTS-1:0] valid_q;
+  logic             keep;
+
+  assign keep = recent_q && (recent_step_q == beat_step);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (win_valid && (win_step == 8'(s))) begin
+          valid_q[s] <= 1'b1;
+        end else if (beat && beat_restart && !(keep && (beat_step == 8'(s)))) begin
+          valid_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Read the two samples of each mode, once the partner has written them
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT,
+    OLDER,
+    NEWER,
+    HOLD
+  } phase_t;
+
+  phase_t     phase_q;
+  logic [6:0] count_q;
+  logic [1:0] mode_q;
+  logic [1:0] data_wait_q;
+  logic       both_q;
+  logic       issued_q;
+
+  logic       read_now;
+  logic [7:0] newer_slot;
+  logic [7:0] read_slot;
+  logic [7:0] delay;
+  logic       too_early;
+
+  assign delay = delays[mode_q];
+  assign newer_slot = beat_step + 8'd2 - delay;
+  assign read_slot = (phase_q == OLDER) ? (newer_slot - 8'd1) : newer_slot;
+
+  // The newer sample needs D - 2 steps since the restart, the older one D - 1
+  assign too_early = (phase_q == OLDER) ? (9'(since_q) < 9'(delay) - 9'd1) : (9'(since_q) < 9'(delay) - 9'd2);
+  assign read_now = ((phase_q == OLDER) || (phase_q == NEWER)) && !issued_q && !win_valid;
+
+  logic mask_q;
+  logic data_ready;
+
+  assign data_ready = issued_q && (data_wait_q == 2'd2);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= IDLE;
+      count_q <= '0;
+      mode_q <= '0;
+      data_wait_q <= '0;
+      both_q <= 1'b0;
+      issued_q <= 1'b0;
+      mask_q <= 1'b0;
+    end else begin
+      if (read_now) begin
+        issued_q <= 1'b1;
+        data_wait_q <= 2'd1;
+        mask_q <= valid_q[read_slot] && !too_early;
+      end else if (issued_q && (data_wait_q != 2'd2)) begin
+        data_wait_q <= data_wait_q + 2'd1;
+      end
+      unique case (phase_q)
+        IDLE: begin
+          if (beat) begin
+            phase_q <= WAIT;
+            count_q <= 7'd2;
+            both_q <= beat_restart;
+          end
+        end
+        WAIT: begin
+          both_q <= both_q || delay_changed;
+          if ((count_q == READ_CYCLE) && both_q) begin
+            phase_q <= OLDER;
+            mode_q <= '0;
+          end else if (count_q == READ_CYCLE) begin
+            phase_q <= NEWER;
+            mode_q <= '0;
+          end else begin
+            count_q <= count_q + 7'd1;
+          end
+        end
+        OLDER: begin
+          if (data_ready) begin
+            phase_q <= NEWER;
+            issued_q <= 1'b0;
+          end
+        end
+        NEWER: begin
+          if (data_ready) begin
+            phase_q <= HOLD;
+            issued_q <= 1'b0;
+            count_q <= '0;
+          end
+        end
+        default: begin
+          if (count_q == 7'd1) begin
+            if (mode_q == 2'd2) begin
+              phase_q <= IDLE;
+            end else if (both_q) begin
+              phase_q <= OLDER;
+              mode_q <= mode_q + 2'd1;
+            end else begin
+              phase_q <= NEWER;
+              mode_q <= mode_q + 2'd1;
+            end
+          end else begin
+            count_q <= count_q + 7'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Write a wave beat under its mode's mask, and give writes the port first
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+  logic [63:0] rdata_raw;
+
+  assign write_data = {1'b0, win_data, win_data, win_data};
+  assign write_mask = {1'b0, {21{win_mode == 2'd2}}, {21{win_mode == 2'd1}}, {21{win_mode == 2'd0}}};
+
+  fdlm_sram_256x64 u_hist (
+    .clk     (core_clk),
+    .read    (read_now),
+    .write   (win_valid),
+    .address (win_valid ? win_step : read_slot),
+    .wdata   (write_data),
+    .mask    (write_mask),
+    .rdata   (rdata_raw)
+  );
+
+  // Register the read beside the memory
+  logic        read_q;
+  logic [62:0] read_data_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= read_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_q) begin
+      read_data_q <= rdata_raw[62:0];
+    end
+  end
+
+  logic [20:0] sample;
+
+  assign sample = mask_q ? read_data_q[21 * mode_q +: 21] : 21'd0;
+
+  // Keep the older sample of each mode, which is the newer one of the step before
+  logic [2:0][20:0] older_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older_q <= '0;
+    end else if ((phase_q == OLDER) && data_ready) begin
+      older_q[mode_q] <= sample;
+    end else if ((phase_q == HOLD) && (count_q == 7'd1)) begin
+      older_q[mode_q] <= sample;
+    end
+  end
+
+  assign sample_valid = (phase_q == NEWER) && data_ready;
+  assign sample_mode = mode_q;
+  assign newer = sample;
+  assign older = older_q[mode_q];
+
+endmodule
