@@ -1,0 +1,308 @@
+# Arbelos-FDLM physical flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the OpenROAD flow scripts, for example /opt/orfs/flow)
+endif
+
+BUILD := build
+NUM_CORES := 8
+LANES :=
+part := $(BUILD)/fdlm_part
+top := $(BUILD)/fdlm
+
+# Run ORFS targets with a block's configuration in a work folder under the build folder
+# $(1) block, $(2) work folder
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(2) \
+	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(2)/results \
+	LOG_DIR=$(CURDIR)/$(BUILD)/$(2)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/$(2)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(2)/objects \
+	MEMORY_VIEWS=$(CURDIR)/$(BUILD)/memories \
+	PARTITION_VIEWS=$(CURDIR)/$(part)/results \
+	NUM_CORES=$(NUM_CORES)
+
+# Floorplan steps after the first, which the scan swap follows
+floorplan_steps := do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Run one of the project's OpenROAD scripts in a block's setup
+# $(1) block, $(2) script, $(3) log name
+orfs_script = $(call orfs,$(1),$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
+
+# Write a digest of files and settings, replacing the old one only when it differs
+# A stage depends on its digest, so it reruns when the content of its inputs changes, not their dates.
+define digest
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@ && echo "$@: inputs changed"; fi
+endef
+
+tools := $(shell yosys -V; openroad -version; sha256sum $(FLOW_HOME)/Makefile)
+library := $(addprefix flow/lib/,setup.tcl query.tcl pins.tcl grid.tcl scan.tcl scan_swap.tcl spares.tcl tracks.tcl \
+	route_layers.tcl rows.tcl connect.tcl)
+
+.PHONY: FORCE
+FORCE:
+
+# Memory views for the flow, with their load limits in the library's unit
+memories := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+memory_views := $(foreach memory,$(memories),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
+	$(BUILD)/memories/$(memory)_$(corner).lib))
+
+$(BUILD)/memories/%.lib: flow/lib/memory_liberty.tcl
+	@mkdir -p $(@D)
+	tclsh flow/lib/memory_liberty.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$*.lib $@
+
+# Partition synthesis, then its constraints against the netlist
+part_rtl := $(shell tclsh flow/lib/rtl_files.tcl rtl fdlm_part)
+part_sdc := constraints/fdlm_part_func.sdc constraints/fdlm_part_shift.sdc
+part_config := flow/chip.mk flow/fdlm_part/config.mk
+part_checks := CHECK_SDC_FILES="$(addprefix $(CURDIR)/,$(part_sdc))"
+part_floorplan := $(addprefix flow/fdlm_part/,outline.tcl pins.tcl macros.tcl pdn.tcl spines.tcl place.tcl)
+part_settings := CHECK_LEVEL=partition CHECK_SETTINGS="$(part_config) $(part)/outline.mk"
+
+$(part)/stamps/synth.digest: FORCE $(memory_views)
+	$(call digest,$(part_rtl) $(firstword $(part_sdc)) $(part_config) $(memory_views) flow/lib/synth.tcl \
+		flow/lib/rtl_files.tcl,LANES=$(LANES) $(tools))
+
+$(part)/stamps/synth.done: $(part)/stamps/synth.digest
+	@echo "== fdlm_part: synthesis"
+	$(call orfs,fdlm_part,fdlm_part) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(part)/stamps/synth_check.digest: FORCE
+	$(call digest,scripts/check_constraints.tcl $(part_sdc),$(tools))
+
+$(part)/stamps/synth.checked: $(part)/stamps/synth_check.digest $(part)/stamps/synth.done
+	@echo "== fdlm_part: constraints against the netlist"
+	$(call orfs_script,fdlm_part,scripts/check_constraints.tcl,1_3_check_constraints) CHECK_ODB=1_synth.odb $(part_checks)
+	touch $@
+
+# Partition outline, floorplan, macros, pins and grid
+# The digest follows the netlist, so a synthesis that gives the same netlist leaves the floorplan as it is.
+$(part)/stamps/floorplan.digest: FORCE | $(part)/stamps/synth.done
+	$(call digest,$(part)/results/1_2_yosys.v $(part)/results/1_synth.sdc $(part_config) $(part_floorplan) $(library),$(tools))
+
+$(part)/stamps/floorplan.done: $(part)/stamps/floorplan.digest
+	@echo "== fdlm_part: outline and floorplan"
+	$(call orfs_script,fdlm_part,flow/fdlm_part/outline.tcl,2_0_outline)
+	$(call orfs,fdlm_part,fdlm_part) do-2_1_floorplan
+	$(call orfs_script,fdlm_part,flow/lib/scan_swap.tcl,2_1_scan_swap)
+	$(call orfs,fdlm_part,fdlm_part) $(floorplan_steps)
+	touch $@
+
+# Partition global placement with scan chains and spares
+$(part)/stamps/global_place.digest: FORCE $(part)/stamps/floorplan.digest
+	$(call digest,$(part)/stamps/floorplan.digest,$(tools))
+
+$(part)/stamps/global_place.done: $(part)/stamps/global_place.digest | $(part)/stamps/floorplan.done
+	@echo "== fdlm_part: global placement"
+	$(call orfs,fdlm_part,fdlm_part) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Constraint and floorplan checks on the global placement
+$(part)/stamps/place_check.digest: FORCE
+	$(call digest,scripts/check_constraints.tcl scripts/check_floorplan.tcl $(part_sdc) $(part_config),$(tools))
+
+$(part)/stamps/global_place.checked: $(part)/stamps/place_check.digest $(part)/stamps/global_place.done
+	@echo "== fdlm_part: checks of the global placement"
+	$(call orfs_script,fdlm_part,scripts/check_constraints.tcl,3_3_check_constraints) CHECK_ODB=3_3_place_gp.odb $(part_checks)
+	$(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,3_3_check_floorplan) \
+		CHECK_ODB=$(CURDIR)/$(part)/results/3_3_place_gp.odb CHECK_PLACEMENT=global $(part_settings)
+	touch $@
+
+# Partition repair and detailed placement
+$(part)/stamps/place.done: $(part)/stamps/global_place.done
+	@echo "== fdlm_part: repair and detailed placement"
+	$(call orfs,fdlm_part,fdlm_part) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Floorplan check on the legal placement
+$(part)/stamps/place.checked: $(part)/stamps/place_check.digest $(part)/stamps/place.done
+	@echo "== fdlm_part: checks of the placement"
+	$(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,3_6_check_floorplan) \
+		CHECK_ODB=$(CURDIR)/$(part)/results/3_place.odb CHECK_PLACEMENT=legal $(part_settings)
+	touch $@
+
+# Partition abstract and timing views, one corner to a session, the slow one first
+$(part)/stamps/abstract.digest: FORCE $(part)/stamps/global_place.digest
+	$(call digest,$(part)/stamps/global_place.digest flow/fdlm_part/abstract.tcl,$(tools))
+
+$(part)/stamps/abstract.done: $(part)/stamps/abstract.digest $(part)/stamps/place.done
+	@echo "== fdlm_part: abstract and timing views"
+	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_slow) CORNERS=slow
+	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_fast) CORNERS=fast
+	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_typ) CORNERS=typ
+	touch $@
+
+# Partition timing at placement and its picture
+$(part)/stamps/timing.digest: FORCE $(part)/stamps/global_place.digest
+	$(call digest,$(part)/stamps/global_place.digest flow/lib/report_timing.tcl flow/lib/picture.tcl,$(tools))
+
+$(part)/stamps/timing.done: $(part)/stamps/timing.digest $(part)/stamps/place.done
+	$(call orfs_script,fdlm_part,flow/lib/report_timing.tcl,3_7_timing) CORNERS=slow
+	PICTURE_ODB=$(part)/results/3_place.odb PICTURE_PNG=$(part)/reports/fdlm_part_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/lib/picture.tcl
+	touch $@
+
+.PHONY: part-synth part-floorplan part-global-place part-place part-abstract part-timing part-checks
+part-synth: $(part)/stamps/synth.done
+part-floorplan: $(part)/stamps/floorplan.done
+part-global-place: $(part)/stamps/global_place.done
+part-place: $(part)/stamps/place.done
+part-checks: $(part)/stamps/synth.checked $(part)/stamps/global_place.checked $(part)/stamps/place.checked
+part-abstract: $(part)/stamps/abstract.done
+part-timing: $(part)/stamps/timing.done
+
+# Top synthesis against the partition's views, then its constraints against the netlist
+top_rtl := $(shell tclsh flow/lib/rtl_files.tcl rtl fdlm fdlm_part)
+top_sdc := constraints/fdlm_func.sdc constraints/fdlm_shift.sdc
+top_config := flow/chip.mk flow/fdlm/config.mk
+top_checks := CHECK_SDC_FILES="$(addprefix $(CURDIR)/,$(top_sdc))"
+top_floorplan := $(addprefix flow/fdlm/,outline.tcl pins.tcl macros.tcl pdn.tcl spines.tcl place.tcl)
+top_settings := CHECK_LEVEL=top CHECK_SETTINGS="$(top_config) $(top)/outline.mk" CHECK_INTERFACE=doc/interface.rst
+part_views := $(part)/results/fdlm_part.lef $(part)/results/fdlm_part_slow.lib $(part)/results/fdlm_part_fast.lib
+
+$(top)/stamps/synth.digest: FORCE | $(part)/stamps/abstract.done
+	$(call digest,$(top_rtl) $(firstword $(top_sdc)) $(top_config) $(part_views) flow/lib/synth.tcl \
+		flow/lib/rtl_files.tcl,$(tools))
+
+$(top)/stamps/synth.done: $(top)/stamps/synth.digest
+	@echo "== fdlm: synthesis"
+	$(call orfs,fdlm,fdlm) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(top)/stamps/synth_check.digest: FORCE
+	$(call digest,scripts/check_constraints.tcl $(top_sdc),$(tools))
+
+$(top)/stamps/synth.checked: $(top)/stamps/synth_check.digest $(top)/stamps/synth.done
+	@echo "== fdlm: constraints against the netlist"
+	$(call orfs_script,fdlm,scripts/check_constraints.tcl,1_3_check_constraints) CHECK_ODB=1_synth.odb $(top_checks)
+	touch $@
+
+# Top outline, floorplan, partitions, pins and grid
+$(top)/stamps/floorplan.digest: FORCE | $(top)/stamps/synth.done
+	$(call digest,$(top)/results/1_2_yosys.v $(top)/results/1_synth.sdc $(top_config) $(top_floorplan) $(library),$(tools))
+
+$(top)/stamps/floorplan.done: $(top)/stamps/floorplan.digest
+	@echo "== fdlm: outline and floorplan"
+	$(call orfs_script,fdlm,flow/fdlm/outline.tcl,2_0_outline)
+	$(call orfs,fdlm,fdlm) do-2_1_floorplan
+	$(call orfs_script,fdlm,flow/lib/scan_swap.tcl,2_1_scan_swap)
+	$(call orfs,fdlm,fdlm) $(floorplan_steps)
+	touch $@
+
+# Top placement
+$(top)/stamps/place.digest: FORCE $(top)/stamps/floorplan.digest
+	$(call digest,$(top)/stamps/floorplan.digest,$(tools))
+
+$(top)/stamps/place.done: $(top)/stamps/place.digest | $(top)/stamps/floorplan.done
+	@echo "== fdlm: placement"
+	$(call orfs,fdlm,fdlm) do-place
+	touch $@
+
+# Constraint and floorplan checks on the placement
+$(top)/stamps/place_check.digest: FORCE
+	$(call digest,scripts/check_constraints.tcl scripts/check_floorplan.tcl $(top_sdc) $(top_config) doc/interface.rst,$(tools))
+
+$(top)/stamps/place.checked: $(top)/stamps/place_check.digest $(top)/stamps/place.done
+	@echo "== fdlm: checks of the placement"
+	$(call orfs_script,fdlm,scripts/check_constraints.tcl,3_6_check_constraints) CHECK_ODB=3_place.odb $(top_checks)
+	$(call orfs_script,fdlm,scripts/check_floorplan.tcl,3_6_check_floorplan) \
+		CHECK_ODB=$(CURDIR)/$(top)/results/3_place.odb CHECK_PLACEMENT=legal $(top_settings)
+	touch $@
+
+# Top timing at placement and its picture
+$(top)/stamps/timing.digest: FORCE $(top)/stamps/place.digest
+	$(call digest,$(top)/stamps/place.digest flow/lib/report_timing.tcl flow/lib/picture.tcl,$(tools))
+
+$(top)/stamps/timing.done: $(top)/stamps/timing.digest $(top)/stamps/place.done
+	$(call orfs_script,fdlm,flow/lib/report_timing.tcl,3_7_timing) CORNERS=slow
+	PICTURE_ODB=$(top)/results/3_place.odb PICTURE_PNG=$(top)/reports/fdlm_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/lib/picture.tcl
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-timing top-checks
+top-synth: $(top)/stamps/synth.done
+top-floorplan: $(top)/stamps/floorplan.done
+top-place: $(top)/stamps/place.done
+top-timing: $(top)/stamps/timing.done
+top-checks: $(top)/stamps/synth.checked $(top)/stamps/place.checked
+
+# Both levels placed, checked, timed and drawn
+.PHONY: place
+place: part-checks part-timing top-checks top-timing
+
+# Continuous integration: the partition through global placement, then sign-off's early checks on it
+.PHONY: ci-flow
+ci-flow: $(part)/stamps/synth.checked $(part)/stamps/global_place.checked
+	signoff run signoff/fdlm_part.toml -j $(NUM_CORES) --early $(part)/results/3_3_place_gp.odb \
+		--out $(BUILD)/signoff/fdlm_part.early.ci
+
+# Cell counts of the partition at three lane counts, synthesized apart from the main build
+lane_counts := 3 4 5
+
+define lanes_rule
+$(BUILD)/lanes/$(1)/stamps/synth.digest: FORCE $(memory_views)
+	$$(call digest,$(part_rtl) $(firstword $(part_sdc)) $(part_config) $(memory_views) flow/lib/synth.tcl,LANES=$(1) $(tools))
+
+$(BUILD)/lanes/$(1)/stamps/synth.done: $(BUILD)/lanes/$(1)/stamps/synth.digest
+	@echo "== fdlm_part: synthesis at LANES = $(1)"
+	$$(call orfs,fdlm_part,lanes/$(1)) LANES=$(1) do-yosys-canonicalize do-yosys
+	touch $$@
+endef
+$(foreach count,$(lane_counts),$(eval $(call lanes_rule,$(count))))
+
+.PHONY: lanes
+lanes: $(foreach count,$(lane_counts),$(BUILD)/lanes/$(count)/stamps/synth.done)
+	tclsh flow/lib/count_cells.tcl 16500 $(foreach count,$(lane_counts),$(count) $(BUILD)/lanes/$(count)/reports/synth_stat.txt) \
+		| tee $(BUILD)/lanes/counts.txt
+
+# Bad inputs that the checks must reject, each seen to fail
+floorplan_mutations := $(sort $(wildcard tests/cases/floorplan_*.tcl))
+floorplan_settings := $(sort $(wildcard tests/cases/floorplan_*.mk))
+floorplan_constraints := $(sort $(wildcard tests/cases/floorplan_*.sdc))
+
+.PHONY: floorplan-cases
+floorplan-cases: $(part)/stamps/place.done
+	@mkdir -p $(part)/cases
+	@for mutation in $(floorplan_mutations); do \
+		name=$$(basename $$mutation .tcl); \
+		echo "== $$name"; \
+		MUTATION=$$mutation MUTATION_IN=$(part)/results/3_place.odb MUTATION_OUT=$(part)/cases/$$name.odb \
+			openroad -no_init -exit scripts/floorplan_case.tcl > $(part)/cases/$$name.log 2>&1; \
+		if $(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,case_$$name) \
+			CHECK_ODB=$(CURDIR)/$(part)/cases/$$name.odb CHECK_PLACEMENT=legal $(part_settings) \
+			>> $(part)/cases/$$name.log 2>&1; then \
+			echo "$$name: the check passed a bad input"; exit 1; fi; \
+		grep "^FAIL" $(part)/cases/$$name.log; \
+	done
+	@for settings in $(floorplan_settings); do \
+		name=$$(basename $$settings .mk); \
+		echo "== $$name"; \
+		if $(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,case_$$name) \
+			CHECK_ODB=$(CURDIR)/$(part)/results/3_place.odb CHECK_PLACEMENT=legal CHECK_LEVEL=partition \
+			CHECK_SETTINGS="$(part_config) $(part)/outline.mk $$settings" > $(part)/cases/$$name.log 2>&1; then \
+			echo "$$name: the check passed a bad input"; exit 1; fi; \
+		grep "^FAIL" $(part)/cases/$$name.log; \
+	done
+	@for sdc in $(floorplan_constraints); do \
+		name=$$(basename $$sdc .sdc); \
+		echo "== $$name"; \
+		if $(call orfs_script,fdlm_part,scripts/check_constraints.tcl,case_$$name) \
+			CHECK_ODB=3_place.odb CHECK_SDC_FILES=$(CURDIR)/$$sdc > $(part)/cases/$$name.log 2>&1; then \
+			echo "$$name: the check passed a bad input"; exit 1; fi; \
+		grep "^FAIL" $(part)/cases/$$name.log; \
+	done
+	@echo "floorplan-cases: every bad input was rejected"
+
+.PHONY: clean
+clean:
+	rm -rf $(part) $(top) $(BUILD)/lanes $(BUILD)/memories

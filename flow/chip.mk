@@ -1,0 +1,15 @@
+# Chip-level figures shared by both levels
+
+# Die outline
+export DIE_ASPECT = 2.2
+export DIE_MARGIN = 15
+export PARTITION_CHANNEL = 30
+export TOP_STRIP = 170
+
+# Starting utilization of a partition, standard cells after synthesis and macros over the core
+export START_UTILIZATION = 0.53
+
+# Supply spines on the die's horizontal centre line
+export SPINE_WIDTH = 10
+export SPINE_SPACING = 5
+export SUPPLY_TAPS_PER_RAIL = 6

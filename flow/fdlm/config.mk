@@ -1,0 +1,64 @@
+# Block top
+
+FDLM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_FLOW := $(FDLM_ROOT)/flow/fdlm
+include $(FDLM_ROOT)/flow/chip.mk
+
+export DESIGN_NAME = fdlm
+export PLATFORM = ihp-sg13g2
+
+# Setup
+export PLATFORM_TCL = $(FDLM_ROOT)/flow/lib/setup.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export SKIP_REPORT_METRICS = 1
+
+# Sources and constraints, with the partition as a hardened block
+export VERILOG_FILES := $(shell tclsh $(FDLM_ROOT)/flow/lib/rtl_files.tcl $(FDLM_ROOT)/rtl fdlm fdlm_part)
+ifeq ($(VERILOG_FILES),)
+$(error no RTL found for fdlm)
+endif
+export SDC_FILE = $(FDLM_ROOT)/constraints/fdlm_func.sdc
+
+# Partition views
+KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+PARTITION_VIEWS ?= $(WORK_HOME)/../fdlm_part/results
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/fdlm_part.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/fdlm_part_slow.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/fdlm_part_fast.lib
+export TYP_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PARTITION_VIEWS)/fdlm_part_typ.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FDLM_ROOT)/flow/lib/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export CLOCK_GATE_MIN_REGISTERS = 4
+export SYNTH_KEEP_MODULES = fdlm_rst_sync
+
+# Floorplan
+-include $(WORK_HOME)/outline.mk
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FDLM_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL = $(FDLM_ROOT)/flow/lib/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FOOTPRINT_TCL = $(BLOCK_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/macros.tcl
+export MACRO_HALO = 15
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export TAPCELL_TCL = $(FDLM_ROOT)/flow/lib/rows.tcl
+export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_FLOW)/spines.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
+export SCAN_EXCLUDE = u_rst_sync_* u_rst_dist_* *u_sync_*
+export SPARE_PITCH = 200
+export SPARE_SHARE = 0.01

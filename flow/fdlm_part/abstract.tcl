@@ -1,0 +1,42 @@
+# Partition abstract and timing view
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+    utl::error FLW 995 "write one corner's view per session, not $corner"
+}
+
+# Read the functional constraints without their driving cells
+# write_timing_model counts an input's driving cell into every arc from it, which the top would count again.
+set source [open $::env(SDC_FILE)]
+set text [string map [list "\\\n" " "] [read $source]]
+close $source
+set filtered [open $::env(OBJECTS_DIR)/abstract.sdc w]
+set dropped 0
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        incr dropped
+        continue
+    }
+    puts $filtered $line
+}
+close $filtered
+if {$dropped == 0} {
+    utl::error FLW 996 "no set_driving_cell found to leave out of [file tail $::env(SDC_FILE)]"
+}
+read_sdc $::env(OBJECTS_DIR)/abstract.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the view of this corner, with no source latency in its arcs
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name fdlm_part_$corner $::env(RESULTS_DIR)/fdlm_part_$corner.lib
+puts "Abstract: fdlm_part_$corner.lib written from the placed database"
+
+# Write the abstract once, with the slow view
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/fdlm_part.lef
+    puts "Abstract: fdlm_part.lef written from the placed database"
+}

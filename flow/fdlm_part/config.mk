@@ -1,0 +1,73 @@
+# Line-end partition
+
+FDLM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_FLOW := $(FDLM_ROOT)/flow/fdlm_part
+include $(FDLM_ROOT)/flow/chip.mk
+
+export DESIGN_NAME = fdlm_part
+export PLATFORM = ihp-sg13g2
+
+# Setup
+export PLATFORM_TCL = $(FDLM_ROOT)/flow/lib/setup.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export SKIP_REPORT_METRICS = 1
+
+# Sources and constraints
+export VERILOG_FILES := $(shell tclsh $(FDLM_ROOT)/flow/lib/rtl_files.tcl $(FDLM_ROOT)/rtl fdlm_part)
+ifeq ($(VERILOG_FILES),)
+$(error no RTL found for fdlm_part)
+endif
+export SDC_FILE = $(FDLM_ROOT)/constraints/fdlm_part_func.sdc
+ifneq ($(LANES),)
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+endif
+
+# Memories, with the flow's copies of their Liberty
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORY_VIEWS ?= $(WORK_HOME)/../memories
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(MEMORY_VIEWS)/$(sram)_slow_1p08V_125C.lib)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,$(SRAMS),$(MEMORY_VIEWS)/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,$(SRAMS),$(MEMORY_VIEWS)/$(sram)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FDLM_ROOT)/flow/lib/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export CLOCK_GATE_MIN_REGISTERS = 4
+
+# Floorplan
+export CORE_MARGIN_X = 4.8
+export CORE_MARGIN_Y = 7.56
+export CORRIDOR_MIN = 20
+-include $(WORK_HOME)/outline.mk
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FDLM_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL = $(FDLM_ROOT)/flow/lib/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FOOTPRINT_TCL = $(BLOCK_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/macros.tcl
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export TAPCELL_TCL = $(FDLM_ROOT)/flow/lib/rows.tcl
+export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_FLOW)/spines.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
+export SCAN_CHAINS = 4
+export SCAN_EXCLUDE =
+export SPARE_PITCH = 200
+export SPARE_SHARE = 0.01

@@ -1,0 +1,175 @@
+# Supply grid
+
+# Join every supply pin, the memories' included, to VDD or VSS
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Build the VDD and VSS spines on TopMetal1 along a horizontal line, from x_min to x_max
+# Both spines and the vertical straps of both rails are on TopMetal1, so each spine is cut where a strap of
+# the other rail crosses it and is joined under that strap by a Metal5 bridge with via arrays at both ends.
+# The Metal5 straps of the grid keep clear of the spine band. The strap's own via stacks down to the cell rails
+# pass through the bridge's layer, so the bridge is split into strips that leave room around each stack.
+# With pins set, every spine segment is also a pin of its net.
+proc build_spines {x_min x_max centre width spacing pins} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set top_layer [$tech findLayer TopMetal1]
+    set bridge_layer [$tech findLayer Metal5]
+    set offset [expr {($width + $spacing) / 2.0}]
+    set gap 2.0
+    set landing 4.0
+
+    foreach {net_name other_name side} {VDD VSS 1 VSS VDD -1} {
+        set net [$block findNet $net_name]
+        set other [$block findNet $other_name]
+        set y_low [to_dbu [expr {$centre + $side * $offset - $width / 2.0}]]
+        set y_high [to_dbu [expr {$centre + $side * $offset + $width / 2.0}]]
+
+        # Find the other rail's straps that cross this spine
+        set crossings {}
+        foreach swire [$other getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $top_layer || [$box getDY] <= [$box getDX]} {
+                    continue
+                }
+                if {[$box yMin] < $y_high && [$box yMax] > $y_low
+                    && [$box xMax] > [to_dbu $x_min] && [$box xMin] < [to_dbu $x_max]} {
+                    lappend crossings [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+        set crossings [lsort -integer -index 0 -unique $crossings]
+
+        # Draw the spine segments between crossings
+        set swire [odb::dbSWire_create $net ROUTED]
+        set bterm [supply_bterm $net $pins]
+        set start [to_dbu $x_min]
+        foreach crossing $crossings {
+            lassign $crossing strap_low strap_high
+            set cut_low [expr {$strap_low - [to_dbu $gap]}]
+            set cut_high [expr {$strap_high + [to_dbu $gap]}]
+            spine_segment $swire $bterm $top_layer $start $y_low $cut_low $y_high
+
+            # Bridge the cut on Metal5 in strips between the other rail's via stacks
+            set bridge_low [expr {$cut_low - [to_dbu $landing]}]
+            set bridge_high [expr {$cut_high + [to_dbu $landing]}]
+            foreach strip [bridge_strips $other $bridge_low $y_low $bridge_high $y_high] {
+                lassign $strip strip_low strip_high
+                odb::dbSBox_create $swire $bridge_layer $bridge_low $strip_low $bridge_high $strip_high STRIPE
+                via_array $swire $bridge_low $strip_low $cut_low $strip_high
+                via_array $swire $cut_high $strip_low $bridge_high $strip_high
+            }
+            set start $cut_high
+        }
+        spine_segment $swire $bterm $top_layer $start $y_low [to_dbu $x_max] $y_high
+        puts [format "Spines: %s on TopMetal1 at y = %.2f um, %d bridges on Metal5" \
+            $net_name [to_um [expr {($y_low + $y_high) / 2}]] [llength $crossings]]
+    }
+}
+
+# Return the supply port of a net, created if missing, or nothing without pins
+proc supply_bterm {net pins} {
+    if {!$pins} {
+        return {}
+    }
+    set bterm [[ord::get_db_block] findBTerm [$net getName]]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net [$net getName]]
+        $bterm setSigType [$net getSigType]
+        $bterm setIoType INOUT
+        $bterm setSpecial
+    }
+    return $bterm
+}
+
+# Draw one spine segment, as a pin too when the spine has a port
+proc spine_segment {swire bterm layer x_low y_low x_high y_high} {
+    if {$x_high <= $x_low} {
+        return
+    }
+    odb::dbSBox_create $swire $layer $x_low $y_low $x_high $y_high STRIPE
+    if {$bterm ne ""} {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x_low $y_low $x_high $y_high
+        $bpin setPlacementStatus FIRM
+    }
+}
+
+# Fill a rectangle with a TopVia1 array between Metal5 and TopMetal1
+proc via_array {swire x_low y_low x_high y_high} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set cut [to_dbu 0.42]
+    set cut_spacing [to_dbu 0.42]
+    set bottom_enclosure [to_dbu 0.1]
+    set top_enclosure [to_dbu 0.61]
+    set enclosure [expr {max($bottom_enclosure, $top_enclosure)}]
+    set columns [expr {($x_high - $x_low - 2 * $enclosure + $cut_spacing) / ($cut + $cut_spacing)}]
+    set rows [expr {($y_high - $y_low - 2 * $enclosure + $cut_spacing) / ($cut + $cut_spacing)}]
+    set name [format "spine_via_%dx%d" $columns $rows]
+
+    # Share one via definition for every array of the same size
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+        set params [odb::dbViaParams]
+        $params setBottomLayer [$tech findLayer Metal5]
+        $params setCutLayer [$tech findLayer TopVia1]
+        $params setTopLayer [$tech findLayer TopMetal1]
+        $params setXCutSize $cut
+        $params setYCutSize $cut
+        $params setXCutSpacing $cut_spacing
+        $params setYCutSpacing $cut_spacing
+        $params setXBottomEnclosure $bottom_enclosure
+        $params setYBottomEnclosure $bottom_enclosure
+        $params setXTopEnclosure $top_enclosure
+        $params setYTopEnclosure $top_enclosure
+        $params setNumCutCols $columns
+        $params setNumCutRows $rows
+        set via [odb::dbVia_create $block $name]
+        $via setViaParams $params
+    }
+    odb::dbSBox_create $swire $via [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}] STRIPE
+}
+
+# Return the horizontal strips of a rectangle that keep Metal5 spacing from a net's vias inside it
+# A strip too low for a via array is dropped.
+proc bridge_strips {net x_low y_low x_high y_high} {
+    set clearance [to_dbu 0.6]
+    set blocked {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [$box xMin] < $x_high && [$box xMax] > $x_low
+                && [$box yMin] < $y_high && [$box yMax] > $y_low} {
+                lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+            }
+        }
+    }
+    set strips {}
+    set bottom $y_low
+    foreach interval [lsort -integer -index 0 $blocked] {
+        lassign $interval block_low block_high
+        if {$block_low > $bottom} {
+            lappend strips [list $bottom $block_low]
+        }
+        set bottom [expr {max($bottom, $block_high)}]
+    }
+    if {$bottom < $y_high} {
+        lappend strips [list $bottom $y_high]
+    }
+    set usable {}
+    foreach strip $strips {
+        if {[lindex $strip 1] - [lindex $strip 0] >= [to_dbu 1.7]} {
+            lappend usable $strip
+        }
+    }
+    if {[llength $usable] == 0} {
+        utl::error FLW 940 "no room for a Metal5 bridge between [$net getName] vias at x = [to_um $x_low] um"
+    }
+    return $usable
+}

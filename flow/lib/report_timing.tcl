@@ -1,0 +1,74 @@
+# Timing at placement
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+set corner $::env(CORNERS)
+set report $::env(REPORTS_DIR)/timing_place_$corner.txt
+
+# Summarize setup and hold at this corner
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set summary [format "Timing: %s at placement, %s corner, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+    $::env(DESIGN_NAME) $corner [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+puts $summary
+
+# List the worst endpoints with their start and the number of cells between them
+set channel [open $report w]
+puts $channel $summary
+puts $channel ""
+puts $channel [format "%-9s %-6s %-60s %s" slack cells startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    set path [$path_end path]
+    set cells 0
+    foreach pin [$path pins] {
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_register_clock]} {
+            incr cells
+        }
+    }
+    puts $channel [format "%-9.3f %-6d %-60s %s" [sta::time_sta_ui [$path_end slack]] $cells \
+        [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
+}
+puts $channel ""
+
+# Group the failing endpoints by register, bit indices aside, with their worst slack and deepest path
+# Only the worst path to each endpoint is counted.
+set groups [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set path [$path_end path]
+    set register [regsub -all {\[[0-9]+\]} [get_full_name [$path pin]] {}]
+    set register [regsub {/[A-Z_]+$} $register {}]
+    set start [regsub -all {\[[0-9]+\]} [regsub {/[A-Z_]+$} [get_full_name [[$path start_path] pin]] {}] {}]
+    set cells 0
+    foreach pin [$path pins] {
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_register_clock]} {
+            incr cells
+        }
+    }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {![dict exists $groups $register]} {
+        dict set groups $register [list 0 $slack 0 $start]
+    }
+    lassign [dict get $groups $register] count worst deepest worst_start
+    if {$slack <= $worst} {
+        set worst $slack
+        set worst_start $start
+    }
+    dict set groups $register [list [incr count] $worst [expr {max($deepest, $cells)}] $worst_start]
+}
+puts $channel [format "%-9s %-9s %-6s %-50s %s" endpoints slack cells endpoint "worst startpoint"]
+foreach register [lsort -command {apply {{a b} {
+    expr {[lindex [dict get $::timing_groups $a] 1] < [lindex [dict get $::timing_groups $b] 1] ? -1 : 1}
+}}} [dict keys [set ::timing_groups $groups]]] {
+    lassign [dict get $groups $register] count worst deepest start
+    puts $channel [format "%-9d %-9.3f %-6d %-50s %s" $count $worst $deepest $register $start]
+}
+puts $channel ""
+close $channel
+
+# Append the full reports of the ten worst paths
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+puts "Timing: paths in $report"

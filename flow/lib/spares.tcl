@@ -1,0 +1,102 @@
+# Spare cells
+
+# Place one spare group at the centre of every tile of a grid over the rows, with every input tied low
+# A tile of at most pitch x pitch keeps every point within 150 um of a group at a pitch of 200 um. Each group
+# repeats a set of four cells and a tie cell, whose eight loads are the kit's fanout limit, until the spares make
+# up the share of the instances. The flop stays free of dont_touch, which would stop the clock tree builder.
+proc place_spare_groups {pitch share} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set core [rows_box]
+    set columns [expr {int(ceil([to_um [$core dx]] / $pitch))}]
+    set rows [expr {int(ceil([to_um [$core dy]] / $pitch))}]
+    set tile_x [expr {[$core dx] / $columns}]
+    set tile_y [expr {[$core dy] / $rows}]
+    set kinds {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_dfrbp_1}
+    set sets [expr {max(1, round($share * [llength [$block getInsts]] / ($columns * $rows * ([llength $kinds] + 1.0))))}]
+
+    set spares {}
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set x [expr {[$core xMin] + round(($column + 0.5) * $tile_x)}]
+            set y [expr {[$core yMin] + round(($row + 0.5) * $tile_y)}]
+            lassign [nearest_row_point $x $y] x y
+            set prefix "spare_${column}_${row}"
+
+            # Create each set with its tie cell, side by side
+            for {set index 0} {$index < $sets} {incr index} {
+                set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${prefix}_${index}_tie"]
+                set low [odb::dbNet_create $block "${prefix}_${index}_low"]
+                [$tie findITerm L_LO] connect $low
+                lappend spares $tie
+                set cells [list $tie]
+                foreach master_name $kinds {
+                    set inst [odb::dbInst_create $block [$db findMaster $master_name] \
+                        "${prefix}_${index}_[string range $master_name 7 end]"]
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                            $iterm connect $low
+                        }
+                    }
+                    lappend spares $inst
+                    lappend cells $inst
+                }
+                foreach inst $cells {
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus PLACED
+                    set x [expr {$x + [[$inst getMaster] getWidth]}]
+                }
+            }
+        }
+    }
+
+    # Join the spares to the supplies, then keep the repair steps from removing or resizing them, flops aside
+    # A dont_touch cell takes no new connection, which is why the supplies come first.
+    connect_supplies
+    foreach inst $spares {
+        if {![string match *dfrbp* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+    puts "Spares: [llength $spares] cells in [expr {$columns * $rows}] groups on a $columns x $rows grid, tiles of\
+        [format %.1f [to_um $tile_x]] x [format %.1f [to_um $tile_y]] um"
+    return $spares
+}
+
+# Return the point on a row nearest to a point
+proc nearest_row_point {x y} {
+    set best {}
+    set best_distance {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box dx] < [to_dbu 40]} {
+            continue
+        }
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - [to_dbu 40])}]
+        set row_y [$box yMin]
+        set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best [list $row_x $row_y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Return the box around every row
+proc rows_box {} {
+    set rows [[ord::get_db_block] getRows]
+    set box [[lindex $rows 0] getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach row $rows {
+        set box [$row getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    return [odb::new_Rect $x0 $y0 $x1 $y1]
+}

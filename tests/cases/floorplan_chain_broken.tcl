@@ -1,0 +1,8 @@
+# Bad floorplan: the scan data input of one register in the middle of a chain left open
+
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [incr count] == 200} {
+        [$inst findITerm SCD] disconnect
+    }
+}

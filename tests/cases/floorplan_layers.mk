@@ -1,0 +1,3 @@
+# Bad settings: partition signals allowed up to TopMetal1
+
+export MAX_ROUTING_LAYER = TopMetal1
