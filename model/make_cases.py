@@ -32,6 +32,10 @@ MARK = 0x40
 END = 0xFF
 
 STEP_CYCLES = 270
+
+# Lane count of the partition as built, which sets the full capacity of each end
+DEFAULT_LANES = 3
+LANES = DEFAULT_LANES
 PSTATUS_LANES = 0xF
 
 
@@ -46,9 +50,9 @@ def partners(*ends):
 class Scenario:
     """A command file and the model that computes its expected values."""
 
-    def __init__(self, name, lanes=4):
+    def __init__(self, name, lanes=None):
         self.name = name
-        self.model = Fdlm(lanes)
+        self.model = Fdlm(LANES if lanes is None else lanes)
         self.lines = [HEADER]
         self.steps = 0
         self.beats = 0
@@ -215,8 +219,8 @@ def fast_steps(scenario, count, ends=(0, 1, 2, 3)):
 def workload():
     case = Scenario("workload")
     standard_signals(case)
-    line_a = line_end(tau=(3.375, 11.5, 29.125), seed=1)
-    line_b = line_end(tau=(5.0625, 20.75, 255.5), seed=2)
+    line_a = line_end(lanes=case.model.lanes, tau=(3.375, 11.5, 29.125), seed=1)
+    line_b = line_end(lanes=case.model.lanes, tau=(5.0625, 20.75, 255.5), seed=2)
     setup_lines(case, {0: line_a, 1: line_a, 2: line_b, 3: line_b})
 
     case.comment("paced workload at one step per 270 cycles")
@@ -512,7 +516,7 @@ def random_case():
 
     tau_a = [random_tau() for _ in range(3)]
     tau_b = [random_tau() for _ in range(3)]
-    sets = {0: random_set(rng, 4 * LANE_DEPTH, tau_a),
+    sets = {0: random_set(rng, case.model.lanes * LANE_DEPTH, tau_a),
             1: random_set(rng, rng.randrange(10, 100), tau_a),
             2: random_set(rng, rng.randrange(10, 100), tau_b),
             3: random_set(rng, rng.randrange(10, 100), tau_b)}
@@ -603,6 +607,13 @@ def build_all():
 
 
 def main(arguments):
+    global LANES
+    arguments = list(arguments)
+    LANES = DEFAULT_LANES
+    if "--lanes" in arguments:
+        index = arguments.index("--lanes")
+        LANES = int(arguments[index + 1])
+        del arguments[index:index + 2]
     folder = arguments[0] if arguments else CASES
     os.makedirs(folder, exist_ok=True)
     for scenario in SCENARIOS:

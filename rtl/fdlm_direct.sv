@@ -14,6 +14,9 @@ module fdlm_direct (
   input  logic [20:0]       newer,
   input  logic [20:0]       older,
   input  logic              shift,
+  input  logic [6:0]        constant_index,
+  output logic              constant_free,
+  output logic [15:0]       constant_value,
   output logic [11:0][23:0] lane_inputs,
   output logic [2:0]        vm_ready,
   output logic [2:0]        im_ready,
@@ -57,6 +60,24 @@ module fdlm_direct (
     end
   end
 
+  // Read a constant back through the operand selection while the schedule is idle
+  // Every constant is the first operand of one multiply-accumulator in one cycle of the schedule, so a register read
+  // selects that cycle and takes the selection's output instead of a 75-way multiplexer of its own.
+  logic [4:0]       operand_cycle;
+  logic [1:0]       read_mac_q;
+  logic [4:0]       read_cycle_q;
+  logic [3:0][15:0] a_next;
+  logic             interpolate_first;
+  logic             interpolate_second_q;
+
+  always_ff @(posedge core_clk) begin
+    {read_mac_q, read_cycle_q} <= constant_place(constant_index);
+  end
+
+  assign operand_cycle = (cycle == 5'd0) ? read_cycle_q : cycle;
+  assign constant_free = (cycle == 5'd0) && !interpolate_first && !interpolate_second_q;
+  assign constant_value = a_next[read_mac_q];
+
   // Carried terms and results of the beat
   logic [2:0][23:0] htv_q;
   logic [2:0][23:0] hyc_q;
@@ -82,7 +103,6 @@ module fdlm_direct (
   end
 
   // Operands and products of the four multiply-accumulators
-  logic [3:0][15:0] a_next;
   logic [3:0][23:0] b_next;
   logic [3:0]       select;
   logic [3:0][15:0] a_q;
@@ -129,98 +149,65 @@ module fdlm_direct (
     assign dq[k] = saturate_24(27'(signed'(groups[6 + k])) - 27'(signed'(hm_next_q[k])));
   end
 
+  // Share one selection of the second operand, which is the same for the three from the third cycle on
+  logic [23:0] b_shared;
+
+  always_comb begin
+    b_shared = vp[0];
+    unique case (cycle)
+      5'd3: b_shared = vp[0];
+      5'd4: b_shared = vp[1];
+      5'd5: b_shared = vp[2];
+      5'd6: b_shared = dq[0];
+      5'd7: b_shared = dq[1];
+      5'd8: b_shared = dq[2];
+      5'd9: b_shared = groups[0];
+      5'd10: b_shared = groups[1];
+      5'd11: b_shared = groups[2];
+      5'd12: b_shared = vm_q[0];
+      5'd13: b_shared = vm_q[1];
+      5'd14: b_shared = vm_q[2];
+      5'd15: b_shared = im_q[0];
+      5'd16: b_shared = im_q[1];
+      5'd17: b_shared = im_q[2];
+      5'd18: b_shared = vp[0];
+      5'd19: b_shared = vp[1];
+      5'd20: b_shared = vp[2];
+      default: begin
+      end
+    endcase
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_phase_select
     logic [15:0] a_value;
-    logic [23:0] b_value;
 
     assign select[k] = (cycle >= 5'd1) && (cycle <= 5'd20);
     assign a_next[k] = a_value;
-    assign b_next[k] = b_value;
+    assign b_next[k] = (cycle == 5'd1) ? wu_next[k] : (cycle == 5'd2) ? wu_now[k] : b_shared;
 
     always_comb begin
       a_value = constants[DH + k];
-      b_value = wu_next[k];
-      unique case (cycle)
-        5'd1: begin
-          a_value = constants[DH + k];
-          b_value = wu_next[k];
-        end
-        5'd2: begin
-          a_value = constants[EH + k];
-          b_value = wu_now[k];
-        end
-        5'd3: begin
-          a_value = constants[FOLD_F + 3 * k];
-          b_value = vp[0];
-        end
-        5'd4: begin
-          a_value = constants[FOLD_F + 3 * k + 1];
-          b_value = vp[1];
-        end
-        5'd5: begin
-          a_value = constants[FOLD_F + 3 * k + 2];
-          b_value = vp[2];
-        end
-        5'd6: begin
-          a_value = constants[DTI + 3 * k];
-          b_value = dq[0];
-        end
-        5'd7: begin
-          a_value = constants[DTI + 3 * k + 1];
-          b_value = dq[1];
-        end
-        5'd8: begin
-          a_value = constants[DTI + 3 * k + 2];
-          b_value = dq[2];
-        end
-        5'd9: begin
-          a_value = constants[FOLD_K + 3 * k];
-          b_value = groups[0];
-        end
-        5'd10: begin
-          a_value = constants[FOLD_K + 3 * k + 1];
-          b_value = groups[1];
-        end
-        5'd11: begin
-          a_value = constants[FOLD_K + 3 * k + 2];
-          b_value = groups[2];
-        end
-        5'd12: begin
-          a_value = constants[FOLD_GM + 3 * k];
-          b_value = vm_q[0];
-        end
-        5'd13: begin
-          a_value = constants[FOLD_GM + 3 * k + 1];
-          b_value = vm_q[1];
-        end
-        5'd14: begin
-          a_value = constants[FOLD_GM + 3 * k + 2];
-          b_value = vm_q[2];
-        end
-        5'd15: begin
-          a_value = constants[ETI + 3 * k];
-          b_value = im_q[0];
-        end
-        5'd16: begin
-          a_value = constants[ETI + 3 * k + 1];
-          b_value = im_q[1];
-        end
-        5'd17: begin
-          a_value = constants[ETI + 3 * k + 2];
-          b_value = im_q[2];
-        end
-        5'd18: begin
-          a_value = constants[ETV + 3 * k];
-          b_value = vp[0];
-        end
-        5'd19: begin
-          a_value = constants[ETV + 3 * k + 1];
-          b_value = vp[1];
-        end
-        5'd20: begin
-          a_value = constants[ETV + 3 * k + 2];
-          b_value = vp[2];
-        end
+      unique case (operand_cycle)
+        5'd1: a_value = constants[DH + k];
+        5'd2: a_value = constants[EH + k];
+        5'd3: a_value = constants[FOLD_F + 3 * k];
+        5'd4: a_value = constants[FOLD_F + 3 * k + 1];
+        5'd5: a_value = constants[FOLD_F + 3 * k + 2];
+        5'd6: a_value = constants[DTI + 3 * k];
+        5'd7: a_value = constants[DTI + 3 * k + 1];
+        5'd8: a_value = constants[DTI + 3 * k + 2];
+        5'd9: a_value = constants[FOLD_K + 3 * k];
+        5'd10: a_value = constants[FOLD_K + 3 * k + 1];
+        5'd11: a_value = constants[FOLD_K + 3 * k + 2];
+        5'd12: a_value = constants[FOLD_GM + 3 * k];
+        5'd13: a_value = constants[FOLD_GM + 3 * k + 1];
+        5'd14: a_value = constants[FOLD_GM + 3 * k + 2];
+        5'd15: a_value = constants[ETI + 3 * k];
+        5'd16: a_value = constants[ETI + 3 * k + 1];
+        5'd17: a_value = constants[ETI + 3 * k + 2];
+        5'd18: a_value = constants[ETV + 3 * k];
+        5'd19: a_value = constants[ETV + 3 * k + 1];
+        5'd20: a_value = constants[ETV + 3 * k + 2];
         default: begin
         end
       endcase
@@ -228,8 +215,6 @@ module fdlm_direct (
   end
 
   // Multiply-accumulator 3 forms vm, am and hyc', and later interpolates the waves
-  logic       interpolate_first;
-  logic       interpolate_second_q;
   logic       interpolate_load_q;
   logic       interpolate_add_q;
   logic       interpolate_round_q;
@@ -259,67 +244,41 @@ module fdlm_direct (
       a_value = {15'd0, fraction[0]};
       b_value = 24'(signed'(gap));
     end else begin
+      unique case (operand_cycle)
+        5'd1: a_value = constants[DTV];
+        5'd2: a_value = constants[DTV + 1];
+        5'd3: a_value = constants[DTV + 2];
+        5'd4: a_value = constants[DTV + 3];
+        5'd5: a_value = constants[DTV + 4];
+        5'd6: a_value = constants[DTV + 5];
+        5'd7: a_value = constants[DTV + 6];
+        5'd8: a_value = constants[DTV + 7];
+        5'd9: a_value = constants[DTV + 8];
+        5'd10: a_value = constants[DYC];
+        5'd11: a_value = constants[DYC + 1];
+        5'd12: a_value = constants[EYC];
+        5'd13: a_value = constants[DYC + 2];
+        5'd14: a_value = constants[EYC + 1];
+        5'd15: a_value = constants[EYC + 2];
+        default: begin
+        end
+      endcase
       unique case (cycle)
-        5'd1: begin
-          a_value = constants[DTV];
-          b_value = vp[0];
-        end
-        5'd2: begin
-          a_value = constants[DTV + 1];
-          b_value = vp[1];
-        end
-        5'd3: begin
-          a_value = constants[DTV + 2];
-          b_value = vp[2];
-        end
-        5'd4: begin
-          a_value = constants[DTV + 3];
-          b_value = vp[0];
-        end
-        5'd5: begin
-          a_value = constants[DTV + 4];
-          b_value = vp[1];
-        end
-        5'd6: begin
-          a_value = constants[DTV + 5];
-          b_value = vp[2];
-        end
-        5'd7: begin
-          a_value = constants[DTV + 6];
-          b_value = vp[0];
-        end
-        5'd8: begin
-          a_value = constants[DTV + 7];
-          b_value = vp[1];
-        end
-        5'd9: begin
-          a_value = constants[DTV + 8];
-          b_value = vp[2];
-        end
-        5'd10: begin
-          a_value = constants[DYC];
-          b_value = vm_q[0];
-        end
-        5'd11: begin
-          a_value = constants[DYC + 1];
-          b_value = vm_q[1];
-        end
-        5'd12: begin
-          a_value = constants[EYC];
-          b_value = vm_q[0];
-        end
-        5'd13: begin
-          a_value = constants[DYC + 2];
-          b_value = vm_q[2];
-        end
-        5'd14: begin
-          a_value = constants[EYC + 1];
-          b_value = vm_q[1];
-        end
-        5'd15: begin
-          a_value = constants[EYC + 2];
-          b_value = vm_q[2];
-        end
+        5'd1: b_value = vp[0];
+        5'd2: b_value = vp[1];
+        5'd3: b_value = vp[2];
+        5'd4: b_value = vp[0];
+        5'd5: b_value = vp[1];
+        5'd6: b_value = vp[2];
+        5'd7: b_value = vp[0];
+        5'd8: b_value = vp[1];
+        5'd9: b_value = vp[2];
+        5'd10: b_value = vm_q[0];
+        5'd11: b_value = vm_q[1];
+        5'd12: b_value = vm_q[0];
+        5'd13: b_value = vm_q[2];
+        5'd14: b_value = vm_q[1];
+        5'd15: b_value = vm_q[2];
         default: begin
         end
       endcase
@@ -353,12 +312,12 @@ module fdlm_direct (
   for (genvar k = 0; k < 3; k++) begin : g_phase_sum
     logic [47:0] start_value;
 
-    assign load[k] = (cycle == 5'd3) || (cycle == 5'd5) || (cycle == 5'd20);
+    assign load[k] = (cycle_q == 5'd3) || (cycle_q == 5'd5) || (cycle_q == 5'd20);
     assign preload[k] = start_value;
-    assign accumulate[k] = (cycle >= 5'd3) && (cycle <= 5'd22);
+    assign accumulate[k] = (cycle_q >= 5'd3) && (cycle_q <= 5'd22);
 
     always_comb begin
-      unique case (cycle)
+      unique case (cycle_q)
         5'd5: start_value = scaled(groups[9 + k]);
         5'd20: start_value = scaled(groups[k]);
         default: start_value = scaled(groups[3 + k]);
@@ -371,7 +330,7 @@ module fdlm_direct (
 
   assign load[3] = start_load;
   assign preload[3] = start_value;
-  assign accumulate[3] = ((cycle >= 5'd3) && (cycle <= 5'd17)) || interpolate_load_q || interpolate_add_q;
+  assign accumulate[3] = ((cycle_q >= 5'd3) && (cycle_q <= 5'd17)) || interpolate_load_q || interpolate_add_q;
 
   // Start an interpolation from s1 2^16 + 2^15
   always_comb begin
@@ -381,7 +340,7 @@ module fdlm_direct (
       start_load = 1'b1;
       start_value = {{11{newer[20]}}, newer, 1'b1, 15'd0};
     end else begin
-      unique case (cycle)
+      unique case (cycle_q)
         5'd3: begin
           start_load = 1'b1;
           start_value = scaled(htv_q[0]);
@@ -446,14 +405,14 @@ module fdlm_direct (
   logic [23:0] im_value;
   logic [2:0] hyc_write;
 
-  assign hyc_write = {cycle == 5'd18, cycle == 5'd17, cycle == 5'd15};
+  assign hyc_write = {cycle_q == 5'd18, cycle_q == 5'd17, cycle_q == 5'd15};
 
   always_comb begin
     vm_write = 3'b000;
     im_write = 3'b000;
     am_write = 1'b0;
     am_mode = 2'd0;
-    unique case (cycle)
+    unique case (cycle_q)
       5'd6: vm_write = 3'b001;
       5'd9: vm_write = 3'b010;
       5'd12: vm_write = 3'b100;
@@ -495,17 +454,17 @@ module fdlm_direct (
           hyc_q[k] <= '0;
           hm_q[k] <= '0;
         end else begin
-          if (cycle == 5'd23) begin
+          if (cycle_q == 5'd23) begin
             htv_q[k] <= rounded[k];
           end
           if (hyc_write[k]) begin
             hyc_q[k] <= rounded[3];
           end
-          if (cycle == 5'd17) begin
+          if (cycle_q == 5'd17) begin
             hm_q[k] <= hm_next_q[k];
           end
         end
-        if (cycle == 5'd5) begin
+        if (cycle_q == 5'd5) begin
           hm_next_q[k] <= rounded[k];
         end
         if (vm_write[k]) begin
@@ -551,13 +510,13 @@ module fdlm_direct (
   // Send the history currents and the three outgoing waves
   logic [1:0] wave_index;
 
-  assign current_valid = (cycle == 5'd20);
+  assign current_valid = (cycle_q == 5'd20);
   assign current = {rounded[2], rounded[1], rounded[0]};
 
   always_comb begin
     wave_valid = 1'b0;
     wave_index = 2'd0;
-    unique case (cycle)
+    unique case (cycle_q)
       5'd14: begin
         wave_valid = 1'b1;
         wave_index = 2'd0;
@@ -610,7 +569,7 @@ module fdlm_direct (
       done_q <= 1'b0;
       history_done_q <= 1'b0;
     end else begin
-      if (cycle == LAST_CYCLE) begin
+      if (cycle_q == LAST_CYCLE) begin
         done_q <= 1'b1;
       end
       if (interpolate_round_q && (interpolate_mode_q == 2'd2)) begin
@@ -621,6 +580,41 @@ module fdlm_direct (
 
   assign done = done_q;
   assign history_done = history_done_q;
+
+  // Multiply-accumulator and schedule cycle at which each constant is the first operand
+  function automatic logic [6:0] constant_place(input logic [6:0] index);
+    if (index < 7'(DYC)) begin
+      return {2'd3, 5'(index + 7'd1)};
+    end
+    if (index < 7'(DH)) begin
+      return {2'd3, (index == 7'(DYC + 2)) ? 5'd13 : 5'(index + 7'd1)};
+    end
+    if (index < 7'(EH)) begin
+      return {2'(index - 7'(DH)), 5'd1};
+    end
+    if (index < 7'(EYC)) begin
+      return {2'(index - 7'(EH)), 5'd2};
+    end
+    if (index < 7'(ETV)) begin
+      return {2'd3, (index == 7'(EYC)) ? 5'd12 : 5'(index - 7'(EYC) + 7'd13)};
+    end
+    if (index < 7'(DTI)) begin
+      return {2'((index - 7'(ETV)) / 7'd3), 5'd18 + 5'((index - 7'(ETV)) % 7'd3)};
+    end
+    if (index < 7'(ETI)) begin
+      return {2'((index - 7'(DTI)) / 7'd3), 5'd6 + 5'((index - 7'(DTI)) % 7'd3)};
+    end
+    if (index < 7'(FOLD_F)) begin
+      return {2'((index - 7'(ETI)) / 7'd3), 5'd15 + 5'((index - 7'(ETI)) % 7'd3)};
+    end
+    if (index < 7'(FOLD_GM)) begin
+      return {2'((index - 7'(FOLD_F)) / 7'd3), 5'd3 + 5'((index - 7'(FOLD_F)) % 7'd3)};
+    end
+    if (index < 7'(FOLD_K)) begin
+      return {2'((index - 7'(FOLD_GM)) / 7'd3), 5'd12 + 5'((index - 7'(FOLD_GM)) % 7'd3)};
+    end
+    return {2'((index - 7'(FOLD_K)) / 7'd3), 5'd9 + 5'((index - 7'(FOLD_K)) % 7'd3)};
+  endfunction
 
   // U(v) plus the rounding constant 2^11
   function automatic logic [47:0] scaled(input logic [23:0] value);

@@ -18,7 +18,6 @@ module fdlm_hist (
   output logic [20:0]      older
 );
 
-  localparam int SLOTS = 256;
   // Issue the first read 64 cycles after the beat's edge
   localparam logic [6:0] READ_CYCLE = 7'd63;
 
@@ -41,43 +40,6 @@ module fdlm_hist (
         since_q <= 8'd255;
       end else begin
         since_q <= since_sum[7:0];
-      end
-    end
-  end
-
-  // Remember the step of the latest wave, to keep one of this very step across a restart
-  // A partner ahead of this end in the step can deliver its wave before this end's restart beat.
-  logic       recent_q;
-  logic [7:0] recent_step_q;
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      recent_q <= 1'b0;
-      recent_step_q <= '0;
-    end else if (win_valid) begin
-      recent_q <= 1'b1;
-      recent_step_q <= win_step;
-    end else if (beat) begin
-      recent_q <= 1'b0;
-    end
-  end
-
-  // Mark each written slot valid until a restart
-  logic [SLOTS-1:0] valid_q;
-  logic             keep;
-
-  assign keep = recent_q && (recent_step_q == beat_step);
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_q <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (win_valid && (win_step == 8'(s))) begin
-          valid_q[s] <= 1'b1;
-        end else if (beat && beat_restart && !(keep && (beat_step == 8'(s)))) begin
-          valid_q[s] <= 1'b0;
-        end
       end
     end
   end
@@ -130,7 +92,7 @@ module fdlm_hist (
       if (read_now) begin
         issued_q <= 1'b1;
         data_wait_q <= 2'd1;
-        mask_q <= valid_q[read_slot] && !too_early;
+        mask_q <= !too_early;
       end else if (issued_q && (data_wait_q != 2'd2)) begin
         data_wait_q <= data_wait_q + 2'd1;
       end
@@ -186,19 +148,72 @@ module fdlm_hist (
     end
   end
 
+  // Remember the step of the latest wave, to keep one of this very step across a restart
+  // A partner ahead of this end in the step can deliver its wave before this end's restart beat.
+  logic       recent_q;
+  logic [7:0] recent_step_q;
+  logic       keep;
+
+  assign keep = recent_q && (recent_step_q == beat_step);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_q <= 1'b0;
+      recent_step_q <= '0;
+    end else if (win_valid) begin
+      recent_q <= 1'b1;
+      recent_step_q <= win_step;
+    end else if (beat) begin
+      recent_q <= 1'b0;
+    end
+  end
+
+  // Clear the history after a restart
+  // A restart beat of step r starts a walk that writes zeros to slot r, unless a wave of step r came first, and then
+  // to slots r + 1 to r + 255, in the cycles that the port has free. Slot r + k is cleared about k cycles after the
+  // beat, long before the partner's wave of step r + k, and a read of a step before r is masked by the step count.
+  // A wave that arrives for the slot due next is kept, and the walk passes over that slot.
+  logic       sweep_q;
+  logic [7:0] sweep_slot_q;
+  logic [7:0] sweep_end_q;
+  logic       sweep_write;
+  logic       sweep_pass;
+
+  assign sweep_write = sweep_q && !win_valid && !read_now;
+  assign sweep_pass = sweep_q && win_valid && (win_step == sweep_slot_q);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_q <= 1'b0;
+      sweep_slot_q <= '0;
+      sweep_end_q <= '0;
+    end else if (beat && beat_restart) begin
+      sweep_q <= 1'b1;
+      sweep_slot_q <= keep ? beat_step + 8'd1 : beat_step;
+      sweep_end_q <= beat_step;
+    end else if (sweep_write || sweep_pass) begin
+      sweep_slot_q <= sweep_slot_q + 8'd1;
+      if (sweep_slot_q + 8'd1 == sweep_end_q) begin
+        sweep_q <= 1'b0;
+      end
+    end
+  end
+
   // Write a wave beat under its mode's mask, and give writes the port first
   logic [63:0] write_data;
   logic [63:0] write_mask;
+  logic [7:0]  address;
   logic [63:0] rdata_raw;
 
-  assign write_data = {1'b0, win_data, win_data, win_data};
-  assign write_mask = {1'b0, {21{win_mode == 2'd2}}, {21{win_mode == 2'd1}}, {21{win_mode == 2'd0}}};
+  assign write_data = win_valid ? {1'b0, win_data, win_data, win_data} : 64'd0;
+  assign write_mask = win_valid ? {1'b0, {21{win_mode == 2'd2}}, {21{win_mode == 2'd1}}, {21{win_mode == 2'd0}}} : {64{1'b1}};
+  assign address = win_valid ? win_step : read_now ? read_slot : sweep_slot_q;
 
   fdlm_sram_256x64 u_hist (
     .clk     (core_clk),
     .read    (read_now),
-    .write   (win_valid),
-    .address (win_valid ? win_step : read_slot),
+    .write   (win_valid || sweep_write),
+    .address (address),
     .wdata   (write_data),
     .mask    (write_mask),
     .rdata   (rdata_raw)

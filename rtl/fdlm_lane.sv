@@ -3,20 +3,20 @@
 module fdlm_lane (
   input  logic               core_clk,
   input  logic [5:0]         tau,
+  input  logic               first,
   input  logic               entry_active,
   input  logic               drain_active,
   input  logic               restart,
+  input  logic               restart_first,
   input  logic [11:0][23:0]  inputs,
-  input  logic [3:0]         input_select,
+  input  logic [11:0]        input_select,
   input  logic [3:0]         nibble,
   input  logic               load_coef,
   input  logic               load_exponent,
   input  logic [63:0]        coef_data,
   input  logic               load_state,
   input  logic [47:0]        state_data,
-  output logic signed [39:0] hold,
-  output logic signed [27:0] product_high,
-  output logic signed [27:0] product_low,
+  output logic signed [40:0] contribution,
   output logic [47:0]        new_state
 );
 
@@ -68,98 +68,205 @@ module fdlm_lane (
   assign zi = state[23:0];
 
   // Take the exponent once the previous entry no longer needs it
-  logic [3:0] exponent_q;
+  // The word of a new block can arrive as late as the end of the entry's second cycle, so the first shift takes the
+  // exponent straight from the word. The finer part of the shift is kept as one bit for each of its four values.
+  logic [3:0] exponent_word;
+  logic [1:0] coarse_q;
+  logic [3:0] fine_q;
+  logic [1:0] coarse_step;
+
+  assign exponent_word = exponent_word_q[4 * nibble +: 4];
+  assign coarse_step = tau[2] ? exponent_word[3:2] : coarse_q;
 
   always_ff @(posedge core_clk) begin
     if (tau[2]) begin
-      exponent_q <= exponent_word_q[4 * nibble +: 4];
+      coarse_q <= exponent_word[3:2];
+      fine_q <= 4'd1 << exponent_word[1:0];
     end
   end
 
-  // Form d = sat(u - zr)
+  // Form d = sat(u - zr), which is u after a restart
+  // The first entry forms d in the cycle of the beat, so it takes the restart that is not yet registered, after the
+  // subtraction.
   logic signed [23:0] u;
   logic signed [24:0] difference;
-  logic signed [23:0] d_q;
 
-  assign u = inputs[input_select];
-  assign difference = 25'(u) - 25'(zr);
-
-  always_ff @(posedge core_clk) begin
-    if (tau[0]) begin
-      d_q <= saturate_24(27'(difference));
+  always_comb begin
+    u = '0;
+    for (int s = 0; s < 12; s++) begin
+      if (input_select[s]) begin
+        u = u | inputs[s];
+      end
     end
   end
 
-  // Select the six products of the frame
-  // The frame multiplies br zi, bi d, br d and bi zi of its entry, then kr zr' of the entry before and ki zi'
-  // of its own. A real entry gets a zero product for ki zi', since its ki is unused and its zi' not yet written.
-  logic signed [15:0] operand_a;
-  logic signed [23:0] operand_b;
+  assign difference = 25'(u) - 25'(signed'(state_q[47:24]));
+
+  // Register the operands of the next cycle's product
+  // The frame multiplies br zi, bi d, br d and bi zi of its entry, then kr zr' of the entry before and ki zi' of its
+  // own. The first product of an entry takes the words as they arrive, or as the prefetch left them while the lanes
+  // wait for a beat. A real entry gets ki = 0, since its zi' is not written.
+  logic signed [15:0] operand_a_q;
+  logic signed [23:0] operand_b_q;
   logic signed [23:0] new_real_q;
   logic signed [23:0] new_imag_q;
+  logic               waiting;
+  logic signed [15:0] next_br;
+  logic signed [23:0] next_zi;
 
-  assign operand_a = (tau[0] || tau[2]) ? br : (tau[1] || tau[3]) ? bi : tau[4] ? kr_last_q : real_pole ? 16'sd0 : ki;
-  assign operand_b = (tau[0] || tau[3]) ? zi : (tau[1] || tau[2]) ? d_q : tau[4] ? new_real_q : real_pole ? 24'sd0 : new_imag_q;
+  assign waiting = (tau == 6'd0) && !first;
+  assign next_br = load_coef ? coef_data[15:0] : br;
+  assign next_zi = load_state ? state_data[23:0] : state_q[23:0];
 
-  // Multiply in two stages
+  always_ff @(posedge core_clk) begin
+    if (tau[5] || waiting) begin
+      operand_a_q <= next_br;
+      operand_b_q <= next_zi;
+    end else if (tau[0] || first) begin
+      operand_a_q <= bi;
+      operand_b_q <= restart_first ? u : saturate_24(27'(difference));
+    end else if (tau[1]) begin
+      operand_a_q <= br;
+    end else if (tau[2]) begin
+      operand_a_q <= bi;
+      operand_b_q <= zi;
+    end else if (tau[3]) begin
+      operand_a_q <= kr_last_q;
+      operand_b_q <= new_real_q;
+    end else begin
+      operand_a_q <= real_pole ? 16'sd0 : ki;
+      operand_b_q <= new_imag_q;
+    end
+  end
+
+  // Multiply in two halves
   logic signed [27:0] high;
   logic signed [27:0] low;
-  logic signed [39:0] product;
 
   fdlm_mul u_mul (
     .core_clk (core_clk),
-    .enable   (tau != 6'd0),
-    .a        (operand_a),
-    .b        (operand_b),
+    .enable   (!waiting),
+    .a        (operand_a_q),
+    .b        (operand_b_q),
     .high     (high),
     .low      (low)
   );
 
-  assign product = (40'(high) <<< 12) + 40'(low);
+  // Decode the selects of the wide adders a cycle ahead
+  // Each is a register of its own, so that the frame's slot registers do not also drive the adders' inputs.
+  logic negate_q;
+  logic accumulate_q;
+  logic finish_q;
+  logic imag_base_q;
+  logic real_base_q;
 
-  // Accumulate bi d - br zi, then br d + bi zi
-  logic signed [40:0] sum_q;
-  logic signed [40:0] sum_base;
+  always_ff @(posedge core_clk) begin
+    negate_q <= tau[5] || tau[0] || first;
+    accumulate_q <= tau[1] || tau[3];
+    finish_q <= tau[4] && drain_active;
+    imag_base_q <= tau[2] && !real_pole;
+    real_base_q <= tau[4] && real_pole;
+  end
 
-  assign sum_base = (tau[2] || tau[4]) ? sum_q : 41'sd0;
+  // Add or subtract the product in one sum of three terms
+  // The adder negates -br zi, and -ki zi' for the hold, by inverting both halves and adding 2. At the end of a frame
+  // it adds kr zr' of the entry before to that hold, which is then the entry's contribution to its group.
+  logic               negate;
+  logic signed [40:0] base;
+  logic signed [40:0] high_term;
+  logic signed [40:0] low_term;
+  logic signed [40:0] total;
+
+  assign negate = negate_q;
+  assign high_term = negate ? ~(41'(high) <<< 12) : (41'(high) <<< 12);
+  assign low_term = negate ? ~41'(low) : 41'(low);
+  assign total = base + high_term + low_term + 41'({negate, 1'b0});
+
+  // Keep each sum between its two products, and each complete sum scaled for the state update
+  // A complete sum is scaled by 2^(9 - e) in two steps: by a multiple of four here, and by the rest in the update.
+  // The bit below the kept ones goes along for the rounding of a real state.
+  logic signed [50:0] sum_q;
+  logic signed [49:0] widened;
+  logic signed [49:0] coarse;
+  logic               guard;
+
+  logic signed [40:0] hold_q;
+
+  assign base = accumulate_q ? sum_q[40:0] : finish_q ? hold_q : 41'sd0;
+  assign widened = 50'(total) <<< 9;
+  assign coarse = widened >>> {coarse_step, 2'b00};
+  assign guard = (coarse_step == 2'd0) ? 1'b0 : widened[6'({coarse_step, 2'b00}) - 6'd1];
 
   always_ff @(posedge core_clk) begin
     if (tau[1]) begin
-      sum_q <= sum_base - 41'(product);
-    end else if (tau[2] || tau[3] || tau[4]) begin
-      sum_q <= sum_base + 41'(product);
+      sum_q <= restart ? 51'sd0 : 51'(total);
+    end else if (tau[3]) begin
+      sum_q <= 51'(total);
+    end else if (tau[2] || tau[4]) begin
+      sum_q <= {coarse, guard};
     end
   end
 
-  // Scale the sum by 2^(9 - e) and add it to the old state
+  // Finish the scaling and add the sum to the old state
   // A complex state is placed at bit 24 with a rounding bit at bit 23, so that one adder serves both kinds.
-  logic signed [49:0] widened;
-  logic signed [49:0] shifted;
+  logic signed [49:0] coarse_sum;
+  logic signed [50:0] shifted;
   logic               round_bit;
-  logic               real_update;
-  logic signed [47:0] update_base;
-  logic signed [50:0] update;
+  logic signed [50:0] update_base;
+
+  assign coarse_sum = signed'(sum_q[50:1]);
+
+  always_comb begin
+    shifted = '0;
+    round_bit = 1'b0;
+    for (int f = 0; f < 4; f++) begin
+      if (fine_q[f]) begin
+        shifted = shifted | 51'(coarse_sum >>> f);
+        round_bit = round_bit | sum_q[f];
+      end
+    end
+    round_bit = round_bit && real_base_q;
+  end
+
+  assign update_base = real_base_q ? 51'(signed'(state)) : 51'(signed'({imag_base_q ? zi : zr, 1'b1, 23'd0}));
+
+  // Add in three parts, the upper two for both carries, and saturate each top sum before the carries pick one
+  // Both kinds saturate from the top four bits of the 51-bit sum.
+  logic [16:0] lower;
+  logic [16:0] middle_0;
+  logic [16:0] middle_1;
+  logic [18:0] top_0;
+  logic [18:0] top_1;
+  logic        overflow_0;
+  logic        overflow_1;
+  logic [15:0] saturated_0;
+  logic [15:0] saturated_1;
+  logic        carry_middle;
+  logic        carry_top;
+  logic [15:0] middle;
+  logic        overflow;
+  logic        sign;
+
+  assign lower = 17'(update_base[15:0]) + 17'(shifted[15:0]) + 17'(round_bit);
+  assign middle_0 = 17'(update_base[31:16]) + 17'(shifted[31:16]);
+  assign middle_1 = 17'(update_base[31:16]) + 17'(shifted[31:16]) + 17'd1;
+  assign top_0 = update_base[50:32] + shifted[50:32];
+  assign top_1 = update_base[50:32] + shifted[50:32] + 19'd1;
+  assign overflow_0 = (top_0[18:15] != 4'b0000) && (top_0[18:15] != 4'b1111);
+  assign overflow_1 = (top_1[18:15] != 4'b0000) && (top_1[18:15] != 4'b1111);
+  assign saturated_0 = overflow_0 ? {top_0[18], {15{!top_0[18]}}} : top_0[15:0];
+  assign saturated_1 = overflow_1 ? {top_1[18], {15{!top_1[18]}}} : top_1[15:0];
+  assign carry_middle = lower[16];
+  assign middle = carry_middle ? middle_1[15:0] : middle_0[15:0];
+  assign carry_top = carry_middle ? middle_1[16] : middle_0[16];
+  assign overflow = carry_top ? overflow_1 : overflow_0;
+  assign sign = carry_top ? top_1[18] : top_0[18];
+
   logic signed [23:0] complex_result;
   logic signed [47:0] real_result;
 
-  assign widened = 50'(sum_q) <<< 9;
-  assign shifted = widened >>> exponent_q;
-  assign round_bit = (exponent_q == 4'd0) ? 1'b0 : widened[{2'b00, exponent_q} - 6'd1];
-  assign real_update = tau[5] && real_pole;
-
-  always_comb begin
-    if (real_update) begin
-      update_base = state;
-    end else if (tau[3]) begin
-      update_base = {zi, 1'b1, 23'd0};
-    end else begin
-      update_base = {zr, 1'b1, 23'd0};
-    end
-  end
-
-  assign update = 51'(update_base) + 51'(shifted) + 51'(real_update && round_bit);
-  assign complex_result = saturate_24(update[50:24]);
-  assign real_result = saturate_48(update);
+  assign complex_result = {carry_top ? saturated_1 : saturated_0, overflow ? {8{!sign}} : middle[15:8]};
+  assign real_result = {complex_result, overflow ? {24{!sign}} : {middle[7:0], lower[15:0]}};
 
   always_ff @(posedge core_clk) begin
     if (tau[3] && entry_active && !real_pole) begin
@@ -173,22 +280,18 @@ module fdlm_lane (
     end
   end
 
-  // Hold -ki zi' until kr zr' of the same entry reaches the group sums
-  logic signed [39:0] hold_q;
-
+  // Hold -ki zi' until kr zr' of the same entry is added, and then the contribution until the group adder takes it
   always_ff @(posedge core_clk) begin
-    if (tau[0] && drain_active) begin
-      hold_q <= -product;
+    if ((tau[0] || tau[5]) && drain_active) begin
+      hold_q <= total;
     end
   end
 
   // Drive the lane outputs
-  assign hold = hold_q;
-  assign product_high = high;
-  assign product_low = low;
+  assign contribution = hold_q;
   assign new_state = {new_real_q, new_imag_q};
 
-  // Saturate to 24 and 48 bits
+  // Saturate to 24 bits
   function automatic logic signed [23:0] saturate_24(input logic signed [26:0] value);
     if (value > 27'sd8388607) begin
       return 24'sh7FFFFF;
@@ -197,16 +300,6 @@ module fdlm_lane (
       return 24'sh800000;
     end
     return value[23:0];
-  endfunction
-
-  function automatic logic signed [47:0] saturate_48(input logic signed [50:0] value);
-    if (value > 51'sh7FFF_FFFF_FFFF) begin
-      return 48'sh7FFF_FFFF_FFFF;
-    end
-    if (value < -51'sh8000_0000_0000) begin
-      return 48'sh8000_0000_0000;
-    end
-    return value[47:0];
   endfunction
 
 endmodule

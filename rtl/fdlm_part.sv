@@ -1,7 +1,7 @@
 // Line-end partition
 
 module fdlm_part #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -100,28 +100,36 @@ module fdlm_part #(
   logic [2:0][7:0]             delays;
   logic [2:0][15:0]            fractions;
   logic                        delay_changed;
+  logic                        counts_written;
+  logic [6:0]                  constant_index;
+  logic                        constant_free;
+  logic [15:0]                 constant_value;
 
   fdlm_part_regs #(
     .LANES (LANES)
   ) u_regs (
-    .core_clk      (core_clk),
-    .rst_n         (core_rst_n),
-    .request       (cfg_valid_q),
-    .write         (cfg_write_q),
-    .address       (cfg_addr_q),
-    .wdata         (cfg_wdata_q),
-    .ack           (reg_ack),
-    .rdata         (reg_rdata),
-    .coef_request  (coef_request),
-    .coef_done     (coef_done),
-    .coef_rdata    (coef_rdata),
-    .beat          (vin_valid_q),
-    .busy          (busy),
-    .counts        (counts),
-    .constants     (constants),
-    .delays        (delays),
-    .fractions     (fractions),
-    .delay_changed (delay_changed)
+    .core_clk       (core_clk),
+    .rst_n          (core_rst_n),
+    .request        (cfg_valid_q),
+    .write          (cfg_write_q),
+    .address        (cfg_addr_q),
+    .wdata          (cfg_wdata_q),
+    .ack            (reg_ack),
+    .rdata          (reg_rdata),
+    .coef_request   (coef_request),
+    .coef_done      (coef_done),
+    .coef_rdata     (coef_rdata),
+    .constant_index (constant_index),
+    .constant_free  (constant_free),
+    .constant_value (constant_value),
+    .beat           (vin_valid_q),
+    .busy           (busy),
+    .counts         (counts),
+    .counts_written (counts_written),
+    .constants      (constants),
+    .delays         (delays),
+    .fractions      (fractions),
+    .delay_changed  (delay_changed)
   );
 
   // Sequencer
@@ -131,10 +139,12 @@ module fdlm_part #(
   logic [2:0]             vm_ready;
   logic [2:0]             im_ready;
   logic [LANES-1:0][5:0]  lane_tau;
+  logic [LANES-1:0]       lane_first;
   logic [LANES-1:0]       lane_entry_active;
   logic [LANES-1:0]       lane_drain_active;
   logic                   lane_restart;
-  logic [LANES-1:0][3:0]  lane_input_select;
+  logic                   lane_restart_first;
+  logic [LANES-1:0][11:0] lane_input_select;
   logic [LANES-1:0][3:0]  lane_nibble;
   logic [LANES-1:0]       lane_load_coef;
   logic [LANES-1:0]       lane_load_exponent;
@@ -152,7 +162,7 @@ module fdlm_part #(
   logic                   sum_clear;
   logic                   sum_add;
   logic [LANES-1:0]       sum_lane;
-  logic [3:0]             sum_group;
+  logic [11:0]            sum_group;
   logic                   sum_finish;
 
   fdlm_seq #(
@@ -167,6 +177,7 @@ module fdlm_part #(
     .credit              (credit),
     .busy                (busy),
     .counts              (counts),
+    .counts_written      (counts_written),
     .coef_request        (coef_request),
     .coef_write          (cfg_write_q),
     .coef_word           (cfg_addr_q[8:1]),
@@ -177,9 +188,11 @@ module fdlm_part #(
     .vm_ready            (vm_ready),
     .im_ready            (im_ready),
     .lane_tau            (lane_tau),
+    .lane_first          (lane_first),
     .lane_entry_active   (lane_entry_active),
     .lane_drain_active   (lane_drain_active),
     .lane_restart        (lane_restart),
+    .lane_restart_first  (lane_restart_first),
     .lane_input_select   (lane_input_select),
     .lane_nibble         (lane_nibble),
     .lane_load_coef      (lane_load_coef),
@@ -203,17 +216,17 @@ module fdlm_part #(
 
   // Lanes
   logic [11:0][23:0]      lane_inputs;
-  logic [LANES-1:0][39:0] lane_hold;
-  logic [LANES-1:0][27:0] lane_high;
-  logic [LANES-1:0][27:0] lane_low;
+  logic [LANES-1:0][40:0] lane_contribution;
 
   for (genvar l = 0; l < LANES; l++) begin : u_lane
     fdlm_lane u_core (
       .core_clk      (core_clk),
       .tau           (lane_tau[l]),
+      .first         (lane_first[l]),
       .entry_active  (lane_entry_active[l]),
       .drain_active  (lane_drain_active[l]),
       .restart       (lane_restart),
+      .restart_first (lane_restart_first),
       .inputs        (lane_inputs),
       .input_select  (lane_input_select[l]),
       .nibble        (lane_nibble[l]),
@@ -222,9 +235,7 @@ module fdlm_part #(
       .coef_data     (coef_data),
       .load_state    (lane_load_state[l]),
       .state_data    (state_read_data),
-      .hold          (lane_hold[l]),
-      .product_high  (lane_high[l]),
-      .product_low   (lane_low[l]),
+      .contribution  (lane_contribution[l]),
       .new_state     (lane_new_state[l])
     );
   end
@@ -243,9 +254,7 @@ module fdlm_part #(
     .lane         (sum_lane),
     .group        (sum_group),
     .finish       (sum_finish),
-    .hold         (lane_hold),
-    .product_high (lane_high),
-    .product_low  (lane_low),
+    .contribution (lane_contribution),
     .values       (groups)
   );
 
@@ -295,29 +304,32 @@ module fdlm_part #(
   logic [20:0]      wave;
 
   fdlm_direct u_direct (
-    .core_clk      (core_clk),
-    .rst_n         (core_rst_n),
-    .beat          (vin_valid_q),
-    .beat_restart  (vin_restart_q),
-    .vp            (vin_data_q),
-    .constants     (constants),
-    .groups        (groups),
-    .fractions     (fractions),
-    .sample_valid  (sample_valid),
-    .sample_mode   (sample_mode),
-    .newer         (newer),
-    .older         (older),
-    .shift         (credit),
-    .lane_inputs   (lane_inputs),
-    .vm_ready      (vm_ready),
-    .im_ready      (im_ready),
-    .current_valid (current_valid),
-    .current       (current),
-    .wave_valid    (wave_valid),
-    .wave_mode     (wave_mode),
-    .wave          (wave),
-    .done          (direct_done),
-    .history_done  (history_done)
+    .core_clk       (core_clk),
+    .rst_n          (core_rst_n),
+    .beat           (vin_valid_q),
+    .beat_restart   (vin_restart_q),
+    .vp             (vin_data_q),
+    .constants      (constants),
+    .groups         (groups),
+    .fractions      (fractions),
+    .sample_valid   (sample_valid),
+    .sample_mode    (sample_mode),
+    .newer          (newer),
+    .older          (older),
+    .shift          (credit),
+    .constant_index (constant_index),
+    .constant_free  (constant_free),
+    .constant_value (constant_value),
+    .lane_inputs    (lane_inputs),
+    .vm_ready       (vm_ready),
+    .im_ready       (im_ready),
+    .current_valid  (current_valid),
+    .current        (current),
+    .wave_valid     (wave_valid),
+    .wave_mode      (wave_mode),
+    .wave           (wave),
+    .done           (direct_done),
+    .history_done   (history_done)
   );
 
   // Output port registers

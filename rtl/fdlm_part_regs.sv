@@ -1,7 +1,7 @@
 // Partition registers
 
 module fdlm_part_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                        core_clk,
   input  logic                        rst_n,
@@ -14,9 +14,13 @@ module fdlm_part_regs #(
   output logic                        coef_request,
   input  logic                        coef_done,
   input  logic [31:0]                 coef_rdata,
+  output logic [6:0]                  constant_index,
+  input  logic                        constant_free,
+  input  logic [15:0]                 constant_value,
   input  logic                        beat,
   input  logic                        busy,
   output logic [LANES-1:0][23:0][5:0] counts,
+  output logic                        counts_written,
   output logic [74:0][15:0]           constants,
   output logic [2:0][7:0]             delays,
   output logic [2:0][15:0]            fractions,
@@ -38,7 +42,6 @@ module fdlm_part_regs #(
   logic [1:0] delay_index;
   logic [2:0] count_lane;
   logic [4:0] count_filter;
-  logic [6:0] constant_index;
 
   assign delay_index = address[1:0];
   assign count_lane = address[7:5] - 3'd2;
@@ -68,6 +71,23 @@ module fdlm_part_regs #(
   end
 
   assign constants = constant_q;
+
+  // Read a constant back from the direct unit once its schedule leaves the operand selection free
+  // The direct unit looks up the constant's place in the cycle of the request, so the answer comes a cycle later.
+  logic constant_wait_q;
+  logic constant_done;
+
+  assign constant_done = constant_wait_q && constant_free;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      constant_wait_q <= 1'b0;
+    end else if (constant_done) begin
+      constant_wait_q <= 1'b0;
+    end else if (request && !write && is_constant) begin
+      constant_wait_q <= 1'b1;
+    end
+  end
 
   // Store the entry counts
   logic [LANES-1:0][FILTERS*6-1:0] count_q;
@@ -119,6 +139,7 @@ module fdlm_part_regs #(
   end
 
   assign counts = count_q;
+  assign counts_written = total_update_q;
 
   // Flag a lane whose counts add up to more than it holds
   logic over;
@@ -183,8 +204,6 @@ module fdlm_part_regs #(
       value = {fraction_q[delay_index], 8'd0, delay_q[delay_index]};
     end else if (is_count) begin
       value = {26'd0, count_old};
-    end else if (is_constant) begin
-      value = 32'(signed'(constant_q[constant_index]));
     end else if (is_status) begin
       value = {23'd0, busy, 4'd0, 4'(LANES)};
     end else if (is_errors) begin
@@ -193,7 +212,7 @@ module fdlm_part_regs #(
   end
 
   assign coef_request = request && is_coef;
-  assign ack = (request && !is_coef) || coef_done;
-  assign rdata = coef_done ? coef_rdata : value;
+  assign ack = (request && !is_coef && !(!write && is_constant)) || coef_done || constant_done;
+  assign rdata = coef_done ? coef_rdata : constant_done ? 32'(signed'(constant_value)) : value;
 
 endmodule

@@ -1,7 +1,7 @@
 // Group sums of the lanes
 
 module fdlm_reduce #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                          core_clk,
   input  logic                          rst_n,
@@ -9,11 +9,9 @@ module fdlm_reduce #(
   input  logic                          restart,
   input  logic                          add,
   input  logic [LANES-1:0]              lane,
-  input  logic [3:0]                    group,
+  input  logic [11:0]                   group,
   input  logic                          finish,
-  input  logic [LANES-1:0][39:0]        hold,
-  input  logic [LANES-1:0][27:0]        product_high,
-  input  logic [LANES-1:0][27:0]        product_low,
+  input  logic [LANES-1:0][40:0]        contribution,
   output logic [11:0][23:0]             values
 );
 
@@ -23,58 +21,83 @@ module fdlm_reduce #(
   localparam logic [47:0] ROUNDING = 48'd2048;
 
   logic [GROUPS-1:0][47:0] sum_q;
+  logic [GROUPS-1:0]       fresh_q;
   logic [GROUPS-1:0][23:0] value_q;
 
-  // Select the adding lane's terms, one lane at a time
-  logic [39:0] lane_hold;
-  logic [27:0] lane_high;
-  logic [27:0] lane_low;
+  // Select the adding lane's contribution, one lane at a time
+  logic [40:0] lane_contribution;
 
   always_comb begin
-    lane_hold = '0;
-    lane_high = '0;
-    lane_low = '0;
+    lane_contribution = '0;
     for (int l = 0; l < LANES; l++) begin
       if (lane[l]) begin
-        lane_hold = lane_hold | hold[l];
-        lane_high = lane_high | product_high[l];
-        lane_low = lane_low | product_low[l];
+        lane_contribution = lane_contribution | contribution[l];
       end
     end
   end
 
-  // Add the entry to its group in one sum of four terms
+  // Read the group's sum, or the rounding constant for a group that the pass has not reached yet
+  // A new pass marks every group fresh instead of clearing 576 sum bits.
+  logic [47:0] group_sum;
+  logic        group_fresh;
+
+  always_comb begin
+    group_sum = '0;
+    group_fresh = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group[g]) begin
+        group_sum = group_sum | sum_q[g];
+        group_fresh = group_fresh | fresh_q[g];
+      end
+    end
+  end
+
+  // Add the entry to its group
+  logic signed [47:0] base;
   logic signed [47:0] total;
 
-  assign total = sum_q[group] + 48'(signed'(lane_hold)) + (48'(signed'(lane_high)) <<< 12) + 48'(signed'(lane_low));
+  assign base = group_fresh ? ROUNDING : group_sum;
+  assign total = base + 48'(signed'(lane_contribution));
 
   // Take the rounded group values in the cycle after the last addition, before a new beat can use them
+  // A restart clears them one cycle after its beat, which is still before the direct unit reads them.
   logic rounding_q;
+  logic restart_q;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       rounding_q <= 1'b0;
+      restart_q <= 1'b0;
     end else begin
       rounding_q <= finish;
+      restart_q <= restart;
     end
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     always_ff @(posedge core_clk) begin
-      if (clear) begin
-        sum_q[g] <= ROUNDING;
-      end else if (add && (group == 4'(g))) begin
+      if (add && group[g]) begin
         sum_q[g] <= total;
       end
     end
 
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
+        fresh_q[g] <= 1'b1;
+      end else if (clear) begin
+        fresh_q[g] <= 1'b1;
+      end else if (add && group[g]) begin
+        fresh_q[g] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
         value_q[g] <= '0;
-      end else if (restart) begin
+      end else if (restart_q) begin
         value_q[g] <= '0;
       end else if (rounding_q) begin
-        value_q[g] <= round_sum(sum_q[g][47:11]);
+        value_q[g] <= fresh_q[g] ? 24'd0 : round_sum(sum_q[g][47:11]);
       end
     end
   end

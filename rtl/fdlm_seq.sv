@@ -1,7 +1,7 @@
 // Pass sequencer and coefficient memory port
 
 module fdlm_seq #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                        core_clk,
   input  logic                        rst_n,
@@ -12,6 +12,7 @@ module fdlm_seq #(
   output logic                        credit,
   output logic                        busy,
   input  logic [LANES-1:0][23:0][5:0] counts,
+  input  logic                        counts_written,
   input  logic                        coef_request,
   input  logic                        coef_write,
   input  logic [7:0]                  coef_word,
@@ -22,10 +23,12 @@ module fdlm_seq #(
   input  logic [2:0]                  vm_ready,
   input  logic [2:0]                  im_ready,
   output logic [LANES-1:0][5:0]       lane_tau,
+  output logic [LANES-1:0]            lane_first,
   output logic [LANES-1:0]            lane_entry_active,
   output logic [LANES-1:0]            lane_drain_active,
   output logic                        lane_restart,
-  output logic [LANES-1:0][3:0]       lane_input_select,
+  output logic                        lane_restart_first,
+  output logic [LANES-1:0][11:0]      lane_input_select,
   output logic [LANES-1:0][3:0]       lane_nibble,
   output logic [LANES-1:0]            lane_load_coef,
   output logic [LANES-1:0]            lane_load_exponent,
@@ -42,7 +45,7 @@ module fdlm_seq #(
   output logic                        sum_clear,
   output logic                        sum_add,
   output logic [LANES-1:0]            sum_lane,
-  output logic [3:0]                  sum_group,
+  output logic [11:0]                 sum_group,
   output logic                        sum_finish
 );
 
@@ -50,7 +53,7 @@ module fdlm_seq #(
   localparam int FILTERS = 24;
   localparam logic [7:0] EXPONENT_BASE = 8'd240;
 
-  // The last reduction of a pass is lane LANES - 1 at the end of the frame after the last entry.
+  // The last contribution of a pass is formed by lane LANES - 1 at the end of the frame after the last entry.
   localparam int DRAIN_CYCLES = LANES + 4;
 
   localparam logic [1:0] READ_ENTRY = 2'd0;
@@ -69,16 +72,18 @@ module fdlm_seq #(
   logic       busy_q;
   logic       pass_done_q;
   logic       walk_issued_q;
+  logic [1:0] primed_q;
 
   logic       start;
   logic [5:0] slot;
   logic       final_cycle;
   logic       walk_begin;
 
-  assign start = !running_q && (beat || pending_beat_q) && walk_issued_q;
-  assign slot = running_q ? slot_q : {5'd0, start};
+  assign start = !running_q && (beat || pending_beat_q) && walk_issued_q && primed_q[1];
+  assign slot = slot_q | {5'd0, start};
   assign final_cycle = ending_q && (drain_q == 4'(DRAIN_CYCLES));
-  assign lane_restart = beat ? beat_restart : restart_q;
+  assign lane_restart = restart_q;
+  assign lane_restart_first = beat ? beat_restart : restart_q;
 
   // Lane state
   logic [LANES-1:0]      pend_valid_q;
@@ -91,10 +96,10 @@ module fdlm_seq #(
   logic [LANES-1:0][3:0] group_q;
   logic [LANES-1:0][3:0] last_group_q;
   logic [LANES-1:0]      urgent_q;
+  logic [LANES-1:0][11:0] select_q;
 
   logic [LANES-1:0]      ready;
   logic [LANES-1:0]      first_ready;
-  logic [LANES-1:0]      first_found;
   logic [LANES-1:0]      advance_valid;
   logic [LANES-1:0][5:0] advance_index;
   logic [LANES-1:0]      crossing;
@@ -105,42 +110,66 @@ module fdlm_seq #(
   logic [LANES-1:0][7:0] exponent_address;
   logic [LANES-1:0][7:0] first_address;
   logic [LANES-1:0]      write_slot;
-  logic [LANES-1:0]      add_slot;
+  logic [LANES-1:0]      add_next;
+  logic [LANES-1:0][5:0] tau;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam logic [7:0] BASE = 8'(DEPTH * l);
 
     // Stagger the lanes by one cycle each, so that they take turns at the memories and the group adder
+    // The lanes see only the registered slots. In the cycle of the start, the other lanes are before their first
+    // frame, and lane 0 gets the start on its own input, which only its operand registers take.
     for (genvar t = 0; t < 6; t++) begin : g_tau
-      assign lane_tau[l][t] = slot[(t + l) % 6];
+      assign tau[l][t] = slot[(t + l) % 6];
+      assign lane_tau[l][t] = slot_q[(t + l) % 6];
     end
 
-    // Find the next filter with entries
-    logic [23:0] nonzero;
+    assign lane_first[l] = (l == 0) && start;
+
+    // Find the next filter with entries, as one bit of the filters that follow
+    // The search starts from the first filter until the lane's first entry is set up, then from the pending entry's
+    // filter.
+    logic        searching;
+    logic [23:0] candidates;
+    logic [23:0] earlier;
+    logic [23:0] first;
     logic        found;
     logic [4:0]  found_filter;
-    logic [5:0]  search_from;
+    logic [5:0]  found_count;
+    logic [11:0] found_select;
 
-    for (genvar f = 0; f < FILTERS; f++) begin : g_nonzero
-      assign nonzero[f] = (counts[l][f] != 6'd0);
+    assign searching = running_q || primed_q[0];
+
+    for (genvar f = 0; f < FILTERS; f++) begin : g_candidate
+      assign candidates[f] = (counts[l][f] != 6'd0) && (!searching || (5'(f) > pend_filter_q[l]));
     end
 
-    assign search_from = (running_q || start) ? {1'b0, pend_filter_q[l]} : 6'h3F;
+    assign earlier[0] = 1'b0;
+
+    for (genvar f = 1; f < FILTERS; f++) begin : g_earlier
+      assign earlier[f] = earlier[f - 1] || candidates[f - 1];
+    end
+
+    assign first = candidates & ~earlier;
+    assign found = |candidates;
 
     always_comb begin
-      found = 1'b0;
-      found_filter = 5'd0;
-      for (int f = FILTERS - 1; f >= 0; f--) begin
-        if (nonzero[f] && (signed'(6'(f)) > signed'(search_from))) begin
-          found = 1'b1;
-          found_filter = 5'(f);
+      found_filter = '0;
+      found_count = '0;
+      found_select = '0;
+      for (int f = 0; f < FILTERS; f++) begin
+        if (first[f]) begin
+          found_filter = found_filter | 5'(f);
+          found_count = found_count | counts[l][f];
+          found_select = found_select | input_select(5'(f));
         end
       end
     end
 
     // Step to the following entry
-    logic [4:0] advance_filter;
-    logic [5:0] advance_left;
+    logic [4:0]  advance_filter;
+    logic [5:0]  advance_left;
+    logic [11:0] advance_select;
 
     assign advance_index[l] = pend_index_q[l] + 6'd1;
 
@@ -148,39 +177,31 @@ module fdlm_seq #(
       advance_valid[l] = 1'b0;
       advance_filter = pend_filter_q[l];
       advance_left = pend_left_q[l] - 6'd1;
+      advance_select = select_q[l];
       if (advance_index[l] != 6'(DEPTH)) begin
         if (pend_left_q[l] > 6'd1) begin
           advance_valid[l] = 1'b1;
         end else begin
           advance_valid[l] = found;
           advance_filter = found_filter;
-          advance_left = counts[l][found_filter];
+          advance_left = found_count;
+          advance_select = found_select;
         end
       end
     end
 
     // Check the input of the pending entry
-    logic [3:0] source;
+    logic [11:0] select;
 
-    assign source = input_source(pend_filter_q[l]);
-    assign lane_input_select[l] = source;
-    assign first_ready[l] = !found || (input_source(found_filter) < 4'd6);
-    assign first_found[l] = found;
-
-    always_comb begin
-      if (!pend_valid_q[l] || (source < 4'd6)) begin
-        ready[l] = 1'b1;
-      end else if (source < 4'd9) begin
-        ready[l] = vm_ready[2'(source - 4'd6)];
-      end else begin
-        ready[l] = im_ready[2'(source - 4'd9)];
-      end
-    end
+    assign select = select_q[l];
+    assign lane_input_select[l] = select;
+    assign first_ready[l] = !pend_valid_q[l] || (|select[5:0]);
+    assign ready[l] = !pend_valid_q[l] || (|select[5:0]) || (|(select[8:6] & vm_ready)) || (|(select[11:9] & im_ready));
 
     // Take the pending entry at the start of the lane's frame
     logic take;
 
-    assign take = lane_tau[l][0] && go_q && pend_valid_q[l];
+    assign take = tau[l][0] && go_q && pend_valid_q[l];
 
     // Fetch the next block's exponent word within this frame
     // The request does not wait for the count walk, since a lane without a further entry loses nothing by it.
@@ -198,26 +219,29 @@ module fdlm_seq #(
         group_q[l] <= '0;
         last_group_q[l] <= '0;
         urgent_q[l] <= 1'b0;
+        select_q[l] <= '0;
       end else begin
-        if (!running_q && !start) begin
+        if (!running_q && !primed_q[0]) begin
           pend_valid_q[l] <= found;
           pend_index_q[l] <= '0;
           pend_filter_q[l] <= found_filter;
-          pend_left_q[l] <= counts[l][found_filter];
+          pend_left_q[l] <= found_count;
+          select_q[l] <= found_select;
         end else if (take) begin
           pend_valid_q[l] <= advance_valid[l];
           pend_index_q[l] <= advance_index[l];
           pend_filter_q[l] <= advance_filter;
           pend_left_q[l] <= advance_left;
+          select_q[l] <= advance_select;
         end
-        if (lane_tau[l][0]) begin
+        if (tau[l][0]) begin
           active_q[l] <= take;
         end
         if (take) begin
           index_q[l] <= pend_index_q[l];
           group_q[l] <= filter_group(pend_filter_q[l]);
         end
-        if (lane_tau[l][5]) begin
+        if (tau[l][5]) begin
           last_active_q[l] <= active_q[l];
           last_group_q[l] <= group_q[l];
         end
@@ -238,11 +262,12 @@ module fdlm_seq #(
     assign first_address[l] = BASE;
 
     // Read the next entry while the lane works on this one
-    assign entry_read[l] = lane_tau[l][3] && active_q[l] && pend_valid_q[l];
+    assign entry_read[l] = tau[l][3] && active_q[l] && pend_valid_q[l];
 
-    // Write a finished entry's state at the start of the next frame, and add it to its group at the end
-    assign write_slot[l] = lane_tau[l][0] && last_active_q[l];
-    assign add_slot[l] = lane_tau[l][5] && last_active_q[l];
+    // Write a finished entry's state at the start of the next frame, and add it to its group after the end
+    // The lane forms the contribution at the end of the frame, while the group adder's selects are registered.
+    assign write_slot[l] = tau[l][0] && last_active_q[l];
+    assign add_next[l] = tau[l][5] && last_active_q[l];
 
     // The exponent word of a new block must arrive within this frame
     assign urgent[l] = urgent_q[l] || crossing[l];
@@ -268,7 +293,13 @@ module fdlm_seq #(
       restart_q <= 1'b0;
       busy_q <= 1'b0;
       pass_done_q <= 1'b0;
+      primed_q <= 2'b00;
     end else begin
+      if (counts_written || final_cycle) begin
+        primed_q <= 2'b00;
+      end else if (!running_q) begin
+        primed_q <= {primed_q[0], 1'b1};
+      end
       if (beat) begin
         busy_q <= 1'b1;
         restart_q <= beat_restart;
@@ -285,9 +316,9 @@ module fdlm_seq #(
       end else if (final_cycle) begin
         running_q <= 1'b0;
       end
-      slot_q <= {slot[4:0], slot[5]};
+      slot_q <= final_cycle ? 6'd0 : {slot[4:0], slot[5]};
       if (!running_q && !start) begin
-        go_q <= (|first_found) && all_first_ready;
+        go_q <= any_pending && all_first_ready;
       end else if (slot[5]) begin
         go_q <= any_pending && all_ready;
       end
@@ -530,31 +561,57 @@ module fdlm_seq #(
     end
   end
 
-  // Add each finished entry to its group at the end of the lane's next frame
+  // Add each finished entry to its group in the cycle after the lane's next frame
+  // The last addition comes a cycle after the credit, which is still two cycles before a new beat can reach the
+  // group values.
+  logic [11:0]      group_next;
+  logic             sum_add_q;
+  logic [LANES-1:0] sum_lane_q;
+  logic [11:0]      sum_group_q;
+  logic             sum_finish_q;
+
   always_comb begin
-    sum_group = '0;
+    group_next = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (add_slot[l]) begin
-        sum_group = last_group_q[l];
+      if (add_next[l]) begin
+        group_next = 12'd1 << last_group_q[l];
       end
     end
   end
 
-  assign sum_add = |add_slot;
-  assign sum_lane = add_slot;
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_add_q <= 1'b0;
+      sum_lane_q <= '0;
+      sum_group_q <= '0;
+      sum_finish_q <= 1'b0;
+    end else begin
+      sum_add_q <= |add_next;
+      sum_lane_q <= add_next;
+      sum_group_q <= group_next;
+      sum_finish_q <= final_cycle;
+    end
+  end
+
+  assign sum_add = sum_add_q;
+  assign sum_lane = sum_lane_q;
+  assign sum_group = sum_group_q;
 
   assign sum_clear = start;
-  assign sum_finish = final_cycle;
+  assign sum_finish = sum_finish_q;
 
   // Filter classes: Tv 0-8, H 9-11, Yc 12-14, Ti 15-23
-  function automatic logic [3:0] input_source(input logic [4:0] filter);
+  // The input of a filter is vp_j, wu_k, vm_k or im_k, one bit each in that order.
+  function automatic logic [11:0] input_select(input logic [4:0] filter);
+    logic [3:0] source;
     if (filter < 5'd9) begin
-      return 4'(filter % 5'd3);
+      source = 4'(filter % 5'd3);
+    end else if (filter < 5'd15) begin
+      source = 4'(filter - 5'd6);
+    end else begin
+      source = 4'd9 + 4'((filter - 5'd15) % 5'd3);
     end
-    if (filter < 5'd15) begin
-      return 4'(filter - 5'd6);
-    end
-    return 4'd9 + 4'((filter - 5'd15) % 5'd3);
+    return 12'd1 << source;
   endfunction
 
   function automatic logic [3:0] filter_group(input logic [4:0] filter);
