@@ -282,12 +282,13 @@ this end's beat of step n. With D = 255 the read slot, n + 2 - 255 = n + 3
 modulo 256, is never one that the partner can write before the read.
 
 A sample reads as zero when its step m precedes the end's last restart, or when
-its slot has not been written since that restart. The partition keeps one valid
-bit for each slot and counts the steps since the restart (at most 255) from the
-step numbers of its beats. A restart beat of step r clears every valid bit but
-that of slot r, since the partner may already have written its wave of step r.
-A bit of slot r that was set 256 or more steps earlier therefore survives if
-the partner sends no wave in step r.
+its slot has not been written since that restart. The partition counts the
+steps since the restart (at most 255) from the step numbers of its beats, and
+after a restart of step r it writes zeros into every slot, in memory cycles
+that wave writes and reads leave free. The slot of step r is kept if the partner
+has already sent its wave of step r, since that wave can arrive before this
+end's own beat of the step. The walk ends long before the first read of a slot
+that it clears.
 
 Schedule
 --------

@@ -186,6 +186,7 @@ class Partition:
         self.groups = [0] * GROUPS
         self.bank_select = 0
         self.valid = [False] * SLOTS
+        self.history_step = [None] * SLOTS
         self.restart_step = 0
         self.read_both = True
         self.step = 0
@@ -263,10 +264,11 @@ class Partition:
         self.groups = [0] * GROUPS
         self.restart_step = self.step_count
 
-        # Keep the slot of the restart step itself, which the partner can
-        # write before this end's own beat of that step.
+        # Keep only a wave of the restart step itself, which the partner can
+        # deliver before this end's own beat of that step.
         for slot in range(SLOTS):
-            if slot != self.step % SLOTS:
+            written = self.history_step[slot]
+            if written is None or written < self.step_count:
                 self.valid[slot] = False
 
     def beat(self, step, step_count, restart, vp):
@@ -357,6 +359,7 @@ class Partition:
     def write_wave(self, step, step_count, waves):
         slot = step % SLOTS
         self.history[slot] = list(waves)
+        self.history_step[slot] = step_count
         self.valid[slot] = True
 
     def sample(self, offset, k):
