@@ -47,16 +47,48 @@ module fdlm_direct (
   // Count the cycles of the beat's schedule, cycle 1 being the one in which the beat is in the input register
   logic [4:0] cycle_q;
   logic [4:0] cycle;
+  logic [4:0] cycle_next;
 
   assign cycle = beat ? 5'd1 : cycle_q;
+  assign cycle_next = ((cycle != 5'd0) && (cycle != LAST_CYCLE)) ? cycle + 5'd1 : 5'd0;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_q <= '0;
-    end else if ((cycle != 5'd0) && (cycle != LAST_CYCLE)) begin
-      cycle_q <= cycle + 5'd1;
     end else begin
-      cycle_q <= '0;
+      cycle_q <= cycle_next;
+    end
+  end
+
+  // Decode the selects of the accumulators and the outgoing wave a cycle ahead
+  // Each register holds what the decode of cycle_q would give, so that the wide adders start from a register.
+  logic       phase_load_q;
+  logic       phase_accumulate_q;
+  logic [1:0] phase_start_q;
+  logic       mode_accumulate_q;
+  logic [8:0] mode_start_q;
+  logic       wave_valid_q;
+  logic [1:0] wave_index_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_load_q <= 1'b0;
+      phase_accumulate_q <= 1'b0;
+      phase_start_q <= '0;
+      mode_accumulate_q <= 1'b0;
+      mode_start_q <= '0;
+      wave_valid_q <= 1'b0;
+      wave_index_q <= '0;
+    end else begin
+      phase_load_q <= (cycle_next == 5'd3) || (cycle_next == 5'd5) || (cycle_next == 5'd20);
+      phase_accumulate_q <= (cycle_next >= 5'd3) && (cycle_next <= 5'd22);
+      phase_start_q <= {cycle_next == 5'd20, cycle_next == 5'd5};
+      mode_accumulate_q <= (cycle_next >= 5'd3) && (cycle_next <= 5'd17);
+      mode_start_q <= {cycle_next == 5'd17, cycle_next == 5'd16, cycle_next == 5'd15, cycle_next == 5'd14,
+                       cycle_next == 5'd13, cycle_next == 5'd12, cycle_next == 5'd9, cycle_next == 5'd6,
+                       cycle_next == 5'd3};
+      wave_valid_q <= (cycle_next == 5'd14) || (cycle_next == 5'd15) || (cycle_next == 5'd17);
+      wave_index_q <= {cycle_next == 5'd17, cycle_next == 5'd15};
     end
   end
 
@@ -312,14 +344,14 @@ module fdlm_direct (
   for (genvar k = 0; k < 3; k++) begin : g_phase_sum
     logic [47:0] start_value;
 
-    assign load[k] = (cycle_q == 5'd3) || (cycle_q == 5'd5) || (cycle_q == 5'd20);
+    assign load[k] = phase_load_q;
     assign preload[k] = start_value;
-    assign accumulate[k] = (cycle_q >= 5'd3) && (cycle_q <= 5'd22);
+    assign accumulate[k] = phase_accumulate_q;
 
     always_comb begin
-      unique case (cycle_q)
-        5'd5: start_value = scaled(groups[9 + k]);
-        5'd20: start_value = scaled(groups[k]);
+      unique case (phase_start_q)
+        2'b01: start_value = scaled(groups[9 + k]);
+        2'b10: start_value = scaled(groups[k]);
         default: start_value = scaled(groups[3 + k]);
       endcase
     end
@@ -330,7 +362,12 @@ module fdlm_direct (
 
   assign load[3] = start_load;
   assign preload[3] = start_value;
-  assign accumulate[3] = ((cycle_q >= 5'd3) && (cycle_q <= 5'd17)) || interpolate_load_q || interpolate_add_q;
+  assign accumulate[3] = mode_accumulate_q || interpolate_load_q || interpolate_add_q;
+
+  // List the starting terms of multiply-accumulator 3 in the order of their cycles
+  logic [8:0][23:0] mode_start;
+
+  assign mode_start = {groups[8], groups[7], hyc_q[2], groups[6], hyc_q[1], hyc_q[0], htv_q[2], htv_q[1], htv_q[0]};
 
   // Start an interpolation from s1 2^16 + 2^15
   always_comb begin
@@ -340,46 +377,12 @@ module fdlm_direct (
       start_load = 1'b1;
       start_value = {{11{newer[20]}}, newer, 1'b1, 15'd0};
     end else begin
-      unique case (cycle_q)
-        5'd3: begin
-          start_load = 1'b1;
-          start_value = scaled(htv_q[0]);
+      start_load = |mode_start_q;
+      for (int c = 0; c < 9; c++) begin
+        if (mode_start_q[c]) begin
+          start_value = scaled(mode_start[c]);
         end
-        5'd6: begin
-          start_load = 1'b1;
-          start_value = scaled(htv_q[1]);
-        end
-        5'd9: begin
-          start_load = 1'b1;
-          start_value = scaled(htv_q[2]);
-        end
-        5'd12: begin
-          start_load = 1'b1;
-          start_value = scaled(hyc_q[0]);
-        end
-        5'd13: begin
-          start_load = 1'b1;
-          start_value = scaled(hyc_q[1]);
-        end
-        5'd14: begin
-          start_load = 1'b1;
-          start_value = scaled(groups[6]);
-        end
-        5'd15: begin
-          start_load = 1'b1;
-          start_value = scaled(hyc_q[2]);
-        end
-        5'd16: begin
-          start_load = 1'b1;
-          start_value = scaled(groups[7]);
-        end
-        5'd17: begin
-          start_load = 1'b1;
-          start_value = scaled(groups[8]);
-        end
-        default: begin
-        end
-      endcase
+      end
     end
   end
 
@@ -513,26 +516,8 @@ module fdlm_direct (
   assign current_valid = (cycle_q == 5'd20);
   assign current = {rounded[2], rounded[1], rounded[0]};
 
-  always_comb begin
-    wave_valid = 1'b0;
-    wave_index = 2'd0;
-    unique case (cycle_q)
-      5'd14: begin
-        wave_valid = 1'b1;
-        wave_index = 2'd0;
-      end
-      5'd15: begin
-        wave_valid = 1'b1;
-        wave_index = 2'd1;
-      end
-      5'd17: begin
-        wave_valid = 1'b1;
-        wave_index = 2'd2;
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign wave_valid = wave_valid_q;
+  assign wave_index = wave_index_q;
 
   assign wave_mode = wave_index;
   assign wave = outgoing_wave(am_q, im_q[wave_index]);

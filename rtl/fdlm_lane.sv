@@ -108,8 +108,9 @@ module fdlm_lane (
   // wait for a beat. A real entry gets ki = 0, since its zi' is not written.
   logic signed [15:0] operand_a_q;
   logic signed [23:0] operand_b_q;
-  logic signed [23:0] new_real_q;
+  logic signed [23:0] new_real;
   logic signed [23:0] new_imag_q;
+  logic signed [23:0] complex_result;
   logic               waiting;
   logic signed [15:0] next_br;
   logic signed [23:0] next_zi;
@@ -132,10 +133,10 @@ module fdlm_lane (
       operand_b_q <= zi;
     end else if (tau[3]) begin
       operand_a_q <= kr_last_q;
-      operand_b_q <= new_real_q;
+      operand_b_q <= new_real;
     end else begin
       operand_a_q <= real_pole ? 16'sd0 : ki;
-      operand_b_q <= new_imag_q;
+      operand_b_q <= complex_result;
     end
   end
 
@@ -155,15 +156,11 @@ module fdlm_lane (
   // Decode the selects of the wide adders a cycle ahead
   // Each is a register of its own, so that the frame's slot registers do not also drive the adders' inputs.
   logic negate_q;
-  logic accumulate_q;
-  logic finish_q;
   logic imag_base_q;
   logic real_base_q;
 
   always_ff @(posedge core_clk) begin
     negate_q <= tau[5] || tau[0] || first;
-    accumulate_q <= tau[1] || tau[3];
-    finish_q <= tau[4] && drain_active;
     imag_base_q <= tau[2] && !real_pole;
     real_base_q <= tau[4] && real_pole;
   end
@@ -172,7 +169,7 @@ module fdlm_lane (
   // The adder negates -br zi, and -ki zi' for the hold, by inverting both halves and adding 2. At the end of a frame
   // it adds kr zr' of the entry before to that hold, which is then the entry's contribution to its group.
   logic               negate;
-  logic signed [40:0] base;
+  logic signed [40:0] base_q;
   logic signed [40:0] high_term;
   logic signed [40:0] low_term;
   logic signed [40:0] total;
@@ -180,9 +177,24 @@ module fdlm_lane (
   assign negate = negate_q;
   assign high_term = negate ? ~(41'(high) <<< 12) : (41'(high) <<< 12);
   assign low_term = negate ? ~41'(low) : 41'(low);
-  assign total = base + high_term + low_term + 41'({negate, 1'b0});
+  assign total = base_q + high_term + low_term + 41'({negate, 1'b0});
 
-  // Keep each sum between its two products, and each complete sum scaled for the state update
+  // Keep each sum between its two products as the next base, or the hold before kr zr', and zero otherwise
+  logic signed [40:0] hold_q;
+
+  always_ff @(posedge core_clk) begin
+    if (tau[1]) begin
+      base_q <= restart ? 41'sd0 : total;
+    end else if (tau[3]) begin
+      base_q <= total;
+    end else if (tau[4] && drain_active) begin
+      base_q <= hold_q;
+    end else begin
+      base_q <= 41'sd0;
+    end
+  end
+
+  // Keep each complete sum scaled for the state update
   // A complete sum is scaled by 2^(9 - e) in two steps: by a multiple of four here, and by the rest in the update.
   // The bit below the kept ones goes along for the rounding of a real state.
   logic signed [50:0] sum_q;
@@ -190,19 +202,12 @@ module fdlm_lane (
   logic signed [49:0] coarse;
   logic               guard;
 
-  logic signed [40:0] hold_q;
-
-  assign base = accumulate_q ? sum_q[40:0] : finish_q ? hold_q : 41'sd0;
   assign widened = 50'(total) <<< 9;
   assign coarse = widened >>> {coarse_step, 2'b00};
   assign guard = (coarse_step == 2'd0) ? 1'b0 : widened[6'({coarse_step, 2'b00}) - 6'd1];
 
   always_ff @(posedge core_clk) begin
-    if (tau[1]) begin
-      sum_q <= restart ? 51'sd0 : 51'(total);
-    end else if (tau[3]) begin
-      sum_q <= 51'(total);
-    end else if (tau[2] || tau[4]) begin
+    if (tau[2] || tau[4]) begin
       sum_q <= {coarse, guard};
     end
   end
@@ -230,53 +235,55 @@ module fdlm_lane (
 
   assign update_base = real_base_q ? 51'(signed'(state)) : 51'(signed'({imag_base_q ? zi : zr, 1'b1, 23'd0}));
 
-  // Add in three parts, the upper two for both carries, and saturate each top sum before the carries pick one
-  // Both kinds saturate from the top four bits of the 51-bit sum.
-  logic [16:0] lower;
-  logic [16:0] middle_0;
-  logic [16:0] middle_1;
-  logic [18:0] top_0;
-  logic [18:0] top_1;
-  logic        overflow_0;
-  logic        overflow_1;
-  logic [15:0] saturated_0;
-  logic [15:0] saturated_1;
-  logic        carry_middle;
-  logic        carry_top;
-  logic [15:0] middle;
-  logic        overflow;
-  logic        sign;
+  // Add the lower part, and the upper part for both of its carries
+  logic [25:0] lower;
+  logic [25:0] upper_0;
+  logic [25:0] upper_1;
 
-  assign lower = 17'(update_base[15:0]) + 17'(shifted[15:0]) + 17'(round_bit);
-  assign middle_0 = 17'(update_base[31:16]) + 17'(shifted[31:16]);
-  assign middle_1 = 17'(update_base[31:16]) + 17'(shifted[31:16]) + 17'd1;
-  assign top_0 = update_base[50:32] + shifted[50:32];
-  assign top_1 = update_base[50:32] + shifted[50:32] + 19'd1;
-  assign overflow_0 = (top_0[18:15] != 4'b0000) && (top_0[18:15] != 4'b1111);
-  assign overflow_1 = (top_1[18:15] != 4'b0000) && (top_1[18:15] != 4'b1111);
-  assign saturated_0 = overflow_0 ? {top_0[18], {15{!top_0[18]}}} : top_0[15:0];
-  assign saturated_1 = overflow_1 ? {top_1[18], {15{!top_1[18]}}} : top_1[15:0];
-  assign carry_middle = lower[16];
-  assign middle = carry_middle ? middle_1[15:0] : middle_0[15:0];
-  assign carry_top = carry_middle ? middle_1[16] : middle_0[16];
-  assign overflow = carry_top ? overflow_1 : overflow_0;
-  assign sign = carry_top ? top_1[18] : top_0[18];
+  assign lower = 26'(update_base[24:0]) + 26'(shifted[24:0]) + 26'(round_bit);
+  assign upper_0 = update_base[50:25] + shifted[50:25];
+  assign upper_1 = update_base[50:25] + shifted[50:25] + 26'd1;
 
-  logic signed [23:0] complex_result;
-  logic signed [47:0] real_result;
-
-  assign complex_result = {carry_top ? saturated_1 : saturated_0, overflow ? {8{!sign}} : middle[15:8]};
-  assign real_result = {complex_result, overflow ? {24{!sign}} : {middle[7:0], lower[15:0]}};
+  // Register the parts, and pick the upper part and saturate in the next cycle
+  // The imaginary sum is registered in the frame's fourth cycle and the real one in its last. The real result is not
+  // stored again, since the registers keep it through the state write and the kr zr' operand of the next frame.
+  logic [24:0] lower_q;
+  logic        carry_q;
+  logic [25:0] upper_0_q;
+  logic [25:0] upper_1_q;
+  logic        update_real_q;
+  logic [50:0] update;
 
   always_ff @(posedge core_clk) begin
-    if (tau[3] && entry_active && !real_pole) begin
-      new_imag_q <= complex_result;
+    if (tau[3] || tau[5]) begin
+      lower_q <= lower[24:0];
+      carry_q <= lower[25];
+      upper_0_q <= upper_0;
+      upper_1_q <= upper_1;
     end
-    if (tau[5] && entry_active) begin
-      new_real_q <= real_pole ? real_result[47:24] : complex_result;
-      if (real_pole) begin
-        new_imag_q <= real_result[23:0];
-      end
+    if (tau[5]) begin
+      update_real_q <= real_pole;
+    end
+  end
+
+  assign update = {carry_q ? upper_1_q : upper_0_q, lower_q};
+
+  // Saturate from the top four bits of the 51-bit sum, for both kinds
+  logic               overflow;
+  logic               sign;
+  logic signed [47:0] real_result;
+  logic signed [23:0] new_imag;
+
+  assign sign = update[50];
+  assign overflow = (update[50:47] != 4'b0000) && (update[50:47] != 4'b1111);
+  assign complex_result = overflow ? {sign, {23{!sign}}} : update[47:24];
+  assign real_result = overflow ? {sign, {47{!sign}}} : update[47:0];
+  assign new_real = update_real_q ? real_result[47:24] : complex_result;
+  assign new_imag = update_real_q ? real_result[23:0] : new_imag_q;
+
+  always_ff @(posedge core_clk) begin
+    if (tau[4] && entry_active && !real_pole) begin
+      new_imag_q <= complex_result;
     end
   end
 
@@ -289,7 +296,7 @@ module fdlm_lane (
 
   // Drive the lane outputs
   assign contribution = hold_q;
-  assign new_state = {new_real_q, new_imag_q};
+  assign new_state = {new_real, new_imag};
 
   // Saturate to 24 bits
   function automatic logic signed [23:0] saturate_24(input logic signed [26:0] value);

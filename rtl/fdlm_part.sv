@@ -163,6 +163,8 @@ module fdlm_part #(
   logic                   sum_add;
   logic [LANES-1:0]       sum_lane;
   logic [11:0]            sum_group;
+  logic                   sum_add_next;
+  logic [11:0]            sum_group_next;
   logic                   sum_finish;
 
   fdlm_seq #(
@@ -210,6 +212,8 @@ module fdlm_part #(
     .sum_clear           (sum_clear),
     .sum_add             (sum_add),
     .sum_lane            (sum_lane),
+    .sum_add_next        (sum_add_next),
+    .sum_group_next      (sum_group_next),
     .sum_group           (sum_group),
     .sum_finish          (sum_finish)
   );
@@ -253,6 +257,8 @@ module fdlm_part #(
     .add          (sum_add),
     .lane         (sum_lane),
     .group        (sum_group),
+    .add_next     (sum_add_next),
+    .group_next   (sum_group_next),
     .finish       (sum_finish),
     .contribution (lane_contribution),
     .values       (groups)

@@ -10,6 +10,8 @@ module fdlm_reduce #(
   input  logic                          add,
   input  logic [LANES-1:0]              lane,
   input  logic [11:0]                   group,
+  input  logic                          add_next,
+  input  logic [11:0]                   group_next,
   input  logic                          finish,
   input  logic [LANES-1:0][40:0]        contribution,
   output logic [11:0][23:0]             values
@@ -36,28 +38,44 @@ module fdlm_reduce #(
     end
   end
 
-  // Read the group's sum, or the rounding constant for a group that the pass has not reached yet
-  // A new pass marks every group fresh instead of clearing 576 sum bits.
-  logic [47:0] group_sum;
-  logic        group_fresh;
+  // Read the next addition's group a cycle ahead, or the rounding constant for a group that the pass has not reached
+  // A new pass marks every group fresh instead of clearing 576 sum bits. An addition to the same group in this cycle
+  // passes its sum on, since the group's register takes it only at the end of the cycle.
+  logic [47:0]        next_sum;
+  logic               next_fresh;
+  logic               next_same;
+  logic [47:0]        base_q;
+  logic signed [47:0] total;
 
   always_comb begin
-    group_sum = '0;
-    group_fresh = 1'b0;
+    next_sum = '0;
+    next_fresh = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (group[g]) begin
-        group_sum = group_sum | sum_q[g];
-        group_fresh = group_fresh | fresh_q[g];
+      if (group_next[g]) begin
+        next_sum = next_sum | sum_q[g];
+        next_fresh = next_fresh | fresh_q[g];
+      end
+    end
+  end
+
+  assign next_same = add && (|(group & group_next));
+
+  always_ff @(posedge core_clk) begin
+    if (add_next) begin
+      if (clear) begin
+        base_q <= ROUNDING;
+      end else if (next_same) begin
+        base_q <= total;
+      end else if (next_fresh) begin
+        base_q <= ROUNDING;
+      end else begin
+        base_q <= next_sum;
       end
     end
   end
 
   // Add the entry to its group
-  logic signed [47:0] base;
-  logic signed [47:0] total;
-
-  assign base = group_fresh ? ROUNDING : group_sum;
-  assign total = base + 48'(signed'(lane_contribution));
+  assign total = base_q + 48'(signed'(lane_contribution));
 
   // Take the rounded group values in the cycle after the last addition, before a new beat can use them
   // A restart clears them one cycle after its beat, which is still before the direct unit reads them.

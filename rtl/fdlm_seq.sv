@@ -46,6 +46,8 @@ module fdlm_seq #(
   output logic                        sum_add,
   output logic [LANES-1:0]            sum_lane,
   output logic [11:0]                 sum_group,
+  output logic                        sum_add_next,
+  output logic [11:0]                 sum_group_next,
   output logic                        sum_finish
 );
 
@@ -596,6 +598,8 @@ module fdlm_seq #(
   assign sum_add = sum_add_q;
   assign sum_lane = sum_lane_q;
   assign sum_group = sum_group_q;
+  assign sum_add_next = |add_next;
+  assign sum_group_next = group_next;
 
   assign sum_clear = start;
   assign sum_finish = sum_finish_q;
