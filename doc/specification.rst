@@ -421,3 +421,75 @@ directly in place of every register on the reset paths, so that no scan data
 reaches a reset pin. The reset synchronizers and distribution stages are on no
 scan chain. Every clock gate is ``fdlm_clkgate`` around ``sg13g2_slgcp_1``,
 with its scan enable on ``scan_en``.
+
+Floorplan
+---------
+
+The die is a rectangle of 2.2:1. The four partitions, ``u_part0`` to
+``u_part3`` from west to east, sit in a row above a strip of top-level logic on
+the south edge, with 30 um channels between them and 15 um margins. Both solver
+streams leave from one row of pins in the middle of the south edge, in the order
+of the top-level port table of ``doc/interface.rst``. The AHB-Lite port, the
+clocks, resets and test ports enter on the west. In the strip, the bridge, the
+clock entry and the test ports sit at the west end, the link logic at the pin
+row, and each partition's wave multiplexer below its partition.
+
+The partition's outline follows from its synthesis. Its core area is the
+standard-cell area (synthesis buffers removed) plus the macro area, over the
+starting utilization of 53%. Its width w is then solved so that the whole die,
+4 w plus three channels and two margins wide and one partition plus the strip
+and two margins high, comes out at 2.2:1. ``flow/fdlm_part/outline.tcl`` does
+this and prints the figures, which are recorded in ``runs/``. A partition is
+never narrower than its widest macro plus two 20 um corridors.
+
+Inside a partition, from north to south, each macro's pin edge faces the logic
+that uses it:
+
+=================================== ==============================================
+band                                contents
+=================================== ==============================================
+u_hist, pins south
+history band                        fdlm_hist and the older-sample registers
+u_coef, pins south
+coefficient band                    coefficient read registers, fdlm_seq, fdlm_part_regs
+u_state_a, pins south, west-aligned the region east of it joins the bands above and below
+lane band                           fdlm_lane instances and the group adder
+u_state_b, pins north, west-aligned
+port band                           fdlm_direct, port registers, all partition pins on the south edge
+=================================== ==============================================
+
+Only Metal5 crosses a macro, so vertical traffic uses the corridors beside the
+macros and the region east of the state banks. Partitions route signals on
+Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1. The top routes up
+to TopMetal1, and TopMetal2 belongs to the chip.
+
+Power
+-----
+
+The supply is 1.2 V on VDD and VSS, with the macros' VDD!, VDDARRAY! and VSS!
+on the same nets. A partition's grid has Metal1 followpins, horizontal Metal5
+straps that also cross the macros' Metal4 supply pins, and vertical TopMetal1
+straps of both rails. Each rail also has a horizontal TopMetal1 spine along the
+block's horizontal centre line, in every partition and carried across the
+channels by the top, and the supply enters at six taps per rail where the
+chip's TopMetal2 straps cross the spines.
+
+Because the spines and the vertical straps of both rails share TopMetal1, each
+spine is cut where a strap of the other rail crosses it, and the two ends are
+joined beneath the strap by a short horizontal Metal5 bridge with via arrays at
+both ends. The vertical straps stay whole, and Metal5 keeps its horizontal
+direction. The Metal5 area of the bridges is kept free of other straps.
+
+The static drop limit of 2% holds at 1.25 times the workload's power, so at the
+workload's power it is 1.6%, shared 0.8% to the top and 0.8% to each
+partition. The top's analysis feeds its grid at the twelve tap points, and a
+partition's at the tap points of its worst-placed copy.
+
+Test
+----
+
+Full scan: four chains per partition and two in the top's own logic, each on
+its own port pair at the west edge and within one clock domain. Every clock gate
+is ``fdlm_clkgate`` with its test enable on ``scan_en``. Spare-cell groups of
+about 1% of the instances lie on a grid so that one is within 150 um of every
+instance, and decap cells fill every free site left after the spares.
