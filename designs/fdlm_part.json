@@ -44,7 +44,8 @@
       "tests/cases/partners.hex",
       "tests/cases/slow_poles.hex",
       "tests/cases/direct_terms.hex",
-      "tests/cases/random.hex"
+      "tests/cases/random.hex",
+      "tests/cases/restarts.hex"
     ],
     "seconds": 3,
     "plusargs": [
@@ -57,7 +58,8 @@
       "+test=partners",
       "+test=slow_poles",
       "+test=direct_terms",
-      "+test=random"
+      "+test=random",
+      "+test=restarts"
     ]
   },
   "spec": "doc/specification.rst",

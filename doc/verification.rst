@@ -152,15 +152,26 @@ ahb_errors       ERROR for byte and halfword sizes, misaligned and unmapped
                  addresses and a core held in reset, OKAY with 0 for unlisted
                  words
 delays           D = 3 and D = 255 with fractions, partners leading and lagging
-                 by 200 cycles, a delay change and a written D below 3
+                 by 200 cycles, a delay change on each line, and written values
+                 of D = 1 and D = 2 read back as 3
 partners         ends enabled in different steps and in mid-traffic, an end that
                  is its own partner, a partner change, beats of disabled ends and
                  a step out of order, with ``ERRORS`` and ``STEP`` read back
 slow_poles       poles from 1 Hz to 100 kHz, near full scale on one line and at
                  0.4% of full scale on the other
-direct_terms     nonzero direct terms in every filter class
-random           random filter sets, delays, gaps, stalls and register reads, and
-                 a lane with one entry too many
+direct_terms     nonzero direct terms in every filter class, with all 75 constants
+                 of every partition read back while the passes run
+random           random filter sets, delays, gaps, stalls and register reads, a
+                 lane with one entry too many while passes run, and
+                 ``COUNT_ERROR`` raised and cleared for each lane of each partition
+restarts         partial lanes with complex poles and empty filters in each lane,
+                 and two partner changes in which the new partner's beat follows
+                 the old partner's at once, so that two waves meet at one
+                 destination. Every end then restarts in a step from 128 to
+                 255, after the step number has wrapped, while its partner
+                 sends nothing, and must read the slots written before the
+                 restart as zero. Line A keeps D = 3 in every mode, and end 3
+                 starts its lanes with the H filter of each mode in turn.
 ================ ==================================================================
 
 Partition with five lanes

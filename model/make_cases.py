@@ -4,10 +4,10 @@ import os
 import random
 import sys
 
-from encoder import EncodedEnd
-from fdlm_model import (COEF_END, CONST_BASE, COUNT_BASE, DELAY_BASE, DISABLED_BEAT,
-                        ENABLE, ERRORS, Fdlm, ID, LANE_DEPTH, MASK32, ORDER_ERROR, PARTNER,
-                        PERRORS, PSTATUS, STEP, pack_values)
+from encoder import EncodedEnd, Filter, FilterSet
+from fdlm_model import (COEF_END, CONST_BASE, CONSTANTS, COUNT_BASE, COUNT_STRIDE, DELAY_BASE,
+                        DISABLED_BEAT, ENABLE, ERRORS, FILTERS, Fdlm, ID, LANE_DEPTH, MASK32,
+                        ORDER_ERROR, PARTNER, PERRORS, PSTATUS, STEP, pack_values)
 from filter_sets import direct_set, line_end, random_set, slow_set, voltages
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -170,6 +170,23 @@ class Scenario:
         for _ in range(count):
             end = rng.choice(ends)
             self.read(rng.choice(sorted(self.written[end])))
+
+    def replace_set(self, end, filter_set):
+        # Write every count and constant, since the new set leaves some of the old ones at zero
+        encoded = EncodedEnd(filter_set, self.model.lanes)
+        base = window(end)
+        self.entries[end] = sum(sum(counts) for counts in encoded.counts)
+        for address, data in encoded.coefficient_writes(base):
+            self.write(address, data)
+        for lane in range(self.model.lanes):
+            for f in range(FILTERS):
+                self.write(base + COUNT_BASE + COUNT_STRIDE * lane + 4 * f, encoded.counts[lane][f])
+        for index, value in enumerate(encoded.constants):
+            self.write(base + CONST_BASE + 4 * index, value & 0xFFFF)
+
+    def constant_reads(self, end, indexes):
+        for index in indexes:
+            self.read(window(end) + CONST_BASE + 4 * index)
 
     def text(self):
         return "\n".join(self.lines) + "\n"
@@ -394,12 +411,25 @@ def delays():
     case.write(window(1) + DELAY_BASE + 8, (0x4000 << 16) | 7)
     case.step([0, 1, 2, 3], gaps={1: 200})
 
+    case.comment("mode 2 of line B from D = 17 to D = 9 with a fraction")
+    case.pace()
+    case.write(window(2) + DELAY_BASE + 8, (0x6000 << 16) | 9)
+    case.write(window(3) + DELAY_BASE + 8, (0x6000 << 16) | 9)
+    case.step([0, 1, 2, 3], gaps={3: 200})
+
     case.comment("D = 1 on mode 1 of line B is stored as 3")
     case.pace()
     case.write(window(2) + DELAY_BASE + 4, (0x2000 << 16) | 1)
     case.write(window(3) + DELAY_BASE + 4, (0x2000 << 16) | 1)
     case.read(window(2) + DELAY_BASE + 4)
     case.step([0, 1, 2, 3], gaps={3: 200})
+
+    case.comment("D = 2 is stored as 3 as well, with the fractions kept")
+    case.pace()
+    for end, mode, fraction in ((0, 0, 0x4000), (1, 0, 0x4000), (2, 1, 0x2000), (3, 1, 0x2000)):
+        case.write(window(end) + DELAY_BASE + 4 * mode, (fraction << 16) | 2)
+        case.read(window(end) + DELAY_BASE + 4 * mode)
+    case.step([0, 1, 2, 3], gaps={1: 200})
 
     case.comment("steps as fast as taken until D = 255 reaches written slots")
     fast_steps(case, 228)
@@ -501,7 +531,13 @@ def direct_terms():
     line_a = direct_set()
     line_b = direct_set(tau=(4.0, 3.0, 5.5))
     setup_lines(case, {0: line_a, 1: line_a, 2: line_b, 3: line_b})
-    paced_steps(case, 20)
+
+    case.comment("every constant read back while the passes run")
+    for step in range(20):
+        case.pace()
+        for end in range(4):
+            case.beat(end, end == 0)
+            case.constant_reads(end, range(4 * step, min(4 * step + 4, CONSTANTS)))
     case.finish()
     return case
 
@@ -563,6 +599,16 @@ def random_case():
     case.write(window(0) + PERRORS, 1)
     case.read(window(0) + PERRORS)
 
+    case.comment("a lane total above 42 in each lane of each end, with no pass running")
+    for end in range(4):
+        for lane in range(case.model.lanes):
+            count = window(end) + COUNT_BASE + COUNT_STRIDE * lane + 4 * lane
+            case.write(count, LANE_DEPTH + 1)
+            case.read(window(end) + PERRORS)
+            case.write(count, encoded[end].counts[lane][lane])
+            case.write(window(end) + PERRORS, 1)
+            case.read(window(end) + PERRORS)
+
     case.comment("new random delays")
     for end in range(4):
         for k in range(3):
@@ -571,6 +617,98 @@ def random_case():
                 case.write(window(end) + DELAY_BASE + 4 * k,
                          (int((tau % 1) * 65536) << 16) | int(tau))
     random_steps(20)
+    case.drain()
+    case.read(STEP)
+    case.read(ERRORS)
+    case.finish()
+    return case
+
+
+def h_first(filter_set, mode):
+    """The set with no Tv poles and no H poles below the mode, so that lane 0 starts with its H filter."""
+    tv = [[Filter(line_filter.direct()) for line_filter in row] for row in filter_set.tv]
+    h = [Filter(line_filter.direct()) if k < mode else line_filter
+         for k, line_filter in enumerate(filter_set.h)]
+    return FilterSet(tv, h, filter_set.yc, filter_set.ti, filter_set.tau)
+
+
+def restarts():
+    case = Scenario("restarts")
+    standard_signals(case)
+    line_a = small_line(31, (3.25, 3.5, 3.75), entries=18 * case.model.lanes)
+    line_b = small_line(32, (4.0, 3.25, 6.5), entries=18 * case.model.lanes)
+    setup_lines(case, {0: line_a, 1: line_a, 2: line_b, 3: h_first(line_b, 0)}, enable=0x0)
+
+    case.comment("dropped beats up to step 126, so that later restarts fall in steps 128 to 255")
+    while case.model.step_count < 126:
+        case.beat(0, True)
+    case.drain()
+    case.read(ERRORS)
+    case.write(ERRORS, DISABLED_BEAT)
+
+    case.comment("four ends as fast as taken, which fill the history slots 127 to 166")
+    case.write(ENABLE, 0xF)
+    fast_steps(case, 12)
+
+    # Run the change twice, with the two beats one and two cycles apart, so that the waves meet an even and an odd
+    # number of cycles after the last send
+    for gap in (0, 1):
+        case.comment("end 2 takes the waves of end 0, whose beat follows the last one of end 3")
+        case.beat(0, True)
+        case.write(PARTNER, partners(1, 0, 0, 2))
+        case.beat(1, False)
+        case.beat(2, False)
+        case.wait(300)
+        case.beat(3, False)
+        if gap:
+            case.wait(gap)
+        fast_steps(case, 6)
+
+        case.comment("end 2 back to end 3")
+        case.beat(0, True)
+        case.write(PARTNER, partners(1, 0, 3, 2))
+        case.beat(1, False)
+        case.beat(2, False)
+        case.beat(3, False)
+        fast_steps(case, 6)
+
+    case.comment("all ends off, and end 3 starts with H filter 1 in lane 0")
+    case.pace()
+    case.beat(0, True)
+    case.write(ENABLE, 0x0)
+    case.step([1, 2, 3])
+    case.drain()
+    case.replace_set(3, h_first(line_b, 1))
+
+    case.comment("dropped beats until the step number wraps to 128")
+    while case.model.step_count < 384:
+        case.beat(0, True)
+    case.drain()
+    case.read(ERRORS)
+    case.write(ERRORS, DISABLED_BEAT)
+
+    case.comment("ends 0 and 2 restart in step 129 while their partners send nothing")
+    case.write(ENABLE, 0x5)
+    for _ in range(6):
+        case.pace()
+        case.step([0, 2])
+    case.pace()
+    case.beat(0, True)
+    case.write(ENABLE, 0xA)
+    case.beat(2, False)
+
+    case.comment("ends 1 and 3 restart in step 136 while their partners send nothing")
+    for _ in range(8):
+        case.pace()
+        case.step([1, 3])
+    case.drain()
+
+    case.comment("end 3 starts with H filter 2 in lane 0 and restarts as its own partner")
+    case.replace_set(3, h_first(line_b, 2))
+    case.write(PARTNER, partners(1, 0, 3, 3))
+    for _ in range(6):
+        case.pace()
+        case.step([1, 3])
     case.drain()
     case.read(STEP)
     case.read(ERRORS)
@@ -599,7 +737,7 @@ def lanes5():
 
 
 SCENARIOS = [workload, core_reset, fabric_reset, backpressure, ahb_errors, delays,
-             partners_case, slow_poles, direct_terms, random_case, lanes5]
+             partners_case, slow_poles, direct_terms, random_case, restarts, lanes5]
 
 
 def build_all():

@@ -98,11 +98,13 @@ module fdlm_part_regs #(
   assign count_old = lane_counts[6 * count_filter +: 6];
 
   for (genvar l = 0; l < LANES; l++) begin : g_count
-    always_ff @(posedge core_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        count_q[l] <= '0;
-      end else if (write_now && is_count && (count_lane == 3'(l))) begin
-        count_q[l][6 * count_filter +: 6] <= wdata[5:0];
+    for (genvar f = 0; f < FILTERS; f++) begin : g_filter
+      always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count_q[l][6 * f +: 6] <= '0;
+        end else if (write_now && is_count && (count_lane == 3'(l)) && (count_filter == 5'(f))) begin
+          count_q[l][6 * f +: 6] <= wdata[5:0];
+        end
       end
     end
   end
