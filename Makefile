@@ -20,13 +20,13 @@ top := $(BUILD)/fdlm
 # $(1) block, $(2) work folder
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(CURDIR)/$(BUILD)/$(2) \
-	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(2)/results \
-	LOG_DIR=$(CURDIR)/$(BUILD)/$(2)/logs \
-	REPORTS_DIR=$(CURDIR)/$(BUILD)/$(2)/reports \
-	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(2)/objects \
-	MEMORY_VIEWS=$(CURDIR)/$(BUILD)/memories \
-	PARTITION_VIEWS=$(CURDIR)/$(part)/results \
+	WORK_HOME=$(abspath $(BUILD)/$(2)) \
+	RESULTS_DIR=$(abspath $(BUILD)/$(2)/results) \
+	LOG_DIR=$(abspath $(BUILD)/$(2)/logs) \
+	REPORTS_DIR=$(abspath $(BUILD)/$(2)/reports) \
+	OBJECTS_DIR=$(abspath $(BUILD)/$(2)/objects) \
+	MEMORY_VIEWS=$(abspath $(BUILD)/memories) \
+	PARTITION_VIEWS=$(abspath $(part)/views) \
 	NUM_CORES=$(NUM_CORES)
 
 # Floorplan steps after the first, which the scan swap follows
@@ -115,7 +115,7 @@ $(part)/stamps/global_place.checked: $(part)/stamps/place_check.digest $(part)/s
 	@echo "== fdlm_part: checks of the global placement"
 	$(call orfs_script,fdlm_part,scripts/check_constraints.tcl,3_3_check_constraints) CHECK_ODB=3_3_place_gp.odb $(part_checks)
 	$(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,3_3_check_floorplan) \
-		CHECK_ODB=$(CURDIR)/$(part)/results/3_3_place_gp.odb CHECK_PLACEMENT=global $(part_settings)
+		CHECK_ODB=$(abspath $(part)/results/3_3_place_gp.odb) CHECK_PLACEMENT=global $(part_settings)
 	touch $@
 
 # Partition repair and detailed placement
@@ -128,7 +128,7 @@ $(part)/stamps/place.done: $(part)/stamps/global_place.done
 $(part)/stamps/place.checked: $(part)/stamps/place_check.digest $(part)/stamps/place.done
 	@echo "== fdlm_part: checks of the placement"
 	$(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,3_6_check_floorplan) \
-		CHECK_ODB=$(CURDIR)/$(part)/results/3_place.odb CHECK_PLACEMENT=legal $(part_settings)
+		CHECK_ODB=$(abspath $(part)/results/3_place.odb) CHECK_PLACEMENT=legal $(part_settings)
 	touch $@
 
 # Partition abstract and timing views, one corner to a session, the slow one first
@@ -168,7 +168,7 @@ top_config := flow/chip.mk flow/fdlm/config.mk
 top_checks := CHECK_SDC_FILES="$(addprefix $(CURDIR)/,$(top_sdc))"
 top_floorplan := $(addprefix flow/fdlm/,outline.tcl pins.tcl macros.tcl pdn.tcl spines.tcl place.tcl)
 top_settings := CHECK_LEVEL=top CHECK_SETTINGS="$(top_config) $(top)/outline.mk" CHECK_INTERFACE=doc/interface.rst
-part_views := $(part)/results/fdlm_part.lef $(part)/results/fdlm_part_slow.lib $(part)/results/fdlm_part_fast.lib
+part_views := $(addprefix $(part)/views/fdlm_part,.lef _slow.lib _fast.lib _typ.lib)
 
 $(top)/stamps/synth.digest: FORCE | $(part)/stamps/abstract.done
 	$(call digest,$(top_rtl) $(firstword $(top_sdc)) $(top_config) $(part_views) flow/lib/synth.tcl \
@@ -216,7 +216,7 @@ $(top)/stamps/place.checked: $(top)/stamps/place_check.digest $(top)/stamps/plac
 	@echo "== fdlm: checks of the placement"
 	$(call orfs_script,fdlm,scripts/check_constraints.tcl,3_6_check_constraints) CHECK_ODB=3_place.odb $(top_checks)
 	$(call orfs_script,fdlm,scripts/check_floorplan.tcl,3_6_check_floorplan) \
-		CHECK_ODB=$(CURDIR)/$(top)/results/3_place.odb CHECK_PLACEMENT=legal $(top_settings)
+		CHECK_ODB=$(abspath $(top)/results/3_place.odb) CHECK_PLACEMENT=legal $(top_settings)
 	touch $@
 
 # Top timing at placement and its picture
@@ -245,6 +245,14 @@ place: part-checks part-timing top-checks top-timing
 ci-flow: $(part)/stamps/synth.checked $(part)/stamps/global_place.checked
 	signoff run signoff/fdlm_part.toml -j $(NUM_CORES) --early $(part)/results/3_3_place_gp.odb \
 		--out $(BUILD)/signoff/fdlm_part.early.ci
+
+# Continuous integration: the top synthesized with the partition as a black box, then sign-off's early checks on it
+.PHONY: top-early
+top-early:
+	@mkdir -p $(BUILD)/fdlm_early
+	@echo "== fdlm: synthesis for the early checks"
+	EARLY_NETLIST=$(BUILD)/fdlm_early/fdlm.v yosys -c flow/fdlm/synth_early.tcl > $(BUILD)/fdlm_early/synth.log
+	signoff run signoff/fdlm.toml -j $(NUM_CORES) --early $(BUILD)/fdlm_early/fdlm.v --out $(BUILD)/signoff/fdlm.early.ci
 
 # Cell counts of the partition at three lane counts, synthesized apart from the main build
 lane_counts := 3 4 5
@@ -279,7 +287,7 @@ floorplan-cases: $(part)/stamps/place.done
 		MUTATION=$$mutation MUTATION_IN=$(part)/results/3_place.odb MUTATION_OUT=$(part)/cases/$$name.odb \
 			openroad -no_init -exit scripts/floorplan_case.tcl > $(part)/cases/$$name.log 2>&1; \
 		if $(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,case_$$name) \
-			CHECK_ODB=$(CURDIR)/$(part)/cases/$$name.odb CHECK_PLACEMENT=legal $(part_settings) \
+			CHECK_ODB=$(abspath $(part)/cases)/$$name.odb CHECK_PLACEMENT=legal $(part_settings) \
 			>> $(part)/cases/$$name.log 2>&1; then \
 			echo "$$name: the check passed a bad input"; exit 1; fi; \
 		grep "^FAIL" $(part)/cases/$$name.log; \
@@ -288,7 +296,7 @@ floorplan-cases: $(part)/stamps/place.done
 		name=$$(basename $$settings .mk); \
 		echo "== $$name"; \
 		if $(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,case_$$name) \
-			CHECK_ODB=$(CURDIR)/$(part)/results/3_place.odb CHECK_PLACEMENT=legal CHECK_LEVEL=partition \
+			CHECK_ODB=$(abspath $(part)/results/3_place.odb) CHECK_PLACEMENT=legal CHECK_LEVEL=partition \
 			CHECK_SETTINGS="$(part_config) $(part)/outline.mk $$settings" > $(part)/cases/$$name.log 2>&1; then \
 			echo "$$name: the check passed a bad input"; exit 1; fi; \
 		grep "^FAIL" $(part)/cases/$$name.log; \

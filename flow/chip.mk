@@ -9,7 +9,9 @@ export TOP_STRIP = 170
 # Starting utilization of a partition, standard cells after synthesis and macros over the core
 export START_UTILIZATION = 0.53
 
-# Supply spines on the die's horizontal centre line
+# Supply spines on the die's horizontal centre line, tapped where the chip's TopMetal2 straps cross them
+# The chip's straps alternate VDD and VSS at this pitch, evenly about the die's vertical centre line.
 export SPINE_WIDTH = 10
 export SPINE_SPACING = 5
 export SUPPLY_TAPS_PER_RAIL = 6
+export CHIP_STRAP_PITCH = 300

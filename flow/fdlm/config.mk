@@ -21,7 +21,7 @@ export SDC_FILE = $(FDLM_ROOT)/constraints/fdlm_func.sdc
 
 # Partition views
 KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-PARTITION_VIEWS ?= $(WORK_HOME)/../fdlm_part/results
+PARTITION_VIEWS ?= $(WORK_HOME)/../fdlm_part/views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/fdlm_part.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/fdlm_part_slow.lib
 
@@ -60,5 +60,5 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
 export SCAN_EXCLUDE = u_rst_sync_* u_rst_dist_* *u_sync_*
-export SPARE_PITCH = 200
+export SPARE_PITCH = 180
 export SPARE_SHARE = 0.01

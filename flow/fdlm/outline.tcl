@@ -27,13 +27,18 @@ puts [format "Outline: partition %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f
 puts [format "Outline: strip %.2f um, channels %.2f um, margins %.2f and %.2f um, spines at y = %.2f um" \
     $strip $channel $margin_x $margin_y $spine_y]
 
-# Put the supply taps under the chip's TopMetal2 straps, spread evenly with the rails alternating
+# Put the supply taps under the chip's TopMetal2 straps, which alternate VDD and VSS evenly about the centre line
 set taps_vdd {}
 set taps_vss {}
-set spacing [expr {$die_width / (2.0 * $::env(SUPPLY_TAPS_PER_RAIL))}]
-for {set tap 0} {$tap < $::env(SUPPLY_TAPS_PER_RAIL)} {incr tap} {
-    lappend taps_vdd [format %.2f [expr {(2 * $tap + 0.5) * $spacing}]]
-    lappend taps_vss [format %.2f [expr {(2 * $tap + 1.5) * $spacing}]]
+set straps [expr {2 * $::env(SUPPLY_TAPS_PER_RAIL)}]
+set first [expr {($die_width - ($straps - 1) * $::env(CHIP_STRAP_PITCH)) / 2.0}]
+for {set strap 0} {$strap < $straps} {incr strap} {
+    set x [format %.2f [expr {$first + $strap * $::env(CHIP_STRAP_PITCH)}]]
+    if {$strap % 2 == 0} {
+        lappend taps_vdd $x
+    } else {
+        lappend taps_vss $x
+    }
 }
 puts "Outline: VDD taps at x = $taps_vdd um"
 puts "Outline: VSS taps at x = $taps_vss um"

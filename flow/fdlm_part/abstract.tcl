@@ -31,12 +31,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # Write the view of this corner, with no source latency in its arcs
+set views $::env(PARTITION_VIEWS)
+file mkdir $views
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name fdlm_part_$corner $::env(RESULTS_DIR)/fdlm_part_$corner.lib
-puts "Abstract: fdlm_part_$corner.lib written from the placed database"
+write_timing_model -library_name fdlm_part_$corner $views/fdlm_part_$corner.lib
+puts "Abstract: $views/fdlm_part_$corner.lib written from the placed database"
 
 # Write the abstract once, with the slow view
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/fdlm_part.lef
-    puts "Abstract: fdlm_part.lef written from the placed database"
+    write_abstract_lef -bloat_occupied_layers $views/fdlm_part.lef
+    puts "Abstract: $views/fdlm_part.lef written from the placed database"
 }

@@ -69,5 +69,5 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
 export SCAN_CHAINS = 4
 export SCAN_EXCLUDE =
-export SPARE_PITCH = 200
+export SPARE_PITCH = 180
 export SPARE_SHARE = 0.01

@@ -6,6 +6,17 @@ estimate_parasitics -placement
 set corner $::env(CORNERS)
 set report $::env(REPORTS_DIR)/timing_place_$corner.txt
 
+# Count the cells on a path, clock pins aside
+proc path_cells {path} {
+    set cells 0
+    foreach pin [$path pins] {
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_register_clock]} {
+            incr cells
+        }
+    }
+    return $cells
+}
+
 # Summarize setup and hold at this corner
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
@@ -21,13 +32,7 @@ puts $channel ""
 puts $channel [format "%-9s %-6s %-60s %s" slack cells startpoint endpoint]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
     set path [$path_end path]
-    set cells 0
-    foreach pin [$path pins] {
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_register_clock]} {
-            incr cells
-        }
-    }
-    puts $channel [format "%-9.3f %-6d %-60s %s" [sta::time_sta_ui [$path_end slack]] $cells \
+    puts $channel [format "%-9.3f %-6d %-60s %s" [sta::time_sta_ui [$path_end slack]] [path_cells $path] \
         [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
 }
 puts $channel ""
@@ -40,28 +45,20 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
     set register [regsub -all {\[[0-9]+\]} [get_full_name [$path pin]] {}]
     set register [regsub {/[A-Z_]+$} $register {}]
     set start [regsub -all {\[[0-9]+\]} [regsub {/[A-Z_]+$} [get_full_name [[$path start_path] pin]] {}] {}]
-    set cells 0
-    foreach pin [$path pins] {
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_register_clock]} {
-            incr cells
-        }
-    }
     set slack [sta::time_sta_ui [$path_end slack]]
     if {![dict exists $groups $register]} {
-        dict set groups $register [list 0 $slack 0 $start]
+        dict set groups $register [list $register 0 $slack 0 $start]
     }
-    lassign [dict get $groups $register] count worst deepest worst_start
+    lassign [dict get $groups $register] register count worst deepest worst_start
     if {$slack <= $worst} {
         set worst $slack
         set worst_start $start
     }
-    dict set groups $register [list [incr count] $worst [expr {max($deepest, $cells)}] $worst_start]
+    dict set groups $register [list $register [incr count] $worst [expr {max($deepest, [path_cells $path])}] $worst_start]
 }
 puts $channel [format "%-9s %-9s %-6s %-50s %s" endpoints slack cells endpoint "worst startpoint"]
-foreach register [lsort -command {apply {{a b} {
-    expr {[lindex [dict get $::timing_groups $a] 1] < [lindex [dict get $::timing_groups $b] 1] ? -1 : 1}
-}}} [dict keys [set ::timing_groups $groups]]] {
-    lassign [dict get $groups $register] count worst deepest start
+foreach group [lsort -real -index 2 [dict values $groups]] {
+    lassign $group register count worst deepest start
     puts $channel [format "%-9d %-9.3f %-6d %-50s %s" $count $worst $deepest $register $start]
 }
 puts $channel ""

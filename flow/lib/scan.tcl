@@ -1,8 +1,8 @@
 # Scan insertion
 
 # Swap every register for its scan twin, except those whose names match a pattern
-# The twin gets the register's name and nets, with its scan enable on the scan enable port. The kit's
-# scan_replace crashes once the grid exists, so this runs on the database before the grid.
+# The twin gets the register's name and nets, with its scan enable on the scan enable port. OpenROAD's own
+# scan_replace crashes on this kit once the grid exists, and the twins have pins that swapMaster refuses.
 proc swap_to_scan_flops {scan_enable excluded} {
     set twins {
         sg13g2_dfrbp_1 sg13g2_sdfrbp_1

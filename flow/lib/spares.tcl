@@ -1,51 +1,55 @@
 # Spare cells
 
 # Place one spare group at the centre of every tile of a grid over the rows, with every input tied low
-# A tile of at most pitch x pitch keeps every point within 150 um of a group at a pitch of 200 um. Each group
-# repeats a set of four cells and a tie cell, whose eight loads are the kit's fanout limit, until the spares make
-# up the share of the instances. The flop stays free of dont_touch, which would stop the clock tree builder.
+# A tile of at most pitch x pitch keeps every point within 150 um of its centre at a pitch of 200 um. A centre
+# over a macro moves to the nearest row, so every row is then sampled every 20 um, and a point farther than
+# 140 um from every group gets a group of its own. Each group repeats a set of four cells and a tie cell, whose
+# eight loads are the kit's fanout limit, until the spares make up the share of the instances. The flop stays
+# free of dont_touch, which would stop the clock tree builder.
 proc place_spare_groups {pitch share} {
-    set db [ord::get_db]
     set block [ord::get_db_block]
-    set core [rows_box]
-    set columns [expr {int(ceil([to_um [$core dx]] / $pitch))}]
-    set rows [expr {int(ceil([to_um [$core dy]] / $pitch))}]
-    set tile_x [expr {[$core dx] / $columns}]
-    set tile_y [expr {[$core dy] / $rows}]
+    set rows_box [rows_box]
+    set columns [expr {int(ceil([to_um [$rows_box dx]] / $pitch))}]
+    set rows [expr {int(ceil([to_um [$rows_box dy]] / $pitch))}]
+    set tile_x [expr {[$rows_box dx] / $columns}]
+    set tile_y [expr {[$rows_box dy] / $rows}]
     set kinds {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_dfrbp_1}
     set sets [expr {max(1, round($share * [llength [$block getInsts]] / ($columns * $rows * ([llength $kinds] + 1.0))))}]
 
+    # Place the grid's groups
     set spares {}
+    set groups {}
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {[$core xMin] + round(($column + 0.5) * $tile_x)}]
-            set y [expr {[$core yMin] + round(($row + 0.5) * $tile_y)}]
+            set x [expr {[$rows_box xMin] + round(($column + 0.5) * $tile_x)}]
+            set y [expr {[$rows_box yMin] + round(($row + 0.5) * $tile_y)}]
             lassign [nearest_row_point $x $y] x y
-            set prefix "spare_${column}_${row}"
+            lappend groups [list $x $y]
+            lappend spares {*}[spare_group "spare_${column}_${row}" $x $y $sets $kinds]
+        }
+    }
 
-            # Create each set with its tie cell, side by side
-            for {set index 0} {$index < $sets} {incr index} {
-                set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${prefix}_${index}_tie"]
-                set low [odb::dbNet_create $block "${prefix}_${index}_low"]
-                [$tie findITerm L_LO] connect $low
-                lappend spares $tie
-                set cells [list $tie]
-                foreach master_name $kinds {
-                    set inst [odb::dbInst_create $block [$db findMaster $master_name] \
-                        "${prefix}_${index}_[string range $master_name 7 end]"]
-                    foreach iterm [$inst getITerms] {
-                        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                            $iterm connect $low
-                        }
-                    }
-                    lappend spares $inst
-                    lappend cells $inst
+    # Fill the gaps that the macros leave
+    set reach [to_dbu 140]
+    set step [to_dbu 20]
+    set added 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+            set y [$box yMin]
+            set covered 0
+            foreach group $groups {
+                lassign $group group_x group_y
+                if {hypot($x - $group_x, $y - $group_y) <= $reach} {
+                    set covered 1
+                    break
                 }
-                foreach inst $cells {
-                    $inst setLocation $x $y
-                    $inst setPlacementStatus PLACED
-                    set x [expr {$x + [[$inst getMaster] getWidth]}]
-                }
+            }
+            if {!$covered} {
+                lassign [nearest_row_point $x $y] group_x group_y
+                lappend groups [list $group_x $group_y]
+                lappend spares {*}[spare_group "spare_fill_$added" $group_x $group_y $sets $kinds]
+                incr added
             }
         }
     }
@@ -58,9 +62,38 @@ proc place_spare_groups {pitch share} {
             set_dont_touch [get_cells [$inst getName]]
         }
     }
-    puts "Spares: [llength $spares] cells in [expr {$columns * $rows}] groups on a $columns x $rows grid, tiles of\
-        [format %.1f [to_um $tile_x]] x [format %.1f [to_um $tile_y]] um"
+    puts "Spares: [llength $spares] cells in [llength $groups] groups, a $columns x $rows grid of\
+        [format %.1f [to_um $tile_x]] x [format %.1f [to_um $tile_y]] um tiles and $added more in its gaps"
     return $spares
+}
+
+# Create one spare group at a point, its sets side by side
+proc spare_group {prefix x y sets kinds} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set cells {}
+    for {set index 0} {$index < $sets} {incr index} {
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${prefix}_${index}_tie"]
+        set low [odb::dbNet_create $block "${prefix}_${index}_low"]
+        [$tie findITerm L_LO] connect $low
+        lappend cells $tie
+        foreach master_name $kinds {
+            set inst [odb::dbInst_create $block [$db findMaster $master_name] \
+                "${prefix}_${index}_[string range $master_name 7 end]"]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                    $iterm connect $low
+                }
+            }
+            lappend cells $inst
+        }
+    }
+    foreach inst $cells {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    return $cells
 }
 
 # Return the point on a row nearest to a point

@@ -1,0 +1,56 @@
+Arbelos-FDLM integration notes
+==============================
+
+This note is for the team that places ``fdlm`` in the chip. The ports and the
+register map are in ``doc/interface.rst``, the floorplan and the power plan in
+``doc/specification.rst``.
+
+Hand-off views
+--------------
+
+=================== ======================================== ==================================
+view                file after ``make``                      state
+=================== ======================================== ==================================
+partition abstract  build/fdlm_part/views/fdlm_part.lef      from the placed partition
+partition timing    build/fdlm_part/views/fdlm_part_*.lib    slow, typical and fast, one corner
+                                                             a session, from the placed partition
+top netlist         build/fdlm/results/1_synth.v             synthesized
+top placement       build/fdlm/results/3_place.odb           placed, no clock tree yet
+GDS, SPEF, top LEF  not built yet                            need routing
+=================== ======================================== ==================================
+
+The partition's timing views are written from an SDC without a driving cell on
+the clock port, so that the port's buffer is not counted into every arc. Until
+the partition is routed, its views rest on placement parasitics and its clock
+is ideal, so every figure that the top takes from them is an estimate.
+
+Outline, pins and supply
+------------------------
+
+The die is 2.2:1. Its size follows the partition's synthesis, and
+``build/fdlm/outline.mk`` gives it with the tap positions after each build; the
+figures of each build are in ``runs/``. The block keeps TopMetal2 clear; the
+chip's TopMetal2 straps are taken to alternate VDD and VSS at an even pitch
+about the block's vertical centre line, six per rail, and the block's supply
+taps lie where they cross the TopMetal1 spines on the horizontal centre line.
+If the chip's strap pitch differs, the taps move with it: the spines accept a
+tap anywhere along their length, but the drop figures in ``runs/`` hold only
+for the assumed positions.
+
+The solver pins form one row in the middle of the south edge, on Metal4, in
+the order of the top-level port table. The AHB-Lite port, both clocks, both
+resets and the scan ports are on the west edge.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (135 MHz) and ``hclk`` (100 MHz) are asynchronous to each other.
+``core_rst_n`` may be asserted at any time. ``hresetn`` may be asserted at any
+time and must be released synchronously to ``hclk``, as AHB-Lite requires,
+because the AHB-Lite slave's protocol flops take it directly so that they see a
+transfer in the first cycle after the release. The rest of the fabric-clock
+logic takes it through a synchronizer.
+
+In scan shift, hold ``test_mode`` at 1 through load and capture, and keep both
+resets released. Scan chains 0 to 15 run through the partitions (four each) and
+16 and 17 through the top's own registers.
