@@ -2,7 +2,7 @@
 
 read_db $::env(PICTURE_ODB)
 
-# Draw cells, macros, pins and the supply grid, about 2,000 pixels along the longer side
+# Draw cells, macros, pins and the supply grid, 2,000 pixels along the longer side unless PICTURE_PIXELS says otherwise
 proc draw_picture {} {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -15,7 +15,8 @@ proc draw_picture {} {
     gui::set_display_controls "Misc/Scale bar" visible true
     set box [[ord::get_db_block] getDieArea]
     set longer [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]
-    save_image -resolution [expr {$longer / 2000.0}] $::env(PICTURE_PNG)
+    set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 2000}]
+    save_image -resolution [expr {$longer / double($pixels)}] $::env(PICTURE_PNG)
 }
 gui::show draw_picture false
 

@@ -25,9 +25,20 @@ set summary [format "Timing: %s at placement, %s corner, setup WNS %.3f ns, TNS 
     $::env(DESIGN_NAME) $corner [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
 puts $summary
 
+# Summarize again with the mode pins held as sign-off's functional mode holds them
+# The flow leaves scan_en and test_mode free so that it also repairs the shift paths, which times scan_en as
+# core-clock data across the block. Sign-off's functional mode holds both at 0, so only this figure counts there.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set functional [format "Timing: %s at placement, %s corner, functional mode, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+    $::env(DESIGN_NAME) $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $functional
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # List the worst endpoints with their start and the number of cells between them
 set channel [open $report w]
 puts $channel $summary
+puts $channel $functional
 puts $channel ""
 puts $channel [format "%-9s %-6s %-60s %s" slack cells startpoint endpoint]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
