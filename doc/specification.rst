@@ -393,7 +393,12 @@ crossing bounded by a maximum delay of 7.4 ns.
 
 ``core_rst_n`` and ``hresetn`` are asserted asynchronously and released through
 ``fdlm_rst_sync``. The core reset reaches the partitions through two further
-register stages, so that all partitions leave reset in the same cycle.
+register stages, so that all partitions leave reset in the same cycle. The
+AHB-Lite slave's protocol flops are the exception: they take ``hresetn``
+directly, which AHB-Lite releases synchronously to ``hclk``, so that the slave
+sees a transfer in the first cycle after the release and answers it with ERROR
+until the bridge has synchronized. A slave still held by a synchronizer would
+let that transfer pass with a zero-wait OKAY.
 
 The two sides of ``fdlm_bridge`` are held in reset while either reset is
 asserted. Only a domain's own reset clears its flops asynchronously. The other
