@@ -160,4 +160,5 @@ Second review
        joined beneath them by a short horizontal Metal5 bridge with via arrays at
        both ends. The vertical straps stay whole, and Metal5 keeps its
        horizontal direction.
-     - the grid script and signoff grid and ir (later work)
+     - the grid script builds the cuts and bridges and check_power_grid passes
+       at placement (runs 04, 05); signoff grid and ir need the routed grid
