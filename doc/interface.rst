@@ -208,8 +208,9 @@ cfg_rdata      32    out read data, valid with cfg_ack
 ============== ===== === =======================================================
 
 The top holds one beat credit for each partition after reset. A partition
-returns its credit with ``vin_credit`` once it has finished the step that the
-beat started, so the top never sends a beat to a busy partition. The top
+returns its credit with ``vin_credit`` one cycle before it finishes the step
+that the beat started, so that the next beat, which needs at least two cycles
+to arrive, never finds it busy. The top
 reserves an output slot for the current before it sends the beat, so
 ``iout_valid`` needs no ready. The partition sends the three waves of a step,
 modes 0, 1 and 2, as three beats. It has at most one register request open.

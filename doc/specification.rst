@@ -297,15 +297,17 @@ In the interval after the beat of step n the direct unit and the lanes run side
 by side. The direct unit's first results (vm, then im) are ready a few cycles
 after the beat, and Ih(n+1) leaves within the latency budget. The lanes run
 every pole entry once with the inputs of step n and finish within the
-throughput budget, after which the partition returns its beat credit.
+throughput budget. The partition returns its beat credit one cycle before the
+pass's last cycle, since a new beat needs at least two cycles to reach the
+lanes through the port registers.
 
 =================================================================== ======
 throughput budget per step, LANES = 4                               cycles
 =================================================================== ======
-input register, first coefficient and state words already fetched   2
+input register and pass start, first words already fetched         3
 42 entries per lane, 6 cycles each                                  252
 multiplier drain, group rounding, last state write                  6
-total, against 270                                                  260
+total, against 270                                                  261
 =================================================================== ======
 
 Pole capacity is 42 x LANES entries: 126, 168 or 210 for LANES = 3, 4 or 5.

@@ -94,8 +94,11 @@ module fdlm_direct (
 
   // Read a constant back through the operand selection while the schedule is idle
   // Every constant is the first operand of one multiply-accumulator in one cycle of the schedule, so a register read
-  // selects that cycle and takes the selection's output instead of a 75-way multiplexer of its own.
+  // selects that cycle and takes the selection's output instead of a 75-way multiplexer of its own. The idle cycles
+  // load the selection into the first operand registers, which the multipliers then leave unused, and the value is
+  // read from there a cycle later.
   logic [4:0]       operand_cycle;
+  logic             idle;
   logic [1:0]       read_mac_q;
   logic [4:0]       read_cycle_q;
   logic [3:0][15:0] a_next;
@@ -107,8 +110,20 @@ module fdlm_direct (
   end
 
   assign operand_cycle = (cycle == 5'd0) ? read_cycle_q : cycle;
-  assign constant_free = (cycle == 5'd0) && !interpolate_first && !interpolate_second_q;
-  assign constant_value = a_next[read_mac_q];
+  assign idle = (cycle == 5'd0) && !interpolate_first && !interpolate_second_q;
+
+  // Flag the loaded value a cycle later
+  logic constant_free_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      constant_free_q <= 1'b0;
+    end else begin
+      constant_free_q <= idle;
+    end
+  end
+
+  assign constant_free = constant_free_q;
 
   // Carried terms and results of the beat
   logic [2:0][23:0] htv_q;
@@ -145,10 +160,14 @@ module fdlm_direct (
   logic [3:0][47:0] acc_q;
   logic [3:0][23:0] rounded;
 
+  assign constant_value = a_q[read_mac_q];
+
   for (genvar m = 0; m < 4; m++) begin : g_mac
     always_ff @(posedge core_clk) begin
-      if (select[m]) begin
+      if (select[m] || idle) begin
         a_q[m] <= a_next[m];
+      end
+      if (select[m]) begin
         b_q[m] <= b_next[m];
       end
     end
@@ -369,13 +388,22 @@ module fdlm_direct (
 
   assign mode_start = {groups[8], groups[7], hyc_q[2], groups[6], hyc_q[1], hyc_q[0], htv_q[2], htv_q[1], htv_q[0]};
 
+  // Keep s1 from the first cycle of the interpolation for the start of its sum
+  logic [20:0] newer_q;
+
+  always_ff @(posedge core_clk) begin
+    if (interpolate_first) begin
+      newer_q <= newer;
+    end
+  end
+
   // Start an interpolation from s1 2^16 + 2^15
   always_comb begin
     start_load = 1'b0;
     start_value = scaled(htv_q[0]);
     if (interpolate_load_q) begin
       start_load = 1'b1;
-      start_value = {{11{newer[20]}}, newer, 1'b1, 15'd0};
+      start_value = {{11{newer_q[20]}}, newer_q, 1'b1, 15'd0};
     end else begin
       start_load = |mode_start_q;
       for (int c = 0; c < 9; c++) begin
@@ -503,9 +531,19 @@ module fdlm_direct (
   assign vm_ready = vm_ready_q | vm_write;
   assign im_ready = im_ready_q | im_write;
 
+  // Give the lanes their own copy of the beat's inputs, and the waves as registered
+  // The pass starts after the beat, when a restart has already cleared the wave registers.
+  logic [2:0][23:0] lane_vp_q;
+
+  always_ff @(posedge core_clk) begin
+    if (beat) begin
+      lane_vp_q <= vp;
+    end
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_inputs
-    assign lane_inputs[k] = vp[k];
-    assign lane_inputs[3 + k] = wu_now[k];
+    assign lane_inputs[k] = lane_vp_q[k];
+    assign lane_inputs[3 + k] = {wu_now_q[k], 3'd0};
     assign lane_inputs[6 + k] = vm_q[k];
     assign lane_inputs[9 + k] = im_q[k];
   end

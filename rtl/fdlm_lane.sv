@@ -7,7 +7,6 @@ module fdlm_lane (
   input  logic               entry_active,
   input  logic               drain_active,
   input  logic               restart,
-  input  logic               restart_first,
   input  logic [11:0][23:0]  inputs,
   input  logic [11:0]        input_select,
   input  logic [3:0]         nibble,
@@ -86,8 +85,6 @@ module fdlm_lane (
   end
 
   // Form d = sat(u - zr), which is u after a restart
-  // The first entry forms d in the cycle of the beat, so it takes the restart that is not yet registered, after the
-  // subtraction.
   logic signed [23:0] u;
   logic signed [24:0] difference;
 
@@ -125,7 +122,7 @@ module fdlm_lane (
       operand_b_q <= next_zi;
     end else if (tau[0] || first) begin
       operand_a_q <= bi;
-      operand_b_q <= restart_first ? u : saturate_24(27'(difference));
+      operand_b_q <= restart ? u : saturate_24(27'(difference));
     end else if (tau[1]) begin
       operand_a_q <= br;
     end else if (tau[2]) begin

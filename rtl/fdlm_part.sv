@@ -143,7 +143,6 @@ module fdlm_part #(
   logic [LANES-1:0]       lane_entry_active;
   logic [LANES-1:0]       lane_drain_active;
   logic                   lane_restart;
-  logic                   lane_restart_first;
   logic [LANES-1:0][11:0] lane_input_select;
   logic [LANES-1:0][3:0]  lane_nibble;
   logic [LANES-1:0]       lane_load_coef;
@@ -194,7 +193,6 @@ module fdlm_part #(
     .lane_entry_active   (lane_entry_active),
     .lane_drain_active   (lane_drain_active),
     .lane_restart        (lane_restart),
-    .lane_restart_first  (lane_restart_first),
     .lane_input_select   (lane_input_select),
     .lane_nibble         (lane_nibble),
     .lane_load_coef      (lane_load_coef),
@@ -230,7 +228,6 @@ module fdlm_part #(
       .entry_active  (lane_entry_active[l]),
       .drain_active  (lane_drain_active[l]),
       .restart       (lane_restart),
-      .restart_first (lane_restart_first),
       .inputs        (lane_inputs),
       .input_select  (lane_input_select[l]),
       .nibble        (lane_nibble[l]),

@@ -73,19 +73,25 @@ module fdlm_part_regs #(
   assign constants = constant_q;
 
   // Read a constant back from the direct unit once its schedule leaves the operand selection free
-  // The direct unit looks up the constant's place in the cycle of the request, so the answer comes a cycle later.
+  // The direct unit looks up the constant's place in the cycle of the request and registers the value it selects in
+  // the cycle after, so only a value from the second waiting cycle on belongs to this request.
   logic constant_wait_q;
+  logic constant_armed_q;
   logic constant_done;
 
-  assign constant_done = constant_wait_q && constant_free;
+  assign constant_done = constant_wait_q && constant_armed_q && constant_free;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       constant_wait_q <= 1'b0;
-    end else if (constant_done) begin
-      constant_wait_q <= 1'b0;
-    end else if (request && !write && is_constant) begin
-      constant_wait_q <= 1'b1;
+      constant_armed_q <= 1'b0;
+    end else begin
+      constant_armed_q <= constant_wait_q && !constant_done;
+      if (constant_done) begin
+        constant_wait_q <= 1'b0;
+      end else if (request && !write && is_constant) begin
+        constant_wait_q <= 1'b1;
+      end
     end
   end
 

@@ -27,7 +27,6 @@ module fdlm_seq #(
   output logic [LANES-1:0]            lane_entry_active,
   output logic [LANES-1:0]            lane_drain_active,
   output logic                        lane_restart,
-  output logic                        lane_restart_first,
   output logic [LANES-1:0][11:0]      lane_input_select,
   output logic [LANES-1:0][3:0]       lane_nibble,
   output logic [LANES-1:0]            lane_load_coef,
@@ -79,13 +78,21 @@ module fdlm_seq #(
   logic       start;
   logic [5:0] slot;
   logic       final_cycle;
+  logic       pass_end;
   logic       walk_begin;
 
-  assign start = !running_q && (beat || pending_beat_q) && walk_issued_q && primed_q[1];
+  // Start the pass no earlier than the cycle after its beat
+  // The first entry then reads the beat's inputs from the lanes' own copy and the restart from its register, and not
+  // through the port registers at the edge.
+  assign start = !running_q && pending_beat_q && walk_issued_q && primed_q[1];
   assign slot = slot_q | {5'd0, start};
   assign final_cycle = ending_q && (drain_q == 4'(DRAIN_CYCLES));
+
+  // End the pass for the credit a cycle before its final cycle
+  // A new beat takes at least two cycles to come back through the port registers, so it still arrives after the
+  // final cycle, and the pass starts no earlier than the cycle after its beat.
+  assign pass_end = ending_q && (drain_q == 4'(DRAIN_CYCLES - 1));
   assign lane_restart = restart_q;
-  assign lane_restart_first = beat ? beat_restart : restart_q;
 
   // Lane state
   logic [LANES-1:0]      pend_valid_q;
@@ -308,7 +315,7 @@ module fdlm_seq #(
       end else if (credit) begin
         busy_q <= 1'b0;
       end
-      if (beat && !start) begin
+      if (beat) begin
         pending_beat_q <= 1'b1;
       end else if (start) begin
         pending_beat_q <= 1'b0;
@@ -334,13 +341,13 @@ module fdlm_seq #(
       end
       if (credit) begin
         pass_done_q <= 1'b0;
-      end else if (final_cycle) begin
+      end else if (pass_end) begin
         pass_done_q <= 1'b1;
       end
     end
   end
 
-  assign credit = busy_q && (final_cycle || pass_done_q) && direct_done && history_done;
+  assign credit = busy_q && (pass_end || pass_done_q) && direct_done && history_done;
   assign busy = busy_q;
 
   // Prefetch each lane's first coefficient word, exponent word and state for the next pass
@@ -564,8 +571,8 @@ module fdlm_seq #(
   end
 
   // Add each finished entry to its group in the cycle after the lane's next frame
-  // The last addition comes a cycle after the credit, which is still two cycles before a new beat can reach the
-  // group values.
+  // The last addition comes two cycles after the credit, and its group value is rounded before the third cycle of a
+  // new beat, when the direct unit first reads the group values.
   logic [11:0]      group_next;
   logic             sum_add_q;
   logic [LANES-1:0] sum_lane_q;
