@@ -189,7 +189,8 @@ $(top)/stamps/synth.checked: $(top)/stamps/synth_check.digest $(top)/stamps/synt
 
 # Top outline, floorplan, partitions, pins and grid
 $(top)/stamps/floorplan.digest: FORCE | $(top)/stamps/synth.done
-	$(call digest,$(top)/results/1_2_yosys.v $(top)/results/1_synth.sdc $(top_config) $(top_floorplan) $(library),$(tools))
+	$(call digest,$(top)/results/1_2_yosys.v $(top)/results/1_synth.sdc $(top_config) $(top_floorplan) $(library) \
+		$(part_views) $(part)/outline.mk,$(tools))
 
 $(top)/stamps/floorplan.done: $(top)/stamps/floorplan.digest
 	@echo "== fdlm: outline and floorplan"

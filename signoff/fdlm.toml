@@ -77,12 +77,12 @@ lib = { slow = "$part_views/fdlm_part_slow.lib", typical = "$part_views/fdlm_par
 
 # Static drop at the workload's power
 # The chip's TopMetal2 straps are taken to alternate VDD and VSS at a 300 um pitch, 600 um a rail, placed evenly about
-# the block's vertical centre line. On the 3,640 um wide die the twelve that cross it lie at
-# x = (3,640 - 11 x 300) / 2 + 300 k = 170 + 300 k, with VDD for even k and VSS for odd k. Every tap falls inside a
-# partition, clear of the channels. The taps lie on the TopMetal1 spines along the block's horizontal centre line,
-# y = 825 on the 1,650 um die.
+# the block's vertical centre line. On the 4,377.60 x 1,992.06 um die of runs/07-top-place.rst the twelve that cross
+# it lie at x = 538.80 + 600 k (VDD) and 838.80 + 600 k (VSS), k = 0 to 5, as build/fdlm/outline.mk gives them. The
+# taps lie on the TopMetal1 spines along the die's horizontal centre line y = 996.03 um, VDD 7.5 um above it and
+# VSS 7.5 um below. The outline follows the partition's synthesis, so these points move with it.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 170.0, 825.0], ["TopMetal1", 770.0, 825.0], ["TopMetal1", 1370.0, 825.0], ["TopMetal1", 1970.0, 825.0], ["TopMetal1", 2570.0, 825.0], ["TopMetal1", 3170.0, 825.0]]
-sources.VSS = [["TopMetal1", 470.0, 825.0], ["TopMetal1", 1070.0, 825.0], ["TopMetal1", 1670.0, 825.0], ["TopMetal1", 2270.0, 825.0], ["TopMetal1", 2870.0, 825.0], ["TopMetal1", 3470.0, 825.0]]
+sources.VDD = [["TopMetal1", 538.80, 1003.53], ["TopMetal1", 1138.80, 1003.53], ["TopMetal1", 1738.80, 1003.53], ["TopMetal1", 2338.80, 1003.53], ["TopMetal1", 2938.80, 1003.53], ["TopMetal1", 3538.80, 1003.53]]
+sources.VSS = [["TopMetal1", 838.80, 988.53], ["TopMetal1", 1438.80, 988.53], ["TopMetal1", 2038.80, 988.53], ["TopMetal1", 2638.80, 988.53], ["TopMetal1", 3238.80, 988.53], ["TopMetal1", 3838.80, 988.53]]

@@ -32,15 +32,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # Static drop at the workload's power
-# The chip's TopMetal2 straps are taken to alternate VDD and VSS at a 300 um pitch, 600 um a rail, placed evenly
-# about the block's vertical centre line. On the 3,640 um wide die the twelve that cross it lie at
-# x = (3,640 - 11 x 300) / 2 + 300 k = 170 + 300 k, with VDD for even k and VSS for odd k. The partitions start at
-# x = 15 + 910 p, so every copy has a single tap on one rail and two on the other. The worst single taps lie 455 um
-# from a partition edge: VDD in u_part3 at x = 425 and VSS in u_part0 at x = 455. Each rail is fed as in its worst
-# copy. The taps lie on the TopMetal1 spines along the block's horizontal centre line, y = 825 on the 1,650 um die,
-# which is y = 640 in a partition placed at y = 185.
+# The chip's TopMetal2 straps are taken to alternate VDD and VSS at a 300 um pitch about the die's vertical centre
+# line. On the 4,377.60 um die of runs/07-top-place.rst the twelve that cross the centre line lie at
+# x = 538.80 + 600 k (VDD) and 838.80 + 600 k (VSS), k = 0 to 5, and partition p starts at x = 15.36 + 1,094.16 p.
+# u_part3 has a single VDD tap, 240.96 um from its west edge and 823.2 um from its east edge, and u_part0 a single
+# VSS tap, 823.44 um from its west edge: each rail is fed as in that worst copy. The spines run along the
+# partition's line y = 810.81 um, VDD 7.5 um above it and VSS 7.5 um below. The outline follows the synthesis, so
+# these points move with build/fdlm/outline.mk.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 425.0, 640.0]]
-sources.VSS = [["TopMetal1", 455.0, 640.0]]
+sources.VDD = [["TopMetal1", 240.96, 818.31]]
+sources.VSS = [["TopMetal1", 823.44, 803.31]]

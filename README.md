@@ -11,7 +11,7 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![placed top level, run 05](runs/pictures/fdlm_place.png)
+![placed top level, run 07](runs/pictures/fdlm_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed from the
 committed scripts. Clock trees, routing, GDS and the whole `signoff` run are
@@ -21,7 +21,7 @@ item is listed in `signoff/pending`.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), at
-RTL commit 69acd95, or from `signoff` at this commit.
+RTL commit 1a9d4e1, or from `signoff` at this commit.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -30,19 +30,20 @@ RTL commit 69acd95, or from `signoff` at this commit.
 | lanes, set from the first synthesis | 3 to 5, nearest 16,500 cells | 3 | run 01 |
 | pole capacity at full load | 42 x LANES = 126 | 126 | bench, `FIGURE poles` |
 | testbench at both levels | every run passes | 11 of 11 | `signoff --only bench` |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 18, partition 29 / 20 | `signoff --only mutants` |
-| line and branch coverage | 90% | 99.4% and 99.1% | `signoff --only coverage` (top) |
-| partition cells after synthesis | 49,500 (size check) | 41,335 | run 04, `signoff --only size` |
-| partition instances, placed | 16,500 planned | 55,176 | run 04 |
-| top instances, placed | 12,000 planned | 8,209 | run 05 |
-| starting utilization of a partition | 53% | 52.9% | run 04 |
-| die outline | about 2.2:1 | 4,354.6 x 1,980.7 um, 2.198 | run 05 |
-| channels between partitions | 40 um | 30 um | run 05 |
-| setup at placement, slow corner, partition | WNS -0.37 ns | -2.553 ns (missed) | run 04 |
-| setup at placement, slow corner, top (functional) | WNS -0.37 ns | +0.497 ns | run 05 |
-| hold at placement, slow corner | 0 ns | -0.019 ns partition, +0.228 ns top | runs 04, 05 |
-| spare cells | about 1%, 150 um reach | 1.09% (600 of 55,176), all within reach | run 04 |
-| scan chains per partition | 4, about 1,500 flops each | 4, of 1,614 and 1,615 flops (over) | run 04 |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18, partition 29 / 20 | `signoff --only mutants` |
+| line and branch coverage | 90% | 99.4% and 99.1% | `signoff --only coverage` at the top, RTL 69acd95 |
+| partition cells after synthesis | 49,500 (size check) | 41,032 | run 06 |
+| partition instances, placed | 16,500 planned | 55,262 | run 06 |
+| top instances, placed | 12,000 planned | 8,220 | run 07 |
+| starting utilization of a partition | 53% | 52.9% | run 06 |
+| die outline | about 2.2:1 | 4,377.6 x 1,992.1 um, 2.198 | run 07 |
+| channels between partitions | 40 um | 30 um | run 07 |
+| setup at placement, slow corner, partition | WNS -0.37 ns | -2.453 ns (missed) | run 06 |
+| setup at placement, slow corner, top (functional) | WNS -0.37 ns | +1.125 ns | run 07 |
+| hold at placement, slow corner | 0 ns | +0.119 ns partition, +0.228 ns top | runs 06, 07 |
+| spare cells | about 1%, 150 um reach | 1.09% (600 of 55,262), all within reach | run 06 |
+| scan chains per partition | 4, about 1,500 flops each | 4, of 1,638 and 1,639 flops (over) | run 06 |
+| scan chains of the top | about 1,500 flops each | 2,374 (core clock) and 89 (fabric clock), over | run 07 |
 | early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make ci-flow`, `make top-early` |
 | static IR drop, DRC, LVS, antenna, fill, power | | not run yet | |
 
@@ -54,9 +55,10 @@ synthesized cell area. LANES = 3 is the choice nearest the estimate.
 What is closed: the RTL of both levels, the reference model and its scenarios,
 the testbench with its mutant and coverage bars, the constraints of both modes,
 and the floorplan, power grid and placement scripts of both levels. What is
-open: the partition's placed setup slack (the first pole entry's operand in the
-beat cycle, the beat flag's wide selections and the group adder, in run 04),
-and everything from clock-tree synthesis on.
+open: the partition's placed setup slack (the lanes form each entry's first
+operand from the far input registers, a 12-way selection and a subtraction in
+one cycle, run 06), the scan chain lengths, and everything from clock-tree
+synthesis on.
 
 ## Building and testing
 
