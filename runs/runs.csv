@@ -4,5 +4,5 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 03,fdlm,1c6c701,39a0159,placement,-1.067 (0.390 with scan_en held),-250.631,0.228,not recorded,not run,not recorded,03-top-place.rst
 04,fdlm_part,69acd95,e8a4507,placement,-2.553,-494.277,-0.019,congestion not resolved (GPL-0089),not run,873273,04-part-place.rst
 05,fdlm,69acd95,e8a4507,placement,-1.200 (0.497 with scan_en held),-49.689,0.228,2.24% of tiles (global placement),not run,207114,05-top-place.rst
-06,fdlm_part,1a9d4e1,e8a4507,placement,-2.453,-187.987,0.119,15.64% of tiles (global placement),not run,883125,06-part-place.rst
-07,fdlm,1a9d4e1,e8a4507,placement,-0.831 (1.125 with scan_en held),-52.426,0.228,1.73% of tiles (global placement),not run,206820,07-top-place.rst
+06,fdlm_part,1a9d4e1,7d64d68,placement,-2.453,-187.987,0.119,15.64% of tiles (global placement),not run,883125,06-part-place.rst
+07,fdlm,1a9d4e1,7d64d68,placement,-0.831 (1.125 with scan_en held),-52.426,0.228,1.73% of tiles (global placement),not run,206820,07-top-place.rst
