@@ -74,7 +74,7 @@ state Z (real pole)           48     signed, 24 fraction bits below a value's LS
 accumulators P                48     signed, 12 fraction bits below a value's LSB
 ============================= ====== ===============================================
 
-The helper functions used below are exact integer operations.
+The functions used below are exact integer operations.
 
 =============== ============================================================
 function        definition
