@@ -44,6 +44,9 @@ define digest
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@ && echo "$@: inputs changed"; fi
 endef
 
+include sim/sim.mk
+-include scripts/reports.mk
+
 tools := $(shell yosys -V; openroad -version; sha256sum $(FLOW_HOME)/Makefile)
 library := $(addprefix flow/lib/,setup.tcl query.tcl pins.tcl grid.tcl scan.tcl scan_swap.tcl spares.tcl tracks.tcl \
 	route_layers.tcl rows.tcl connect.tcl)
@@ -132,14 +135,26 @@ $(part)/stamps/place.checked: $(part)/stamps/place_check.digest $(part)/stamps/p
 	touch $@
 
 # Partition abstract and timing views, one corner to a session, the slow one first
-$(part)/stamps/abstract.digest: FORCE $(part)/stamps/global_place.digest
-	$(call digest,$(part)/stamps/global_place.digest flow/fdlm_part/abstract.tcl,$(tools))
+# The views come from the final database, or from the placement with PARTITION_STAGE=place, so that the top can
+# start before the partition is routed.
+PARTITION_STAGE := final
+ifeq ($(PARTITION_STAGE),place)
+abstract_inputs := $(part)/stamps/global_place.digest
+abstract_done := $(part)/stamps/place.done
+else
+abstract_inputs := $(part)/stamps/final.digest
+abstract_done := $(part)/stamps/final.done
+endif
 
-$(part)/stamps/abstract.done: $(part)/stamps/abstract.digest $(part)/stamps/place.done
-	@echo "== fdlm_part: abstract and timing views"
-	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_slow) CORNERS=slow
-	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_fast) CORNERS=fast
-	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_typ) CORNERS=typ
+$(part)/stamps/abstract.digest: FORCE $(abstract_inputs)
+	$(call digest,$(abstract_inputs) flow/fdlm_part/abstract.tcl,$(PARTITION_STAGE) $(tools))
+
+$(part)/stamps/abstract.done: $(part)/stamps/abstract.digest $(abstract_done)
+	@echo "== fdlm_part: abstract and timing views from the $(PARTITION_STAGE) database"
+	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_slow) CORNERS=slow ABSTRACT_STAGE=$(PARTITION_STAGE)
+	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_fast) CORNERS=fast ABSTRACT_STAGE=$(PARTITION_STAGE)
+	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_typ) CORNERS=typ ABSTRACT_STAGE=$(PARTITION_STAGE)
+	$(if $(filter final,$(PARTITION_STAGE)),cp $(part)/results/6_final.gds $(part)/views/fdlm_part.gds)
 	touch $@
 
 # Partition timing at placement and its picture
@@ -151,6 +166,52 @@ $(part)/stamps/timing.done: $(part)/stamps/timing.digest $(part)/stamps/place.do
 	PICTURE_ODB=$(part)/results/3_place.odb PICTURE_PNG=$(part)/reports/fdlm_part_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/lib/picture.tcl
 	touch $@
+
+# Partition clock tree
+backend := flow/lib/backend.mk flow/lib/cts.tcl
+
+$(part)/stamps/cts.digest: FORCE $(part)/stamps/global_place.digest
+	$(call digest,$(part)/stamps/global_place.digest $(backend) $(part_sdc),$(tools))
+
+$(part)/stamps/cts.done: $(part)/stamps/cts.digest $(part)/stamps/place.done
+	@echo "== fdlm_part: clock tree and timing repair"
+	$(call orfs,fdlm_part,fdlm_part) do-4_1_cts do-4_cts
+	touch $@
+
+# Partition global routing, decoupling capacitors and detailed routing
+routing := flow/lib/global_route.tcl flow/lib/decap.tcl
+
+$(part)/stamps/route.digest: FORCE $(part)/stamps/cts.digest
+	$(call digest,$(part)/stamps/cts.digest $(routing),$(tools))
+
+$(part)/stamps/global_route.done: $(part)/stamps/route.digest $(part)/stamps/cts.done
+	@echo "== fdlm_part: global routing"
+	$(call orfs,fdlm_part,fdlm_part) do-5_1_grt
+	touch $@
+
+$(part)/stamps/route.done: $(part)/stamps/global_route.done
+	@echo "== fdlm_part: detailed routing"
+	$(call orfs,fdlm_part,fdlm_part) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Partition metal fill up to TopMetal1, extraction, final reports and GDS
+part_fill_layers := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+$(part)/stamps/final.digest: FORCE $(part)/stamps/route.digest
+	$(call digest,$(part)/stamps/route.digest flow/lib/fill_rules.tcl,$(part_fill_layers) $(tools))
+
+$(part)/stamps/final.done: $(part)/stamps/final.digest $(part)/stamps/route.done
+	@echo "== fdlm_part: fill, extraction and GDS"
+	tclsh flow/lib/fill_rules.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(part)/fill.json "$(part_fill_layers)"
+	$(call orfs,fdlm_part,fdlm_part) FILL_CONFIG=$(abspath $(part)/fill.json) \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+.PHONY: part-cts part-global-route part-route part-final
+part-cts: $(part)/stamps/cts.done
+part-global-route: $(part)/stamps/global_route.done
+part-route: $(part)/stamps/route.done
+part-final: $(part)/stamps/final.done
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-abstract part-timing part-checks
 part-synth: $(part)/stamps/synth.done
@@ -229,6 +290,50 @@ $(top)/stamps/timing.done: $(top)/stamps/timing.digest $(top)/stamps/place.done
 	PICTURE_ODB=$(top)/results/3_place.odb PICTURE_PNG=$(top)/reports/fdlm_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/lib/picture.tcl
 	touch $@
+
+# Top clock tree
+$(top)/stamps/cts.digest: FORCE $(top)/stamps/place.digest
+	$(call digest,$(top)/stamps/place.digest $(backend) $(top_sdc),$(tools))
+
+$(top)/stamps/cts.done: $(top)/stamps/cts.digest $(top)/stamps/place.done
+	@echo "== fdlm: clock tree and timing repair"
+	$(call orfs,fdlm,fdlm) do-4_1_cts do-4_cts
+	touch $@
+
+# Top global routing with the partitions' antenna diodes, decoupling capacitors and detailed routing
+$(top)/stamps/route.digest: FORCE $(top)/stamps/cts.digest
+	$(call digest,$(top)/stamps/cts.digest $(routing) flow/fdlm/global_route.tcl,$(tools))
+
+$(top)/stamps/global_route.done: $(top)/stamps/route.digest $(top)/stamps/cts.done
+	@echo "== fdlm: global routing"
+	$(call orfs,fdlm,fdlm) do-5_1_grt
+	touch $@
+
+$(top)/stamps/route.done: $(top)/stamps/global_route.done
+	@echo "== fdlm: detailed routing"
+	$(call orfs,fdlm,fdlm) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Top metal fill, TopMetal2 outside the chip's strap corridors, extraction, final reports and the merged GDS
+top_fill_layers := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+$(top)/stamps/final.digest: FORCE $(top)/stamps/route.digest
+	$(call digest,$(top)/stamps/route.digest flow/lib/fill_rules.tcl flow/fdlm/fill.tcl $(part)/views/fdlm_part.gds,$(top_fill_layers) $(tools))
+
+$(top)/stamps/final.done: $(top)/stamps/final.digest $(top)/stamps/route.done
+	@echo "== fdlm: fill, extraction and GDS"
+	tclsh flow/lib/fill_rules.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(top)/fill.json "$(top_fill_layers)"
+	tclsh flow/lib/fill_rules.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(top)/fill_topmetal2.json TopMetal2
+	$(call orfs,fdlm,fdlm) FILL_CONFIG=$(abspath $(top)/fill.json) PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/fdlm/fill.tcl \
+		TOP_METAL2_FILL_CONFIG=$(abspath $(top)/fill_topmetal2.json) \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+.PHONY: top-cts top-global-route top-route top-final
+top-cts: $(top)/stamps/cts.done
+top-global-route: $(top)/stamps/global_route.done
+top-route: $(top)/stamps/route.done
+top-final: $(top)/stamps/final.done
 
 .PHONY: top-synth top-floorplan top-place top-timing top-checks
 top-synth: $(top)/stamps/synth.done
@@ -315,3 +420,18 @@ floorplan-cases: $(part)/stamps/place.done
 .PHONY: clean
 clean:
 	rm -rf $(part) $(top) $(BUILD)/lanes $(BUILD)/memories
+
+# Sign-off of both levels from a clean checkout: the partition is built once, signed off, and placed four times
+# by the top. Every run goes on after a failing one, and the last step fails unless each verdict is SIGNOFF PASS.
+.PHONY: signoff signoff-part signoff-top
+signoff-part: $(part)/stamps/final.done
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/fdlm_part.toml -j $(NUM_CORES) --record > $(BUILD)/signoff/fdlm_part.log 2>&1 || true
+	tail -3 $(BUILD)/signoff/fdlm_part.log
+
+signoff-top: $(top)/stamps/final.done signoff-part
+	signoff run signoff/fdlm.toml -j $(NUM_CORES) --record > $(BUILD)/signoff/fdlm.log 2>&1 || true
+	tail -3 $(BUILD)/signoff/fdlm.log
+
+signoff: signoff-part signoff-top
+	tclsh scripts/verdicts.tcl $(BUILD)/signoff/fdlm_part.log $(BUILD)/signoff/fdlm.log $(project_reports)

@@ -22,6 +22,11 @@ set_timing_derate -late -net_delay 1.05
 if {[info exists ::env(HOLD_MODE_PINS)]} {
     # Functional mode keeps scan shift off
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Leave the shift enable's setup to the shift mode
+    # scan_en changes only around a shift, whose 40 ns clock the shift constraints time, so the flow repairs its
+    # hold paths here but not a 7.4 ns setup that no functional cycle has.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Fanout limit of the kit's Liberty
@@ -45,8 +50,10 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # Reset and test ports
 # The distributed reset leaves the top's last distribution register on core_clk, so its release is timed like data.
+# That register sits beside the partition's pins, so 2.0 ns outside leaves the rest of the cycle to the reset tree
+# across the partition.
 set control_inputs [get_ports {core_rst_n scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -max 4.0 $control_inputs
+set_input_delay {*}$outside -max 2.0 $control_inputs
 set_input_delay {*}$outside -min 0.0 $control_inputs
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 2.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -15,3 +15,6 @@ export SPINE_WIDTH = 10
 export SPINE_SPACING = 5
 export SUPPLY_TAPS_PER_RAIL = 6
 export CHIP_STRAP_PITCH = 300
+
+# Width that the block keeps clear of TopMetal2 about each of the chip's straps
+export CHIP_STRAP_CORRIDOR = 40

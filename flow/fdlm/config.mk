@@ -62,3 +62,8 @@ export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
 export SCAN_EXCLUDE = u_rst_sync_* u_rst_dist_* *u_sync_*
 export SPARE_PITCH = 180
 export SPARE_SHARE = 0.01
+
+# Clock tree, routing and finishing, with the partition's GDS merged
+include $(FDLM_ROOT)/flow/lib/backend.mk
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/global_route.tcl
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/fdlm_part.gds

@@ -2,10 +2,17 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(ABSTRACT_STAGE)
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
     utl::error FLW 995 "write one corner's view per session, not $corner"
+}
+if {$stage eq "final"} {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+} elseif {$stage eq "place"} {
+    read_db $::env(RESULTS_DIR)/3_place.odb
+} else {
+    utl::error FLW 997 "unknown abstract stage $stage"
 }
 
 # Read the functional constraints without their driving cells
@@ -26,19 +33,27 @@ close $filtered
 if {$dropped == 0} {
     utl::error FLW 996 "no set_driving_cell found to leave out of [file tail $::env(SDC_FILE)]"
 }
-read_sdc $::env(OBJECTS_DIR)/abstract.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Time the final database with its tree and extracted parasitics
+if {$stage eq "final"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(OBJECTS_DIR)/abstract.sdc
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    read_sdc $::env(OBJECTS_DIR)/abstract.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Write the view of this corner, with no source latency in its arcs
 set views $::env(PARTITION_VIEWS)
 file mkdir $views
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name fdlm_part_$corner $views/fdlm_part_$corner.lib
-puts "Abstract: $views/fdlm_part_$corner.lib written from the placed database"
+puts "Abstract: $views/fdlm_part_$corner.lib written from the $stage database"
 
 # Write the abstract once, with the slow view
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/fdlm_part.lef
-    puts "Abstract: $views/fdlm_part.lef written from the placed database"
+    puts "Abstract: $views/fdlm_part.lef written from the $stage database"
 }

@@ -71,3 +71,7 @@ export SCAN_CHAINS = 4
 export SCAN_EXCLUDE =
 export SPARE_PITCH = 180
 export SPARE_SHARE = 0.01
+
+# Clock tree, routing and finishing
+include $(FDLM_ROOT)/flow/lib/backend.mk
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT_DIR)/gds/$(sram).gds)

@@ -1,0 +1,26 @@
+# Clock tree, routing and finishing settings shared by both levels
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 250
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FDLM_ROOT)/flow/lib/cts.tcl
+export BLOCK_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed routing, with decoupling capacitors placed ahead of it
+export PRE_DETAIL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export OR_SEED = 7
+
+# Finishing
+export USE_FILL = 1

@@ -1,0 +1,13 @@
+# Decoupling capacitors
+
+# Fill every free site left after the spares with decoupling capacitors
+# Placed before detailed routing, they keep Metal1 clean, and the fill cells take the gaps that remain after it.
+filler_placement $::env(DECAP_CELLS)
+connect_supplies
+set decaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::env(DECAP_CELLS) [[$inst getMaster] getName]] >= 0} {
+        incr decaps
+    }
+}
+puts "Decap: $decaps decoupling cells placed"
