@@ -433,5 +433,19 @@ signoff-top: $(top)/stamps/final.done signoff-part
 	signoff run signoff/fdlm.toml -j $(NUM_CORES) --record > $(BUILD)/signoff/fdlm.log 2>&1 || true
 	tail -3 $(BUILD)/signoff/fdlm.log
 
+# The project's own checks on the final databases, each ending its log with a verdict line
+final_databases := SKEW_PART_ODB=$(part)/results/6_final.odb SKEW_PART_SPEF=$(part)/results/6_final.spef \
+	SKEW_TOP_ODB=$(top)/results/6_final.odb SKEW_TOP_SPEF=$(top)/results/6_final.spef FLAT_FAIL_ON_VIOLATION=1
+project_checks := sim-scan sim-reset flat-timing clock-skew
+
 signoff: signoff-part signoff-top
-	tclsh scripts/verdicts.tcl $(BUILD)/signoff/fdlm_part.log $(BUILD)/signoff/fdlm.log $(project_reports)
+	@for check in $(project_checks); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check $(final_databases) > $(BUILD)/signoff/$$check.log 2>&1; then \
+			echo "PASS $$check" >> $(BUILD)/signoff/$$check.log; \
+		else \
+			echo "FAIL $$check: see $(BUILD)/signoff/$$check.log" >> $(BUILD)/signoff/$$check.log; \
+		fi; \
+	done
+	tclsh scripts/verdicts.tcl $(BUILD)/signoff/fdlm_part.log $(BUILD)/signoff/fdlm.log \
+		$(addprefix $(BUILD)/signoff/,$(addsuffix .log,$(project_checks)))

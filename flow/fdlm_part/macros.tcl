@@ -94,26 +94,13 @@ set free_area [expr {double([$core dx]) * $free_height + $east_area}]
 set cell_area [expr {[dict get $area history] + [dict get $area coefficient] + [dict get $area lane] + [dict get $area port]}]
 set scale [expr {$free_area / $cell_area}]
 set minimum [expr {5 * $row_height}]
-
-# Give a band between two memories room for their wiring to leave it sideways
-# The nets on the memories' pins leave such a band through its ends on Metal3 and Metal5, which offer about three
-# tracks per micron after the routing adjustment. The band gets 0.6 um of height per pin that is not tied off.
-set pin_room [dict create history 0 coefficient 0 lane 0]
-foreach {band anchors} [list history [list $hist] lane [list $state_a $state_b]] {
-    set pins 0
-    foreach anchor $anchors {
-        incr pins [live_pins $anchor]
-    }
-    dict set pin_room $band [expr {round(0.6 * $pins * [$block getDbUnitsPerMicron])}]
-    puts [format "Bands: %-12s %d memory pins, at least %.2f um" $band $pins [to_um [dict get $pin_room $band]]]
-}
 set heights [dict create]
 foreach band {history coefficient lane} {
     set needed [expr {$scale * [dict get $area $band]}]
     if {$band eq "lane"} {
         set needed [expr {$needed - $east_area}]
     }
-    set rows [expr {int(ceil(max($minimum, [dict get $pin_room $band], $needed / [$core dx]) / double($row_height)))}]
+    set rows [expr {int(ceil(max($minimum, $needed / [$core dx]) / $row_height))}]
     dict set heights $band [expr {$rows * $row_height}]
 }
 dict set heights port [expr {$free_height - [dict get $heights history] - [dict get $heights coefficient] - [dict get $heights lane]}]

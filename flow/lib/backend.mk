@@ -11,6 +11,11 @@ export BLOCK_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
+# Repair the worst quarter of the failing endpoints at each stage
+# The worst path is always repaired. Working through every endpoint took over half an hour a stage for little
+# gain in total slack.
+export TNS_END_PERCENT = 25
+
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -1,7 +1,8 @@
 # Global routing capacity
 
 # Leave Metal2 and Metal3 room for pin access
-# The placer read a lighter adjustment, which global routing replaces here.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+# The placer read a lighter adjustment, which global routing replaces here. Heavier settings (0.65 on Metal2 and
+# 0.5 on Metal3) left the partition's global routing overflowing over the memories.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1

@@ -39,24 +39,3 @@ proc to_dbu {microns} {
 proc to_um {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
-
-# Count an instance's signal pins whose nets are not tied off
-proc live_pins {inst} {
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set tied 0
-        foreach other [$net getITerms] {
-            if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-                set tied 1
-            }
-        }
-        if {!$tied} {
-            incr count
-        }
-    }
-    return $count
-}
