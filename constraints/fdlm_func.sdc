@@ -69,11 +69,11 @@ set_output_delay {*}$fabric_outside -max 5.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # Test ports
-# Each scan port is timed against its chain's clock, so chain 17 must hold the hclk registers and every other chain
+# Each scan port is timed against its chain's clock, so chain 18 must hold the hclk registers and every other chain
 # core_clk registers.
 set core_test_inputs [get_ports {scan_en test_mode}]
 set core_test_outputs {}
-for {set chain 0} {$chain < 17} {incr chain} {
+for {set chain 0} {$chain < 18} {incr chain} {
     lappend core_test_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_test_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -81,10 +81,10 @@ set_input_delay {*}$core_outside -max 3.0 $core_test_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_test_inputs
 set_output_delay {*}$core_outside -max 3.0 $core_test_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_test_outputs
-set_input_delay {*}$fabric_outside -max 3.0 [get_ports {scan_in[17]}]
-set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[17]}]
-set_output_delay {*}$fabric_outside -max 3.0 [get_ports {scan_out[17]}]
-set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[17]}]
+set_input_delay {*}$fabric_outside -max 3.0 [get_ports {scan_in[18]}]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[18]}]
+set_output_delay {*}$fabric_outside -max 3.0 [get_ports {scan_out[18]}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[18]}]
 
 # Core reset
 # core_rst_n is asserted and released at any time and reaches only u_rst_sync_core, so its paths are bounded

@@ -41,11 +41,11 @@ set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
 
 # Solver link and core test ports
-# Each scan port is timed against its chain's clock, so chain 17 must hold the hclk registers and every other chain
+# Each scan port is timed against its chain's clock, so chain 18 must hold the hclk registers and every other chain
 # core_clk registers.
 set core_inputs [get_ports -filter "direction == input" {vin_* iout_* scan_en test_mode}]
 set core_outputs [get_ports -filter "direction == output" {vin_* iout_*}]
-for {set chain 0} {$chain < 17} {incr chain} {
+for {set chain 0} {$chain < 18} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -55,8 +55,8 @@ set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # AHB-Lite, fabric reset and fabric test ports
-set fabric_inputs [get_ports -filter "direction == input" {ahb_* hresetn scan_in[17]}]
-set fabric_outputs [get_ports -filter "direction == output" {ahb_* scan_out[17]}]
+set fabric_inputs [get_ports -filter "direction == input" {ahb_* hresetn scan_in[18]}]
+set fabric_outputs [get_ports -filter "direction == output" {ahb_* scan_out[18]}]
 set_input_delay {*}$fabric_outside -max 10.0 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 10.0 $fabric_outputs

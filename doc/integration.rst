@@ -52,5 +52,6 @@ transfer in the first cycle after the release. The rest of the fabric-clock
 logic takes it through a synchronizer.
 
 In scan shift, hold ``test_mode`` at 1 through load and capture, and keep both
-resets released. Scan chains 0 to 15 run through the partitions (four each) and
-16 and 17 through the top's own registers.
+resets released. Scan chains 0 to 15 run through the partitions (four each),
+16 and 17 through the top's own ``core_clk`` registers and 18 through its
+``hclk`` registers.

@@ -43,12 +43,13 @@ hclk           1     in            west  fabric clock, 100 MHz
 hresetn        1     in            west  fabric reset, active low, asynchronous
 scan_en        1     in            west  scan shift enable
 test_mode      1     in            west  test mode, held 1 through load and capture
-scan_in        18    in            west  scan chain inputs
-scan_out       18    out           west  scan chain outputs
+scan_in        19    in            west  scan chain inputs
+scan_out       19    out           west  scan chain outputs
 ============== ===== === ========= ===== ==========================================
 
-Scan chains 4p to 4p + 3 run through partition ``u_part<p>``, and chains 16
-and 17 through the top's own registers. All values are two's complement.
+Scan chains 4p to 4p + 3 run through partition ``u_part<p>``, chains 16 and 17
+through the top's own ``core_clk`` registers, and chain 18 through its ``hclk``
+registers. All values are two's complement.
 
 Solver link
 -----------

@@ -495,7 +495,7 @@ partition's at the tap points of its worst-placed copy.
 Test
 ----
 
-Full scan: four chains per partition and two in the top's own logic, each on
+Full scan: four chains per partition and three in the top's own logic, each on
 its own port pair at the west edge and within one clock domain. Every clock gate
 is ``fdlm_clkgate`` with its test enable on ``scan_en``. Spare-cell groups of
 about 1% of the instances lie on a grid so that one is within 150 um of every

@@ -28,8 +28,8 @@ module fdlm (
   input  logic        hresetn,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [17:0] scan_in,
-  output logic [17:0] scan_out
+  input  logic [18:0] scan_in,
+  output logic [18:0] scan_out
 );
 
   // Resets
@@ -400,6 +400,6 @@ module fdlm (
   );
 
   // The top's own chains are stitched in the layout
-  assign scan_out[17:16] = 2'b00;
+  assign scan_out[18:16] = 3'b000;
 
 endmodule

@@ -50,7 +50,7 @@ if {$level eq "partition"} {
 } elseif {$level eq "top"} {
     set top_layer TopMetal1
     set macro_edges {u_part south}
-    set chains 18
+    set chains 19
 } else {
     error "CHECK_LEVEL must be partition or top"
 }

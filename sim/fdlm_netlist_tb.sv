@@ -4,7 +4,7 @@
 
 module fdlm_netlist_tb;
 
-  localparam int CHAINS = 18;
+  localparam int CHAINS = 19;
   localparam int MOST_BITS = 16384;
   localparam int MARGIN_BITS = 16;
   localparam real SHIFT_PERIOD = 40.0;

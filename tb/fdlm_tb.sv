@@ -88,8 +88,8 @@ module fdlm_tb;
   // Test ports
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [17:0] scan_in = '0;
-  logic [17:0] scan_out;
+  logic [18:0] scan_in = '0;
+  logic [18:0] scan_out;
 
   // The only slave on the bus drives its own hready
   assign ahb_hready = ahb_hreadyout;
