@@ -20,6 +20,8 @@ module fdlm_direct (
   output logic [11:0][23:0] lane_inputs,
   output logic [2:0]        vm_ready,
   output logic [2:0]        im_ready,
+  output logic [2:0]        vm_settled,
+  output logic [2:0]        im_settled,
   output logic              current_valid,
   output logic [2:0][23:0]  current,
   output logic              wave_valid,
@@ -69,9 +71,18 @@ module fdlm_direct (
   logic [8:0] mode_start_q;
   logic       wave_valid_q;
   logic [1:0] wave_index_q;
+  logic [2:0] vm_write_q;
+  logic       am_write_q;
+  logic [1:0] am_mode_q;
+  logic [1:0] am_mode_next;
+
+  assign am_mode_next = {cycle_next == 5'd16, cycle_next == 5'd14};
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      vm_write_q <= '0;
+      am_write_q <= 1'b0;
+      am_mode_q <= '0;
       phase_load_q <= 1'b0;
       phase_accumulate_q <= 1'b0;
       phase_start_q <= '0;
@@ -89,6 +100,9 @@ module fdlm_direct (
                        cycle_next == 5'd3};
       wave_valid_q <= (cycle_next == 5'd14) || (cycle_next == 5'd15) || (cycle_next == 5'd17);
       wave_index_q <= {cycle_next == 5'd17, cycle_next == 5'd15};
+      vm_write_q <= {cycle_next == 5'd12, cycle_next == 5'd9, cycle_next == 5'd6};
+      am_write_q <= (cycle_next == 5'd13) || (cycle_next == 5'd14) || (cycle_next == 5'd16);
+      am_mode_q <= am_mode_next;
     end
   end
 
@@ -109,7 +123,8 @@ module fdlm_direct (
     {read_mac_q, read_cycle_q} <= constant_place(constant_index);
   end
 
-  assign operand_cycle = (cycle == 5'd0) ? read_cycle_q : cycle;
+  // Select the constants by the registered cycle, and those of the beat's own cycle after the selection
+  assign operand_cycle = (cycle_q == 5'd0) ? read_cycle_q : cycle_q;
   assign idle = (cycle == 5'd0) && !interpolate_first && !interpolate_second_q;
 
   // Flag the loaded value a cycle later
@@ -133,6 +148,7 @@ module fdlm_direct (
   logic [2:0][23:0] vm_q;
   logic [2:0][23:0] im_q;
   logic [23:0]      am_q;
+  logic [23:0]      im_last_q;
   logic [2:0][20:0] wu_now_q;
   logic [2:0][20:0] wu_next_q;
   logic [2:0][20:0] wu_new_q;
@@ -162,12 +178,17 @@ module fdlm_direct (
 
   assign constant_value = a_q[read_mac_q];
 
+  // Give the lower half of each product a copy of the first operand, loaded only for products, so that each copy
+  // drives one half of the multiplier
+  logic [3:0][15:0] a_low_q;
+
   for (genvar m = 0; m < 4; m++) begin : g_mac
     always_ff @(posedge core_clk) begin
       if (select[m] || idle) begin
         a_q[m] <= a_next[m];
       end
       if (select[m]) begin
+        a_low_q[m] <= a_next[m];
         b_q[m] <= b_next[m];
       end
     end
@@ -184,6 +205,7 @@ module fdlm_direct (
       .core_clk (core_clk),
       .enable   (multiply_q[m]),
       .a        (a_q[m]),
+      .a_low    (a_low_q[m]),
       .b        (b_q[m]),
       .high     (high[m]),
       .low      (low[m])
@@ -193,11 +215,16 @@ module fdlm_direct (
   end
 
   // Phase and mode multiply-accumulators 0 to 2
-  // Each forms hm' of mode k, then Ih of phase k, then htv' of mode k.
-  logic [2:0][23:0] dq;
+  // Each forms hm' of mode k, then Ih of phase k, then htv' of mode k. The Ih sum takes the K terms before the Dti
+  // terms, so that sat(pyc - hm') can be registered from the stored hm' before its first use.
+  logic [2:0][23:0] dq_q;
 
   for (genvar k = 0; k < 3; k++) begin : g_phase
-    assign dq[k] = saturate_24(27'(signed'(groups[6 + k])) - 27'(signed'(hm_next_q[k])));
+    always_ff @(posedge core_clk) begin
+      if (cycle_q == 5'd8) begin
+        dq_q[k] <= saturate_24(27'(signed'(groups[6 + k])) - 27'(signed'(hm_next_q[k])));
+      end
+    end
   end
 
   // Share one selection of the second operand, which is the same for the three from the third cycle on
@@ -209,12 +236,12 @@ module fdlm_direct (
       5'd3: b_shared = vp[0];
       5'd4: b_shared = vp[1];
       5'd5: b_shared = vp[2];
-      5'd6: b_shared = dq[0];
-      5'd7: b_shared = dq[1];
-      5'd8: b_shared = dq[2];
-      5'd9: b_shared = groups[0];
-      5'd10: b_shared = groups[1];
-      5'd11: b_shared = groups[2];
+      5'd6: b_shared = groups[0];
+      5'd7: b_shared = groups[1];
+      5'd8: b_shared = groups[2];
+      5'd9: b_shared = dq_q[0];
+      5'd10: b_shared = dq_q[1];
+      5'd11: b_shared = dq_q[2];
       5'd12: b_shared = vm_q[0];
       5'd13: b_shared = vm_q[1];
       5'd14: b_shared = vm_q[2];
@@ -233,7 +260,7 @@ module fdlm_direct (
     logic [15:0] a_value;
 
     assign select[k] = (cycle >= 5'd1) && (cycle <= 5'd20);
-    assign a_next[k] = a_value;
+    assign a_next[k] = beat ? constants[DH + k] : a_value;
     assign b_next[k] = (cycle == 5'd1) ? wu_next[k] : (cycle == 5'd2) ? wu_now[k] : b_shared;
 
     always_comb begin
@@ -244,12 +271,12 @@ module fdlm_direct (
         5'd3: a_value = constants[FOLD_F + 3 * k];
         5'd4: a_value = constants[FOLD_F + 3 * k + 1];
         5'd5: a_value = constants[FOLD_F + 3 * k + 2];
-        5'd6: a_value = constants[DTI + 3 * k];
-        5'd7: a_value = constants[DTI + 3 * k + 1];
-        5'd8: a_value = constants[DTI + 3 * k + 2];
-        5'd9: a_value = constants[FOLD_K + 3 * k];
-        5'd10: a_value = constants[FOLD_K + 3 * k + 1];
-        5'd11: a_value = constants[FOLD_K + 3 * k + 2];
+        5'd6: a_value = constants[FOLD_K + 3 * k];
+        5'd7: a_value = constants[FOLD_K + 3 * k + 1];
+        5'd8: a_value = constants[FOLD_K + 3 * k + 2];
+        5'd9: a_value = constants[DTI + 3 * k];
+        5'd10: a_value = constants[DTI + 3 * k + 1];
+        5'd11: a_value = constants[DTI + 3 * k + 2];
         5'd12: a_value = constants[FOLD_GM + 3 * k];
         5'd13: a_value = constants[FOLD_GM + 3 * k + 1];
         5'd14: a_value = constants[FOLD_GM + 3 * k + 2];
@@ -273,15 +300,37 @@ module fdlm_direct (
   logic [15:0] fraction;
   logic [21:0] gap;
 
-  assign interpolate_first = sample_valid;
-  assign fraction = fractions[sample_mode];
-  assign gap = 22'(signed'(older)) - 22'(signed'(newer));
+  // Register each pair of samples beside the multiply-accumulator, and interpolate from the copy a cycle later
+  logic        sample_q;
+  logic [1:0]  sample_mode_q;
+  logic [20:0] newer_sample_q;
+  logic [20:0] older_sample_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q <= 1'b0;
+    end else begin
+      sample_q <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (sample_valid) begin
+      sample_mode_q <= sample_mode;
+      newer_sample_q <= newer;
+      older_sample_q <= older;
+    end
+  end
+
+  assign interpolate_first = sample_q;
+  assign fraction = fractions[sample_mode_q];
+  assign gap = 22'(signed'(older_sample_q)) - 22'(signed'(newer_sample_q));
 
   logic [15:0] a_value;
   logic [23:0] b_value;
 
   assign select[3] = ((cycle >= 5'd1) && (cycle <= 5'd15)) || interpolate_first || interpolate_second_q;
-  assign a_next[3] = a_value;
+  assign a_next[3] = (beat && !interpolate_first && !interpolate_second_q) ? constants[DTV] : a_value;
   assign b_next[3] = b_value;
 
   // Split f into f[15:1] against 2 (s0 - s1) and f[0] against s0 - s1, since f is unsigned
@@ -350,7 +399,7 @@ module fdlm_direct (
       interpolate_add_q <= interpolate_load_q;
       interpolate_round_q <= interpolate_add_q;
       if (interpolate_first) begin
-        interpolate_mode_q <= sample_mode;
+        interpolate_mode_q <= sample_mode_q;
       end
     end
   end
@@ -393,7 +442,7 @@ module fdlm_direct (
 
   always_ff @(posedge core_clk) begin
     if (interpolate_first) begin
-      newer_q <= newer;
+      newer_q <= newer_sample_q;
     end
   end
 
@@ -438,36 +487,31 @@ module fdlm_direct (
 
   assign hyc_write = {cycle_q == 5'd18, cycle_q == 5'd17, cycle_q == 5'd15};
 
-  always_comb begin
-    vm_write = 3'b000;
-    im_write = 3'b000;
-    am_write = 1'b0;
-    am_mode = 2'd0;
-    unique case (cycle_q)
-      5'd6: vm_write = 3'b001;
-      5'd9: vm_write = 3'b010;
-      5'd12: vm_write = 3'b100;
-      5'd13: begin
-        am_write = 1'b1;
-        am_mode = 2'd0;
-      end
-      5'd14: begin
-        am_write = 1'b1;
-        am_mode = 2'd1;
-      end
-      5'd16: begin
-        am_write = 1'b1;
-        am_mode = 2'd2;
-      end
-      default: begin
-      end
-    endcase
-    if (am_write) begin
-      im_write[am_mode] = 1'b1;
-    end
+  // vm is written in cycles 6, 9 and 12, and am with im in cycles 13, 14 and 16
+  assign vm_write = vm_write_q;
+  assign am_write = am_write_q;
+  assign am_mode = am_mode_q;
+  assign im_write = {am_write && (am_mode == 2'd2), am_write && (am_mode == 2'd1), am_write && (am_mode == 2'd0)};
+
+  // Form im from the unrounded sum and from the rounding's limit, and pick one by the overflow
+  // The overflow test then runs beside the subtraction instead of before it.
+  logic [36:0] am_sum;
+  logic        am_wrap;
+  logic        am_over;
+  logic [23:0] am_limit;
+  logic [23:0] hm_value_q;
+
+  // Select hm of the next cycle's mode a cycle ahead, since hm changes only in cycle 17 and at a restart beat
+  always_ff @(posedge core_clk) begin
+    hm_value_q <= hm_q[am_mode_next];
   end
 
-  assign im_value = saturate_24(27'(signed'(rounded[3])) - 27'(signed'(hm_q[am_mode])));
+  assign am_sum = acc_q[3][47:11];
+  assign am_wrap = (am_sum == {1'b1, 36'd0});
+  assign am_over = am_wrap || ((am_sum[36:24] != 13'h0000) && (am_sum[36:24] != 13'h1FFF));
+  assign am_limit = (am_sum[36] && !am_wrap) ? 24'h800000 : 24'h7FFFFF;
+  assign im_value = am_over ? saturate_24(27'(signed'(am_limit)) - 27'(signed'(hm_value_q))) :
+                              saturate_24(27'(signed'(am_sum[24:1])) - 27'(signed'(hm_value_q)));
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -478,6 +522,7 @@ module fdlm_direct (
       vm_q <= '0;
       im_q <= '0;
       am_q <= '0;
+      im_last_q <= '0;
     end else begin
       for (int k = 0; k < 3; k++) begin
         if (restart_now) begin
@@ -507,6 +552,7 @@ module fdlm_direct (
       end
       if (am_write) begin
         am_q <= rounded[3];
+        im_last_q <= im_value;
       end
     end
   end
@@ -530,35 +576,46 @@ module fdlm_direct (
 
   assign vm_ready = vm_ready_q | vm_write;
   assign im_ready = im_ready_q | im_write;
+  assign vm_settled = vm_ready_q;
+  assign im_settled = im_ready_q;
 
-  // Give the lanes their own copy of the beat's inputs, and the waves as registered
-  // The pass starts after the beat, when a restart has already cleared the wave registers.
-  logic [2:0][23:0] lane_vp_q;
-
-  always_ff @(posedge core_clk) begin
-    if (beat) begin
-      lane_vp_q <= vp;
-    end
-  end
-
+  // Give the lanes the beat's inputs and the waves as they stand in the next cycle
+  // The port register holds the inputs until the pass is over, and the waves read as zero in the cycle of a restart
+  // beat, so that a lane can take its first entry's input in the cycle of the beat.
   for (genvar k = 0; k < 3; k++) begin : g_inputs
-    assign lane_inputs[k] = lane_vp_q[k];
-    assign lane_inputs[3 + k] = {wu_now_q[k], 3'd0};
+    assign lane_inputs[k] = vp[k];
+    assign lane_inputs[3 + k] = wu_now[k];
     assign lane_inputs[6 + k] = vm_q[k];
     assign lane_inputs[9 + k] = im_q[k];
   end
 
-  // Send the history currents and the three outgoing waves
-  logic [1:0] wave_index;
-
+  // Send the history currents
   assign current_valid = (cycle_q == 5'd20);
   assign current = {rounded[2], rounded[1], rounded[0]};
 
-  assign wave_valid = wave_valid_q;
-  assign wave_index = wave_index_q;
+  // Send the three outgoing waves, adding am and im in the cycle after they are written and saturating in the next
+  logic               wave_sum_valid_q;
+  logic [1:0]         wave_sum_mode_q;
+  logic signed [25:0] wave_sum_q;
 
-  assign wave_mode = wave_index;
-  assign wave = outgoing_wave(am_q, im_q[wave_index]);
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wave_sum_valid_q <= 1'b0;
+    end else begin
+      wave_sum_valid_q <= wave_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (wave_valid_q) begin
+      wave_sum_mode_q <= wave_index_q;
+      wave_sum_q <= 26'(signed'(am_q)) + 26'(signed'(im_last_q)) + 26'sd4;
+    end
+  end
+
+  assign wave_valid = wave_sum_valid_q;
+  assign wave_mode = wave_sum_mode_q;
+  assign wave = outgoing_wave(wave_sum_q);
 
   // Interpolate the delayed waves and move them on when the step's pass is over
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -625,7 +682,7 @@ module fdlm_direct (
       return {2'((index - 7'(ETV)) / 7'd3), 5'd18 + 5'((index - 7'(ETV)) % 7'd3)};
     end
     if (index < 7'(ETI)) begin
-      return {2'((index - 7'(DTI)) / 7'd3), 5'd6 + 5'((index - 7'(DTI)) % 7'd3)};
+      return {2'((index - 7'(DTI)) / 7'd3), 5'd9 + 5'((index - 7'(DTI)) % 7'd3)};
     end
     if (index < 7'(FOLD_F)) begin
       return {2'((index - 7'(ETI)) / 7'd3), 5'd15 + 5'((index - 7'(ETI)) % 7'd3)};
@@ -636,7 +693,7 @@ module fdlm_direct (
     if (index < 7'(FOLD_K)) begin
       return {2'((index - 7'(FOLD_GM)) / 7'd3), 5'd12 + 5'((index - 7'(FOLD_GM)) % 7'd3)};
     end
-    return {2'((index - 7'(FOLD_K)) / 7'd3), 5'd9 + 5'((index - 7'(FOLD_K)) % 7'd3)};
+    return {2'((index - 7'(FOLD_K)) / 7'd3), 5'd6 + 5'((index - 7'(FOLD_K)) % 7'd3)};
   endfunction
 
   // U(v) plus the rounding constant 2^11
@@ -656,27 +713,20 @@ module fdlm_direct (
     return sum[35:12];
   endfunction
 
+  // Saturate to 24 bits from the top bits
   function automatic logic [23:0] saturate_24(input logic signed [26:0] value);
-    if (value > 27'sd8388607) begin
-      return 24'h7FFFFF;
-    end
-    if (value < -27'sd8388608) begin
-      return 24'h800000;
+    if ((value[26:23] != 4'b0000) && (value[26:23] != 4'b1111)) begin
+      return value[26] ? 24'h800000 : 24'h7FFFFF;
     end
     return value[23:0];
   endfunction
 
-  // b = sat21(rs(am + im, 3))
-  function automatic logic [20:0] outgoing_wave(input logic [23:0] am, input logic [23:0] im);
-    logic signed [25:0] sum;
+  // b = sat21(rs(am + im, 3)) from the sum am + im + 4
+  function automatic logic [20:0] outgoing_wave(input logic signed [25:0] sum);
     logic signed [22:0] shifted;
-    sum = 26'(signed'(am)) + 26'(signed'(im)) + 26'sd4;
     shifted = 23'(sum >>> 3);
-    if (shifted > 23'sd1048575) begin
-      return 21'h0FFFFF;
-    end
-    if (shifted < -23'sd1048576) begin
-      return 21'h100000;
+    if ((shifted[22:20] != 3'b000) && (shifted[22:20] != 3'b111)) begin
+      return shifted[22] ? 21'h100000 : 21'h0FFFFF;
     end
     return shifted[20:0];
   endfunction

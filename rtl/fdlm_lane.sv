@@ -1,9 +1,12 @@
 // Pole-entry lane
 
-module fdlm_lane (
+module fdlm_lane #(
+  parameter int LANE = 0
+) (
   input  logic               core_clk,
-  input  logic [5:0]         tau,
-  input  logic               first,
+  input  logic               rst_n,
+  input  logic               frame_start,
+  input  logic               frame_stop,
   input  logic               entry_active,
   input  logic               drain_active,
   input  logic               restart,
@@ -18,6 +21,26 @@ module fdlm_lane (
   output logic signed [40:0] contribution,
   output logic [47:0]        new_state
 );
+
+  // Count the cycles of the lane's frame, one bit each
+  // Lane l runs l cycles behind lane 0, whose frame begins in the cycle of the start. Lane 0 also takes its first
+  // operands in that cycle.
+  localparam logic [5:0] ENTRY_SLOT = 6'd1 << ((7 - LANE) % 6);
+
+  logic [5:0] tau;
+  logic       first;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tau <= '0;
+    end else if (frame_stop) begin
+      tau <= '0;
+    end else begin
+      tau <= {tau[4:0], tau[5]} | (frame_start ? ENTRY_SLOT : 6'd0);
+    end
+  end
+
+  assign first = (LANE == 0) && frame_start;
 
   // Load the entry words
   logic [63:0]        coef_q;
@@ -58,11 +81,20 @@ module fdlm_lane (
   end
 
   // Read every old state as zero after a restart
+  // The state update reads a copy of the restart flag taken in the frame's second cycle, which lies close to the
+  // lane's adders. Its first use comes later in the same frame.
+  logic               restart_q;
   logic [47:0]        state;
   logic signed [23:0] zr;
   logic signed [23:0] zi;
 
-  assign state = restart ? 48'd0 : state_q;
+  always_ff @(posedge core_clk) begin
+    if (tau[1]) begin
+      restart_q <= restart;
+    end
+  end
+
+  assign state = restart_q ? 48'd0 : state_q;
   assign zr = state[47:24];
   assign zi = state[23:0];
 
@@ -84,9 +116,11 @@ module fdlm_lane (
     end
   end
 
-  // Form d = sat(u - zr), which is u after a restart
+  // Take the input of the next entry in the cycle before its frame
+  // The inputs hold their values of the next cycle, so that the first entry of a pass can take the beat's inputs
+  // in the beat's cycle.
   logic signed [23:0] u;
-  logic signed [24:0] difference;
+  logic signed [23:0] u_q;
 
   always_comb begin
     u = '0;
@@ -97,7 +131,12 @@ module fdlm_lane (
     end
   end
 
-  assign difference = 25'(u) - 25'(signed'(state_q[47:24]));
+  // Form d = sat(u - zr), which is u after a restart
+  logic signed [24:0] difference;
+  logic signed [23:0] d;
+
+  assign difference = 25'(u_q) - 25'(signed'(state_q[47:24]));
+  assign d = (difference[24] == difference[23]) ? difference[23:0] : {difference[24], {23{difference[23]}}};
 
   // Register the operands of the next cycle's product
   // The frame multiplies br zi, bi d, br d and bi zi of its entry, then kr zr' of the entry before and ki zi' of its
@@ -118,11 +157,18 @@ module fdlm_lane (
 
   always_ff @(posedge core_clk) begin
     if (tau[5] || waiting) begin
+      u_q <= u;
+    end
+  end
+
+  // The first cycle of the frame comes first, so that d passes a single selection
+  always_ff @(posedge core_clk) begin
+    if (tau[0] || first) begin
+      operand_a_q <= bi;
+      operand_b_q <= restart ? u_q : d;
+    end else if (tau[5] || waiting) begin
       operand_a_q <= next_br;
       operand_b_q <= next_zi;
-    end else if (tau[0] || first) begin
-      operand_a_q <= bi;
-      operand_b_q <= restart ? u : saturate_24(27'(difference));
     end else if (tau[1]) begin
       operand_a_q <= br;
     end else if (tau[2]) begin
@@ -137,6 +183,16 @@ module fdlm_lane (
     end
   end
 
+  // Keep a second copy of the first operand for the lower product
+  // Each copy then drives one half of the multiplier. The copy is written as a selection by the one-hot frame
+  // cycle, so that synthesis does not merge it with the first.
+  logic signed [15:0] operand_a_low_q;
+
+  always_ff @(posedge core_clk) begin
+    operand_a_low_q <= ({16{tau[5] || waiting}} & next_br) | ({16{tau[0] || first || tau[2]}} & bi) |
+                       ({16{tau[1]}} & br) | ({16{tau[3]}} & kr_last_q) | ({16{tau[4] && !real_pole}} & ki);
+  end
+
   // Multiply in two halves
   logic signed [27:0] high;
   logic signed [27:0] low;
@@ -145,6 +201,7 @@ module fdlm_lane (
     .core_clk (core_clk),
     .enable   (!waiting),
     .a        (operand_a_q),
+    .a_low    (operand_a_low_q),
     .b        (operand_b_q),
     .high     (high),
     .low      (low)
@@ -153,12 +210,10 @@ module fdlm_lane (
   // Decode the selects of the wide adders a cycle ahead
   // Each is a register of its own, so that the frame's slot registers do not also drive the adders' inputs.
   logic negate_q;
-  logic imag_base_q;
   logic real_base_q;
 
   always_ff @(posedge core_clk) begin
     negate_q <= tau[5] || tau[0] || first;
-    imag_base_q <= tau[2] && !real_pole;
     real_base_q <= tau[4] && real_pole;
   end
 
@@ -214,7 +269,7 @@ module fdlm_lane (
   logic signed [49:0] coarse_sum;
   logic signed [50:0] shifted;
   logic               round_bit;
-  logic signed [50:0] update_base;
+  logic signed [50:0] update_base_q;
 
   assign coarse_sum = signed'(sum_q[50:1]);
 
@@ -230,16 +285,22 @@ module fdlm_lane (
     round_bit = round_bit && real_base_q;
   end
 
-  assign update_base = real_base_q ? 51'(signed'(state)) : 51'(signed'({imag_base_q ? zi : zr, 1'b1, 23'd0}));
+  // Take the old state a cycle ahead, since it holds until the end of the frame
+  always_ff @(posedge core_clk) begin
+    if (tau[2] || tau[4]) begin
+      update_base_q <= (tau[4] && real_pole) ? 51'(signed'(state)) :
+                       51'(signed'({(tau[2] && !real_pole) ? zi : zr, 1'b1, 23'd0}));
+    end
+  end
 
   // Add the lower part, and the upper part for both of its carries
   logic [25:0] lower;
   logic [25:0] upper_0;
   logic [25:0] upper_1;
 
-  assign lower = 26'(update_base[24:0]) + 26'(shifted[24:0]) + 26'(round_bit);
-  assign upper_0 = update_base[50:25] + shifted[50:25];
-  assign upper_1 = update_base[50:25] + shifted[50:25] + 26'd1;
+  assign lower = 26'(update_base_q[24:0]) + 26'(shifted[24:0]) + 26'(round_bit);
+  assign upper_0 = update_base_q[50:25] + shifted[50:25];
+  assign upper_1 = update_base_q[50:25] + shifted[50:25] + 26'd1;
 
   // Register the parts, and pick the upper part and saturate in the next cycle
   // The imaginary sum is registered in the frame's fourth cycle and the real one in its last. The real result is not
@@ -284,26 +345,23 @@ module fdlm_lane (
     end
   end
 
-  // Hold -ki zi' until kr zr' of the same entry is added, and then the contribution until the group adder takes it
+  // Hold -ki zi' until kr zr' of the same entry is added
   always_ff @(posedge core_clk) begin
-    if ((tau[0] || tau[5]) && drain_active) begin
+    if (tau[0] && drain_active) begin
       hold_q <= total;
     end
   end
 
-  // Drive the lane outputs
-  assign contribution = hold_q;
-  assign new_state = {new_real, new_imag};
+  // Offer the contribution to the group adder in the cycle after the frame, and zero in every other cycle
+  // The adder then merges the lanes without a select, since only one lane offers a contribution at a time.
+  logic signed [40:0] contribution_q;
 
-  // Saturate to 24 bits
-  function automatic logic signed [23:0] saturate_24(input logic signed [26:0] value);
-    if (value > 27'sd8388607) begin
-      return 24'sh7FFFFF;
-    end
-    if (value < -27'sd8388608) begin
-      return 24'sh800000;
-    end
-    return value[23:0];
-  endfunction
+  always_ff @(posedge core_clk) begin
+    contribution_q <= (tau[5] && drain_active) ? total : 41'sd0;
+  end
+
+  // Drive the lane outputs
+  assign contribution = contribution_q;
+  assign new_state = {new_real, new_imag};
 
 endmodule

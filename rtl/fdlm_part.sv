@@ -138,8 +138,10 @@ module fdlm_part #(
   logic                   history_done;
   logic [2:0]             vm_ready;
   logic [2:0]             im_ready;
-  logic [LANES-1:0][5:0]  lane_tau;
-  logic [LANES-1:0]       lane_first;
+  logic [2:0]             vm_settled;
+  logic [2:0]             im_settled;
+  logic                   frame_start;
+  logic                   frame_stop;
   logic [LANES-1:0]       lane_entry_active;
   logic [LANES-1:0]       lane_drain_active;
   logic                   lane_restart;
@@ -160,7 +162,6 @@ module fdlm_part #(
   logic [47:0]            state_read_data;
   logic                   sum_clear;
   logic                   sum_add;
-  logic [LANES-1:0]       sum_lane;
   logic [11:0]            sum_group;
   logic                   sum_add_next;
   logic [11:0]            sum_group_next;
@@ -188,8 +189,10 @@ module fdlm_part #(
     .coef_rdata          (coef_rdata),
     .vm_ready            (vm_ready),
     .im_ready            (im_ready),
-    .lane_tau            (lane_tau),
-    .lane_first          (lane_first),
+    .vm_settled          (vm_settled),
+    .im_settled          (im_settled),
+    .frame_start         (frame_start),
+    .frame_stop          (frame_stop),
     .lane_entry_active   (lane_entry_active),
     .lane_drain_active   (lane_drain_active),
     .lane_restart        (lane_restart),
@@ -209,7 +212,6 @@ module fdlm_part #(
     .state_write_data    (state_write_data),
     .sum_clear           (sum_clear),
     .sum_add             (sum_add),
-    .sum_lane            (sum_lane),
     .sum_add_next        (sum_add_next),
     .sum_group_next      (sum_group_next),
     .sum_group           (sum_group),
@@ -221,10 +223,13 @@ module fdlm_part #(
   logic [LANES-1:0][40:0] lane_contribution;
 
   for (genvar l = 0; l < LANES; l++) begin : u_lane
-    fdlm_lane u_core (
+    fdlm_lane #(
+      .LANE (l)
+    ) u_core (
       .core_clk      (core_clk),
-      .tau           (lane_tau[l]),
-      .first         (lane_first[l]),
+      .rst_n         (core_rst_n),
+      .frame_start   (frame_start),
+      .frame_stop    (frame_stop),
       .entry_active  (lane_entry_active[l]),
       .drain_active  (lane_drain_active[l]),
       .restart       (lane_restart),
@@ -252,7 +257,6 @@ module fdlm_part #(
     .clear        (sum_clear),
     .restart      (vin_valid_q && vin_restart_q),
     .add          (sum_add),
-    .lane         (sum_lane),
     .group        (sum_group),
     .add_next     (sum_add_next),
     .group_next   (sum_group_next),
@@ -326,6 +330,8 @@ module fdlm_part #(
     .lane_inputs    (lane_inputs),
     .vm_ready       (vm_ready),
     .im_ready       (im_ready),
+    .vm_settled     (vm_settled),
+    .im_settled     (im_settled),
     .current_valid  (current_valid),
     .current        (current),
     .wave_valid     (wave_valid),

@@ -8,7 +8,6 @@ module fdlm_reduce #(
   input  logic                          clear,
   input  logic                          restart,
   input  logic                          add,
-  input  logic [LANES-1:0]              lane,
   input  logic [11:0]                   group,
   input  logic                          add_next,
   input  logic [11:0]                   group_next,
@@ -26,15 +25,13 @@ module fdlm_reduce #(
   logic [GROUPS-1:0]       fresh_q;
   logic [GROUPS-1:0][23:0] value_q;
 
-  // Select the adding lane's contribution, one lane at a time
+  // Merge the lanes' contributions, of which only the adding lane's is not zero
   logic [40:0] lane_contribution;
 
   always_comb begin
     lane_contribution = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (lane[l]) begin
-        lane_contribution = lane_contribution | contribution[l];
-      end
+      lane_contribution = lane_contribution | contribution[l];
     end
   end
 
@@ -62,9 +59,7 @@ module fdlm_reduce #(
 
   always_ff @(posedge core_clk) begin
     if (add_next) begin
-      if (clear) begin
-        base_q <= ROUNDING;
-      end else if (next_same) begin
+      if (next_same) begin
         base_q <= total;
       end else if (next_fresh) begin
         base_q <= ROUNDING;

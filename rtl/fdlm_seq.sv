@@ -22,8 +22,10 @@ module fdlm_seq #(
   output logic [31:0]                 coef_rdata,
   input  logic [2:0]                  vm_ready,
   input  logic [2:0]                  im_ready,
-  output logic [LANES-1:0][5:0]       lane_tau,
-  output logic [LANES-1:0]            lane_first,
+  input  logic [2:0]                  vm_settled,
+  input  logic [2:0]                  im_settled,
+  output logic                        frame_start,
+  output logic                        frame_stop,
   output logic [LANES-1:0]            lane_entry_active,
   output logic [LANES-1:0]            lane_drain_active,
   output logic                        lane_restart,
@@ -43,7 +45,6 @@ module fdlm_seq #(
   output logic [47:0]                 state_write_data,
   output logic                        sum_clear,
   output logic                        sum_add,
-  output logic [LANES-1:0]            sum_lane,
   output logic [11:0]                 sum_group,
   output logic                        sum_add_next,
   output logic [11:0]                 sum_group_next,
@@ -74,6 +75,7 @@ module fdlm_seq #(
   logic       pass_done_q;
   logic       walk_issued_q;
   logic [1:0] primed_q;
+  logic       counts_settled_q;
 
   logic       start;
   logic [5:0] slot;
@@ -82,8 +84,7 @@ module fdlm_seq #(
   logic       walk_begin;
 
   // Start the pass no earlier than the cycle after its beat
-  // The first entry then reads the beat's inputs from the lanes' own copy and the restart from its register, and not
-  // through the port registers at the edge.
+  // The first entry then reads the restart from its register, and not through the port registers at the edge.
   assign start = !running_q && pending_beat_q && walk_issued_q && primed_q[1];
   assign slot = slot_q | {5'd0, start};
   assign final_cycle = ending_q && (drain_q == 4'(DRAIN_CYCLES));
@@ -93,6 +94,8 @@ module fdlm_seq #(
   // final cycle, and the pass starts no earlier than the cycle after its beat.
   assign pass_end = ending_q && (drain_q == 4'(DRAIN_CYCLES - 1));
   assign lane_restart = restart_q;
+  assign frame_start = start;
+  assign frame_stop = final_cycle;
 
   // Lane state
   logic [LANES-1:0]      pend_valid_q;
@@ -126,54 +129,51 @@ module fdlm_seq #(
     localparam logic [7:0] BASE = 8'(DEPTH * l);
 
     // Stagger the lanes by one cycle each, so that they take turns at the memories and the group adder
-    // The lanes see only the registered slots. In the cycle of the start, the other lanes are before their first
-    // frame, and lane 0 gets the start on its own input, which only its operand registers take.
+    // Each lane keeps its own copy of the registered slots, turned by its place in the stagger.
     for (genvar t = 0; t < 6; t++) begin : g_tau
       assign tau[l][t] = slot[(t + l) % 6];
-      assign lane_tau[l][t] = slot_q[(t + l) % 6];
     end
 
-    assign lane_first[l] = (l == 0) && start;
-
-    // Find the next filter with entries, as one bit of the filters that follow
-    // The search starts from the first filter until the lane's first entry is set up, then from the pending entry's
-    // filter.
-    logic        searching;
-    logic [23:0] candidates;
-    logic [23:0] earlier;
-    logic [23:0] first;
+    // Find the lane's first filter with entries, and the next one after the pending entry's filter
+    // Both searches start from registered flags of the filters with entries, and their results are registered and
+    // used a cycle later. The pending filter changes only at a take, six cycles before the lane's next one, and when
+    // the first entry is set up, two cycles before the start. The counts change only with a new setup to follow,
+    // which waits for the flags.
+    logic [23:0] nonzero;
+    logic [23:0] nonzero_q;
+    logic [23:0] later;
+    logic        first_found_q;
+    logic [22:0] first_entry_q;
+    logic        next_found_q;
+    logic [22:0] next_entry_q;
     logic        found;
     logic [4:0]  found_filter;
     logic [5:0]  found_count;
     logic [11:0] found_select;
 
-    assign searching = running_q || primed_q[0];
-
     for (genvar f = 0; f < FILTERS; f++) begin : g_candidate
-      assign candidates[f] = (counts[l][f] != 6'd0) && (!searching || (5'(f) > pend_filter_q[l]));
+      assign nonzero[f] = (counts[l][f] != 6'd0);
+      assign later[f] = nonzero_q[f] && (5'(f) > pend_filter_q[l]);
     end
 
-    assign earlier[0] = 1'b0;
-
-    for (genvar f = 1; f < FILTERS; f++) begin : g_earlier
-      assign earlier[f] = earlier[f - 1] || candidates[f - 1];
-    end
-
-    assign first = candidates & ~earlier;
-    assign found = |candidates;
-
-    always_comb begin
-      found_filter = '0;
-      found_count = '0;
-      found_select = '0;
-      for (int f = 0; f < FILTERS; f++) begin
-        if (first[f]) begin
-          found_filter = found_filter | 5'(f);
-          found_count = found_count | counts[l][f];
-          found_select = found_select | input_select(5'(f));
-        end
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nonzero_q <= '0;
+        first_found_q <= 1'b0;
+        first_entry_q <= '0;
+        next_found_q <= 1'b0;
+        next_entry_q <= '0;
+      end else begin
+        nonzero_q <= nonzero;
+        first_found_q <= |nonzero_q;
+        first_entry_q <= first_entry(nonzero_q, counts[l]);
+        next_found_q <= |later;
+        next_entry_q <= first_entry(later, counts[l]);
       end
     end
+
+    assign found = next_found_q;
+    assign {found_filter, found_count, found_select} = next_entry_q;
 
     // Step to the following entry
     logic [4:0]  advance_filter;
@@ -200,12 +200,20 @@ module fdlm_seq #(
     end
 
     // Check the input of the pending entry
+    // A lane takes its input in the cycle before its frame. Lane 0 starts its frame in the cycle after the decision,
+    // so it waits for results that have settled in their registers, while the others may use one written at the
+    // decision.
     logic [11:0] select;
+    logic [2:0]  vm_present;
+    logic [2:0]  im_present;
 
     assign select = select_q[l];
     assign lane_input_select[l] = select;
+    assign vm_present = (l == 0) ? vm_settled : vm_ready;
+    assign im_present = (l == 0) ? im_settled : im_ready;
     assign first_ready[l] = !pend_valid_q[l] || (|select[5:0]);
-    assign ready[l] = !pend_valid_q[l] || (|select[5:0]) || (|(select[8:6] & vm_ready)) || (|(select[11:9] & im_ready));
+    assign ready[l] = !pend_valid_q[l] || (|select[5:0]) || (|(select[8:6] & vm_present)) ||
+                      (|(select[11:9] & im_present));
 
     // Take the pending entry at the start of the lane's frame
     logic take;
@@ -213,8 +221,9 @@ module fdlm_seq #(
     assign take = tau[l][0] && go_q && pend_valid_q[l];
 
     // Fetch the next block's exponent word within this frame
-    // The request does not wait for the count walk, since a lane without a further entry loses nothing by it.
-    assign crossing[l] = take && ((BASE[3:0] + advance_index[l][3:0]) == 4'd0);
+    // The request does not wait for the count walk, since a lane without a further entry loses nothing by it. It
+    // reads the registered slots, since the first entry of a pass never crosses a block.
+    assign crossing[l] = slot_q[l % 6] && go_q && pend_valid_q[l] && ((BASE[3:0] + advance_index[l][3:0]) == 4'd0);
 
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -231,11 +240,9 @@ module fdlm_seq #(
         select_q[l] <= '0;
       end else begin
         if (!running_q && !primed_q[0]) begin
-          pend_valid_q[l] <= found;
+          pend_valid_q[l] <= first_found_q;
           pend_index_q[l] <= '0;
-          pend_filter_q[l] <= found_filter;
-          pend_left_q[l] <= found_count;
-          select_q[l] <= found_select;
+          {pend_filter_q[l], pend_left_q[l], select_q[l]} <= first_entry_q;
         end else if (take) begin
           pend_valid_q[l] <= advance_valid[l];
           pend_index_q[l] <= advance_index[l];
@@ -271,12 +278,14 @@ module fdlm_seq #(
     assign first_address[l] = BASE;
 
     // Read the next entry while the lane works on this one
-    assign entry_read[l] = tau[l][3] && active_q[l] && pend_valid_q[l];
+    // No lane is active in the cycle of the start, so the read takes the registered slots.
+    assign entry_read[l] = slot_q[(3 + l) % 6] && active_q[l] && pend_valid_q[l];
 
     // Write a finished entry's state at the start of the next frame, and add it to its group after the end
-    // The lane forms the contribution at the end of the frame, while the group adder's selects are registered.
-    assign write_slot[l] = tau[l][0] && last_active_q[l];
-    assign add_next[l] = tau[l][5] && last_active_q[l];
+    // The lane forms the contribution at the end of the frame, while the group adder's selects are registered. Both
+    // read the registered slots, since no lane has a finished entry in the cycle of the start.
+    assign write_slot[l] = slot_q[l % 6] && last_active_q[l];
+    assign add_next[l] = slot_q[(5 + l) % 6] && last_active_q[l];
 
     // The exponent word of a new block must arrive within this frame
     assign urgent[l] = urgent_q[l] || crossing[l];
@@ -303,8 +312,10 @@ module fdlm_seq #(
       busy_q <= 1'b0;
       pass_done_q <= 1'b0;
       primed_q <= 2'b00;
+      counts_settled_q <= 1'b0;
     end else begin
-      if (counts_written || final_cycle) begin
+      counts_settled_q <= counts_written;
+      if (counts_settled_q || final_cycle) begin
         primed_q <= 2'b00;
       end else if (!running_q) begin
         primed_q <= {primed_q[0], 1'b1};
@@ -508,8 +519,27 @@ module fdlm_seq #(
   end
 
   assign coef_data = coef_data_q;
-  assign coef_done = second_valid_q && (second_kind_q[1] == 1'b1);
-  assign coef_rdata = coef_half ? coef_data_q[63:32] : coef_data_q[31:0];
+
+  // Answer a register access a cycle later still, with the addressed half registered
+  logic        coef_done_q;
+  logic [31:0] coef_rdata_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_done_q <= 1'b0;
+    end else begin
+      coef_done_q <= second_valid_q && (second_kind_q[1] == 1'b1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (second_valid_q && (second_kind_q[1] == 1'b1)) begin
+      coef_rdata_q <= coef_half ? coef_data_q[63:32] : coef_data_q[31:0];
+    end
+  end
+
+  assign coef_done = coef_done_q;
+  assign coef_rdata = coef_rdata_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_load
     assign lane_load_coef[l] = second_valid_q && (second_kind_q == READ_ENTRY) && (second_lane_q == 3'(l));
@@ -575,7 +605,6 @@ module fdlm_seq #(
   // new beat, when the direct unit first reads the group values.
   logic [11:0]      group_next;
   logic             sum_add_q;
-  logic [LANES-1:0] sum_lane_q;
   logic [11:0]      sum_group_q;
   logic             sum_finish_q;
 
@@ -591,25 +620,37 @@ module fdlm_seq #(
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_add_q <= 1'b0;
-      sum_lane_q <= '0;
       sum_group_q <= '0;
       sum_finish_q <= 1'b0;
     end else begin
       sum_add_q <= |add_next;
-      sum_lane_q <= add_next;
       sum_group_q <= group_next;
       sum_finish_q <= final_cycle;
     end
   end
 
   assign sum_add = sum_add_q;
-  assign sum_lane = sum_lane_q;
   assign sum_group = sum_group_q;
   assign sum_add_next = |add_next;
   assign sum_group_next = group_next;
 
   assign sum_clear = start;
   assign sum_finish = sum_finish_q;
+
+  // Filter, count and input select of the first filter among the candidates
+  function automatic logic [22:0] first_entry(input logic [23:0] candidates, input logic [23:0][5:0] lane_counts);
+    logic        seen;
+    logic [22:0] entry;
+    seen = 1'b0;
+    entry = '0;
+    for (int f = 0; f < FILTERS; f++) begin
+      if (candidates[f] && !seen) begin
+        entry = entry | {5'(f), lane_counts[f], input_select(5'(f))};
+      end
+      seen = seen || candidates[f];
+    end
+    return entry;
+  endfunction
 
   // Filter classes: Tv 0-8, H 9-11, Yc 12-14, Ti 15-23
   // The input of a filter is vp_j, wu_k, vm_k or im_k, one bit each in that order.

@@ -1,8 +1,8 @@
 # Decoupling capacitors
 
 # Fill every free site left after the spares with decoupling capacitors
-# Placed before detailed routing, they keep Metal1 clean, and the fill cells take the gaps that remain after it.
-filler_placement $::env(DECAP_CELLS)
+# Placed before detailed routing, they keep Metal1 clean. Gaps narrower than the smallest one get fill cells.
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 connect_supplies
 set decaps 0
 foreach inst [[ord::get_db_block] getInsts] {
