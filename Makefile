@@ -18,7 +18,7 @@ top := $(BUILD)/fdlm
 
 # Run ORFS targets with a block's configuration in a work folder under the build folder
 # $(1) block, $(2) work folder
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(BUILD)/$(2)) \
 	RESULTS_DIR=$(abspath $(BUILD)/$(2)/results) \
