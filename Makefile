@@ -135,12 +135,15 @@ $(part)/stamps/place.checked: $(part)/stamps/place_check.digest $(part)/stamps/p
 	touch $@
 
 # Partition abstract and timing views, one corner to a session, the slow one first
-# The views come from the final database, or from the placement with PARTITION_STAGE=place, so that the top can
-# start before the partition is routed.
+# The views come from the final database, or from the clock tree or the placement with PARTITION_STAGE=cts or
+# place, so that the top can start before the partition is routed.
 PARTITION_STAGE := final
 ifeq ($(PARTITION_STAGE),place)
 abstract_inputs := $(part)/stamps/global_place.digest
 abstract_done := $(part)/stamps/place.done
+else ifeq ($(PARTITION_STAGE),cts)
+abstract_inputs := $(part)/stamps/cts.digest
+abstract_done := $(part)/stamps/cts.done
 else
 abstract_inputs := $(part)/stamps/final.digest
 abstract_done := $(part)/stamps/final.done

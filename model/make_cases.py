@@ -6,8 +6,9 @@ import sys
 
 from encoder import EncodedEnd, Filter, FilterSet
 from fdlm_model import (COEF_END, CONST_BASE, CONSTANTS, COUNT_BASE, COUNT_STRIDE, DELAY_BASE,
-                        DISABLED_BEAT, ENABLE, ERRORS, FILTERS, Fdlm, ID, LANE_DEPTH, MASK32,
-                        ORDER_ERROR, PARTNER, PERRORS, PSTATUS, STEP, pack_values)
+                        DISABLED_BEAT, DTV, ENABLE, ERRORS, FILTERS, Fdlm, ID, LANE_DEPTH, MASK32,
+                        ORDER_ERROR, PARTNER, PERRORS, PSTATUS, R, STEP, U, entry_fields,
+                        pack_values, rs, signed)
 from filter_sets import direct_set, line_end, random_set, slow_set, voltages
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -229,6 +230,126 @@ def paced_steps(scenario, count, ends=(0, 1, 2, 3)):
 def fast_steps(scenario, count, ends=(0, 1, 2, 3)):
     for _ in range(count):
         scenario.step(ends)
+
+
+# Rounding carries of real poles
+
+# Random voltages carry a real entry's rounding into zr' in about one update in 2^25, so these steps pick voltages
+# that do. Only such a carry shows whether a lane holds its real result until the kr zr' product of the next frame.
+
+# A real entry whose |kr| reaches 2^12 moves its group value by at least one LSB when zr' moves by one
+CARRY_KR = 1 << 12
+CARRY_STEPS = 40
+
+
+def carrying_inputs(word, exponent, state):
+    """Inputs u for which a real entry's rounding carries into zr', so that Z'[23:0] = 0."""
+    br = entry_fields(word)[0]
+    shift = exponent - 9
+    if shift <= 0 or br == 0:
+        return []
+    z = signed(state, 48)
+    zr = z >> 24
+
+    # Solve br d = y modulo 2^(24 + shift) for each y that rounds up to the value ending Z in zeros
+    modulus = 1 << (24 + shift)
+    twos = (br & -br).bit_length() - 1
+    period = modulus >> twos
+    inverse = pow(br >> twos, -1, period)
+    truncated = (-z - 1) % (1 << 24)
+    inputs = []
+    for low in range(1 << (shift - 1), 1 << shift):
+        y = (truncated << shift) | low
+        if y % (1 << twos):
+            continue
+        d = (y >> twos) * inverse % period
+        d -= ((d + (1 << 23)) // period) * period
+        while d < 1 << 23:
+            u = zr + d
+            if -(1 << 23) <= u < 1 << 23:
+                inputs.append(u)
+            d += period
+
+    # Keep only exact carries that stay clear of saturation
+    kept = []
+    for u in inputs:
+        d = u - zr
+        update = rs(br * d, shift)
+        if (br * d) >> (shift - 1) & 1 and (z + update) & 0xFFFFFF == 0 and abs(z + update) < 1 << 46:
+            kept.append(u)
+    return kept
+
+
+def steer_mode(part, vp, mode, value):
+    """The phase voltages with one phase moved so that vm of the mode rounds to value, or None."""
+    row = [part.constants[DTV + 3 * mode + j] for j in range(3)]
+    phase = max(range(3), key=lambda j: abs(row[j]))
+    rest = U(part.htv[mode]) + sum(row[j] * vp[j] for j in range(3) if j != phase)
+    start = (U(value) - rest) // row[phase]
+    for level in range(start - 1, start + 3):
+        if -(1 << 23) <= level < 1 << 23 and R(row[phase] * level + rest) == value:
+            steered = list(vp)
+            steered[phase] = level
+            return steered
+    return None
+
+
+def carry_targets(part):
+    """Real entries with a rounded update and a large kr whose input is a phase or mode voltage."""
+    targets = []
+    for lane in range(part.lanes):
+        for address, f in part.lane_entries(lane):
+            br, bi, kr, _ = entry_fields(part.coefficients[address])
+            shift = part.exponent(address) - 9
+
+            # Skip a br with no set bit below the rounding point, since br d then never rounds up
+            rounds = shift > 0 and br % (1 << shift) != 0
+            if bi == 0 and rounds and abs(kr) >= CARRY_KR and (f < 9 or 12 <= f < 15):
+                targets.append((lane, address, f))
+    return targets
+
+
+def carry_steps(scenario, ends=(0, 1, 2, 3)):
+    """Steps whose voltages carry the rounding of a target entry once in each lane, one carry per end and step."""
+    waiting = {end: carry_targets(scenario.model.parts[end]) for end in ends}
+    for _ in range(CARRY_STEPS):
+        if not any(waiting.values()):
+            return
+        for index, end in enumerate(ends):
+            part = scenario.model.parts[end]
+            amplitude, angle = scenario.signals[end]
+            vp = voltages(scenario.steps + (index == 0), amplitude, angle)
+            chosen = None
+            if not scenario.model.restart_flags[end]:
+                for target in waiting[end]:
+                    lane, address, f = target
+                    state = part.banks[part.bank_select][address]
+                    for u in carrying_inputs(part.coefficients[address], part.exponent(address), state):
+                        if f < 9:
+                            steered = list(vp)
+                            steered[f % 3] = u
+                        else:
+                            steered = steer_mode(part, vp, f - 12, u)
+                        if steered is not None:
+                            chosen = target
+                            vp = steered
+                            break
+                    if chosen:
+                        break
+            if chosen:
+                lane, address, f = chosen
+                scenario.comment("end %d carries entry %d of lane %d, filter %d" % (end, address, lane, f))
+            scenario.beat(end, index == 0, vp)
+
+            # Check the carry in the state just written
+            if chosen:
+                if part.banks[part.bank_select][address] & 0xFFFFFF:
+                    raise AssertionError("%s: entry %d of end %d did not carry" % (scenario.name, address, end))
+                waiting[end] = [target for target in waiting[end] if target[0] != lane]
+    missed = ["end %d lane %d" % (end, target[0]) for end in ends for target in waiting[end]]
+    if missed:
+        raise AssertionError("%s: no carry within %d steps for %s"
+                             % (scenario.name, CARRY_STEPS, ", ".join(sorted(set(missed)))))
 
 
 # Scenarios
@@ -521,6 +642,10 @@ def slow_poles():
     case.comment("near full scale on line A, 0.4% of full scale on line B")
     paced_steps(case, 4)
     fast_steps(case, 40)
+
+    case.comment("mode voltages that carry the rounding of a 1 Hz Yc pole into zr'")
+    carry_steps(case)
+    fast_steps(case, 8)
     case.finish()
     return case
 
@@ -617,6 +742,10 @@ def random_case():
                 case.write(window(end) + DELAY_BASE + 4 * k,
                          (int((tau % 1) * 65536) << 16) | int(tau))
     random_steps(20)
+
+    case.comment("voltages that carry the rounding of a slow pole into zr' in each lane")
+    carry_steps(case)
+    fast_steps(case, 8)
     case.drain()
     case.read(STEP)
     case.read(ERRORS)

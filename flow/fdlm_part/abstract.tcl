@@ -9,6 +9,8 @@ if {[llength $corner] != 1} {
 }
 if {$stage eq "final"} {
     read_db $::env(RESULTS_DIR)/6_final.odb
+} elseif {$stage eq "cts"} {
+    read_db $::env(RESULTS_DIR)/4_cts.odb
 } elseif {$stage eq "place"} {
     read_db $::env(RESULTS_DIR)/3_place.odb
 } else {
@@ -34,11 +36,16 @@ if {$dropped == 0} {
     utl::error FLW 996 "no set_driving_cell found to leave out of [file tail $::env(SDC_FILE)]"
 }
 
-# Time the final database with its tree and extracted parasitics
+# Time the final database with its tree and extracted parasitics, the tree's with placement parasitics
 if {$stage eq "final"} {
     set ::clock_tree_built 1
     read_sdc $::env(OBJECTS_DIR)/abstract.sdc
     read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$stage eq "cts"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(OBJECTS_DIR)/abstract.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
 } else {
     read_sdc $::env(OBJECTS_DIR)/abstract.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
