@@ -30,9 +30,9 @@ if {[info exists ::env(HOLD_MODE_PINS)]} {
     # Functional mode takes the resets from their synchronizers
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # The mode pins change only between tests, so the flow bounds their trees to one core period instead of
-    # timing them against either clock
-    set_max_delay 7.4 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    # The mode pins change only between tests and around a shift, so the flow bounds their trees to half the
+    # 40 ns shift period instead of timing them against either functional clock
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
     # A static mode pin has no hold race
     set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
