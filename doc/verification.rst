@@ -150,7 +150,8 @@ backpressure     ``iout_ready`` low for 300 cycles during paced and saturated
                  traffic, so ``vin_ready`` falls and no current is lost
 ahb_errors       ERROR for byte and halfword sizes, misaligned and unmapped
                  addresses and a core held in reset, OKAY with 0 for unlisted
-                 words
+                 words, and every count read back after a write to an unused
+                 coefficient word that shares its low address bits
 delays           D = 3 and D = 255 with fractions, partners leading and lagging
                  by 200 cycles, a delay change on each line, and written values
                  of D = 1 and D = 2 read back as 3
@@ -158,12 +159,15 @@ partners         ends enabled in different steps and in mid-traffic, an end that
                  is its own partner, a partner change, beats of disabled ends and
                  a step out of order, with ``ERRORS`` and ``STEP`` read back
 slow_poles       poles from 1 Hz to 100 kHz, near full scale on one line and at
-                 0.4% of full scale on the other
+                 0.4% of full scale on the other, then steps whose inputs make
+                 a real pole's rounding carry into bit 24 of its new state in
+                 lane 2 of every end
 direct_terms     nonzero direct terms in every filter class, with all 75 constants
                  of every partition read back while the passes run
 random           random filter sets, delays, gaps, stalls and register reads, a
-                 lane with one entry too many while passes run, and
-                 ``COUNT_ERROR`` raised and cleared for each lane of each partition
+                 lane with one entry too many while passes run,
+                 ``COUNT_ERROR`` raised and cleared for each lane of each
+                 partition, and rounding carries in lanes 0 and 1
 restarts         partial lanes with complex poles and empty filters in each lane,
                  and two partner changes in which the new partner's beat follows
                  the old partner's at once, so that two waves meet at one
@@ -171,7 +175,11 @@ restarts         partial lanes with complex poles and empty filters in each lane
                  255, after the step number has wrapped, while its partner
                  sends nothing, and must read the slots written before the
                  restart as zero. Line A keeps D = 3 in every mode, and end 3
-                 starts its lanes with the H filter of each mode in turn.
+                 starts its lanes with the H filter of each mode in turn, whose
+                 first pole is a fast real one. End 1 then shrinks its filter
+                 set, so that words of the old set lie behind its lanes' last
+                 entries (unwritten words read as all ones and would add
+                 nothing).
 ================ ==================================================================
 
 Partition with five lanes
@@ -190,6 +198,37 @@ lanes, compares every current, checks that each beat's credit returns within
 262 cycles, and requires at least one coefficient read while a pass runs. It
 ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``, and fails when the
 command file is missing.
+
+Surviving mutants
+-----------------
+
+On the RTL of commit 00d1bb9 the mutant check catches 28 of 30 and 19 of 20 at
+the top and 29 of 30 and 20 of 20 at the partition. The four survivors were
+traced by hand and with a monitor over all eleven runs, and none of them can
+change an output that the bench sees. This is an argument, not a proof.
+
+======================================= =========================================
+mutant                                  why no output changes
+======================================= =========================================
+``u_part1.u_seq.index_q[17]`` inverted  the register then toggles between loads
+                                        and shows its true value every second
+                                        cycle; its only reader, lane 2's state
+                                        write address, is used six cycles after
+                                        the load
+``u_part2.u_seq.primed_q`` not reset    the register fills with ones during the
+                                        reset, and no pass can start in the two
+                                        cycles after the release, because the
+                                        count walk that must come first takes six
+``test_mode`` inverted in ``u_part0``'s part 0 leaves reset two cycles early
+lane reset stage                        (functional mode); nothing reaches it
+                                        before the bridge's reset handshake,
+                                        about ten cycles after the release
+partition ``walk_q`` stuck at 0 when    a running walk is never blocked: after a
+the walk cannot issue                   pass it starts only with no entry
+                                        pending, and after a reset or a
+                                        coefficient write no pass starts before
+                                        it ends
+======================================= =========================================
 
 Running
 -------

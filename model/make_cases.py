@@ -9,7 +9,7 @@ from fdlm_model import (COEF_END, CONST_BASE, CONSTANTS, COUNT_BASE, COUNT_STRID
                         DISABLED_BEAT, DTV, ENABLE, ERRORS, FILTERS, Fdlm, ID, LANE_DEPTH, MASK32,
                         ORDER_ERROR, PARTNER, PERRORS, PSTATUS, R, STEP, U, entry_fields,
                         pack_values, rs, signed)
-from filter_sets import direct_set, line_end, random_set, slow_set, voltages
+from filter_sets import direct_set, line_end, random_set, real_pole, slow_set, voltages
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
@@ -352,6 +352,16 @@ def carry_steps(scenario, ends=(0, 1, 2, 3)):
                              % (scenario.name, CARRY_STEPS, ", ".join(sorted(set(missed)))))
 
 
+def count_aliases(scenario, end):
+    """For each count, a write to an unused coefficient word whose address ends like the count's, then a read."""
+    for lane in range(scenario.model.lanes):
+        for f in range(FILTERS):
+            # Set bit 7 of the word, which places it above the entries of the small sets that follow
+            word = 0x80 | ((lane + 2) << 4) | (f >> 1)
+            scenario.write(window(end) + 8 * word + 4 * (f & 1), 0x15 + lane + f)
+            scenario.read(window(end) + COUNT_BASE + COUNT_STRIDE * lane + 4 * f)
+
+
 # Scenarios
 
 def workload():
@@ -480,6 +490,10 @@ def ahb_errors():
     case.read(ENABLE)
     case.read(0x0014)
     case.read(window(3) + 0xE08)
+
+    case.comment("counts kept while coefficient words that share their low address bits are written")
+    for end in range(4):
+        count_aliases(case, end)
 
     sets = {0: small_line(9, (3.0, 4.25, 5.5)), 1: small_line(9, (3.0, 4.25, 5.5)),
             2: small_line(10, (3.75, 3.0, 6.0)), 3: small_line(10, (3.75, 3.0, 6.0))}
@@ -753,11 +767,19 @@ def random_case():
     return case
 
 
+# A restart beat reads the waves as zero. A slow first pole would round a small wrong wave away, so the H filter
+# starts with a 20 kHz pole whose residue turns a wave of 0.1% of full scale into a group value many LSB from zero.
+FAST_H_FREQUENCY = 20.0e3
+FAST_H_GAIN = 0.5
+
+
 def h_first(filter_set, mode):
-    """The set with no Tv poles and no H poles below the mode, so that lane 0 starts with its H filter."""
+    """The set with no Tv poles and no H poles below the mode, so that lane 0 starts with a fast H pole."""
     tv = [[Filter(line_filter.direct()) for line_filter in row] for row in filter_set.tv]
     h = [Filter(line_filter.direct()) if k < mode else line_filter
          for k, line_filter in enumerate(filter_set.h)]
+    a = real_pole(FAST_H_FREQUENCY)
+    h[mode] = Filter(h[mode].d, [(a, FAST_H_GAIN * (1 - a))] + h[mode].poles)
     return FilterSet(tv, h, filter_set.yc, filter_set.ti, filter_set.tau)
 
 
@@ -808,6 +830,9 @@ def restarts():
     case.step([1, 2, 3])
     case.drain()
     case.replace_set(3, h_first(line_b, 1))
+
+    case.comment("end 1 takes a smaller set, whose lanes now end where words of the old set remain")
+    case.replace_set(1, small_line(33, (3.25, 3.5, 3.75), entries=12 * case.model.lanes))
 
     case.comment("dropped beats until the step number wraps to 128")
     while case.model.step_count < 384:
