@@ -439,7 +439,10 @@ streams leave from one row of pins in the middle of the south edge, in the order
 of the top-level port table of ``doc/interface.rst``. The AHB-Lite port, the
 clocks, resets and test ports enter on the west. In the strip, the bridge, the
 clock entry and the test ports sit at the west end, the link logic at the pin
-row, and each partition's wave multiplexer below its partition.
+row, and each partition's wave multiplexer below its partition. The strip is
+260 um high: between 650 and 750 nets of the link, the crossbar and the register
+bus cross its middle on Metal3 and Metal5, which offer about four tracks per
+micron of height after the routing adjustments, and 170 um overflowed.
 
 The partition's outline follows from its synthesis. Its core area is the
 standard-cell area (synthesis buffers removed) plus the macro area, over the

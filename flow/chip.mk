@@ -4,7 +4,9 @@
 export DIE_ASPECT = 2.2
 export DIE_MARGIN = 15
 export PARTITION_CHANNEL = 30
-export TOP_STRIP = 170
+# The strip carries the link, crossbar and register-bus wiring to all four partitions on Metal3 and Metal5. With
+# 170 um, 650 to 750 nets crossed its middle against about 670 tracks, and global routing of the top overflowed.
+export TOP_STRIP = 260
 
 # Starting utilization of a partition, standard cells after synthesis and macros over the core
 export START_UTILIZATION = 0.53
