@@ -77,12 +77,12 @@ lib = { slow = "$part_views/fdlm_part_slow.lib", typical = "$part_views/fdlm_par
 
 # Static drop at the workload's power
 # The chip's TopMetal2 straps are taken to alternate VDD and VSS at a 300 um pitch, 600 um a rail, placed evenly about
-# the block's vertical centre line. On the 4,377.60 x 1,992.06 um die of runs/07-top-place.rst the twelve that cross
-# it lie at x = 538.80 + 600 k (VDD) and 838.80 + 600 k (VSS), k = 0 to 5, as build/fdlm/outline.mk gives them. The
-# taps lie on the TopMetal1 spines along the die's horizontal centre line y = 996.03 um, VDD 7.5 um above it and
-# VSS 7.5 um below. The outline follows the partition's synthesis, so these points move with it.
+# the block's vertical centre line. On the 4,581.12 x 2,082.78 um die the twelve that cross it lie at
+# x = 640.56 + 600 k (VDD) and 940.56 + 600 k (VSS), k = 0 to 5, as build/fdlm/outline.mk gives them. The taps lie
+# on the TopMetal1 spines along the die's horizontal centre line y = 1,041.39 um, VDD 7.5 um above it and VSS 7.5 um
+# below. The outline follows the partition's synthesis, so these points move with it.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 538.80, 1003.53], ["TopMetal1", 1138.80, 1003.53], ["TopMetal1", 1738.80, 1003.53], ["TopMetal1", 2338.80, 1003.53], ["TopMetal1", 2938.80, 1003.53], ["TopMetal1", 3538.80, 1003.53]]
-sources.VSS = [["TopMetal1", 838.80, 988.53], ["TopMetal1", 1438.80, 988.53], ["TopMetal1", 2038.80, 988.53], ["TopMetal1", 2638.80, 988.53], ["TopMetal1", 3238.80, 988.53], ["TopMetal1", 3838.80, 988.53]]
+sources.VDD = [["TopMetal1", 640.56, 1048.89], ["TopMetal1", 1240.56, 1048.89], ["TopMetal1", 1840.56, 1048.89], ["TopMetal1", 2440.56, 1048.89], ["TopMetal1", 3040.56, 1048.89], ["TopMetal1", 3640.56, 1048.89]]
+sources.VSS = [["TopMetal1", 940.56, 1033.89], ["TopMetal1", 1540.56, 1033.89], ["TopMetal1", 2140.56, 1033.89], ["TopMetal1", 2740.56, 1033.89], ["TopMetal1", 3340.56, 1033.89], ["TopMetal1", 3940.56, 1033.89]]

@@ -33,14 +33,14 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # Static drop at the workload's power
 # The chip's TopMetal2 straps are taken to alternate VDD and VSS at a 300 um pitch about the die's vertical centre
-# line. On the 4,377.60 um die of runs/07-top-place.rst the twelve that cross the centre line lie at
-# x = 538.80 + 600 k (VDD) and 838.80 + 600 k (VSS), k = 0 to 5, and partition p starts at x = 15.36 + 1,094.16 p.
-# u_part3 has a single VDD tap, 240.96 um from its west edge and 823.2 um from its east edge, and u_part0 a single
-# VSS tap, 823.44 um from its west edge: each rail is fed as in that worst copy. The spines run along the
-# partition's line y = 810.81 um, VDD 7.5 um above it and VSS 7.5 um below. The outline follows the synthesis, so
-# these points move with build/fdlm/outline.mk.
+# line. On the 4,581.12 um die of the partition outline in build/fdlm_part/outline.mk the twelve that cross the
+# centre line lie at x = 640.56 + 600 k (VDD) and 940.56 + 600 k (VSS), k = 0 to 5, and partition p starts at
+# x = 15.36 + 1,145.04 p. u_part3 has a single VDD tap, 190.08 um from its west edge and 924.96 um from its east
+# edge, and u_part0 a single VSS tap, 925.20 um from its west edge: each rail is fed as in that worst copy. The
+# spines run along the partition's line y = 765.45 um, VDD 7.5 um above it and VSS 7.5 um below. The outline
+# follows the synthesis, so these points move with build/fdlm_part/outline.mk.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 240.96, 818.31]]
-sources.VSS = [["TopMetal1", 823.44, 803.31]]
+sources.VDD = [["TopMetal1", 190.08, 772.95]]
+sources.VSS = [["TopMetal1", 925.20, 757.95]]
