@@ -9,33 +9,44 @@ Hand-off views
 --------------
 
 =================== ======================================== ==================================
-view                file after ``make``                      state
+view                file after ``make signoff``              state
 =================== ======================================== ==================================
-partition abstract  build/fdlm_part/views/fdlm_part.lef      from the placed partition
+partition abstract  build/fdlm_part/views/fdlm_part.lef      from the final partition
 partition timing    build/fdlm_part/views/fdlm_part_*.lib    slow, typical and fast, one corner
-                                                             a session, from the placed partition
-top netlist         build/fdlm/results/1_synth.v             synthesized
-top placement       build/fdlm/results/3_place.odb           placed, no clock tree yet
-GDS, SPEF, top LEF  not built yet                            need routing
+                                                             a session, from the final partition
+                                                             with its extracted parasitics
+partition GDS       build/fdlm_part/views/fdlm_part.gds      filled up to TopMetal1
+top netlist         build/fdlm/results/6_final.v             routed
+top parasitics      build/fdlm/results/6_final.spef          extracted by the flow
+top GDS             build/fdlm/results/6_final.gds           the four partitions merged, filled
+                                                             on every layer, TopMetal2 outside
+                                                             the chip's strap corridors
 =================== ======================================== ==================================
 
 The partition's timing views are written from an SDC without a driving cell on
-the clock port, so that the port's buffer is not counted into every arc. Until
-the partition is routed, its views rest on placement parasitics and its clock
-is ideal, so every figure that the top takes from them is an estimate.
+the clock port, so that the port's buffer is not counted into every arc. With
+``PARTITION_STAGE=cts`` they come from the partition's clock tree with
+placement parasitics instead, which lets the top be built while the partition
+routes; figures taken from such views are estimates. The clock pin of the views
+carries the partition's insertion delay as its clock-tree path, which the top's
+clock tree balances against its own registers.
+
+The block keeps a corridor of 40 um (``CHIP_STRAP_CORRIDOR``) clear of
+TopMetal2 fill about each of the chip's straps and fills TopMetal2 between
+them.
 
 Outline, pins and supply
 ------------------------
 
 The die is 2.2:1. Its size follows the partition's synthesis, and
 ``build/fdlm/outline.mk`` gives it with the tap positions after each build; the
-figures of each build are in ``runs/``. The block keeps TopMetal2 clear; the
-chip's TopMetal2 straps are taken to alternate VDD and VSS at an even pitch
-about the block's vertical centre line, six per rail, and the block's supply
-taps lie where they cross the TopMetal1 spines on the horizontal centre line.
-If the chip's strap pitch differs, the taps move with it: the spines accept a
-tap anywhere along their length, but the drop figures in ``runs/`` hold only
-for the assumed positions.
+figures of each build are in ``runs/``. The block has no TopMetal2 wiring, only
+fill outside the strap corridors; the chip's TopMetal2 straps are taken to
+alternate VDD and VSS at an even pitch about the block's vertical centre line,
+six per rail, and the block's supply taps lie where they cross the TopMetal1
+spines on the horizontal centre line. If the chip's strap pitch differs, the
+taps move with it: the spines accept a tap anywhere along their length, but the
+drop figures in ``runs/`` hold only for the assumed positions.
 
 The solver pins form one row in the middle of the south edge, on Metal4, in
 the order of the top-level port table. The AHB-Lite port, both clocks, both
