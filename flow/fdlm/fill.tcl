@@ -17,7 +17,8 @@ set strips 0
 for {set strap $first} {$left < [$die xMax]} {incr strap $pitch} {
     set right [expr {min($strap - $corridor / 2, [$die xMax])}]
     if {$right - $left > $corridor} {
-        density_fill -rules $::env(TOP_METAL2_FILL_CONFIG) -area [list $left [$die yMin] $right [$die yMax]]
+        density_fill -rules $::env(TOP_METAL2_FILL_CONFIG) \
+            -area [list [to_um $left] [to_um [$die yMin]] [to_um $right] [to_um [$die yMax]]]
         incr strips
     }
     set left [expr {$strap + $corridor / 2}]
