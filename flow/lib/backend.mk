@@ -24,7 +24,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/decap.tcl
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The decap fill leaves no free site for a diode after routing, so antennas are repaired after global routing only.
+# A repair after detailed routing stopped with DPL-0036 on 89 diodes, once the router had reached no violation.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export OR_SEED = 7
 
 # Finishing
