@@ -6,3 +6,7 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 05,fdlm,69acd95,e8a4507,placement,-1.200 (0.497 with scan_en held),-49.689,0.228,2.24% of tiles (global placement),not run,207114,05-top-place.rst
 06,fdlm_part,1a9d4e1,7d64d68,placement,-2.453,-187.987,0.119,15.64% of tiles (global placement),not run,883125,06-part-place.rst
 07,fdlm,1a9d4e1,7d64d68,placement,-0.831 (1.125 with scan_en held),-52.426,0.228,1.73% of tiles (global placement),not run,206820,07-top-place.rst
+08,fdlm_part,1a9d4e1,28e84a2,detailed routing (stopped),-1.561 (after the tree),-179.5,0.050,0 (global route),"28,278 (second pass, stopped)",not recorded,08-part-route-trial.rst
+09,fdlm_part,00d1bb9,28e84a2,placement,-0.400,-35.37,0.052,not recorded,not run,not recorded,09-part-place.rst
+10,fdlm_part,00d1bb9,e2047df,detailed routing,-0.624 (global route),-85.9,0.051,0 (global route),0 (before the antenna repair),"1,051,742",10-part-route.rst
+11,fdlm,00d1bb9,e2047df,global routing,+0.474,0.0,0.051,0 (global route),not run,"257,770",11-top-route.rst

@@ -1,0 +1,60 @@
+Partition with the 260 um strip, through detailed routing
+=========================================================
+
+RTL commit 00d1bb9 was built from synthesis with ``make signoff`` (twelve
+threads) after the strip was raised to 260 um, which solves the partition's
+outline again. Detailed routing reached no violation, and then the flow's
+antenna repair stopped the stage; the stage was run again without that repair.
+
+================================ ==========================================
+figure                           value
+================================ ==========================================
+partition                        1,115.04 x 1,791.72 um, 53.0% at the start
+cells after synthesis            712,312 um2 of standard cells, buffers aside
+bands (history, coefficient,     26.46, 245.70, 30.24 and 929.08 um high
+lane, port)
+scan chains                      4, of 1,847 and 1,848 registers
+spares                           700 cells in 70 groups
+decap                            38,251 cells, with 29,261 fill cells
+================================ ==========================================
+
+Setup at the slow corner, functional mode, after each stage (ns):
+
+=================== ======== ========= ======= ===================================
+stage               WNS      TNS       hold    worst endpoint
+=================== ======== ========= ======= ===================================
+placement           -0.534   -12.5     0.017   direct unit multiplier, low half
+clock tree, before  -0.840   -32.6             lane operand_a_q
+clock tree, after   -0.219   -5.4      0.050   lane multiplier, low half
+global route        -0.624   -85.9     0.051   direct unit multiplier, low half
+=================== ======== ========= ======= ===================================
+
+The clock tree, with buffers every 250 um and clusters of eight, reaches
+7,393 sinks with an insertion delay of 1.971 to 2.383 ns (mean 2.245, skew
+0.412 ns, placement parasitics, ``scripts/clock_skew.tcl``); the four memory
+clock pins sit at 2.27 to 2.33 ns. Global routing needed five extra
+iterations and ended with no overflow (Metal2 60.1%, Metal3 49.5%).
+
+Detailed routing on twelve threads:
+
+::
+
+  iteration 0   37,636 violations      iteration 4   256
+  iteration 1   19,929                 iteration 10  13
+  iteration 2   18,789                 final         0
+  Viol/Layer (iteration 2)  Metal2: 7,347 spacing, 10,151 short; Metal3: 199, 690; Metal4: 83, 272
+
+After 75 minutes the router had no violation left, and the antenna repair that
+ORFS runs next inserted diodes and stopped:
+
+::
+
+  [INFO DPL-0034] Detailed placement failed on the following 89 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+The decap fill had taken every free site before routing, so no diode could be
+placed, and the routed database was not written. The flow now repairs antennas
+only after global routing, before the decap fill, and the stage was started
+again from the same global route. The multipliers of the lanes and the direct
+unit, 16 x 24 bits in two halves of one cycle each, remain the worst paths at
+every stage.
