@@ -55,7 +55,8 @@ First review
      - high
      - The reset synchronizer and distribution flops are on no chain, test_mode
        bypasses every register on the reset paths and stays 1 through capture.
-     - scan shift simulation through every chain (later work)
+     - ``make sim-scan``: a shift through every chain of each level's netlist
+       (run on the netlists after the clock tree, runs 10 and 11)
    * - R6
      - Partner ends enabled by one write in mid-step numbered the same step
        differently and read each other's waves one step off.
@@ -76,7 +77,7 @@ First review
      - high
      - A horizontal TopMetal1 spine per rail along the centre line, with the taps on
        the spines.
-     - signoff ir at each level (later work)
+     - signoff ir at each level, fed at the twelve taps (not run yet)
    * - R9
      - The cell area left out the registers, so the partition would have started
        at 60% utilization.
@@ -95,13 +96,15 @@ First review
        not exist.
      - medium
      - The partition's run is fed at the tap points of its worst-placed copy.
-     - signoff ir on fdlm_part (later work)
+     - signoff ir on fdlm_part, fed at u_part3's VDD tap and u_part0's VSS
+       tap (not run yet)
    * - R12
      - The fill plan named only the density rules, not the gradient rule.
      - low
      - A project script measures the density gradient between neighbouring stepped
        windows.
-     - gradient script on the filled GDS (later work)
+     - ``make density-part``, ``make density-top`` on the filled GDS (not run
+       yet)
 
 Second review
 -------------
