@@ -58,3 +58,9 @@ only after global routing, before the decap fill, and the stage was started
 again from the same global route. The multipliers of the lanes and the direct
 unit, 16 x 24 bits in two halves of one cycle each, remain the worst paths at
 every stage.
+
+The netlist after the clock tree passes the project's own simulations
+(``make sim-scan sim-reset`` with ``SIM_PART_DB`` set to ``4_cts.odb``): the
+trace finds four chains holding all 7,389 scan registers, each of 1,847 or 1,848
+delivers its pattern after exactly its length (68 s), and no control output is
+unknown after the four-state reset (5 s).

@@ -55,3 +55,9 @@ After the tree the flow found no setup violation once the mode pins' bound was
 half the shift period, and inserted 593 hold buffers. Global routing ended with
 no overflow after one extra iteration (Metal3 38.5%, Metal5 34.4%), with setup
 WNS +0.474 ns after its repair.
+
+With the partition's netlist after its clock tree under ``u_part0`` to
+``u_part3``, the top's netlist after its clock tree passes the project's own
+simulations: 19 chains hold all 32,019 scan registers and each delivers its
+pattern (523 s), and no control output is unknown after the four-state reset
+of both domains (25 s).
