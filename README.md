@@ -11,7 +11,7 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![placed top level, run 07](runs/pictures/fdlm_place.png)
+![top level after global routing, run 11](runs/pictures/fdlm_route.png)
 
 **Status: not signed off.** Both levels are synthesized, placed and taken
 through clock-tree synthesis and global routing from the committed scripts, the
