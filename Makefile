@@ -45,7 +45,8 @@ define digest
 endef
 
 include sim/sim.mk
--include scripts/reports.mk
+include scripts/reports.mk
+include scripts/density.mk
 
 tools := $(shell yosys -V; openroad -version; sha256sum $(FLOW_HOME)/Makefile)
 library := $(addprefix flow/lib/,setup.tcl query.tcl pins.tcl grid.tcl scan.tcl scan_swap.tcl spares.tcl tracks.tcl \
@@ -439,7 +440,7 @@ signoff-top: $(top)/stamps/final.done signoff-part
 # The project's own checks on the final databases, each ending its log with a verdict line
 final_databases := SKEW_PART_ODB=$(part)/results/6_final.odb SKEW_PART_SPEF=$(part)/results/6_final.spef \
 	SKEW_TOP_ODB=$(top)/results/6_final.odb SKEW_TOP_SPEF=$(top)/results/6_final.spef FLAT_FAIL_ON_VIOLATION=1
-project_checks := sim-scan sim-reset flat-timing clock-skew
+project_checks := sim-scan sim-reset flat-timing clock-skew density-part density-top
 
 signoff: signoff-part signoff-top
 	@for check in $(project_checks); do \

@@ -502,4 +502,9 @@ Full scan: four chains per partition and three in the top's own logic, each on
 its own port pair at the west edge and within one clock domain. Every clock gate
 is ``fdlm_clkgate`` with its test enable on ``scan_en``. Spare-cell groups of
 about 1% of the instances lie on a grid so that one is within 150 um of every
-instance, and decap cells fill every free site left after the spares.
+instance, and decap cells fill every free site left after the spares. Fill
+on every metal layer, TopMetal2 of the top included outside the chip's strap
+corridors, meets the layout rules' density in every 800 um window stepped by
+400 um. The layout rules state no limit on the density gradient, so the
+project's own bound is 20 percentage points between neighbouring windows,
+which ``scripts/density_gradient.py`` checks on each level's GDS.
