@@ -61,3 +61,8 @@ With the partition's netlist after its clock tree under ``u_part0`` to
 simulations: 19 chains hold all 32,019 scan registers and each delivers its
 pattern (523 s), and no control output is unknown after the four-state reset
 of both domains (25 s).
+
+Detailed routing of this top on three threads ended its first pass with 12,300
+violations and was then stopped, so that the partition's routing and the
+continuous integration had the threads. The top is built again on the
+partition's final views by ``make signoff``, which needs the partition's GDS.

@@ -9,4 +9,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 08,fdlm_part,1a9d4e1,28e84a2,detailed routing (stopped),-1.561 (after the tree),-179.5,0.050,0 (global route),"28,278 (second pass, stopped)",not recorded,08-part-route-trial.rst
 09,fdlm_part,00d1bb9,28e84a2,placement,-0.400,-35.37,0.052,not recorded,not run,not recorded,09-part-place.rst
 10,fdlm_part,00d1bb9,e2047df,detailed routing,-0.624 (global route),-85.9,0.051,0 (global route),0 (before the antenna repair),"1,051,742",10-part-route.rst
-11,fdlm,00d1bb9,e2047df,global routing,+0.474,0.0,0.051,0 (global route),not run,"257,770",11-top-route.rst
+11,fdlm,00d1bb9,e2047df,detailed routing (stopped),+0.474 (global route),0.0,0.051,0 (global route),"12,300 (first pass, stopped)","257,770",11-top-route.rst
