@@ -59,6 +59,37 @@ again from the same global route. The multipliers of the lanes and the direct
 unit, 16 x 24 bits in two halves of one cycle each, remain the worst paths at
 every stage.
 
+Second detailed routing and the final database
+----------------------------------------------
+
+Without the post-route antenna repair, the same global route was routed again
+with the same result (37,636 violations after the first pass, 13 after the
+tenth, none after the stubborn-tile passes), and the flow wrote the filled,
+extracted database, its GDS and the partition's views:
+
+::
+
+  5_route_drc.rpt: 0 lines
+  drt_antennas.log: 58 antenna ratios over the limit of 200 (cumulative area, up to 1,290)
+  6_final.gds: 76.5 MB, 6_final.spef: 66.3 MB
+
+Timed with the flow's extracted parasitics, sign-off's functional mode held
+(``HOLD_MODE_PINS``), one corner per session, the final partition gives:
+
+::
+
+  slow: wns max -2.03   tns max -79.99   worst hold slack 0.14
+  fast: wns max  0.00   tns max   0.00   worst hold slack 0.01
+  u_hist.older_q[24]$_DFFE_PN0P_/D         8.57   10.60   -2.03 (VIOLATED)
+  u_direct.newer_sample_q[3]$_DFFE_PP_/D   8.57   10.60   -2.03 (VIOLATED)
+
+The worst paths are now the history memory's reads: its output arrives
+5.3 ns after the clock and must reach registers that the placer pulled towards
+their loads in the port band, across the partition. Those registers belong
+beside the memory's pins, by a placement region or by one more register stage
+before the long wire. These figures are the flow's, not sign-off's, whose
+whole run on this database had not finished at this record's commit.
+
 The netlist after the clock tree passes the project's own simulations
 (``make sim-scan sim-reset`` with ``SIM_PART_DB`` set to ``4_cts.odb``): the
 trace finds four chains holding all 7,389 scan registers, each of 1,847 or 1,848

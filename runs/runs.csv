@@ -8,5 +8,5 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 07,fdlm,1a9d4e1,7d64d68,placement,-0.831 (1.125 with scan_en held),-52.426,0.228,1.73% of tiles (global placement),not run,206820,07-top-place.rst
 08,fdlm_part,1a9d4e1,28e84a2,detailed routing (stopped),-1.561 (after the tree),-179.5,0.050,0 (global route),"28,278 (second pass, stopped)",not recorded,08-part-route-trial.rst
 09,fdlm_part,00d1bb9,28e84a2,placement,-0.400,-35.37,0.052,not recorded,not run,not recorded,09-part-place.rst
-10,fdlm_part,00d1bb9,e2047df,detailed routing,-0.624 (global route),-85.9,0.051,0 (global route),0 (before the antenna repair),"1,051,742",10-part-route.rst
+10,fdlm_part,00d1bb9,e941806,final (GDS),-2.03 (extracted; -0.624 at global route),-79.99,0.01 (fast),0 (global route),0 (router); 58 antenna ratios,"1,051,742",10-part-route.rst
 11,fdlm,00d1bb9,e2047df,detailed routing (stopped),+0.474 (global route),0.0,0.051,0 (global route),"12,300 (first pass, stopped)","257,770",11-top-route.rst

@@ -14,9 +14,9 @@ clock.
 ![top level after global routing, run 11](runs/pictures/fdlm_route.png)
 
 **Status: not signed off.** Both levels are synthesized, placed and taken
-through clock-tree synthesis and global routing from the committed scripts, the
-partition through detailed routing with no violation left. No level has a
-final GDS or a whole `signoff` run yet. Every open item is listed in
+through clock-tree synthesis and global routing from the committed scripts, and
+the partition to a filled, extracted GDS with no routing violation (run 10).
+No level has a whole `signoff` run yet, and the top is not routed. Every open item is listed in
 `signoff/pending`.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
@@ -53,8 +53,10 @@ RTL commit 00d1bb9, or from `signoff` at this commit.
 | scan chains per partition | 4, about 1,500 flops each | 4, of 1,847 and 1,848 flops (over) | run 10 |
 | scan chains of the top | about 1,500 flops each | 1,187, 1,187 (core clock) and 89 (fabric clock) | run 11 |
 | detailed routing, partition | no violation | 0 violations after 75 min | run 10 |
+| final setup and hold, partition, flow's extraction | WNS 0 ns | slow -2.03 ns (TNS -80.0), fast met; hold +0.01 ns fast, +0.14 ns slow | run 10 |
+| antenna, partition | no violation | 58 ratios over 200 (repair after global routing only) | run 10 |
 | early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make ci-flow`, `make top-early` |
-| static IR drop, DRC, LVS, antenna, fill, power, final timing | | not run yet | |
+| static IR drop, DRC, LVS, power, density gradient, sign-off timing | | not run yet | |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
@@ -66,10 +68,10 @@ scenarios, the testbench with its mutant and coverage bars, the constraints of
 both modes, the floorplan, power grid, placement, clock-tree, routing, decap
 and fill scripts of both levels, the scan-shift and four-state reset
 simulations of the netlists, the flat timing and clock skew reports, and
-`make signoff`. What is open: the partition's setup slack (the 16 x 24
-multipliers of the lanes and the direct unit, runs 09 and 10), the partition's
-scan chain lengths, and the final GDS and the whole `signoff` run of both
-levels.
+`make signoff`. What is open: the partition's setup slack (the history
+memory's reads after extraction and the 16 x 24 multipliers before it, runs 09
+and 10), its antenna ratios and scan chain lengths, the top's routing and GDS,
+and the whole `signoff` run of both levels.
 
 ## Building and testing
 
