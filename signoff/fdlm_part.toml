@@ -23,6 +23,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the registers by scan flip-flops and stitches four chains after synthesis, and the RTL ties scan_out to 0"
 
+# The partition's test mode port
+# Every flop of the partition takes its reset from core_rst_n, which the top's own test_mode bypass already drives,
+# so the port is kept only for the interface that the top wires to every partition.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top bypasses the reset synchronizers in test mode ahead of core_rst_n, so the partition has no cell that reads test_mode"
+
 # Coefficient and wave history memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
