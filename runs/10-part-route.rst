@@ -95,3 +95,29 @@ The netlist after the clock tree passes the project's own simulations
 trace finds four chains holding all 7,389 scan registers, each of 1,847 or 1,848
 delivers its pattern after exactly its length (68 s), and no control output is
 unknown after the four-state reset (5 s).
+
+First whole sign-off run
+------------------------
+
+``make signoff`` went on to ``signoff run signoff/fdlm_part.toml`` on this
+database (twelve threads). At this record's commit it had judged these checks,
+with gatesim, rtl, routing, power, ir, drc, lvs and record still running:
+
+::
+
+  PASS  lock, design, bench, size, coverage, mutants
+  PASS  placement, grid, macros, crossings, equiv, parasitics, corners, sdc, constrained, exceptions
+  OPEN  structure    1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+  OPEN  antenna      43 nets break an antenna rule: net24478 on Metal4 at _127867_/C1 (ratio 247.62, at most 200.00) ...
+  OPEN  electrical   slew/func/slow: 68 pins over; capacitance: 43 pins over; fanout: 20 pins over; worst clkbuf_0__081112_/X 32 (at most 8)
+  OPEN  slack        setup/func/slow_1p08V_125C: -2.8498 ns, sample_mode[1]$_DFFE_PN0P_/Q to u_direct.newer_sample_q[3]$_DFFE_PP_/D;
+                     355 of 15438 endpoints miss
+                     hold/func/fast_1p32V_m40C: -0.010782 ns, u_lane[1].u_core.upper_1_q[5]$_DFFE_PP_/Q to u_state.u_state_b.u_sram/A_DIN[30]
+  OPEN  clocks       slew/func/typ_1p20V_25C: 165.98 ps (at most 150), coef_rdata[3]$_DFFE_PP_/CLK; 6 of 7389 pins over
+
+The partition's ``test_mode`` port is read by no cell, which the configuration
+now lists with its reason. The clock tree's gated branches start with one
+buffer that drives up to 32 loads, above the kit's fanout of 8; the tree needs
+a cluster limit at every level, not only at the leaves. The setup misses come
+from the interpolation's selection into ``u_direct.newer_sample_q`` and from
+the history memory's reads, both across the partition after extraction.

@@ -16,7 +16,9 @@ clock.
 **Status: not signed off.** Both levels are synthesized, placed and taken
 through clock-tree synthesis and global routing from the committed scripts, and
 the partition to a filled, extracted GDS with no routing violation (run 10).
-No level has a whole `signoff` run yet, and the top is not routed. Every open item is listed in
+The partition's first whole `signoff` run passes 16 checks and fails on setup
+(-2.85 ns), hold (-0.011 ns), slew, capacitance and clock-buffer fanout, clock
+slew and antennas (run 10); the top is not routed. Every open item is listed in
 `signoff/pending`.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
@@ -56,7 +58,8 @@ RTL commit 00d1bb9, or from `signoff` at this commit.
 | final setup and hold, partition, flow's extraction | WNS 0 ns | slow -2.03 ns (TNS -80.0), fast met; hold +0.01 ns fast, +0.14 ns slow | run 10 |
 | antenna, partition | no violation | 58 ratios over 200 (repair after global routing only) | run 10 |
 | early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make ci-flow`, `make top-early` |
-| static IR drop, DRC, LVS, power, density gradient, sign-off timing | | not run yet | |
+| sign-off setup and hold, partition | 0 ns | setup -2.850 ns slow, hold -0.011 ns fast | `signoff`, run 10 |
+| static IR drop, DRC, LVS, power, density gradient, top routing | | not finished or not run yet | |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
