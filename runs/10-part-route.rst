@@ -101,12 +101,14 @@ First whole sign-off run
 
 ``make signoff`` went on to ``signoff run signoff/fdlm_part.toml`` on this
 database (twelve threads). At this record's commit it had judged these checks,
-with gatesim, rtl, routing, power, ir, drc, lvs and record still running:
+with routing, drc and record still running:
 
 ::
 
-  PASS  lock, design, bench, size, coverage, mutants
-  PASS  placement, grid, macros, crossings, equiv, parasitics, corners, sdc, constrained, exceptions
+  PASS  lock, design, bench, size, coverage, mutants, gatesim
+  PASS  placement, grid, macros, crossings, equiv, parasitics, corners, sdc, constrained, exceptions, power, lvs
+  OPEN  rtl          254 of 7385 registers' next states differ from the RTL: u_direct.acc_q[144], ...
+  OPEN  ir           drop/VSS: 0.85283 % (at most 0.8); drop/VDD: 1.0257 % (at most 0.8)
   OPEN  structure    1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
   OPEN  antenna      43 nets break an antenna rule: net24478 on Metal4 at _127867_/C1 (ratio 247.62, at most 200.00) ...
   OPEN  electrical   slew/func/slow: 68 pins over; capacitance: 43 pins over; fanout: 20 pins over; worst clkbuf_0__081112_/X 32 (at most 8)

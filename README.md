@@ -16,9 +16,11 @@ clock.
 **Status: not signed off.** Both levels are synthesized, placed and taken
 through clock-tree synthesis and global routing from the committed scripts, and
 the partition to a filled, extracted GDS with no routing violation (run 10).
-The partition's first whole `signoff` run passes 16 checks and fails on setup
-(-2.85 ns), hold (-0.011 ns), slew, capacitance and clock-buffer fanout, clock
-slew and antennas (run 10); the top is not routed. Every open item is listed in
+The partition's first whole `signoff` run passes 19 checks, LVS and power
+among them, and fails on setup (-2.85 ns), hold (-0.011 ns), slew,
+capacitance and clock-buffer fanout, clock slew, antennas, static drop (1.03%
+against 0.8%) and the register comparison with the RTL (run 10); the top is not
+routed. Every open item is listed in
 `signoff/pending`.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
@@ -59,7 +61,9 @@ RTL commit 00d1bb9, or from `signoff` at this commit.
 | antenna, partition | no violation | 58 ratios over 200 (repair after global routing only) | run 10 |
 | early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make ci-flow`, `make top-early` |
 | sign-off setup and hold, partition | 0 ns | setup -2.850 ns slow, hold -0.011 ns fast | `signoff`, run 10 |
-| static IR drop, DRC, LVS, power, density gradient, top routing | | not finished or not run yet | |
+| static drop, partition | 0.8% | 1.026% VDD, 0.853% VSS | `signoff`, run 10 |
+| LVS, partition | clean | pass | `signoff`, run 10 |
+| DRC, density gradient, top routing and sign-off | | not finished or not run yet | |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
