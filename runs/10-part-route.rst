@@ -101,12 +101,12 @@ First whole sign-off run
 
 ``make signoff`` went on to ``signoff run signoff/fdlm_part.toml`` on this
 database (twelve threads). At this record's commit it had judged these checks,
-with routing, drc and record still running:
+with drc and record still running:
 
 ::
 
   PASS  lock, design, bench, size, coverage, mutants, gatesim
-  PASS  placement, grid, macros, crossings, equiv, parasitics, corners, sdc, constrained, exceptions, power, lvs
+  PASS  placement, grid, macros, crossings, equiv, parasitics, corners, sdc, constrained, exceptions, power, lvs, routing
   OPEN  rtl          254 of 7385 registers' next states differ from the RTL: u_direct.acc_q[144], ...
   OPEN  ir           drop/VSS: 0.85283 % (at most 0.8); drop/VDD: 1.0257 % (at most 0.8)
   OPEN  structure    1 unread inputs not listed under [[allow]] what = "unread_input": test_mode

@@ -16,8 +16,8 @@ clock.
 **Status: not signed off.** Both levels are synthesized, placed and taken
 through clock-tree synthesis and global routing from the committed scripts, and
 the partition to a filled, extracted GDS with no routing violation (run 10).
-The partition's first whole `signoff` run passes 19 checks, LVS and power
-among them, and fails on setup (-2.85 ns), hold (-0.011 ns), slew,
+The partition's first whole `signoff` run passes 20 checks, routing, LVS and
+power among them, and fails on setup (-2.85 ns), hold (-0.011 ns), slew,
 capacitance and clock-buffer fanout, clock slew, antennas, static drop (1.03%
 against 0.8%) and the register comparison with the RTL (run 10); the top is not
 routed. Every open item is listed in
