@@ -254,9 +254,33 @@ module fdlm_hist (
     end
   end
 
-  assign sample_valid = (phase_q == NEWER) && data_ready;
-  assign sample_mode = mode_q;
-  assign newer = sample;
-  assign older = older_q[mode_q];
+  // Register each pair of samples in the history band, so that only registers drive the corridors to the direct unit
+  // The mode's selection of a memory word and of an older sample stays beside the memory, and the direct unit takes
+  // the pair a cycle later than the read.
+  logic        pair_valid_q;
+  logic [1:0]  pair_mode_q;
+  logic [20:0] pair_newer_q;
+  logic [20:0] pair_older_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid_q <= 1'b0;
+    end else begin
+      pair_valid_q <= (phase_q == NEWER) && data_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if ((phase_q == NEWER) && data_ready) begin
+      pair_mode_q <= mode_q;
+      pair_newer_q <= sample;
+      pair_older_q <= older_q[mode_q];
+    end
+  end
+
+  assign sample_valid = pair_valid_q;
+  assign sample_mode = pair_mode_q;
+  assign newer = pair_newer_q;
+  assign older = pair_older_q;
 
 endmodule
