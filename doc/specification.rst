@@ -281,6 +281,10 @@ D is at least 3 and the partner's beat of step n - 1 or earlier was taken before
 this end's beat of step n. With D = 255 the read slot, n + 2 - 255 = n + 3
 modulo 256, is never one that the partner can write before the read.
 
+The unit selects each mode's samples beside the memory and registers the pair
+there; the direct unit takes the registered pair a cycle later, so that only
+registers drive the corridor between the history band and the port band.
+
 A sample reads as zero when its step m precedes the end's last restart, or when
 its slot has not been written since that restart. The partition counts the
 steps since the restart (at most 255) from the step numbers of its beats, and
