@@ -183,7 +183,7 @@ $(part)/stamps/cts.done: $(part)/stamps/cts.digest $(part)/stamps/place.done
 	touch $@
 
 # Partition global routing, decoupling capacitors and detailed routing
-routing := flow/lib/global_route.tcl flow/lib/decap.tcl
+routing := flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/antenna.tcl
 
 $(part)/stamps/route.digest: FORCE $(part)/stamps/cts.digest
 	$(call digest,$(part)/stamps/cts.digest $(routing),$(tools))

@@ -8,8 +8,12 @@ export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FDLM_ROOT)/flow/lib/cts.tcl
 export BLOCK_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off's slow corner reads the extracted capacitance times 1.12, and its fast corner found hold misses of 11 ps
+# at the memories' data pins behind a margin of 0.05 ns, so the flow repairs with margins beyond both.
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.1
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Repair the worst quarter of the failing endpoints at each stage
 # The worst path is always repaired. Working through every endpoint took over half an hour a stage for little
@@ -24,9 +28,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/decap.tcl
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
-# The decap fill leaves no free site for a diode after routing, so antennas are repaired after global routing only.
-# A repair after detailed routing stopped with DPL-0036 on 89 diodes, once the router had reached no violation.
+# The decap fill leaves no free site for a diode after routing: the flow's own repair after detailed routing stopped
+# with DPL-0036 on 89 diodes. The project's hook clears the sites beside each failing net's gates first.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/antenna.tcl
 export OR_SEED = 7
 
 # Finishing
