@@ -80,9 +80,12 @@ lib = { slow = "$part_views/fdlm_part_slow.lib", typical = "$part_views/fdlm_par
 # the block's vertical centre line. On the 4,581.12 x 2,082.78 um die the twelve that cross it lie at
 # x = 640.56 + 600 k (VDD) and 940.56 + 600 k (VSS), k = 0 to 5, as build/fdlm/outline.mk gives them. The taps lie
 # on the TopMetal1 spines along the die's horizontal centre line y = 1,041.39 um, VDD 7.5 um above it and VSS 7.5 um
-# below. The outline follows the partition's synthesis, so these points move with it.
+# below. There the spines are the partitions' pins, cut wherever the other rail's straps cross them, so the top draws
+# TopMetal1 pads over the pins within 18 um of each tap (flow/fdlm/spines.tcl), and each source is the centre of the
+# largest pad under its strap, as the floorplan log prints it. The outline follows the partition's synthesis, so
+# these points move with it.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 640.56, 1048.89], ["TopMetal1", 1240.56, 1048.89], ["TopMetal1", 1840.56, 1048.89], ["TopMetal1", 2440.56, 1048.89], ["TopMetal1", 3040.56, 1048.89], ["TopMetal1", 3640.56, 1048.89]]
-sources.VSS = [["TopMetal1", 940.56, 1033.89], ["TopMetal1", 1540.56, 1033.89], ["TopMetal1", 2140.56, 1033.89], ["TopMetal1", 2740.56, 1033.89], ["TopMetal1", 3340.56, 1033.89], ["TopMetal1", 3940.56, 1033.89]]
+sources.VDD = [["TopMetal1", 631.76, 1048.89], ["TopMetal1", 1239.68, 1048.89], ["TopMetal1", 1840.56, 1048.89], ["TopMetal1", 2440.56, 1048.89], ["TopMetal1", 3040.56, 1048.89], ["TopMetal1", 3644.52, 1048.89]]
+sources.VSS = [["TopMetal1", 940.56, 1033.89], ["TopMetal1", 1543.98, 1033.89], ["TopMetal1", 2146.38, 1033.89], ["TopMetal1", 2732.30, 1033.89], ["TopMetal1", 3334.70, 1033.89], ["TopMetal1", 3940.56, 1033.89]]

@@ -66,4 +66,7 @@ export SPARE_SHARE = 0.01
 # Clock tree, routing and finishing, with the partition's GDS merged
 include $(FDLM_ROOT)/flow/lib/backend.mk
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/global_route.tcl
+# The top's first whole sign-off run found hold misses of up to 0.116 ns at the slow corner from the partitions'
+# outputs into the crossbar's registers, where the flow had repaired to within 0.014 ns of its 0.05 ns margin.
+export HOLD_SLACK_MARGIN = 0.15
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/fdlm_part.gds
