@@ -61,6 +61,13 @@ stage = "layout"
 reason = "the flow replaces the registers by scan flip-flops and stitches the top's two chains after synthesis, and the RTL ties their outputs to 0"
 
 # Coefficient and wave history memories inside the partitions
+# The register port takes single 32-bit transfers only (doc/interface.rst, register port): NONSEQ and SEQ differ from
+# IDLE and BUSY in HTRANS[1] alone, bursts are taken as single transfers, and HBURST and HPROT are marked ignored.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "single-word AHB-Lite subordinate: HTRANS[1] alone marks a transfer, bursts are taken beat by beat, and protection attributes are not used"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
