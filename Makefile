@@ -49,7 +49,7 @@ include scripts/reports.mk
 include scripts/density.mk
 
 tools := $(shell yosys -V; openroad -version; sha256sum $(FLOW_HOME)/Makefile)
-library := $(addprefix flow/lib/,setup.tcl query.tcl pins.tcl grid.tcl scan.tcl scan_swap.tcl spares.tcl tracks.tcl \
+library := $(addprefix flow/lib/,setup.tcl query.tcl pins.tcl grid.tcl scan.tcl scan_swap.tcl spares.tcl tracks.tcl layer_rc.tcl \
 	route_layers.tcl rows.tcl connect.tcl)
 
 .PHONY: FORCE

@@ -20,3 +20,6 @@ export CHIP_STRAP_PITCH = 300
 
 # Width that the block keeps clear of TopMetal2 about each of the chip's straps
 export CHIP_STRAP_CORRIDOR = 40
+
+# Layer parasitics of the flow's estimates at both levels, with Metal5 fitted to the extraction
+export LAYER_PARASITICS_FILE = $(FDLM_ROOT)/flow/lib/layer_rc.tcl

@@ -44,11 +44,11 @@ if {$stage eq "final"} {
 } elseif {$stage eq "cts"} {
     set ::clock_tree_built 1
     read_sdc $::env(OBJECTS_DIR)/abstract.sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(LAYER_PARASITICS_FILE)
     estimate_parasitics -placement
 } else {
     read_sdc $::env(OBJECTS_DIR)/abstract.sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(LAYER_PARASITICS_FILE)
     estimate_parasitics -placement
 }
 
