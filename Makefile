@@ -438,8 +438,16 @@ signoff-top: $(top)/stamps/final.done signoff-part
 	tail -3 $(BUILD)/signoff/fdlm.log
 
 # The project's own checks on the final databases, each ending its log with a verdict line
+# Flat timing reads the netlists and extractions of the sign-off runs: the flow's final netlists leave out the antenna
+# diodes, whose pins their extractions name.
+signoff_out := $(BUILD)/signoff
 final_databases := SKEW_PART_ODB=$(part)/results/6_final.odb SKEW_PART_SPEF=$(part)/results/6_final.spef \
-	SKEW_TOP_ODB=$(top)/results/6_final.odb SKEW_TOP_SPEF=$(top)/results/6_final.spef FLAT_FAIL_ON_VIOLATION=1
+	SKEW_TOP_ODB=$(top)/results/6_final.odb SKEW_TOP_SPEF=$(top)/results/6_final.spef FLAT_FAIL_ON_VIOLATION=1 \
+	FLAT_TOP_NETLIST=$(signoff_out)/fdlm/layout/final.v FLAT_PART_NETLIST=$(signoff_out)/fdlm_part/layout/final.v \
+	FLAT_TOP_SPEF_slow=$(signoff_out)/fdlm/parasitics/slow_1p08V_125C.spef \
+	FLAT_TOP_SPEF_fast=$(signoff_out)/fdlm/parasitics/fast_1p32V_m40C.spef \
+	FLAT_PART_SPEF_slow=$(signoff_out)/fdlm_part/parasitics/slow_1p08V_125C.spef \
+	FLAT_PART_SPEF_fast=$(signoff_out)/fdlm_part/parasitics/fast_1p32V_m40C.spef
 project_checks := sim-scan sim-reset flat-timing clock-skew density-part density-top
 
 signoff: signoff-part signoff-top
