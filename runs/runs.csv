@@ -10,3 +10,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 09,fdlm_part,00d1bb9,28e84a2,placement,-0.400,-35.37,0.052,not recorded,not run,not recorded,09-part-place.rst
 10,fdlm_part,00d1bb9,e941806,final (GDS),-2.03 (extracted; -0.624 at global route),-79.99,0.01 (fast),0 (global route),0 (router); 58 antenna ratios,"1,051,742",10-part-route.rst
 11,fdlm,00d1bb9,e2047df,detailed routing (stopped),+0.474 (global route),0.0,0.051,0 (global route),"12,300 (first pass, stopped)","257,770",11-top-route.rst
+12,fdlm,00d1bb9,4afca94,final (GDS),-1.238 (sign-off),-1.373,-0.116 (slow),0 (global route),"0 (router); sign-off DRC killed for memory","256,471",12-top-final.rst
