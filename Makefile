@@ -453,7 +453,7 @@ project_checks := sim-scan sim-reset flat-timing clock-skew density-part density
 signoff: signoff-part signoff-top
 	@for check in $(project_checks); do \
 		echo "== $$check"; \
-		if $(MAKE) --no-print-directory $$check $(final_databases) > $(BUILD)/signoff/$$check.log 2>&1; then \
+		if $(MAKE) -k --no-print-directory $$check $(final_databases) > $(BUILD)/signoff/$$check.log 2>&1; then \
 			echo "PASS $$check" >> $(BUILD)/signoff/$$check.log; \
 		else \
 			echo "FAIL $$check: see $(BUILD)/signoff/$$check.log" >> $(BUILD)/signoff/$$check.log; \
