@@ -48,6 +48,13 @@ spines on the horizontal centre line. If the chip's strap pitch differs, the
 taps move with it: the spines accept a tap anywhere along their length, but the
 drop figures in ``runs/`` hold only for the assumed positions.
 
+Over the partitions the spines are the partitions' own pins, and each spine is
+cut wherever a strap of the other rail crosses it. Under each chip strap the top
+therefore draws TopMetal1 pads of its own over the rail's spine pins, within
+18 um of the strap's centre line, and the strap's TopVia2 array must land on
+those pads. The floorplan log (``2_4_floorplan_pdn.log``) prints the centre of
+the largest pad under each strap, which is where the drop analysis is fed.
+
 The solver pins form one row in the middle of the south edge, on Metal4, in
 the order of the top-level port table. The AHB-Lite port, both clocks, both
 resets and the scan ports are on the west edge.
