@@ -17,3 +17,19 @@ fdlm,setup_slack_ns,-1.2379
 fdlm,synth_cells,4380
 fdlm,timed_endpoints,11859
 fdlm,wire_length_um,2.43628e+06
+fdlm_part,bench_lanes,3
+fdlm_part,bench_latency_cycles,27
+fdlm_part,bench_poles,126
+fdlm_part,bench_step_cycles,266
+fdlm_part,cell_area_um2,1.07271e+06
+fdlm_part,core_area_um2,1.97742e+06
+fdlm_part,die_area_um2,2.01145e+06
+fdlm_part,excepted_endpoints,0
+fdlm_part,exceptions,2
+fdlm_part,hold_slack_ns,-0.012839
+fdlm_part,period_ns,7.407
+fdlm_part,power_mw,27.0972
+fdlm_part,setup_slack_ns,-1.41157
+fdlm_part,synth_cells,90841
+fdlm_part,timed_endpoints,38200
+fdlm_part,wire_length_um,3.73362e+06
