@@ -11,26 +11,30 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level after global routing, run 11](runs/pictures/fdlm_route.png)
+![top level, routed and filled, run 12](runs/pictures/fdlm_final.png)
 
-**Status: not signed off.** Both levels are synthesized, placed and taken
-through clock-tree synthesis and global routing from the committed scripts, and
-the partition to a filled, extracted GDS with no routing violation (run 10).
-The partition's first whole `signoff` run passes 20 checks, routing, LVS and
-power among them, and fails on setup (-2.85 ns), hold (-0.011 ns), slew,
-capacitance and clock-buffer fanout, clock slew, antennas, static drop (1.03%
-against 0.8%) and the register comparison with the RTL (run 10); the top is not
-routed. Every open item is listed in
-`signoff/pending`.
+**Status: not signed off.** Both levels are built from the committed scripts
+to routed, filled and extracted GDS with no routing violation, and both have
+had a whole `signoff` run. The partition (run 13) passes 20 checks, routing,
+power, equivalence and gate simulation among them, and misses setup by
+1.41 ns, hold by 0.013 ns, static drop (0.99% against 0.8%), Metal2 and
+Metal3 density (28.5% and 30.4% against 35%), one antenna net and one LVS
+short. The top on run 10's partition (run 12) routes clean and misses setup by
+1.24 ns and hold by 0.116 ns, with antenna, slew and capacitance misses that
+later fixes address; its DRC has not finished within this machine's memory.
+Every open item is listed in `signoff/pending`.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
-runs coverage.
+runs coverage. Commit d32d073 is such a change: the history unit registers
+its sample pair beside its memory, for the partition's setup miss of 2.85 ns
+in run 10's sign-off.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), at
-RTL commit 00d1bb9, or from `signoff` at this commit.
+RTL commit 00d1bb9 up to run 12 and d32d073 from run 13, or from `signoff` at
+this commit.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -41,44 +45,48 @@ RTL commit 00d1bb9, or from `signoff` at this commit.
 | testbench at both levels | every run passes | 11 of 11 | `signoff --only bench` |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 29 / 20 | `signoff --only mutants` |
 | line and branch coverage | 90% | 99.7% and 99.3% | `signoff --only coverage` at the top |
-| partition outline | from 53% starting utilization | 1,115.04 x 1,791.72 um, 53.0% | run 10 |
-| die outline | about 2.2:1 | 4,581.12 x 2,082.78 um, 2.200 | run 11 |
-| channels between partitions | 40 um | 30 um | run 11 |
+| partition outline | from 53% starting utilization | 1,117.92 x 1,799.28 um, 53.0% | run 13 |
+| die outline | about 2.2:1 | 4,592.64 x 2,090.34 um, 2.197 (4,581.12 x 2,082.78 in run 12) | runs 13, 14 |
+| channels between partitions | 40 um | 30 um | run 12 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
-| partition instances | 16,500 planned | 56,034 placed, 60,473 after the tree and global routing, decap and fill aside | run 10 |
-| top instances | 12,000 planned | 11,052 after global routing, with 1,235 antenna diodes, decap and fill aside | run 11 |
+| partition instances | 16,500 planned | 61,449 placed after routing, decap and fill aside | `signoff`, run 13 |
+| top instances | 12,000 planned | 10,953 placed after routing, decap and fill aside | `signoff`, run 12 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.400 ns (round 12), -0.534 ns (run 10); missed | runs 09, 10 |
-| setup after the clock tree, partition | | -0.219 ns, TNS -5.4 ns | run 10 |
-| setup after global routing, partition | | -0.624 ns, TNS -85.9 ns | run 10 |
-| setup after global routing, top (functional) | | +0.474 ns | run 11 |
-| hold after repair, slow corner | 0 ns | +0.050 ns at both levels | runs 10, 11 |
-| clock skew, partition / top / flat | | 0.412 / 0.389 / 0.494 ns (placement parasitics) | runs 10, 11 |
-| spare cells | about 1%, 150 um reach | 700 in the partition, 260 in the top | runs 10, 11 |
+| setup after global routing, partition | | -0.837 ns with a 0.1 ns margin, TNS -59.4 ns | run 13 |
+| sign-off setup, slow corner | 0 ns | partition -1.412 ns (220 endpoints); top -1.238 ns (2 endpoints) | `signoff`, runs 13, 12 |
+| sign-off hold | 0 ns | partition -0.013 ns fast; top -0.116 ns slow, -0.018 ns fast | `signoff`, runs 13, 12 |
+| flat timing across the hierarchy | 0 ns | setup -2.856 ns, hold -0.129 ns slow and -0.036 ns fast | `make flat-timing`, run 12 |
+| clock skew, partition / flat | | 0.493 ns (sign-off figure); flat 0.913 ns | `signoff` run 13; `make clock-skew` run 12 |
+| slew, capacitance, fanout | no miss | partition 5, 5, 0; top 82, 124, 6 | `signoff`, runs 13, 12 |
+| spare cells | about 1%, 150 um reach | 700 in the partition, 260 in the top | runs 13, 11 |
+| decap in free sites | every free site after spares | 37,678 partition, 67,465 top cells | runs 13, 12 |
 | scan chains per partition | 4, about 1,500 flops each | 4, of 1,847 and 1,848 flops (over) | run 10 |
 | scan chains of the top | about 1,500 flops each | 1,187, 1,187 (core clock) and 89 (fabric clock) | run 11 |
-| detailed routing, partition | no violation | 0 violations after 75 min | run 10 |
-| final setup and hold, partition, flow's extraction | WNS 0 ns | slow -2.03 ns (TNS -80.0), fast met; hold +0.01 ns fast, +0.14 ns slow | run 10 |
-| antenna, partition | no violation | 58 ratios over 200 (repair after global routing only) | run 10 |
-| early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make ci-flow`, `make top-early` |
-| sign-off setup and hold, partition | 0 ns | setup -2.850 ns slow, hold -0.011 ns fast | `signoff`, run 10 |
-| static drop, partition | 0.8% | 1.026% VDD, 0.853% VSS | `signoff`, run 10 |
-| LVS, partition | clean | pass | `signoff`, run 10 |
-| DRC, density gradient, top routing and sign-off | | not finished or not run yet | |
+| scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels | `make sim-scan sim-reset`, run 12 |
+| detailed routing | no violation | 0 at both levels | runs 12, 13 |
+| antenna | no violation | partition 1 net (207.9 against 200); top 57 nets | `signoff`, runs 13, 12 |
+| static drop, partition | 0.8% | 0.994% VDD, 0.906% VSS | `signoff`, run 13 |
+| power at the workload | | partition 27.1 mW; the top's own cells 19.2 mW | `signoff`, runs 13, 12 |
+| density, partition | 35% to 60% global, 25% in 800 um windows | Metal2 28.5%, Metal3 30.4%, others met; windows met | `signoff` drc, run 13 |
+| density gradient | 20 points | within at both levels | `make density-part density-top`, run 12 |
+| LVS | clean | partition 1 short (run 13), pass in run 10; top open | `signoff`, runs 13, 12 |
+| DRC, top | clean | not finished: the kit's deck was killed for memory | `signoff`, run 12 |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
 7,400 flops, and scan flops, repair buffers and spares add a third to the
 synthesized cell area. LANES = 3 is the choice nearest the estimate.
 
-What is closed: the RTL of both levels (frozen), the reference model and its
+What is closed: the RTL of both levels, the reference model and its
 scenarios, the testbench with its mutant and coverage bars, the constraints of
-both modes, the floorplan, power grid, placement, clock-tree, routing, decap
-and fill scripts of both levels, the scan-shift and four-state reset
-simulations of the netlists, the flat timing and clock skew reports, and
-`make signoff`. What is open: the partition's setup slack (the history
-memory's reads after extraction and the 16 x 24 multipliers before it, runs 09
-and 10), its antenna ratios and scan chain lengths, the top's routing and GDS,
-and the whole `signoff` run of both levels.
+both modes, the floorplan, power grid, placement, clock-tree, routing, antenna,
+decap and fill scripts of both levels, the scan-shift and four-state reset
+simulations, flat timing, clock skew and density-gradient reports, and
+`make signoff`. What is open: the partition's setup slack (repair chains of
+up to 37 buffers in series, run 13), the top's electrical and hold misses and
+its drop analysis on the build that carries the later fixes, Metal2 and Metal3
+density, the partition's drop, one LVS short, the register comparison with the
+RTL, and a DRC run of the merged top.
 
 ## Building and testing
 
@@ -117,7 +125,7 @@ a stage reruns when the content of its inputs changes. The scenario files in
 | `tests/` | model tests, scenario files, the five-lane test, bad inputs of the project's checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | synthesis, floorplan, power grid, spare, placement, clock-tree, routing, decap and fill scripts per block |
-| `scripts/` | the project's own checks of the floorplan, scan chains and constraints, flat timing and clock skew |
+| `scripts/` | the project's own checks of the floorplan, scan chains and constraints, flat timing, clock skew and density gradient, and the fit of layer capacitance to an extraction |
 | `sim/` | the scan-shift and four-state reset simulations of the netlists |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface, verification, design review, integration notes |
