@@ -11,3 +11,5 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 10,fdlm_part,00d1bb9,e941806,final (GDS),-2.03 (extracted; -0.624 at global route),-79.99,0.01 (fast),0 (global route),0 (router); 58 antenna ratios,"1,051,742",10-part-route.rst
 11,fdlm,00d1bb9,e2047df,detailed routing (stopped),+0.474 (global route),0.0,0.051,0 (global route),"12,300 (first pass, stopped)","257,770",11-top-route.rst
 12,fdlm,00d1bb9,4afca94,final (GDS),-1.238 (sign-off),-1.373,-0.116 (slow),0 (global route),"0 (router); sign-off DRC killed for memory","256,471",12-top-final.rst
+13,fdlm_part,d32d073,8f2991a,final (GDS),-1.412 (sign-off),-52.63,-0.013 (fast),0 (global route),"0 (router); sign-off: density on Metal2, Metal3 and TopMetal2; 1 LVS short","1,072,713",13-part-final.rst
+14,fdlm,d32d073,8d29323,detailed routing (partition's clock-tree views),+0.125 (global route),0.0,+0.150 (global route),0 (global route),0 (router); 4 antenna nets,not recorded,14-top-cts-views.rst
