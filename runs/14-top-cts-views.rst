@@ -13,8 +13,9 @@ step                             result
 tap pads                         VDD fed at x = 656.64, 1,244.00, 1,846.32, 2,446.32,
                                  3,046.32, 3,651.72 um (y = 1,052.67); VSS at 946.32,
                                  1,548.30, 2,150.70, 2,738.06, 3,340.46, 3,946.32 um
-                                 (y = 1,037.67); two VDD and four VSS taps fall in
-                                 a spine cut and land beside it
+                                 (y = 1,037.67); three VDD and four VSS pads are
+                                 centred off their tap, where a spine cut lies
+                                 within the strap's corridor
 clock split                      10 buffers under 5 roots of gated branches
 hold repair, 0.15 ns margin      1,197 buffers after the tree, 72 at global route
 setup at global route            +0.125 ns over the 0.1 ns margin
