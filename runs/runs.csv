@@ -13,3 +13,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 12,fdlm,00d1bb9,4afca94,final (GDS),-1.238 (sign-off),-1.373,-0.116 (slow),0 (global route),"0 (router); sign-off DRC killed for memory","256,471",12-top-final.rst
 13,fdlm_part,d32d073,8f2991a,final (GDS),-1.412 (sign-off),-52.63,-0.013 (fast),0 (global route),"0 (router); sign-off: density on Metal2, Metal3 and TopMetal2; 1 LVS short","1,072,713",13-part-final.rst
 14,fdlm,d32d073,8d29323,detailed routing (partition's clock-tree views),+0.125 (global route),0.0,+0.150 (global route),0 (global route),0 (router); 4 antenna nets,not recorded,14-top-cts-views.rst
+15,fdlm,d32d073,8d29323,final (GDS),-0.114 (sign-off),-0.142,met (sign-off),0 (global route),"0 (router); sign-off DRC left out",not recorded,15-top-final.rst

@@ -11,7 +11,7 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level, routed and filled, run 12](runs/pictures/fdlm_final.png)
+![top level, routed and filled, run 15](runs/pictures/fdlm_final_15.png)
 
 **Status: not signed off.** Both levels are built from the committed scripts
 to routed, filled and extracted GDS with no routing violation, and both have
@@ -19,10 +19,10 @@ had a whole `signoff` run. The partition (run 13) passes 20 checks, routing,
 power, equivalence and gate simulation among them, and misses setup by
 1.41 ns, hold by 0.013 ns, static drop (0.99% against 0.8%), Metal2 and
 Metal3 density (28.5% and 30.4% against 35%), one antenna net and one LVS
-short. The top on run 10's partition (run 12) routes clean and misses setup by
-1.24 ns and hold by 0.116 ns, with antenna, slew and capacitance misses that
-later fixes address; its DRC has not finished within this machine's memory.
-Every open item is listed in `signoff/pending`.
+short. The top on that partition (run 15) passes 21 checks and misses setup by
+0.114 ns on 3 endpoints, 32 capacitance limits, 3 antenna nets and static
+drop (2.5% against 0.8%); its DRC has not run to the end within this machine's
+memory. Every open item is listed in `signoff/pending`.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
@@ -46,31 +46,31 @@ this commit.
 | mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 29 / 20 | `signoff --only mutants` |
 | line and branch coverage | 90% | 99.7% and 99.3% | `signoff --only coverage` at the top |
 | partition outline | from 53% starting utilization | 1,117.92 x 1,799.28 um, 53.0% | run 13 |
-| die outline | about 2.2:1 | 4,592.64 x 2,090.34 um, 2.197 (4,581.12 x 2,082.78 in run 12) | runs 13, 14 |
+| die outline | about 2.2:1 | 4,592.64 x 2,090.34 um, 2.197 | runs 13, 15 |
 | channels between partitions | 40 um | 30 um | run 12 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
 | partition instances | 16,500 planned | 61,449 placed after routing, decap and fill aside | `signoff`, run 13 |
 | top instances | 12,000 planned | 10,953 placed after routing, decap and fill aside | `signoff`, run 12 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.400 ns (round 12), -0.534 ns (run 10); missed | runs 09, 10 |
 | setup after global routing, partition | | -0.837 ns with a 0.1 ns margin, TNS -59.4 ns | run 13 |
-| sign-off setup, slow corner | 0 ns | partition -1.412 ns (220 endpoints); top -1.238 ns (2 endpoints) | `signoff`, runs 13, 12 |
-| sign-off hold | 0 ns | partition -0.013 ns fast; top -0.116 ns slow, -0.018 ns fast | `signoff`, runs 13, 12 |
-| flat timing across the hierarchy | 0 ns | setup -2.856 ns, hold -0.129 ns slow and -0.036 ns fast | `make flat-timing`, run 12 |
-| clock skew, partition / flat | | 0.493 ns (sign-off figure); flat 0.913 ns | `signoff` run 13; `make clock-skew` run 12 |
-| slew, capacitance, fanout | no miss | partition 5, 5, 0; top 82, 124, 6 | `signoff`, runs 13, 12 |
+| sign-off setup, slow corner | 0 ns | partition -1.412 ns (220 endpoints); top -0.114 ns (3 endpoints, functional mode) | `signoff`, runs 13, 15 |
+| sign-off hold | 0 ns | partition -0.013 ns fast (2 endpoints); top met at both corners | `signoff`, runs 13, 15 |
+| flat timing across the hierarchy | 0 ns | setup -1.412 ns (slow, inside the partitions), hold -0.090 ns slow and -0.040 ns fast | `make flat-timing`, runs 13, 15 |
+| clock skew, partition / flat | | 0.493 ns (sign-off figure); flat 0.790 ns | `signoff` run 13; `make clock-skew` runs 13, 15 |
+| slew, capacitance, fanout | no miss | partition 5, 5, 0; top 3, 32, 0 | `signoff`, runs 13, 15 |
 | spare cells | about 1%, 150 um reach | 700 in the partition, 260 in the top | runs 13, 11 |
-| decap in free sites | every free site after spares | 37,678 partition, 67,465 top cells | runs 13, 12 |
+| decap in free sites | every free site after spares | 37,678 partition, 66,709 top cells | runs 13, 15 |
 | scan chains per partition | 4, about 1,500 flops each | 4, of 1,847 and 1,848 flops (over) | run 10 |
 | scan chains of the top | about 1,500 flops each | 1,187, 1,187 (core clock) and 89 (fabric clock) | run 11 |
-| scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels | `make sim-scan sim-reset`, run 12 |
-| detailed routing | no violation | 0 at both levels | runs 12, 13 |
-| antenna | no violation | partition 1 net (207.9 against 200); top 57 nets | `signoff`, runs 13, 12 |
-| static drop, partition | 0.8% | 0.994% VDD, 0.906% VSS | `signoff`, run 13 |
+| scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels | `make sim-scan sim-reset`, runs 12 and 15 |
+| detailed routing | no violation | 0 at both levels | runs 13, 15 |
+| antenna | no violation | partition 1 net (207.9 against 200); top 3 nets (up to 721.9) | `signoff`, runs 13, 15 |
+| static drop | 0.8% a level | partition 0.994% VDD, 0.906% VSS; top 2.53% VDD, 2.38% VSS (strip fed only through the channels) | `signoff`, runs 13, 15 |
 | power at the workload | | partition 27.1 mW; the top's own cells 19.2 mW | `signoff`, runs 13, 12 |
 | density, partition | 35% to 60% global, 25% in 800 um windows | Metal2 28.5%, Metal3 30.4%, others met; windows met | `signoff` drc, run 13 |
-| density gradient | 20 points | within at both levels | `make density-part density-top`, run 12 |
-| LVS | clean | partition 1 short (run 13), pass in run 10; top open | `signoff`, runs 13, 12 |
-| DRC, top | clean | not finished: the kit's deck was killed for memory | `signoff`, run 12 |
+| density gradient | 20 points | within at both levels | `make density-part density-top`, runs 13, 15 |
+| LVS | clean | partition 1 short (run 13), pass in run 10; top passes but for the partition, not yet shown clean inside | `signoff`, runs 13, 15 |
+| DRC, top | clean | not run to the end: the kit's deck was killed for memory at 29.5 GB | `signoff`, run 12 |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
@@ -83,10 +83,10 @@ both modes, the floorplan, power grid, placement, clock-tree, routing, antenna,
 decap and fill scripts of both levels, the scan-shift and four-state reset
 simulations, flat timing, clock skew and density-gradient reports, and
 `make signoff`. What is open: the partition's setup slack (repair chains of
-up to 37 buffers in series, run 13), the top's electrical and hold misses and
-its drop analysis on the build that carries the later fixes, Metal2 and Metal3
-density, the partition's drop, one LVS short, the register comparison with the
-RTL, and a DRC run of the merged top.
+up to 37 buffers in series, run 13), the top's strip supply (drop 2.5%), its
+capacitance misses and last setup paths, Metal2 and Metal3 density, the
+partition's drop, one LVS short, the register comparison with the RTL, and a
+DRC run of the merged top.
 
 ## Building and testing
 
