@@ -29,8 +29,10 @@ spine pins.
 Sign-off of the top
 -------------------
 
-``signoff run signoff/fdlm.toml -j 4 --record --only`` every check but drc,
-against run 12:
+``signoff run signoff/fdlm.toml -j 4 --record --only`` every check but drc
+passes 23 checks, mutants and coverage among them, and gives 11,697 placed
+cells and 127.4 mW for the block (108.4 mW in the four partitions from their
+own run). Against run 12:
 
 ==================== =================================== ==================================
 item                 run 12                              run 15

@@ -19,7 +19,7 @@ had a whole `signoff` run. The partition (run 13) passes 20 checks, routing,
 power, equivalence and gate simulation among them, and misses setup by
 1.41 ns, hold by 0.013 ns, static drop (0.99% against 0.8%), Metal2 and
 Metal3 density (28.5% and 30.4% against 35%), one antenna net and one LVS
-short. The top on that partition (run 15) passes 21 checks and misses setup by
+short. The top on that partition (run 15) passes 23 checks and misses setup by
 0.114 ns on 3 endpoints, 32 capacitance limits, 3 antenna nets and static
 drop (2.5% against 0.8%); its DRC has not run to the end within this machine's
 memory. Every open item is listed in `signoff/pending`.
@@ -50,7 +50,7 @@ this commit.
 | channels between partitions | 40 um | 30 um | run 12 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
 | partition instances | 16,500 planned | 61,449 placed after routing, decap and fill aside | `signoff`, run 13 |
-| top instances | 12,000 planned | 10,953 placed after routing, decap and fill aside | `signoff`, run 12 |
+| top instances | 12,000 planned | 11,697 placed after routing, decap and fill aside | `signoff`, run 15 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.400 ns (round 12), -0.534 ns (run 10); missed | runs 09, 10 |
 | setup after global routing, partition | | -0.837 ns with a 0.1 ns margin, TNS -59.4 ns | run 13 |
 | sign-off setup, slow corner | 0 ns | partition -1.412 ns (220 endpoints); top -0.114 ns (3 endpoints, functional mode) | `signoff`, runs 13, 15 |
@@ -66,7 +66,7 @@ this commit.
 | detailed routing | no violation | 0 at both levels | runs 13, 15 |
 | antenna | no violation | partition 1 net (207.9 against 200); top 3 nets (up to 721.9) | `signoff`, runs 13, 15 |
 | static drop | 0.8% a level | partition 0.994% VDD, 0.906% VSS; top 2.53% VDD, 2.38% VSS (strip fed only through the channels) | `signoff`, runs 13, 15 |
-| power at the workload | | partition 27.1 mW; the top's own cells 19.2 mW | `signoff`, runs 13, 12 |
+| power at the workload | | 127.4 mW for the block (four partitions at 27.1 mW from their own run, top cells 19.0 mW) | `signoff`, runs 13, 15 |
 | density, partition | 35% to 60% global, 25% in 800 um windows | Metal2 28.5%, Metal3 30.4%, others met; windows met | `signoff` drc, run 13 |
 | density gradient | 20 points | within at both levels | `make density-part density-top`, runs 13, 15 |
 | LVS | clean | partition 1 short (run 13), pass in run 10; top passes but for the partition, not yet shown clean inside | `signoff`, runs 13, 15 |
