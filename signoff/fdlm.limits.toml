@@ -99,3 +99,10 @@ max = 5
 figure = "pole_capacity_shortfall"
 value = "42 * bench_lanes - bench_poles"
 max = 0
+
+# Outline at RTL freeze: four partitions at 53% starting utilization, channels,
+# margins and the top strip, 4,592.64 x 2,090.34 um = 9,600,180 um2, with 1%
+# for channels widened up to the 40 um that the specification allows
+[[goal]]
+figure = "die_area_um2"
+max = 9696000

@@ -30,3 +30,9 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 7.407
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at the 53% starting utilization of the netlist frozen at RTL freeze:
+# 1,117.92 x 1,799.28 um = 2,011,450 um2, with 1% for placement-grid rounding
+[[goal]]
+figure = "die_area_um2"
+max = 2031500
