@@ -76,9 +76,28 @@ proc output_net {inst} {
     return $net
 }
 
-# Return the net that reaches the logic from an input port, past a port buffer if there is one
+# Add a buffer beside a port, placed at its pin, and return it
+# The flow buffers ports before the chains exist, so a scan port that the RTL leaves unread or tied gets none.
+proc add_port_buffer {port} {
+    set block [ord::get_db_block]
+    set name "scan_port_buffer_[regsub -all {[^A-Za-z0-9]} $port _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "Scan: buffer $name added at $port"
+    return $buffer
+}
+
+# Return the net that reaches the logic from an input port, past a port buffer, which is added if there is none
 proc port_input_net {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${port}__port"]
+        $bterm connect $net
+    }
     set sinks [$net getITerms]
     if {[llength $sinks] == 1} {
         set sink [lindex $sinks 0]
@@ -86,7 +105,14 @@ proc port_input_net {port} {
             return [[[$sink getInst] findITerm X] getNet]
         }
     }
-    return $net
+    if {[llength $sinks] > 0} {
+        utl::error FLW 921 "$port already drives [llength $sinks] pins with no port buffer"
+    }
+    set buffer [add_port_buffer $port]
+    [$buffer findITerm A] connect $net
+    set inner [odb::dbNet_create $block "[$buffer getName]_net"]
+    [$buffer findITerm X] connect $inner
+    return $inner
 }
 
 # Drive an output port from a net in place of the tie cell that held it low
@@ -115,7 +141,15 @@ proc drive_output_port {port net} {
         utl::error FLW 920 "$port is not held by a tie cell"
     }
     $sink disconnect
-    $sink connect $net
+    if {$sink eq $bterm} {
+        set buffer [add_port_buffer $port]
+        [$buffer findITerm A] connect $net
+        set outer [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_net"]
+        [$buffer findITerm X] connect $outer
+        $bterm connect $outer
+    } else {
+        $sink connect $net
+    }
 
     # Remove the tie cell once it drives nothing
     if {[llength [$port_net getITerms]] == 1 && [llength [$port_net getBTerms]] == 0} {
