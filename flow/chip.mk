@@ -23,3 +23,6 @@ export CHIP_STRAP_CORRIDOR = 40
 
 # Layer parasitics of the flow's estimates at both levels, with Metal5 fitted to the extraction
 export LAYER_PARASITICS_FILE = $(FDLM_ROOT)/flow/lib/layer_rc.tcl
+
+# Capacitance scale of each corner, as sign-off reads the extraction
+export CORNER_CAP_SCALE = slow 1.12 fast 0.88 typ 1.0

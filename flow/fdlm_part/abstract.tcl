@@ -40,7 +40,8 @@ if {$dropped == 0} {
 if {$stage eq "final"} {
     set ::clock_tree_built 1
     read_sdc $::env(OBJECTS_DIR)/abstract.sdc
-    read_spef $::env(RESULTS_DIR)/6_final.spef
+    source $::env(LAYER_PARASITICS_FILE)
+    read_corner_spefs $::env(RESULTS_DIR)/6_final.spef
 } elseif {$stage eq "cts"} {
     set ::clock_tree_built 1
     read_sdc $::env(OBJECTS_DIR)/abstract.sdc
