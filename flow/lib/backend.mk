@@ -17,8 +17,13 @@ export SLEW_MARGIN = 20
 
 # Repair the worst quarter of the failing endpoints at each stage
 # The worst path is always repaired. Working through every endpoint took over half an hour a stage for little
-# gain in total slack.
+# gain in total slack. The repair after routing works through all of them.
 export TNS_END_PERCENT = 25
+
+# Repair setup without the rebuffering move
+# Rebuffering strung up to 37 buffers of one fanout in series on side paths of the lanes' multipliers (run 13),
+# which then failed setup by 1.4 ns at sign-off. Sizing, pin swaps, cloning and load splitting remain.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/global_route.tcl
