@@ -173,3 +173,132 @@ proc bridge_strips {net x_low y_low x_high y_high} {
     }
     return $usable
 }
+
+# Cross the standard-cell rows with Metal5 straps of both rails, joined to the TopMetal1 straps they cross
+# pdngen cannot draw these: a strap parallel to the cell rails covers a rail of the other net along its whole
+# length, which then finds no via stack to TopMetal1 (PDN-0178, then PDN-0179). Here each strap is centred on a
+# rail of its own net, so the other net's stacks one row away stay clear. VDD and VSS alternate every
+# half pitch, which must be an odd number of rows. The straps stop short of the memories and of the spine band.
+proc build_cell_straps {width pitch spine_centre spine_reach clearance} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set layer [$tech findLayer Metal5]
+    set top_layer [$tech findLayer TopMetal1]
+    set core [$block getCoreArea]
+    set row [lindex [$block getRows] 0]
+    set row_height [[$row getSite] getHeight]
+    set half [to_dbu [expr {$pitch / 2.0}]]
+    if {$half % $row_height != 0 || ($half / $row_height) % 2 != 1} {
+        utl::error FLW 945 "Metal5 strap half pitch [to_um $half] um is no odd number of rows"
+    }
+
+    # Find the lowest rail of each net
+    set rails [dict create]
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal1" && [$box getDX] > [$box getDY]} {
+                    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                    if {![dict exists $rails $net_name] || $centre < [dict get $rails $net_name]} {
+                        dict set rails $net_name $centre
+                    }
+                }
+            }
+        }
+    }
+    if {[dict size $rails] != 2} {
+        utl::error FLW 946 "no Metal1 rails of both nets found"
+    }
+
+    # Keep the straps off the memories, with their grids' halo, and off the spine band
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keepouts [list [expr {[$box xMin] - [to_dbu $clearance]}] [expr {[$box yMin] - [to_dbu $clearance]}] \
+                [expr {[$box xMax] + [to_dbu $clearance]}] [expr {[$box yMax] + [to_dbu $clearance]}]]
+        }
+    }
+    set spine_low [to_dbu [expr {$spine_centre - $spine_reach - $clearance - $width / 2.0}]]
+    set spine_high [to_dbu [expr {$spine_centre + $spine_reach + $clearance + $width / 2.0}]]
+
+    set drawn 0
+    set vias 0
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set swire [odb::dbSWire_create $net ROUTED]
+
+        # Collect this net's TopMetal1 straps
+        set straps {}
+        foreach other [$net getSWires] {
+            foreach box [$other getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $top_layer && [$box getDY] > [$box getDX]} {
+                    lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+                }
+            }
+        }
+
+        # Step by whole pitches from the lowest VDD rail, VSS half a pitch away
+        set first [dict get $rails VDD]
+        if {$net_name eq "VSS"} {
+            set first [expr {$first + $half}]
+            while {$first - 2 * $half - [to_dbu $width] / 2 >= [$core yMin]} {
+                set first [expr {$first - 2 * $half}]
+            }
+        }
+        for {set centre $first} {$centre < [$core yMax]} {incr centre [expr {2 * $half}]} {
+            set y_low [expr {$centre - [to_dbu $width] / 2}]
+            set y_high [expr {$y_low + [to_dbu $width]}]
+            if {$y_low < [$core yMin] || $y_high > [$core yMax] || ($y_high > $spine_low && $y_low < $spine_high)} {
+                continue
+            }
+
+            # Split the strap around every memory in its way
+            set spans [list [list [$core xMin] [$core xMax]]]
+            foreach keepout $keepouts {
+                lassign $keepout k_x_low k_y_low k_x_high k_y_high
+                if {$y_high <= $k_y_low || $y_low >= $k_y_high} {
+                    continue
+                }
+                set cut {}
+                foreach span $spans {
+                    lassign $span s_low s_high
+                    if {$s_high <= $k_x_low || $s_low >= $k_x_high} {
+                        lappend cut $span
+                        continue
+                    }
+                    if {$s_low < $k_x_low} {
+                        lappend cut [list $s_low $k_x_low]
+                    }
+                    if {$s_high > $k_x_high} {
+                        lappend cut [list $k_x_high $s_high]
+                    }
+                }
+                set spans $cut
+            }
+
+            # Draw each span and join it to the TopMetal1 straps it crosses
+            foreach span $spans {
+                lassign $span s_low s_high
+                set crossed {}
+                foreach strap $straps {
+                    lassign $strap t_x_low t_x_high t_y_low t_y_high
+                    if {$t_x_low >= $s_low && $t_x_high <= $s_high && $t_y_low <= $y_low && $t_y_high >= $y_high} {
+                        lappend crossed $strap
+                    }
+                }
+                if {[llength $crossed] == 0} {
+                    continue
+                }
+                odb::dbSBox_create $swire $layer $s_low $y_low $s_high $y_high STRIPE
+                incr drawn
+                foreach strap $crossed {
+                    via_array $swire [lindex $strap 0] $y_low [lindex $strap 1] $y_high
+                    incr vias
+                }
+            }
+        }
+    }
+    puts "Cell straps: $drawn Metal5 straps of [format %.2f $width] um, $vias via arrays to TopMetal1"
+}
