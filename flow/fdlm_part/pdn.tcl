@@ -6,10 +6,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell rails and TopMetal1 straps
 # The straps are 10 um wide, since straps of 4 um and their via stacks took over a third of the partition's drop.
+# Their stacks to the rails keep to 12 cuts across, because stacks of the straps' full width took 15% of the
+# Metal2 and Metal4 tracks and global routing overflowed.
 define_pdn_grid -name core -voltage_domains CORE -pins {}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 75.6 -spacing 27.8 -offset 17.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 12
 
 # Cross each memory's Metal4 supply pins with Metal5 straps and join them to TopMetal1
 # The straps of every memory lie on one partition-wide pattern, VDD and VSS alternating every 18 um, with VDD
