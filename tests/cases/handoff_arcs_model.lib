@@ -1,0 +1,25 @@
+/* Model that has lost the setup arc of data_in, which the chip would then leave untimed */
+library (case_model) {
+  delay_model : table_lookup;
+  capacitive_load_unit (1,pF);
+  time_unit : "1ns";
+  cell ("block") {
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("data_in") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("0.10000");
+        }
+        fall_constraint(scalar) {
+          values("0.12000");
+        }
+      }
+    }
+  }
+}
