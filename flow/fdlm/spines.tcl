@@ -2,34 +2,12 @@
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set top_layer [[[ord::get_db] getTech] findLayer TopMetal1]
 set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [find_macros]]
-
-# Carry the strip's TopMetal1 straps that stand in a channel up to the top of the core
-# The grid ends with the rows, which stop below the partitions, so the channel straps are drawn here.
-set channels {}
-for {set index 1} {$index < [llength $partitions]} {incr index} {
-    lappend channels [[[lindex $partitions [expr {$index - 1}]] getBBox] xMax] [[[lindex $partitions $index] getBBox] xMin]
-}
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set carried 0
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $top_layer} {
-                continue
-            }
-            foreach {left right} $channels {
-                if {[$box xMin] >= $left && [$box xMax] <= $right} {
-                    odb::dbSBox_create $swire $top_layer [$box xMin] [$box yMax] [$box xMax] [$core yMax] STRIPE
-                    incr carried
-                }
-            }
-        }
-    }
-    puts "Spines: $carried $net_name straps carried up the channels"
-}
+set width $::env(SPINE_WIDTH)
+set offset [expr {($width + $::env(SPINE_SPACING)) / 2.0}]
+set centre_vdd [expr {$::env(SPINE_Y) + $offset}]
+set centre_vss [expr {$::env(SPINE_Y) - $offset}]
 
 # Check that the partitions' spines lie on the top's spine line
 foreach inst $partitions {
@@ -40,35 +18,123 @@ foreach inst $partitions {
         foreach geometry [$iterm getGeometries] {
             set box [lindex $geometry 1]
             set centre [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-            set expected [expr {$::env(SPINE_Y) + ($::env(SPINE_WIDTH) + $::env(SPINE_SPACING)) / 2.0}]
-            if {abs($centre - $expected) > 0.01} {
-                utl::error FLW 993 "[$inst getName] has its VDD spine at y = $centre um, the top's at $expected um"
+            if {abs($centre - $centre_vdd) > 0.01} {
+                utl::error FLW 993 "[$inst getName] has its VDD spine at y = $centre um, the top's at $centre_vdd um"
             }
         }
     }
 }
 
-# Carry the spines across the margins and channels, abutting the partitions' own spines, as the top's supply pins
+# Collect the strip's TopMetal1 straps of each rail
+set straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $top_layer && [$box getDY] > [$box getDX]} {
+                dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set vdd_ends [lsort -integer [lmap strap [dict get $straps VDD] {lindex $strap 3}]]
+set vss_ends [lsort -integer [lmap strap [dict get $straps VSS] {lindex $strap 1}]]
+
+# Put the strip spines beyond the ends of the straps, VDD above the strip's rows and VSS in the die margin below them
+# The grid's VDD straps end at the top VDD rail and its VSS straps at the bottom VSS rail, so each strip spine
+# overlaps its own rail's straps by 0.5 um and crosses none of the other rail's grid straps. Both spines are as wide
+# as 2 um of clearance from the partitions and from the die's south edge allow.
+set vdd_base [expr {[to_um [lindex $vdd_ends end]] - 0.5}]
+set vss_base [expr {[to_um [lindex $vss_ends 0]] + 0.5}]
+set partition_bottom [to_um [[[lindex $partitions 0] getBBox] yMin]]
+set strip_width [expr {floor(50.0 * min($partition_bottom - 2.0 - $vdd_base, $vss_base - 2.0 - [to_um [$die yMin]])) / 50.0}]
+if {$strip_width < $width} {
+    utl::error FLW 995 "no room for strip spines of $width um between y = [to_um [$die yMin]] and $vss_base um and between $vdd_base and $partition_bottom um"
+}
+set strip_vdd [expr {$vdd_base + $strip_width / 2.0}]
+set strip_vss [expr {$vss_base - $strip_width / 2.0}]
+puts [format "Spines: strip spines %.2f um wide at y = %.2f um (VDD) and %.2f um (VSS)" $strip_width $strip_vdd $strip_vss]
+
+# Widen the channel straps and carry them from their rail's strip spine to its centre spine
+# The VSS strap keeps 2 um from the western partition and the VDD strap 2 um from the eastern one. They part
+# 1.5 um east of the gap in the grid's pair, which keeps the VSS strap 2.5 um from the pair's VDD strap where it
+# runs on over the strip. Where the VDD strap crosses the VSS centre spine it narrows to keep 7 um from the
+# eastern partition, because the spine's Metal5 bridge reaches 6 um beyond it.
+# Straps on Metal1 to Metal5 run under both, between the bands of the strip spines and the centre spines, and
+# nearly double their conductance. No signal uses the channels above the strip.
+# Over the strip's cells the VSS strap widens west to 2 um short of the next VDD strap of the strip grid.
+set stack_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set stack_low [to_dbu [expr {$strip_vdd + $strip_width / 2.0 + 1.0}]]
+set stack_high [to_dbu [expr {$centre_vss - $width / 2.0 - 2.0}]]
+set strip_top [to_dbu [expr {$strip_vdd - $strip_width / 2.0}]]
+set strip_bottom [to_dbu [expr {$strip_vss - $strip_width / 2.0}]]
+for {set index 1} {$index < [llength $partitions]} {incr index} {
+    set left [[[lindex $partitions [expr {$index - 1}]] getBBox] xMax]
+    set right [[[lindex $partitions $index] getBBox] xMin]
+    set found [dict create]
+    foreach net_name {VDD VSS} {
+        foreach strap [dict get $straps $net_name] {
+            if {[lindex $strap 0] >= $left && [lindex $strap 2] <= $right} {
+                dict set found $net_name $strap
+            }
+        }
+    }
+    if {[dict size $found] != 2 || [lindex [dict get $found VSS] 2] >= [lindex [dict get $found VDD] 0]} {
+        utl::error FLW 996 "the channel at x = [to_um $left] um holds no VSS and VDD strap pair, west to east"
+    }
+    set gap [expr {([lindex [dict get $found VSS] 2] + [lindex [dict get $found VDD] 0]) / 2}]
+    set vss_low [expr {$left + [to_dbu 2.0]}]
+    set vss_high [expr {$gap + [to_dbu 0.5]}]
+    set vdd_low [expr {$gap + [to_dbu 2.5]}]
+    set vdd_high [expr {$right - [to_dbu 2.0]}]
+    set west [expr {$left - [to_dbu 100.0]}]
+    foreach strap [dict get $straps VDD] {
+        if {[lindex $strap 2] < $vss_low} {
+            set west [expr {max($west, [lindex $strap 2] + [to_dbu 2.0])}]
+        }
+    }
+    set boxes [list \
+        VSS [list $vss_low $strip_bottom $vss_high [to_dbu [expr {$centre_vss + $width / 2.0}]]] \
+        VSS [list $west $strip_bottom $vss_high [expr {$strip_top - [to_dbu 2.0]}]] \
+        VDD [list $vdd_low $strip_top $vdd_high $stack_high] \
+        VDD [list $vdd_low $strip_top [expr {$right - [to_dbu 7.0]}] [to_dbu [expr {$centre_vdd + $width / 2.0}]]]]
+    foreach {net_name box} $boxes {
+        set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+        odb::dbSBox_create $swire $top_layer {*}$box STRIPE
+    }
+    set cuts 0
+    foreach net_name {VSS VDD} x_low [list $vss_low $vdd_low] x_high [list $vss_high $vdd_high] {
+        incr cuts [build_strap_stack [$block findNet $net_name] $stack_layers $x_low $stack_low $x_high $stack_high 10.0]
+    }
+    puts [format "Spines: channel at x = %.2f um, VSS strap %.2f um (%.2f um over the strip) and VDD strap %.2f um wide" \
+        [to_um $left] [to_um [expr {$vss_high - $vss_low}]] [to_um [expr {$vss_high - $west}]] [to_um [expr {$vdd_high - $vdd_low}]]]
+    puts [format "Spines: channel at x = %.2f um, Metal1 to Metal5 under both from y = %.2f to %.2f um, %d cuts" \
+        [to_um $left] [to_um $stack_low] [to_um $stack_high] $cuts]
+}
+
+# Build the strip spines along the whole die, as supply pins of the top
+build_spines [to_um [$die xMin]] [to_um [$die xMax]] [expr {($strip_vdd + $strip_vss) / 2.0}] $strip_width \
+    [expr {$strip_vdd - $strip_vss - $strip_width}] 1
+
+# Carry the centre spines across the margins and channels, abutting the partitions' own spines, as supply pins
 set edges [list [$die xMin]]
 foreach inst $partitions {
     lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
 }
 lappend edges [$die xMax]
 foreach {x_min x_max} $edges {
-    build_spines [to_um $x_min] [to_um $x_max] $::env(SPINE_Y) $::env(SPINE_WIDTH) $::env(SPINE_SPACING) 1
+    build_spines [to_um $x_min] [to_um $x_max] $::env(SPINE_Y) $width $::env(SPINE_SPACING) 1
 }
 
-# Land each supply tap, where a chip TopMetal2 strap crosses its rail's spine, on TopMetal1 pads of the top
+# Land each supply tap, where a chip TopMetal2 strap crosses its rail's centre spine, on TopMetal1 pads of the top
 # The taps fall over the partitions, whose spines are their own pins and are cut wherever a strap of the other rail
 # crosses them. Under each chip strap's corridor, less 2 um on either side, the top draws its own TopMetal1 over the
 # rail's spine pins: the chip's vias land there, and the top's drop analysis is fed at the largest such pad.
 set reach [expr {$::env(CHIP_STRAP_CORRIDOR) / 2.0 - 2.0}]
-foreach {net_name taps side} [list VDD $::env(TAPS_VDD) 1 VSS $::env(TAPS_VSS) -1] {
+foreach {net_name taps centre} [list VDD $::env(TAPS_VDD) $centre_vdd VSS $::env(TAPS_VSS) $centre_vss] {
     set net [$block findNet $net_name]
     set swire [odb::dbSWire_create $net ROUTED]
-    set centre [expr {$::env(SPINE_Y) + $side * ($::env(SPINE_WIDTH) + $::env(SPINE_SPACING)) / 2.0}]
-    set y_low [to_dbu [expr {$centre - $::env(SPINE_WIDTH) / 2.0}]]
-    set y_high [to_dbu [expr {$centre + $::env(SPINE_WIDTH) / 2.0}]]
+    set y_low [to_dbu [expr {$centre - $width / 2.0}]]
+    set y_high [to_dbu [expr {$centre + $width / 2.0}]]
     set feeds {}
     foreach x $taps {
         set corridor_low [to_dbu [expr {$x - $reach}]]

@@ -302,3 +302,70 @@ proc build_cell_straps {width pitch spine_centre spine_reach clearance} {
     }
     puts "Cell straps: $drawn Metal5 straps of [format %.2f $width] um, $vias via arrays to TopMetal1"
 }
+
+# Fill a rectangle with an array of cuts on one cut layer
+# Vias one to four need 0.29 um between cuts that have three neighbours, so every array of them keeps it.
+proc cut_array {swire cut_name x_low y_low x_high y_high} {
+    set block [ord::get_db_block]
+    set cut_layer [[[ord::get_db] getTech] findLayer $cut_name]
+    if {$cut_name eq "TopVia1"} {
+        lassign [list 0.42 0.42 0.1 0.61] cut spacing bottom_enclosure top_enclosure
+    } else {
+        lassign [list 0.19 0.29 0.05 0.05] cut spacing bottom_enclosure top_enclosure
+    }
+    set cut [to_dbu $cut]
+    set spacing [to_dbu $spacing]
+    set bottom_enclosure [to_dbu $bottom_enclosure]
+    set top_enclosure [to_dbu $top_enclosure]
+    set enclosure [expr {max($bottom_enclosure, $top_enclosure)}]
+    set columns [expr {($x_high - $x_low - 2 * $enclosure + $spacing) / ($cut + $spacing)}]
+    set rows [expr {($y_high - $y_low - 2 * $enclosure + $spacing) / ($cut + $spacing)}]
+    if {$columns < 1 || $rows < 1} {
+        utl::error FLW 941 "no room for a $cut_name array at x = [to_um $x_low] um, y = [to_um $y_low] um"
+    }
+    set name [format "stack_%s_%dx%d" [string tolower $cut_name] $columns $rows]
+
+    # Share one via definition for every array of the same size
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+        set params [odb::dbViaParams]
+        $params setBottomLayer [$cut_layer getLowerLayer]
+        $params setCutLayer $cut_layer
+        $params setTopLayer [$cut_layer getUpperLayer]
+        $params setXCutSize $cut
+        $params setYCutSize $cut
+        $params setXCutSpacing $spacing
+        $params setYCutSpacing $spacing
+        $params setXBottomEnclosure $bottom_enclosure
+        $params setYBottomEnclosure $bottom_enclosure
+        $params setXTopEnclosure $top_enclosure
+        $params setYTopEnclosure $top_enclosure
+        $params setNumCutCols $columns
+        $params setNumCutRows $rows
+        set via [odb::dbVia_create $block $name]
+        $via setViaParams $params
+    }
+    odb::dbSBox_create $swire $via [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}] STRIPE
+    return [expr {$columns * $rows}]
+}
+
+# Lay a strap of the same outline on each of the given layers under a TopMetal1 strap
+# Each end is joined up to TopMetal1 by a stack of cut arrays over the given landing length. The layers run
+# parallel to the TopMetal1 strap and carry their share of its current.
+proc build_strap_stack {net layers x_low y_low x_high y_high landing} {
+    set tech [[ord::get_db] getTech]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set landing [to_dbu $landing]
+    set cuts 0
+    foreach layer_name $layers {
+        set layer [$tech findLayer $layer_name]
+        odb::dbSBox_create $swire $layer $x_low $y_low $x_high $y_high STRIPE
+
+        # Join this layer to the next one up at both ends
+        set cut_layer [$layer getUpperLayer]
+        foreach {end_low end_high} [list $y_low [expr {$y_low + $landing}] [expr {$y_high - $landing}] $y_high] {
+            incr cuts [cut_array $swire [$cut_layer getName] $x_low $end_low $x_high $end_high]
+        }
+    }
+    return $cuts
+}
