@@ -15,7 +15,8 @@ partition abstract  build/fdlm_part/views/fdlm_part.lef      from the final part
 partition timing    build/fdlm_part/views/fdlm_part_*.lib    slow, typical and fast, one corner
                                                              a session, from the final partition
                                                              with its extracted parasitics
-partition GDS       build/fdlm_part/views/fdlm_part.gds      filled up to TopMetal1
+partition GDS       build/fdlm_part/views/fdlm_part.gds      filled on every layer, TopMetal2
+                                                             outside the chip's strap corridors
 top netlist         build/fdlm/results/6_final.v             routed
 top parasitics      build/fdlm/results/6_final.spef          extracted by the flow
 top GDS             build/fdlm/results/6_final.gds           the four partitions merged, filled
@@ -32,8 +33,21 @@ carries the partition's insertion delay as its clock-tree path, which the top's
 clock tree balances against its own registers.
 
 The block keeps a corridor of 40 um (``CHIP_STRAP_CORRIDOR``) clear of
-TopMetal2 fill about each of the chip's straps and fills TopMetal2 between
-them.
+TopMetal2 fill about each of the chip's straps, which are taken at a pitch of
+300 um (``CHIP_STRAP_PITCH``) about the block's vertical centre line over the
+whole die, and fills TopMetal2 between them. Each partition carries its own
+TopMetal2 fill, so that its GDS meets the global TopMetal2 density by itself.
+One partition GDS is placed four times, and the partition pitch is not a
+multiple of the strap pitch, so the partition keeps clear the corridors of all
+four places. For the partition of run 13 (1117.92 um wide) these are centred
+at x = 30.96, 83.04, 135.12 and 187.20 um in the partition's own coordinates
+and repeat every 300 um, which leaves strips of 12.08 um and 103.76 um for fill.
+The partition fills them to within 1.5 um of its outline, and the top fills
+TopMetal2 only outside the partitions, 1.5 um away from them. The partition's
+abstract shows no TopMetal2, so you must treat TopMetal2 over a partition as
+taken by fill everywhere outside the corridors. The top's fill step stops with
+an error if a partition stands anywhere other than where the partition's fill
+expects it.
 
 Outline, pins and supply
 ------------------------
@@ -41,19 +55,30 @@ Outline, pins and supply
 The die is 2.2:1. Its size follows the partition's synthesis, and
 ``build/fdlm/outline.mk`` gives it with the tap positions after each build; the
 figures of each build are in ``runs/``. The block has no TopMetal2 wiring, only
-fill outside the strap corridors; the chip's TopMetal2 straps are taken to
+fill outside the strap corridors. The chip's TopMetal2 straps are taken to
 alternate VDD and VSS at an even pitch about the block's vertical centre line,
-six per rail, and the block's supply taps lie where they cross the TopMetal1
-spines on the horizontal centre line. If the chip's strap pitch differs, the
-taps move with it: the spines accept a tap anywhere along their length, but the
-drop figures in ``runs/`` hold only for the assumed positions.
+six per rail, over the whole height of the die. The supply enters at six taps
+per rail, where these straps cross their rail's TopMetal1 spine on the
+horizontal centre line, and you must connect the block there and nowhere else.
+For the 4,622.40 x 2,090.34 um die of the 40 um channels the VDD taps lie at
+x = 661.20 + 600 k um and y = 1,052.67 um, and the VSS taps at
+x = 961.20 + 600 k um and y = 1,037.67 um, k = 0 to 5.
 
-Over the partitions the spines are the partitions' own pins, and each spine is
-cut wherever a strap of the other rail crosses it. Under each chip strap the top
-therefore draws TopMetal1 pads of its own over the rail's spine pins, within
-18 um of the strap's centre line, and the strap's TopVia2 array must land on
-those pads. The floorplan log (``2_4_floorplan_pdn.log``) prints the centre of
-the largest pad under each strap, which is where the drop analysis is fed.
+The straps also cross the top's two strip spines (VDD at y = 267.44 um, VSS at
+y = 8.50 um, both 12.98 um wide) and the partitions' own TopMetal1 straps.
+Place no TopVia2 anywhere but at the six centre-line taps of each rail. The
+strip is fed from the centre line through the channels, and the drop figures
+of both levels hold only for that feed. If the chip's strap pitch differs, the taps move with it: the
+centre spines accept a tap anywhere along their length, but the drop figures
+in ``runs/`` hold only for the assumed positions.
+
+Over the partitions the centre spines are the partitions' own pins, and each
+spine is cut wherever a strap of the other rail crosses it. Under each chip
+strap the top therefore draws TopMetal1 pads of its own over the rail's spine
+pins, within 18 um of the strap's centre line, and the strap's TopVia2 array
+must land on those pads. The floorplan log (``2_4_floorplan_pdn.log``) prints
+the centre of the largest pad under each strap, which is where the drop
+analysis is fed.
 
 The solver pins form one row in the middle of the south edge, on Metal4, in
 the order of the top-level port table. The AHB-Lite port, both clocks, both
@@ -73,3 +98,79 @@ In scan shift, hold ``test_mode`` at 1 through load and capture, and keep both
 resets released. Scan chains 0 to 15 run through the partitions (four each),
 16 and 17 through the top's own ``core_clk`` registers and 18 through its
 ``hclk`` registers.
+
+Hand-off package
+----------------
+
+``make handoff`` writes the views for chip assembly into ``build/handoff``
+from the top's final database and GDS, the partition's timing views and the
+sign-off run of the same build. It stops before writing anything if one of
+these inputs is missing.
+
+==================== ===================================================
+file                 content
+==================== ===================================================
+fdlm.gds             merged and filled GDS, a copy of the top's final GDS
+fdlm.lef             abstract with pins, supply pads and obstructions
+fdlm_slow.lib        timing model, slow corner, functional mode
+fdlm_fast.lib        timing model, fast corner, functional mode
+fdlm.v, fdlm.pg.v    netlist without and with supply pins
+fdlm_slow.spef       sign-off's extraction at the slow corner (maximum RC)
+fdlm_fast.spef       sign-off's extraction at the fast corner (minimum RC)
+fdlm_func.sdc        constraints of functional mode
+fdlm_shift.sdc       constraints of scan shift
+NOTE.txt             sources, commit, sign-off verdicts and model agreement
+SHA256SUMS           checksums of every file above
+==================== ===================================================
+
+The abstract blocks Metal1 to TopMetal1 over the whole die, and TopMetal2
+everywhere except the strap corridors, whether the top or a partition fills
+it. The supply pins include the TopMetal1 pads under each tapped strap, which
+are where the strap's TopVia2 array must land. Signal pins sit under the
+obstruction of their own layer, as in the partition's abstract. The check
+of the abstract and a check that the GDS has no TopMetal2 inside any corridor
+run with every build of the package.
+
+The plain netlist leaves out cells without a signal pin, as sign-off's export
+does. The powered netlist keeps every instance, fill and decoupling cells
+included, for the chip's LVS. The extraction is sign-off's nominal extraction
+with its capacitance scaled by 1.12 for the slow corner and 0.88 for the fast
+one. The SDC files source the sign-off SDC helpers for their port budgets, so
+you need those helpers, or the budgets restated, to read them.
+
+The timing models are written one corner to a session from the functional SDC
+with ``scan_en`` and ``test_mode`` held at 0 and without the driving cell, so
+that the chip's own driver is not counted twice. Each partition is timed by its
+own view of that corner. A model gives each output one clock-to-output table,
+so you must take hold at the chip's receiving registers from the fast model.
+
+The build times the same ports flat, with both levels' netlists and sign-off's
+extractions, through the same model writer, and compares each arc. Outputs are
+read at the SDC's load. For run 15 (run 13's partition) every group whose paths
+stay in the top agrees to within 1 ps at both corners: the AHB-Lite port, the
+solver link, both resets, ``hclk`` and scan chains 16 to 18. The groups that
+reach a partition differ:
+
+================== ==================== ================= =================
+port group         arc                  slow, model/flat  fast, model/flat
+================== ==================== ================= =================
+scan_in, core_clk  setup                -0.227 / -0.061   -0.173 / -0.091
+                                        (estimate)        (estimate)
+scan_in, core_clk  hold                 3.026 / 3.026     1.345 / 1.345
+                                        (estimate)        (estimate)
+scan_out, core_clk clock to output      6.275 / 6.419     2.866 / 2.843
+                                        (estimate)        (estimate)
+core_clk           minimum clock tree   1.121 / 2.818     0.592 / 1.357
+================== ==================== ================= =================
+
+Figures are in ns. A group's figure is its worst port. Model figures for
+chains 0 to 15 rest on the partition's abstract timing view and are marked as
+estimates. Port by port, the model is up to 0.345 ns optimistic in setup on
+``scan_in[5]`` (0.182 ns at the fast corner, ``scan_in[13]``), up to 0.392 ns
+pessimistic in hold on the same chains, and up to 0.275 ns optimistic in clock
+to output on ``scan_out``. Add these margins to the scan ports when you time
+them against the model. The model's minimum clock-tree path stops at the
+partitions' clock pins and leaves out their own trees, so take the minimum
+insertion delay from the flat figure. No port's worst flat path passes a
+memory, and the memories have slow and fast views of their own, so no figure
+rests on a typical-only view.

@@ -438,7 +438,7 @@ Floorplan
 
 The die is a rectangle of 2.2:1. The four partitions, ``u_part0`` to
 ``u_part3`` from west to east, sit in a row above a strip of top-level logic on
-the south edge, with 30 um channels between them and 15 um margins. Both solver
+the south edge, with 40 um channels between them and 15 um margins. Both solver
 streams leave from one row of pins in the middle of the south edge, in the order
 of the top-level port table of ``doc/interface.rst``. The AHB-Lite port, the
 clocks, resets and test ports enter on the west. In the strip, the bridge, the
@@ -475,7 +475,8 @@ port band                           fdlm_direct, port registers, all partition p
 Only Metal5 crosses a macro, so vertical traffic uses the corridors beside the
 macros and the region east of the state banks. Partitions route signals on
 Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1. The top routes up
-to TopMetal1, and TopMetal2 belongs to the chip.
+to TopMetal1. The chip's TopMetal2 straps run in corridors that the block keeps
+clear, and both levels fill TopMetal2 outside them.
 
 Power
 -----
@@ -483,32 +484,127 @@ Power
 The supply is 1.2 V on VDD and VSS, with the macros' VDD!, VDDARRAY! and VSS!
 on the same nets. A partition's grid has Metal1 followpins, horizontal Metal5
 straps that also cross the macros' Metal4 supply pins, and vertical TopMetal1
-straps of both rails. Each rail also has a horizontal TopMetal1 spine along the
-block's horizontal centre line, in every partition and carried across the
-channels by the top, and the supply enters at six taps per rail where the
-chip's TopMetal2 straps cross the spines.
+straps of both rails. Each rail also has a horizontal TopMetal1 spine, 10 um
+wide, along the block's horizontal centre line, in every partition and carried
+across the channels and margins by the top.
+
+The top's strip has Metal1 followpins and pairs of vertical TopMetal1 straps,
+4 um wide and 6 um apart, at 15 pairs to a partition pitch (77.19 um with 40 um
+channels). The VDD straps end at the strip's top VDD rail and the VSS straps at
+its bottom VSS rail. Two more TopMetal1 spines, 12.98 um wide, run along the
+whole strip beyond those ends: VDD between the rows and the partitions
+(y = 267.44 um) and VSS in the die margin below the rows (y = 8.50 um). Each
+overlaps its own rail's strip straps by 0.5 um, crosses none of the other
+rail's, and keeps 2 um from the partitions or the die's edge, which sets its
+width.
+
+The supply enters at six taps per rail, where the chip's TopMetal2 straps cross
+the centre spines, and the strip is fed from there through the three channels.
+Each channel holds one strap of each rail on TopMetal1, from its rail's strip
+spine up to its rail's centre spine: VSS 16 um wide, 2 um from the western
+partition, and VDD 18 um wide, 2 um from the eastern partition and 2 um from
+the VSS strap. Where the VDD strap crosses the VSS centre spine it narrows to
+13 um, because the spine's Metal5 bridge reaches 6 um beyond it. Straps of the
+same outline on Metal1 to Metal5 run under both, from 1 um above the VDD strip
+spine to 2 um below the VSS centre spine, joined up to TopMetal1 by stacked
+cut arrays 10 um long at both ends. No signal uses the channels above the
+strip. Below the VDD strip spine, over the strip's cells, the VSS strap widens
+west to 68.7 um, 2 um short of the next VDD strap of the strip grid. The
+integration notes (Outline, pins and supply) list the crossings that the chip
+must connect.
 
 Because the spines and the vertical straps of both rails share TopMetal1, each
 spine is cut where a strap of the other rail crosses it, and the two ends are
 joined beneath the strap by a short horizontal Metal5 bridge with via arrays at
-both ends. The vertical straps stay whole, and Metal5 keeps its horizontal
-direction. The Metal5 area of the bridges is kept free of other straps.
+both ends. The vertical straps stay whole. The Metal5 area of the bridges is
+kept free of other straps. At the top this happens three times on each rail:
+the VSS centre spine under each channel's VDD strap, and the VDD strip spine
+under each channel's VSS strap.
 
 The static drop limit of 2% holds at 1.25 times the workload's power, so at the
 workload's power it is 1.6%, shared 0.8% to the top and 0.8% to each
-partition. The top's analysis feeds its grid at the twelve tap points, and a
-partition's at the tap points of its worst-placed copy.
+partition. The top's analysis feeds its grid at the six tap points of a rail,
+and a partition's at the tap points of its worst-placed copy.
+
+Strip feed
+~~~~~~~~~~
+
+At the workload's power (run 15) the block draws 127.3 mW: 27.1 mW in each
+partition and 19.0 mW in the strip, so the strip draws 15.8 mA from each rail,
+all of it through the centre taps. The table gives the resistance of each
+element of the strip's feed, from the kit's sheet and cut resistances
+(TopMetal1 0.021 ohm/sq, Metal2 to Metal5 0.103 ohm/sq, Metal1 0.135 ohm/sq,
+TopVia1 4 ohm, Via1 to Via4 20 ohm and TopVia2 2.2 ohm a cut), and the current
+that it carries in the estimate below. Where two figures are given, they are
+for VDD and VSS.
+
+=================================== ====================== =========== ========== ============
+element                             size (um)              ohm         mA         mV
+=================================== ====================== =========== ========== ============
+TopVia2 array of a tap (chip)       75 cuts under 10 x 30  0.029       18 average 0.5
+partition spine, tap to channel     10 wide, 88 to 172     0.8 to 1.7  4.2 to 5.8 not analysed
+channel strap, TopMetal1            18 / 16 x 756          0.88 / 0.99 3.1 / 2.9  2.7 / 2.9
+channel straps, Metal1 to Metal5    same outline, 5 layers 0.91 / 1.02 2.7 / 2.6  as above
+VSS strap over the strip            68.7 x 257             0.08        5.5        0.4
+VDD strip spine bridge              28 x 13, 2 x 42 cuts   0.38        below 0.8  below 0.3
+strip spine, channel to midpoint    12.98 x 559            0.90        2.9 to 0   1.0 measured
+strip strap, spine to far row       4 x 243                1.28        about 0.3  0.2
+=================================== ====================== =========== ========== ============
+
+The channel is the largest term. Its TopMetal1 strap alone would drop 5 mV,
+and the Metal1 to Metal5 straps under it take 47% of its current. The worst
+point of each rail lies in the strip midway between the first two channels,
+where a clock-buffer cluster sits: on VDD 0.6 mV at the partition's tap, 3.6
+mV down the channel, 1.0 mV along the strip spine and 1.1 mV in the strip's
+grid to the cell, 6.3 mV in all. The TopVia2 arrays are the chip's and are not
+part of the analysis, which feeds the TopMetal1 at each tap.
+
+The whole of the strip's current runs along the partitions' centre spines from
+the taps to the channels, 4.2 to 5.8 mA into each channel strap, over 88 to
+172 um from the nearest tap. Neither level's figure accounts for it. The top's
+analysis takes the partition from its abstract, where the spine is a row of
+separate pin shapes, and joins all of them at the partition's one supply node,
+so the run along the spine costs nothing there. The partition's own analysis
+draws only its own cells' current. In run 13's partition a spine pitch of
+75.6 um is a 67.6 um TopMetal1 segment and a Metal5 bridge with 18 TopVia1 cuts
+a landing, about 0.75 ohm in all, so the spine alone would drop 4 to 9 mV
+between a tap and the channel. The partition's own grid carries part of that
+current in parallel, by an amount that has not been analysed. This drop adds
+at the foot of the channel and at the partition's cells near its edge, and it
+is open.
+
+The top's own drop was estimated at floorplan level on run 15's placement,
+with the supply wiring of its final database replaced by the grid above, the
+strip's cells moved with their partitions into the wider channels, run 15's
+instance powers and the sources at the six centre tap points of each rail. The
+same estimate on run 15's database gives the 2.53% and 2.38% of run 15's
+sign-off.
+
+=============================================================== ====== ======
+grid                                                            VDD    VSS
+=============================================================== ====== ======
+run 15, 30 um channels, 4 um channel straps                     2.53%  2.38%
+40 um channels, 14.5 um TopMetal1 channel straps, 10 um spines  0.84%  0.59%
+40 um channels, the grid above                                  0.52%  0.52%
+=============================================================== ====== ======
+
+The VSS figure of the second grid is low, because the analysis built each of
+its VSS channel straps twice over, in parallel. With the grid above the top's
+estimate is 0.52% on both rails (6.3 mV), against its share of 0.8%.
 
 Test
 ----
 
 Full scan: four chains per partition and three in the top's own logic, each on
 its own port pair at the west edge and within one clock domain. Every clock gate
-is ``fdlm_clkgate`` with its test enable on ``scan_en``. Spare-cell groups of
+is ``fdlm_clkgate`` with its test enable on ``scan_en``. A partition's 7,434
+registers form chains of 1,858 and 1,859 flops (run 13), which load in 74.4 us
+at the shift clock's 40 ns period. Shift mode meets timing with margin on these
+chains, so four chains per partition are kept. Spare-cell groups of
 about 1% of the instances lie on a grid so that one is within 150 um of every
 instance, and decap cells fill every free site left after the spares. Fill
-on every metal layer, TopMetal2 of the top included outside the chip's strap
-corridors, meets the layout rules' density in every 800 um window stepped by
+on every metal layer, TopMetal2 outside the chip's strap corridors included,
+meets the layout rules' density in every 800 um window stepped by
 400 um. The layout rules state no limit on the density gradient, so the
 project's own bound is 20 percentage points between neighbouring windows,
 which ``scripts/density_gradient.py`` checks on each level's GDS.
