@@ -3,7 +3,8 @@
 # Die outline
 export DIE_ASPECT = 2.2
 export DIE_MARGIN = 15
-export PARTITION_CHANNEL = 30
+# Channels of 40 um, the most the specification allows, carry the strip's supply straps from the spines
+export PARTITION_CHANNEL = 40
 # The strip carries the link, crossbar and register-bus wiring to all four partitions on Metal3 and Metal5. With
 # 170 um, 650 to 750 nets crossed its middle against about 670 tracks, and global routing of the top overflowed.
 export TOP_STRIP = 260

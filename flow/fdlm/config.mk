@@ -4,11 +4,6 @@ FDLM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BLOCK_FLOW := $(FDLM_ROOT)/flow/fdlm
 include $(FDLM_ROOT)/flow/chip.mk
 
-# Channels of 40 um, the most the specification allows, for wider supply straps up the channels
-# The partition's own flow takes its outline and its TopMetal2 fill corridors from the 30 um of the chip figures,
-# so its fill stands in the chip's strap corridors here until the chip figures carry the same width.
-export PARTITION_CHANNEL = 40
-
 export DESIGN_NAME = fdlm
 export PLATFORM = ihp-sg13g2
 
