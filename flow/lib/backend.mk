@@ -34,9 +34,9 @@ export PRE_DETAIL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/decap.tcl
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 # The decap fill leaves no free site for a diode after routing: the flow's own repair after detailed routing stopped
-# with DPL-0036 on 89 diodes. The project's hook clears the sites beside each failing net's gates first.
+# with DPL-0036 on 89 diodes. The repair after routing (flow/lib/eco.tcl) clears the sites beside each failing
+# net's gates first, and places those diodes with its own cells, so that one routing pass serves both.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export POST_DETAIL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/antenna.tcl
 export OR_SEED = 7
 
 # Finishing

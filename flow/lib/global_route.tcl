@@ -6,3 +6,15 @@
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
+
+# Route the clock nets without the tree's non-default rule
+# With it, global routing stopped on a clock root net with a heap underflow (GRT-0183) during the antenna repair of
+# run 16, after it had dropped the rule of another root net to relieve congestion (GRT-0273).
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "Global routing: non-default rule taken off $cleared nets"

@@ -133,3 +133,32 @@ proc rows_box {} {
     }
     return [odb::new_Rect $x0 $y0 $x1 $y1]
 }
+
+# Take out the capacitor and fill cells within a reach of any of the given cells, and return their number
+proc clear_spacers_beside {insts reach_x reach_y} {
+    set block [ord::get_db_block]
+    set reach_x [expr {round($reach_x * [$block getDbUnitsPerMicron])}]
+    set reach_y [expr {round($reach_y * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x_low y_low x_high y_high
+            if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    return $removed
+}

@@ -1,0 +1,120 @@
+# Timing repair on the routed database
+
+set library [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Time the routed wires by their extraction
+# The extraction runs in a session of its own (flow/lib/extract.tcl), since it drops the router's patches.
+read_corner_spefs $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+report_worst_slack -max
+report_worst_slack -min
+
+# Record each cell's master and place to find the nets that change
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair electrical misses, then setup and hold, on the extracted figures
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Clear the capacitors and fill cells beside every new or resized cell and every gate of a net over the antenna
+# rule, and give those nets their diodes
+# The capacitors cover every free site, so only the cleared sites take the new cells and diodes, and the rest of
+# the routed rows keep their cells. Detailed routing left the antenna repair to this step, so that one routing
+# pass serves both.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+source [file join $library antenna.tcl]
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+set antenna_nets [fdlm_antenna_nets $::env(REPORTS_DIR)/5_5_eco_antennas.log]
+set cleared [clear_spacers_beside [concat $changed [fdlm_antenna_gates $antenna_nets]] 12.0 4.0]
+puts "ECO: [llength $changed] cells new or resized, [llength $antenna_nets] nets over the antenna rule,\
+    $cleared capacitor and fill cells taken out beside them"
+if {[llength $antenna_nets] > 0} {
+    repair_antennas
+}
+
+# Let only new and resized cells move
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wires of every net whose cells changed or moved
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getId] $net
+        }
+    }
+}
+set rerouted 0
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets touched, $rerouted wires dropped"
+
+# Put capacitors back into every free site, those that earlier antenna repair left with fill cells included,
+# then route the touched nets
+# The router also clears the spacing that the new capacitors need from the wires beside them.
+set fills 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+        odb::dbInst_destroy $inst
+        incr fills
+    }
+}
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+connect_supplies
+puts "ECO: $fills fill cells replaced by capacitors and fill cells"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args {}
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt {*}$route_args -verbose 1
+
+# Repair the antennas that routing left
+repair_antenna_rounds 2
+if {![design_is_routed]} {
+    utl::error FLW 970 "the ECO left unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
