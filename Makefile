@@ -47,6 +47,8 @@ endef
 include sim/sim.mk
 include scripts/reports.mk
 include scripts/density.mk
+include scripts/checklist.mk
+include scripts/handoff.mk
 
 tools := $(shell yosys -V; openroad -version; sha256sum $(FLOW_HOME)/Makefile)
 library := $(addprefix flow/lib/,setup.tcl query.tcl pins.tcl grid.tcl scan.tcl scan_swap.tcl spares.tcl tracks.tcl layer_rc.tcl \
@@ -183,7 +185,19 @@ $(part)/stamps/cts.done: $(part)/stamps/cts.digest $(part)/stamps/place.done
 	touch $@
 
 # Partition global routing, decoupling capacitors and detailed routing
-routing := flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/antenna.tcl
+routing := flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/cut_spacing.tcl
+
+# Extract the routed database, repair it on those figures, extract it again, and make it the routed result
+# $(1) block, $(2) build folder
+eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl
+define eco_steps
+$(call orfs_script,$(1),flow/lib/extract.tcl,5_4_extract) EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_1_grt.sdc \
+	EXTRACT_SPEF=5_4_routed.spef EXTRACT_REPORT=5_4_routed.txt
+$(call orfs_script,$(1),flow/lib/eco.tcl,5_5_eco) ECO_SPEF=5_4_routed.spef TNS_END_PERCENT=100
+$(call orfs_script,$(1),flow/lib/extract.tcl,5_6_extract) EXTRACT_ODB=5_5_eco.odb EXTRACT_SDC=5_1_grt.sdc \
+	EXTRACT_SPEF=5_6_eco.spef EXTRACT_REPORT=5_6_eco.txt
+cp $(2)/results/5_5_eco.odb $(2)/results/5_route.odb
+endef
 
 $(part)/stamps/route.digest: FORCE $(part)/stamps/cts.digest
 	$(call digest,$(part)/stamps/cts.digest $(routing),$(tools))
@@ -198,23 +212,40 @@ $(part)/stamps/route.done: $(part)/stamps/global_route.done
 	$(call orfs,fdlm_part,fdlm_part) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Partition metal fill up to TopMetal1, extraction, final reports and GDS
-part_fill_layers := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+# Partition timing and electrical repair on the extraction of the routed database
+$(part)/stamps/eco.digest: FORCE $(part)/stamps/route.digest
+	$(call digest,$(part)/stamps/route.digest $(eco),$(tools))
 
-$(part)/stamps/final.digest: FORCE $(part)/stamps/route.digest
-	$(call digest,$(part)/stamps/route.digest flow/lib/fill_rules.tcl,$(part_fill_layers) $(tools))
-
-$(part)/stamps/final.done: $(part)/stamps/final.digest $(part)/stamps/route.done
-	@echo "== fdlm_part: fill, extraction and GDS"
-	tclsh flow/lib/fill_rules.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(part)/fill.json "$(part_fill_layers)"
-	$(call orfs,fdlm_part,fdlm_part) FILL_CONFIG=$(abspath $(part)/fill.json) \
-		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+$(part)/stamps/eco.done: $(part)/stamps/eco.digest $(part)/stamps/route.done
+	@echo "== fdlm_part: extraction and repair of the routed database"
+	$(call eco_steps,fdlm_part,$(part))
 	touch $@
 
-.PHONY: part-cts part-global-route part-route part-final
+# Partition metal fill, TopMetal2 outside the chip's strap corridors, extraction, final reports and GDS
+# Metal2 and Metal3 are filled on the merged GDS, where the routing gaps are taken whole.
+part_fill_layers := Metal1 Metal4 Metal5 TopMetal1
+part_gds_fill_layers := Metal2,Metal3
+FILL_PYTHON ?= python3
+
+$(part)/stamps/final.digest: FORCE $(part)/stamps/eco.digest
+	$(call digest,$(part)/stamps/eco.digest flow/lib/fill_rules.tcl flow/fdlm_part/fill.tcl flow/lib/fill_gds.py,$(part_fill_layers) $(part_gds_fill_layers) $(tools))
+
+$(part)/stamps/final.done: $(part)/stamps/final.digest $(part)/stamps/eco.done
+	@echo "== fdlm_part: fill, extraction and GDS"
+	tclsh flow/lib/fill_rules.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(part)/fill.json "$(part_fill_layers)"
+	tclsh flow/lib/fill_rules.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(part)/fill_topmetal2.json TopMetal2
+	$(call orfs,fdlm_part,fdlm_part) FILL_CONFIG=$(abspath $(part)/fill.json) PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/fdlm_part/fill.tcl \
+		TOP_METAL2_FILL_CONFIG=$(abspath $(part)/fill_topmetal2.json) \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(FILL_PYTHON) flow/lib/fill_gds.py $(part)/results/6_1_merged.gds $(part)/results/6_final.gds \
+		--layers $(part_gds_fill_layers) --threads 3
+	touch $@
+
+.PHONY: part-cts part-global-route part-route part-eco part-final
 part-cts: $(part)/stamps/cts.done
 part-global-route: $(part)/stamps/global_route.done
 part-route: $(part)/stamps/route.done
+part-eco: $(part)/stamps/eco.done
 part-final: $(part)/stamps/final.done
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-abstract part-timing part-checks
@@ -318,25 +349,42 @@ $(top)/stamps/route.done: $(top)/stamps/global_route.done
 	$(call orfs,fdlm,fdlm) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Top timing and electrical repair on the extraction of the routed database
+$(top)/stamps/eco.digest: FORCE $(top)/stamps/route.digest
+	$(call digest,$(top)/stamps/route.digest $(eco),$(tools))
+
+$(top)/stamps/eco.done: $(top)/stamps/eco.digest $(top)/stamps/route.done
+	@echo "== fdlm: extraction and repair of the routed database"
+	$(call eco_steps,fdlm,$(top))
+	touch $@
+
 # Top metal fill, TopMetal2 outside the chip's strap corridors, extraction, final reports and the merged GDS
-top_fill_layers := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+# Metal2 and Metal3 are filled on the merged GDS, outside the partitions. The strip carries little wiring on them, so
+# its fill is held to half of each 100 um tile, which keeps the strip's 800 um windows under the maximum of 75%.
+top_fill_layers := Metal1 Metal4 Metal5 TopMetal1
+top_gds_fill_layers := Metal2,Metal3
+top_gds_fill_maximum := 0.5
 
-$(top)/stamps/final.digest: FORCE $(top)/stamps/route.digest
-	$(call digest,$(top)/stamps/route.digest flow/lib/fill_rules.tcl flow/fdlm/fill.tcl $(part)/views/fdlm_part.gds,$(top_fill_layers) $(tools))
+$(top)/stamps/final.digest: FORCE $(top)/stamps/eco.digest
+	$(call digest,$(top)/stamps/eco.digest flow/lib/fill_rules.tcl flow/fdlm/fill.tcl flow/lib/fill_gds.py \
+		$(part)/views/fdlm_part.gds,$(top_fill_layers) $(top_gds_fill_layers) $(top_gds_fill_maximum) $(tools))
 
-$(top)/stamps/final.done: $(top)/stamps/final.digest $(top)/stamps/route.done
+$(top)/stamps/final.done: $(top)/stamps/final.digest $(top)/stamps/eco.done
 	@echo "== fdlm: fill, extraction and GDS"
 	tclsh flow/lib/fill_rules.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(top)/fill.json "$(top_fill_layers)"
 	tclsh flow/lib/fill_rules.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(top)/fill_topmetal2.json TopMetal2
 	$(call orfs,fdlm,fdlm) FILL_CONFIG=$(abspath $(top)/fill.json) PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/fdlm/fill.tcl \
 		TOP_METAL2_FILL_CONFIG=$(abspath $(top)/fill_topmetal2.json) \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(FILL_PYTHON) flow/lib/fill_gds.py $(top)/results/6_1_merged.gds $(top)/results/6_final.gds \
+		--layers $(top_gds_fill_layers) --keep-out fdlm_part --maximum $(top_gds_fill_maximum) --threads 3
 	touch $@
 
-.PHONY: top-cts top-global-route top-route top-final
+.PHONY: top-cts top-global-route top-route top-eco top-final
 top-cts: $(top)/stamps/cts.done
 top-global-route: $(top)/stamps/global_route.done
 top-route: $(top)/stamps/route.done
+top-eco: $(top)/stamps/eco.done
 top-final: $(top)/stamps/final.done
 
 .PHONY: top-synth top-floorplan top-place top-timing top-checks
@@ -448,7 +496,7 @@ final_databases := SKEW_PART_ODB=$(part)/results/6_final.odb SKEW_PART_SPEF=$(pa
 	FLAT_TOP_SPEF_fast=$(signoff_out)/fdlm/parasitics/fast_1p32V_m40C.spef \
 	FLAT_PART_SPEF_slow=$(signoff_out)/fdlm_part/parasitics/slow_1p08V_125C.spef \
 	FLAT_PART_SPEF_fast=$(signoff_out)/fdlm_part/parasitics/fast_1p32V_m40C.spef
-project_checks := sim-scan sim-reset flat-timing clock-skew density-part density-top
+project_checks := sim-scan sim-reset flat-timing clock-skew checklist-fill checklist-spares checklist-decap
 
 signoff: signoff-part signoff-top
 	@for check in $(project_checks); do \

@@ -36,18 +36,29 @@ The block keeps a corridor of 40 um (``CHIP_STRAP_CORRIDOR``) clear of
 TopMetal2 fill about each of the chip's straps, which are taken at a pitch of
 300 um (``CHIP_STRAP_PITCH``) about the block's vertical centre line over the
 whole die, and fills TopMetal2 between them. Each partition carries its own
-TopMetal2 fill, so that its GDS meets the global TopMetal2 density by itself.
-One partition GDS is placed four times, and the partition pitch is not a
-multiple of the strap pitch, so the partition keeps clear the corridors of all
-four places. For the partition of run 13 (1117.92 um wide) these are centred
-at x = 30.96, 83.04, 135.12 and 187.20 um in the partition's own coordinates
-and repeat every 300 um, which leaves strips of 12.08 um and 103.76 um for fill.
-The partition fills them to within 1.5 um of its outline, and the top fills
-TopMetal2 only outside the partitions, 1.5 um away from them. The partition's
-abstract shows no TopMetal2, so you must treat TopMetal2 over a partition as
-taken by fill everywhere outside the corridors. The top's fill step stops with
-an error if a partition stands anywhere other than where the partition's fill
-expects it.
+TopMetal2 fill. One partition GDS is placed four times, and the partition pitch
+is not a multiple of the strap pitch, so the partition keeps clear the
+corridors of all four places. Both levels take the channel width from the
+chip figures (``PARTITION_CHANNEL`` in ``flow/chip.mk``), so a partition built
+for other channels has fill in the top's corridors. With 40 um channels and
+the partition of run 13 (1117.92 um wide) the corridors are centred at
+x = 45.84, 87.92, 130.00 and 172.08 um in the partition's own coordinates and
+repeat every 300 um. The partition fills the strips of 133.76 um between these
+groups and of 24.34 um at its west and east edges, to within 1.5 um of its
+outline. The gaps of 2.08 um within a group are narrower than the smallest
+fill shape. The top fills TopMetal2 only outside the partitions, 1.5 um away
+from them. The partition's abstract shows no TopMetal2, so you must treat
+TopMetal2 over a partition as taken by fill everywhere outside the corridors.
+The top's fill step stops with an error if a partition stands anywhere other
+than where the partition's fill expects it.
+
+The strips are filled with squares of 10 um spaced 3 um apart, the largest
+shape and the least spacing that the layout rules allow (TM2Fil.a1, TM2Fil.b).
+With 40 um channels that covers 23.3% of the partition (run 13's partition),
+so the partition's GDS on its own is under the global minimum of 25% (TM2.c).
+The merged top is estimated at 28% from the same partition and the top's fill
+on a floorplan with 40 um channels. With 30 um channels the partition reached
+25.3%.
 
 Outline, pins and supply
 ------------------------

@@ -14,8 +14,7 @@ DENSITY_LIMIT ?= 0.20
 density_options = --window $(DENSITY_WINDOW) --step $(DENSITY_STEP) --limit $(DENSITY_LIMIT) --threads $(DENSITY_THREADS)
 
 # Layers that must carry shapes
-# TopMetal2 belongs to the chip above a partition, so the partition has none.
-DENSITY_PART_LAYERS ?= Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+DENSITY_PART_LAYERS ?= Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 DENSITY_TOP_LAYERS ?= Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 
 .PHONY: density-part density-top density-cases
