@@ -40,25 +40,27 @@ TopMetal2 fill. One partition GDS is placed four times, and the partition pitch
 is not a multiple of the strap pitch, so the partition keeps clear the
 corridors of all four places. Both levels take the channel width from the
 chip figures (``PARTITION_CHANNEL`` in ``flow/chip.mk``), so a partition built
-for other channels has fill in the top's corridors. With 40 um channels and
-the partition of run 13 (1117.92 um wide) the corridors are centred at
-x = 45.84, 87.92, 130.00 and 172.08 um in the partition's own coordinates and
-repeat every 300 um. The partition fills the strips of 133.76 um between these
-groups and of 24.34 um at its west and east edges, to within 1.5 um of its
-outline. The gaps of 2.08 um within a group are narrower than the smallest
-fill shape. The top fills TopMetal2 only outside the partitions, 1.5 um away
-from them. The partition's abstract shows no TopMetal2, so you must treat
-TopMetal2 over a partition as taken by fill everywhere outside the corridors.
+for other channels has fill in the top's corridors. With 32.08 um channels and
+the partition of run 13 (1117.92 um wide) the partition pitch is 1,150 um, and
+the corridors are centred at x = 34.08, 84.08, 134.08 and 184.08 um in the
+partition's own coordinates and repeat every 300 um. The partition fills the
+strips of 110 um between these groups, the gaps of 10 um within a group, and
+strips of 12.58 and 12.34 um at its west and east edges, to within 1.5 um of
+its outline. The channel is chosen for those 10 um gaps: each holds one column
+of the largest fill squares, and any wider channel makes them narrower. The
+top fills TopMetal2 only outside the partitions, 1.5 um away from them. The
+partition's abstract shows no TopMetal2, so you must treat TopMetal2 over a
+partition as taken by fill everywhere outside the corridors.
 The top's fill step stops with an error if a partition stands anywhere other
 than where the partition's fill expects it.
 
 The strips are filled with squares of 10 um spaced 3 um apart, the largest
 shape and the least spacing that the layout rules allow (TM2Fil.a1, TM2Fil.b).
-With 40 um channels that covers 23.3% of the partition (run 13's partition),
-so the partition's GDS on its own is under the global minimum of 25% (TM2.c).
-The merged top is estimated at 28% from the same partition and the top's fill
-on a floorplan with 40 um channels. With 30 um channels the partition reached
-25.3%.
+With 32.08 um channels that covers 26.9% of run 13's routed partition, above
+the global minimum of 25% (TM2.c). The merged top is estimated at 30.2% from
+the same partition and the top's fill on a floorplan with 32.08 um channels.
+The same partition reached 25.3% with 30 um channels and 23.3% with 40 um
+channels, where the gaps within a group are 2.08 um wide and stay empty.
 
 Outline, pins and supply
 ------------------------
@@ -71,9 +73,9 @@ alternate VDD and VSS at an even pitch about the block's vertical centre line,
 six per rail, over the whole height of the die. The supply enters at six taps
 per rail, where these straps cross their rail's TopMetal1 spine on the
 horizontal centre line, and you must connect the block there and nowhere else.
-For the 4,622.40 x 2,090.34 um die of the 40 um channels the VDD taps lie at
-x = 661.20 + 600 k um and y = 1,052.67 um, and the VSS taps at
-x = 961.20 + 600 k um and y = 1,037.67 um, k = 0 to 5.
+For the 4,598.88 x 2,090.34 um die of the 32.08 um channels the VDD taps lie
+at x = 649.44 + 600 k um and y = 1,052.67 um, and the VSS taps at
+x = 949.44 + 600 k um and y = 1,037.67 um, k = 0 to 5.
 
 The straps also cross the top's two strip spines (VDD at y = 267.44 um, VSS at
 y = 8.50 um, both 12.98 um wide) and the partitions' own TopMetal1 straps.

@@ -438,15 +438,16 @@ Floorplan
 
 The die is a rectangle of 2.2:1. The four partitions, ``u_part0`` to
 ``u_part3`` from west to east, sit in a row above a strip of top-level logic on
-the south edge, with 40 um channels between them and 15 um margins. Both solver
-streams leave from one row of pins in the middle of the south edge, in the order
-of the top-level port table of ``doc/interface.rst``. The AHB-Lite port, the
-clocks, resets and test ports enter on the west. In the strip, the bridge, the
-clock entry and the test ports sit at the west end, the link logic at the pin
-row, and each partition's wave multiplexer below its partition. The strip is
-260 um high: between 650 and 750 nets of the link, the crossbar and the register
-bus cross its middle on Metal3 and Metal5, which offer about four tracks per
-micron of height after the routing adjustments, and 170 um overflowed.
+the south edge, with 32.08 um channels between them and 15 um margins. Both
+solver streams leave from one row of pins in the middle of the south edge, in
+the order of the top-level port table of ``doc/interface.rst``. The AHB-Lite
+port, the clocks, resets and test ports enter on the west. In the strip, the
+bridge, the clock entry and the test ports sit at the west end, the link logic
+at the pin row, and each partition's wave multiplexer below its partition. The
+strip is 260 um high: between 650 and 750 nets of the link, the crossbar and
+the register bus cross its middle on Metal3 and Metal5, which offer about four
+tracks per micron of height after the routing adjustments, and 170 um
+overflowed.
 
 The partition's outline follows from its synthesis. Its core area is the
 standard-cell area (synthesis buffers removed) plus the macro area, over the
@@ -454,7 +455,22 @@ starting utilization of 53%. Its width w is then solved so that the whole die,
 4 w plus three channels and two margins wide and one partition plus the strip
 and two margins high, comes out at 2.2:1. ``flow/fdlm_part/outline.tcl`` does
 this and prints the figures, which are recorded in ``runs/``. A partition is
-never narrower than its widest macro plus two 20 um corridors.
+never narrower than its widest macro plus two 20 um corridors. With run 13's
+partition (1,117.92 x 1,799.28 um) the die is 4,598.88 x 2,090.34 um.
+
+The channel width is set by the partition's TopMetal2 fill. One partition GDS
+is placed four times, so it keeps clear the chip's strap corridors at all four
+places. With a partition pitch of 1,150 um (1,117.92 um plus the channel) the
+corridors of neighbouring places fall 50 um apart, modulo the strap pitch of
+300 um. The gaps between them are then 10 um wide and each takes one column of
+the largest TopMetal2 fill squares. The corridors of the four places do not
+coincide at any channel width from 20 to 40 um, because that needs a pitch
+that is a multiple of 150 um. A wider channel narrows the gaps below 10 um: at
+40 um they are 2.08 um wide and stay empty, and the partition's TopMetal2
+reaches only 23.3%, under the minimum of 25% (TM2.c). With 32.08 um channels
+the fill covers 26.9% of run 13's routed partition. 32.08 um is the widest
+channel that keeps the gaps filled, so it must be derived again whenever the
+partition's width changes.
 
 Inside a partition, from north to south, each macro's pin edge faces the logic
 that uses it:
@@ -489,10 +505,10 @@ wide, along the block's horizontal centre line, in every partition and carried
 across the channels and margins by the top.
 
 The top's strip has Metal1 followpins and pairs of vertical TopMetal1 straps,
-4 um wide and 6 um apart, at 15 pairs to a partition pitch (77.19 um with 40 um
-channels). The VDD straps end at the strip's top VDD rail and the VSS straps at
-its bottom VSS rail. Two more TopMetal1 spines, 12.98 um wide, run along the
-whole strip beyond those ends: VDD between the rows and the partitions
+4 um wide and 6 um apart, at 15 pairs to a partition pitch (76.67 um with
+32.08 um channels). The VDD straps end at the strip's top VDD rail and the VSS
+straps at its bottom VSS rail. Two more TopMetal1 spines, 12.98 um wide, run
+along the whole strip beyond those ends: VDD between the rows and the partitions
 (y = 267.44 um) and VSS in the die margin below the rows (y = 8.50 um). Each
 overlaps its own rail's strip straps by 0.5 um, crosses none of the other
 rail's, and keeps 2 um from the partitions or the die's edge, which sets its
@@ -501,17 +517,18 @@ width.
 The supply enters at six taps per rail, where the chip's TopMetal2 straps cross
 the centre spines, and the strip is fed from there through the three channels.
 Each channel holds one strap of each rail on TopMetal1, from its rail's strip
-spine up to its rail's centre spine: VSS 16 um wide, 2 um from the western
-partition, and VDD 18 um wide, 2 um from the eastern partition and 2 um from
-the VSS strap. Where the VDD strap crosses the VSS centre spine it narrows to
-13 um, because the spine's Metal5 bridge reaches 6 um beyond it. Straps of the
-same outline on Metal1 to Metal5 run under both, from 1 um above the VDD strip
-spine to 2 um below the VSS centre spine, joined up to TopMetal1 by stacked
-cut arrays 10 um long at both ends. No signal uses the channels above the
-strip. Below the VDD strip spine, over the strip's cells, the VSS strap widens
-west to 68.7 um, 2 um short of the next VDD strap of the strip grid. The
-integration notes (Outline, pins and supply) list the crossings that the chip
-must connect.
+spine up to its rail's centre spine: VSS 12.04 um wide, 2 um from the western
+partition, and VDD 14.04 um wide, 2 um from the eastern partition and 2 um
+from the VSS strap. Where the VDD strap crosses the VSS centre spine it narrows
+to 9.04 um, because the spine's Metal5 bridge reaches 6 um beyond it. These are
+the widest straps that the 32.08 um channel holds with these clearances.
+Straps of the same outline on Metal1 to Metal5 run under both, from 1 um above
+the VDD strip spine to 2 um below the VSS centre spine, joined up to TopMetal1
+by stacked cut arrays 10 um long at both ends. No signal uses the channels
+above the strip. Below the VDD strip spine, over the strip's cells, the VSS
+strap widens west to 68.17 um, 2 um short of the next VDD strap of the strip
+grid. The integration notes (Outline, pins and supply) list the crossings that
+the chip must connect.
 
 Because the spines and the vertical straps of both rails share TopMetal1, each
 spine is cut where a strap of the other rail crosses it, and the two ends are
@@ -542,26 +559,26 @@ for VDD and VSS.
 element                             size (um)              ohm         mA         mV
 =================================== ====================== =========== ========== ============
 TopVia2 array of a tap (chip)       75 cuts under 10 x 30  0.029       18 average 0.5
-partition spine, tap to channel     10 wide, 88 to 172     0.8 to 1.7  4.2 to 5.8 not analysed
-channel strap, TopMetal1            18 / 16 x 756          0.88 / 0.99 3.1 / 2.9  2.7 / 2.9
-channel straps, Metal1 to Metal5    same outline, 5 layers 0.91 / 1.02 2.7 / 2.6  as above
-VSS strap over the strip            68.7 x 257             0.08        5.5        0.4
-VDD strip spine bridge              28 x 13, 2 x 42 cuts   0.38        below 0.8  below 0.3
-strip spine, channel to midpoint    12.98 x 559            0.90        2.9 to 0   1.0 measured
+partition spine, tap to channel     10 wide, 90 to 200     0.9 to 2.0  4.3 to 5.8 not analysed
+channel strap, TopMetal1            14 / 12 x 756          1.13 / 1.32 3.0 / 3.0  3.4 / 4.0
+channel straps, Metal1 to Metal5    same outline, 5 layers 1.16 / 1.36 2.7 / 2.7  as above
+VSS strap over the strip            68.2 x 257             0.08        5.7        0.5
+VDD strip spine bridge              24 x 13, 2 x 42 cuts   0.36        below 0.8  below 0.3
+strip spine, channel to midpoint    12.98 x 555            0.90        3.0 to 0   0.9 measured
 strip strap, spine to far row       4 x 243                1.28        about 0.3  0.2
 =================================== ====================== =========== ========== ============
 
-The channel is the largest term. Its TopMetal1 strap alone would drop 5 mV,
-and the Metal1 to Metal5 straps under it take 47% of its current. The worst
-point of each rail lies in the strip midway between the first two channels,
-where a clock-buffer cluster sits: on VDD 0.6 mV at the partition's tap, 3.6
-mV down the channel, 1.0 mV along the strip spine and 1.1 mV in the strip's
-grid to the cell, 6.3 mV in all. The TopVia2 arrays are the chip's and are not
-part of the analysis, which feeds the TopMetal1 at each tap.
+The channel is the largest term. Its TopMetal1 strap alone would drop 6.5 mV
+on VDD, and the Metal1 to Metal5 straps under it take 47% of its current. The
+worst point of each rail lies in the strip midway between the first two
+channels, where a clock-buffer cluster sits: on VDD 0.6 mV at the partition's
+tap, 4.4 mV down the channel, 0.9 mV along the strip spine and 1.1 mV in the
+strip's grid to the cell, 7.0 mV in all. The TopVia2 arrays are the chip's and
+are not part of the analysis, which feeds the TopMetal1 at each tap.
 
 The whole of the strip's current runs along the partitions' centre spines from
-the taps to the channels, 4.2 to 5.8 mA into each channel strap, over 88 to
-172 um from the nearest tap. Neither level's figure accounts for it. The top's
+the taps to the channels, 4.3 to 5.8 mA into each channel, over 90 to 200 um
+from the nearest tap. Neither level's figure accounts for it. The top's
 analysis takes the partition from its abstract, where the spine is a row of
 separate pin shapes, and joins all of them at the partition's one supply node,
 so the run along the spine costs nothing there. The partition's own analysis
@@ -575,7 +592,7 @@ is open.
 
 The top's own drop was estimated at floorplan level on run 15's placement,
 with the supply wiring of its final database replaced by the grid above, the
-strip's cells moved with their partitions into the wider channels, run 15's
+strip's cells moved with their partitions to the new channels, run 15's
 instance powers and the sources at the six centre tap points of each rail. The
 same estimate on run 15's database gives the 2.53% and 2.38% of run 15's
 sign-off.
@@ -585,12 +602,14 @@ grid                                                            VDD    VSS
 =============================================================== ====== ======
 run 15, 30 um channels, 4 um channel straps                     2.53%  2.38%
 40 um channels, 14.5 um TopMetal1 channel straps, 10 um spines  0.84%  0.59%
-40 um channels, the grid above                                  0.52%  0.52%
+40 um channels, 18 and 16 um straps on Metal1 to TopMetal1      0.52%  0.52%
+32.08 um channels, the grid above                               0.58%  0.58%
 =============================================================== ====== ======
 
 The VSS figure of the second grid is low, because the analysis built each of
 its VSS channel straps twice over, in parallel. With the grid above the top's
-estimate is 0.52% on both rails (6.3 mV), against its share of 0.8%.
+estimate is 0.58% on both rails (7.0 mV on VDD, 6.9 mV on VSS), against its
+share of 0.8%.
 
 Test
 ----

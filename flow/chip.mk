@@ -3,8 +3,12 @@
 # Die outline
 export DIE_ASPECT = 2.2
 export DIE_MARGIN = 15
-# Channels of 40 um, the most the specification allows, carry the strip's supply straps from the spines
-export PARTITION_CHANNEL = 40
+# Channels carry the strip's supply straps from the spines
+# Each partition fills its TopMetal2 clear of the chip's strap corridors at all four of its placements, which the
+# partition pitch sets 300 - (pitch mod 300) um apart modulo the strap pitch. With 40 um channels the corridors stood
+# 2.08 um apart and the fill reached 23.33% against the kit's 25%. At 32.08 um they stand 10 um apart, room for one
+# column of 10 um fill squares, and the fill reaches 26.91%.
+export PARTITION_CHANNEL = 32.08
 # The strip carries the link, crossbar and register-bus wiring to all four partitions on Metal3 and Metal5. With
 # 170 um, 650 to 750 nets crossed its middle against about 670 tracks, and global routing of the top overflowed.
 export TOP_STRIP = 260

@@ -41,15 +41,16 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # Static drop at the workload's power
 # The chip's TopMetal2 straps are taken to alternate VDD and VSS at a 300 um pitch about the die's vertical centre
-# line. With 40 um channels the top's die is 4,622.40 um wide, the twelve straps that cross its centre line lie at
-# x = 661.20 + 600 k (VDD) and 961.20 + 600 k (VSS), k = 0 to 5, and partition p starts at x = 15.36 + 1,157.92 p.
-# u_part3 has a single VDD tap, 172.08 um from its west edge, and u_part0 a single VSS tap, 945.84 um from its west
+# line. With 32.08 um channels the top's die is 4,598.88 um wide, the twelve straps that cross its centre line lie at
+# x = 649.44 + 600 k (VDD) and 949.44 + 600 k (VSS), k = 0 to 5, and partition p starts at x = 15.36 + 1,150 p.
+# u_part3 has a single VDD tap, 184.08 um from its west edge, and u_part0 a single VSS tap, 934.08 um from its west
 # edge: each rail is fed as in that worst copy. The spines run along the partition's line y = 769.23 um, VDD 7.5 um
 # above it and VSS 7.5 um below. Each source is the centre of the largest spine pin within 18 um of its tap, where
-# the top draws its pad (160.04 um for VDD, since a VSS strap cuts the VDD spine at the tap, and 943.82 um for VSS).
-# The outline follows the synthesis, so these points move with build/fdlm_part/outline.mk.
+# the top draws its pad (191.04 um for VDD, since a VSS strap cuts the VDD spine from 166.00 to 180.00 um, and
+# 934.08 um for VSS, where the pin spans the whole reach). The outline follows the synthesis, so these points move
+# with build/fdlm_part/outline.mk.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 160.04, 776.73]]
-sources.VSS = [["TopMetal1", 943.82, 761.73]]
+sources.VDD = [["TopMetal1", 191.04, 776.73]]
+sources.VSS = [["TopMetal1", 934.08, 761.73]]
