@@ -193,7 +193,7 @@ eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl
 define eco_steps
 $(call orfs_script,$(1),flow/lib/extract.tcl,5_4_extract) EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_1_grt.sdc \
 	EXTRACT_SPEF=5_4_routed.spef EXTRACT_REPORT=5_4_routed.txt
-$(call orfs_script,$(1),flow/lib/eco.tcl,5_5_eco) ECO_SPEF=5_4_routed.spef TNS_END_PERCENT=100
+$(call orfs_script,$(1),flow/lib/eco.tcl,5_5_eco) ECO_SPEF=5_4_routed.spef TNS_END_PERCENT=50
 $(call orfs_script,$(1),flow/lib/extract.tcl,5_6_extract) EXTRACT_ODB=5_5_eco.odb EXTRACT_SDC=5_1_grt.sdc \
 	EXTRACT_SPEF=5_6_eco.spef EXTRACT_REPORT=5_6_eco.txt
 cp $(2)/results/5_5_eco.odb $(2)/results/5_route.odb

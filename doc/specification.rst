@@ -543,6 +543,40 @@ workload's power it is 1.6%, shared 0.8% to the top and 0.8% to each
 partition. The top's analysis feeds its grid at the six tap points of a rail,
 and a partition's at the tap points of its worst-placed copy.
 
+Partition drop budget
+~~~~~~~~~~~~~~~~~~~~~
+
+A partition draws about 22.6 mA a rail at the workload (27.1 mW, run 13) and is
+fed at the single tap of its worst-placed copy. From the tap the current runs
+along the rail's spine, into the vertical TopMetal1 straps that meet the spine
+every 75.6 um, down their via stacks and along the Metal1 followpins. Metal5
+straps across the cell rows join neighbouring TopMetal1 straps of their rail,
+so the current also spreads sideways away from the spine.
+
+============================ ======================================= ===================
+element                      geometry                                resistance
+============================ ======================================= ===================
+spine                        TopMetal1, 10 um wide                   2.1 mohm/um
+bridge under a crossing      Metal5, 10 um wide, TopVia1 arrays at   about 0.4 ohm
+strap                        both ends
+vertical strap               TopMetal1, 10 um wide (4 um in run 13)  2.1 mohm/um
+via stack at each rail       Via1 to TopVia1, 12 cuts across         20 ohm a Via1 cut
+followpin                    Metal1, 0.44 um wide                    0.31 ohm/um
+cell-row strap               Metal5, 2 um every 18.9 um per rail     52 mohm/um
+============================ ======================================= ===================
+
+The project's own drop analysis (OpenROAD's analyze_power_grid with the kit's
+resistances and sign-off's power per instance, which reproduces sign-off's
+0.99% on run 13) places the VDD drop of run 13's grid as follows. Fed along the
+whole spine, the straps, stacks and followpins take 0.29%. A spine without
+bridges brings the single-tap figure from 0.99% to 0.71%, so the bridges take
+0.28% and the spine's own TopMetal1 the rest. On the same placement and power,
+the Metal5 cell-row straps bring the drop to 0.87%, and 10 um TopMetal1 straps
+to 0.56% with stacks of their full width or 0.60% with stacks of 12 cuts, which
+leave Metal2 and Metal4 their tracks (421,942 Metal2 tracks in global routing's
+count against 365,487 with full stacks). A spine of 20 um would give 0.49%, but
+it changes the pins of both levels.
+
 Strip feed
 ~~~~~~~~~~
 

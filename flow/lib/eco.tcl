@@ -12,6 +12,11 @@ read_corner_spefs $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
+# Estimate the nets that the repair creates or changes from their placement
+# Left without a source, new nets had no parasitics: on run 13 a fanout buffer of the smallest size then drove
+# 370 fF once routed, and setup went from -1.41 to -2.00 ns.
+est::set_parasitics_src placement
+
 # Record each cell's master and place to find the nets that change
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -19,8 +24,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair electrical misses, then setup and hold, on the extracted figures
+# Setup repair takes out no buffer here: merging two routed nets stopped the incremental global routing with
+# GRT-0703 on run 13's database.
 global_route -start_incremental
 repair_design_helper
+set ::env(SETUP_MOVE_SEQUENCE) sizedown,sizeup,swap,clone,split
 repair_timing_helper -setup
 repair_timing_helper -hold
 
