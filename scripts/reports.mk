@@ -51,8 +51,10 @@ SKEW_PART_SDC ?= constraints/fdlm_part_func.sdc
 SKEW_TOP_SDC ?= constraints/fdlm_func.sdc
 SKEW_PART_FIGURES ?= $(REPORTS_BUILD)/skew/fdlm_part.txt
 SKEW_LEAF_LIMIT ?= 16
+SKEW_BOUNDARY_SDC ?= $(SKEW_TOP_SDC)
 
-# Measure the partition's tree, then the top's with the partition's figures added
+# Measure the partition's tree, then the top's with the partition's figures added, then the paths across the
+# boundary on the flat design at the slow corner
 .PHONY: clock-skew
 clock-skew: $(memory_views)
 	@mkdir -p $(REPORTS_BUILD)/skew
@@ -66,6 +68,13 @@ clock-skew: $(memory_views)
 	SKEW_PART_VIEWS=$(part)/views SKEW_PART_FIGURES=$(SKEW_PART_FIGURES) SKEW_FIGURES=$(REPORTS_BUILD)/skew/fdlm.txt \
 		openroad -no_init -threads $(REPORT_THREADS) -exit scripts/clock_skew.tcl 2>&1 \
 		| tee $(REPORTS_BUILD)/skew/fdlm.log | grep "^clock_skew\|^FAIL\|Error"
+	@echo "== clock skew, partition boundary"
+	BOUNDARY_TOP_NETLIST=$(FLAT_TOP_NETLIST) BOUNDARY_PART_NETLIST=$(FLAT_PART_NETLIST) \
+	BOUNDARY_TOP_SPEF=$(FLAT_TOP_SPEF_slow) BOUNDARY_PART_SPEF=$(FLAT_PART_SPEF_slow) \
+	BOUNDARY_MEMORY_VIEWS=$(FLAT_MEMORY_VIEWS) BOUNDARY_SDC=$(SKEW_BOUNDARY_SDC) \
+	BOUNDARY_UNMATCHED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) BOUNDARY_REPORT=$(REPORTS_BUILD)/skew/boundary.rpt \
+		sta -no_init -no_splash -threads $(REPORT_THREADS) -exit scripts/boundary_skew.tcl 2>&1 \
+		| tee $(REPORTS_BUILD)/skew/boundary.log | grep "^boundary_skew\|^FAIL\|Error"
 
 # Bad inputs that both reports must reject
 # A case in make syntax overrides the variables above, and a constraint file replaces the level's SDC. Each runs
