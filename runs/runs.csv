@@ -14,3 +14,5 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 13,fdlm_part,d32d073,8f2991a,final (GDS),-1.412 (sign-off),-52.63,-0.013 (fast),0 (global route),"0 (router); sign-off: density on Metal2, Metal3 and TopMetal2; 1 LVS short","1,072,713",13-part-final.rst
 14,fdlm,d32d073,8d29323,detailed routing (partition's clock-tree views),+0.125 (global route),0.0,+0.150 (global route),0 (global route),0 (router); 4 antenna nets,not recorded,14-top-cts-views.rst
 15,fdlm,d32d073,8d29323,final (GDS),-0.114 (sign-off),-0.142,met (sign-off),0 (global route),"0 (router); sign-off DRC left out",not recorded,15-top-final.rst
+16,fdlm_part,d32d073,5e05bc5,final (GDS),-1.166 (sign-off),-24.51,+0.049 (sign-off),0 (global route),"0 (router); sign-off: 1,063 TV1.a and fill-grid markers",1072330,16-part-final.rst
+17,fdlm,d32d073,5e05bc5,final (GDS; partition's clock-tree views),-0.005 (sign-off),-0.005,-0.169 (sign-off),0 (global route),"0 (router); sign-off DRC left out",282685,17-top-final.rst

@@ -3,33 +3,33 @@ fdlm,bench_lanes,3
 fdlm,bench_latency_cycles,27
 fdlm,bench_poles,126
 fdlm,bench_step_cycles,266
-fdlm,cell_area_um2,268495
-fdlm,core_area_um2,9.39801e+06
-fdlm,die_area_um2,9.60018e+06
+fdlm,cell_area_um2,282685
+fdlm,core_area_um2,9.41087e+06
+fdlm,die_area_um2,9.61322e+06
 fdlm,excepted_endpoints,698
 fdlm,exceptions,24
-fdlm,hold_slack_ns,0.021187
+fdlm,hold_slack_ns,-0.169457
 fdlm,max_delays_ns,7.4
 fdlm,period_ns,7.407
 fdlm,pole_capacity_shortfall,0
-fdlm,power_mw,127.393
-fdlm,setup_slack_ns,-0.113626
+fdlm,power_mw,19.9196
+fdlm,setup_slack_ns,-0.004694
 fdlm,synth_cells,4380
-fdlm,timed_endpoints,11859
-fdlm,wire_length_um,2.48178e+06
+fdlm,timed_endpoints,11849
+fdlm,wire_length_um,2.57138e+06
 fdlm_part,bench_lanes,3
 fdlm_part,bench_latency_cycles,27
 fdlm_part,bench_poles,126
 fdlm_part,bench_step_cycles,266
-fdlm_part,cell_area_um2,1.07271e+06
+fdlm_part,cell_area_um2,1.07233e+06
 fdlm_part,core_area_um2,1.97742e+06
 fdlm_part,die_area_um2,2.01145e+06
 fdlm_part,excepted_endpoints,0
 fdlm_part,exceptions,2
-fdlm_part,hold_slack_ns,-0.012839
+fdlm_part,hold_slack_ns,0.049112
 fdlm_part,period_ns,7.407
-fdlm_part,power_mw,27.0972
-fdlm_part,setup_slack_ns,-1.41157
+fdlm_part,power_mw,26.6405
+fdlm_part,setup_slack_ns,-1.16635
 fdlm_part,synth_cells,90841
 fdlm_part,timed_endpoints,38200
-fdlm_part,wire_length_um,3.73362e+06
+fdlm_part,wire_length_um,3.70377e+06

@@ -11,18 +11,18 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level, routed and filled, run 15](runs/pictures/fdlm_final_15.png)
+![top level, routed and filled, run 17](runs/pictures/fdlm_final_17.png)
 
 **Status: not signed off.** Both levels are built from the committed scripts
-to routed, filled and extracted GDS with no routing violation, and both have
-had a whole `signoff` run. The partition (run 13) passes 20 checks, routing,
-power, equivalence and gate simulation among them, and misses setup by
-1.41 ns, hold by 0.013 ns, static drop (0.99% against 0.8%), Metal2 and
-Metal3 density (28.5% and 30.4% against 35%), one antenna net and one LVS
-short. The top on that partition (run 15) passes 23 checks and misses setup by
-0.114 ns on 3 endpoints, 32 capacitance limits, 3 antenna nets and static
-drop (2.5% against 0.8%); its DRC has not run to the end within this machine's
-memory. Every open item is listed in `signoff/pending`.
+to routed, repaired, filled and extracted GDS, and both have had a `signoff`
+run. The partition (run 16) passes LVS, static drop, antenna, clocks and hold,
+and misses setup by 1.17 ns on the lanes' carry chains, reset recovery by
+0.36 ns and five memory-input slews. The top (run 17, every check but DRC)
+passes static drop (0.56%), antenna, the electrical limits and setup within
+5 ps, and misses hold by 0.17 ns where it was repaired against the
+partition's clock-tree views; its LVS and levels wait for a partition that is
+signed off, and the DRC of the merged GDS has not run to the end. Every open
+item is listed in `signoff/pending`.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
@@ -45,31 +45,32 @@ this commit.
 | testbench at both levels | every run passes | 11 of 11 | `signoff --only bench` |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 29 / 20 | `signoff --only mutants` |
 | line and branch coverage | 90% | 99.7% and 99.3% | `signoff --only coverage` at the top |
-| partition outline | from 53% starting utilization | 1,117.92 x 1,799.28 um, 53.0% | run 13 |
-| die outline | about 2.2:1 | 4,592.64 x 2,090.34 um, 2.197 | runs 13, 15 |
-| channels between partitions | 40 um | 30 um | run 12 |
+| partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,117.92 x 1,799.28 um (2,011,450 um2), 53.0% | run 16 |
+| die outline | about 2.2:1, at most 9,696,000 um2 | 4,598.88 x 2,090.34 um (9,613,223 um2), 2.200 | `signoff`, run 17 |
+| channels between partitions | up to 40 um | 32.08 um, set by the partition's TopMetal2 fill | run 17 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
-| partition instances | 16,500 planned | 61,449 placed after routing, decap and fill aside | `signoff`, run 13 |
-| top instances | 12,000 planned | 11,697 placed after routing, decap and fill aside | `signoff`, run 15 |
+| partition instances | 16,500 planned | 61,143 placed after routing, decap and fill aside | `signoff`, run 16 |
+| top instances | 12,000 planned | 12,535 placed after routing, decap and fill aside | `signoff`, run 17 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.400 ns (round 12), -0.534 ns (run 10); missed | runs 09, 10 |
-| setup after global routing, partition | | -0.837 ns with a 0.1 ns margin, TNS -59.4 ns | run 13 |
-| sign-off setup, slow corner | 0 ns | partition -1.412 ns (220 endpoints); top -0.114 ns (3 endpoints, functional mode) | `signoff`, runs 13, 15 |
-| sign-off hold | 0 ns | partition -0.013 ns fast (2 endpoints); top met at both corners | `signoff`, runs 13, 15 |
+| setup after global routing, partition | | -1.569 ns with a 0.1 ns margin and sign-off's capacitance scale | run 16 |
+| sign-off setup, slow corner | 0 ns | partition -1.166 ns (106 endpoints), recovery -0.360 ns (29 reset pins); top -0.005 ns (1 endpoint) | `signoff`, runs 16, 17 |
+| sign-off hold | 0 ns | partition met at every corner; top -0.169 ns slow, -0.098 ns fast (partition outputs into the link) | `signoff`, runs 16, 17 |
 | flat timing across the hierarchy | 0 ns | setup -1.412 ns (slow, inside the partitions), hold -0.090 ns slow and -0.040 ns fast | `make flat-timing`, runs 13, 15 |
-| clock skew, partition / flat | | 0.493 ns (sign-off figure); flat 0.790 ns | `signoff` run 13; `make clock-skew` runs 13, 15 |
-| slew, capacitance, fanout | no miss | partition 5, 5, 0; top 3, 32, 0 | `signoff`, runs 13, 15 |
-| spare cells | about 1%, 150 um reach | 700 in the partition, 260 in the top | runs 13, 11 |
-| decap in free sites | every free site after spares | 37,678 partition, 66,709 top cells | runs 13, 15 |
-| scan chains per partition | 4, about 1,500 flops each | 4, of 1,847 and 1,848 flops (over) | run 10 |
+| clock skew, partition / flat | | 0.613 ns (sign-off figure, run 16); flat 0.790 ns, boundary paths 0.33 to 0.45 ns late at the top (runs 13, 15) | `signoff`; `make clock-skew` |
+| slew, capacitance, fanout | no miss | partition 5 (memory data inputs), 0, 0; top 0, 0, 0 | `signoff`, runs 16, 17 |
+| spare cells | about 1%, 150 um reach | partition 700 (1.15%, 129.2 um); top 260 (2.51%, 112.2 um) | `make checklist-spares`, runs 13, 15 |
+| decap in free sites | every free site after spares | 38,026 partition cells before routing, refilled after repair | run 16 |
+| scan chains per partition | 4, load time in the specification | 4, of 1,858 and 1,859 flops, 74.4 us at 25 MHz | run 13 |
 | scan chains of the top | about 1,500 flops each | 1,187, 1,187 (core clock) and 89 (fabric clock) | run 11 |
 | scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels | `make sim-scan sim-reset`, runs 12 and 15 |
-| detailed routing | no violation | 0 at both levels | runs 13, 15 |
-| antenna | no violation | partition 1 net (207.9 against 200); top 3 nets (up to 721.9) | `signoff`, runs 13, 15 |
-| static drop | 0.8% a level | partition 0.994% VDD, 0.906% VSS; top 2.53% VDD, 2.38% VSS (strip fed only through the channels) | `signoff`, runs 13, 15 |
-| power at the workload | | 127.4 mW for the block (four partitions at 27.1 mW from their own run, top cells 19.0 mW) | `signoff`, runs 13, 15 |
-| density, partition | 35% to 60% global, 25% in 800 um windows | Metal2 28.5%, Metal3 30.4%, others met; windows met | `signoff` drc, run 13 |
+| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, runs 16, 17 |
+| antenna | no violation | none at either level | `signoff`, runs 16, 17 |
+| static drop | 0.8% a level | partition 0.623% VDD, 0.474% VSS at its worst-placed copy's taps; top 0.563% VDD, 0.571% VSS | `signoff`, runs 16, 17 |
+| power at the workload | | 126.5 mW: top cells 19.9 mW, four partitions at 26.6 mW each | `signoff`, runs 16, 17 |
+| density, partition | the layout rules' global and window limits | met on every layer, TopMetal2 included | `signoff` drc, run 16 |
 | density gradient | 20 points | within at both levels | `make density-part density-top`, runs 13, 15 |
-| LVS | clean | partition 1 short (run 13), pass in run 10; top passes but for the partition, not yet shown clean inside | `signoff`, runs 13, 15 |
+| LVS | clean | partition pass; top passes but for the partition's inside, which sign-off takes only from a signed-off partition | `signoff`, runs 16, 17 |
+| DRC, partition | clean | 1,063 TopVia1 markers at the Metal5 cell-row straps, fill off the 5 nm grid and 10 fill spacings | `signoff`, run 16 |
 | DRC, top | clean | not run to the end: the kit's deck was killed for memory at 29.5 GB | `signoff`, run 12 |
 
 The plan's estimate of 16,500 instances per partition left out most of the
@@ -79,14 +80,14 @@ synthesized cell area. LANES = 3 is the choice nearest the estimate.
 
 What is closed: the RTL of both levels, the reference model and its
 scenarios, the testbench with its mutant and coverage bars, the constraints of
-both modes, the floorplan, power grid, placement, clock-tree, routing, antenna,
-decap and fill scripts of both levels, the scan-shift and four-state reset
-simulations, flat timing, clock skew and density-gradient reports, and
-`make signoff`. What is open: the partition's setup slack (repair chains of
-up to 37 buffers in series, run 13), the top's strip supply (drop 2.5%), its
-capacitance misses and last setup paths, Metal2 and Metal3 density, the
-partition's drop, one LVS short, the register comparison with the RTL, and a
-DRC run of the merged top.
+both modes, the floorplan, power grid, placement, clock-tree, routing, repair,
+antenna, decap and fill scripts of both levels, the scan-shift and four-state
+reset simulations, flat timing, clock skew, the checklist reports, the
+hand-off views and `make signoff`. What is open: the partition's setup slack
+on the lanes' carry chains and its reset recovery, five memory-input slews,
+the partition's TopVia1 and fill-grid markers, the register comparison of one
+accumulator, the top's hold against the final partition views, a DRC run of
+the merged top, and the top's spare share.
 
 ## Building and testing
 
