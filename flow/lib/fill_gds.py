@@ -31,6 +31,7 @@ NOFILL = 23
 SPACE = 0.42
 SMALLEST = 1.0
 LARGEST = 5.0
+GRID = 0.005
 
 layout = None
 top = None
@@ -127,11 +128,16 @@ def fill_tile(arguments):
             break
         pieces = (pieces - close.sized(space)).sized(-smallest).sized(smallest)
 
-    # Drop pieces that are still too close, have a notch under the metal spacing or a neck under 1 um
-    faults = pieces.isolated_check(space).polygons() + pieces.notch_check(half).polygons()
+    # Drop pieces that are still too close, have a notch under the fill spacing or a neck under 1 um
+    faults = pieces.isolated_check(space).polygons() + pieces.notch_check(space).polygons()
     faults += pieces.width_check(2 * smallest).polygons()
     dropped = pieces.interacting(faults)
     pieces -= dropped
+
+    # Put every piece on the 5 nm drawing grid, inside its own outline
+    # Pieces cut from the room that the wires leave kept the wires' odd corners, off the drawing grid (run 16).
+    grid = int(round(GRID / dbu))
+    pieces = pieces.sized(-grid).snapped(grid, grid)
     polygons = sorted(pieces.each_merged(), key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left))
 
     # Thin out the pieces evenly where metal and fill would cover more than the maximum of the tile

@@ -174,10 +174,12 @@ proc bridge_strips {net x_low y_low x_high y_high} {
     return $usable
 }
 
-# Cross the standard-cell rows with Metal5 straps of both rails, joined to the TopMetal1 straps they cross
+# Cross the standard-cell rows with Metal5 straps of both rails
 # pdngen cannot draw these: a strap parallel to the cell rails covers a rail of the other net along its whole
 # length, which then finds no via stack to TopMetal1 (PDN-0178, then PDN-0179). Here each strap is centred on a
-# rail of its own net, so the other net's stacks one row away stay clear. VDD and VSS alternate every
+# rail of its own net, so the other net's stacks one row away stay clear, and the strap joins the TopMetal1 straps
+# of its rail through the stacks that pdngen builds there. Via arrays of its own on those stacks put cuts on
+# another grid over pdngen's, which broke TopVia1's width rule (TV1.a) 1,063 times in run 16. VDD and VSS alternate every
 # half pitch, which must be an odd number of rows. The straps stop short of the memories and of the spine band.
 proc build_cell_straps {width pitch spine_centre spine_reach clearance} {
     set block [ord::get_db_block]
@@ -224,7 +226,7 @@ proc build_cell_straps {width pitch spine_centre spine_reach clearance} {
     set spine_high [to_dbu [expr {$spine_centre + $spine_reach + $clearance + $width / 2.0}]]
 
     set drawn 0
-    set vias 0
+    set joints 0
     foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
         set swire [odb::dbSWire_create $net ROUTED]
@@ -293,14 +295,11 @@ proc build_cell_straps {width pitch spine_centre spine_reach clearance} {
                 }
                 odb::dbSBox_create $swire $layer $s_low $y_low $s_high $y_high STRIPE
                 incr drawn
-                foreach strap $crossed {
-                    via_array $swire [lindex $strap 0] $y_low [lindex $strap 1] $y_high
-                    incr vias
-                }
+                incr joints [llength $crossed]
             }
         }
     }
-    puts "Cell straps: $drawn Metal5 straps of [format %.2f $width] um, $vias via arrays to TopMetal1"
+    puts "Cell straps: $drawn Metal5 straps of [format %.2f $width] um, joined at $joints TopMetal1 straps"
 }
 
 # Fill a rectangle with an array of cuts on one cut layer
