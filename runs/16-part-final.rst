@@ -236,7 +236,13 @@ their own rail: there the strap's own via array sits on the cuts of pdngen's
 stack from the followpin below, on another grid, and the merged cuts break the
 width rule. The stack already joins the strap, so the arrays are not needed.
 The fill markers come from the GDS fill step, which leaves some pieces off the
-5 nm grid and 10 pairs too close at its tile edges. The flow's extraction step
-agreed with sign-off's setup figure to the picosecond (-1.166 ns).
+5 nm grid and 10 pairs too close at its tile edges. Both are fixed in the flow
+after this run (commit 96f50a3): the straps now join through pdngen's stacks,
+which the grid stage's connectivity check accepts and the project's drop
+analysis of run 13's placement puts at 0.60% as before, and the GDS fill is
+snapped to the grid with its notches under 0.42 um dropped, which leaves no
+such shape in the project's own check of run 16's merged GDS. Neither has been
+through a sign-off run. The flow's extraction step agreed with sign-off's
+setup figure to the picosecond (-1.166 ns).
 The project's own checks (scan shift, reset, flat timing, skew, checklist)
 have not run on this partition yet.
