@@ -244,5 +244,10 @@ snapped to the grid with its notches under 0.42 um dropped, which leaves no
 such shape in the project's own check of run 16's merged GDS. Neither has been
 through a sign-off run. The flow's extraction step agreed with sign-off's
 setup figure to the picosecond (-1.166 ns).
-The project's own checks (scan shift, reset, flat timing, skew, checklist)
-have not run on this partition yet.
+Of the project's own checks only the checklist reports of spare cells and
+decap have run on runs 16 and 17: the partition's 700 spares (1.15%) reach
+every cell within 129.8 um with every input tied; 25 of its free sites hold no
+decap without a reason found (12,480 sites cleared by antenna repair and 67
+without a reason in run 13); the top's free sites all hold decap but those in
+runs narrower than the smallest decap, and its spare share is 2.33%. Scan
+shift, reset, flat timing, skew and fill reports have not run on these runs.
