@@ -29,5 +29,8 @@ export CHIP_STRAP_CORRIDOR = 40
 # Layer parasitics of the flow's estimates at both levels, with Metal5 fitted to the extraction
 export LAYER_PARASITICS_FILE = $(FDLM_ROOT)/flow/lib/layer_rc.tcl
 
+# Transition limit of the flow's repairs at both levels, a tenth of the clock period (flow/lib/layer_rc.tcl)
+export FLOW_MAX_TRANSITION = 0.75
+
 # Capacitance scale of each corner, as sign-off reads the extraction
 export CORNER_CAP_SCALE = slow 1.12 fast 0.88 typ 1.0

@@ -53,3 +53,12 @@ proc read_corner_spefs {spef} {
         puts "Parasitics: $scaled read at the $corner corner, capacitance times $scale"
     }
 }
+
+# The flow's transition limit, tighter than the Liberty's
+# Sign-off checks the Liberty's limits, up to 2.5 ns on the standard cells. At those, run 16's partition left 919
+# drivers above 0.75 ns at sign-off's slow corner, two of them long wires on the worst setup path (0.99 and 0.66 ns)
+# and others in the reset tree. The flow repairs to a tenth of the clock period (FLOW_MAX_TRANSITION) instead; the
+# constraint files that sign-off reads stay as they are.
+if {[info exists ::env(FLOW_MAX_TRANSITION)] && $::env(FLOW_MAX_TRANSITION) ne ""} {
+    set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
+}
