@@ -154,7 +154,7 @@ foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
 # opt_merge merges registers with the same inputs, such as u_direct.b_q and its twin in run 16, and the RTL register
 # left without a cell then leaves the logic that it feeds unproved in the comparison with the RTL (48 bits of
 # u_direct.acc_q). The processes are turned into registers first, so that each can be marked.
-proc
+yosys proc
 setattr -set keep 1 t:\$*dff* t:\$*dlatch*
 set kept_registers [llength [tee -q -s result.string select -list t:\$*dff* t:\$*dlatch*]]
 puts "Registers kept from merging: $kept_registers"
