@@ -60,7 +60,8 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
 export SCAN_EXCLUDE = u_rst_sync_* u_rst_dist_* *u_sync_*
-export SPARE_PITCH = 180
+# Reach of the spare row, 3 um inside the checklist's 150 um for the groups' legalization
+export SPARE_REACH = 147
 export SPARE_SHARE = 0.01
 
 # Clock tree, routing and finishing, with the partition's GDS merged
