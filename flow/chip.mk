@@ -29,6 +29,9 @@ export CHIP_STRAP_CORRIDOR = 40
 # Layer parasitics of the flow's estimates at both levels, with Metal5 fitted to the extraction
 export LAYER_PARASITICS_FILE = $(FDLM_ROOT)/flow/lib/layer_rc.tcl
 
+# Width from which an adder's carry unit is mapped after synthesis's generic ABC pass (flow/lib/synth.tcl)
+export SYNTH_CARRY_WIDTH = 24
+
 # Transition limit of the flow's repairs at both levels, a tenth of the clock period (flow/lib/layer_rc.tcl)
 export FLOW_MAX_TRANSITION = 0.75
 

@@ -160,9 +160,32 @@ set kept_registers [llength [tee -q -s result.string select -list t:\$*dff* t:\$
 puts "Registers kept from merging: $kept_registers"
 
 # Elaborate and flatten, with Booth multipliers
-set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -flatten -booth -run :fine -extra-map $adder_map
-synth -top $::env(DESIGN_NAME) -run fine: -extra-map $adder_map
+synth -flatten -booth -run :fine
+
+# Finish the generic synthesis, with the wide adders' carry units kept out of ABC's generic pass
+# synth's own abc pass turned the adders' parallel carry trees into ripple chains, which the mapping to the kit's
+# cells kept: run 18's worst paths ran through 40 NAND2 stages of the 48-bit accumulators (u_direct.acc_q, the
+# lanes' sum_q), and its placement missed setup by 0.614 ns (TNS -32.9 ns). Carry units at least SYNTH_CARRY_WIDTH
+# bits wide (45 of 272 at 24 bits) are mapped as Brent-Kung trees after that pass, the narrower ones before it.
+# The same placement then missed by 0.095 ns on one endpoint, for 1.2% more standard-cell area. Keeping all 272
+# out of the pass grew that area by 7%, and the 53% starting utilization would have turned it into an outline over
+# its goal; keeping only the eight of 40 bits and more left the multipliers' final adders as ripple chains (-1.044 ns).
+set carry_width $::env(SYNTH_CARRY_WIDTH)
+opt -fast -full
+memory_map
+opt -full
+techmap -dont_map \$lcu
+set carry_units [llength [tee -q -s result.string select -list t:\$lcu]]
+set wide_units [llength [tee -q -s result.string select -list t:\$lcu r:WIDTH>=$carry_width %i]]
+techmap t:\$lcu r:WIDTH<$carry_width %i
+opt -fast
+abc
+opt -fast
+techmap
+opt -fast
+hierarchy -check -top $::env(DESIGN_NAME)
+check
+puts "Carry units mapped after the generic pass: $wide_units of $carry_units, $carry_width bits wide and wider"
 chformal -remove
 delete t:\$print
 
