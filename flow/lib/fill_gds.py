@@ -136,8 +136,13 @@ def fill_tile(arguments):
 
     # Put every piece on the 5 nm drawing grid, inside its own outline
     # Pieces cut from the room that the wires leave kept the wires' odd corners, off the drawing grid (run 16).
+    # The shrink takes a piece of exactly 1 um under the minimum width (run 18: 49 Metal2 and 46 Metal3 pieces at
+    # 0.99 um, M2Fil.a1 and M3Fil.a1), so the width is checked once more on the grid.
     grid = int(round(GRID / dbu))
     pieces = pieces.sized(-grid).snapped(grid, grid)
+    narrow = pieces.interacting(pieces.width_check(2 * smallest).polygons())
+    pieces -= narrow
+    dropped += narrow
     polygons = sorted(pieces.each_merged(), key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left))
 
     # Thin out the pieces evenly where metal and fill would cover more than the maximum of the tile
