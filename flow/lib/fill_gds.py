@@ -152,7 +152,8 @@ def fill_tile(arguments):
         open_area = (db.Region(tile) - kept_out).area()
         budget = maximum * open_area - (present & db.Region(tile)).area()
         total = sum(polygon.area() for polygon in polygons)
-        capped = total > budget
+        # A tile whose metal alone is over the maximum, with no room left for fill, has nothing to thin out.
+        capped = total > budget and total > 0
     if capped:
         share = max(budget, 0) / total
         kept = []
