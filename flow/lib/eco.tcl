@@ -120,7 +120,9 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt {*}$route_args -verbose 1
 
 # Repair the antennas that routing left
-repair_antenna_rounds 2
+# Run 19's top left one net after two rounds (part_wout_data[72], ratio 539); a round costs a routing pass only
+# while nets are left.
+repair_antenna_rounds 4
 if {![design_is_routed]} {
     utl::error FLW 970 "the ECO left unrouted nets"
 }
