@@ -16,3 +16,5 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 15,fdlm,d32d073,8d29323,final (GDS),-0.114 (sign-off),-0.142,met (sign-off),0 (global route),"0 (router); sign-off DRC left out",not recorded,15-top-final.rst
 16,fdlm_part,d32d073,5e05bc5,final (GDS),-1.166 (sign-off),-24.51,+0.049 (sign-off),0 (global route),"0 (router); sign-off: 1,063 TV1.a and fill-grid markers",1072330,16-part-final.rst
 17,fdlm,d32d073,5e05bc5,final (GDS; partition's clock-tree views),-0.005 (sign-off),-0.005,-0.169 (sign-off),0 (global route),"0 (router); sign-off DRC left out",282685,17-top-final.rst
+18,fdlm_part,d32d073,7afdfcd,final (GDS),-0.563 (sign-off),-62.54,+0.076 (sign-off),0 (global route),"0 (router); sign-off: 49 M2Fil.a1 and 46 M3Fil.a1",1088500,18-part-final.rst
+19,fdlm,d32d073,76c3e56,final (GDS; repaired on run 18's final views),+0.041 (sign-off),0.0,+0.132 (sign-off),0 (global route),"0 (router); sign-off DRC left out",320180,19-top-final.rst
