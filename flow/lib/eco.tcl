@@ -32,6 +32,34 @@ set ::env(SETUP_MOVE_SEQUENCE) sizedown,sizeup,swap,clone,split
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# Bring new cells that repair put off the rows onto the nearest row
+# Run 21's top stopped in the legalization below (DPL-0036) on two buffers of a net over a partition, where the top
+# has no rows within the legalizer's reach. The cells move before the capacitors beside them are cleared.
+set rows_boxes {}
+foreach row [$block getRows] {
+    lappend rows_boxes [$row getBBox]
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set on_row 0
+    foreach box $rows_boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            set on_row 1
+            break
+        }
+    }
+    if {!$on_row} {
+        lassign [nearest_row_point $x $y] x y
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "ECO: $moved new cells off the rows moved onto the nearest row"
+
 # Clear the capacitors and fill cells beside every new or resized cell and every gate of a net over the antenna
 # rule, and give those nets their diodes
 # The capacitors cover every free site, so only the cleared sites take the new cells and diodes, and the rest of
