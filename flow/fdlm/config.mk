@@ -60,8 +60,9 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
 export SCAN_EXCLUDE = u_rst_sync_* u_rst_dist_* *u_sync_*
-# Reach of the spare row, 3 um inside the checklist's 150 um for the groups' legalization
-export SPARE_REACH = 147
+# Reach of the spare row, 10 um inside the checklist's 150 um for the groups' legalization
+# At 147 um, run 19's legalized groups left three cells at the strip's top row 150.9 to 151.8 um from a group.
+export SPARE_REACH = 140
 export SPARE_SHARE = 0.01
 
 # Clock tree, routing and finishing, with the partition's GDS merged
