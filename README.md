@@ -11,18 +11,21 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level, routed and filled, run 17](runs/pictures/fdlm_final_17.png)
+![top level, routed and filled, run 19](runs/pictures/fdlm_final_19.png)
 
 **Status: not signed off.** Both levels are built from the committed scripts
 to routed, repaired, filled and extracted GDS, and both have had a `signoff`
-run. The partition (run 16) passes LVS, static drop, antenna, clocks and hold,
-and misses setup by 1.17 ns on the lanes' carry chains, reset recovery by
-0.36 ns and five memory-input slews. The top (run 17, every check but DRC)
-passes static drop (0.56%), antenna, the electrical limits and setup within
-5 ps, and misses hold by 0.17 ns where it was repaired against the
-partition's clock-tree views; its LVS and levels wait for a partition that is
-signed off, and the DRC of the merged GDS has not run to the end. Every open
-item is listed in `signoff/pending`.
+run. The partition (run 20, whole run) meets setup, hold and recovery at every
+corner, and passes LVS, rtl, static drop, antenna and the electrical limits;
+it misses one clock-pin slew (159.5 ps against 150 ps) and the kit's TopMetal2
+density (TM2.c, 23.2% against 25%), since its new width leaves the chip's
+strap corridors too close for fill between them. The top (run 19, built on
+run 18's partition; layout, timing and logic checks) meets setup and hold on
+the partition's final views and passes static drop and the electrical limits;
+one antenna net is left, its LVS and levels wait for a signed-off partition,
+and the DRC of the merged GDS has not run to the end. The top on run 20's
+partition (run 21) has had no sign-off run. Every open item is listed in
+`signoff/pending`; the sign-off note is `doc/signoff.rst`.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
@@ -45,33 +48,33 @@ this commit.
 | testbench at both levels | every run passes | 11 of 11 | `signoff --only bench` |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 29 / 20 | `signoff --only mutants` |
 | line and branch coverage | 90% | 99.7% and 99.3% | `signoff --only coverage` at the top |
-| partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,117.92 x 1,799.28 um (2,011,450 um2), 53.0% | run 16 |
-| die outline | about 2.2:1, at most 9,696,000 um2 | 4,598.88 x 2,090.34 um (9,613,223 um2), 2.200 | `signoff`, run 17 |
-| channels between partitions | up to 40 um | 32.08 um, set by the partition's TopMetal2 fill | run 17 |
+| partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,230 um2), 52.9% | `signoff`, run 20 |
+| die outline | about 2.2:1, at most 9,696,000 um2 | 4,608.48 x 2,097.90 um (9,668,030 um2), 2.197, for run 20's partition | run 21 (floorplan) |
+| channels between partitions | up to 40 um | 32.08 um, chosen for the partition of run 13; run 20's partition needs 29.68 um for its TopMetal2 fill | runs 17, 20 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
-| partition instances | 16,500 planned | 61,143 placed after routing, decap and fill aside | `signoff`, run 16 |
-| top instances | 12,000 planned | 12,535 placed after routing, decap and fill aside | `signoff`, run 17 |
-| setup at placement, slow corner, partition | WNS -0.37 ns | -0.400 ns (round 12), -0.534 ns (run 10); missed | runs 09, 10 |
-| setup after global routing, partition | | -1.569 ns with a 0.1 ns margin and sign-off's capacitance scale | run 16 |
-| sign-off setup, slow corner | 0 ns | partition -1.166 ns (106 endpoints), recovery -0.360 ns (29 reset pins); top -0.005 ns (1 endpoint) | `signoff`, runs 16, 17 |
-| sign-off hold | 0 ns | partition met at every corner; top -0.169 ns slow, -0.098 ns fast (partition outputs into the link) | `signoff`, runs 16, 17 |
+| partition instances | 16,500 planned | 61,407 placed after routing, decap and fill aside | `signoff`, run 20 |
+| top instances | 12,000 planned | 13,272 placed after routing, decap, fill and antenna cells aside | `make checklist-spares`, run 19 |
+| setup at placement, slow corner, partition | WNS -0.37 ns | -0.095 ns, one endpoint (run 20); -0.614 ns before the carry trees were kept (run 18) | runs 18, 20 |
+| setup after global routing, partition | | -0.172 ns at sign-off's capacitance scale | run 20 |
+| sign-off setup, slow corner | 0 ns | partition +0.108 ns, recovery met; top +0.041 ns (on run 18's partition) | `signoff`, runs 20, 19 |
+| sign-off hold | 0 ns | partition +0.075 ns (fast corner); top +0.132 ns (fast corner) | `signoff`, runs 20, 19 |
 | flat timing across the hierarchy | 0 ns | setup -1.412 ns (slow, inside the partitions), hold -0.090 ns slow and -0.040 ns fast | `make flat-timing`, runs 13, 15 |
-| clock skew, partition / flat | | 0.613 ns (sign-off figure, run 16); flat 0.790 ns, boundary paths 0.33 to 0.45 ns late at the top (runs 13, 15) | `signoff`; `make clock-skew` |
-| slew, capacitance, fanout | no miss | partition 5 (memory data inputs), 0, 0; top 0, 0, 0 | `signoff`, runs 16, 17 |
-| spare cells | about 1%, 150 um reach | partition 700 (1.15%, 129.2 um); top 260 (2.51%, 112.2 um) | `make checklist-spares`, runs 13, 15 |
-| decap in free sites | every free site after spares | 38,026 partition cells before routing, refilled after repair | run 16 |
+| clock skew, partition / flat | | 0.546 ns (sign-off figure, run 20); flat 0.790 ns, boundary paths 0.33 to 0.45 ns late at the top (runs 13, 15) | `signoff`; `make clock-skew` |
+| slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; one clock pin of the partition at 159.5 ps against 150 ps | `signoff`, runs 20, 19 |
+| spare cells | about 1%, 150 um reach | partition 700 (1.14%, 133.6 um, run 20); top 140 (1.04%), 3 cells 150.9 to 151.8 um from a group (run 19) | `make checklist-spares` |
+| decap in free sites | every free site after spares | partition 238,286 of 280,763 free sites; 42,437 in gaps narrower than the smallest decap, 40 without a reason | `make checklist-decap`, run 20 |
 | scan chains per partition | 4, load time in the specification | 4, of 1,858 and 1,859 flops, 74.4 us at 25 MHz | run 13 |
 | scan chains of the top | about 1,500 flops each | 1,187, 1,187 (core clock) and 89 (fabric clock) | run 11 |
-| scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels | `make sim-scan sim-reset`, runs 12 and 15 |
-| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, runs 16, 17 |
-| antenna | no violation | none at either level | `signoff`, runs 16, 17 |
-| static drop | 0.8% a level | partition 0.623% VDD, 0.474% VSS at its worst-placed copy's taps; top 0.563% VDD, 0.571% VSS | `signoff`, runs 16, 17 |
-| power at the workload | | 126.5 mW: top cells 19.9 mW, four partitions at 26.6 mW each | `signoff`, runs 16, 17 |
-| density, partition | the layout rules' global and window limits | met on every layer, TopMetal2 included | `signoff` drc, run 16 |
-| density gradient | 20 points | within at both levels | `make density-part density-top`, runs 13, 15 |
-| LVS | clean | partition pass; top passes but for the partition's inside, which sign-off takes only from a signed-off partition | `signoff`, runs 16, 17 |
-| DRC, partition | clean | 1,063 TopVia1 markers at the Metal5 cell-row straps, fill off the 5 nm grid and 10 fill spacings | `signoff`, run 16 |
-| DRC, top | clean | not run to the end: the kit's deck was killed for memory at 29.5 GB | `signoff`, run 12 |
+| scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass: partition run 20, top runs 12 and 15 | `make sim-scan sim-reset` |
+| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, runs 20, 19 |
+| antenna | no violation | partition none; top 1 net (part_wout_data[72], ratio 539) | `signoff`, runs 20, 19 |
+| static drop | 0.8% a level | partition 0.602% at its worst-placed copy's taps; top 0.548% | `signoff`, runs 20, 19 |
+| power at the workload | | top cells 19.5 mW (run 19), each partition 26.8 mW (run 20) | `signoff` |
+| density, partition | the layout rules' global and window limits | met but TopMetal2: 23.2% against the global 25% (TM2.c) | `signoff` drc, run 20 |
+| density gradient | 20 points | within: partition run 20, top runs 13, 15 | `make checklist-fill` |
+| LVS | clean | partition pass; top passes but for the partition's inside, which sign-off takes only from a signed-off partition | `signoff`, runs 20, 19 |
+| DRC, partition | clean | TM2.c only (run 20); the fill-width and via markers of runs 16 and 18 are gone | `signoff`, run 20 |
+| DRC, top | clean | not run to the end: the extra rules held 42.6 GB in three decks 39 minutes in on run 17's GDS and were stopped | `signoff --only drc`, run 19's record |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
@@ -83,11 +86,12 @@ scenarios, the testbench with its mutant and coverage bars, the constraints of
 both modes, the floorplan, power grid, placement, clock-tree, routing, repair,
 antenna, decap and fill scripts of both levels, the scan-shift and four-state
 reset simulations, flat timing, clock skew, the checklist reports, the
-hand-off views and `make signoff`. What is open: the partition's setup slack
-on the lanes' carry chains and its reset recovery, five memory-input slews,
-the partition's TopVia1 and fill-grid markers, the register comparison of one
-accumulator, the top's hold against the final partition views, a DRC run of
-the merged top, and the top's spare share.
+hand-off views and `make signoff`; at the partition, setup, hold, recovery,
+the electrical limits, rtl and LVS. What is open: the partition's TopMetal2
+density (the channel must follow its width), one clock-pin slew at the
+partition, a sign-off run of the top on run 20's partition (run 21), one
+antenna net and the spare reach at the top, the DRC of the merged top, 40
+free sites without decap, and the release run.
 
 ## Building and testing
 
