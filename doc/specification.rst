@@ -650,9 +650,10 @@ Test
 
 Full scan: four chains per partition and three in the top's own logic, each on
 its own port pair at the west edge and within one clock domain. Every clock gate
-is ``fdlm_clkgate`` with its test enable on ``scan_en``. A partition's 7,434
-registers form chains of 1,858 and 1,859 flops (run 13), which load in 74.4 us
-at the shift clock's 40 ns period. Shift mode meets timing with margin on these
+is ``fdlm_clkgate`` with its test enable on ``scan_en``. A partition's 7,458
+scan flops form chains of 1,864 and 1,865 flops (run 20, where synthesis keeps
+equal registers apart; 1,858 and 1,859 in run 13), which load in 74.6 us at the
+shift clock's 40 ns period. Shift mode meets timing with margin on these
 chains, so four chains per partition are kept. Spare-cell groups of
 about 1% of the instances lie on a grid so that one is within 150 um of every
 instance, and decap cells fill every free site left after the spares. Fill

@@ -63,7 +63,7 @@ this commit.
 | slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; one clock pin of the partition at 159.5 ps against 150 ps | `signoff`, runs 20, 19 |
 | spare cells | about 1%, 150 um reach | partition 700 (1.14%, 133.6 um, run 20); top 140 (1.04%), 3 cells 150.9 to 151.8 um from a group (run 19) | `make checklist-spares` |
 | decap in free sites | every free site after spares | partition 238,286 of 280,763 free sites; 42,437 in gaps narrower than the smallest decap, 40 without a reason | `make checklist-decap`, run 20 |
-| scan chains per partition | 4, load time in the specification | 4, of 1,858 and 1,859 flops, 74.4 us at 25 MHz | run 13 |
+| scan chains per partition | 4, load time in the specification | 4, of 1,864 and 1,865 flops, 74.6 us at 25 MHz | `make sim-scan-part`, run 20 |
 | scan chains of the top | about 1,500 flops each | 1,187, 1,187 (core clock) and 89 (fabric clock) | run 11 |
 | scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass: partition run 20, top runs 12 and 15 | `make sim-scan sim-reset` |
 | detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, runs 20, 19 |
@@ -133,5 +133,5 @@ a stage reruns when the content of its inputs changes. The scenario files in
 | `scripts/` | the project's own checks of the floorplan, scan chains and constraints, flat timing, clock skew and density gradient, and the fit of layer capacitance to an extraction |
 | `sim/` | the scan-shift and four-state reset simulations of the netlists |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface, verification, design review, integration notes |
+| `doc/` | specification, interface, verification, design review, integration notes, sign-off note |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
