@@ -20,8 +20,10 @@ against that partition's final views (``runs/19-top-final.rst``). Its
 sign-off ran the layout, timing and logic groups and gatesim, without drc,
 bench, coverage and mutants; CI runs bench, coverage and mutants at every
 commit. The top on run 20's partition (run 21) was built on run 20's
-clock-tree views and was being repaired against its final views when this
-note was written; it has had no sign-off run.
+clock-tree views and repaired against its final views; at the landing it had
+a partial sign-off run (placement, antenna, electrical, slack, clocks, corners,
+parasitics, size): no antenna net, hold +0.142 ns, setup -0.060 ns on two
+endpoints from ``scan_in[15]`` into ``u_part3/scan_in[3]`` (``runs/21-top-final.rst``).
 
 Verdicts
 --------
@@ -82,11 +84,11 @@ Each item is a row of ``signoff/pending`` with its figure and cause.
   against 150 ps (run 20), 164.2 ps in run 18, 164.8 ps in run 13, met in
   run 16. Cause: the registers of that gate sit beside two memories, up to
   386 um apart, on one leaf. Not yet attempted at its cause.
-- Top on run 20's partition (run 21): repaired against the final views when
-  this note was written, no sign-off run. The top's figures above are run 19's,
-  on run 18's partition.
-- Top antenna, one net after two antenna rounds (run 19); four rounds are
-  allowed since commit a9949c9.
+- Top on run 20's partition (run 21): only a partial sign-off run; setup
+  misses by 0.060 ns on a scan input path into ``u_part3`` in functional mode.
+  The top's whole-run figures above are run 19's, on run 18's partition.
+- Top antenna: one net after two antenna rounds in run 19; none in run 21,
+  with four rounds allowed since commit a9949c9.
 - Top spare reach, 3 cells 1.8 um beyond 150 um (run 19); the row is placed
   for 140 um since commit a02dd6c.
 - DRC of the merged top: the kit's extra rules have never run to the end

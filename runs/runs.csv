@@ -19,3 +19,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 18,fdlm_part,d32d073,7afdfcd,final (GDS),-0.563 (sign-off),-62.54,+0.076 (sign-off),0 (global route),"0 (router); sign-off: 49 M2Fil.a1 and 46 M3Fil.a1",1088500,18-part-final.rst
 19,fdlm,d32d073,76c3e56,final (GDS; repaired on run 18's final views),+0.041 (sign-off),0.0,+0.132 (sign-off),0 (global route),"0 (router); sign-off DRC left out",320180,19-top-final.rst
 20,fdlm_part,d32d073,4ecc97c,final (GDS),+0.108 (sign-off),0.0,+0.075 (sign-off),0 (global route),"0 (router); sign-off: TM2.c",1084411,20-part-final.rst
+21,fdlm,d32d073,4ecc97c,final (GDS; repaired on run 20's final views),-0.060 (sign-off),-0.117,+0.142 (sign-off),0 (global route),"0 (router); sign-off DRC not run",317925,21-top-final.rst

@@ -11,7 +11,7 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level, routed and filled, run 19](runs/pictures/fdlm_final_19.png)
+![top level, routed and filled, run 21](runs/pictures/fdlm_final_21.png)
 
 **Status: not signed off.** Both levels are built from the committed scripts
 to routed, repaired, filled and extracted GDS, and both have had a `signoff`
@@ -24,7 +24,8 @@ run 18's partition; layout, timing and logic checks) meets setup and hold on
 the partition's final views and passes static drop and the electrical limits;
 one antenna net is left, its LVS and levels wait for a signed-off partition,
 and the DRC of the merged GDS has not run to the end. The top on run 20's
-partition (run 21) has had no sign-off run. Every open item is listed in
+partition (run 21) has had a partial sign-off run: no antenna net, hold met,
+setup missed by 0.060 ns on a scan input path into one partition. Every open item is listed in
 `signoff/pending`; the sign-off note is `doc/signoff.rst`.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
@@ -89,8 +90,8 @@ reset simulations, flat timing, clock skew, the checklist reports, the
 hand-off views and `make signoff`; at the partition, setup, hold, recovery,
 the electrical limits, rtl and LVS. What is open: the partition's TopMetal2
 density (the channel must follow its width), one clock-pin slew at the
-partition, a sign-off run of the top on run 20's partition (run 21), one
-antenna net and the spare reach at the top, the DRC of the merged top, 40
+partition, a whole sign-off run of the top on run 20's partition (run 21) and its
+scan-input setup miss, the spare reach at the top, the DRC of the merged top, 40
 free sites without decap, and the release run.
 
 ## Building and testing
