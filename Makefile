@@ -17,7 +17,7 @@ part := $(BUILD)/fdlm_part
 top := $(BUILD)/fdlm
 
 # Run ORFS targets with a block's configuration in a work folder under the build folder
-# $(1) block, $(2) work folder
+# $(1) block, $(2) work folder, $(3) the partition's views if not the final ones
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(BUILD)/$(2)) \
@@ -26,15 +26,15 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(abspath $(BUILD)/$(2)/reports) \
 	OBJECTS_DIR=$(abspath $(BUILD)/$(2)/objects) \
 	MEMORY_VIEWS=$(abspath $(BUILD)/memories) \
-	PARTITION_VIEWS=$(abspath $(part)/views) \
+	PARTITION_VIEWS=$(abspath $(or $(3),$(part)/views)) \
 	NUM_CORES=$(NUM_CORES)
 
 # Floorplan steps after the first, which the scan swap follows
 floorplan_steps := do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # Run one of the project's OpenROAD scripts in a block's setup
-# $(1) block, $(2) script, $(3) log name
-orfs_script = $(call orfs,$(1),$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
+# $(1) block, $(2) script, $(3) log name, $(4) the partition's views if not the final ones
+orfs_script = $(call orfs,$(1),$(1),$(4)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
 # Write a digest of files and settings, replacing the old one only when it differs
 # A stage depends on its digest, so it reruns when the content of its inputs changes, not their dates.
@@ -52,7 +52,7 @@ include scripts/handoff.mk
 
 tools := $(shell yosys -V; openroad -version; sha256sum $(FLOW_HOME)/Makefile)
 library := $(addprefix flow/lib/,setup.tcl query.tcl pins.tcl grid.tcl scan.tcl scan_swap.tcl spares.tcl tracks.tcl layer_rc.tcl \
-	route_layers.tcl rows.tcl connect.tcl)
+	route_layers.tcl rows.tcl connect.tcl channel.tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -138,29 +138,44 @@ $(part)/stamps/place.checked: $(part)/stamps/place_check.digest $(part)/stamps/p
 	touch $@
 
 # Partition abstract and timing views, one corner to a session, the slow one first
-# The views come from the final database, or from the clock tree or the placement with PARTITION_STAGE=cts or
-# place, so that the top can start before the partition is routed.
-PARTITION_STAGE := final
-ifeq ($(PARTITION_STAGE),place)
-abstract_inputs := $(part)/stamps/global_place.digest
-abstract_done := $(part)/stamps/place.done
-else ifeq ($(PARTITION_STAGE),cts)
-abstract_inputs := $(part)/stamps/cts.digest
-abstract_done := $(part)/stamps/cts.done
+# views/ holds the views of the final database, which the top's repair, its final stage and sign-off read. The top's
+# stages up to detailed routing read the early views that TOP_EARLY_VIEWS names: those of the clock tree (cts, with
+# placement parasitics), so that the top is built while the partition routes, or the final ones (final). The
+# abstract is the same from both databases, since every layer of it is taken whole.
+TOP_EARLY_VIEWS := cts
+ifeq ($(TOP_EARLY_VIEWS),cts)
+early_views := $(part)/views_cts
+early_views_done := $(part)/stamps/abstract_cts.done
+else ifeq ($(TOP_EARLY_VIEWS),final)
+early_views := $(part)/views
+early_views_done := $(part)/stamps/abstract.done
 else
-abstract_inputs := $(part)/stamps/final.digest
-abstract_done := $(part)/stamps/final.done
+$(error TOP_EARLY_VIEWS must be cts or final, not $(TOP_EARLY_VIEWS))
 endif
 
-$(part)/stamps/abstract.digest: FORCE $(abstract_inputs)
-	$(call digest,$(abstract_inputs) flow/fdlm_part/abstract.tcl,$(PARTITION_STAGE) $(tools))
+# Write the three views from one stage's database into a folder
+# $(1) stage, $(2) folder
+define abstract_steps
+$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_$(1)_slow,$(2)) CORNERS=slow ABSTRACT_STAGE=$(1)
+$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_$(1)_fast,$(2)) CORNERS=fast ABSTRACT_STAGE=$(1)
+$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_$(1)_typ,$(2)) CORNERS=typ ABSTRACT_STAGE=$(1)
+endef
 
-$(part)/stamps/abstract.done: $(part)/stamps/abstract.digest $(abstract_done)
-	@echo "== fdlm_part: abstract and timing views from the $(PARTITION_STAGE) database"
-	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_slow) CORNERS=slow ABSTRACT_STAGE=$(PARTITION_STAGE)
-	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_fast) CORNERS=fast ABSTRACT_STAGE=$(PARTITION_STAGE)
-	$(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_typ) CORNERS=typ ABSTRACT_STAGE=$(PARTITION_STAGE)
-	$(if $(filter final,$(PARTITION_STAGE)),cp $(part)/results/6_final.gds $(part)/views/fdlm_part.gds)
+$(part)/stamps/abstract.digest: FORCE $(part)/stamps/final.digest
+	$(call digest,$(part)/stamps/final.digest flow/fdlm_part/abstract.tcl,final $(tools))
+
+$(part)/stamps/abstract.done: $(part)/stamps/abstract.digest $(part)/stamps/final.done
+	@echo "== fdlm_part: abstract and timing views from the final database"
+	$(call abstract_steps,final,$(part)/views)
+	cp $(part)/results/6_final.gds $(part)/views/fdlm_part.gds
+	touch $@
+
+$(part)/stamps/abstract_cts.digest: FORCE $(part)/stamps/cts.digest
+	$(call digest,$(part)/stamps/cts.digest flow/fdlm_part/abstract.tcl,cts $(tools))
+
+$(part)/stamps/abstract_cts.done: $(part)/stamps/abstract_cts.digest $(part)/stamps/cts.done
+	@echo "== fdlm_part: abstract and timing views from the clock-tree database"
+	$(call abstract_steps,cts,$(part)/views_cts)
 	touch $@
 
 # Partition timing at placement and its picture
@@ -189,7 +204,7 @@ routing := flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/cut_spacing.tcl
 
 # Extract the routed database, repair it on those figures, extract it again, and make it the routed result
 # $(1) block, $(2) build folder
-eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl
+eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl flow/lib/clock_reach.tcl
 define eco_steps
 $(call orfs_script,$(1),flow/lib/extract.tcl,5_4_extract) EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_1_grt.sdc \
 	EXTRACT_SPEF=5_4_routed.spef EXTRACT_REPORT=5_4_routed.txt
@@ -228,7 +243,7 @@ part_gds_fill_layers := Metal2,Metal3
 FILL_PYTHON ?= python3
 
 $(part)/stamps/final.digest: FORCE $(part)/stamps/eco.digest
-	$(call digest,$(part)/stamps/eco.digest flow/lib/fill_rules.tcl flow/fdlm_part/fill.tcl flow/lib/fill_gds.py,$(part_fill_layers) $(part_gds_fill_layers) $(tools))
+	$(call digest,$(part)/stamps/eco.digest flow/lib/fill_rules.tcl flow/fdlm_part/fill.tcl flow/lib/channel.tcl flow/lib/fill_gds.py,$(part_fill_layers) $(part_gds_fill_layers) $(tools))
 
 $(part)/stamps/final.done: $(part)/stamps/final.digest $(part)/stamps/eco.done
 	@echo "== fdlm_part: fill, extraction and GDS"
@@ -248,13 +263,14 @@ part-route: $(part)/stamps/route.done
 part-eco: $(part)/stamps/eco.done
 part-final: $(part)/stamps/final.done
 
-.PHONY: part-synth part-floorplan part-global-place part-place part-abstract part-timing part-checks
+.PHONY: part-synth part-floorplan part-global-place part-place part-abstract part-abstract-cts part-timing part-checks
 part-synth: $(part)/stamps/synth.done
 part-floorplan: $(part)/stamps/floorplan.done
 part-global-place: $(part)/stamps/global_place.done
 part-place: $(part)/stamps/place.done
 part-checks: $(part)/stamps/synth.checked $(part)/stamps/global_place.checked $(part)/stamps/place.checked
 part-abstract: $(part)/stamps/abstract.done
+part-abstract-cts: $(part)/stamps/abstract_cts.done
 part-timing: $(part)/stamps/timing.done
 
 # Top synthesis against the partition's views, then its constraints against the netlist
@@ -265,14 +281,15 @@ top_checks := CHECK_SDC_FILES="$(addprefix $(CURDIR)/,$(top_sdc))"
 top_floorplan := $(addprefix flow/fdlm/,outline.tcl pins.tcl macros.tcl pdn.tcl spines.tcl place.tcl)
 top_settings := CHECK_LEVEL=top CHECK_SETTINGS="$(top_config) $(top)/outline.mk" CHECK_INTERFACE=doc/interface.rst
 part_views := $(addprefix $(part)/views/fdlm_part,.lef _slow.lib _fast.lib _typ.lib)
+early_part_views := $(addprefix $(early_views)/fdlm_part,.lef _slow.lib _fast.lib _typ.lib)
 
-$(top)/stamps/synth.digest: FORCE | $(part)/stamps/abstract.done
-	$(call digest,$(top_rtl) $(firstword $(top_sdc)) $(top_config) $(part_views) flow/lib/synth.tcl \
+$(top)/stamps/synth.digest: FORCE | $(early_views_done)
+	$(call digest,$(top_rtl) $(firstword $(top_sdc)) $(top_config) $(early_part_views) flow/lib/synth.tcl \
 		flow/lib/rtl_files.tcl,$(tools))
 
 $(top)/stamps/synth.done: $(top)/stamps/synth.digest
 	@echo "== fdlm: synthesis"
-	$(call orfs,fdlm,fdlm) do-yosys-canonicalize do-yosys do-1_synth
+	$(call orfs,fdlm,fdlm,$(early_views)) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 $(top)/stamps/synth_check.digest: FORCE
@@ -280,20 +297,20 @@ $(top)/stamps/synth_check.digest: FORCE
 
 $(top)/stamps/synth.checked: $(top)/stamps/synth_check.digest $(top)/stamps/synth.done
 	@echo "== fdlm: constraints against the netlist"
-	$(call orfs_script,fdlm,scripts/check_constraints.tcl,1_3_check_constraints) CHECK_ODB=1_synth.odb $(top_checks)
+	$(call orfs_script,fdlm,scripts/check_constraints.tcl,1_3_check_constraints,$(early_views)) CHECK_ODB=1_synth.odb $(top_checks)
 	touch $@
 
 # Top outline, floorplan, partitions, pins and grid
 $(top)/stamps/floorplan.digest: FORCE | $(top)/stamps/synth.done
 	$(call digest,$(top)/results/1_2_yosys.v $(top)/results/1_synth.sdc $(top_config) $(top_floorplan) $(library) \
-		$(part_views) $(part)/outline.mk,$(tools))
+		$(early_part_views) $(part)/outline.mk,$(tools))
 
 $(top)/stamps/floorplan.done: $(top)/stamps/floorplan.digest
 	@echo "== fdlm: outline and floorplan"
-	$(call orfs_script,fdlm,flow/fdlm/outline.tcl,2_0_outline)
-	$(call orfs,fdlm,fdlm) do-2_1_floorplan
-	$(call orfs_script,fdlm,flow/lib/scan_swap.tcl,2_1_scan_swap)
-	$(call orfs,fdlm,fdlm) $(floorplan_steps)
+	$(call orfs_script,fdlm,flow/fdlm/outline.tcl,2_0_outline,$(early_views))
+	$(call orfs,fdlm,fdlm,$(early_views)) do-2_1_floorplan
+	$(call orfs_script,fdlm,flow/lib/scan_swap.tcl,2_1_scan_swap,$(early_views))
+	$(call orfs,fdlm,fdlm,$(early_views)) $(floorplan_steps)
 	touch $@
 
 # Top placement
@@ -302,7 +319,7 @@ $(top)/stamps/place.digest: FORCE $(top)/stamps/floorplan.digest
 
 $(top)/stamps/place.done: $(top)/stamps/place.digest | $(top)/stamps/floorplan.done
 	@echo "== fdlm: placement"
-	$(call orfs,fdlm,fdlm) do-place
+	$(call orfs,fdlm,fdlm,$(early_views)) do-place
 	touch $@
 
 # Constraint and floorplan checks on the placement
@@ -311,8 +328,8 @@ $(top)/stamps/place_check.digest: FORCE
 
 $(top)/stamps/place.checked: $(top)/stamps/place_check.digest $(top)/stamps/place.done
 	@echo "== fdlm: checks of the placement"
-	$(call orfs_script,fdlm,scripts/check_constraints.tcl,3_6_check_constraints) CHECK_ODB=3_place.odb $(top_checks)
-	$(call orfs_script,fdlm,scripts/check_floorplan.tcl,3_6_check_floorplan) \
+	$(call orfs_script,fdlm,scripts/check_constraints.tcl,3_6_check_constraints,$(early_views)) CHECK_ODB=3_place.odb $(top_checks)
+	$(call orfs_script,fdlm,scripts/check_floorplan.tcl,3_6_check_floorplan,$(early_views)) \
 		CHECK_ODB=$(abspath $(top)/results/3_place.odb) CHECK_PLACEMENT=legal $(top_settings)
 	touch $@
 
@@ -321,7 +338,7 @@ $(top)/stamps/timing.digest: FORCE $(top)/stamps/place.digest
 	$(call digest,$(top)/stamps/place.digest flow/lib/report_timing.tcl flow/lib/picture.tcl,$(tools))
 
 $(top)/stamps/timing.done: $(top)/stamps/timing.digest $(top)/stamps/place.done
-	$(call orfs_script,fdlm,flow/lib/report_timing.tcl,3_7_timing) CORNERS=slow
+	$(call orfs_script,fdlm,flow/lib/report_timing.tcl,3_7_timing,$(early_views)) CORNERS=slow
 	PICTURE_ODB=$(top)/results/3_place.odb PICTURE_PNG=$(top)/reports/fdlm_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/lib/picture.tcl
 	touch $@
@@ -332,7 +349,7 @@ $(top)/stamps/cts.digest: FORCE $(top)/stamps/place.digest
 
 $(top)/stamps/cts.done: $(top)/stamps/cts.digest $(top)/stamps/place.done
 	@echo "== fdlm: clock tree and timing repair"
-	$(call orfs,fdlm,fdlm) do-4_1_cts do-4_cts
+	$(call orfs,fdlm,fdlm,$(early_views)) do-4_1_cts do-4_cts
 	touch $@
 
 # Top global routing with the partitions' antenna diodes, decoupling capacitors and detailed routing
@@ -341,17 +358,17 @@ $(top)/stamps/route.digest: FORCE $(top)/stamps/cts.digest
 
 $(top)/stamps/global_route.done: $(top)/stamps/route.digest $(top)/stamps/cts.done
 	@echo "== fdlm: global routing"
-	$(call orfs,fdlm,fdlm) do-5_1_grt
+	$(call orfs,fdlm,fdlm,$(early_views)) do-5_1_grt
 	touch $@
 
 $(top)/stamps/route.done: $(top)/stamps/global_route.done
 	@echo "== fdlm: detailed routing"
-	$(call orfs,fdlm,fdlm) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,fdlm,fdlm,$(early_views)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Top timing and electrical repair on the extraction of the routed database
-$(top)/stamps/eco.digest: FORCE $(top)/stamps/route.digest
-	$(call digest,$(top)/stamps/route.digest $(eco),$(tools))
+# Top timing and electrical repair on the extraction of the routed database, against the partition's final views
+$(top)/stamps/eco.digest: FORCE $(top)/stamps/route.digest | $(part)/stamps/abstract.done
+	$(call digest,$(top)/stamps/route.digest $(eco) $(part_views),$(tools))
 
 $(top)/stamps/eco.done: $(top)/stamps/eco.digest $(top)/stamps/route.done
 	@echo "== fdlm: extraction and repair of the routed database"
@@ -366,7 +383,7 @@ top_gds_fill_layers := Metal2,Metal3
 top_gds_fill_maximum := 0.5
 
 $(top)/stamps/final.digest: FORCE $(top)/stamps/eco.digest
-	$(call digest,$(top)/stamps/eco.digest flow/lib/fill_rules.tcl flow/fdlm/fill.tcl flow/lib/fill_gds.py \
+	$(call digest,$(top)/stamps/eco.digest flow/lib/fill_rules.tcl flow/fdlm/fill.tcl flow/lib/channel.tcl flow/lib/fill_gds.py \
 		$(part)/views/fdlm_part.gds,$(top_fill_layers) $(top_gds_fill_layers) $(top_gds_fill_maximum) $(tools))
 
 $(top)/stamps/final.done: $(top)/stamps/final.digest $(top)/stamps/eco.done

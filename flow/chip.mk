@@ -4,10 +4,11 @@
 export DIE_ASPECT = 2.2
 export DIE_MARGIN = 15
 # Channels carry the strip's supply straps from the spines
-# Each partition fills its TopMetal2 clear of the chip's strap corridors at all four of its placements, which the
-# partition pitch sets 300 - (pitch mod 300) um apart modulo the strap pitch. With 40 um channels the corridors stood
-# 2.08 um apart and the fill reached 23.33% against the kit's 25%. At 32.08 um they stand 10 um apart, room for one
-# column of 10 um fill squares, and the fill reaches 26.91%.
+# This is the widest channel. The partition's outline is solved with it, and both levels then take the widest channel
+# up to it that keeps the chip's strap corridors at the partition's four places either overlapping or at least 10 um
+# apart (flow/lib/channel.tcl), so that the partition's TopMetal2 fill between them reaches the kit's 25%. With 40
+# um channels the corridors stood 2.08 um apart and the fill reached 23.33%; run 20's partition, 1,120.32 um wide,
+# left 7.6 um with 32.08 um channels and reached 23.2%. It takes 29.68 um channels (pitch 1,150 um).
 export PARTITION_CHANNEL = 32.08
 # The strip carries the link, crossbar and register-bus wiring to all four partitions on Metal3 and Metal5. With
 # 170 um, 650 to 750 nets crossed its middle against about 670 tracks, and global routing of the top overflowed.

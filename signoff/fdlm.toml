@@ -84,15 +84,15 @@ lib = { slow = "$part_views/fdlm_part_slow.lib", typical = "$part_views/fdlm_par
 
 # Static drop at the workload's power
 # The chip's TopMetal2 straps are taken to alternate VDD and VSS at a 300 um pitch, 600 um a rail, placed evenly about
-# the block's vertical centre line. With 32.08 um channels the die is 4,598.88 x 2,090.34 um, and the twelve straps lie
-# at x = 649.44 + 600 k (VDD) and 949.44 + 600 k (VSS), k = 0 to 5, as build/fdlm/outline.mk gives them. The taps lie
-# on the TopMetal1 spines along the die's horizontal centre line y = 1,045.17 um, VDD 7.5 um above it and VSS 7.5 um
-# below. There the spines are the partitions' pins, cut wherever the other rail's straps cross them, so the top draws
-# TopMetal1 pads over the pins within 18 um of each tap (flow/fdlm/spines.tcl), and each source is the centre of the
-# largest pad under its strap, as the floorplan log prints it. The outline follows the partition's synthesis, so
-# these points move with it.
+# the block's vertical centre line. With run 20's partition and 29.68 um channels the die is 4,601.28 x 2,097.90 um,
+# and the twelve straps lie at x = 650.64 + 600 k (VDD) and 950.64 + 600 k (VSS), k = 0 to 5, as build/fdlm/outline.mk
+# gives them. The taps lie on the TopMetal1 spines along the die's horizontal centre line y = 1,048.95 um, VDD 7.5 um
+# above it and VSS 7.5 um below. There the spines are the partitions' pins, cut wherever the other rail's straps cross
+# them, so the top draws TopMetal1 pads over the pins within 18 um of each tap (flow/fdlm/spines.tcl), and each source
+# is the centre of the largest pad under its strap, as the floorplan log prints it ("Taps:"). The outline follows the
+# partition's synthesis, so these points move with it.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 658.20, 1052.67], ["TopMetal1", 1246.60, 1052.67], ["TopMetal1", 1849.00, 1052.67], ["TopMetal1", 2449.44, 1052.67], ["TopMetal1", 3049.44, 1052.67], ["TopMetal1", 3656.40, 1052.67]]
-sources.VSS = [["TopMetal1", 949.44, 1037.67], ["TopMetal1", 1550.90, 1037.67], ["TopMetal1", 2153.30, 1037.67], ["TopMetal1", 2741.70, 1037.67], ["TopMetal1", 3344.10, 1037.67], ["TopMetal1", 3949.44, 1037.67]]
+sources.VDD = [["TopMetal1", 658.80, 1056.45], ["TopMetal1", 1244.20, 1056.45], ["TopMetal1", 1846.60, 1056.45], ["TopMetal1", 2450.64, 1056.45], ["TopMetal1", 3050.64, 1056.45], ["TopMetal1", 3657.00, 1056.45]]
+sources.VSS = [["TopMetal1", 950.64, 1041.45], ["TopMetal1", 1551.50, 1041.45], ["TopMetal1", 2153.90, 1041.45], ["TopMetal1", 2739.30, 1041.45], ["TopMetal1", 3341.70, 1041.45], ["TopMetal1", 3950.64, 1041.45]]

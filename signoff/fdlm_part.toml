@@ -41,16 +41,16 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # Static drop at the workload's power
 # The chip's TopMetal2 straps are taken to alternate VDD and VSS at a 300 um pitch about the die's vertical centre
-# line. With 32.08 um channels the top's die is 4,598.88 um wide, the twelve straps that cross its centre line lie at
-# x = 649.44 + 600 k (VDD) and 949.44 + 600 k (VSS), k = 0 to 5, and partition p starts at x = 15.36 + 1,150 p.
-# u_part3 has a single VDD tap, 184.08 um from its west edge, and u_part0 a single VSS tap, 934.08 um from its west
-# edge: each rail is fed as in that worst copy. The spines run along the partition's line y = 769.23 um, VDD 7.5 um
-# above it and VSS 7.5 um below. Each source is the centre of the largest spine pin within 18 um of its tap, where
-# the top draws its pad (191.04 um for VDD, since a VSS strap cuts the VDD spine from 166.00 to 180.00 um, and
-# 934.08 um for VSS, where the pin spans the whole reach). The outline follows the synthesis, so these points move
-# with build/fdlm_part/outline.mk.
+# line. With run 20's partition (1,120.32 x 1,806.84 um) and its 29.68 um channels (flow/lib/channel.tcl) the top's
+# die is 4,601.28 x 2,097.90 um, the twelve straps that cross its centre line lie at x = 650.64 + 600 k (VDD) and
+# 950.64 + 600 k (VSS), k = 0 to 5, and partition p starts at x = 15.36 + 1,150 p. u_part3 has a single VDD tap,
+# 185.28 um from its west edge, and u_part0 a single VSS tap, 935.28 um from its west edge: each rail is fed as in
+# that worst copy. The spines run along the partition's line y = 773.01 um (SPINE_Y), VDD 7.5 um above it and VSS
+# 7.5 um below. Each source is where the top feeds its pad on the spine pin under the tap, as the top's floorplan log
+# prints it (x = 3,657.00 um for u_part3's VDD, since a VSS strap cuts the VDD spine up to 180.00 um, and 950.64 um
+# for u_part0's VSS). The outline follows the synthesis, so these points move with build/fdlm_part/outline.mk.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 191.04, 776.73]]
-sources.VSS = [["TopMetal1", 934.08, 761.73]]
+sources.VDD = [["TopMetal1", 191.64, 780.51]]
+sources.VSS = [["TopMetal1", 935.28, 765.51]]

@@ -72,3 +72,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/global_route.tcl
 # outputs into the crossbar's registers, where the flow had repaired to within 0.014 ns of its 0.05 ns margin.
 export HOLD_SLACK_MARGIN = 0.15
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/fdlm_part.gds
+# The repair after routing may buffer at the top: run 21's scan inputs reached u_part3 through 3.5 mm of strip wire,
+# which sizing alone left 0.060 ns short at sign-off (scan_in[15] to u_part3/scan_in[3]).
+export ECO_SETUP_MOVE_SEQUENCE = sizedown,sizeup,swap,buffer,clone,split

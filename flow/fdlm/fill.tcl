@@ -8,7 +8,8 @@ set die [$block getDieArea]
 set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [find_macros]]
 set width [to_um [[[lindex $partitions 0] getMaster] getWidth]]
 set margin [expr {ceil($::env(DIE_MARGIN) / 0.48) * 0.48}]
-set channel $::env(PARTITION_CHANNEL)
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib channel.tcl]
+set channel [fdlm_partition_channel $width]
 set die_width [expr {ceil((4 * $width + 3 * $channel) / 0.48 - 1e-6) * 0.48 + 2 * $margin}]
 if {[llength $partitions] != 4 || abs([to_um [$die dx]] - $die_width) > 0.001} {
     utl::error FLW 980 "[llength $partitions] partitions in a die [to_um [$die dx]] um wide, the partitions' fill expects 4 in $die_width um"

@@ -3,7 +3,8 @@
 # Place the four partitions west to east in a row above the strip, channels apart
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set channel [to_dbu $::env(PARTITION_CHANNEL)]
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib channel.tcl]
+set channel [to_dbu [fdlm_partition_channel [to_um [[[ord::get_db] findMaster fdlm_part] getWidth]]]]
 set x [$core xMin]
 set y [expr {[$core yMin] + [to_dbu $::env(STRIP)]}]
 for {set index 0} {$index < 4} {incr index} {

@@ -16,7 +16,8 @@ set height [to_um [$master getHeight]]
 # the core needs no snapping. The strip grows to the next row, so that the partitions end on the last row.
 set margin_x [expr {ceil($::env(DIE_MARGIN) / 0.48) * 0.48}]
 set margin_y [expr {ceil($::env(DIE_MARGIN) / 3.78) * 3.78}]
-set channel $::env(PARTITION_CHANNEL)
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib channel.tcl]
+set channel [fdlm_partition_channel $width]
 set strip [expr {ceil(($height + $::env(TOP_STRIP)) / 3.78 - 1e-6) * 3.78 - $height}]
 set core_width [expr {ceil((4 * $width + 3 * $channel) / 0.48 - 1e-6) * 0.48}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -29,12 +29,14 @@ puts "Grid: $removed rows removed from the channels"
 # the first strap's centre line. The pair stands 2.5 um west of the channel's centre line: spines.tcl widens its
 # straps up the channel, and the eastern one needs room for the Metal5 bridge of the VSS spine that it crosses.
 set partition [[[ord::get_db] findMaster fdlm_part] getWidth]
-set partition_pitch [expr {[to_um $partition] + $::env(PARTITION_CHANNEL)}]
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib channel.tcl]
+set channel [fdlm_partition_channel [to_um $partition]]
+set partition_pitch [expr {[to_um $partition] + $channel}]
 set pairs [expr {round($partition_pitch / 75.0)}]
 set strap_pitch [expr {round(100.0 * $partition_pitch / $pairs) / 100.0}]
 set strap_width 4.0
 set strap_spacing 6.0
-set pair_centre [expr {[to_um $partition] + ($::env(PARTITION_CHANNEL) - 5.0) / 2.0}]
+set pair_centre [expr {[to_um $partition] + ($channel - 5.0) / 2.0}]
 set first_centre [expr {$pair_centre - ($strap_width + $strap_spacing) / 2.0}]
 set strap_offset [expr {round(100.0 * fmod($first_centre, $strap_pitch)) / 100.0}]
 puts [format "Grid: TopMetal1 pairs every %.3f um from %.3f um, %d to a partition pitch" $strap_pitch $strap_offset $pairs]

@@ -1,7 +1,7 @@
 # Partition fill on TopMetal2
 
 # Place the partition as the top does
-# The top puts four partitions in a row from the west edge of its core, PARTITION_CHANNEL apart, in a die whose
+# The top puts four partitions in a row from the west edge of its core, a channel apart, in a die whose
 # margins and core are rounded to the site width (flow/fdlm/outline.tcl, flow/fdlm/macros.tcl). The top's fill
 # step checks that its partitions stand where this derivation puts them.
 set block [ord::get_db_block]
@@ -9,7 +9,8 @@ set die [$block getDieArea]
 set width [to_um [$die dx]]
 set height [to_um [$die dy]]
 set margin [expr {ceil($::env(DIE_MARGIN) / 0.48) * 0.48}]
-set channel $::env(PARTITION_CHANNEL)
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib channel.tcl]
+set channel [fdlm_partition_channel $width]
 set die_width [expr {ceil((4 * $width + 3 * $channel) / 0.48 - 1e-6) * 0.48 + 2 * $margin}]
 
 # Collect the chip's strap corridors over each of the four places

@@ -58,7 +58,10 @@ set height [expr {$core_height + 2 * $margin_y}]
 # Derive the die and the spine line as the top will
 # The strip grows to the next row, so that the partitions end on the top's last row.
 set strip [expr {ceil(($height + $::env(TOP_STRIP)) / 3.78 - 1e-6) * 3.78 - $height}]
-set die_width [expr {ceil((4 * $width + 3 * $::env(PARTITION_CHANNEL)) / 0.48 - 1e-6) * 0.48 + 2 * $die_margin_x}]
+# The width is solved with the widest channel, and the top takes the channel that the width allows (flow/lib/channel.tcl)
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib channel.tcl]
+set channel [fdlm_partition_channel $width]
+set die_width [expr {ceil((4 * $width + 3 * $channel) / 0.48 - 1e-6) * 0.48 + 2 * $die_margin_x}]
 set die_height [expr {$height + $strip + 2 * $die_margin_y}]
 set partition_y [expr {$die_margin_y + $strip}]
 set spine_y [expr {$die_height / 2.0 - $partition_y}]
@@ -68,8 +71,8 @@ puts [format "Outline: standard cells %.0f um2, macros %.0f um2, core %.0f um2 a
     $cell_area $macro_area $core_area [expr {100 * $::env(START_UTILIZATION)}]]
 puts [format "Outline: partition %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
     $width $height $core_width $core_height [expr {100 * $utilization}]]
-puts [format "Outline: die %.2f x %.2f um, aspect %.3f, partition at y = %.2f um, spines at y = %.2f um in the partition" \
-    $die_width $die_height [expr {$die_width / $die_height}] $partition_y $spine_y]
+puts [format "Outline: die %.2f x %.2f um with %.2f um channels, aspect %.3f, partition at y = %.2f um, spines at y = %.2f um in the partition" \
+    $die_width $die_height $channel [expr {$die_width / $die_height}] $partition_y $spine_y]
 
 # Write the outline for the floorplan and the top
 set outline [open $::env(WORK_HOME)/outline.mk w]

@@ -23,12 +23,20 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair electrical misses, then setup and hold, on the extracted figures
+# Buffer the clock pins beyond their leaf's reach (flow/lib/clock_reach.tcl), then repair electrical misses,
+# setup and hold on the extracted figures
 # Setup repair takes out no buffer here: merging two routed nets stopped the incremental global routing with
 # GRT-0703 on run 13's database.
 global_route -start_incremental
+source [file join $library clock_reach.tcl]
+fdlm_clock_pin_slew 0.170 60.0
 repair_design_helper
-set ::env(SETUP_MOVE_SEQUENCE) sizedown,sizeup,swap,clone,split
+# A level may add buffering through ECO_SETUP_MOVE_SEQUENCE.
+if {[info exists ::env(ECO_SETUP_MOVE_SEQUENCE)]} {
+    set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_MOVE_SEQUENCE)
+} else {
+    set ::env(SETUP_MOVE_SEQUENCE) sizedown,sizeup,swap,clone,split
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 
