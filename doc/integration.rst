@@ -25,12 +25,17 @@ top GDS             build/fdlm/results/6_final.gds           the four partitions
 =================== ======================================== ==================================
 
 The partition's timing views are written from an SDC without a driving cell on
-the clock port, so that the port's buffer is not counted into every arc. With
-``PARTITION_STAGE=cts`` they come from the partition's clock tree with
-placement parasitics instead, which lets the top be built while the partition
-routes; figures taken from such views are estimates. The clock pin of the views
-carries the partition's insertion delay as its clock-tree path, which the top's
-clock tree balances against its own registers.
+the clock port, so that the port's buffer is not counted into every arc, one
+corner a session. The top's stages up to detailed routing read a second set,
+``build/fdlm_part/views_cts``, written from the partition's clock tree with
+placement parasitics (``TOP_EARLY_VIEWS=cts``, the default), so that the top is
+built while the partition routes; its repair after routing, its fill and
+sign-off read the final views. The abstract is the same from both databases,
+since each of its layers is taken whole. The clock pin of the views carries the
+partition's insertion delay as its clock-tree path, which the top's clock tree
+balances against its own registers; the clock-tree views give a different
+delay from the final ones, and the repair after routing closes hold on the
+final views.
 
 The block keeps a corridor of 40 um (``CHIP_STRAP_CORRIDOR``) clear of
 TopMetal2 fill about each of the chip's straps, which are taken at a pitch of
@@ -38,19 +43,24 @@ TopMetal2 fill about each of the chip's straps, which are taken at a pitch of
 whole die, and fills TopMetal2 between them. Each partition carries its own
 TopMetal2 fill. One partition GDS is placed four times, and the partition pitch
 is not a multiple of the strap pitch, so the partition keeps clear the
-corridors of all four places. Both levels take the channel width from the
-chip figures (``PARTITION_CHANNEL`` in ``flow/chip.mk``), so a partition built
-for other channels has fill in the top's corridors. With 32.08 um channels and
-the partition of run 13 (1117.92 um wide) the partition pitch is 1,150 um, and
-the corridors are centred at x = 34.08, 84.08, 134.08 and 184.08 um in the
-partition's own coordinates and repeat every 300 um. The partition fills the
-strips of 110 um between these groups, the gaps of 10 um within a group, and
-strips of 12.58 and 12.34 um at its west and east edges, to within 1.5 um of
-its outline. The channel is chosen for those 10 um gaps: each holds one column
-of the largest fill squares, and any wider channel makes them narrower. The
-top fills TopMetal2 only outside the partitions, 1.5 um away from them. The
-partition's abstract shows no TopMetal2, so you must treat TopMetal2 over a
-partition as taken by fill everywhere outside the corridors.
+corridors of all four places. Both levels derive the channel from the
+partition's width with ``flow/lib/channel.tcl``: the widest channel, up to
+``PARTITION_CHANNEL`` (32.08 um) in ``flow/chip.mk``, that makes the partition
+pitch a multiple of 25 um. The corridors of neighbouring places then fall a
+multiple of 25 um apart, modulo the strap pitch, so they overlap or leave gaps
+of at least 10 um, each room for a column of the largest fill squares. A
+partition built for another channel has fill in the top's corridors. For run
+20's partition (1,120.32 um wide) the channel is 29.68 um and the pitch 1,150
+um; the corridors are centred at x = 35.28, 85.28, 135.28 and 185.28 um in the
+partition's own coordinates and repeat every 300 um, and the partition fills
+the strips of 110 um between these groups, the gaps of 10 um within a group,
+and strips of 13.78 and 13.54 um at its west and east edges, to within 1.5 um
+of its outline (the partition's fill log prints them). With the 32.08 um
+channels of earlier runs this partition's corridors stood 7.6 um apart and its
+TopMetal2 reached 23.2% (run 20), under the kit's 25%. The top fills
+TopMetal2 only outside the partitions, 1.5 um away from them. The partition's
+abstract shows no TopMetal2, so you must treat TopMetal2 over a partition as
+taken by fill everywhere outside the corridors.
 The top's fill step stops with an error if a partition stands anywhere other
 than where the partition's fill expects it.
 
@@ -73,9 +83,10 @@ alternate VDD and VSS at an even pitch about the block's vertical centre line,
 six per rail, over the whole height of the die. The supply enters at six taps
 per rail, where these straps cross their rail's TopMetal1 spine on the
 horizontal centre line, and you must connect the block there and nowhere else.
-For the 4,598.88 x 2,090.34 um die of the 32.08 um channels the VDD taps lie
-at x = 649.44 + 600 k um and y = 1,052.67 um, and the VSS taps at
-x = 949.44 + 600 k um and y = 1,037.67 um, k = 0 to 5.
+For the 4,601.28 x 2,097.90 um die of run 20's partition with 29.68 um
+channels the VDD taps lie at x = 650.64 + 600 k um and y = 1,056.45 um, and the
+VSS taps at x = 950.64 + 600 k um and y = 1,041.45 um, k = 0 to 5 (floorplan of
+the top on run 20's views, commit 98a9612).
 
 The straps also cross the top's two strip spines (VDD at y = 267.44 um, VSS at
 y = 8.50 um, both 12.98 um wide) and the partitions' own TopMetal1 straps.

@@ -438,8 +438,8 @@ Floorplan
 
 The die is a rectangle of 2.2:1. The four partitions, ``u_part0`` to
 ``u_part3`` from west to east, sit in a row above a strip of top-level logic on
-the south edge, with 32.08 um channels between them and 15 um margins. Both
-solver streams leave from one row of pins in the middle of the south edge, in
+the south edge, with channels of up to 32.08 um between them and 15 um
+margins. Both solver streams leave from one row of pins in the middle of the south edge, in
 the order of the top-level port table of ``doc/interface.rst``. The AHB-Lite
 port, the clocks, resets and test ports enter on the west. In the strip, the
 bridge, the clock entry and the test ports sit at the west end, the link logic
@@ -460,17 +460,22 @@ partition (1,117.92 x 1,799.28 um) the die is 4,598.88 x 2,090.34 um.
 
 The channel width is set by the partition's TopMetal2 fill. One partition GDS
 is placed four times, so it keeps clear the chip's strap corridors at all four
-places. With a partition pitch of 1,150 um (1,117.92 um plus the channel) the
-corridors of neighbouring places fall 50 um apart, modulo the strap pitch of
-300 um. The gaps between them are then 10 um wide and each takes one column of
-the largest TopMetal2 fill squares. The corridors of the four places do not
-coincide at any channel width from 20 to 40 um, because that needs a pitch
-that is a multiple of 150 um. A wider channel narrows the gaps below 10 um: at
-40 um they are 2.08 um wide and stay empty, and the partition's TopMetal2
-reaches only 23.3%, under the minimum of 25% (TM2.c). With 32.08 um channels
-the fill covers 26.9% of run 13's routed partition. 32.08 um is the widest
-channel that keeps the gaps filled, so it must be derived again whenever the
-partition's width changes.
+places. The corridors of neighbouring places fall (pitch mod 300 um) apart,
+where the pitch is the partition's width plus the channel. The corridors of the
+four places do not coincide at any channel width from 20 to 40 um, because that
+needs a pitch that is a multiple of 150 um. With a pitch that is a multiple of
+25 um they overlap or leave gaps of at least 10 um, each of which takes one
+column of the largest TopMetal2 fill squares; other pitches can leave gaps
+narrower than a square, which stay empty: at 40 um channels on run 13's
+partition they were 2.08 um wide and the partition's TopMetal2 reached only
+23.3%, and at 32.08 um on run 20's partition (1,120.32 um wide) 7.6 um and
+23.2%, both under the minimum of 25% (TM2.c). Both levels therefore derive the
+channel from the partition's width (``flow/lib/channel.tcl``): the widest
+channel up to 32.08 um (``PARTITION_CHANNEL``) that makes the pitch a multiple
+of 25 um, and no less than 20 um, which the strip's strap pair and its Metal5
+bridge need. The partition's outline is solved with the widest channel. Run
+20's partition takes 29.68 um channels (pitch 1,150 um), and the die is
+4,601.28 x 2,097.90 um.
 
 Inside a partition, from north to south, each macro's pin edge faces the logic
 that uses it:
@@ -505,8 +510,8 @@ wide, along the block's horizontal centre line, in every partition and carried
 across the channels and margins by the top.
 
 The top's strip has Metal1 followpins and pairs of vertical TopMetal1 straps,
-4 um wide and 6 um apart, at 15 pairs to a partition pitch (76.67 um with
-32.08 um channels). The VDD straps end at the strip's top VDD rail and the VSS
+4 um wide and 6 um apart, at 15 pairs to a partition pitch (76.67 um at the
+pitch of 1,150 um). The VDD straps end at the strip's top VDD rail and the VSS
 straps at its bottom VSS rail. Two more TopMetal1 spines, 12.98 um wide, run
 along the whole strip beyond those ends: VDD between the rows and the partitions
 (y = 267.44 um) and VSS in the die margin below the rows (y = 8.50 um). Each
@@ -517,11 +522,12 @@ width.
 The supply enters at six taps per rail, where the chip's TopMetal2 straps cross
 the centre spines, and the strip is fed from there through the three channels.
 Each channel holds one strap of each rail on TopMetal1, from its rail's strip
-spine up to its rail's centre spine: VSS 12.04 um wide, 2 um from the western
-partition, and VDD 14.04 um wide, 2 um from the eastern partition and 2 um
-from the VSS strap. Where the VDD strap crosses the VSS centre spine it narrows
+spine up to its rail's centre spine: VSS 2 um from the western partition and
+VDD 2 um from the eastern partition and 2 um from the VSS strap, as wide as
+that leaves them (12.04 and 14.04 um in 32.08 um channels, 10.84 and 12.84 um
+in 29.68 um channels, as the floorplan log prints them). Where the VDD strap crosses the VSS centre spine it narrows
 to 9.04 um, because the spine's Metal5 bridge reaches 6 um beyond it. These are
-the widest straps that the 32.08 um channel holds with these clearances.
+the widest straps that the channel holds with these clearances.
 Straps of the same outline on Metal1 to Metal5 run under both, from 1 um above
 the VDD strip spine to 2 um below the VSS centre spine, joined up to TopMetal1
 by stacked cut arrays 10 um long at both ends. No signal uses the channels
