@@ -83,7 +83,8 @@ foreach inst [$block getInsts] {
 source [file join $library antenna.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 set antenna_nets [fdlm_antenna_nets $::env(REPORTS_DIR)/5_5_eco_antennas.log]
-set cleared [clear_spacers_beside [concat $changed [fdlm_antenna_gates $antenna_nets]] 12.0 4.0]
+set beside [concat $changed [fdlm_antenna_gates $antenna_nets]]
+set cleared [clear_spacers_beside $beside 12.0 4.0]
 puts "ECO: [llength $changed] cells new or resized, [llength $antenna_nets] nets over the antenna rule,\
     $cleared capacitor and fill cells taken out beside them"
 if {[llength $antenna_nets] > 0} {
@@ -100,7 +101,21 @@ foreach inst [$block getInsts] {
         lappend kept $inst
     }
 }
-detailed_placement
+# Where a cell finds no room, clear wider areas beside the changed cells and legalize again
+# Run 22's partition stopped here (DPL-0036) on a register that repair had resized, in rows whose free sites all held
+# capacitors beyond the 12 um cleared beside it. The capacitors go back into every free site below.
+set attempt 0
+while {[catch {detailed_placement} message]} {
+    incr attempt
+    if {$attempt > 2} {
+        utl::error FLW 972 "legalization failed after $attempt wider clearings: $message"
+    }
+    set reach_x [expr {12.0 * (1 + 2 * $attempt)}]
+    set reach_y [expr {4.0 * (1 + 2 * $attempt)}]
+    set more [clear_spacers_beside $beside $reach_x $reach_y]
+    puts "ECO: legalization failed ($message), $more more capacitor and fill cells taken out within $reach_x by\
+        $reach_y um of the changed cells"
+}
 foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
