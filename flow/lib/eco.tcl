@@ -158,7 +158,8 @@ foreach inst [$block getInsts] {
         incr fills
     }
 }
-filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+# The cells take a prefix of their own, as in each antenna round (flow/lib/antenna.tcl).
+filler_placement -prefix ECO_FILLER_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 connect_supplies
 puts "ECO: $fills fill cells replaced by capacitors and fill cells"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
