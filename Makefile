@@ -204,7 +204,7 @@ routing := flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/cut_spacing.tcl
 
 # Extract the routed database, repair it on those figures, extract it again, and make it the routed result
 # $(1) block, $(2) build folder
-eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl flow/lib/clock_reach.tcl
+eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl flow/lib/clock_reach.tcl flow/lib/fill_gaps.tcl
 define eco_steps
 $(call orfs_script,$(1),flow/lib/extract.tcl,5_4_extract) EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_1_grt.sdc \
 	EXTRACT_SPEF=5_4_routed.spef EXTRACT_REPORT=5_4_routed.txt

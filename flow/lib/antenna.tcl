@@ -1,5 +1,7 @@
 # Antenna repair after detailed routing
 
+source [file join [file dirname [file normalize [info script]]] fill_gaps.tcl]
+
 # The decoupling capacitors fill every free site before detailed routing, so a diode finds no room. For each net
 # that check_antennas still finds over the limit, the capacitors and fill cells beside its gate pins are taken out,
 # repair_antennas places its diodes there, capacitors and fill cells close the remaining gaps, and the router joins
@@ -52,11 +54,9 @@ proc repair_antenna_rounds {rounds} {
             beside them"
         repair_antennas
         check_placement -verbose
-        # Each pass names its cells with a prefix of its own. filler_placement names a cell by its row and site, and
-        # once the diodes are legalized among the capacitors (DPL-0037 warns that the placer sees them) a cell of an
-        # earlier pass may hold that name elsewhere. Run 22's partition spent 25 minutes in this pass's
-        # filler_placement, inside dbInst::create's name check, and was stopped; such a clash is the likely cause.
-        filler_placement -prefix ANTENNA${round}_FILLER_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+        # filler_placement looped here on run 22's partition (flow/lib/fill_gaps.tcl), so the round fills its own
+        # cleared sites
+        fdlm_fill_gaps ANTENNA${round}_FILLER_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
         connect_supplies
         detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_antenna_$round.rpt -or_seed $::env(OR_SEED) -verbose 1
     }
