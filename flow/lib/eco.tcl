@@ -83,8 +83,10 @@ foreach inst [$block getInsts] {
 source [file join $library antenna.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 set antenna_nets [fdlm_antenna_nets $::env(REPORTS_DIR)/5_5_eco_antennas.log]
+# The area is 36 by 12 um: with 12 by 4 um, run 22's legalization below failed once (DPL-0036), and the session
+# then looped in the next instance creation of its first antenna round (see the legalization below).
 set beside [concat $changed [fdlm_antenna_gates $antenna_nets]]
-set cleared [clear_spacers_beside $beside 12.0 4.0]
+set cleared [clear_spacers_beside $beside 36.0 12.0]
 puts "ECO: [llength $changed] cells new or resized, [llength $antenna_nets] nets over the antenna rule,\
     $cleared capacitor and fill cells taken out beside them"
 if {[llength $antenna_nets] > 0} {
@@ -103,15 +105,18 @@ foreach inst [$block getInsts] {
 }
 # Where a cell finds no room, clear wider areas beside the changed cells and legalize again
 # Run 22's partition stopped here (DPL-0036) on a register that repair had resized, in rows whose free sites all held
-# capacitors beyond the 12 um cleared beside it. The capacitors go back into every free site below.
+# capacitors beyond the 12 um then cleared beside it. Legalizing again after clearing 36 by 12 um passed, but the
+# first antenna round's next instance creation then looped in the instance name table (on two names of that round),
+# twice, with filler_placement and with flow/lib/fill_gaps.tcl; a failed legalization is the one step that run 20,
+# whose rounds ran, did not take. So the first clearing is wide enough now, and a retry is the last resort.
 set attempt 0
 while {[catch {detailed_placement} message]} {
     incr attempt
     if {$attempt > 2} {
         utl::error FLW 972 "legalization failed after $attempt wider clearings: $message"
     }
-    set reach_x [expr {12.0 * (1 + 2 * $attempt)}]
-    set reach_y [expr {4.0 * (1 + 2 * $attempt)}]
+    set reach_x [expr {36.0 + 24.0 * $attempt}]
+    set reach_y [expr {12.0 + 8.0 * $attempt}]
     set more [clear_spacers_beside $beside $reach_x $reach_y]
     puts "ECO: legalization failed ($message), $more more capacitor and fill cells taken out within $reach_x by\
         $reach_y um of the changed cells"
