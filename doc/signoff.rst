@@ -1,73 +1,66 @@
 Arbelos-FDLM sign-off note
 ==========================
 
-Verdict: not signed off. Release 1.0 is not yet named: its release run, one
-``make signoff`` from a clean checkout and ``signoff run --release`` at each
-level, has not been made. This note gives the state of the latest runs.
+Verdict: the partition is signed off; the top is not yet. Release 1.0 is not
+yet named. This note gives the state of run 22, the release run
+(``runs/22-release.rst``).
 
 What was run
 ------------
 
-The partition is run 20, built from a clean checkout of commit 4ecc97c
-(RTL d32d073) in an empty build folder with ``make part-cts`` and ``make
-part-final``, the fill and repair stages with the script fixes of commits
-c5a2456 and 6be1477 (``runs/20-part-final.rst`` says which stage read which).
-Its sign-off is one whole ``signoff run signoff/fdlm_part.toml --record`` on
-its final database and GDS.
-
-The top is run 19, built on run 18's partition at commit 76c3e56 and repaired
-against that partition's final views (``runs/19-top-final.rst``). Its
-sign-off ran the layout, timing and logic groups and gatesim, without drc,
-bench, coverage and mutants; CI runs bench, coverage and mutants at every
-commit. The top on run 20's partition (run 21) was built on run 20's
-clock-tree views and repaired against its final views; at the landing it had
-a partial sign-off run (placement, antenna, electrical, slack, clocks, corners,
-parasitics, size): no antenna net, hold +0.142 ns, setup -0.060 ns on two
-endpoints from ``scan_in[15]`` into ``u_part3/scan_in[3]`` (``runs/21-top-final.rst``).
+Run 22 is one ``make -j2 signoff`` from a clean checkout of 98a9612 in an empty
+build folder. Its partition repair stage stopped three times; each fix was
+committed (11dbb52, 3766c46, a8d25a7, 0f7f547) and the same command was
+started again, keeping every stage whose inputs were unchanged, so its results
+are what a clean build of 0f7f547 gives. ``make`` was stopped as it reached the
+top's sign-off, and ``signoff run --release`` was run at each level with the
+open items of commit 98475a6. The project's checks ran on the same results as
+``make signoff`` runs them.
 
 Verdicts
 --------
 
-===================== =========================== ========================================
-level                 run                         verdict
-===================== =========================== ========================================
-partition, fdlm_part  20, whole run, recorded     SIGNOFF FAIL: 24 checks pass; misses
-                                                  the clock-pin slew (159.5 ps against
-                                                  150 ps at one pin) and TM2.c (TopMetal2
-                                                  23.2% against 25%); slack, electrical
-                                                  and rtl fail only on stale pending rows
-top, fdlm             19, layout, timing and      19 checks pass, among them slack
-                      logic groups and gatesim    (setup +0.041 ns, hold +0.132 ns),
-                                                  electrical, ir (0.548%), rtl and
-                                                  routing; antenna fails on one net, LVS
-                                                  waits for a signed-off partition, drc
-                                                  was not run
-===================== =========================== ========================================
+===================== =============================== ========================================
+level                 run                             verdict
+===================== =============================== ========================================
+partition, fdlm_part  22, ``signoff run --release``   SIGNOFF PASS: 30 checks pass, levels
+                                                      and faults not applicable
+top, fdlm             22, ``signoff run --release``   not ended at this landing; every check
+                                                      that had ended passed (slack, antenna,
+                                                      ir, routing, mutants, electrical,
+                                                      clocks and the rest)
+===================== =============================== ========================================
 
-The partition's setup (+0.108 ns at the slow corner), hold (+0.075 ns at the
-fast one), recovery, LVS, register comparison, static drop (0.602%) and
-antenna pass at sign-off for the first time in run 20.
+The partition's whole run (``--record``, from ``make signoff``) passed every
+check; its verdict was SIGNOFF FAIL only on the two rows of the open items that
+found nothing to fail, for the clock-pin slew and TopMetal2, which 98475a6
+removed.
 
 Checklist
 ---------
 
-Measured on run 20's partition and, for the top's spares, on run 19
-(``runs/checklist-20.rst``):
+Measured on run 22 by ``make checklist-fill checklist-spares checklist-decap``,
+``make sim-scan sim-reset``, ``make flat-timing`` and ``make clock-skew``:
 
 ================== ================================================ =======
 item               figure                                           verdict
 ================== ================================================ =======
-antenna            partition none; top 1 net (``signoff`` antenna)  top fails
-fill density       partition: every layer within the kit's rules     fails at
-                   but TopMetal2 (23.2%, TM2.c in ``signoff`` drc);  TM2.c
-                   gradient within 20 points on 7 layers
-spare cells        partition 700 (1.14%), farthest cell 133.6 um;   top fails
-                   top 140 (1.04%), 3 cells 150.9 to 151.8 um
-decap              partition: 238,286 of 280,763 free sites hold    fails
-                   decap; 42,437 sites lie in gaps narrower than
-                   the smallest decap; 40 sites have no reason
-scan shift, reset  partition: every chain delivers, no unknown      pass
+antenna            none at either level (``signoff`` antenna)       pass
+fill density       every layer within the kit's rules at the        pass
+                   partition, TopMetal2 26.83% (``signoff`` drc);
+                   gradient within 20 points at both levels and in
+                   the top's five regions
+spare cells        partition 700 (1.14%), farthest cell 134.7 um;   pass
+                   top 165 (1.25%), farthest cell 143.3 um
+decap              partition: every free site but 42,486 in runs    top
+                   narrower than the smallest decap; top: one run   fails
+                   of 4 sites beside an antenna gate without decap
+scan shift, reset  every chain of both levels delivers; no unknown  pass
                    output after reset
+flat timing        setup met (+0.074 ns); hold -0.093 ns on 64 port  fails
+                   paths of ``vin_data`` into ``u_link_rx``
+clock skew         partition 0.797 ns, top 0.481 ns, flat 0.979 ns; fails
+                   the boundary report stops with a script error
 ================== ================================================ =======
 
 Open items
@@ -75,29 +68,19 @@ Open items
 
 Each item is a row of ``signoff/pending`` with its figure and cause.
 
-- TopMetal2 density of the partition (TM2.c, 23.2%). Cause: the channel of
-  32.08 um was chosen for a partition of 1,117.92 um; run 20's is 1,120.32 um
-  wide, which leaves the chip's strap corridors 7.6 um apart. Fix: a channel
-  of 29.68 um, derived from the partition's width. Attempts: channels of 40,
-  30 and 32.08 um in runs 13 to 17.
-- Clock-pin slew at one leaf of ``u_seq.coef_rdata_q``'s clock gate, 159.5 ps
-  against 150 ps (run 20), 164.2 ps in run 18, 164.8 ps in run 13, met in
-  run 16. Cause: the registers of that gate sit beside two memories, up to
-  386 um apart, on one leaf. Not yet attempted at its cause.
-- Top on run 20's partition (run 21): only a partial sign-off run; setup
-  misses by 0.060 ns on a scan input path into ``u_part3`` in functional mode.
-  The top's whole-run figures above are run 19's, on run 18's partition.
-- Top antenna: one net after two antenna rounds in run 19; none in run 21,
-  with four rounds allowed since commit a9949c9.
-- Top spare reach, 3 cells 1.8 um beyond 150 um (run 19); the row is placed
-  for 140 um since commit a02dd6c.
-- DRC of the merged top: the kit's extra rules have never run to the end
-  (42.6 GB in three decks after 39 minutes beside other runs); the main rules
-  finished on run 12's GDS in 2,304 s.
-- LVS inside the partitions and levels at the top: they wait for a partition
-  that passes a whole run.
-- Flat timing and boundary skew: last measured on runs 13 and 15.
-- 40 free sites of the partition without decap, cause not found.
+- The top's release run had not ended at this landing; the rows for its LVS
+  inside the partitions, levels and drc stand as the earlier runs left them.
+- The kit's extra DRC rules on the merged top have never run to the end
+  (42.6 GB in three decks after 39 minutes beside other runs, run 17); a
+  release run leaves them out above 10,000 cells.
+- Flat hold on 64 port paths, up to 0.093 ns: their input budgets count from
+  the mean clock arrival, which flat timing takes over all registers and
+  sign-off over the top's own, where they pass.
+- ``scripts/boundary_skew.tcl`` stops with an error (Error 2204) after the
+  per-level and flat figures.
+- One run of 4 free sites at the top, cleared for antenna repair, holds no
+  decap.
+- Hand-off views were not built from run 22.
 
 What chip assembly must provide or respect
 ------------------------------------------
@@ -126,4 +109,4 @@ The details are in ``doc/integration.rst``.
   the corridors, Liberty models at the slow and fast corners, netlists with
   and without supply pins, SPEF and SDC from one build; their agreement with
   flat timing is in ``doc/integration.rst`` (run 15). It was not run on runs
-  19 to 21.
+  19 to 22.

@@ -21,15 +21,15 @@ fdlm_part,bench_lanes,3
 fdlm_part,bench_latency_cycles,27
 fdlm_part,bench_poles,126
 fdlm_part,bench_step_cycles,266
-fdlm_part,cell_area_um2,1.08441e+06
+fdlm_part,cell_area_um2,1.08472e+06
 fdlm_part,core_area_um2,1.9901e+06
 fdlm_part,die_area_um2,2.02424e+06
 fdlm_part,excepted_endpoints,0
 fdlm_part,exceptions,2
-fdlm_part,hold_slack_ns,0.075261
+fdlm_part,hold_slack_ns,0.052562
 fdlm_part,period_ns,7.407
-fdlm_part,power_mw,26.7809
-fdlm_part,setup_slack_ns,0.107931
+fdlm_part,power_mw,26.8161
+fdlm_part,setup_slack_ns,0.062109
 fdlm_part,synth_cells,89831
 fdlm_part,timed_endpoints,38318
-fdlm_part,wire_length_um,3.62537e+06
+fdlm_part,wire_length_um,3.62425e+06
