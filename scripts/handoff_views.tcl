@@ -77,10 +77,15 @@ foreach rail {VDD VSS} {
     if {$net eq "NULL" || $term eq "NULL"} {
         stop "no supply pin $rail"
     }
+    # Only the spines on the die's horizontal centre line take taps. The strip's own spines along the south edge
+    # are pins of the rails too, and every strap crosses both of them, so they are left out.
     set rows {}
+    set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set reach [expr {round(20.0 * $dbu)}]
     foreach pin [$term getBPins] {
         foreach box [$pin getBoxes] {
-            if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+            if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box yMax] > $centre_y - $reach
+                    && [$box yMin] < $centre_y + $reach} {
                 lappend rows [list [$box yMin] [$box yMax]]
             }
         }
