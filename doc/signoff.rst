@@ -80,7 +80,8 @@ Each item is a row of ``signoff/pending`` with its figure and cause.
   per-level and flat figures.
 - One run of 4 free sites at the top, cleared for antenna repair, holds no
   decap.
-- Hand-off views were not built from run 22.
+- The hand-off models are more optimistic than flat timing at some port by
+  up to 0.159 ns (slow) and 0.073 ns (fast), run 22.
 
 What chip assembly must provide or respect
 ------------------------------------------
@@ -108,5 +109,6 @@ The details are in ``doc/integration.rst``.
 - Hand-off views: ``make handoff`` writes the merged GDS, the abstract with
   the corridors, Liberty models at the slow and fast corners, netlists with
   and without supply pins, SPEF and SDC from one build; their agreement with
-  flat timing is in ``doc/integration.rst`` (run 15). It was not run on runs
-  19 to 22.
+  flat timing is in ``doc/integration.rst`` (run 15); on run 22 every arc is
+  found in both and the models are up to 0.159 ns (slow) and 0.073 ns (fast)
+  more optimistic at a port (``runs/22-release.rst``).

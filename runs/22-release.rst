@@ -167,5 +167,21 @@ clock-skew           fails: ``scripts/boundary_skew.tcl`` stops with Error 2204
 ==================== ========================================================
 
 The partition's decap check now passes: the 24 sites without a reason of run 20
-are gone with the repair stage's refill of run 22. The hand-off views
-(``make handoff``) were not built from run 22.
+are gone with the repair stage's refill of run 22.
+
+Hand-off views
+--------------
+
+``make handoff`` in the checkout, with the verdict logs of the two release
+runs, first stopped in ``scripts/handoff_views.tcl``: the strap at x =
+3,650.64 um had supply pads of both rails, because the strip's TopMetal1
+spines along the south edge are pins of both rails and every strap crosses
+them. The abstract now takes pads only from the spines on the centre line,
+where the taps are (commit 7640363), and the views were built: the merged GDS
+with no TopMetal2 in the 16 corridors, the abstract with 294 signal pins and
+supply pads under the 12 straps, both netlists, SPEF and SDC, and Liberty
+models at the slow and fast corners. Against flat timing of the same netlists
+and extractions, every arc of the models is found in both, and the models'
+most optimistic port figure is 0.159 ns (slow) and 0.073 ns (fast)
+(``handoff_compare``). The memories' views in the flat timing are the kit's,
+so these figures are estimates where a path meets a memory.

@@ -92,8 +92,8 @@ bars; at the top, setup, hold, antenna, static drop, the electrical and clock
 checks and the spare reach. What is open: the end of the top's release run
 (LVS inside the partitions, levels and the merged DRC), the kit's extra rules
 on the merged top, flat hold on 64 port paths, the boundary-skew report, one
-run of 4 sites without decap at the top, the hand-off views of run 22, and
-release 1.0.
+run of 4 sites without decap at the top, and release 1.0. The hand-off views
+of run 22 are built (`make handoff`).
 
 ## Building and testing
 
