@@ -149,9 +149,13 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Return the clock pin of the cell that holds a pin, or nothing for a port
+# The pin's own instance is taken: on run 22, get_cells -of_objects gave two cells for a path's start pin.
 proc clock_pin {pin} {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} {
+    if {[$pin is_top_level_port]} {
+        return ""
+    }
+    set cell [$pin instance]
+    if {$cell eq "" || $cell eq "NULL"} {
         return ""
     }
     set name [get_full_name $cell]
