@@ -59,8 +59,9 @@ scan shift, reset  every chain of both levels delivers; no unknown  pass
                    output after reset
 flat timing        setup met (+0.074 ns); hold -0.093 ns on 64 port  fails
                    paths of ``vin_data`` into ``u_link_rx``
-clock skew         partition 0.797 ns, top 0.481 ns, flat 0.979 ns; fails
-                   the boundary report stops with a script error
+clock skew         partition 0.797 ns, top 0.481 ns, flat 0.979 ns;  open
+                   crossing paths 0.49 to 1.04 ns late at the top,
+                   all met
 ================== ================================================ =======
 
 Open items
@@ -76,8 +77,11 @@ Each item is a row of ``signoff/pending`` with its figure and cause.
 - Flat hold on 64 port paths, up to 0.093 ns: their input budgets count from
   the mean clock arrival, which flat timing takes over all registers and
   sign-off over the top's own, where they pass.
-- ``scripts/boundary_skew.tcl`` stops with an error (Error 2204) after the
-  per-level and flat figures.
+- Boundary clock skew: the top's registers are clocked 0.49 to 1.04 ns after
+  the partitions' on crossing paths, because the top's tree is balanced to
+  the views' clock-tree path, which the memories' 2.49 ns sets. Every
+  crossing path meets setup and hold. ``scripts/boundary_skew.tcl`` stopped
+  with an error on run 22 and was fixed (c1b5769).
 - One run of 4 free sites at the top, cleared for antenna repair, holds no
   decap.
 - The hand-off models are more optimistic than flat timing at some port by

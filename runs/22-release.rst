@@ -160,10 +160,16 @@ flat-timing          fails: setup met (+0.074 ns slow, inside the partitions),
                      arrival, which flat timing takes over the partitions'
                      registers too (3.147 to 4.126 ns) and sign-off over the
                      top's own (3.645 to 4.126 ns).
-clock-skew           fails: ``scripts/boundary_skew.tcl`` stops with Error 2204
-                     (get_property on an instance) after the figures: partition
-                     skew 0.797 ns (1.695 to 2.492 ns), top core_clk 0.481 ns,
-                     hclk 0.065 ns, flat 0.979 ns with the partitions
+clock-skew           partition skew 0.797 ns (1.695 to 2.492 ns), top core_clk
+                     0.481 ns, hclk 0.065 ns, flat 0.979 ns with the
+                     partitions; then ``scripts/boundary_skew.tcl`` stopped
+                     with Error 2204: get_cells -of_objects gave two cells for
+                     a path's start pin. With the pin's own instance (c1b5769)
+                     it ran: the top's registers are clocked 0.49 to 1.04 ns
+                     after the partitions' on crossing paths (into the
+                     partitions -1.036 to -0.511 ns, out of them +0.486 to
+                     +1.030 ns), and every crossing path meets setup and hold
+                     (worst setup +0.401 ns, hold +0.465 ns)
 ==================== ========================================================
 
 The partition's decap check now passes: the 24 sites without a reason of run 20
