@@ -526,3 +526,20 @@ signoff: signoff-part signoff-top
 	done
 	tclsh scripts/verdicts.tcl $(BUILD)/signoff/fdlm_part.log $(BUILD)/signoff/fdlm.log \
 		$(addprefix $(BUILD)/signoff/,$(addsuffix .log,$(project_checks)))
+
+# Markers of the merged top's DRC that lie inside the kit's memories in the partitions
+# Sign-off's drc of the partition takes the kit's memories as black boxes; at the top they lie inside the partitions
+# and are checked. This sorts the markers of the top's sign-off DRC report by place and fails on any outside them.
+DRC_MARKERS_REPORT ?= $(BUILD)/signoff/fdlm/drc/back.lyrdb
+drc_memory_lefs := $(foreach memory,$(memories),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(memory).lef)
+
+.PHONY: drc-markers drc-markers-cases
+drc-markers:
+	python3 scripts/drc_macro_markers.py $(DRC_MARKERS_REPORT) $(top)/results/6_final.def $(part)/results/6_final.def \
+		$(drc_memory_lefs)
+
+drc-markers-cases:
+	@if python3 scripts/drc_macro_markers.py tests/cases/drc_markers_outside.lyrdb $(top)/results/6_final.def \
+		$(part)/results/6_final.def $(drc_memory_lefs); then echo "drc-markers-cases: the check passed a bad input"; \
+		exit 1; fi
+	@echo "drc-markers-cases: the marker outside the memories was rejected"

@@ -25,10 +25,13 @@ level                 run                             verdict
 ===================== =============================== ========================================
 partition, fdlm_part  22, ``signoff run --release``   SIGNOFF PASS: 30 checks pass, levels
                                                       and faults not applicable
-top, fdlm             22, ``signoff run --release``   not ended at this landing; every check
-                                                      that had ended passed (slack, antenna,
-                                                      ir, routing, mutants, electrical,
-                                                      clocks and the rest)
+top, fdlm             22, ``signoff run --release``   SIGNOFF FAIL: 25 checks pass, among
+                                                      them ir (0.623%), clocks, electrical,
+                                                      routing and mutants; slack (setup
+                                                      +0.026 ns, hold +0.104 ns) and antenna
+                                                      failed only on rows that found nothing
+                                                      to fail; drc, lvs, levels and record
+                                                      fail as listed below
 ===================== =============================== ========================================
 
 The partition's whole run (``--record``, from ``make signoff``) passed every
@@ -69,11 +72,19 @@ Open items
 
 Each item is a row of ``signoff/pending`` with its figure and cause.
 
-- The top's release run had not ended at this landing; the rows for its LVS
-  inside the partitions, levels and drc stand as the earlier runs left them.
-- The kit's extra DRC rules on the merged top have never run to the end
-  (42.6 GB in three decks after 39 minutes beside other runs, run 17); a
-  release run leaves them out above 10,000 cells.
+- Top DRC (``tool:``): 14,336 markers of metal1_pin_Offgrid, every one inside
+  the 16 copies of the kit's memories within the partitions, which the
+  partition's own run takes as black boxes; no other main rule has a marker.
+  ``make drc-markers`` stands in and passes. The kit's extra rules are left
+  out at a release of over 10,000 cells and have never run to the end on the
+  merged top (42.6 GB in three decks after 39 minutes beside other runs,
+  run 17).
+- Top LVS inside the partitions and levels: sign-off read the partition's
+  ``--record`` report from ``make signoff``, whose verdict is FAIL only on its
+  two stale rows, not its passing ``--release`` run. The top's own LVS passes
+  (85,084 instances, 13,936 nets, 296 ports).
+- Top record: no ``--record`` run of run 22's top was made, so
+  ``runs/signoff.csv`` holds an older one.
 - Flat hold on 64 port paths, up to 0.093 ns: their input budgets count from
   the mean clock arrival, which flat timing takes over all registers and
   sign-off over the top's own, where they pass.

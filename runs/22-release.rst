@@ -128,13 +128,36 @@ repair after routing             52 buffers for slew and capacitance, 145
 The picture leaves out fill, labels and the supply layers above Metal4.
 
 ``signoff run signoff/fdlm.toml --release -j 9``, started when the top's final
-stage ended (``make`` stopped before its own sign-off of the top): at this
-landing lock, size, design, structure, equiv, placement, bench, parasitics,
-electrical, corners, crossings, grid, rtl, gatesim, macros, exceptions,
-constrained, clocks, coverage, power, sdc, ir, routing and mutants had passed.
-slack and antenna found nothing under their rows of the open items (setup and
-hold met at every corner, no antenna net), which are removed. LVS, drc and
-levels were still running.
+stage ended (``make`` was stopped before its own sign-off of the top), 76
+minutes, with the open items of 98475a6: **SIGNOFF FAIL fdlm: 25 passed;
+failed: antenna, drc, lvs, slack, levels, record.**
+
+==================== ==========================================================
+item                 run 22
+==================== ==========================================================
+slack                setup +0.026 ns, hold +0.104 ns; fails only on its row
+antenna              no net; fails only on its row
+ir                   0.623%
+clocks               pass, clock-pin slew at most 128.0 ps, skew 0.482 ns
+lvs                  the top's 85,084 instances, 13,936 nets and 296 ports
+                     pass; ``inside/fdlm_part`` fails: sign-off read
+                     ``build/signoff/fdlm_part/report.json``, the partition's
+                     ``--record`` run (FAIL on its stale rows), not its
+                     ``--release`` run in another folder
+levels               fails on the same report
+drc                  14,336 markers of metal1_pin_Offgrid (the kit's 5 nm
+                     grid), every one inside a copy of the kit's memories
+                     within a partition (``make drc-markers``); no other main
+                     rule; extra rules left out at a release of over 10,000
+                     cells; 67 minutes for the main rules in tiles
+record               fails: ``runs/signoff.csv`` holds an older top
+==================== ==========================================================
+
+The memories' layouts are the kit's; at the partition sign-off takes them as
+black boxes, and inside the merged top it checks them. The item is listed with
+``tool:`` in ``signoff/pending``. Its markers sit, for example, at x = 928.071 um
+in the partition (760.551 um into the history memory), off the 5 nm grid in the
+kit's own layout; the memories and partitions are placed on it.
 
 Project checks
 --------------

@@ -19,13 +19,17 @@ stage was stopped three times and resumed after each fix (`runs/22-release.rst`)
 then `signoff run --release` at each level. The partition gives SIGNOFF PASS
 under the release bars (commit 98475a6): setup +0.062 ns and hold +0.053 ns,
 clock-pin slew 87.7 ps, TopMetal2 26.83%, no DRC marker with the kit's extra
-rules, LVS, antenna, static drop 0.601%. The top on that partition meets
-setup and hold at every corner and passes antenna, static drop and the
-electrical and clock checks; its release run was still going at this landing,
-and its LVS, levels and DRC rows stay in `signoff/pending` until it ends. Flat
-timing misses hold on 64 port paths by up to 0.093 ns, a budget effect of the
-flat clock mean. Across the boundary the top's registers are clocked 0.49 to
-1.04 ns after the partitions', and every crossing path still meets setup and hold. Every
+rules, LVS, antenna, static drop 0.601%. The top on that partition gives
+SIGNOFF FAIL: it meets setup (+0.026 ns) and hold (+0.104 ns), passes
+antenna, static drop (0.623%), the electrical and clock checks and LVS of its
+own 85,084 instances, but its DRC flags 14,336 off-grid Metal1 pin shapes, all
+inside the kit's memories within the partitions (an item of the `signoff`
+command, `tool:` in `signoff/pending`, with `make drc-markers` standing in),
+its LVS inside and levels read the partition's earlier report rather than its
+passing release run, and no record of the top was written. Flat timing misses
+hold on 64 port paths by up to 0.093 ns, a budget effect of the flat clock
+mean; across the boundary the top's registers are clocked 0.49 to 1.04 ns
+after the partitions', and every crossing path meets setup and hold. Every
 open item is listed in `signoff/pending`; the sign-off note is
 `doc/signoff.rst`. Release 1.0 is not yet named.
 
@@ -74,9 +78,9 @@ this commit. Run 22 is built from flow commit 0f7f547 (`runs/22-release.rst`).
 | power at the workload | | top cells 19.5 mW (run 19), each partition 26.8 mW (run 22) | `signoff` |
 | density, partition | the layout rules' global and window limits | met on every layer, TopMetal2 26.83% | `signoff` drc, run 22 |
 | density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 22 |
-| LVS | clean | partition pass; top: its release run had not ended at this landing | `signoff`, run 22 |
+| LVS | clean | partition pass; top: its own 85,084 instances, 13,936 nets and 296 ports pass; the partition inside was read from the partition's earlier report | `signoff --release`, run 22 |
 | DRC, partition | clean | clean, the kit's extra rules included | `signoff`, run 22 |
-| DRC, top | clean | not run to the end: the extra rules held 42.6 GB in three decks 39 minutes in on run 17's GDS and were stopped | `signoff --only drc`, run 19's record |
+| DRC, top | clean | 14,336 markers of metal1_pin_Offgrid, all inside the kit's memories in the partitions (`make drc-markers`); no other main rule; the extra rules left out at a release and never finished (42.6 GB, run 17) | `signoff --release`, run 22 |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
@@ -90,8 +94,9 @@ antenna, decap and fill scripts of both levels, the scan-shift and four-state
 reset simulations, flat timing, clock skew, the checklist reports, the
 hand-off views and `make signoff`; the partition, signed off under the release
 bars; at the top, setup, hold, antenna, static drop, the electrical and clock
-checks and the spare reach. What is open: the end of the top's release run
-(LVS inside the partitions, levels and the merged DRC), the kit's extra rules
+checks, its own LVS and the spare reach. What is open: the top's DRC of the
+kit's memories inside the partitions, its LVS inside and levels against the
+partition's passing run, a recorded run of the top, the kit's extra rules
 on the merged top, flat hold on 64 port paths, the boundary clock skew, one
 run of 4 sites without decap at the top, and release 1.0. The hand-off views
 of run 22 are built (`make handoff`).
@@ -114,6 +119,7 @@ pytest.
 | `make place` | both levels through placement, with timing reports, pictures and floorplan checks |
 | `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is built on the partition's clock-tree views while the partition routes and repaired on its final views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) and clock skew and insertion delay per level and across the boundary (`make clock-skew`); the last step prints each verdict and fails unless all pass |
 | `make part-final`, `make top-final` | one level through fill, extraction and GDS |
+| `make drc-markers`, `make drc-markers-cases` | the stand-in for the top's DRC item that the `signoff` command cannot judge: every marker of the top's DRC report must lie inside a kit memory of a partition; the case is a report with a marker in the strip, which it must reject |
 | `make sim-cases`, `make report-cases` | the bad inputs that the netlist simulations and the timing reports must reject |
 | `make ci-flow` | the partition through global placement and its early sign-off |
 | `make top-early` | the top synthesized with the partition as a black box, and its early sign-off |
