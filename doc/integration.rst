@@ -170,31 +170,31 @@ so you must take hold at the chip's receiving registers from the fast model.
 
 The build times the same ports flat, with both levels' netlists and sign-off's
 extractions, through the same model writer, and compares each arc. Outputs are
-read at the SDC's load. For run 15 (run 13's partition) every group whose paths
-stay in the top agrees to within 1 ps at both corners: the AHB-Lite port, the
-solver link, both resets, ``hclk`` and scan chains 16 to 18. The groups that
+read at the SDC's load. For run 22 (``make handoff`` on the release run) every
+group whose paths stay in the top agrees exactly at both corners: the AHB-Lite
+port, the solver link, both resets, ``hclk`` and scan chain 18. The groups that
 reach a partition differ:
 
 ================== ==================== ================= =================
 port group         arc                  slow, model/flat  fast, model/flat
 ================== ==================== ================= =================
-scan_in, core_clk  setup                -0.227 / -0.061   -0.173 / -0.091
+scan_in, core_clk  setup                -0.135 / -0.080   -0.140 / -0.098
                                         (estimate)        (estimate)
-scan_in, core_clk  hold                 3.026 / 3.026     1.345 / 1.345
+scan_in, core_clk  hold                 2.666 / 2.666     1.223 / 1.223
                                         (estimate)        (estimate)
-scan_out, core_clk clock to output      6.275 / 6.419     2.866 / 2.843
+scan_out, core_clk clock to output      6.444 / 6.468     2.825 / 2.834
                                         (estimate)        (estimate)
-core_clk           minimum clock tree   1.121 / 2.818     0.592 / 1.357
+core_clk           minimum clock tree   1.348 / 2.828     0.629 / 1.325
 ================== ==================== ================= =================
 
 Figures are in ns. A group's figure is its worst port. Model figures for
 chains 0 to 15 rest on the partition's abstract timing view and are marked as
-estimates. Port by port, the model is up to 0.345 ns optimistic in setup on
-``scan_in[5]`` (0.182 ns at the fast corner, ``scan_in[13]``), up to 0.392 ns
-pessimistic in hold on the same chains, and up to 0.275 ns optimistic in clock
-to output on ``scan_out``. Add these margins to the scan ports when you time
-them against the model. The model's minimum clock-tree path stops at the
-partitions' clock pins and leaves out their own trees, so take the minimum
-insertion delay from the flat figure. No port's worst flat path passes a
+estimates. Port by port, the model is up to 0.159 ns optimistic in setup on
+``scan_in`` at the slow corner (0.073 ns at the fast one), up to 0.168 ns
+pessimistic in hold on the same chains, and up to 0.061 ns optimistic in clock
+to output on ``scan_out`` (run 15 gave 0.345, 0.392 and 0.275 ns). Add these
+margins to the scan ports when you time them against the model. The model's
+minimum clock-tree path stops at the partitions' clock pins and leaves out
+their own trees, so take the minimum insertion delay from the flat figure. No port's worst flat path passes a
 memory, and the memories have slow and fast views of their own, so no figure
 rests on a typical-only view.
