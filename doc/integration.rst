@@ -195,6 +195,7 @@ pessimistic in hold on the same chains, and up to 0.061 ns optimistic in clock
 to output on ``scan_out`` (run 15 gave 0.345, 0.392 and 0.275 ns). Add these
 margins to the scan ports when you time them against the model. The model's
 minimum clock-tree path stops at the partitions' clock pins and leaves out
-their own trees, so take the minimum insertion delay from the flat figure. No port's worst flat path passes a
-memory, and the memories have slow and fast views of their own, so no figure
-rests on a typical-only view.
+their own trees, so take the minimum insertion delay from the flat figure. In
+run 15 no port's worst flat path passed a memory, and the memories have slow
+and fast views of their own, so no figure rested on a typical-only view; the
+paths of run 22 were not read for this.
