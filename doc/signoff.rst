@@ -79,10 +79,11 @@ Each item is a row of ``signoff/pending`` with its figure and cause.
   out at a release of over 10,000 cells and have never run to the end on the
   merged top (42.6 GB in three decks after 39 minutes beside other runs,
   run 17).
-- Top LVS inside the partitions and levels: sign-off read the partition's
-  ``--record`` report from ``make signoff``, whose verdict is FAIL only on its
-  two stale rows, not its passing ``--release`` run. The top's own LVS passes
-  (85,084 instances, 13,936 nets, 296 ports).
+- Top LVS inside the partitions and levels failed in the top's release run,
+  which read the partition's ``--record`` report (FAIL on its two stale
+  rows). With the partition's ``--release`` run in that folder, ``signoff run
+  signoff/fdlm.toml --only lvs,levels`` passed both but for their rows, which
+  are removed.
 - Top record: no ``--record`` run of run 22's top was made, so
   ``runs/signoff.csv`` holds an older one.
 - Flat hold on 64 port paths, up to 0.093 ns: their input budgets count from

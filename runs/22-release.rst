@@ -153,6 +153,13 @@ drc                  14,336 markers of metal1_pin_Offgrid (the kit's 5 nm
 record               fails: ``runs/signoff.csv`` holds an older top
 ==================== ==========================================================
 
+``signoff run signoff/fdlm_part.toml --release -j 12`` again into the
+partition's default folder (SIGNOFF PASS fdlm_part, 30 passed), then
+``signoff run signoff/fdlm.toml --only lvs,levels -j 12 --out
+build/signoff/fdlm.lvs``: LVS 10 of 11 items and levels 1 of 2 passed, the
+others being the rows of the open items that found nothing to fail ("remove
+the row"); they are removed.
+
 The memories' layouts are the kit's; at the partition sign-off takes them as
 black boxes, and inside the merged top it checks them. The item is listed with
 ``tool:`` in ``signoff/pending``. Its markers sit, for example, at x = 928.071 um

@@ -25,8 +25,9 @@ antenna, static drop (0.623%), the electrical and clock checks and LVS of its
 own 85,084 instances, but its DRC flags 14,336 off-grid Metal1 pin shapes, all
 inside the kit's memories within the partitions (an item of the `signoff`
 command, `tool:` in `signoff/pending`, with `make drc-markers` standing in),
-its LVS inside and levels read the partition's earlier report rather than its
-passing release run, and no record of the top was written. Flat timing misses
+and no record of the top was written. Its LVS inside the partitions and levels
+read the partition's earlier report in that run; against the partition's
+passing release run they pass (`--only lvs,levels`). Flat timing misses
 hold on 64 port paths by up to 0.093 ns, a budget effect of the flat clock
 mean; across the boundary the top's registers are clocked 0.49 to 1.04 ns
 after the partitions', and every crossing path meets setup and hold. Every
@@ -78,7 +79,7 @@ this commit. Run 22 is built from flow commit 0f7f547 (`runs/22-release.rst`).
 | power at the workload | | top cells 19.5 mW (run 19), each partition 26.8 mW (run 22) | `signoff` |
 | density, partition | the layout rules' global and window limits | met on every layer, TopMetal2 26.83% | `signoff` drc, run 22 |
 | density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 22 |
-| LVS | clean | partition pass; top: its own 85,084 instances, 13,936 nets and 296 ports pass; the partition inside was read from the partition's earlier report | `signoff --release`, run 22 |
+| LVS | clean | partition pass; top pass, its own 85,084 instances, 13,936 nets and 296 ports and the partitions inside against the partition's release run | `signoff --release` and `--only lvs,levels`, run 22 |
 | DRC, partition | clean | clean, the kit's extra rules included | `signoff`, run 22 |
 | DRC, top | clean | 14,336 markers of metal1_pin_Offgrid, all inside the kit's memories in the partitions (`make drc-markers`); no other main rule; the extra rules left out at a release and never finished (42.6 GB, run 17) | `signoff --release`, run 22 |
 
@@ -94,9 +95,8 @@ antenna, decap and fill scripts of both levels, the scan-shift and four-state
 reset simulations, flat timing, clock skew, the checklist reports, the
 hand-off views and `make signoff`; the partition, signed off under the release
 bars; at the top, setup, hold, antenna, static drop, the electrical and clock
-checks, its own LVS and the spare reach. What is open: the top's DRC of the
-kit's memories inside the partitions, its LVS inside and levels against the
-partition's passing run, a recorded run of the top, the kit's extra rules
+checks, LVS, levels and the spare reach. What is open: the top's DRC of the
+kit's memories inside the partitions, a recorded run of the top, the kit's extra rules
 on the merged top, flat hold on 64 port paths, the boundary clock skew, one
 run of 4 sites without decap at the top, and release 1.0. The hand-off views
 of run 22 are built (`make handoff`).
