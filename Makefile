@@ -202,16 +202,18 @@ $(part)/stamps/cts.done: $(part)/stamps/cts.digest $(part)/stamps/place.done
 # Partition global routing, decoupling capacitors and detailed routing
 routing := flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/cut_spacing.tcl
 
-# Extract the routed database, repair it on those figures, extract it again, and make it the routed result
-# $(1) block, $(2) build folder
+# Extract the routed database, repair it on those figures, refill its free sites if asked, extract it again, and
+# make it the routed result
+# $(1) block, $(2) build folder, $(3) refill after the repair (1) or not (empty)
 eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl flow/lib/clock_reach.tcl flow/lib/fill_gaps.tcl
 define eco_steps
 $(call orfs_script,$(1),flow/lib/extract.tcl,5_4_extract) EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_1_grt.sdc \
 	EXTRACT_SPEF=5_4_routed.spef EXTRACT_REPORT=5_4_routed.txt
 $(call orfs_script,$(1),flow/lib/eco.tcl,5_5_eco) ECO_SPEF=5_4_routed.spef TNS_END_PERCENT=50
-$(call orfs_script,$(1),flow/lib/extract.tcl,5_6_extract) EXTRACT_ODB=5_5_eco.odb EXTRACT_SDC=5_1_grt.sdc \
-	EXTRACT_SPEF=5_6_eco.spef EXTRACT_REPORT=5_6_eco.txt
-cp $(2)/results/5_5_eco.odb $(2)/results/5_route.odb
+$(if $(3),$(call orfs_script,$(1),flow/lib/refill.tcl,5_5_refill) REFILL_ODB=5_5_eco.odb)
+$(call orfs_script,$(1),flow/lib/extract.tcl,5_6_extract) EXTRACT_ODB=$(if $(3),5_5_refill.odb,5_5_eco.odb) \
+	EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_6_eco.spef EXTRACT_REPORT=5_6_eco.txt
+cp $(2)/results/$(if $(3),5_5_refill.odb,5_5_eco.odb) $(2)/results/5_route.odb
 endef
 
 $(part)/stamps/route.digest: FORCE $(part)/stamps/cts.digest
@@ -344,12 +346,20 @@ $(top)/stamps/timing.done: $(top)/stamps/timing.digest $(top)/stamps/place.done
 	touch $@
 
 # Top clock tree
-$(top)/stamps/cts.digest: FORCE $(top)/stamps/place.digest
-	$(call digest,$(top)/stamps/place.digest $(backend) $(top_sdc),$(tools))
+# The tree builder reads a copy of the early views whose clock-tree paths give the mean arrival of the partition's
+# port registers, taken from the final views (flow/lib/tree_view.tcl). The clock-tree database's placement
+# parasitics put those registers later than the routed partition has them, so the top's tree waits for the final views.
+tree_views := $(top)/tree_views
+tree_figures := $(addprefix $(part)/views/fdlm_part_,slow.tree fast.tree typ.tree)
+
+$(top)/stamps/cts.digest: FORCE $(top)/stamps/place.digest | $(part)/stamps/abstract.done
+	$(call digest,$(top)/stamps/place.digest $(backend) $(top_sdc) flow/lib/tree_view.tcl $(early_part_views) \
+		$(tree_figures),$(tools))
 
 $(top)/stamps/cts.done: $(top)/stamps/cts.digest $(top)/stamps/place.done
 	@echo "== fdlm: clock tree and timing repair"
-	$(call orfs,fdlm,fdlm,$(early_views)) do-4_1_cts do-4_cts
+	tclsh flow/lib/tree_view.tcl $(early_views) $(part)/views $(tree_views) fdlm_part
+	$(call orfs,fdlm,fdlm,$(tree_views)) do-4_1_cts do-4_cts
 	touch $@
 
 # Top global routing with the partitions' antenna diodes, decoupling capacitors and detailed routing
@@ -367,12 +377,14 @@ $(top)/stamps/route.done: $(top)/stamps/global_route.done
 	touch $@
 
 # Top timing and electrical repair on the extraction of the routed database, against the partition's final views
+# The top refills its free sites after the repair: on run 22 two fill cells of different passes stood side by side
+# in a run wide enough for a capacitor. The partition's repair left no such run.
 $(top)/stamps/eco.digest: FORCE $(top)/stamps/route.digest | $(part)/stamps/abstract.done
-	$(call digest,$(top)/stamps/route.digest $(eco) $(part_views),$(tools))
+	$(call digest,$(top)/stamps/route.digest $(eco) flow/lib/refill.tcl $(part_views),$(tools))
 
 $(top)/stamps/eco.done: $(top)/stamps/eco.digest $(top)/stamps/route.done
-	@echo "== fdlm: extraction and repair of the routed database"
-	$(call eco_steps,fdlm,$(top))
+	@echo "== fdlm: extraction, repair and refill of the routed database"
+	$(call eco_steps,fdlm,$(top),1)
 	touch $@
 
 # Top metal fill, TopMetal2 outside the chip's strap corridors, extraction, final reports and the merged GDS
