@@ -96,3 +96,10 @@ workload = "test=workload"
 mode = "func"
 sources.VDD = [["TopMetal1", 658.80, 1056.45], ["TopMetal1", 1244.20, 1056.45], ["TopMetal1", 1846.60, 1056.45], ["TopMetal1", 2450.64, 1056.45], ["TopMetal1", 3050.64, 1056.45], ["TopMetal1", 3657.00, 1056.45]]
 sources.VSS = [["TopMetal1", 950.64, 1041.45], ["TopMetal1", 1551.50, 1041.45], ["TopMetal1", 2153.90, 1041.45], ["TopMetal1", 2739.30, 1041.45], ["TopMetal1", 3341.70, 1041.45], ["TopMetal1", 3950.64, 1041.45]]
+
+# Kit's rule decks
+# The merged top leaves out the kit's extra rules, as a release of over 10,000 cells does: three of their six decks
+# held 42.6 GB after 39 minutes on run 17's GDS and never ran to the end. The partition's own run takes them in full,
+# and the main rules still check the whole merged GDS.
+[decks]
+extra_rules = false
