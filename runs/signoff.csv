@@ -3,20 +3,20 @@ fdlm,bench_lanes,3
 fdlm,bench_latency_cycles,27
 fdlm,bench_poles,126
 fdlm,bench_step_cycles,266
-fdlm,cell_area_um2,282685
-fdlm,core_area_um2,9.41087e+06
-fdlm,die_area_um2,9.61322e+06
+fdlm,cell_area_um2,312942
+fdlm,core_area_um2,9.45036e+06
+fdlm,die_area_um2,9.65303e+06
 fdlm,excepted_endpoints,698
 fdlm,exceptions,24
-fdlm,hold_slack_ns,-0.169457
+fdlm,hold_slack_ns,0.111202
 fdlm,max_delays_ns,7.4
 fdlm,period_ns,7.407
 fdlm,pole_capacity_shortfall,0
-fdlm,power_mw,19.9196
-fdlm,setup_slack_ns,-0.004694
-fdlm,synth_cells,4380
+fdlm,power_mw,125.569
+fdlm,setup_slack_ns,0.170663
+fdlm,synth_cells,4391
 fdlm,timed_endpoints,11849
-fdlm,wire_length_um,2.57138e+06
+fdlm,wire_length_um,2.55168e+06
 fdlm_part,bench_lanes,3
 fdlm_part,bench_latency_cycles,27
 fdlm_part,bench_poles,126
