@@ -32,10 +32,16 @@ placement parasitics (``TOP_EARLY_VIEWS=cts``, the default), so that the top is
 built while the partition routes; its repair after routing, its fill and
 sign-off read the final views. The abstract is the same from both databases,
 since each of its layers is taken whole. The clock pin of the views carries the
-partition's insertion delay as its clock-tree path, which the top's clock tree
-balances against its own registers; the clock-tree views give a different
-delay from the final ones, and the repair after routing closes hold on the
-final views.
+partition's insertion delay as its clock-tree path, the latest sink's, which
+is a memory's. The top's tree builder reads a copy of the early views in which
+that path is the mean arrival of the partition's port registers in the final
+views (``build/fdlm/tree_views``, ``flow/lib/tree_view.tcl``), so the top's
+registers are clocked with the registers they meet across the boundary, and
+the top's clock tree waits for the routed partition. Each view folder holds
+these arrivals beside the views (``fdlm_part_CORNER.tree``). In run 23 the
+port registers' mean was 1.619 ns at the slow corner, against 2.196 ns of the
+clock-tree views' path that run 22 balanced to, and the skew of the crossing
+paths fell from 0.49 to 1.04 ns to at most 0.45 ns either way.
 
 The block keeps a corridor of 40 um (``CHIP_STRAP_CORRIDOR``) clear of
 TopMetal2 fill about each of the chip's straps, which are taken at a pitch of

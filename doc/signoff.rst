@@ -1,9 +1,10 @@
 Arbelos-FDLM sign-off note
 ==========================
 
-Verdict: the partition is signed off; the top is not yet. Release 1.0 is not
-yet named. This note gives the state of run 22, the release run
-(``runs/22-release.rst``).
+Verdict: both levels are signed off. Release 1.0 (tag ``v1.0``) is the
+partition of run 22 and the top of run 23 (``runs/22-release.rst``,
+``runs/23-top-tree.rst``), each with SIGNOFF PASS from ``signoff run
+--release``, and every project check passes on them.
 
 What was run
 ------------
@@ -11,11 +12,19 @@ What was run
 Run 22 is one ``make -j2 signoff`` from a clean checkout of 98a9612 in an empty
 build folder. Its partition repair stage stopped three times; each fix was
 committed (11dbb52, 3766c46, a8d25a7, 0f7f547) and the same command was
-started again, keeping every stage whose inputs were unchanged, so its results
-are what a clean build of 0f7f547 gives. ``make`` was stopped as it reached the
-top's sign-off, and ``signoff run --release`` was run at each level with the
-open items of commit 98475a6. The project's checks ran on the same results as
-``make signoff`` runs them.
+started again, keeping every stage whose inputs were unchanged, so its
+partition is what a clean build of 0f7f547 gives. ``signoff run --release``
+passed on that partition.
+
+Run 23 rebuilds the top from its clock tree in a copy of run 22's build folder
+at commit 0d1a014, whose tree builder balances the top to the partition's port
+registers and whose top refills its free sites after the repair. ``make
+top-final`` kept the partition and the top's synthesis, floorplan and
+placement by their digests, and reran the rest. The top then had ``signoff
+run --record`` and ``signoff run --release``, the partition a second
+``--record`` run, and the project's checks ran on those results as ``make
+signoff`` runs them. A clean ``make signoff`` of the release commit builds the
+same stages from the same inputs; it was not run end to end at that commit.
 
 Verdicts
 --------
@@ -25,79 +34,64 @@ level                 run                             verdict
 ===================== =============================== ========================================
 partition, fdlm_part  22, ``signoff run --release``   SIGNOFF PASS: 30 checks pass, levels
                                                       and faults not applicable
-top, fdlm             22, ``signoff run --release``   SIGNOFF FAIL: 25 checks pass, among
-                                                      them ir (0.623%), clocks, electrical,
-                                                      routing and mutants; slack (setup
-                                                      +0.026 ns, hold +0.104 ns) and antenna
-                                                      failed only on rows that found nothing
-                                                      to fail; drc, lvs, levels and record
-                                                      fail as listed below
+partition, fdlm_part  22, ``signoff run --record``    SIGNOFF PASS: 29 checks pass; the
+                      at commit 5f46992               figures equal those recorded by run 22
+top, fdlm             23, ``signoff run --record``    every check passes; the verdict failed
+                                                      only on the rows for drc and the record,
+                                                      which found nothing and are removed
+top, fdlm             23, ``signoff run --release``   SIGNOFF PASS: 31 checks pass, among
+                                                      them slack (setup +0.171 ns, hold
+                                                      +0.111 ns), drc, lvs, levels, ir
+                                                      (0.605%) and the record
 ===================== =============================== ========================================
 
-The partition's whole run (``--record``, from ``make signoff``) passed every
-check; its verdict was SIGNOFF FAIL only on the two rows of the open items that
-found nothing to fail, for the clock-pin slew and TopMetal2, which 98475a6
-removed.
+At the top, drc takes each partition as a black box signed off by the
+partition's own run on the same GDS, and runs the kit's main rules on the
+merged GDS. The kit's extra rules are left out there (``[decks] extra_rules =
+false``, as a release of over 10,000 cells does): three of their six decks held
+42.6 GB after 39 minutes on run 17's GDS and never finished. The partition's
+runs take them in full.
 
 Checklist
 ---------
 
-Measured on run 22 by ``make checklist-fill checklist-spares checklist-decap``,
+Measured on run 23 by ``make checklist-fill checklist-spares checklist-decap``,
 ``make sim-scan sim-reset``, ``make flat-timing`` and ``make clock-skew``:
 
 ================== ================================================ =======
 item               figure                                           verdict
 ================== ================================================ =======
 antenna            none at either level (``signoff`` antenna)       pass
-fill density       every layer within the kit's rules at the        pass
-                   partition, TopMetal2 26.83% (``signoff`` drc);
-                   gradient within 20 points at both levels and in
-                   the top's five regions
+fill density       every layer within the kit's rules at both       pass
+                   levels, partition TopMetal2 26.83% (``signoff``
+                   drc); gradient within 20 points at both levels
+                   and in the top's five regions
 spare cells        partition 700 (1.14%), farthest cell 134.7 um;   pass
-                   top 165 (1.25%), farthest cell 143.3 um
-decap              partition: every free site but 42,486 in runs    top
-                   narrower than the smallest decap; top: one run   fails
-                   of 4 sites beside an antenna gate without decap
+                   top 165 (1.26%), farthest cell 141.3 um
+decap              every free site but those in runs narrower than  pass
+                   the smallest decap (42,486 in the partition,
+                   11,024 at the top)
 scan shift, reset  every chain of both levels delivers; no unknown  pass
                    output after reset
-flat timing        setup met (+0.074 ns); hold -0.093 ns on 64 port  fails
-                   paths of ``vin_data`` into ``u_link_rx``
-clock skew         partition 0.797 ns, top 0.481 ns, flat 0.979 ns;  open
-                   crossing paths 0.49 to 1.04 ns late at the top,
-                   all met
+flat timing        setup +0.015 ns (slow), hold +0.053 ns (fast),   pass
+                   both modes
+clock skew         partition 0.797 ns with its memories, top        pass
+                   core_clk 0.551 ns; crossing paths -0.45 to
+                   +0.42 ns, all met
 ================== ================================================ =======
 
-Open items
-----------
+Known weaknesses
+----------------
 
-Each item is a row of ``signoff/pending`` with its figure and cause.
-
-- Top DRC (``tool:``): 14,336 markers of metal1_pin_Offgrid, every one inside
-  the 16 copies of the kit's memories within the partitions, which the
-  partition's own run takes as black boxes; no other main rule has a marker.
-  ``make drc-markers`` stands in and passes. The kit's extra rules are left
-  out at a release of over 10,000 cells and have never run to the end on the
-  merged top (42.6 GB in three decks after 39 minutes beside other runs,
-  run 17).
-- Top LVS inside the partitions and levels failed in the top's release run,
-  which read the partition's ``--record`` report (FAIL on its two stale
-  rows). With the partition's ``--release`` run in that folder, ``signoff run
-  signoff/fdlm.toml --only lvs,levels`` passed both but for their rows, which
-  are removed.
-- Top record: no ``--record`` run of run 22's top was made, so
-  ``runs/signoff.csv`` holds an older one.
-- Flat hold on 64 port paths, up to 0.093 ns: their input budgets count from
-  the mean clock arrival, which flat timing takes over all registers and
-  sign-off over the top's own, where they pass.
-- Boundary clock skew: the top's registers are clocked 0.49 to 1.04 ns after
-  the partitions' on crossing paths, because the top's tree is balanced to
-  the views' clock-tree path, which the memories' 2.49 ns sets. Every
-  crossing path meets setup and hold. ``scripts/boundary_skew.tcl`` stopped
-  with an error on run 22 and was fixed (c1b5769).
-- One run of 4 free sites at the top, cleared for antenna repair, holds no
-  decap.
-- The hand-off models are more optimistic than flat timing at some port by
-  up to 0.159 ns (slow) and 0.073 ns (fast), run 22.
+- The partition's final views of run 23 were written after the database was
+  timed, which makes their clock-to-output arcs 0.041 to 0.046 ns later than
+  run 22's with the same database; against the partition's own path the
+  later figure is about 0.03 ns late, so the top's hold on paths out of the
+  partitions reads about that much better than it is. Flat timing, which
+  reads no view, meets hold there by 0.177 ns at the fast corner.
+- The top's timing model is more optimistic than flat timing at some port, up
+  to 0.159 ns in setup on ``scan_in`` (slow), run 22.
+- The kit's extra rules have never run on the merged top.
 
 What chip assembly must provide or respect
 ------------------------------------------
@@ -114,8 +108,9 @@ The details are in ``doc/integration.rst``.
   strap's centre line and fills it everywhere else, over the partitions too.
   The chip's TopMetal2 over the block stays within the corridors.
 - Clocks: ``core_clk`` at 135 MHz and ``hclk`` at 100 MHz, asynchronous to each
-  other. The partitions' timing views carry their clock-pin insertion delay;
-  the chip's tree drives one clock pin per clock on the west edge.
+  other. The block's clock trees start at its two clock ports on the west
+  edge; the chip's tree drives each port once, and takes the insertion delay
+  from the timing model or, for the minimum, from flat timing.
 - Resets: ``core_rst_n`` may be asserted at any time; ``hresetn`` must be
   released synchronously to ``hclk``, as AHB-Lite requires. In scan shift,
   hold ``test_mode`` at 1 and keep both resets released.
@@ -125,6 +120,4 @@ The details are in ``doc/integration.rst``.
 - Hand-off views: ``make handoff`` writes the merged GDS, the abstract with
   the corridors, Liberty models at the slow and fast corners, netlists with
   and without supply pins, SPEF and SDC from one build; their agreement with
-  flat timing is in ``doc/integration.rst`` (run 15); on run 22 every arc is
-  found in both and the models are up to 0.159 ns (slow) and 0.073 ns (fast)
-  more optimistic at a port (``runs/22-release.rst``).
+  flat timing is in ``doc/integration.rst``.

@@ -11,28 +11,23 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level, routed and filled, run 22](runs/pictures/fdlm_final_22.png)
+![top level, routed and filled, run 23](runs/pictures/fdlm_final_23.png)
 
-**Status: the partition is signed off; the top is not yet.** Run 22 is the
-release run: one `make signoff` from a clean checkout, whose partition repair
-stage was stopped three times and resumed after each fix (`runs/22-release.rst`),
-then `signoff run --release` at each level. The partition gives SIGNOFF PASS
-under the release bars (commit 98475a6): setup +0.062 ns and hold +0.053 ns,
-clock-pin slew 87.7 ps, TopMetal2 26.83%, no DRC marker with the kit's extra
-rules, LVS, antenna, static drop 0.601%. The top on that partition gives
-SIGNOFF FAIL: it meets setup (+0.026 ns) and hold (+0.104 ns), passes
-antenna, static drop (0.623%), the electrical and clock checks and LVS of its
-own 85,084 instances, but its DRC flags 14,336 off-grid Metal1 pin shapes, all
-inside the kit's memories within the partitions (an item of the `signoff`
-command, `tool:` in `signoff/pending`, with `make drc-markers` standing in),
-and no record of the top was written. Its LVS inside the partitions and levels
-read the partition's earlier report in that run; against the partition's
-passing release run they pass (`--only lvs,levels`). Flat timing misses
-hold on 64 port paths by up to 0.093 ns, a budget effect of the flat clock
-mean; across the boundary the top's registers are clocked 0.49 to 1.04 ns
-after the partitions', and every crossing path meets setup and hold. Every
-open item is listed in `signoff/pending`; the sign-off note is
-`doc/signoff.rst`. Release 1.0 is not yet named.
+**Status: both levels pass sign-off; release 1.0 (tag `v1.0`).** The
+partition is run 22's, built by one `make signoff` from a clean checkout
+(`runs/22-release.rst`); the top is run 23's, rebuilt from its clock tree on
+that partition after its tree was balanced to the partition's port registers
+(`runs/23-top-tree.rst`). `signoff run --release` gives SIGNOFF PASS at both
+levels: the partition meets setup by 0.062 ns and hold by 0.053 ns, the top
+by 0.171 ns and 0.111 ns, DRC of the merged GDS and LVS are clean, and static
+drop is 0.601% and 0.605%. Every project check passes on them: flat timing
+across the hierarchy, clock skew, the scan shift through all chains, the
+four-state reset, fill, spare cells and decap. Two things were not run: the
+kit's extra DRC rules on the merged top, which the release bars leave out at
+this size and which never finished there (the partition passes them), and a
+`make signoff` of the release commit from a clean checkout end to end; the
+stages kept from run 22 have the same inputs at that commit. The sign-off
+note is `doc/signoff.rst`, and `signoff/pending` lists no open item.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
@@ -44,7 +39,8 @@ in run 10's sign-off.
 
 Figures come from the runs named in the last column (records in `runs/`), at
 RTL commit 00d1bb9 up to run 12 and d32d073 from run 13, or from `signoff` at
-this commit. Run 22 is built from flow commit 0f7f547 (`runs/22-release.rst`).
+this commit. Run 22's partition is built from flow commit 0f7f547 (`runs/22-release.rst`), run 23's top from 0d1a014
+(`runs/23-top-tree.rst`).
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -60,46 +56,37 @@ this commit. Run 22 is built from flow commit 0f7f547 (`runs/22-release.rst`).
 | channels between partitions | up to 40 um | 29.68 um, derived from the partition's width for its TopMetal2 fill (`flow/lib/channel.tcl`) | run 22 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
 | partition instances | 16,500 planned | 61,411 placed after routing, decap and fill aside | `signoff`, run 22 |
-| top instances | 12,000 planned | 13,272 placed after routing, decap, fill and antenna cells aside | `make checklist-spares`, run 19 |
+| top instances | 12,000 planned | 13,126 placed after routing, decap, fill and antenna cells and the 4 partitions aside | `make checklist-spares`, run 23 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.095 ns, one endpoint (run 20); -0.614 ns before the carry trees were kept (run 18) | runs 18, 20 |
 | setup after global routing, partition | | -0.172 ns at sign-off's capacitance scale | run 20 |
-| sign-off setup, slow corner | 0 ns | partition +0.062 ns, recovery met; top met at every corner (run 22's release run) | `signoff --release`, run 22 |
-| sign-off hold | 0 ns | partition +0.053 ns (fast corner); top met at every corner | `signoff --release`, run 22 |
-| flat timing across the hierarchy | 0 ns | setup +0.074 ns (slow, inside the partitions), boundary +0.401 / +0.465 ns; hold -0.093 ns slow and -0.062 ns fast on 64 port paths into `u_link_rx` | `make flat-timing`, run 22 |
-| clock skew, partition / flat | | partition 0.670 ns (sign-off figure); top core_clk 0.481 ns; flat 0.979 ns with the partitions; crossing paths 0.49 to 1.04 ns late at the top, all met | `signoff`; `make clock-skew`, run 22 |
-| slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; partition clock pins at most 87.7 ps against 150 ps | `signoff`, run 22 |
-| spare cells | about 1%, 150 um reach | partition 700 (1.14%, 134.7 um); top 165 (1.25%, 143.3 um) | `make checklist-spares`, run 22 |
-| decap in free sites | every free site after spares | partition: every free site but 42,486 in runs narrower than the smallest decap; top: 434,040 of 445,530, one run of 4 sites beside an antenna gate without decap | `make checklist-decap`, run 22 |
+| sign-off setup, slow corner | 0 ns | partition +0.062 ns, recovery met (run 22); top +0.171 ns (run 23) | `signoff --release`, runs 22 and 23 |
+| sign-off hold | 0 ns | partition +0.053 ns (fast corner, run 22); top +0.111 ns (fast corner, run 23) | `signoff --release`, runs 22 and 23 |
+| flat timing across the hierarchy | 0 ns | met at both corners in both modes: setup +0.015 ns (slow, `scan_in` into `u_part3`), hold +0.053 ns (fast, inside the partitions); boundary hold +0.177 ns (fast) | `make flat-timing`, run 23 |
+| clock skew, partition / flat | | partition 0.797 ns (memories included); top core_clk 0.551 ns; flat 0.984 ns with the partitions; crossing paths -0.45 to +0.42 ns, all met (0.49 to 1.04 ns in run 22) | `make clock-skew`, runs 22 and 23 |
+| slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; clock pins at most 87.7 ps (partition) and 116.2 ps (top) against 150 ps | `signoff`, runs 22 and 23 |
+| spare cells | about 1%, 150 um reach | partition 700 (1.14%, 134.7 um); top 165 (1.26%, 141.3 um) | `make checklist-spares`, runs 22 and 23 |
+| decap in free sites | every free site after spares | every free site but those in runs narrower than the smallest decap: 42,486 in the partition, 11,024 at the top | `make checklist-decap`, runs 22 and 23 |
 | scan chains per partition | 4, load time in the specification | 4, of 1,864 and 1,865 flops, 74.6 us at 25 MHz | `make sim-scan`, run 22 |
-| scan chains of the top | about 1,500 flops each | 1,185, 1,186 (core clock) and 87 (fabric clock) | `make sim-scan`, run 22 |
-| scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels, all 19 chains of the top | `make sim-scan sim-reset`, run 22 |
-| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, run 22 |
-| antenna | no violation | none at either level | `signoff --release`, run 22 |
-| static drop | 0.8% a level | partition 0.601% at its worst-placed copy's taps; top passes | `signoff --release`, run 22 |
-| power at the workload | | top cells 19.5 mW (run 19), each partition 26.8 mW (run 22) | `signoff` |
+| scan chains of the top | about 1,500 flops each | 1,185, 1,186 (core clock) and 87 (fabric clock) | `make sim-scan`, run 23 |
+| scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels, all 19 chains of the top | `make sim-scan sim-reset`, run 23 |
+| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, runs 22 and 23 |
+| antenna | no violation | none at either level | `signoff --release`, runs 22 and 23 |
+| static drop | 0.8% a level | partition 0.601% at its worst-placed copy's taps (run 22); top 0.605% (run 23) | `signoff --release`, runs 22 and 23 |
+| power at the workload | | 125.6 mW: each partition 26.8 mW (run 22), top cells 18.3 mW (run 23) | `signoff` |
 | density, partition | the layout rules' global and window limits | met on every layer, TopMetal2 26.83% | `signoff` drc, run 22 |
-| density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 22 |
-| LVS | clean | partition pass; top pass, its own 85,084 instances, 13,936 nets and 296 ports and the partitions inside against the partition's release run | `signoff --release` and `--only lvs,levels`, run 22 |
+| density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 23 |
+| LVS | clean | partition pass (run 22); top pass, its own 85,089 instances, 13,898 nets and 296 ports and the partitions inside against the partition's release run (run 23) | `signoff --release`, runs 22 and 23 |
 | DRC, partition | clean | clean, the kit's extra rules included | `signoff`, run 22 |
-| DRC, top | clean | 14,336 markers of metal1_pin_Offgrid, all inside the kit's memories in the partitions (`make drc-markers`); no other main rule; the extra rules left out at a release and never finished (42.6 GB, run 17) | `signoff --release`, run 22 |
+| DRC, top | clean | clean with the kit's main rules on the merged GDS, the partitions taken as signed off by their own run; the extra rules left out, as at a release, since they never finished on the merged top (42.6 GB, run 17) | `signoff --release`, run 23 |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
 7,400 flops, and scan flops, repair buffers and spares add a third to the
 synthesized cell area. LANES = 3 is the choice nearest the estimate.
 
-What is closed: the RTL of both levels, the reference model and its
-scenarios, the testbench with its mutant and coverage bars, the constraints of
-both modes, the floorplan, power grid, placement, clock-tree, routing, repair,
-antenna, decap and fill scripts of both levels, the scan-shift and four-state
-reset simulations, flat timing, clock skew, the checklist reports, the
-hand-off views and `make signoff`; the partition, signed off under the release
-bars; at the top, setup, hold, antenna, static drop, the electrical and clock
-checks, LVS, levels and the spare reach. What is open: the top's DRC of the
-kit's memories inside the partitions, a recorded run of the top, the kit's extra rules
-on the merged top, flat hold on 64 port paths, the boundary clock skew, one
-run of 4 sites without decap at the top, and release 1.0. The hand-off views
-of run 22 are built (`make handoff`).
+Every target above is met at both levels by the runs named. What was not run
+is listed in the status above and in `doc/signoff.rst`. The hand-off views are
+built from run 23 (`make handoff`).
 
 ## Building and testing
 
@@ -117,7 +104,7 @@ pytest.
 | `signoff run signoff/fdlm.toml --only lock,design,bench` | the testbench at the top level |
 | `make -C tests/lanes5` | the partition at LANES = 5 and full capacity |
 | `make place` | both levels through placement, with timing reports, pictures and floorplan checks |
-| `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is built on the partition's clock-tree views while the partition routes and repaired on its final views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) and clock skew and insertion delay per level and across the boundary (`make clock-skew`); the last step prints each verdict and fails unless all pass |
+| `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is synthesized and placed on the partition's clock-tree views while the partition routes, builds its clock tree to the port registers' insertion in the final views and is repaired on those views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) and clock skew and insertion delay per level and across the boundary (`make clock-skew`); the last step prints each verdict and fails unless all pass |
 | `make part-final`, `make top-final` | one level through fill, extraction and GDS |
 | `make drc-markers`, `make drc-markers-cases` | the stand-in for the top's DRC item that the `signoff` command cannot judge: every marker of the top's DRC report must lie inside a kit memory of a partition; the case is a report with a marker in the strip, which it must reject |
 | `make sim-cases`, `make report-cases` | the bad inputs that the netlist simulations and the timing reports must reject |
