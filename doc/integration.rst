@@ -205,3 +205,13 @@ their own trees, so take the minimum insertion delay from the flat figure. In
 run 15 no port's worst flat path passed a memory, and the memories have slow
 and fast views of their own, so no figure rested on a typical-only view; the
 paths of run 22 were not read for this.
+
+For run 23 (``make handoff`` on its release runs) the data arcs agree as
+closely: up to 0.160 ns optimistic in setup on ``scan_in`` (slow) and 0.078
+ns (fast), and every group that stays in the top exactly. The model's
+``core_clk`` clock-tree paths stop at the partitions' clock pins, and since
+run 23's tree clocks the top's registers with the partitions' port registers,
+the maximum is now short by the partitions' own trees too: the model gives
+1.538 / 1.412 ns (maximum / minimum, slow) and 0.766 / 0.677 ns (fast), flat
+timing 3.961 / 2.888 ns and 1.902 / 1.349 ns. Take both insertion delays of
+``core_clk`` from the flat figures.

@@ -90,7 +90,10 @@ Known weaknesses
   partitions reads about that much better than it is. Flat timing, which
   reads no view, meets hold there by 0.177 ns at the fast corner.
 - The top's timing model is more optimistic than flat timing at some port, up
-  to 0.159 ns in setup on ``scan_in`` (slow), run 22.
+  to 0.160 ns in setup on ``scan_in`` (slow), run 23, and its ``core_clk``
+  clock-tree paths stop at the partitions' clock pins (maximum 1.538 ns in the
+  model against 3.961 ns flat, slow): take the insertion delays from flat
+  timing (``doc/integration.rst``).
 - The kit's extra rules have never run on the merged top.
 
 What chip assembly must provide or respect
