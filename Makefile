@@ -161,17 +161,28 @@ $(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_$(1)_fast,$(
 $(call orfs_script,fdlm_part,flow/fdlm_part/abstract.tcl,4_abstract_$(1)_typ,$(2)) CORNERS=typ ABSTRACT_STAGE=$(1)
 endef
 
+# Measure the clock arrivals for the top's tree builder from one stage's database into a folder, after its views
+# Each corner in a session of its own, as the views: a timed session changes what write_timing_model gives.
+# $(1) stage, $(2) folder
+define tree_steps
+$(call orfs_script,fdlm_part,flow/fdlm_part/tree.tcl,4_tree_$(1)_slow,$(2)) CORNERS=slow ABSTRACT_STAGE=$(1)
+$(call orfs_script,fdlm_part,flow/fdlm_part/tree.tcl,4_tree_$(1)_fast,$(2)) CORNERS=fast ABSTRACT_STAGE=$(1)
+$(call orfs_script,fdlm_part,flow/fdlm_part/tree.tcl,4_tree_$(1)_typ,$(2)) CORNERS=typ ABSTRACT_STAGE=$(1)
+endef
+view_scripts := flow/fdlm_part/view_load.tcl flow/fdlm_part/abstract.tcl
+
 $(part)/stamps/abstract.digest: FORCE $(part)/stamps/final.digest
-	$(call digest,$(part)/stamps/final.digest flow/fdlm_part/abstract.tcl,final $(tools))
+	$(call digest,$(part)/stamps/final.digest $(view_scripts) flow/fdlm_part/tree.tcl,final $(tools))
 
 $(part)/stamps/abstract.done: $(part)/stamps/abstract.digest $(part)/stamps/final.done
 	@echo "== fdlm_part: abstract and timing views from the final database"
 	$(call abstract_steps,final,$(part)/views)
+	$(call tree_steps,final,$(part)/views)
 	cp $(part)/results/6_final.gds $(part)/views/fdlm_part.gds
 	touch $@
 
 $(part)/stamps/abstract_cts.digest: FORCE $(part)/stamps/cts.digest
-	$(call digest,$(part)/stamps/cts.digest flow/fdlm_part/abstract.tcl,cts $(tools))
+	$(call digest,$(part)/stamps/cts.digest $(view_scripts),cts $(tools))
 
 $(part)/stamps/abstract_cts.done: $(part)/stamps/abstract_cts.digest $(part)/stamps/cts.done
 	@echo "== fdlm_part: abstract and timing views from the clock-tree database"
@@ -205,12 +216,21 @@ routing := flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/cut_spacing.tcl
 # Extract the routed database, repair it on those figures, refill its free sites if asked, extract it again, and
 # make it the routed result
 # $(1) block, $(2) build folder, $(3) refill after the repair (1) or not (empty)
+# A stage that does not end within its bound is stopped, with a message, and fails
+# Run 22's partition repair once looped in OpenDB's instance name table; the bound is about twice the longest repair
+# stage so far (the top's, 65 minutes in the clean build of release 1.0).
+# $(1) seconds, $(2) stage name, $(3) command
+ECO_TIME_LIMIT := 7200
+bounded = timeout --kill-after=60 $(1) $(3) || { status=$$?; if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	echo "$(2): stopped after $(1) s without an end (status $$status)"; fi; exit $$status; }
 eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl flow/lib/clock_reach.tcl flow/lib/fill_gaps.tcl
 define eco_steps
 $(call orfs_script,$(1),flow/lib/extract.tcl,5_4_extract) EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_1_grt.sdc \
 	EXTRACT_SPEF=5_4_routed.spef EXTRACT_REPORT=5_4_routed.txt
-$(call orfs_script,$(1),flow/lib/eco.tcl,5_5_eco) ECO_SPEF=5_4_routed.spef TNS_END_PERCENT=50
-$(if $(3),$(call orfs_script,$(1),flow/lib/refill.tcl,5_5_refill) REFILL_ODB=5_5_eco.odb)
+$(call bounded,$(ECO_TIME_LIMIT),$(1) repair,$(call orfs_script,$(1),flow/lib/eco.tcl,5_5_eco) ECO_SPEF=5_4_routed.spef \
+	TNS_END_PERCENT=50)
+$(if $(3),$(call bounded,$(ECO_TIME_LIMIT),$(1) refill,$(call orfs_script,$(1),flow/lib/refill.tcl,5_5_refill) \
+	REFILL_ODB=5_5_eco.odb))
 $(call orfs_script,$(1),flow/lib/extract.tcl,5_6_extract) EXTRACT_ODB=$(if $(3),5_5_refill.odb,5_5_eco.odb) \
 	EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_6_eco.spef EXTRACT_REPORT=5_6_eco.txt
 cp $(2)/results/$(if $(3),5_5_refill.odb,5_5_eco.odb) $(2)/results/5_route.odb
@@ -538,6 +558,36 @@ signoff: signoff-part signoff-top
 	done
 	tclsh scripts/verdicts.tcl $(BUILD)/signoff/fdlm_part.log $(BUILD)/signoff/fdlm.log \
 		$(addprefix $(BUILD)/signoff/,$(addsuffix .log,$(project_checks)))
+
+# The verdict reader on written logs: each passing log alone must pass, each other alone must fail, and a list
+# holding one failing log must fail
+verdict_cases := tests/cases/verdicts
+verdict_passing := pass_signoff pass_bare pass_check
+verdict_failing := open fail partial error fail_check passed_word passing_word empty missing
+
+.PHONY: verdicts-cases
+verdicts-cases:
+	@for name in $(verdict_passing); do \
+		tclsh scripts/verdicts.tcl $(verdict_cases)/$$name.log || { echo "verdicts-cases: $$name was not passed"; exit 1; }; \
+	done
+	@for name in $(verdict_failing); do \
+		if tclsh scripts/verdicts.tcl $(verdict_cases)/$$name.log; then \
+			echo "verdicts-cases: the reader passed $$name"; exit 1; fi; \
+	done
+	@if tclsh scripts/verdicts.tcl $(addprefix $(verdict_cases)/,$(addsuffix .log,$(verdict_passing) open)); then \
+		echo "verdicts-cases: the reader passed a list holding an open verdict"; exit 1; fi
+	@if tclsh scripts/verdicts.tcl; then echo "verdicts-cases: the reader passed an empty list"; exit 1; fi
+	@echo "verdicts-cases: each verdict line was judged right"
+
+# The stage bound on a command that does not end: it must be stopped with its message, and fail
+.PHONY: bound-cases
+bound-cases:
+	@if ( $(call bounded,2,bound case,sleep 600) ) > $(BUILD)/bound_case.log 2>&1; then \
+		echo "bound-cases: a command past its bound passed"; exit 1; fi
+	@grep -q "^bound case: stopped after 2 s without an end" $(BUILD)/bound_case.log || \
+		{ echo "bound-cases: no stop message"; cat $(BUILD)/bound_case.log; exit 1; }
+	@( $(call bounded,20,bound case,true) ) || { echo "bound-cases: a command within its bound failed"; exit 1; }
+	@echo "bound-cases: the command past its bound was stopped after 2 s, the one within it passed"
 
 # Markers of the merged top's DRC that lie inside the kit's memories in the partitions
 # Sign-off's drc of the partition takes the kit's memories as black boxes; at the top they lie inside the partitions
