@@ -52,13 +52,24 @@ set libraries [list [input_file $stdcell]]
 foreach memory $memories {
     lappend libraries [input_file [setting HANDOFF_MEMORY_VIEWS]/${memory}_$memory_corner.lib]
 }
-set part_netlist [input_file [setting HANDOFF_PART_NETLIST]]
+# HANDOFF_DESIGN names the block (fdlm unless set) and HANDOFF_PARTITIONS its copies of fdlm_part (4 unless set);
+# with none, the partition's netlist and extraction are not read.
+set design [expr {[info exists ::env(HANDOFF_DESIGN)] ? $::env(HANDOFF_DESIGN) : "fdlm"}]
+set partitions [expr {[info exists ::env(HANDOFF_PARTITIONS)] ? $::env(HANDOFF_PARTITIONS) : 4}]
 set top_netlist [input_file [setting HANDOFF_TOP_NETLIST]]
-set part_spef [input_file [setting HANDOFF_PART_SPEF]]
 set top_spef [input_file [setting HANDOFF_TOP_SPEF]]
+set netlists [list $top_netlist]
+if {$partitions > 0} {
+    set part_netlist [input_file [setting HANDOFF_PART_NETLIST]]
+    set part_spef [input_file [setting HANDOFF_PART_SPEF]]
+    set netlists [list $part_netlist $top_netlist]
+}
 set sdc [input_file [setting HANDOFF_SDC]]
 set model [setting HANDOFF_MODEL]
 set paths_file [setting HANDOFF_PATHS]
+set slacks_file [setting HANDOFF_FLAT_SLACKS]
+set clocks_file [setting HANDOFF_FLAT_CLOCKS]
+source [file join [file dirname [file normalize [info script]]] handoff_ports.tcl]
 puts "handoff_flat: $corner corner"
 
 # Read the views and link both levels
@@ -67,16 +78,16 @@ foreach library $libraries {
         stop "$library does not read: $message"
     }
 }
-foreach netlist [list $part_netlist $top_netlist] {
+foreach netlist $netlists {
     puts "handoff_flat: reading $netlist"
     if {[catch {captured [list read_verilog $netlist]} message]} {
         stop "$netlist does not read: $message"
     }
 }
-if {[catch {captured {link_design fdlm}} message] || [string trim $message] ne ""} {
-    stop "fdlm does not link cleanly: $message"
+if {[catch {captured [list link_design $design]} message] || [string trim $message] ne ""} {
+    stop "$design does not link cleanly: $message"
 }
-for {set index 0} {$index < 4} {incr index} {
+for {set index 0} {$index < $partitions} {incr index} {
     set instance [get_cells -quiet u_part$index]
     if {[llength $instance] != 1 || ![get_property $instance is_hierarchical]} {
         stop "u_part$index is no netlist of fdlm_part"
@@ -86,7 +97,7 @@ for {set index 0} {$index < 4} {incr index} {
 # Read the parasitics, the partition's once for each copy
 # The reader names each net that it cannot place in a warning, so any message is a mismatch.
 set reads [list [list $top_spef ""]]
-for {set index 0} {$index < 4} {incr index} {
+for {set index 0} {$index < $partitions} {incr index} {
     lappend reads [list $part_spef u_part$index]
 }
 foreach read $reads {
@@ -113,10 +124,42 @@ if {[catch {captured [list read_sdc $sdc]} message] || [string trim $message] ne
 }
 set_clock_latency -source 0 [all_clocks]
 
-# Write the flat model
+# Write the flat model, the hand-off view, before anything is timed
+# write_timing_model gives later clock-to-output arcs once the session has been timed (flow/fdlm_part/abstract.tcl).
 puts "handoff_flat: writing the flat model"
 file mkdir [file dirname $model]
-write_timing_model -library_name fdlm_flat_$corner -cell_name fdlm $model
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# Each port's worst slacks, and each clock's earliest and latest register clock arrival
+set count [write_port_slacks $slacks_file]
+puts "handoff_flat: $count port slacks in [file tail $slacks_file]"
+set output [open $clocks_file w]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1} {
+        stop "clock $name has [llength $sources] sources"
+    }
+    set earliest {}
+    set latest {}
+    set sinks 0
+    foreach pin [all_registers -clock $name -clock_pins] {
+        lassign [clock_arrivals $pin] early late
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+            continue
+        }
+        lappend earliest $early
+        lappend latest $late
+        incr sinks
+    }
+    if {$sinks == 0} {
+        stop "clock $name reaches no register"
+    }
+    puts $output [format "clock %s port %s registers %d earliest %.6f latest %.6f" $name \
+        [get_full_name [lindex $sources 0]] $sinks [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
+}
+close $output
+puts "handoff_flat: clock arrivals in [file tail $clocks_file]"
 
 # Return the memories on a path
 proc memories_on {path} {
