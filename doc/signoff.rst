@@ -1,16 +1,20 @@
 Arbelos-FDLM sign-off note
 ==========================
 
-Verdict: both levels are signed off. Release 1.0 (tag ``v1.0``) is the
+Verdict: both levels are signed off. Release 1.0, commit dcce65b, is the
 partition of run 22 and the top of run 23 (``runs/22-release.rst``,
 ``runs/23-top-tree.rst``), each with SIGNOFF PASS from ``signoff run
---release``, and every project check passes on them.
+--release``, and every project check passes on them. Release 1.0.1 (no RTL or
+layout intent changed; hand-off views, verdict reader, flow reliability) is
+being built from a clean checkout as run 24. Releases are named by commit in
+``doc/releases.txt``.
 
 What was run
 ------------
 
-Run 22 is one ``make -j2 signoff`` from a clean checkout of 98a9612 in an empty
-build folder. Its partition repair stage stopped three times; each fix was
+Run 22 is a ``make -j2 signoff`` from a clean checkout of 98a9612 in an empty
+build folder, but not one uninterrupted run: its partition repair stage stopped
+three times; each fix was
 committed (11dbb52, 3766c46, a8d25a7, 0f7f547) and the same command was
 started again, keeping every stage whose inputs were unchanged, so its
 partition is what a clean build of 0f7f547 gives. ``signoff run --release``
@@ -23,8 +27,11 @@ top-final`` kept the partition and the top's synthesis, floorplan and
 placement by their digests, and reran the rest. The top then had ``signoff
 run --record`` and ``signoff run --release``, the partition a second
 ``--record`` run, and the project's checks ran on those results as ``make
-signoff`` runs them. A clean ``make signoff`` of the release commit builds the
-same stages from the same inputs; it was not run end to end at that commit.
+signoff`` runs them. No clean ``make signoff`` of the release commit was run
+end to end, and release 1.0's ``make signoff`` could not have passed as
+written: ``scripts/verdicts.tcl`` read the sign-off verdict line ``SIGNOFF
+PASS fdlm_part: 29 passed; ...`` as a failure. Release 1.0.1 fixes the reader
+(cases in ``tests/cases/verdicts/``, ``make verdicts-cases``).
 
 Verdicts
 --------

@@ -13,21 +13,30 @@ clock.
 
 ![top level, routed and filled, run 23](runs/pictures/fdlm_final_23.png)
 
-**Status: both levels pass sign-off; release 1.0 (tag `v1.0`).** The
-partition is run 22's, built by one `make signoff` from a clean checkout
-(`runs/22-release.rst`); the top is run 23's, rebuilt from its clock tree on
-that partition after its tree was balanced to the partition's port registers
-(`runs/23-top-tree.rst`). `signoff run --release` gives SIGNOFF PASS at both
-levels: the partition meets setup by 0.062 ns and hold by 0.053 ns, the top
-by 0.171 ns and 0.111 ns, DRC of the merged GDS and LVS are clean, and static
-drop is 0.601% and 0.605%. Every project check passes on them: flat timing
-across the hierarchy, clock skew, the scan shift through all chains, the
-four-state reset, fill, spare cells and decap. Two things were not run: the
-kit's extra DRC rules on the merged top, which the release bars leave out at
-this size and which never finished there (the partition passes them), and a
-`make signoff` of the release commit from a clean checkout end to end; the
-stages kept from run 22 have the same inputs at that commit. The sign-off
-note is `doc/signoff.rst`, and `signoff/pending` lists no open item.
+**Status: release 1.0 (commit dcce65b) passes sign-off at both levels;
+release 1.0.1 is being built.** Releases are named by their commit; the list
+is `doc/releases.txt`. In release 1.0 the partition is run 22's
+(`runs/22-release.rst`): a `make -j2 signoff` from a clean checkout whose
+partition repair stage stopped three times and was started again after each
+fix, keeping the stages whose inputs had not changed, so it is what a clean
+build of 0f7f547 gives, not one uninterrupted run. The top is run 23's,
+rebuilt from its clock tree on that partition after its tree was balanced to
+the partition's port registers (`runs/23-top-tree.rst`). `signoff run
+--release` gives SIGNOFF PASS at both levels: the partition meets setup by
+0.062 ns and hold by 0.053 ns, the top by 0.171 ns and 0.111 ns, DRC of the
+merged GDS and LVS are clean, and static drop is 0.601% and 0.605%. Every
+project check passes on them: flat timing across the hierarchy, clock skew,
+the scan shift through all chains, the four-state reset, fill, spare cells
+and decap. Release 1.0's `make signoff` never passed as written: its verdict
+reader took the verdict line `SIGNOFF PASS fdlm_part: 29 passed; ...` for a
+failure (fixed for 1.0.1, with cases in `tests/cases/verdicts/`). Its
+hand-off timing model stopped the clock-tree paths at the partitions' pins
+and its hand-off SDC needed the sign-off helpers; release 1.0.1 changes no
+RTL and no layout intent and replaces both (`doc/integration.rst`). Not run
+for either release: the kit's extra DRC rules on the merged top, which the
+release bars leave out at this size and which never finished there (the
+partition passes them). The sign-off note is `doc/signoff.rst`, and
+`signoff/pending` lists the open items.
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
@@ -85,8 +94,8 @@ arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
 synthesized cell area. LANES = 3 is the choice nearest the estimate.
 
 Every target above is met at both levels by the runs named. What was not run
-is listed in the status above and in `doc/signoff.rst`. The hand-off views are
-built from run 23 (`make handoff`).
+is listed in the status above and in `doc/signoff.rst`. Release 1.0's
+hand-off views were built from run 23; release 1.0.1's come from run 24.
 
 ## Building and testing
 
@@ -99,12 +108,14 @@ pytest.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the continuous-integration test: the model tests, the five-lane test, `signoff` lock, design, bench and mutants at both levels and coverage at the top, the partition through placement with its floorplan checks and their bad inputs, the bad netlists of the simulations, and the early sign-off of both levels |
+| `bash .ci/run` | the continuous-integration test: the model tests, the five-lane test, `signoff` lock, design, bench and mutants at both levels and coverage at the top, the partition through placement with its floorplan checks and their bad inputs, the bad netlists of the simulations, the verdict reader and the stage time bound on their cases, and the early sign-off of both levels |
 | `python3 -m pytest -q tests/test_model.py` | reference-model checks, including the scenario files against their generator |
 | `signoff run signoff/fdlm.toml --only lock,design,bench` | the testbench at the top level |
 | `make -C tests/lanes5` | the partition at LANES = 5 and full capacity |
 | `make place` | both levels through placement, with timing reports, pictures and floorplan checks |
 | `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is synthesized and placed on the partition's clock-tree views while the partition routes, builds its clock tree to the port registers' insertion in the final views and is repaired on those views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) and clock skew and insertion delay per level and across the boundary (`make clock-skew`); the last step prints each verdict and fails unless all pass |
+| `make handoff` | after `make signoff`: the hand-off package in `build/handoff` (merged GDS, abstract, netlists, SPEF, plain SDC of each mode and corner, and the timing model of each corner from the flat session with the block's on-chip variation folded in), with its checks: the plain SDC against sign-off's constraints and the model as a Liberty cell against flat timing, each also on its case in `tests/cases/`, which it must reject |
+| `make verdicts-cases bound-cases` | the verdict reader on written verdict lines, and the time bound of the repair and refill stages on a command that does not end |
 | `make part-final`, `make top-final` | one level through fill, extraction and GDS |
 | `make drc-markers`, `make drc-markers-cases` | the stand-in for the top's DRC item that the `signoff` command cannot judge: every marker of the top's DRC report must lie inside a kit memory of a partition; the case is a report with a marker in the strip, which it must reject |
 | `make sim-cases`, `make report-cases` | the bad inputs that the netlist simulations and the timing reports must reject |
