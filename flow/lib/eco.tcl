@@ -155,7 +155,13 @@ puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets touch
 
 # Put capacitors back into every free site, those that earlier antenna repair left with fill cells included,
 # then route the touched nets
-# The router also clears the spacing that the new capacitors need from the wires beside them.
+# The router also clears the spacing that the new capacitors need from the wires beside them. The sites are filled
+# from the database (flow/lib/fill_gaps.tcl), not by filler_placement: filler_placement fills the grid of the
+# session's last detailed_placement, which still holds the fill cells destroyed here. On run 22's partition it so
+# left some 23,000 narrow runs empty, and on the partition's clock-tree database of run 24 a second
+# filler_placement after destroying the first one's 29,023 fill cells placed all 68,365 cells of the first again,
+# over the capacitors (DPL-0033), while a detailed_placement between the two made it place exactly 29,023
+# (runs/24-release-1.0.1.rst).
 set fills 0
 foreach inst [$block getInsts] {
     if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
@@ -164,9 +170,9 @@ foreach inst [$block getInsts] {
     }
 }
 # The cells take a prefix of their own, as in each antenna round (flow/lib/antenna.tcl).
-filler_placement -prefix ECO_FILLER_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+set refilled [fdlm_fill_gaps ECO_FILLER_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]]
 connect_supplies
-puts "ECO: $fills fill cells replaced by capacitors and fill cells"
+puts "ECO: $fills fill cells taken out, $refilled capacitor and fill cells placed in the free sites"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args {}
@@ -174,7 +180,8 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt {*}$route_args -verbose 1
+# Each iteration's violations are written beside the final report, to show where routing spends its time.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -drc_report_iter_step 1 {*}$route_args -verbose 1
 
 # Repair the antennas that routing left
 # Run 19's top left one net after two rounds (part_wout_data[72], ratio 539); a round costs a routing pass only
