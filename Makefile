@@ -217,8 +217,16 @@ routing := flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/cut_spacing.tcl
 # make it the routed result
 # $(1) block, $(2) build folder, $(3) refill after the repair (1) or not (empty)
 # A stage that does not end within its bound is stopped, with a message, and fails
-# Run 22's partition repair once looped in OpenDB's instance name table; the bound is about twice the longest repair
-# stage so far (the top's, 65 minutes in the clean build of release 1.0).
+# The bound is about twice the longest repair stage so far (the top's, 65 minutes in the clean build of release 1.0).
+# The repair stage can hang in the tool: run 24 reproduced run 22's loop on its own routed partition at eight threads
+# with run 22's first clearing of 12 by 4 um (runs/repro/eco_first_clearing_*.tcl). The first legalization failed
+# (DPL-0036), the retry in the same session after a wider clearing passed, and the session's next instance creation
+# then looped in dbHashTable<_dbInst>::hasMember under dbInst::create (gdb): in the first antenna round with
+# filler_placement as the repair's refill (ceb8089), and at the repair's own refill with flow/lib/fill_gaps.tcl
+# (6ef22c8). The same database steps from a database written just before that legalization, in a new session
+# without the repair's timing state, did not loop, with or without incremental global routing. The repair's first
+# clearing of 36 by 12 um, with which the legalization passes at the first try on runs 22 and 24, is the
+# work-around; the in-session retry after a failed legalization remains and would hang, and this bound stops it.
 # $(1) seconds, $(2) stage name, $(3) command
 ECO_TIME_LIMIT := 7200
 bounded = timeout --kill-after=60 $(1) $(3) || { status=$$?; if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
@@ -588,6 +596,21 @@ bound-cases:
 		{ echo "bound-cases: no stop message"; cat $(BUILD)/bound_case.log; exit 1; }
 	@( $(call bounded,20,bound case,true) ) || { echo "bound-cases: a command within its bound failed"; exit 1; }
 	@echo "bound-cases: the command past its bound was stopped after 2 s, the one within it passed"
+
+# The kit's extra DRC rules on the merged top, once, outside the release bars
+# signoff/fdlm.toml leaves them out ([decks] extra_rules = false), as a release of this size does. This runs drc alone
+# from a copy of that configuration with them on, the partitions taken as black boxes signed off by their own run, as
+# the top's drc takes them, and records its time and peak memory. Run it alone on the machine.
+.PHONY: drc-extra-top
+drc-extra-top: $(top)/stamps/final.done
+	@mkdir -p $(BUILD)/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/fdlm.toml > signoff/fdlm_extra_drc.toml
+	grep -q "^extra_rules = true" signoff/fdlm_extra_drc.toml
+	/usr/bin/time -v -o $(BUILD)/signoff/fdlm_extra_drc.time signoff run signoff/fdlm_extra_drc.toml --only drc \
+		-j $(NUM_CORES) --out $(BUILD)/signoff/fdlm_extra_drc > $(BUILD)/signoff/fdlm_extra_drc.log 2>&1 || true
+	rm -f signoff/fdlm_extra_drc.toml
+	tail -3 $(BUILD)/signoff/fdlm_extra_drc.log
+	grep "Elapsed\|Maximum resident" $(BUILD)/signoff/fdlm_extra_drc.time
 
 # Markers of the merged top's DRC that lie inside the kit's memories in the partitions
 # Sign-off's drc of the partition takes the kit's memories as black boxes; at the top they lie inside the partitions

@@ -26,7 +26,11 @@ top GDS             build/fdlm/results/6_final.gds           the four partitions
 
 The partition's timing views are written from an SDC without a driving cell on
 the clock port, so that the port's buffer is not counted into every arc, one
-corner a session. The top's stages up to detailed routing read a second set,
+corner a session, each in a session that times nothing before the view is
+written: once a session has been timed, ``write_timing_model`` gives
+clock-to-output arcs 0.03 to 0.05 ns later, later than the partition's own
+paths (``runs/24-release-1.0.1.rst``). The arrivals for the top's tree are
+measured in sessions of their own (``flow/fdlm_part/tree.tcl``). The top's stages up to detailed routing read a second set,
 ``build/fdlm_part/views_cts``, written from the partition's clock tree with
 placement parasitics (``TOP_EARLY_VIEWS=cts``, the default), so that the top is
 built while the partition routes; its repair after routing, its fill and
@@ -142,14 +146,18 @@ file                 content
 ==================== ===================================================
 fdlm.gds             merged and filled GDS, a copy of the top's final GDS
 fdlm.lef             abstract with pins, supply pads and obstructions
-fdlm_slow.lib        timing model, slow corner, functional mode
+fdlm_slow.lib        timing model, slow corner, functional mode: the
+                     hand-off timing view (below)
 fdlm_fast.lib        timing model, fast corner, functional mode
 fdlm.v, fdlm.pg.v    netlist without and with supply pins
 fdlm_slow.spef       sign-off's extraction at the slow corner (maximum RC)
 fdlm_fast.spef       sign-off's extraction at the fast corner (minimum RC)
-fdlm_func.sdc        constraints of functional mode
-fdlm_shift.sdc       constraints of scan shift
-NOTE.txt             sources, commit, sign-off verdicts and model agreement
+fdlm_func_slow.sdc,  constraints of functional mode and of scan shift at
+fdlm_func_fast.sdc,  the slow and fast corners, plain SDC
+fdlm_shift_slow.sdc,
+fdlm_shift_fast.sdc
+NOTE.txt             sources, commit, sign-off verdicts, the package's
+                     checks and the release list
 SHA256SUMS           checksums of every file above
 ==================== ===================================================
 
@@ -165,53 +173,65 @@ The plain netlist leaves out cells without a signal pin, as sign-off's export
 does. The powered netlist keeps every instance, fill and decoupling cells
 included, for the chip's LVS. The extraction is sign-off's nominal extraction
 with its capacitance scaled by 1.12 for the slow corner and 0.88 for the fast
-one. The SDC files source the sign-off SDC helpers for their port budgets, so
-you need those helpers, or the budgets restated, to read them.
+one.
 
-The timing models are written one corner to a session from the functional SDC
-with ``scan_en`` and ``test_mode`` held at 0 and without the driving cell, so
-that the chip's own driver is not counted twice. Each partition is timed by its
-own view of that corner. A model gives each output one clock-to-output table,
-so you must take hold at the chip's receiving registers from the fast model.
+Constraints. The project's SDC files count the port budgets from the block's
+mean register clock arrival through the sign-off command's helper, which an
+integrator does not have. The package's SDC files are plain SDC with the
+numbers that the helper computes: ``scripts/handoff_budgets.tcl`` reads the
+project's SDC in the top's sign-off session of each corner (the final
+database, the partitions' views and sign-off's extraction, mode pins held as
+sign-off holds them), writes the constraints back with ``write_sdc``, and
+moves each budget from its reference register to the clock port, adding the
+register's late clock arrival to a ``-max`` input budget and its early one
+to a ``-min`` budget, and taking them from an output's. The header of each
+file names the reference register and its arrivals. A file is therefore right
+for its own corner only. ``scripts/handoff_budget_check.tcl`` then reads the
+plain file in the same session with no helper loaded and fails unless every
+port's worst setup and hold slack equals the one with the project's SDC
+within 0.5 ps; the package's build also runs it on a copy with one budget
+moved by 50 ps (``tests/cases/handoff_budget_moved.txt``), which it must
+reject.
 
-The build times the same ports flat, with both levels' netlists and sign-off's
-extractions, through the same model writer, and compares each arc. Outputs are
-read at the SDC's load. For run 22 (``make handoff`` on the release run) every
-group whose paths stay in the top agrees exactly at both corners: the AHB-Lite
-port, the solver link, both resets, ``hclk`` and scan chain 18. The groups that
-reach a partition differ:
+Timing model. The hand-off view is written from the flat session of both
+levels' sign-off netlists and extractions (``scripts/handoff_flat.tcl``), so
+each port arc and both clock-tree paths of each clock include the partitions'
+own trees. ``write_timing_model`` writes nominal figures: the constraints'
+derates reach neither its setup and hold arcs, which the chip does not derate,
+nor anything else, so as written an input's arcs read about 5% of the port's
+data and capture-clock delays better than flat timing in setup and in hold.
+``scripts/handoff_calibrate.tcl`` shifts each arc by its difference from flat
+timing at the constraints' operating point: the model as written is timed as
+a cell in a harness with the package's constraints, an input's setup and
+recovery arcs take the setup difference and its hold and removal arcs the
+hold difference, and an output's delay tables take the setup difference over
+the late derate. The chip applies its own derates to the model's delay
+tables as to its cells, and the model is calibrated for derates of 0.95 and
+1.05 on cell and net delays, those of the package's constraints. The
+clock-tree paths are left as written; multiplied by those derates they are
+the earliest and latest register clock arrivals of flat timing.
 
-================== ==================== ================= =================
-port group         arc                  slow, model/flat  fast, model/flat
-================== ==================== ================= =================
-scan_in, core_clk  setup                -0.135 / -0.080   -0.140 / -0.098
-                                        (estimate)        (estimate)
-scan_in, core_clk  hold                 2.666 / 2.666     1.223 / 1.223
-                                        (estimate)        (estimate)
-scan_out, core_clk clock to output      6.444 / 6.468     2.825 / 2.834
-                                        (estimate)        (estimate)
-core_clk           minimum clock tree   1.348 / 2.828     0.629 / 1.325
-================== ==================== ================= =================
+``scripts/handoff_harness.tcl`` is the model's check: it reads the shipped
+model with OpenSTA's Liberty reader into a harness with the netlist's ports,
+applies the package's constraints without driving cells, and compares each
+port's worst setup and hold slack with flat timing of the same constraints,
+and each clock's clock-tree paths with the flat register arrivals, within
+10 ps. The package's build runs it on a copy with one clock-to-output arc
+shortened by 50 ps (``tests/cases/handoff_model_short_arc.txt``), which it
+must reject. Since the calibration uses the same harness and flat timing, the
+check of the data arcs tests their transcription into Liberty and their
+reading, not an independent derivation; the clock-tree paths and the
+calibration's size (``build/handoff/work/calibration_CORNER.txt``) are
+independent figures. The model gives each output one clock-to-output table,
+so both setup and hold at the chip's receiving registers read it: the
+calibration makes it exact at the constraints' load of 10 fF (20 fF on
+AHB-Lite), and the table's slope carries it to other loads.
 
-Figures are in ns. A group's figure is its worst port. Model figures for
-chains 0 to 15 rest on the partition's abstract timing view and are marked as
-estimates. Port by port, the model is up to 0.159 ns optimistic in setup on
-``scan_in`` at the slow corner (0.073 ns at the fast one), up to 0.168 ns
-pessimistic in hold on the same chains, and up to 0.061 ns optimistic in clock
-to output on ``scan_out`` (run 15 gave 0.345, 0.392 and 0.275 ns). Add these
-margins to the scan ports when you time them against the model. The model's
-minimum clock-tree path stops at the partitions' clock pins and leaves out
-their own trees, so take the minimum insertion delay from the flat figure. In
-run 15 no port's worst flat path passed a memory, and the memories have slow
-and fast views of their own, so no figure rested on a typical-only view; the
-paths of run 22 were not read for this.
+The partitions' own views stay as they are and serve only the top's sign-off.
+They come from the same writer, so the top's hierarchical timing of paths into
+the partitions leaves out the partitions' derates in the same way; the
+project's flat timing across the hierarchy (``make flat-timing``) covers
+them.
 
-For run 23 (``make handoff`` on its release runs) the data arcs agree as
-closely: up to 0.160 ns optimistic in setup on ``scan_in`` (slow) and 0.078
-ns (fast), and every group that stays in the top exactly. The model's
-``core_clk`` clock-tree paths stop at the partitions' clock pins, and since
-run 23's tree clocks the top's registers with the partitions' port registers,
-the maximum is now short by the partitions' own trees too: the model gives
-1.538 / 1.412 ns (maximum / minimum, slow) and 0.766 / 0.677 ns (fast), flat
-timing 3.961 / 2.888 ns and 1.902 / 1.349 ns. Take both insertion delays of
-``core_clk`` from the flat figures.
+The package's NOTE.txt gives the figures of the build that wrote it; the
+figures of each release are in its run record (``doc/releases.txt``).

@@ -1,0 +1,189 @@
+# Reproduction (run 24): the repair stage of ceb8089 with run 22's first clearing of 12 by 4 um (runs/24-release-1.0.1.rst)
+# Timing repair on the routed database
+
+set library flow/lib
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Time the routed wires by their extraction
+# The extraction runs in a session of its own (flow/lib/extract.tcl), since it drops the router's patches.
+read_corner_spefs $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+report_worst_slack -max
+report_worst_slack -min
+
+# Estimate the nets that the repair creates or changes from their placement
+# Left without a source, new nets had no parasitics: on run 13 a fanout buffer of the smallest size then drove
+# 370 fF once routed, and setup went from -1.41 to -2.00 ns.
+est::set_parasitics_src placement
+
+# Record each cell's master and place to find the nets that change
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Buffer the clock pins beyond their leaf's reach (flow/lib/clock_reach.tcl), then repair electrical misses,
+# setup and hold on the extracted figures
+# Setup repair takes out no buffer here: merging two routed nets stopped the incremental global routing with
+# GRT-0703 on run 13's database.
+global_route -start_incremental
+source [file join $library clock_reach.tcl]
+fdlm_clock_pin_slew 0.170 60.0
+repair_design_helper
+# A level may add buffering through ECO_SETUP_MOVE_SEQUENCE.
+if {[info exists ::env(ECO_SETUP_MOVE_SEQUENCE)]} {
+    set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_MOVE_SEQUENCE)
+} else {
+    set ::env(SETUP_MOVE_SEQUENCE) sizedown,sizeup,swap,clone,split
+}
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Bring new cells that repair put off the rows onto the nearest row
+# Run 21's top stopped in the legalization below (DPL-0036) on two buffers of a net over a partition, where the top
+# has no rows within the legalizer's reach. The cells move before the capacitors beside them are cleared.
+set rows_boxes {}
+foreach row [$block getRows] {
+    lappend rows_boxes [$row getBBox]
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set on_row 0
+    foreach box $rows_boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            set on_row 1
+            break
+        }
+    }
+    if {!$on_row} {
+        lassign [nearest_row_point $x $y] x y
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "ECO: $moved new cells off the rows moved onto the nearest row"
+
+# Clear the capacitors and fill cells beside every new or resized cell and every gate of a net over the antenna
+# rule, and give those nets their diodes
+# The capacitors cover every free site, so only the cleared sites take the new cells and diodes, and the rest of
+# the routed rows keep their cells. Detailed routing left the antenna repair to this step, so that one routing
+# pass serves both.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+source [file join $library antenna.tcl]
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+set antenna_nets [fdlm_antenna_nets $::env(REPORTS_DIR)/5_5_eco_antennas.log]
+# The area is 36 by 12 um: with 12 by 4 um, run 22's legalization below failed once (DPL-0036), and the session
+# then looped in the next instance creation of its first antenna round (see the legalization below).
+set beside [concat $changed [fdlm_antenna_gates $antenna_nets]]
+set cleared [clear_spacers_beside $beside 12.0 4.0]
+puts "REPRO: first clearing 12 by 4 um, as run 22 first had"
+puts "ECO: [llength $changed] cells new or resized, [llength $antenna_nets] nets over the antenna rule,\
+    $cleared capacitor and fill cells taken out beside them"
+if {[llength $antenna_nets] > 0} {
+    repair_antennas
+}
+
+# Let only new and resized cells move
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+# Where a cell finds no room, clear wider areas beside the changed cells and legalize again
+# Run 22's partition stopped here (DPL-0036) on a register that repair had resized, in rows whose free sites all held
+# capacitors beyond the 12 um then cleared beside it. Legalizing again after clearing 36 by 12 um passed, but the
+# first antenna round's next instance creation then looped in the instance name table (on two names of that round),
+# twice, with filler_placement and with flow/lib/fill_gaps.tcl; a failed legalization is the one step that run 20,
+# whose rounds ran, did not take. So the first clearing is wide enough now, and a retry is the last resort.
+set attempt 0
+while {[catch {detailed_placement} message]} {
+    incr attempt
+    if {$attempt > 2} {
+        utl::error FLW 972 "legalization failed after $attempt wider clearings: $message"
+    }
+    set reach_x [expr {12.0 + 24.0 * $attempt}]
+    set reach_y [expr {4.0 + 8.0 * $attempt}]
+    set more [clear_spacers_beside $beside $reach_x $reach_y]
+    puts "ECO: legalization failed ($message), $more more capacitor and fill cells taken out within $reach_x by\
+        $reach_y um of the changed cells"
+}
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wires of every net whose cells changed or moved
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getId] $net
+        }
+    }
+}
+set rerouted 0
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets touched, $rerouted wires dropped"
+
+# Put capacitors back into every free site, those that earlier antenna repair left with fill cells included,
+# then route the touched nets
+# The router also clears the spacing that the new capacitors need from the wires beside them.
+set fills 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
+        odb::dbInst_destroy $inst
+        incr fills
+    }
+}
+# The cells take a prefix of their own, as in each antenna round (flow/lib/antenna.tcl).
+filler_placement -prefix ECO_FILLER_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+connect_supplies
+puts "ECO: $fills fill cells replaced by capacitors and fill cells"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args {}
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt {*}$route_args -verbose 1
+
+# Repair the antennas that routing left
+# Run 19's top left one net after two rounds (part_wout_data[72], ratio 539); a round costs a routing pass only
+# while nets are left.
+repair_antenna_rounds 4
+if {![design_is_routed]} {
+    utl::error FLW 970 "the ECO left unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
