@@ -195,6 +195,9 @@ handoff_checks := $(foreach corner,slow fast,$(handoff_work)/harness_$(corner).l
 	$(handoff_work)/compare_$(corner).txt $(foreach mode,func shift,$(handoff_work)/budget_check_$(mode)_$(corner).log \
 	$(handoff_work)/budget_case_$(mode)_$(corner).log))
 
+handoff_case_logs = $(foreach log,$(handoff_checks),$(if $(findstring case_,$(notdir $(log))),$(log)))
+handoff_check_logs = $(filter-out $(handoff_case_logs) %.txt,$(handoff_checks))
+
 # Note the sources, the verdicts and the checks, and list the checksums
 $(HANDOFF_DIR)/NOTE.txt: $(handoff_views) $(handoff_checks) doc/releases.txt
 	@echo "== handoff: note and checksums"
@@ -210,10 +213,10 @@ $(HANDOFF_DIR)/NOTE.txt: $(handoff_views) $(handoff_checks) doc/releases.txt
 	  echo; echo "Sign-off verdicts:"; for log in $(HANDOFF_VERDICTS); do tail -n 1 $$log; done; \
 	  echo; echo "Checks of this package:"; \
 	  grep -h "^PASS handoff_budget_check\|^PASS handoff_harness\|^handoff_harness: .*clock_tree_path" \
-		$(filter %.log,$(handoff_checks)); \
+		$(handoff_check_logs); \
 	  grep -h "^handoff_calibrate:" $(handoff_work)/calibration_slow.log $(handoff_work)/calibration_fast.log; \
-	  for log in $(filter %case_%.log,$(handoff_checks)); do echo "case $$(basename $$log .log): $$(grep -h '^FAIL' $$log)"; done; \
-	  echo; echo "The top's hierarchical model against the flat one, both as written:"; grep -h "^handoff_compare: .* corner" $(handoff_work)/compare_*.log; \
+	  for log in $(handoff_case_logs); do echo "case $$(basename $$log .log): $$(grep -h '^FAIL' $$log)"; done; \
+	  echo; echo "The top's hierarchical model (not shipped) against the flat one, both as written:"; grep -h "^handoff_compare: .* corner" $(handoff_work)/compare_*.log; \
 	  echo; cat doc/releases.txt; \
 	} > $@
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(handoff_views)) NOTE.txt > SHA256SUMS
