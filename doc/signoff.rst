@@ -1,37 +1,33 @@
 Arbelos-FDLM sign-off note
 ==========================
 
-Verdict: both levels are signed off. Release 1.0, commit dcce65b, is the
-partition of run 22 and the top of run 23 (``runs/22-release.rst``,
-``runs/23-top-tree.rst``), each with SIGNOFF PASS from ``signoff run
---release``, and every project check passes on them. Release 1.0.1 (no RTL or
-layout intent changed; hand-off views, verdict reader, flow reliability) is
-being built from a clean checkout as run 24. Releases are named by commit in
-``doc/releases.txt``.
+Verdict: both levels are signed off. Release 1.0.1 is run 24
+(``runs/24-release-1.0.1.rst``): ``make -j2 signoff`` from a clean checkout in
+an empty build folder ended ``verdicts: all 9 runs passed``, SIGNOFF PASS at
+both levels and every project check passing, and ``make handoff`` then built
+the package with its checks passing and each check rejecting its case.
+Releases are named by commit in ``doc/releases.txt``: release 1.0 is dcce65b
+(partition run 22, top run 23), release 1.0.1 is RELEASE_COMMIT (run 24), which
+changes no RTL and no layout intent.
 
 What was run
 ------------
 
-Run 22 is a ``make -j2 signoff`` from a clean checkout of 98a9612 in an empty
-build folder, but not one uninterrupted run: its partition repair stage stopped
-three times; each fix was
-committed (11dbb52, 3766c46, a8d25a7, 0f7f547) and the same command was
-started again, keeping every stage whose inputs were unchanged, so its
-partition is what a clean build of 0f7f547 gives. ``signoff run --release``
-passed on that partition.
+Run 24 started from ceb8089. It was stopped once, at 01:04 UTC, right after
+the partition's detailed routing, and started again on 6ef22c8, whose repair
+stage refills the free sites from the database; every stage whose input
+digests were unchanged was kept (the partition up to detailed routing and its
+clock-tree views, the top up to placement), and the partition's repair and
+everything after it ran on 6ef22c8. No stage failed. The later commits change
+no input of a ``make signoff`` stage, so the build is what a clean build of
+the release commit gives at eight threads a job. Each stage's time and peak
+memory are in the run record; the whole build took 2 h 52 min.
 
-Run 23 rebuilds the top from its clock tree in a copy of run 22's build folder
-at commit 0d1a014, whose tree builder balances the top to the partition's port
-registers and whose top refills its free sites after the repair. ``make
-top-final`` kept the partition and the top's synthesis, floorplan and
-placement by their digests, and reran the rest. The top then had ``signoff
-run --record`` and ``signoff run --release``, the partition a second
-``--record`` run, and the project's checks ran on those results as ``make
-signoff`` runs them. No clean ``make signoff`` of the release commit was run
-end to end, and release 1.0's ``make signoff`` could not have passed as
-written: ``scripts/verdicts.tcl`` read the sign-off verdict line ``SIGNOFF
-PASS fdlm_part: 29 passed; ...`` as a failure. Release 1.0.1 fixes the reader
-(cases in ``tests/cases/verdicts/``, ``make verdicts-cases``).
+Release 1.0 was never built end to end: run 22 was restarted three times with
+fixes, and its ``make signoff`` could not have passed as written, since
+``scripts/verdicts.tcl`` read ``SIGNOFF PASS fdlm_part: 29 passed; ...`` as a
+failure. Release 1.0.1 fixes the reader (``tests/cases/verdicts/``, ``make
+verdicts-cases``).
 
 Verdicts
 --------
@@ -39,69 +35,86 @@ Verdicts
 ===================== =============================== ========================================
 level                 run                             verdict
 ===================== =============================== ========================================
-partition, fdlm_part  22, ``signoff run --release``   SIGNOFF PASS: 30 checks pass, levels
-                                                      and faults not applicable
-partition, fdlm_part  22, ``signoff run --record``    SIGNOFF PASS: 29 checks pass; the
-                      at commit 5f46992               figures equal those recorded by run 22
-top, fdlm             23, ``signoff run --record``    every check passes; the verdict failed
-                                                      only on the rows for drc and the record,
-                                                      which found nothing and are removed
-top, fdlm             23, ``signoff run --release``   SIGNOFF PASS: 31 checks pass, among
-                                                      them slack (setup +0.171 ns, hold
-                                                      +0.111 ns), drc, lvs, levels, ir
-                                                      (0.605%) and the record
+partition, fdlm_part  24, ``signoff run --record``    SIGNOFF PASS: 28 checks pass (setup
+                      from ``make signoff``           +0.0676 ns, hold +0.0511 ns, ir 0.601%,
+                                                      drc with the extra rules, lvs)
+partition, fdlm_part  24, ``signoff run --release``   SIGNOFF PASS: 29 checks pass; the
+                      at aed335b                      record equals run 24's row
+top, fdlm             24, ``signoff run --record``    SIGNOFF PASS: 29 checks pass (setup
+                      from ``make signoff``           +0.1696 ns, hold +0.1112 ns, ir 0.605%,
+                                                      drc, lvs, levels)
 ===================== =============================== ========================================
 
-At the top, drc takes each partition as a black box signed off by the
-partition's own run on the same GDS, and runs the kit's main rules on the
-merged GDS. The kit's extra rules are left out there (``[decks] extra_rules =
-false``, as a release of over 10,000 cells does): three of their six decks held
-42.6 GB after 39 minutes on run 17's GDS and never finished. The partition's
-runs take them in full.
+The ``lock`` check is not applicable in the release build's clone, which has
+no locked limits beside it; CI runs it on every commit. At the top, drc takes
+each partition as a black box signed off by the partition's own run on the
+same GDS, and runs the kit's main rules on the merged GDS. The kit's extra
+rules are left out there (``[decks] extra_rules = false``, as a release of
+over 10,000 cells does); their one run on the merged top is in run 24's record
+(``make drc-extra-top``). The partition's runs take them in full.
 
 Checklist
 ---------
 
-Measured on run 23 by ``make checklist-fill checklist-spares checklist-decap``,
-``make sim-scan sim-reset``, ``make flat-timing`` and ``make clock-skew``:
+Measured on run 24 by ``make signoff`` (``make checklist-fill
+checklist-spares checklist-decap``, ``make sim-scan sim-reset``, ``make
+flat-timing`` and ``make clock-skew``):
 
 ================== ================================================ =======
 item               figure                                           verdict
 ================== ================================================ =======
 antenna            none at either level (``signoff`` antenna)       pass
 fill density       every layer within the kit's rules at both       pass
-                   levels, partition TopMetal2 26.83% (``signoff``
-                   drc); gradient within 20 points at both levels
-                   and in the top's five regions
+                   levels (``signoff`` drc); gradient within 20
+                   points at both levels and in the top's five
+                   regions
 spare cells        partition 700 (1.14%), farthest cell 134.7 um;   pass
                    top 165 (1.26%), farthest cell 141.3 um
 decap              every free site but those in runs narrower than  pass
-                   the smallest decap (42,486 in the partition,
-                   11,024 at the top)
+                   the smallest decap (42,496 in the partition,
+                   11,025 at the top)
 scan shift, reset  every chain of both levels delivers; no unknown  pass
                    output after reset
-flat timing        setup +0.015 ns (slow), hold +0.053 ns (fast),   pass
-                   both modes
+flat timing        setup +0.014 ns (slow), hold +0.051 ns (fast),   pass
+                   both modes; boundary hold +0.174 ns
 clock skew         partition 0.797 ns with its memories, top        pass
-                   core_clk 0.551 ns; crossing paths -0.45 to
-                   +0.42 ns, all met
+                   core_clk 0.551 ns; crossing paths -0.447 to
+                   +0.419 ns, all met
 ================== ================================================ =======
 
-Known weaknesses
-----------------
+Open items and known weaknesses
+-------------------------------
 
-- The partition's final views of run 23 were written after the database was
-  timed, which makes their clock-to-output arcs 0.041 to 0.046 ns later than
-  run 22's with the same database; against the partition's own path the
-  later figure is about 0.03 ns late, so the top's hold on paths out of the
-  partitions reads about that much better than it is. Flat timing, which
-  reads no view, meets hold there by 0.177 ns at the fast corner.
-- The top's timing model is more optimistic than flat timing at some port, up
-  to 0.160 ns in setup on ``scan_in`` (slow), run 23, and its ``core_clk``
-  clock-tree paths stop at the partitions' clock pins (maximum 1.538 ns in the
-  model against 3.961 ns flat, slow): take the insertion delays from flat
-  timing (``doc/integration.rst``).
-- The kit's extra rules have never run on the merged top.
+- The repair stage can hang in the tool. A failed legalization followed by
+  the stage's in-session retry corrupts OpenDB's instance name table, and the
+  session's next instance creation loops (run 24 reproduced run 22's loop
+  with run 22's first clearing of 12 by 4 um). The first clearing of 36 by
+  12 um avoids the failure on runs 22 and 24; should a later build fail its
+  first legalization anyway, the stage's bound of 7,200 s stops it with a
+  message. Which part of the repair session's state corrupts the table was
+  not found.
+- The top's hierarchical sign-off reads the partitions' views, whose setup
+  and hold arcs, like every ``write_timing_model`` arc, leave out the
+  partitions' derates (about 5% of the port's data and clock delays); flat
+  timing across the hierarchy, which passes, covers those paths. The hand-off
+  model folds the block's derates into its arcs at the package constraints'
+  operating point (``scripts/handoff_calibrate.tcl``), so its data-arc check
+  against flat timing tests the transcription, not an independent
+  derivation; its clock-tree paths are checked independently.
+- The kit's extra DRC rules ran on the merged top once, outside the release
+  bars (``make drc-extra-top``, run 24, 31 minutes, 3.2 GB) and fail two
+  rules there: Slt.c.TM1 (3 markers, TopMetal1 supply shapes 68 um wide in
+  the strip under the channels, without slits) and TM2Fil.b (44 markers, the
+  top's TopMetal2 fill columns 0.54 and 2.54 um apart in two channels,
+  against 3.00 um). Both need a change to the top's grid or fill and a new top
+  layout; they are open, and not fixed in release 1.0.1.
+- The stall of the top's repair routing in the clean build of dcce65b (45
+  minutes on one thread) did not recur in run 24 (26 minutes for the whole
+  stage); its cause was not found.
+- The repair stage reports "0 wires dropped" at both levels: the nets that
+  it touches have no wires left by the time it looks; the detailed routing
+  after it routes them, and sign-off's routing, LVS and DRC pass. Why the
+  wires are already gone was not traced.
 
 What chip assembly must provide or respect
 ------------------------------------------
@@ -120,7 +133,8 @@ The details are in ``doc/integration.rst``.
 - Clocks: ``core_clk`` at 135 MHz and ``hclk`` at 100 MHz, asynchronous to each
   other. The block's clock trees start at its two clock ports on the west
   edge; the chip's tree drives each port once, and takes the insertion delay
-  from the timing model or, for the minimum, from flat timing.
+  from the timing model's clock-tree paths (run 24, slow: core_clk 2.893 to
+  3.888 ns nominal, 2.748 to 4.082 ns derated).
 - Resets: ``core_rst_n`` may be asserted at any time; ``hresetn`` must be
   released synchronously to ``hclk``, as AHB-Lite requires. In scan shift,
   hold ``test_mode`` at 1 and keep both resets released.
@@ -128,6 +142,7 @@ The details are in ``doc/integration.rst``.
   window rules on its own, and the block's edge windows also take the chip's
   shapes beside it, which must stay within the same window limits.
 - Hand-off views: ``make handoff`` writes the merged GDS, the abstract with
-  the corridors, Liberty models at the slow and fast corners, netlists with
-  and without supply pins, SPEF and SDC from one build; their agreement with
-  flat timing is in ``doc/integration.rst``.
+  the corridors, Liberty models at the slow and fast corners from the flat
+  session, netlists with and without supply pins, SPEF, and plain SDC for
+  each mode and corner, from one build; their checks are in
+  ``doc/integration.rst``.

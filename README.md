@@ -11,32 +11,38 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level, routed and filled, run 23](runs/pictures/fdlm_final_23.png)
+![top level, routed and filled, run 24](runs/pictures/fdlm_final_24.png)
 
-**Status: release 1.0 (commit dcce65b) passes sign-off at both levels;
-release 1.0.1 is being built.** Releases are named by their commit; the list
-is `doc/releases.txt`. In release 1.0 the partition is run 22's
-(`runs/22-release.rst`): a `make -j2 signoff` from a clean checkout whose
-partition repair stage stopped three times and was started again after each
-fix, keeping the stages whose inputs had not changed, so it is what a clean
-build of 0f7f547 gives, not one uninterrupted run. The top is run 23's,
-rebuilt from its clock tree on that partition after its tree was balanced to
-the partition's port registers (`runs/23-top-tree.rst`). `signoff run
---release` gives SIGNOFF PASS at both levels: the partition meets setup by
-0.062 ns and hold by 0.053 ns, the top by 0.171 ns and 0.111 ns, DRC of the
-merged GDS and LVS are clean, and static drop is 0.601% and 0.605%. Every
-project check passes on them: flat timing across the hierarchy, clock skew,
-the scan shift through all chains, the four-state reset, fill, spare cells
-and decap. Release 1.0's `make signoff` never passed as written: its verdict
-reader took the verdict line `SIGNOFF PASS fdlm_part: 29 passed; ...` for a
-failure (fixed for 1.0.1, with cases in `tests/cases/verdicts/`). Its
-hand-off timing model stopped the clock-tree paths at the partitions' pins
-and its hand-off SDC needed the sign-off helpers; release 1.0.1 changes no
-RTL and no layout intent and replaces both (`doc/integration.rst`). Not run
-for either release: the kit's extra DRC rules on the merged top, which the
-release bars leave out at this size and which never finished there (the
-partition passes them). The sign-off note is `doc/signoff.rst`, and
-`signoff/pending` lists the open items.
+**Status: release 1.0.1 passes sign-off at both levels, built end to end
+from a clean checkout (run 24, `runs/24-release-1.0.1.rst`).** Releases are
+named by their commit; the list is `doc/releases.txt`. Run 24 is `make -j2
+signoff` and then `make handoff` from a clean clone in an empty build folder:
+it was stopped once, right after the partition's detailed routing, and
+started again on a commit that changed the repair stage's refill, keeping the
+stages whose input digests were unchanged; no stage failed. `make signoff`
+ended `verdicts: all 9 runs passed`: SIGNOFF PASS at both levels (partition
+setup +0.068 ns, hold +0.051 ns; top +0.170 ns and +0.111 ns; static drop
+0.601% and 0.605%; DRC of the merged GDS and LVS clean), and every project
+check passes: flat timing across the hierarchy, clock skew, the scan shift
+through all chains, the four-state reset, fill, spare cells and decap. The
+hand-off package's timing model comes from the flat session of both levels,
+with the block's on-chip variation folded into its arcs, and its SDC is plain
+SDC for each mode and corner; both are checked against flat timing and
+sign-off's constraints in the package build, and each check rejects its case
+(`doc/integration.rst`). Release 1.0.1 changes no RTL and no layout intent
+from release 1.0 (dcce65b, runs 22 and 23), whose `make signoff` never passed
+as written (its verdict reader took `SIGNOFF PASS fdlm_part: 29 passed; ...`
+for a failure) and whose run 22 was restarted three times with fixes, not one
+clean run. The kit's extra DRC rules on the merged top are outside the
+release bars; their one run (run 24's record) fails two rules on the top's own
+TopMetal1 supply shapes and TopMetal2 fill, which stay open. The sign-off note
+is `doc/signoff.rst`; `signoff/pending` holds no open row, and the note lists
+what stays open.
+
+| release | commit | what changed | runs |
+|---|---|---|---|
+| 1.0 | dcce65b | first sign-off of both levels | partition 22, top 23 |
+| 1.0.1 | RELEASE_COMMIT | hand-off model from the flat session with on-chip variation folded in, plain hand-off SDC, verdict reader, repair-stage bound and refill, views written before any timing; no RTL or layout intent | 24, both levels |
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
@@ -68,25 +74,25 @@ this commit. Run 22's partition is built from flow commit 0f7f547 (`runs/22-rele
 | top instances | 12,000 planned | 13,126 placed after routing, decap, fill and antenna cells and the 4 partitions aside | `make checklist-spares`, run 23 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.095 ns, one endpoint (run 20); -0.614 ns before the carry trees were kept (run 18) | runs 18, 20 |
 | setup after global routing, partition | | -0.172 ns at sign-off's capacitance scale | run 20 |
-| sign-off setup, slow corner | 0 ns | partition +0.062 ns, recovery met (run 22); top +0.171 ns (run 23) | `signoff --release`, runs 22 and 23 |
-| sign-off hold | 0 ns | partition +0.053 ns (fast corner, run 22); top +0.111 ns (fast corner, run 23) | `signoff --release`, runs 22 and 23 |
-| flat timing across the hierarchy | 0 ns | met at both corners in both modes: setup +0.015 ns (slow, `scan_in` into `u_part3`), hold +0.053 ns (fast, inside the partitions); boundary hold +0.177 ns (fast) | `make flat-timing`, run 23 |
+| sign-off setup, slow corner | 0 ns | release 1.0.1: partition +0.068 ns, top +0.170 ns (run 24); release 1.0: +0.062 ns and +0.171 ns (runs 22, 23) | `signoff`, runs 22 to 24 |
+| sign-off hold | 0 ns | release 1.0.1: partition +0.051 ns, top +0.111 ns, fast corner (run 24); release 1.0: +0.053 ns and +0.111 ns | `signoff`, runs 22 to 24 |
+| flat timing across the hierarchy | 0 ns | met at both corners in both modes: setup +0.014 ns (slow), hold +0.051 ns (fast, inside the partitions); boundary hold +0.174 ns (fast) | `make flat-timing`, run 24 |
 | clock skew, partition / flat | | partition 0.797 ns (memories included); top core_clk 0.551 ns; flat 0.984 ns with the partitions; crossing paths -0.45 to +0.42 ns, all met (0.49 to 1.04 ns in run 22) | `make clock-skew`, runs 22 and 23 |
 | slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; clock pins at most 87.7 ps (partition) and 116.2 ps (top) against 150 ps | `signoff`, runs 22 and 23 |
 | spare cells | about 1%, 150 um reach | partition 700 (1.14%, 134.7 um); top 165 (1.26%, 141.3 um) | `make checklist-spares`, runs 22 and 23 |
-| decap in free sites | every free site after spares | every free site but those in runs narrower than the smallest decap: 42,486 in the partition, 11,024 at the top | `make checklist-decap`, runs 22 and 23 |
+| decap in free sites | every free site after spares | every free site but those in runs narrower than the smallest decap: 42,496 in the partition, 11,025 at the top | `make checklist-decap`, run 24 |
 | scan chains per partition | 4, load time in the specification | 4, of 1,864 and 1,865 flops, 74.6 us at 25 MHz | `make sim-scan`, run 22 |
 | scan chains of the top | about 1,500 flops each | 1,185, 1,186 (core clock) and 87 (fabric clock) | `make sim-scan`, run 23 |
 | scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels, all 19 chains of the top | `make sim-scan sim-reset`, run 23 |
-| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, runs 22 and 23 |
+| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, runs 22 to 24 |
 | antenna | no violation | none at either level | `signoff --release`, runs 22 and 23 |
-| static drop | 0.8% a level | partition 0.601% at its worst-placed copy's taps (run 22); top 0.605% (run 23) | `signoff --release`, runs 22 and 23 |
+| static drop | 0.8% a level | partition 0.601% at its worst-placed copy's taps; top 0.605% (run 24, as runs 22 and 23) | `signoff`, run 24 |
 | power at the workload | | 125.6 mW: each partition 26.8 mW (run 22), top cells 18.3 mW (run 23) | `signoff` |
 | density, partition | the layout rules' global and window limits | met on every layer, TopMetal2 26.83% | `signoff` drc, run 22 |
 | density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 23 |
 | LVS | clean | partition pass (run 22); top pass, its own 85,089 instances, 13,898 nets and 296 ports and the partitions inside against the partition's release run (run 23) | `signoff --release`, runs 22 and 23 |
 | DRC, partition | clean | clean, the kit's extra rules included | `signoff`, run 22 |
-| DRC, top | clean | clean with the kit's main rules on the merged GDS, the partitions taken as signed off by their own run; the extra rules left out, as at a release, since they never finished on the merged top (42.6 GB, run 17) | `signoff --release`, run 23 |
+| DRC, top | clean | clean with the kit's main rules on the merged GDS, the partitions taken as signed off by their own run (runs 23, 24); the extra rules left out, as at a release (their one run on the top is in run 24's record) | `signoff`, runs 23 and 24 |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
@@ -94,8 +100,8 @@ arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
 synthesized cell area. LANES = 3 is the choice nearest the estimate.
 
 Every target above is met at both levels by the runs named. What was not run
-is listed in the status above and in `doc/signoff.rst`. Release 1.0's
-hand-off views were built from run 23; release 1.0.1's come from run 24.
+is listed in the status above and in `doc/signoff.rst`. Release 1.0.1's
+hand-off views come from run 24 (`make handoff`).
 
 ## Building and testing
 
