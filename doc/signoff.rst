@@ -7,7 +7,7 @@ an empty build folder ended ``verdicts: all 9 runs passed``, SIGNOFF PASS at
 both levels and every project check passing, and ``make handoff`` then built
 the package with its checks passing and each check rejecting its case.
 Releases are named by commit in ``doc/releases.txt``: release 1.0 is dcce65b
-(partition run 22, top run 23), release 1.0.1 is RELEASE_COMMIT (run 24), which
+(partition run 22, top run 23), release 1.0.1 is da3fa80 (run 24), which
 changes no RTL and no layout intent.
 
 What was run

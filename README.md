@@ -42,7 +42,7 @@ what stays open.
 | release | commit | what changed | runs |
 |---|---|---|---|
 | 1.0 | dcce65b | first sign-off of both levels | partition 22, top 23 |
-| 1.0.1 | RELEASE_COMMIT | hand-off model from the flat session with on-chip variation folded in, plain hand-off SDC, verdict reader, repair-stage bound and refill, views written before any timing; no RTL or layout intent | 24, both levels |
+| 1.0.1 | da3fa80 | hand-off model from the flat session with on-chip variation folded in, plain hand-off SDC, verdict reader, repair-stage bound and refill, views written before any timing; no RTL or layout intent | 24, both levels |
 
 **RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
