@@ -43,6 +43,8 @@ partition, fdlm_part  24, ``signoff run --release``   SIGNOFF PASS: 29 checks pa
 top, fdlm             24, ``signoff run --record``    SIGNOFF PASS: 29 checks pass (setup
                       from ``make signoff``           +0.1696 ns, hold +0.1112 ns, ir 0.605%,
                                                       drc, lvs, levels)
+top, fdlm             24, ``signoff run --release``   SIGNOFF PASS: 30 checks pass; the
+                      at c5337c0                      record equals run 24's row
 ===================== =============================== ========================================
 
 The ``lock`` check is not applicable in the release build's clone, which has

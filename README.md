@@ -74,8 +74,8 @@ this commit. Run 22's partition is built from flow commit 0f7f547 (`runs/22-rele
 | top instances | 12,000 planned | 13,126 placed after routing, decap, fill and antenna cells and the 4 partitions aside | `make checklist-spares`, run 23 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.095 ns, one endpoint (run 20); -0.614 ns before the carry trees were kept (run 18) | runs 18, 20 |
 | setup after global routing, partition | | -0.172 ns at sign-off's capacitance scale | run 20 |
-| sign-off setup, slow corner | 0 ns | release 1.0.1: partition +0.068 ns, top +0.170 ns (run 24); release 1.0: +0.062 ns and +0.171 ns (runs 22, 23) | `signoff`, runs 22 to 24 |
-| sign-off hold | 0 ns | release 1.0.1: partition +0.051 ns, top +0.111 ns, fast corner (run 24); release 1.0: +0.053 ns and +0.111 ns | `signoff`, runs 22 to 24 |
+| sign-off setup, slow corner | 0 ns | release 1.0.1: partition +0.068 ns, top +0.170 ns (run 24); release 1.0: +0.062 ns and +0.171 ns (runs 22, 23) | `signoff` and `--release`, runs 22 to 24 |
+| sign-off hold | 0 ns | release 1.0.1: partition +0.051 ns, top +0.111 ns, fast corner (run 24); release 1.0: +0.053 ns and +0.111 ns | `signoff` and `--release`, runs 22 to 24 |
 | flat timing across the hierarchy | 0 ns | met at both corners in both modes: setup +0.014 ns (slow), hold +0.051 ns (fast, inside the partitions); boundary hold +0.174 ns (fast) | `make flat-timing`, run 24 |
 | clock skew, partition / flat | | partition 0.797 ns (memories included); top core_clk 0.551 ns; flat 0.984 ns with the partitions; crossing paths -0.45 to +0.42 ns, all met (0.49 to 1.04 ns in run 22) | `make clock-skew`, runs 22 and 23 |
 | slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; clock pins at most 87.7 ps (partition) and 116.2 ps (top) against 150 ps | `signoff`, runs 22 and 23 |
@@ -84,7 +84,7 @@ this commit. Run 22's partition is built from flow commit 0f7f547 (`runs/22-rele
 | scan chains per partition | 4, load time in the specification | 4, of 1,864 and 1,865 flops, 74.6 us at 25 MHz | `make sim-scan`, run 22 |
 | scan chains of the top | about 1,500 flops each | 1,185, 1,186 (core clock) and 87 (fabric clock) | `make sim-scan`, run 23 |
 | scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels, all 19 chains of the top | `make sim-scan sim-reset`, run 23 |
-| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, runs 22 to 24 |
+| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff` and `--release`, runs 22 to 24 |
 | antenna | no violation | none at either level | `signoff --release`, runs 22 and 23 |
 | static drop | 0.8% a level | partition 0.601% at its worst-placed copy's taps; top 0.605% (run 24, as runs 22 and 23) | `signoff`, run 24 |
 | power at the workload | | 125.6 mW: each partition 26.8 mW (run 22), top cells 18.3 mW (run 23) | `signoff` |
