@@ -437,6 +437,9 @@ $(top)/stamps/final.done: $(top)/stamps/final.digest $(top)/stamps/eco.done
 		--layers $(top_gds_fill_layers) --keep-out fdlm_part --maximum $(top_gds_fill_maximum) --threads 3
 	touch $@
 
+# Release 1.0.2's metal-only ECO on the final top
+include eco/eco.mk
+
 .PHONY: top-cts top-global-route top-route top-eco top-final
 top-cts: $(top)/stamps/cts.done
 top-global-route: $(top)/stamps/global_route.done
@@ -542,20 +545,25 @@ signoff-top: $(top)/stamps/final.done signoff-part
 	signoff run signoff/fdlm.toml -j $(NUM_CORES) --record > $(BUILD)/signoff/fdlm.log 2>&1 || true
 	tail -3 $(BUILD)/signoff/fdlm.log
 
-# The project's own checks on the final databases, each ending its log with a verdict line
+# The project's own checks on the partition's final database and the ECO's top database, each ending its log with a
+# verdict line
 # Flat timing reads the netlists and extractions of the sign-off runs: the flow's final netlists leave out the antenna
-# diodes, whose pins their extractions name.
+# diodes, whose pins their extractions name. The top's come from the ECO's sign-off run (signoff/fdlm_eco.toml).
 signoff_out := $(BUILD)/signoff
 final_databases := SKEW_PART_ODB=$(part)/results/6_final.odb SKEW_PART_SPEF=$(part)/results/6_final.spef \
-	SKEW_TOP_ODB=$(top)/results/6_final.odb SKEW_TOP_SPEF=$(top)/results/6_final.spef FLAT_FAIL_ON_VIOLATION=1 \
-	FLAT_TOP_NETLIST=$(signoff_out)/fdlm/layout/final.v FLAT_PART_NETLIST=$(signoff_out)/fdlm_part/layout/final.v \
-	FLAT_TOP_SPEF_slow=$(signoff_out)/fdlm/parasitics/slow_1p08V_125C.spef \
-	FLAT_TOP_SPEF_fast=$(signoff_out)/fdlm/parasitics/fast_1p32V_m40C.spef \
+	SKEW_TOP_ODB=$(metal_eco)/results/6_final.odb SKEW_TOP_SPEF=$(metal_eco)/results/6_final.spef FLAT_FAIL_ON_VIOLATION=1 \
+	FLAT_TOP_NETLIST=$(signoff_out)/fdlm_eco/layout/final.v FLAT_PART_NETLIST=$(signoff_out)/fdlm_part/layout/final.v \
+	FLAT_TOP_SPEF_slow=$(signoff_out)/fdlm_eco/parasitics/slow_1p08V_125C.spef \
+	FLAT_TOP_SPEF_fast=$(signoff_out)/fdlm_eco/parasitics/fast_1p32V_m40C.spef \
 	FLAT_PART_SPEF_slow=$(signoff_out)/fdlm_part/parasitics/slow_1p08V_125C.spef \
-	FLAT_PART_SPEF_fast=$(signoff_out)/fdlm_part/parasitics/fast_1p32V_m40C.spef
+	FLAT_PART_SPEF_fast=$(signoff_out)/fdlm_part/parasitics/fast_1p32V_m40C.spef \
+	SIM_TOP_DB=$(metal_eco)/results/6_final.odb \
+	CHECKLIST_TOP_GDS=$(metal_eco)/results/6_final.gds CHECKLIST_TOP_ODB=$(metal_eco)/results/6_final.odb
 project_checks := sim-scan sim-reset flat-timing clock-skew checklist-fill checklist-spares checklist-decap
 
-signoff: signoff-part signoff-top
+# The release's verdicts are the partition's and the ECO's (signoff/fdlm_eco.toml); the top's run on release 1.0.1's
+# layout (signoff/fdlm.toml) shows that the frozen flow rebuilt it with run 24's figures.
+signoff: signoff-part signoff-top signoff-eco
 	@for check in $(project_checks); do \
 		echo "== $$check"; \
 		if $(MAKE) -k --no-print-directory $$check $(final_databases) > $(BUILD)/signoff/$$check.log 2>&1; then \
@@ -564,7 +572,7 @@ signoff: signoff-part signoff-top
 			echo "FAIL $$check: see $(BUILD)/signoff/$$check.log" >> $(BUILD)/signoff/$$check.log; \
 		fi; \
 	done
-	tclsh scripts/verdicts.tcl $(BUILD)/signoff/fdlm_part.log $(BUILD)/signoff/fdlm.log \
+	tclsh scripts/verdicts.tcl $(BUILD)/signoff/fdlm_part.log $(BUILD)/signoff/fdlm.log $(BUILD)/signoff/fdlm_eco.log \
 		$(addprefix $(BUILD)/signoff/,$(addsuffix .log,$(project_checks)))
 
 # The verdict reader on written logs: each passing log alone must pass, each other alone must fail, and a list
