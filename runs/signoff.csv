@@ -17,6 +17,24 @@ fdlm,setup_slack_ns,0.169601
 fdlm,synth_cells,4391
 fdlm,timed_endpoints,11849
 fdlm,wire_length_um,2.55165e+06
+fdlm_eco,bench_lanes,3
+fdlm_eco,bench_latency_cycles,27
+fdlm_eco,bench_poles,126
+fdlm_eco,bench_step_cycles,266
+fdlm_eco,cell_area_um2,312959
+fdlm_eco,core_area_um2,9.45036e+06
+fdlm_eco,die_area_um2,9.65303e+06
+fdlm_eco,excepted_endpoints,698
+fdlm_eco,exceptions,24
+fdlm_eco,hold_slack_ns,0.111221
+fdlm_eco,max_delays_ns,7.4
+fdlm_eco,period_ns,7.407
+fdlm_eco,pole_capacity_shortfall,0
+fdlm_eco,power_mw,125.587
+fdlm_eco,setup_slack_ns,0.169601
+fdlm_eco,synth_cells,4391
+fdlm_eco,timed_endpoints,11849
+fdlm_eco,wire_length_um,2.55165e+06
 fdlm_part,bench_lanes,3
 fdlm_part,bench_latency_cycles,27
 fdlm_part,bench_poles,126
