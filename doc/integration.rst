@@ -17,9 +17,9 @@ partition timing    build/fdlm_part/views/fdlm_part_*.lib    slow, typical and f
                                                              with its extracted parasitics
 partition GDS       build/fdlm_part/views/fdlm_part.gds      filled on every layer, TopMetal2
                                                              outside the chip's strap corridors
-top netlist         build/fdlm/results/6_final.v             routed
-top parasitics      build/fdlm/results/6_final.spef          extracted by the flow
-top GDS             build/fdlm/results/6_final.gds           the four partitions merged, filled
+top netlist         build/fdlm_eco/results/6_final.v         routed, after the metal-only ECO
+top parasitics      build/fdlm_eco/results/6_final.spef      extracted by the flow
+top GDS             build/fdlm_eco/results/6_final.gds       the four partitions merged, filled
                                                              on every layer, TopMetal2 outside
                                                              the chip's strap corridors
 =================== ======================================== ==================================

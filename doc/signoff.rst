@@ -1,6 +1,21 @@
 Arbelos-FDLM sign-off note
 ==========================
 
+Verdict: both levels are signed off. Release 1.0.2 is run 25
+(``runs/25-release-1.0.2.rst``): ``make -j2 signoff`` from a clean checkout of
+20b7f04 in an empty build folder, not stopped, ended ``verdicts: all 10 runs
+passed``. Its verdicts are the partition's (``signoff/fdlm_part.toml``,
+SIGNOFF PASS, 28 passed) and the ECO's (``signoff/fdlm_eco.toml``, SIGNOFF
+PASS, 30 passed: the kit's main and extra rules on the merged top, the frozen
+check against release 1.0.1's routed top, no cell added, removed, resized or
+moved). The top's run on the ECO's start (``signoff/fdlm.toml``, SIGNOFF PASS,
+29 passed) shows the frozen flow rebuilt release 1.0.1 with run 24's figures.
+Every project check passes on the ECO's database, and ``make handoff`` built
+the package from it. Static drop at the top: 0.605% before the ECO, 0.657%
+after (VSS), against 0.8%. Release history: ``doc/releases.txt``.
+
+The record of release 1.0.1 follows.
+
 Verdict: both levels are signed off. Release 1.0.1 is run 24
 (``runs/24-release-1.0.1.rst``): ``make -j2 signoff`` from a clean checkout in
 an empty build folder ended ``verdicts: all 9 runs passed``, SIGNOFF PASS at
@@ -103,13 +118,14 @@ Open items and known weaknesses
   operating point (``scripts/handoff_calibrate.tcl``), so its data-arc check
   against flat timing tests the transcription, not an independent
   derivation; its clock-tree paths are checked independently.
-- The kit's extra DRC rules ran on the merged top once, outside the release
-  bars (``make drc-extra-top``, run 24, 31 minutes, 3.2 GB) and fail two
-  rules there: Slt.c.TM1 (3 markers, TopMetal1 supply shapes 68 um wide in
-  the strip under the channels, without slits) and TM2Fil.b (44 markers, the
-  top's TopMetal2 fill columns 0.54 and 2.54 um apart in two channels,
-  against 3.00 um). Both need a change to the top's grid or fill and a new top
-  layout; they are open, and not fixed in release 1.0.1.
+- Closed in release 1.0.2 by the metal-only ECO (run 25): the kit's extra
+  DRC rules on the merged top failed Slt.c.TM1 (3) and TM2Fil.b (44) on
+  release 1.0.1's layout, which a full build of the frozen flow draws again
+  (causes and fixes for a derivative: run 25's record). The ECO's cut plates
+  raise the top's VSS drop from 0.605% to 0.657%.
+- Both extra-rule runs of run 25 print ``Rule M3.d: 6 error(s)`` at six via
+  pads inside partitions 1 and 3, which sign-off does not count (inside the
+  black boxes) and the partition's own run does not show; not traced.
 - The stall of the top's repair routing in the clean build of dcce65b (45
   minutes on one thread) did not recur in run 24 (26 minutes for the whole
   stage); its cause was not found.

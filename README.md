@@ -11,50 +11,32 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level, routed and filled, run 24](runs/pictures/fdlm_final_24.png)
+![top level after the metal-only ECO, routed and filled, run 25](runs/pictures/fdlm_eco_final_25.png)
 
-**Status: release 1.0.1 passes sign-off at both levels, built end to end
-from a clean checkout (run 24, `runs/24-release-1.0.1.rst`).** Releases are
-named by their commit; the list is `doc/releases.txt`. Run 24 is `make -j2
-signoff` and then `make handoff` from a clean clone in an empty build folder:
-it was stopped once, right after the partition's detailed routing, and
-started again on a commit that changed the repair stage's refill, keeping the
-stages whose input digests were unchanged; no stage failed. `make signoff`
-ended `verdicts: all 9 runs passed`: SIGNOFF PASS at both levels (partition
-setup +0.068 ns, hold +0.051 ns; top +0.170 ns and +0.111 ns; static drop
-0.601% and 0.605%; DRC of the merged GDS and LVS clean), and every project
-check passes: flat timing across the hierarchy, clock skew, the scan shift
-through all chains, the four-state reset, fill, spare cells and decap. The
-hand-off package's timing model comes from the flat session of both levels,
-with the block's on-chip variation folded into its arcs, and its SDC is plain
-SDC for each mode and corner; both are checked against flat timing and
-sign-off's constraints in the package build, and each check rejects its case
-(`doc/integration.rst`). Release 1.0.1 changes no RTL and no layout intent
-from release 1.0 (dcce65b, runs 22 and 23), whose `make signoff` never passed
-as written (its verdict reader took `SIGNOFF PASS fdlm_part: 29 passed; ...`
-for a failure) and whose run 22 was restarted three times with fixes, not one
-clean run. The kit's extra DRC rules on the merged top are outside the
-release bars; their one run (run 24's record) fails two rules on the top's own
-TopMetal1 supply shapes and TopMetal2 fill, which stay open. The sign-off note
-is `doc/signoff.rst`; `signoff/pending` holds no open row, and the note lists
-what stays open.
-
-| release | commit | what changed | runs |
-|---|---|---|---|
-| 1.0 | dcce65b | first sign-off of both levels | partition 22, top 23 |
-| 1.0.1 | da3fa80 | hand-off model from the flat session with on-chip variation folded in, plain hand-off SDC, verdict reader, repair-stage bound and refill, views written before any timing; no RTL or layout intent | 24, both levels |
-
-**RTL freeze: commit 00d1bb9.** From this commit on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit, and CI
-runs coverage. Commit d32d073 is such a change: the history unit registers
-its sample pair beside its memory, for the partition's setup miss of 2.85 ns
-in run 10's sign-off.
+**Status: release 1.0.2 is the commit that records run 25, built from 20b7f04 from an empty build folder as
+run 25 (`runs/25-release-1.0.2.rst`).** It is release 1.0.1's layout, which
+the frozen flow rebuilds unchanged, with a metal-only ECO on the top
+(`eco/`) for the two rules of the kit's extra DRC deck that the merged top
+broke: its three 68.2 um VSS plates on TopMetal1 are cut into straps
+(Slt.c.TM1) and 44 TopMetal2 fill shapes are trimmed apart (TM2Fil.b).
+`make -j2 signoff` gave SIGNOFF PASS for the partition (`fdlm_part`: setup
++0.068 ns, hold +0.051 ns, static drop 0.601%) and for the ECO
+(`signoff/fdlm_eco.toml`: the kit's main and extra rules on the merged top,
+the frozen check against release 1.0.1's routed top, setup +0.170 ns, hold
++0.111 ns, static drop 0.657%), and every project check passes on the ECO's
+database; `make handoff` built the package from it. Open: the repair stage's
+in-session retry after a failed legalization would hang (bounded); the top's
+hierarchical timing reads partition views without the partitions' derates
+(flat timing covers it); the ECO raised the top's VSS drop from 0.605% to
+0.657%. The sign-off note is `doc/signoff.rst`, the releases and their
+history `doc/releases.txt`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), at
-RTL commit 00d1bb9 up to run 12 and d32d073 from run 13, or from `signoff` at
-this commit. Run 22's partition is built from flow commit 0f7f547 (`runs/22-release.rst`), run 23's top from 0d1a014
+RTL commit 00d1bb9 up to run 12 and d32d073 from run 13. Run 25 is release
+1.0.2's clean build; where it re-measured a figure of an earlier run, it gave
+the same value unless a row says otherwise. Run 22's partition is built from flow commit 0f7f547 (`runs/22-release.rst`), run 23's top from 0d1a014
 (`runs/23-top-tree.rst`).
 
 | target | limit | result | source |
@@ -70,12 +52,12 @@ this commit. Run 22's partition is built from flow commit 0f7f547 (`runs/22-rele
 | die outline | about 2.2:1, at most 9,696,000 um2 | 4,601.28 x 2,097.90 um (9,653,025 um2), 2.193 | run 22 (floorplan) |
 | channels between partitions | up to 40 um | 29.68 um, derived from the partition's width for its TopMetal2 fill (`flow/lib/channel.tcl`) | run 22 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
-| partition instances | 16,500 planned | 61,411 placed after routing, decap and fill aside | `signoff`, run 22 |
-| top instances | 12,000 planned | 13,126 placed after routing, decap, fill and antenna cells and the 4 partitions aside | `make checklist-spares`, run 23 |
+| partition instances | 16,500 planned | 61,410 placed, fill, decap and taps aside (sign-off's placed cells) | `signoff`, runs 24 and 25 |
+| top instances | 12,000 planned | 13,130 besides decap, fill and antenna cells, 4 of them the partitions (`make checklist-spares`); sign-off's placed cells, fill, decap and taps aside: 14,461 | run 25, ECO database |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.095 ns, one endpoint (run 20); -0.614 ns before the carry trees were kept (run 18) | runs 18, 20 |
 | setup after global routing, partition | | -0.172 ns at sign-off's capacitance scale | run 20 |
-| sign-off setup, slow corner | 0 ns | release 1.0.1: partition +0.068 ns, top +0.170 ns (run 24); release 1.0: +0.062 ns and +0.171 ns (runs 22, 23) | `signoff` and `--release`, runs 22 to 24 |
-| sign-off hold | 0 ns | release 1.0.1: partition +0.051 ns, top +0.111 ns, fast corner (run 24); release 1.0: +0.053 ns and +0.111 ns | `signoff` and `--release`, runs 22 to 24 |
+| sign-off setup, slow corner | 0 ns | release 1.0.2: partition +0.068 ns, top (ECO) +0.170 ns (run 25); 1.0.1 and 1.0: the same within 6 ps | `signoff`, runs 22 to 25 |
+| sign-off hold | 0 ns | release 1.0.2: partition +0.051 ns, top (ECO) +0.111 ns, fast corner (run 25) | `signoff`, runs 22 to 25 |
 | flat timing across the hierarchy | 0 ns | met at both corners in both modes: setup +0.014 ns (slow), hold +0.051 ns (fast, inside the partitions); boundary hold +0.174 ns (fast) | `make flat-timing`, run 24 |
 | clock skew, partition / flat | | partition 0.797 ns (memories included); top core_clk 0.551 ns; flat 0.984 ns with the partitions; crossing paths -0.45 to +0.42 ns, all met (0.49 to 1.04 ns in run 22) | `make clock-skew`, runs 22 and 23 |
 | slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; clock pins at most 87.7 ps (partition) and 116.2 ps (top) against 150 ps | `signoff`, runs 22 and 23 |
@@ -86,13 +68,13 @@ this commit. Run 22's partition is built from flow commit 0f7f547 (`runs/22-rele
 | scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels, all 19 chains of the top | `make sim-scan sim-reset`, run 23 |
 | detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff` and `--release`, runs 22 to 24 |
 | antenna | no violation | none at either level | `signoff --release`, runs 22 and 23 |
-| static drop | 0.8% a level | partition 0.601% at its worst-placed copy's taps; top 0.605% (run 24, as runs 22 and 23) | `signoff`, run 24 |
+| static drop | 0.8% a level | partition 0.601%; top 0.657% after the ECO (VSS; 0.605% before it) | `signoff`, run 25 |
 | power at the workload | | 125.6 mW: each partition 26.8 mW (run 22), top cells 18.3 mW (run 23) | `signoff` |
 | density, partition | the layout rules' global and window limits | met on every layer, TopMetal2 26.83% | `signoff` drc, run 22 |
 | density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 23 |
 | LVS | clean | partition pass (run 22); top pass, its own 85,089 instances, 13,898 nets and 296 ports and the partitions inside against the partition's release run (run 23) | `signoff --release`, runs 22 and 23 |
 | DRC, partition | clean | clean, the kit's extra rules included | `signoff`, run 22 |
-| DRC, top | clean | clean with the kit's main rules on the merged GDS, the partitions taken as signed off by their own run (runs 23, 24); the extra rules left out, as at a release (their one run on the top is in run 24's record) | `signoff`, runs 23 and 24 |
+| DRC, top | clean | clean with the kit's main and extra rules on the merged GDS after the ECO, the partitions taken as signed off by their own run; before it, the extra rules failed Slt.c.TM1 (3) and TM2Fil.b (44) | `signoff run signoff/fdlm_eco.toml`, `make drc-extra-top`, run 25 |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
@@ -100,8 +82,8 @@ arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
 synthesized cell area. LANES = 3 is the choice nearest the estimate.
 
 Every target above is met at both levels by the runs named. What was not run
-is listed in the status above and in `doc/signoff.rst`. Release 1.0.1's
-hand-off views come from run 24 (`make handoff`).
+is listed in the status above and in `doc/signoff.rst`. Release 1.0.2's
+hand-off views come from run 25 (`make handoff`).
 
 ## Building and testing
 
@@ -120,7 +102,8 @@ pytest.
 | `make -C tests/lanes5` | the partition at LANES = 5 and full capacity |
 | `make place` | both levels through placement, with timing reports, pictures and floorplan checks |
 | `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is synthesized and placed on the partition's clock-tree views while the partition routes, builds its clock tree to the port registers' insertion in the final views and is repaired on those views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) and clock skew and insertion delay per level and across the boundary (`make clock-skew`); the last step prints each verdict and fails unless all pass |
-| `make handoff` | after `make signoff`: the hand-off package in `build/handoff` (merged GDS, abstract, netlists, SPEF, plain SDC of each mode and corner, and the timing model of each corner from the flat session with the block's on-chip variation folded in), with its checks: the plain SDC against sign-off's constraints and the model as a Liberty cell against flat timing, each also on its case in `tests/cases/`, which it must reject |
+| `make eco`, `make eco-cases` | release 1.0.2's metal-only ECO on the routed top (`eco/`), and its checks on release 1.0.1's database, which they must reject |
+| `make handoff` | after `make signoff`: the hand-off package, from the ECO's top, in `build/handoff` (merged GDS, abstract, netlists, SPEF, plain SDC of each mode and corner, and the timing model of each corner from the flat session with the block's on-chip variation folded in), with its checks: the plain SDC against sign-off's constraints and the model as a Liberty cell against flat timing, each also on its case in `tests/cases/`, which it must reject |
 | `make verdicts-cases bound-cases` | the verdict reader on written verdict lines, and the time bound of the repair and refill stages on a command that does not end |
 | `make part-final`, `make top-final` | one level through fill, extraction and GDS |
 | `make drc-markers`, `make drc-markers-cases` | the stand-in for the top's DRC item that the `signoff` command cannot judge: every marker of the top's DRC report must lie inside a kit memory of a partition; the case is a report with a marker in the strip, which it must reject |
@@ -145,6 +128,7 @@ a stage reruns when the content of its inputs changes. The scenario files in
 | `flow/` | synthesis, floorplan, power grid, spare, placement, clock-tree, routing, decap and fill scripts per block |
 | `scripts/` | the project's own checks of the floorplan, scan chains and constraints, flat timing, clock skew and density gradient, and the fit of layer capacitance to an extraction |
 | `sim/` | the scan-shift and four-state reset simulations of the netlists |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `eco/` | release 1.0.2's metal-only ECO of the top and its make stage |
+| `signoff/` | sign-off configurations (`fdlm_eco.toml` is the top's release configuration), the locked limits and the open items |
 | `doc/` | specification, interface, verification, design review, integration notes, sign-off note |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
