@@ -1,7 +1,7 @@
 Arbelos-FDLM sign-off note
 ==========================
 
-Verdict: both levels are signed off. Release 1.0.2 is run 25
+Verdict: both levels are signed off. Release 1.0.2 is commit 512a6d2, run 25
 (``runs/25-release-1.0.2.rst``): ``make -j2 signoff`` from a clean checkout of
 20b7f04 in an empty build folder, not stopped, ended ``verdicts: all 10 runs
 passed``. Its verdicts are the partition's (``signoff/fdlm_part.toml``,

@@ -13,7 +13,7 @@ clock.
 
 ![top level after the metal-only ECO, routed and filled, run 25](runs/pictures/fdlm_eco_final_25.png)
 
-**Status: release 1.0.2 is the commit that records run 25, built from 20b7f04 from an empty build folder as
+**Status: release 1.0.2 is commit 512a6d2, built from 20b7f04 from an empty build folder as
 run 25 (`runs/25-release-1.0.2.rst`).** It is release 1.0.1's layout, which
 the frozen flow rebuilds unchanged, with a metal-only ECO on the top
 (`eco/`) for the two rules of the kit's extra DRC deck that the merged top
