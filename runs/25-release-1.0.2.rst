@@ -154,6 +154,10 @@ Causes in the frozen flow, and the fix for a derivative's next full build
   1.5 um along every edge that it shares with another before filling, or fill
   the strip less the partitions as one region.
 
-Not run: LVS with the kit's own deck outside sign-off; the ECO's ``signoff
-run --release`` had been started at 11:53 and its result is not in this
-record.
+``signoff run signoff/fdlm_eco.toml --release`` at 512a6d2's content in the
+same build folder (``--out build/signoff/fdlm_eco_release``, 11:53 to 12:24,
+31 min): SIGNOFF PASS fdlm_eco: 31 passed, the record compared with run 25's
+rows (20 of 20). As the command does for a release of over 10,000 cells, it
+left the extra rules out; the ``--record`` run above ran them.
+
+Not run: LVS with the kit's own deck outside sign-off.
