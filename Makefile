@@ -559,11 +559,16 @@ final_databases := SKEW_PART_ODB=$(part)/results/6_final.odb SKEW_PART_SPEF=$(pa
 	FLAT_PART_SPEF_fast=$(signoff_out)/fdlm_part/parasitics/fast_1p32V_m40C.spef \
 	SIM_TOP_DB=$(metal_eco)/results/6_final.odb \
 	CHECKLIST_TOP_GDS=$(metal_eco)/results/6_final.gds CHECKLIST_TOP_ODB=$(metal_eco)/results/6_final.odb
-project_checks := sim-scan sim-reset flat-timing clock-skew checklist-fill checklist-spares checklist-decap
+# The kit's full deck on the merged GDS runs beside the sign-off runs (make drc-merged)
+drc_merged := $(BUILD)/signoff/drc-merged
+drc_kit_runner := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_MERGED_WORKERS := 4
+project_checks := sim-scan sim-reset flat-timing clock-skew checklist-fill checklist-spares checklist-decap drc-markers \
+	drc-merged
 
 # The release's verdicts are the partition's and the ECO's (signoff/fdlm_eco.toml); the top's run on release 1.0.1's
 # layout (signoff/fdlm.toml) shows that the frozen flow rebuilt it with run 24's figures.
-signoff: signoff-part signoff-top signoff-eco
+signoff: signoff-part signoff-top signoff-eco $(drc_merged)/run.done
 	@for check in $(project_checks); do \
 		echo "== $$check"; \
 		if $(MAKE) -k --no-print-directory $$check $(final_databases) > $(BUILD)/signoff/$$check.log 2>&1; then \
@@ -620,19 +625,61 @@ drc-extra-top: $(top)/stamps/final.done
 	tail -3 $(BUILD)/signoff/fdlm_extra_drc.log
 	grep "Elapsed\|Maximum resident" $(BUILD)/signoff/fdlm_extra_drc.time
 
-# Markers of the merged top's DRC that lie inside the kit's memories in the partitions
-# Sign-off's drc of the partition takes the kit's memories as black boxes; at the top they lie inside the partitions
-# and are checked. This sorts the markers of the top's sign-off DRC report by place and fails on any outside them.
-DRC_MARKERS_REPORT ?= $(BUILD)/signoff/fdlm/drc/back.lyrdb
-drc_memory_lefs := $(foreach memory,$(memories),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(memory).lef)
+# Markers of the merged top's DRC by place
+# Sign-off takes the kit's memories in the partition, and the partitions at the top, as black boxes. This sorts the
+# markers of the ECO's sign-off DRC reports (main and extra rules) by place and fails on any outside a kit memory, so
+# that a marker that sign-off does not count inside a partition still fails.
+drc_deck_reports := front back wells density extra0 extra1 extra2 extra3 extra4 extra5
+DRC_MARKERS_REPORTS ?= $(foreach name,$(drc_deck_reports),$(BUILD)/signoff/fdlm_eco/drc/$(name).lyrdb)
+drc_marker_places = --top-def $(metal_eco)/results/6_final.def --part-def $(part)/results/6_final.def \
+	$(foreach memory,$(memories),--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(memory).lef)
 
-.PHONY: drc-markers drc-markers-cases
+.PHONY: drc-markers drc-markers-cases drc-merged
 drc-markers:
-	python3 scripts/drc_macro_markers.py $(DRC_MARKERS_REPORT) $(top)/results/6_final.def $(part)/results/6_final.def \
-		$(drc_memory_lefs)
+	python3 scripts/drc_macro_markers.py $(DRC_MARKERS_REPORTS) $(drc_marker_places)
+
+# Reject a marker in the strip, run 25's six M3.d markers in partitions 1 and 3, and the kit's full deck on a lone
+# cell of the kit (its fill and density rules fail outside a filled die)
+drc_case_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 drc-markers-cases:
-	@if python3 scripts/drc_macro_markers.py tests/cases/drc_markers_outside.lyrdb $(top)/results/6_final.def \
-		$(part)/results/6_final.def $(drc_memory_lefs); then echo "drc-markers-cases: the check passed a bad input"; \
-		exit 1; fi
-	@echo "drc-markers-cases: the marker outside the memories was rejected"
+	@if python3 scripts/drc_macro_markers.py tests/cases/drc_markers_outside.lyrdb $(drc_marker_places); then \
+		echo "drc-markers-cases: the check passed a marker in the strip"; exit 1; fi
+	@mkdir -p $(BUILD)/cases
+	@if python3 scripts/drc_macro_markers.py tests/cases/drc_markers_run25_extra5.lyrdb $(drc_marker_places) \
+		> $(BUILD)/cases/drc_markers_run25.log 2>&1; then cat $(BUILD)/cases/drc_markers_run25.log; \
+		echo "drc-markers-cases: the check passed run 25's report"; exit 1; fi
+	@cat $(BUILD)/cases/drc_markers_run25.log
+	@grep -q "^drc_macro_markers: rule M3.d: 6 outside the memories" $(BUILD)/cases/drc_markers_run25.log || \
+		{ echo "drc-markers-cases: run 25's six M3.d markers were not found"; exit 1; }
+	@rm -rf $(BUILD)/cases/drc_merged_inv
+	@$(PYTHON_EXE) $(drc_kit_runner) --path $(drc_case_gds) --topcell sg13g2_inv_1 --run_mode deep --mp 4 \
+		--run_dir $(abspath $(BUILD)/cases/drc_merged_inv) > $(BUILD)/cases/drc_merged_inv.log 2>&1 || true
+	@grep -q "Total DRC Run time" $(BUILD)/cases/drc_merged_inv.log
+	@if python3 scripts/drc_macro_markers.py $(BUILD)/cases/drc_merged_inv/*_full.lyrdb $(drc_marker_places); then \
+		echo "drc-markers-cases: the check passed the kit's lone inverter"; exit 1; fi
+	@echo "drc-markers-cases: the three reports were rejected"
+
+# The kit's full deck on the merged GDS as streamed, partitions and memories included
+# This stands in where sign-off's black boxes hide the partitions' shapes: its main, density and extra rules run on
+# the whole hierarchy, in deep mode, and every marker must lie inside a kit memory.
+
+# Run the deck in deep mode, four decks at a time (about 4 GB each)
+$(drc_merged)/run.done: $(metal_eco)/stamps/eco.done
+	rm -rf $(drc_merged)
+	mkdir -p $(drc_merged)
+	status=0; timeout --kill-after=60 14400 $(PYTHON_EXE) $(drc_kit_runner) --path $(abspath $(metal_eco)/results/6_final.gds) \
+		--topcell fdlm --run_mode deep --mp $(DRC_MERGED_WORKERS) --run_dir $(abspath $(drc_merged)) \
+		> $(drc_merged)/run.log 2>&1 || status=$$?; tail -5 $(drc_merged)/run.log; \
+		if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo "drc-merged: stopped after 14400 s"; exit 1; fi; \
+		echo "drc-merged: the kit's runner ended with status $$status"
+	touch $@
+
+# Fail on a crash in any deck, a run that did not end, or a marker outside the memories
+drc-merged: $(drc_merged)/run.done
+	! grep -n "generated an exception\|Traceback" $(drc_merged)/run.log
+	grep "Total DRC Run time" $(drc_merged)/run.log
+	grep "^Rule M3.d: " $(drc_merged)/run.log
+	grep "^Rule .* error(s)" $(drc_merged)/run.log | grep -v ": 0 error(s)" || echo "drc-merged: every rule of the extra deck printed 0 error(s)"
+	test $$(ls $(drc_merged)/*_full.lyrdb | wc -l) -eq 1
+	python3 scripts/drc_macro_markers.py $(drc_merged)/*_full.lyrdb $(drc_marker_places)

@@ -5,16 +5,9 @@
 
 metal_eco := $(BUILD)/fdlm_eco
 
-# Rule figures of the kit's layout rules that the ECO keeps
-# Slt.c.TM1: widest TopMetal1 without a slit, 30.00 um; straps of at most 28 um with gaps of 2 um (TM1.b, TopMetal1
-# space, is 1.64 um), 1 um from any via on the plate (as Slt.h3 asks of a slit). TM2Fil.b: TopMetal2 fill space,
-# 3.00 um; TM2Fil.a: fill width, 5.00 um.
-metal_eco_options := --strap-width 28.0 --gap 2.0 --via-clearance 1.0 --min-strap 5.0 --check-width 30.0 \
-	--raster 0.5 --fill-space 3.0 --fill-width 5.0 --grid 0.005
-
 $(metal_eco)/stamps/eco.digest: FORCE $(top)/stamps/final.digest $(part)/stamps/final.digest
-	$(call digest,$(top)/stamps/final.digest $(part)/stamps/final.digest eco/fdlm_metal.py,$(metal_eco_options) \
-		$(top_gds_fill_layers) $(top_gds_fill_maximum) $(tools))
+	$(call digest,$(top)/stamps/final.digest $(part)/stamps/final.digest eco/fdlm_metal.py,$(top_gds_fill_layers) \
+		$(top_gds_fill_maximum) $(tools))
 
 $(metal_eco)/stamps/eco.done: $(metal_eco)/stamps/eco.digest $(top)/stamps/final.done $(part)/stamps/final.done
 	@echo "== fdlm: metal-only ECO on the routed top"
@@ -23,7 +16,7 @@ $(metal_eco)/stamps/eco.done: $(metal_eco)/stamps/eco.digest $(top)/stamps/final
 	cp $(top)/outline.mk $(metal_eco)/outline.mk
 	openroad -python -no_splash -exit eco/fdlm_metal.py --odb $(top)/results/6_final.odb \
 		--partition-odb $(part)/results/6_final.odb --report $(metal_eco)/reports/eco.txt \
-		--out $(metal_eco)/results/6_1_fill.odb $(metal_eco_options) 2>&1 | tee $(metal_eco)/logs/6_0_metal_eco.log
+		--out $(metal_eco)/results/6_1_fill.odb 2>&1 | tee $(metal_eco)/logs/6_0_metal_eco.log
 	cp $(top)/results/6_final.sdc $(metal_eco)/results/6_1_fill.sdc
 	cp $(top)/results/6_final.sdc $(metal_eco)/results/6_final.sdc
 	$(call orfs,fdlm,fdlm_eco) do-6_report do-gds
@@ -39,7 +32,7 @@ eco-cases: $(top)/stamps/final.done $(part)/stamps/final.done
 	@mkdir -p $(metal_eco)/cases
 	@if openroad -python -no_splash -exit eco/fdlm_metal.py --odb $(top)/results/6_final.odb \
 		--partition-odb $(part)/results/6_final.odb --report $(metal_eco)/cases/release.txt --check-only \
-		$(metal_eco_options) > $(metal_eco)/cases/release.log 2>&1; then \
+		> $(metal_eco)/cases/release.log 2>&1; then \
 		echo "eco-cases: the ECO's checks passed release 1.0.1's database"; exit 1; fi
 	@grep -q "^FAIL eco: TopMetal1 .* covers a" $(metal_eco)/cases/release.txt || \
 		{ echo "eco-cases: no wide TopMetal1 found"; exit 1; }

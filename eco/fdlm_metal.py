@@ -1,27 +1,28 @@
-"""Metal-only ECO of the top on its routed database: TopMetal1 supply plates and TopMetal2 fill spacing.
+# Top metal-only ECO
+"""Metal-only ECO of the top's routed database, on TopMetal1 and TopMetal2 alone (openroad -python -no_splash).
 
-Run in OpenROAD's Python (openroad -python -no_splash -exit eco/fdlm_metal.py ...). It reads a routed top database,
-changes shapes on TopMetal1 and TopMetal2 only, checks the result and writes the new database. Nothing is found by
-coordinates: the shapes to change come from queries of the database.
-
-TopMetal1 (the kit's rule Slt.c.TM1, widest TopMetal1 without a slit, 30 um). Every supply shape on TopMetal1 whose
-narrow side is over that width is cut along its length into straps of at most --strap-width, with gaps of --gap
-(TopMetal1 space, TM1.b, is 1.64 um). The gaps keep --via-clearance from every via that lands on the shape, and never
-cut a shape of the same net that runs along the plate for longer than a strap is wide, so every TopVia1 and TopVia2
-keeps its landing and the straps stay joined by the shapes that cross them (the strip spines).
-
-TopMetal2 (the kit's rule TM2Fil.b, fill to fill space, 3.00 um). Every pair of fill shapes closer than --fill-space,
-among the top's own fill and between it and the partitions' fill (read from the partition's database at each
-instance), is parted by trimming the top's shape on the side that faces the other one; a shape that would be left
-narrower than --fill-width (TM2Fil.a, 5.00 um) is removed. Of two top shapes, the one further east (or north) is
-trimmed. Fill is only trimmed or removed, so nothing enters the strap corridors.
-
-Checks, each of which fails the run: no supply net's TopMetal1 holds a square of --check-width (the rule's 30 um)
-that its shapes cover, read on a raster of --raster um that counts a pixel covered when any shape touches it (so a
-plate reads up to one pixel wider than it is); every via of a supply net that lands on TopMetal1 is covered there by
-shapes of its net; no two TopMetal2 fill shapes are closer than --fill-space and none is narrower than --fill-width.
-
-With --check-only the database is checked as it is and nothing is written (the release database fails).
+Each shape that changes is found by querying the database, never by coordinates.
+Rules (their figures stand beside the code that applies them):
+  Slt.c.TM1  TopMetal1 wider than 30 um needs slits. Each supply plate of the top wider than that is replaced by
+             straps of at most 28 um, with 2 um gaps (TM1.b asks 1.64 um). A gap keeps 1 um from every via on the
+             plate (as Slt.h3 asks of a slit) and never cuts a shape of the net that runs along the plate, so the
+             straps stay joined by the shapes that cross them.
+  TM2Fil.b   TopMetal2 fill shapes stand at least 3 um apart, as a Euclidean distance. Of each closer pair, among
+             the top's fill and against the partitions' fill read at each placed partition, the top's shape is
+             trimmed on its facing side (of two top shapes, the eastern or northern one).
+  TM2Fil.a   A trimmed fill shape narrower than 5 um is removed. Fill is never enlarged or added.
+Steps:
+  1. Read the top's and the partition's databases, and place the partition's fill at each instance.
+  2. Count the vias that land on each supply net's TopMetal1.
+  3. Split the wide plates, then trim or remove the close fill.
+  4. Count the vias again. Each supply net must keep exactly the same set.
+  5. Run the checks and write the database, or write nothing if any check fails.
+Checks, each of which fails the run:
+  - No supply net's TopMetal1 covers a 30 um square, read on a 0.5 um raster that counts a pixel as covered when
+    any shape touches it (so a plate reads up to one pixel wider than it is).
+  - Every via of a supply net that lands on TopMetal1 is covered there by its own net's shapes.
+  - No two TopMetal2 fill shapes stand closer than 3 um, and none is narrower than 5 um.
+With --check-only the database is checked as it is and nothing is written (release 1.0.1's database fails).
 """
 import argparse
 import math
@@ -38,15 +39,6 @@ def parse():
     parser.add_argument("--partition-odb", required=True, help="the partition's final database, for its fill")
     parser.add_argument("--report", required=True, help="text report of what was changed and checked")
     parser.add_argument("--check-only", action="store_true")
-    parser.add_argument("--strap-width", type=float, default=28.0)
-    parser.add_argument("--gap", type=float, default=2.0)
-    parser.add_argument("--via-clearance", type=float, default=1.0)
-    parser.add_argument("--min-strap", type=float, default=5.0)
-    parser.add_argument("--check-width", type=float, default=30.0)
-    parser.add_argument("--raster", type=float, default=0.5)
-    parser.add_argument("--fill-space", type=float, default=3.0)
-    parser.add_argument("--fill-width", type=float, default=5.0)
-    parser.add_argument("--grid", type=float, default=0.005, help="manufacturing grid")
     return parser.parse_args()
 
 
@@ -68,6 +60,10 @@ class Report:
     def write(self):
         with open(self.path, "w") as stream:
             stream.write("\n".join(self.lines) + "\n")
+
+
+# Manufacturing grid
+GRID = 0.005
 
 
 def box_rect(box):
@@ -147,6 +143,18 @@ def fill_rect(fill):
 
 # TopMetal1
 
+# Slt.c.TM1: widest TopMetal1 without a slit
+SLIT_FREE_WIDTH = 30.0
+
+# Straps and gaps that replace a plate (TM1.b, TopMetal1 space, is 1.64 um; Slt.h3 keeps a slit 1 um from a via)
+STRAP_WIDTH = 28.0
+STRAP_GAP = 2.0
+VIA_CLEARANCE = 1.0
+MIN_STRAP = 5.0
+
+# Raster of the coverage check
+RASTER = 0.5
+
 def plate_splits(design, net, plate, shapes, vias, options, report):
     """Straps that replace one plate, along its long side, or None where no legal split exists."""
     rect = plate
@@ -163,11 +171,11 @@ def plate_splits(design, net, plate, shapes, vias, options, report):
     def along_range(other):
         return (other[1], other[3]) if vertical else (other[0], other[2])
 
-    limit = design.to_dbu(options.strap_width)
-    gap = design.to_dbu(options.gap)
-    clearance = design.to_dbu(options.via_clearance)
-    minimum = design.to_dbu(options.min_strap)
-    grid = design.to_dbu(options.grid)
+    limit = design.to_dbu(STRAP_WIDTH)
+    gap = design.to_dbu(STRAP_GAP)
+    clearance = design.to_dbu(VIA_CLEARANCE)
+    minimum = design.to_dbu(MIN_STRAP)
+    grid = design.to_dbu(GRID)
 
     # Places that a gap may not cross: shapes of the net that run along the plate for longer than a strap is wide,
     # and vias that land on the plate outside any other shape of the net
@@ -236,7 +244,7 @@ def plate_splits(design, net, plate, shapes, vias, options, report):
 
 
 def split_plates(design, options, report):
-    check = design.to_dbu(options.check_width)
+    check = design.to_dbu(SLIT_FREE_WIDTH)
     changed = 0
     for net in design.supply_nets():
         shapes, vias = design.metal1_shapes(net)
@@ -248,7 +256,7 @@ def split_plates(design, options, report):
                                                        design.um(plate[0]), design.um(plate[1]))
             if straps is None:
                 report.fail("TopMetal1 %s shape %s: no split into straps of %.2f um misses its vias (%s)" %
-                            (net.getName(), size, options.strap_width, details))
+                            (net.getName(), size, STRAP_WIDTH, details))
                 continue
             swire = box.getSWire()
             shape_type = box.getWireShapeType()
@@ -257,19 +265,19 @@ def split_plates(design, options, report):
                 odb.dbSBox_create(swire, design.top_metal1, *strap, shape_type)
             widths = ", ".join("%.2f" % design.um(min(s[2] - s[0], s[3] - s[1])) for s in straps)
             report.say("TopMetal1 %s shape %s split into %d straps %s um wide, gaps of %.2f um (%s)" %
-                       (net.getName(), size, len(straps), widths, options.gap, details))
+                       (net.getName(), size, len(straps), widths, STRAP_GAP, details))
             changed += 1
-    report.say("TopMetal1: %d supply shapes wider than %.2f um split" % (changed, options.check_width))
+    report.say("TopMetal1: %d supply shapes wider than %.2f um split" % (changed, SLIT_FREE_WIDTH))
     return changed
 
 
 def check_plates(design, options, report):
     """Squares of the check width that a supply net's TopMetal1 covers, on a raster."""
     die = box_rect(design.block.getDieArea())
-    pixel = design.to_dbu(options.raster)
+    pixel = design.to_dbu(RASTER)
     columns = (die[2] - die[0]) // pixel + 1
     rows = (die[3] - die[1]) // pixel + 1
-    window = int(math.ceil(options.check_width / options.raster))
+    window = int(math.ceil(SLIT_FREE_WIDTH / RASTER))
     found = 0
     for net in design.supply_nets():
         shapes, vias = design.metal1_shapes(net)
@@ -294,7 +302,7 @@ def check_plates(design, options, report):
             groups = plate_groups(marks)
             for y1, x1, y2, x2 in groups:
                 report.fail("TopMetal1 %s covers a %.2f um square in (%.2f, %.2f) to (%.2f, %.2f) um" %
-                            (net.getName(), options.check_width, design.um(die[0] + x1 * pixel),
+                            (net.getName(), SLIT_FREE_WIDTH, design.um(die[0] + x1 * pixel),
                              design.um(die[1] + y1 * pixel), design.um(die[0] + x2 * pixel),
                              design.um(die[1] + y2 * pixel)))
             found += len(groups)
@@ -318,7 +326,7 @@ def check_plates(design, options, report):
         if open_vias:
             report.fail("TopMetal1 %s: %d vias without their full landing" % (net.getName(), open_vias))
     report.say("TopMetal1 check: %d regions hold a %.2f um square of supply metal (raster %.2f um, touched pixels "
-               "counted)" % (found, options.check_width, options.raster))
+               "counted)" % (found, SLIT_FREE_WIDTH, RASTER))
     return found
 
 
@@ -347,6 +355,10 @@ def plate_groups(marks):
 
 
 # TopMetal2 fill
+
+# TM2Fil.b: fill to fill space; TM2Fil.a: fill width
+FILL_SPACE = 3.0
+FILL_WIDTH = 5.0
 
 def partition_fills(design, path, report):
     """The partitions' TopMetal2 fill at each instance, in the top's coordinates, as rectangles."""
@@ -407,7 +419,7 @@ class Bins:
 
 def fill_conflicts(design, top, others, options):
     """Pairs closer than the fill space: (top index, other kind, other index, dx, dy)."""
-    space = design.to_dbu(options.fill_space)
+    space = design.to_dbu(FILL_SPACE)
     bins = Bins(design.to_dbu(20.0))
     for index, rect in enumerate(top):
         if rect is not None:
@@ -432,8 +444,8 @@ def fill_conflicts(design, top, others, options):
 
 def trimmed(design, rect, other, options):
     """The rectangle trimmed on its side facing the other one, to the fill space, or None if too narrow."""
-    space = design.to_dbu(options.fill_space)
-    grid = design.to_dbu(options.grid)
+    space = design.to_dbu(FILL_SPACE)
+    grid = design.to_dbu(GRID)
     dx, dy = distance(rect, other)
 
     def up(value):
@@ -456,7 +468,7 @@ def trimmed(design, rect, other, options):
     elif other[1] >= y2:
         options_list.append((x1, y1, x2, other[1] - need(dx)))
     options_list = [((x2 - x1) * (y2 - y1) - (new[2] - new[0]) * (new[3] - new[1]), new) for new in options_list]
-    minimum = design.to_dbu(options.fill_width)
+    minimum = design.to_dbu(FILL_WIDTH)
     legal = [(cost, new) for cost, new in options_list
              if new[2] - new[0] >= minimum and new[3] - new[1] >= minimum and not overlaps(new, other)]
     if not legal:
@@ -471,7 +483,7 @@ def fix_fills(design, others, options, report):
     pairs = fill_conflicts(design, top, others, options)
     closest = min((math.hypot(dx, dy) for *_, dx, dy in pairs), default=None)
     report.say("TopMetal2: %d top fill shapes, %d pairs closer than %.2f um%s" %
-               (len(top), len(pairs), options.fill_space,
+               (len(top), len(pairs), FILL_SPACE,
                 "" if closest is None else ", the closest %.3f um apart" % design.um(closest)))
     trims, removals = 0, 0
     for round_index in range(5):
@@ -489,7 +501,7 @@ def fix_fills(design, others, options, report):
             else:
                 target, facing = index, others[other]
             rect = top[target]
-            if math.hypot(*distance(rect, facing)) >= design.to_dbu(options.fill_space):
+            if math.hypot(*distance(rect, facing)) >= design.to_dbu(FILL_SPACE):
                 continue
             new = trimmed(design, rect, facing, options)
             top[target] = new
@@ -513,14 +525,14 @@ def fix_fills(design, others, options, report):
                (trims, removals, changed, area_before / design.dbu ** 2, area_after / design.dbu ** 2,
                 100.0 * (area_before - area_after) / area_before if area_before else 0.0))
     if left:
-        report.fail("TopMetal2: %d pairs still closer than %.2f um" % (len(left), options.fill_space))
+        report.fail("TopMetal2: %d pairs still closer than %.2f um" % (len(left), FILL_SPACE))
     return changed
 
 
 def check_fills(design, others, options, report):
     top = [fill_rect(fill) for fill in design.metal2_fills()]
     pairs = fill_conflicts(design, top, others, options)
-    minimum = design.to_dbu(options.fill_width)
+    minimum = design.to_dbu(FILL_WIDTH)
     narrow = [r for r in top if r[2] - r[0] < minimum or r[3] - r[1] < minimum]
     for index, kind, other, dx, dy in pairs[:10]:
         rect = top[index]
@@ -529,11 +541,11 @@ def check_fills(design, others, options, report):
                      "the top's" if kind == "top" else "a partition's"))
     if pairs:
         report.fail("TopMetal2: %d fill pairs closer than %.2f um (%d against partitions' fill)" %
-                    (len(pairs), options.fill_space, sum(1 for p in pairs if p[1] == "part")))
+                    (len(pairs), FILL_SPACE, sum(1 for p in pairs if p[1] == "part")))
     if narrow:
-        report.fail("TopMetal2: %d fill shapes narrower than %.2f um" % (len(narrow), options.fill_width))
+        report.fail("TopMetal2: %d fill shapes narrower than %.2f um" % (len(narrow), FILL_WIDTH))
     report.say("TopMetal2 check: %d top fill shapes, %d pairs closer than %.2f um, %d narrower than %.2f um" %
-               (len(top), len(pairs), options.fill_space, len(narrow), options.fill_width))
+               (len(top), len(pairs), FILL_SPACE, len(narrow), FILL_WIDTH))
     return len(pairs) + len(narrow)
 
 

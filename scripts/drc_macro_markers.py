@@ -1,34 +1,33 @@
-"""Sort the markers of a KLayout DRC report of the merged top by where they lie: inside a placed copy of a kit
-memory in one of the partitions, or elsewhere.
-
-Sign-off's drc of the partition takes the kit's memories as black boxes; in the merged top they lie two levels
-down, inside the partitions, and the kit's memory layouts are checked with the rest. This script places every
-memory outline of the partition's DEF at each partition of the top's DEF and counts the markers outside all of
-them, which must be none. It reads DEF and lyrdb files as text and prints one verdict line.
-"""
+"""DRC markers of the merged top by place"""
 
 import argparse
 import re
 import sys
+import xml.etree.ElementTree as ElementTree
 
 
-def components(path, pattern):
-    """Return name -> (master, x, y, orient) for the placed components of a DEF whose master matches."""
+def read_def(path, pattern):
+    """Return the placed components whose master matches, the die area and the DEF's units."""
     found = {}
     units = None
+    die = None
     with open(path) as source:
         for line in source:
             if units is None:
                 match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
                 if match:
                     units = int(match.group(1))
+            if die is None:
+                match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    die = tuple(int(value) for value in match.groups())
             match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
             if match and re.fullmatch(pattern, match.group(2)):
                 name, master, x, y, orient = match.groups()
                 found[name] = (master, int(x), int(y), orient)
-    if units is None:
-        sys.exit(f"FAIL drc_macro_markers: no UNITS line in {path}")
-    return found, units
+    if units is None or die is None:
+        sys.exit(f"FAIL drc_macro_markers: no UNITS or DIEAREA line in {path}")
+    return found, die, units
 
 
 def macro_sizes(lef_paths):
@@ -47,55 +46,91 @@ def macro_sizes(lef_paths):
     return sizes
 
 
+def read_markers(path):
+    """Return (rule, x, y) of every marker of a KLayout report database, x and y of its first point in um."""
+    try:
+        root = ElementTree.parse(path).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        sys.exit(f"FAIL drc_macro_markers: {path} can't be read: {error}")
+    items = root.find("items")
+    if root.tag != "report-database" or items is None:
+        sys.exit(f"FAIL drc_macro_markers: {path} has no report-database items")
+    markers = []
+    for item in items.findall("item"):
+        rule = (item.findtext("category") or "?").strip("'")
+        value = item.findtext("values/value") or ""
+        match = re.search(r":\s*\(\s*([-\d.eE+]+)\s*,\s*([-\d.eE+]+)", value)
+        if not match:
+            sys.exit(f"FAIL drc_macro_markers: a {rule} marker without coordinates in {path}")
+        markers.append((rule, float(match.group(1)), float(match.group(2))))
+    return markers
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lyrdb", help="the drc report of the merged top")
-    parser.add_argument("top_def")
-    parser.add_argument("part_def")
-    parser.add_argument("lefs", nargs="+", help="LEF files of the memories")
+    parser.add_argument("reports", nargs="+", help="KLayout report databases of the merged top")
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--part-def", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="LEF of a memory, once for each")
     parser.add_argument("--partition", default="fdlm_part")
     parser.add_argument("--memories", default="RM_IHPSG13_.*")
     args = parser.parse_args()
 
-    parts, top_units = components(args.top_def, args.partition)
-    memories, part_units = components(args.part_def, args.memories)
-    sizes = macro_sizes(args.lefs)
+    # Place each memory of the partition at each partition of the top
+    parts, _, top_units = read_def(args.top_def, args.partition)
+    memories, part_die, part_units = read_def(args.part_def, args.memories)
+    sizes = macro_sizes(args.lef)
     if not parts or not memories:
         sys.exit(f"FAIL drc_macro_markers: {len(parts)} partitions and {len(memories)} memories found")
+    part_width = (part_die[2] - part_die[0]) / part_units
+    part_height = (part_die[3] - part_die[1]) / part_units
+    outlines = []
     boxes = []
-    for part, (_, px, py, porient) in parts.items():
+    for part, (_, px, py, porient) in sorted(parts.items()):
         if porient != "N":
             sys.exit(f"FAIL drc_macro_markers: {part} is placed {porient}, only N is handled")
+        left = px / top_units
+        bottom = py / top_units
+        outlines.append((part, left, bottom, left + part_width, bottom + part_height))
         for memory, (master, mx, my, morient) in memories.items():
             if master not in sizes:
                 sys.exit(f"FAIL drc_macro_markers: no LEF size for {master}")
             width, height = sizes[master]
             if morient in ("E", "W", "FE", "FW"):
                 width, height = height, width
-            left = px / top_units + mx / part_units
-            bottom = py / top_units + my / part_units
-            boxes.append((part, memory, left, bottom, left + width, bottom + height))
+            memory_left = left + mx / part_units
+            memory_bottom = bottom + my / part_units
+            boxes.append((part, memory, memory_left, memory_bottom, memory_left + width, memory_bottom + height))
 
-    with open(args.lyrdb) as source:
-        text = source.read()
-    items = re.findall(r"<item>.*?</item>", text, re.S)
-    inside = 0
+    # Sort the markers: in a memory, elsewhere in a partition, or in the top's own area
+    total = 0
+    in_memory = 0
     outside = []
-    for item in items:
-        category = re.search(r"<category>([^<]*)</category>", item)
-        numbers = re.search(r"<value>[^:]*: \(([-\d.eE+]+),([-\d.eE+]+)", item)
-        if not numbers:
-            sys.exit(f"FAIL drc_macro_markers: a marker without coordinates in {args.lyrdb}")
-        x, y = float(numbers.group(1)), float(numbers.group(2))
-        if any(b[2] <= x <= b[4] and b[3] <= y <= b[5] for b in boxes):
-            inside += 1
-        else:
-            outside.append((category.group(1) if category else "?", x, y))
-    print(f"drc_macro_markers: {len(items)} markers, {inside} inside the {len(boxes)} memory copies "
-          f"({len(memories)} memories in each of {len(parts)} partitions), {len(outside)} outside")
-    for category, x, y in outside[:10]:
-        print(f"drc_macro_markers: outside: {category} at ({x:.3f}, {y:.3f})")
-    if len(items) == 0:
+    for path in args.reports:
+        markers = read_markers(path)
+        print(f"drc_macro_markers: {path}: {len(markers)} markers")
+        total += len(markers)
+        for rule, x, y in markers:
+            if any(box[2] <= x <= box[4] and box[3] <= y <= box[5] for box in boxes):
+                in_memory += 1
+                continue
+            place = "the top"
+            for part, left, bottom, right, top in outlines:
+                if left <= x <= right and bottom <= y <= top:
+                    place = f"{part} at ({x - left:.3f}, {y - bottom:.3f}) in the partition"
+            outside.append((rule, x, y, place))
+
+    rules = {}
+    for rule, _, _, _ in outside:
+        rules[rule] = rules.get(rule, 0) + 1
+    print(f"drc_macro_markers: {total} markers in {len(args.reports)} reports, {in_memory} inside the "
+          f"{len(boxes)} memory copies ({len(memories)} memories in each of {len(parts)} partitions), "
+          f"{len(outside)} outside")
+    for rule, count in sorted(rules.items()):
+        print(f"drc_macro_markers: rule {rule}: {count} outside the memories")
+    for rule, x, y, place in outside[:20]:
+        print(f"drc_macro_markers: outside: {rule} at ({x:.3f}, {y:.3f}), {place}")
+    if total == 0:
         print("PASS drc_macro_markers: no marker")
     elif outside:
         print(f"FAIL drc_macro_markers: {len(outside)} markers lie outside the memories")
