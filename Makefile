@@ -45,6 +45,7 @@ define digest
 endef
 
 include sim/sim.mk
+include sim/activity.mk
 include scripts/reports.mk
 include scripts/density.mk
 include scripts/checklist.mk
