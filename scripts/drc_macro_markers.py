@@ -47,7 +47,11 @@ def macro_sizes(lef_paths):
 
 
 def read_markers(path):
-    """Return (rule, x, y) of every marker of a KLayout report database, x and y of its first point in um."""
+    """Return (rule, cell, x, y) of every marker of a KLayout report database, x and y of its first point in um.
+
+    A flat run reports every marker in the top cell; a deep run reports each in the cell where it was found, in
+    that cell's coordinates.
+    """
     try:
         root = ElementTree.parse(path).getroot()
     except (OSError, ElementTree.ParseError) as error:
@@ -58,11 +62,12 @@ def read_markers(path):
     markers = []
     for item in items.findall("item"):
         rule = (item.findtext("category") or "?").strip("'")
+        cell = (item.findtext("cell") or "").split(":")[0]
         value = item.findtext("values/value") or ""
         match = re.search(r":\s*\(\s*([-\d.eE+]+)\s*,\s*([-\d.eE+]+)", value)
-        if not match:
-            sys.exit(f"FAIL drc_macro_markers: a {rule} marker without coordinates in {path}")
-        markers.append((rule, float(match.group(1)), float(match.group(2))))
+        if not match or not cell:
+            sys.exit(f"FAIL drc_macro_markers: a {rule} marker without a cell or coordinates in {path}")
+        markers.append((rule, cell, float(match.group(1)), float(match.group(2))))
     return markers
 
 
@@ -72,6 +77,7 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--part-def", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF of a memory, once for each")
+    parser.add_argument("--top", default="fdlm", help="the top cell")
     parser.add_argument("--partition", default="fdlm_part")
     parser.add_argument("--memories", default="RM_IHPSG13_.*")
     args = parser.parse_args()
@@ -86,6 +92,14 @@ def main():
     part_height = (part_die[3] - part_die[1]) / part_units
     outlines = []
     boxes = []
+    local_boxes = []
+    for memory, (master, mx, my, morient) in memories.items():
+        if master not in sizes:
+            sys.exit(f"FAIL drc_macro_markers: no LEF size for {master}")
+        width, height = sizes[master]
+        if morient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        local_boxes.append((memory, mx / part_units, my / part_units, mx / part_units + width, my / part_units + height))
     for part, (_, px, py, porient) in sorted(parts.items()):
         if porient != "N":
             sys.exit(f"FAIL drc_macro_markers: {part} is placed {porient}, only N is handled")
@@ -110,7 +124,23 @@ def main():
         markers = read_markers(path)
         print(f"drc_macro_markers: {path}: {len(markers)} markers")
         total += len(markers)
-        for rule, x, y in markers:
+        for rule, cell, x, y in markers:
+            # A marker inside a memory's own cell
+            if cell in sizes:
+                in_memory += 1
+                continue
+
+            # A marker of the partition's cell, in its coordinates, stands for every copy
+            if cell == args.partition:
+                if any(box[1] <= x <= box[3] and box[2] <= y <= box[4] for box in local_boxes):
+                    in_memory += 1
+                else:
+                    outside.append((rule, x, y, f"the partition's cell at ({x:.3f}, {y:.3f}), in every copy"))
+                continue
+            if cell != args.top:
+                sys.exit(f"FAIL drc_macro_markers: a {rule} marker in cell {cell}, which this check does not place")
+
+            # A marker of the top cell
             if any(box[2] <= x <= box[4] and box[3] <= y <= box[5] for box in boxes):
                 in_memory += 1
                 continue
