@@ -1,6 +1,25 @@
 Arbelos-FDLM sign-off note
 ==========================
 
+Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release
+1.0.3, run 26 (``runs/26-release-1.0.3.rst``), and ``make handoff`` built the
+package. The layout is release 1.0.2's. ``make -j3 signoff`` ran on a copy of
+run 25's build folder, reusing every stage whose input digests were unchanged
+and rerunning the ECO and all three sign-off runs: ``fdlm_part`` SIGNOFF PASS
+(28 passed), ``fdlm_eco`` SIGNOFF PASS (30 passed, the kit's main and extra
+rules on the merged top), ``fdlm`` SIGNOFF PASS (29 passed). Of the nine
+project checks, ``drc-markers`` fails, so the last step reads "1 of 12 runs
+did not pass". It finds six M3.d markers that the kit's extra rules print in
+sign-off's black-box view of the merged top. That view keeps three via pads
+of ``u_part1`` and ``u_part3``, 2.255 um inside their west edges, without the
+Metal3 wires they sit on. Sign-off does not count them, and the merged GDS has
+no such fault. The item stands in ``signoff/pending`` with a ``tool:`` reason.
+``make drc-merged`` stands in for it: the kit's full deck on the merged GDS,
+partitions and memories included, prints ``Rule M3.d: 0 error(s)`` and finds
+only the memories' own pin off-grid markers.
+
+The record of release 1.0.2 follows.
+
 Verdict: both levels are signed off. Release 1.0.2 is commit 512a6d2, run 25
 (``runs/25-release-1.0.2.rst``): ``make -j2 signoff`` from a clean checkout of
 20b7f04 in an empty build folder, not stopped, ended ``verdicts: all 10 runs
@@ -123,9 +142,9 @@ Open items and known weaknesses
   release 1.0.1's layout, which a full build of the frozen flow draws again
   (causes and fixes for a derivative: run 25's record). The ECO's cut plates
   raise the top's VSS drop from 0.605% to 0.657%.
-- Both extra-rule runs of run 25 print ``Rule M3.d: 6 error(s)`` at six via
-  pads inside partitions 1 and 3, which sign-off does not count (inside the
-  black boxes) and the partition's own run does not show; not traced.
+- Traced in run 26: the ``Rule M3.d: 6 error(s)`` of the extra rules on the
+  merged top comes from sign-off's black-box view, not from the layout
+  (``drc-markers`` row in ``signoff/pending``, ``make drc-merged`` stands in).
 - The stall of the top's repair routing in the clean build of dcce65b (45
   minutes on one thread) did not recur in run 24 (26 minutes for the whole
   stage); its cause was not found.

@@ -191,6 +191,32 @@ and the direct unit's ``hm_value_q`` acts on the flop clock-pin share. For
 area, the 4,622 tie cells (33,545 um2) can be shared, and the clock tree's
 resizing acts on the rest of the 54,720 um2 that the area goal asks for.
 
+A first tree experiment
+-----------------------
+
+To see whether the buffer size holds up once the tree is rebuilt, the
+partition's clock tree stage was run again on run 25's placed database with
+``CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8`` and nothing else
+changed. The tree builder then chose ``sg13g2_buf_8`` for root, sinks and
+characterization, and built the same 2,171 buffers. ``flow/lib/clock_power.tcl``
+read both trees at the typical corner with placement parasitics. Its activity
+file is sign-off's, whose net names match only 13 nets of the clock-tree
+database, so other nets take OpenSTA's propagated activity. The figures are
+comparable with each other, not with sign-off's.
+
+================================  ==============  ======================
+clock-tree stage, partition       run 25's tree   ``sg13g2_buf_8`` tree
+================================  ==============  ======================
+clock group, mW                   15.6            9.7
+total, mW                         27.1            21.2
+setup WNS after the repair, ns    +0.066          -0.070
+hold buffers added                865             684
+================================  ==============  ======================
+
+The tree's power falls by about 6 mW at this stage, and setup loses 0.14 ns,
+which the routed stages must recover. This is one experiment at one stage, not
+a signed-off result.
+
 Not measured: glitch power (absent from the activity), the flop clock-pin
 split from the timer, gate-level confirmation of the gate enables (they are
 the synthesized enable logic evaluated on RTL register values), and the

@@ -27,3 +27,5 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 24,fdlm,d32d073,6ef22c8,"final (GDS; release 1.0.1, clean build)",+0.170 (sign-off),0.0,+0.111 (sign-off),0 (global route),"0 (router); sign-off DRC clean, partitions as black boxes, extra rules in a separate run",312959,24-release-1.0.1.rst
 25,fdlm_part,d32d073,20b7f04,"final (GDS; release 1.0.2, clean build, partition as release 1.0.1)",+0.068 (sign-off),0.0,+0.051 (sign-off),0 (global route),"0 (router); sign-off DRC clean, extra rules included",1084717,25-release-1.0.2.rst
 25,fdlm_eco,d32d073,20b7f04,"final (GDS; metal-only ECO on release 1.0.1's top)",+0.170 (sign-off),0.0,+0.111 (sign-off),0 (global route),"0 (router); sign-off DRC clean with main and extra rules, partitions as black boxes",312959,25-release-1.0.2.rst
+26,fdlm_part,d32d073,ede9e64,"final (GDS; release 1.0.3, stages reused from run 25's build, sign-off rerun)",+0.068 (sign-off),0.0,+0.051 (sign-off),0 (global route),"0 (router); sign-off DRC clean, extra rules included",1084717,26-release-1.0.3.rst
+26,fdlm_eco,d32d073,ede9e64,"final (GDS; release 1.0.2's ECO rerun, same database)",+0.170 (sign-off),0.0,+0.111 (sign-off),0 (global route),"0 (router); sign-off DRC clean; extra rules print 6 M3.d in the black-box view; kit's full deck on the merged GDS: markers only inside memories",312959,26-release-1.0.3.rst

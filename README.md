@@ -13,23 +13,26 @@ clock.
 
 ![top level after the metal-only ECO, routed and filled, run 25](runs/pictures/fdlm_eco_final_25.png)
 
-**Status: release 1.0.2 is commit 512a6d2, built from 20b7f04 from an empty build folder as
-run 25 (`runs/25-release-1.0.2.rst`).** It is release 1.0.1's layout, which
-the frozen flow rebuilds unchanged, with a metal-only ECO on the top
-(`eco/`) for the two rules of the kit's extra DRC deck that the merged top
-broke: its three 68.2 um VSS plates on TopMetal1 are cut into straps
-(Slt.c.TM1) and 44 TopMetal2 fill shapes are trimmed apart (TM2Fil.b).
-`make -j2 signoff` gave SIGNOFF PASS for the partition (`fdlm_part`: setup
-+0.068 ns, hold +0.051 ns, static drop 0.601%) and for the ECO
-(`signoff/fdlm_eco.toml`: the kit's main and extra rules on the merged top,
-the frozen check against release 1.0.1's routed top, setup +0.170 ns, hold
-+0.111 ns, static drop 0.657%), and every project check passes on the ECO's
-database; `make handoff` built the package from it. Open: the repair stage's
+**Status: release 1.0.3 (`doc/releases.txt` names its commit) is release
+1.0.2's layout, rebuilt and signed off again as run 26
+(`runs/26-release-1.0.3.rst`).** The partition and the top after its metal-only
+ECO (`eco/`) give SIGNOFF PASS (`fdlm_part`: setup +0.068 ns, hold +0.051 ns,
+static drop 0.601%; `signoff/fdlm_eco.toml`, with the kit's main and extra
+rules on the merged top: setup +0.170 ns, hold +0.111 ns, static drop 0.657%),
+and `make handoff` builds the package from the ECO's database. One project
+check is open: `make drc-markers` fails on six M3.d markers that the kit's
+extra rules find in sign-off's black-box view of the merged top, where three
+of each partition's via pads near its west edge are kept without the wires
+they sit on. Sign-off does not count them, and the row in `signoff/pending`
+gives its reason as `tool:`. The kit's full deck on the merged GDS as
+streamed (`make drc-merged`) stands in: it prints `Rule M3.d: 0 error(s)`, and
+its only markers lie inside the kit's memories. Also open: the repair stage's
 in-session retry after a failed legalization would hang (bounded); the top's
 hierarchical timing reads partition views without the partitions' derates
 (flat timing covers it); the ECO raised the top's VSS drop from 0.605% to
-0.657%. The sign-off note is `doc/signoff.rst`, the releases and their
-history `doc/releases.txt`.
+0.657%. The sign-off note is `doc/signoff.rst`, the releases and their history
+`doc/releases.txt`, and the power and area breakdown of this layout
+`runs/27-power-breakdown.rst`.
 
 ## Targets and results
 
@@ -101,12 +104,14 @@ pytest.
 | `signoff run signoff/fdlm.toml --only lock,design,bench` | the testbench at the top level |
 | `make -C tests/lanes5` | the partition at LANES = 5 and full capacity |
 | `make place` | both levels through placement, with timing reports, pictures and floorplan checks |
-| `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is synthesized and placed on the partition's clock-tree views while the partition routes, builds its clock tree to the port registers' insertion in the final views and is repaired on those views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) and clock skew and insertion delay per level and across the boundary (`make clock-skew`); the last step prints each verdict and fails unless all pass |
+| `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is synthesized and placed on the partition's clock-tree views while the partition routes, builds its clock tree to the port registers' insertion in the final views and is repaired on those views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) clock skew and insertion delay per level and across the boundary (`make clock-skew`), the fill, spare and decap checklists, and the two DRC marker checks (`make drc-markers`, `make drc-merged`, the latter started beside the sign-off runs); the last step prints each verdict and fails unless all pass |
 | `make eco`, `make eco-cases` | release 1.0.2's metal-only ECO on the routed top (`eco/`), and its checks on release 1.0.1's database, which they must reject |
 | `make handoff` | after `make signoff`: the hand-off package, from the ECO's top, in `build/handoff` (merged GDS, abstract, netlists, SPEF, plain SDC of each mode and corner, and the timing model of each corner from the flat session with the block's on-chip variation folded in), with its checks: the plain SDC against sign-off's constraints and the model as a Liberty cell against flat timing, each also on its case in `tests/cases/`, which it must reject |
 | `make verdicts-cases bound-cases` | the verdict reader on written verdict lines, and the time bound of the repair and refill stages on a command that does not end |
 | `make part-final`, `make top-final` | one level through fill, extraction and GDS |
-| `make drc-markers`, `make drc-markers-cases` | the stand-in for the top's DRC item that the `signoff` command cannot judge: every marker of the top's DRC report must lie inside a kit memory of a partition; the case is a report with a marker in the strip, which it must reject |
+| `make drc-markers`, `make drc-markers-cases` | every marker of the ECO's sign-off DRC reports (main and extra rules) must lie inside a kit memory, so that a marker inside a partition, which sign-off does not count, still fails; the cases are a marker in the strip, run 25's six M3.d markers and the kit's deck on a lone cell, each of which it must reject |
+| `make drc-merged` | the kit's own full DRC deck (main, density and extra rules) in deep mode on the merged GDS, partitions and memories included, with the same marker check; it stands in where sign-off's black boxes hide the partitions' shapes (85 minutes at four decks) |
+| `make activity-tables` | each clock gate's flops and open fraction, and memory accesses per step, on the RTL workload run (`sim/activity/`) |
 | `make sim-cases`, `make report-cases` | the bad inputs that the netlist simulations and the timing reports must reject |
 | `make ci-flow` | the partition through global placement and its early sign-off |
 | `make top-early` | the top synthesized with the partition as a black box, and its early sign-off |
