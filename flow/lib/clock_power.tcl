@@ -14,11 +14,12 @@ set annotated 0
 set missing 0
 foreach name [array names ::so::activity] {
     lassign $::so::activity($name) density duty
-    set port [get_ports -quiet $name]
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set port [get_ports -quiet $pattern]
     if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
         set_power_activity -input_ports $port -density $density -duty $duty
     } else {
-        set pins [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
+        set pins [get_pins -quiet -of_objects [get_nets -quiet $pattern] -filter "direction == output"]
         if {[llength $pins] == 0} {
             incr missing
             continue
