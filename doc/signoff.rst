@@ -2,7 +2,7 @@ Arbelos-FDLM sign-off note
 ==========================
 
 Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release
-1.0.3, run 26 (``runs/26-release-1.0.3.rst``), and ``make handoff`` built the
+1.0.3 (commit 5417f46), run 26 (``runs/26-release-1.0.3.rst``), and ``make handoff`` built the
 package. The layout is release 1.0.2's. ``make -j3 signoff`` ran on a copy of
 run 25's build folder, reusing every stage whose input digests were unchanged
 and rerunning the ECO and all three sign-off runs: ``fdlm_part`` SIGNOFF PASS

@@ -13,7 +13,7 @@ clock.
 
 ![top level after the metal-only ECO, routed and filled, run 25](runs/pictures/fdlm_eco_final_25.png)
 
-**Status: release 1.0.3 (`doc/releases.txt` names its commit) is release
+**Status: release 1.0.3 is commit 5417f46. It is release
 1.0.2's layout, rebuilt and signed off again as run 26
 (`runs/26-release-1.0.3.rst`).** The partition and the top after its metal-only
 ECO (`eco/`) give SIGNOFF PASS (`fdlm_part`: setup +0.068 ns, hold +0.051 ns,
