@@ -52,7 +52,7 @@ include scripts/checklist.mk
 include scripts/handoff.mk
 
 tools := $(shell yosys -V; openroad -version; sha256sum $(FLOW_HOME)/Makefile)
-library := $(addprefix flow/lib/,setup.tcl query.tcl pins.tcl grid.tcl scan.tcl scan_swap.tcl spares.tcl tracks.tcl layer_rc.tcl \
+library := $(addprefix flow/lib/,setup.tcl query.tcl pins.tcl grid.tcl scan.tcl scan_swap.tcl spares.tcl ties.tcl tracks.tcl layer_rc.tcl \
 	route_layers.tcl rows.tcl connect.tcl channel.tcl)
 
 .PHONY: FORCE

@@ -22,6 +22,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     stitch_chain $members [lindex $inputs $chain] [lindex $outputs $chain]
 }
 
+# Share the tie cells among nearby loads, at most eight a cell (the kit's fanout limit) and 40 um across
+share_ties {sg13g2_tiehi sg13g2_tielo} 8 40.0
+
 # Place the spare groups
 place_spare_groups $::env(SPARE_PITCH) $::env(SPARE_SHARE)
 

@@ -2,6 +2,11 @@
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too.
+# Without a buffer list the tree builder took sg13g2_buf_16 for every one of the partition's 2,184 clock buffers,
+# which drew 14.74 of its 26.82 mW (runs/27-power-breakdown.rst, power by unit). With the list below it builds the
+# same tree from sg13g2_buf_8, at 9.7 mW for the clock group against 15.6 at the clock tree stage (run 27's
+# experiment).
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 250
@@ -24,6 +29,11 @@ export TNS_END_PERCENT = 25
 # Rebuffering strung up to 37 buffers of one fanout in series on side paths of the lanes' multipliers (run 13),
 # which then failed setup by 1.4 ns at sign-off. Sizing, pin swaps, cloning and load splitting remain.
 export SETUP_MOVE_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
+
+# Power recovery after the repair at global routing
+# The flow downsizes cells on up to this share of the paths with positive slack (repair_timing -recover_power).
+# Logic and repair buffers drew 2.64 mW of the partition's 26.82 mW at release 1.0.2 (runs/27-power-breakdown.rst).
+export RECOVER_POWER = 30
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/global_route.tcl

@@ -1,7 +1,7 @@
 # Project procedures for every stage
 
 set library [file dirname [info script]]
-foreach name {query pins grid scan spares} {
+foreach name {query pins grid scan spares ties} {
     source [file join $library $name.tcl]
 }
 
