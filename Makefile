@@ -546,20 +546,20 @@ signoff-top: $(top)/stamps/final.done signoff-part
 	signoff run signoff/fdlm.toml -j $(NUM_CORES) --record > $(BUILD)/signoff/fdlm.log 2>&1 || true
 	tail -3 $(BUILD)/signoff/fdlm.log
 
-# The project's own checks on the partition's final database and the ECO's top database, each ending its log with a
-# verdict line
+# The project's own checks on the final databases of both levels, each ending its log with a verdict line
 # Flat timing reads the netlists and extractions of the sign-off runs: the flow's final netlists leave out the antenna
-# diodes, whose pins their extractions name. The top's come from the ECO's sign-off run (signoff/fdlm_eco.toml).
+# diodes, whose pins their extractions name. From release 1.1 the top's final database is the release's, with no ECO
+# after it (release 1.0.x's metal-only ECO, eco/eco.mk, stays buildable as make eco).
 signoff_out := $(BUILD)/signoff
 final_databases := SKEW_PART_ODB=$(part)/results/6_final.odb SKEW_PART_SPEF=$(part)/results/6_final.spef \
-	SKEW_TOP_ODB=$(metal_eco)/results/6_final.odb SKEW_TOP_SPEF=$(metal_eco)/results/6_final.spef FLAT_FAIL_ON_VIOLATION=1 \
-	FLAT_TOP_NETLIST=$(signoff_out)/fdlm_eco/layout/final.v FLAT_PART_NETLIST=$(signoff_out)/fdlm_part/layout/final.v \
-	FLAT_TOP_SPEF_slow=$(signoff_out)/fdlm_eco/parasitics/slow_1p08V_125C.spef \
-	FLAT_TOP_SPEF_fast=$(signoff_out)/fdlm_eco/parasitics/fast_1p32V_m40C.spef \
+	SKEW_TOP_ODB=$(top)/results/6_final.odb SKEW_TOP_SPEF=$(top)/results/6_final.spef FLAT_FAIL_ON_VIOLATION=1 \
+	FLAT_TOP_NETLIST=$(signoff_out)/fdlm/layout/final.v FLAT_PART_NETLIST=$(signoff_out)/fdlm_part/layout/final.v \
+	FLAT_TOP_SPEF_slow=$(signoff_out)/fdlm/parasitics/slow_1p08V_125C.spef \
+	FLAT_TOP_SPEF_fast=$(signoff_out)/fdlm/parasitics/fast_1p32V_m40C.spef \
 	FLAT_PART_SPEF_slow=$(signoff_out)/fdlm_part/parasitics/slow_1p08V_125C.spef \
 	FLAT_PART_SPEF_fast=$(signoff_out)/fdlm_part/parasitics/fast_1p32V_m40C.spef \
-	SIM_TOP_DB=$(metal_eco)/results/6_final.odb \
-	CHECKLIST_TOP_GDS=$(metal_eco)/results/6_final.gds CHECKLIST_TOP_ODB=$(metal_eco)/results/6_final.odb
+	SIM_TOP_DB=$(top)/results/6_final.odb \
+	CHECKLIST_TOP_GDS=$(top)/results/6_final.gds CHECKLIST_TOP_ODB=$(top)/results/6_final.odb
 # The kit's full deck on the merged GDS runs beside the sign-off runs (make drc-merged)
 drc_merged := $(BUILD)/signoff/drc-merged
 drc_kit_runner := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
@@ -567,9 +567,9 @@ DRC_MERGED_WORKERS := 4
 project_checks := sim-scan sim-reset flat-timing clock-skew checklist-fill checklist-spares checklist-decap drc-markers \
 	drc-merged
 
-# The release's verdicts are the partition's and the ECO's (signoff/fdlm_eco.toml); the top's run on release 1.0.1's
-# layout (signoff/fdlm.toml) shows that the frozen flow rebuilt it with run 24's figures.
-signoff: signoff-part signoff-top signoff-eco $(drc_merged)/run.done
+# The release's verdicts are the partition's (signoff/fdlm_part.toml) and the top's (signoff/fdlm.toml, with the kit's
+# extra rules on the merged top), and the project checks'.
+signoff: signoff-part signoff-top $(drc_merged)/run.done
 	@for check in $(project_checks); do \
 		echo "== $$check"; \
 		if $(MAKE) -k --no-print-directory $$check $(final_databases) > $(BUILD)/signoff/$$check.log 2>&1; then \
@@ -578,7 +578,7 @@ signoff: signoff-part signoff-top signoff-eco $(drc_merged)/run.done
 			echo "FAIL $$check: see $(BUILD)/signoff/$$check.log" >> $(BUILD)/signoff/$$check.log; \
 		fi; \
 	done
-	tclsh scripts/verdicts.tcl $(BUILD)/signoff/fdlm_part.log $(BUILD)/signoff/fdlm.log $(BUILD)/signoff/fdlm_eco.log \
+	tclsh scripts/verdicts.tcl $(BUILD)/signoff/fdlm_part.log $(BUILD)/signoff/fdlm.log \
 		$(addprefix $(BUILD)/signoff/,$(addsuffix .log,$(project_checks)))
 
 # The verdict reader on written logs: each passing log alone must pass, each other alone must fail, and a list
@@ -611,28 +611,13 @@ bound-cases:
 	@( $(call bounded,20,bound case,true) ) || { echo "bound-cases: a command within its bound failed"; exit 1; }
 	@echo "bound-cases: the command past its bound was stopped after 2 s, the one within it passed"
 
-# The kit's extra DRC rules on the merged top, once, outside the release bars
-# signoff/fdlm.toml leaves them out ([decks] extra_rules = false), as a release of this size does. This runs drc alone
-# from a copy of that configuration with them on, the partitions taken as black boxes signed off by their own run, as
-# the top's drc takes them, and records its time and peak memory. Run it alone on the machine.
-.PHONY: drc-extra-top
-drc-extra-top: $(top)/stamps/final.done
-	@mkdir -p $(BUILD)/signoff
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/fdlm.toml > signoff/fdlm_extra_drc.toml
-	grep -q "^extra_rules = true" signoff/fdlm_extra_drc.toml
-	/usr/bin/time -v -o $(BUILD)/signoff/fdlm_extra_drc.time signoff run signoff/fdlm_extra_drc.toml --only drc \
-		-j $(NUM_CORES) --out $(BUILD)/signoff/fdlm_extra_drc > $(BUILD)/signoff/fdlm_extra_drc.log 2>&1 || true
-	rm -f signoff/fdlm_extra_drc.toml
-	tail -3 $(BUILD)/signoff/fdlm_extra_drc.log
-	grep "Elapsed\|Maximum resident" $(BUILD)/signoff/fdlm_extra_drc.time
-
 # Markers of the merged top's DRC by place
 # Sign-off takes the kit's memories in the partition, and the partitions at the top, as black boxes. This sorts the
-# markers of the ECO's sign-off DRC reports (main and extra rules) by place and fails on any outside a kit memory, so
+# markers of the top's sign-off DRC reports (main and extra rules) by place and fails on any outside a kit memory, so
 # that a marker that sign-off does not count inside a partition still fails.
 drc_deck_reports := front back wells density extra0 extra1 extra2 extra3 extra4 extra5
-DRC_MARKERS_REPORTS ?= $(foreach name,$(drc_deck_reports),$(BUILD)/signoff/fdlm_eco/drc/$(name).lyrdb)
-drc_marker_places = --top-def $(metal_eco)/results/6_final.def --part-def $(part)/results/6_final.def \
+DRC_MARKERS_REPORTS ?= $(foreach name,$(drc_deck_reports),$(BUILD)/signoff/fdlm/drc/$(name).lyrdb)
+drc_marker_places = --top-def $(top)/results/6_final.def --part-def $(part)/results/6_final.def \
 	$(foreach memory,$(memories),--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(memory).lef)
 
 .PHONY: drc-markers drc-markers-cases drc-merged
@@ -666,10 +651,10 @@ drc-markers-cases:
 # the whole hierarchy, in deep mode, and every marker must lie inside a kit memory.
 
 # Run the deck in deep mode, four decks at a time (about 4 GB each)
-$(drc_merged)/run.done: $(metal_eco)/stamps/eco.done
+$(drc_merged)/run.done: $(top)/stamps/final.done
 	rm -rf $(drc_merged)
 	mkdir -p $(drc_merged)
-	status=0; timeout --kill-after=60 14400 $(PYTHON_EXE) $(drc_kit_runner) --path $(abspath $(metal_eco)/results/6_final.gds) \
+	status=0; timeout --kill-after=60 14400 $(PYTHON_EXE) $(drc_kit_runner) --path $(abspath $(top)/results/6_final.gds) \
 		--topcell fdlm --run_mode deep --mp $(DRC_MERGED_WORKERS) --run_dir $(abspath $(drc_merged)) \
 		> $(drc_merged)/run.log 2>&1 || status=$$?; tail -5 $(drc_merged)/run.log; \
 		if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo "drc-merged: stopped after 14400 s"; exit 1; fi; \

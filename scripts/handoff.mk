@@ -5,22 +5,19 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_THREADS ?= 2
 
 # Final databases of the top and sign-off's export and extraction of both levels
-# The top's are release 1.0.2's: the metal-only ECO's database and GDS (eco/eco.mk) and its sign-off run
-# (signoff/fdlm_eco.toml), whose start is release 1.0.1's routed top as the frozen flow builds it.
-HANDOFF_TOP_ODB ?= $(BUILD)/fdlm_eco/results/6_final.odb
-HANDOFF_TOP_GDS ?= $(BUILD)/fdlm_eco/results/6_final.gds
-HANDOFF_ECO_START ?= $(top)/results/6_final.odb
-HANDOFF_ECO_REPORT ?= $(BUILD)/fdlm_eco/reports/eco.txt
-HANDOFF_START_RUN ?= run 25 (runs/25-release-1.0.2.rst), the frozen flow's rebuild of release 1.0.1's top
+# From release 1.1 the top's are the flow's final database and GDS and the top's sign-off run (signoff/fdlm.toml);
+# no ECO follows the flow. Release 1.0.x's package, from the metal-only ECO, is built from its own commit.
+HANDOFF_TOP_ODB ?= $(top)/results/6_final.odb
+HANDOFF_TOP_GDS ?= $(top)/results/6_final.gds
 HANDOFF_PART_VIEWS ?= $(part)/views
 HANDOFF_MEMORY_VIEWS ?= $(BUILD)/memories
-HANDOFF_TOP_NETLIST ?= $(HANDOFF_SIGNOFF)/fdlm_eco/layout/final.v
+HANDOFF_TOP_NETLIST ?= $(HANDOFF_SIGNOFF)/fdlm/layout/final.v
 HANDOFF_PART_NETLIST ?= $(HANDOFF_SIGNOFF)/fdlm_part/layout/final.v
-HANDOFF_TOP_SPEF_slow ?= $(HANDOFF_SIGNOFF)/fdlm_eco/parasitics/slow_1p08V_125C.spef
-HANDOFF_TOP_SPEF_fast ?= $(HANDOFF_SIGNOFF)/fdlm_eco/parasitics/fast_1p32V_m40C.spef
+HANDOFF_TOP_SPEF_slow ?= $(HANDOFF_SIGNOFF)/fdlm/parasitics/slow_1p08V_125C.spef
+HANDOFF_TOP_SPEF_fast ?= $(HANDOFF_SIGNOFF)/fdlm/parasitics/fast_1p32V_m40C.spef
 HANDOFF_PART_SPEF_slow ?= $(HANDOFF_SIGNOFF)/fdlm_part/parasitics/slow_1p08V_125C.spef
 HANDOFF_PART_SPEF_fast ?= $(HANDOFF_SIGNOFF)/fdlm_part/parasitics/fast_1p32V_m40C.spef
-HANDOFF_VERDICTS ?= $(HANDOFF_SIGNOFF)/fdlm_part.log $(HANDOFF_SIGNOFF)/fdlm_eco.log
+HANDOFF_VERDICTS ?= $(HANDOFF_SIGNOFF)/fdlm_part.log $(HANDOFF_SIGNOFF)/fdlm.log
 HANDOFF_UNANNOTATED_LIMIT ?= 0
 HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
@@ -28,7 +25,7 @@ handoff_memories = $(foreach memory,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1
 	$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(HANDOFF_MEMORY_VIEWS)/$(memory)_$(corner).lib))
 handoff_inputs = $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_NETLIST) $(HANDOFF_PART_NETLIST) \
 	$(foreach corner,slow fast,$(HANDOFF_TOP_SPEF_$(corner)) $(HANDOFF_PART_SPEF_$(corner)) \
-	$(HANDOFF_PART_VIEWS)/fdlm_part_$(corner).lib) $(handoff_memories) $(HANDOFF_VERDICTS) $(HANDOFF_ECO_REPORT) \
+	$(HANDOFF_PART_VIEWS)/fdlm_part_$(corner).lib) $(handoff_memories) $(HANDOFF_VERDICTS) \
 	constraints/fdlm_func.sdc constraints/fdlm_shift.sdc flow/chip.mk
 handoff_missing = $(strip $(foreach input,$(handoff_inputs),$(if $(wildcard $(input)),,$(input))))
 handoff_work := $(HANDOFF_DIR)/work
@@ -209,9 +206,7 @@ $(HANDOFF_DIR)/NOTE.txt: $(handoff_views) $(handoff_checks) doc/releases.txt
 	{ echo "fdlm hand-off views"; echo; \
 	  echo "commit: $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' (with uncommitted changes)')"; \
 	  echo "database: $(HANDOFF_TOP_ODB)"; \
-	  echo "ECO: eco/fdlm_metal.py (make eco), metal-only, TopMetal1 and TopMetal2 changed"; \
-	  echo "ECO start database: $(HANDOFF_ECO_START), $(HANDOFF_START_RUN)"; \
-	  grep -h "^eco: TopMetal1: \|^eco: TopMetal2: .* trimmed\|^eco: PASS" $(HANDOFF_ECO_REPORT); \
+	  echo "ECO: none; the flow's final database"; \
 	  echo "GDS: $(HANDOFF_TOP_GDS)"; \
 	  echo "partition views: $(HANDOFF_PART_VIEWS)"; \
 	  echo "SPEF slow: $(HANDOFF_TOP_SPEF_slow)"; \

@@ -54,3 +54,16 @@ workload = "test=workload"
 mode = "func"
 sources.VDD = [["TopMetal1", 191.64, 780.51]]
 sources.VSS = [["TopMetal1", 935.28, 765.51]]
+
+# Release 1.1's power and area targets, 15% and 5% below release 1.0.2's sign-off figures (26.82 mW and 1,084,720 um2,
+# runs/25-release-1.0.2.rst); the clock network's share is recorded without a bound (16.11 mW at release 1.0.2)
+[[goal]]
+figure = "power_mw"
+max = 22.8
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1030000

@@ -75,6 +75,50 @@ foreach inst $partitions {
     set areas [subtract_box $areas [list [expr {[$box xMin] - $edge}] [expr {[$box yMin] - $edge}] \
         [expr {[$box xMax] + $edge}] [expr {[$box yMax] + $edge}]]]
 }
+# Keep the fill of abutting areas apart: density_fill fills each area from its own edges, so release 1.0.1's fill met
+# across the edges that the cut around the partitions leaves between areas (44 TM2Fil.b pairs under the kit's extra
+# rules, runs/25-release-1.0.2.rst). Each area gives up half the fill spacing along every edge it shares.
+proc fdlm_shrink_shared_edges {areas half} {
+    set result {}
+    foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        set left $x1
+        set bottom $y1
+        set right $x2
+        set top $y2
+        foreach other $areas {
+            if {$other eq $area} {
+                continue
+            }
+            lassign $other u1 v1 u2 v2
+            set along_y [expr {min($y2, $v2) > max($y1, $v1)}]
+            set along_x [expr {min($x2, $u2) > max($x1, $u1)}]
+            if {$along_y && $u2 == $x1} {
+                set left [expr {$x1 + $half}]
+            }
+            if {$along_y && $u1 == $x2} {
+                set right [expr {$x2 - $half}]
+            }
+            if {$along_x && $v2 == $y1} {
+                set bottom [expr {$y1 + $half}]
+            }
+            if {$along_x && $v1 == $y2} {
+                set top [expr {$y2 - $half}]
+            }
+        }
+        lappend result [list $left $bottom $right $top]
+    }
+    return $result
+}
+set shrunk [fdlm_shrink_shared_edges $areas [to_dbu 1.5]]
+set shared 0
+foreach area $areas small $shrunk {
+    if {$area ne $small} {
+        incr shared
+    }
+}
+puts "Fill: $shared of [llength $areas] areas kept 1.5 um back from the edges they share with another"
+set areas $shrunk
 set minimum [to_dbu 5.0]
 set filled 0
 foreach area $areas {

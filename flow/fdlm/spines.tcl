@@ -25,6 +25,72 @@ foreach inst $partitions {
     }
 }
 
+# Straps that replace a TopMetal1 plate from low to high across, or an empty list where no legal split exists
+# Slt.c.TM1 allows no TopMetal1 wider than 30 um without a slit, and TM1.b asks 1.64 um of space. The plate is cut
+# into at most $limit wide straps with gaps of $gap; a gap may not cross $forbidden, the ranges across of the net's
+# other shapes that run along the plate and of vias that land on it alone, and a strap together with the forbidden
+# ranges that it touches stays within $limit. The search is eco/fdlm_metal.py's, which cut release 1.0.1's plates.
+proc fdlm_gap_free {start gap forbidden} {
+    foreach range $forbidden {
+        lassign $range low high
+        if {$start + $gap > $low && $start < $high} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc fdlm_strap_reach {low high forbidden} {
+    foreach range $forbidden {
+        lassign $range other_low other_high
+        if {$other_low < $high && $other_high > $low} {
+            set low [expr {min($low, $other_low)}]
+            set high [expr {max($high, $other_high)}]
+        }
+    }
+    return [list $low $high]
+}
+
+proc fdlm_plate_straps {low high forbidden limit gap minimum grid} {
+    set count [expr {int(ceil(double($high - $low + $gap) / ($limit + $gap)))}]
+    set pieces {}
+    set position $low
+    for {set index 0} {$index < $count - 1} {incr index} {
+        set target [expr {$position + ($high - $position - ($count - 1 - $index) * $gap) / ($count - $index)}]
+        set candidates [list $target [expr {$position + $limit}]]
+        foreach range $forbidden {
+            lappend candidates [expr {[lindex $range 0] - $gap}] [lindex $range 1]
+        }
+        set best ""
+        foreach start [lsort -integer -unique $candidates] {
+            set start [expr {($start / $grid) * $grid}]
+            if {$start - $position < $minimum || $high - ($start + $gap) < $minimum || ![fdlm_gap_free $start $gap $forbidden]} {
+                continue
+            }
+            lassign [fdlm_strap_reach $position $start $forbidden] reach_low reach_high
+            if {$reach_high - $reach_low > $limit} {
+                continue
+            }
+            if {$best eq "" || abs($start - $target) < abs($best - $target)} {
+                set best $start
+            }
+        }
+        if {$best eq ""} {
+            return {}
+        }
+        lappend pieces [list $position $best]
+        set position [expr {$best + $gap}]
+    }
+    lappend pieces [list $position $high]
+    foreach piece $pieces {
+        lassign [fdlm_strap_reach {*}$piece $forbidden] reach_low reach_high
+        if {$reach_high - $reach_low > $limit} {
+            return {}
+        }
+    }
+    return $pieces
+}
+
 # Collect the strip's TopMetal1 straps of each rail
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
@@ -61,7 +127,11 @@ puts [format "Spines: strip spines %.2f um wide at y = %.2f um (VDD) and %.2f um
 # eastern partition, because the spine's Metal5 bridge reaches 6 um beyond it.
 # Straps on Metal1 to Metal5 run under both, between the bands of the strip spines and the centre spines, and
 # nearly double their conductance. No signal uses the channels above the strip.
-# Over the strip's cells the VSS strap widens west to 2 um short of the next VDD strap of the strip grid.
+# Over the strip's cells the VSS strap widens west to 2 um short of the next VDD strap of the strip grid. That part
+# is drawn as straps of at most 28 um with gaps of 2 um (Slt.c.TM1), and each gap is bridged by a TopMetal1 box of
+# 5 um every 30 um along it, which keeps the western straps joined to the channel strap: release 1.0.2's metal-only
+# ECO cut the same plates with open gaps, and the top's VSS drop rose from 0.605% to 0.657% (runs/25-release-1.0.2.rst).
+# A bridge of 5 um leaves no 30 um square of metal across a gap, and vanishes in the rule's first 3 um of sizing.
 set stack_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set stack_low [to_dbu [expr {$strip_vdd + $strip_width / 2.0 + 1.0}]]
 set stack_high [to_dbu [expr {$centre_vss - $width / 2.0 - 2.0}]]
@@ -92,11 +162,54 @@ for {set index 1} {$index < [llength $partitions]} {incr index} {
             set west [expr {max($west, [lindex $strap 2] + [to_dbu 2.0])}]
         }
     }
+    set plate_top [expr {$strip_top - [to_dbu 2.0]}]
+    set forbidden [list [list $vss_low $vss_high]]
+    foreach strap [dict get $straps VSS] {
+        lassign $strap x1 y1 x2 y2
+        if {$x1 < $vss_high && $x2 > $west && min($y2, $plate_top) - max($y1, $strip_bottom) > [to_dbu 28.0]} {
+            lappend forbidden [list $x1 $x2]
+        }
+    }
+    foreach swire [[$block findNet VSS] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box xMin] >= $vss_high || [$box xMax] <= $west || [$box yMin] >= $plate_top
+                || [$box yMax] <= $strip_bottom} {
+                continue
+            }
+            set covered 0
+            foreach range $forbidden {
+                if {[$box xMin] >= [lindex $range 0] && [$box xMax] <= [lindex $range 1]} {
+                    set covered 1
+                }
+            }
+            if {!$covered} {
+                lappend forbidden [list [expr {[$box xMin] - [to_dbu 1.0]}] [expr {[$box xMax] + [to_dbu 1.0]}]]
+            }
+        }
+    }
+    set pieces [fdlm_plate_straps $west $vss_high $forbidden [to_dbu 28.0] [to_dbu 2.0] [to_dbu 5.0] [to_dbu 0.005]]
+    if {[llength $pieces] == 0} {
+        utl::error FLW 997 "the VSS strap over the strip at x = [to_um $west] to [to_um $vss_high] um has no split into straps of 28 um"
+    }
     set boxes [list \
         VSS [list $vss_low $strip_bottom $vss_high [to_dbu [expr {$centre_vss + $width / 2.0}]]] \
-        VSS [list $west $strip_bottom $vss_high [expr {$strip_top - [to_dbu 2.0]}]] \
         VDD [list $vdd_low $strip_top $vdd_high $stack_high] \
         VDD [list $vdd_low $strip_top [expr {$right - [to_dbu 7.0]}] [to_dbu [expr {$centre_vdd + $width / 2.0}]]]]
+    set bridges 0
+    foreach piece $pieces {
+        lappend boxes VSS [list [lindex $piece 0] $strip_bottom [lindex $piece 1] $plate_top]
+    }
+    for {set piece_index 1} {$piece_index < [llength $pieces]} {incr piece_index} {
+        set gap_low [lindex $pieces [expr {$piece_index - 1}] 1]
+        set gap_high [lindex $pieces $piece_index 0]
+        for {set y [expr {$strip_vss + $strip_width / 2.0 + 10.0}]} {[to_dbu [expr {$y + 5.0}]] <= $plate_top - [to_dbu 5.0]} \
+            {set y [expr {$y + 30.0}]} {
+            lappend boxes VSS [list $gap_low [to_dbu $y] $gap_high [to_dbu [expr {$y + 5.0}]]]
+            incr bridges
+        }
+    }
+    puts [format "Spines: VSS over the strip at x = %.2f to %.2f um in %d straps (%s um), %d bridges" [to_um $west] \
+        [to_um $vss_high] [llength $pieces] [join [lmap piece $pieces {format %.2f [to_um [expr {[lindex $piece 1] - [lindex $piece 0]}]]}] ", "] $bridges]
     foreach {net_name box} $boxes {
         set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
         odb::dbSBox_create $swire $top_layer {*}$box STRIPE
