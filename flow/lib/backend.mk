@@ -30,10 +30,10 @@ export TNS_END_PERCENT = 25
 # which then failed setup by 1.4 ns at sign-off. Sizing, pin swaps, cloning and load splitting remain.
 export SETUP_MOVE_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
 
-# Power recovery after the repair at global routing
-# The flow downsizes cells on up to this share of the paths with positive slack (repair_timing -recover_power).
-# Logic and repair buffers drew 2.64 mW of the partition's 26.82 mW at release 1.0.2 (runs/27-power-breakdown.rst).
-export RECOVER_POWER = 30
+# No power recovery at global routing
+# The flow's own step (RECOVER_POWER) stops with STA-0103 in the report_power ahead of it, which wants a scene once
+# two corners are loaded.
+export RECOVER_POWER = 0
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FDLM_ROOT)/flow/lib/global_route.tcl
