@@ -1,0 +1,173 @@
+# Hold buffers by the pins they end at
+
+# Reads HOLD_ODB (a routed database) and writes a table to HOLD_OUT: each chain of hold buffers (instances named
+# hold*) is followed from its first buffer to the pins that its last buffer drives. Each end pin is counted under its
+# kind (a memory's input, a flop's scan data input SCD, a flop's data input D, a buffer's input, another cell's input)
+# and under the unit of its instance (the first level of its hierarchical name), and each chain under what drives its
+# first buffer (a memory's output, a flop, a port, a buffer, another cell). A database without hold buffers, or a
+# chain that ends at no pin, fails the script.
+proc setting {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        puts stderr "hold_buffers: $name is not set"
+        exit 2
+    }
+    return [string trim $::env($name)]
+}
+set odb_path [setting HOLD_ODB]
+set out_path [setting HOLD_OUT]
+read_db $odb_path
+set block [ord::get_db_block]
+
+proc is_hold {inst} {
+    return [string match hold* [$inst getName]]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc unit_of {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^([A-Za-z_0-9]+(\[[0-9]+\])?)\.} $name -> unit]} {
+        return $unit
+    }
+    return "(top)"
+}
+
+# Follow a chain from its first buffer to its end pins
+proc chain_ends {inst} {
+    set ends {}
+    set length 0
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        incr length
+        set output [output_iterm $current]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm getId] == [$output getId] || ![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[is_hold $load]} {
+                lappend queue $load
+            } else {
+                lappend ends $iterm
+            }
+        }
+    }
+    return [list $length $ends]
+}
+
+set kinds [dict create]
+set sources [dict create]
+set units [dict create]
+set chains 0
+set buffers 0
+set failed 0
+foreach inst [$block getInsts] {
+    if {![is_hold $inst]} {
+        continue
+    }
+    incr buffers
+    # A chain starts at a hold buffer that no hold buffer drives
+    set first 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && [is_hold [$other getInst]]} {
+                    set first 0
+                }
+            }
+        }
+    }
+    if {!$first} {
+        continue
+    }
+    incr chains
+    set source "no driver"
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            set source "input port"
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+                set driver_master [$driver getMaster]
+                if {[$driver_master isBlock]} {
+                    set source "memory output ([$driver_master getName])"
+                } elseif {[$driver_master isSequential]} {
+                    set source "flop output"
+                } elseif {[string match sg13g2_buf_* [$driver_master getName]]} {
+                    set source "buffer output"
+                } else {
+                    set source "logic cell output"
+                }
+            }
+        }
+    }
+    dict incr sources $source
+    lassign [chain_ends $inst] length ends
+    if {[llength $ends] == 0} {
+        puts "hold_buffers: chain from [$inst getName] ends at no pin"
+        incr failed
+        continue
+    }
+    foreach end $ends {
+        set load [$end getInst]
+        set pin [[$end getMTerm] getName]
+        set master [[$load getMaster] getName]
+        if {[[$load getMaster] isBlock]} {
+            set kind "memory input ($master)"
+        } elseif {$pin eq "SCD"} {
+            set kind "flop scan data input SCD"
+        } elseif {$pin eq "D"} {
+            set kind "flop data input D"
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set kind "buffer input (toward an end)"
+        } else {
+            set kind "logic cell input"
+        }
+        set unit [unit_of [$load getName]]
+        dict incr kinds $kind
+        dict incr units "$unit, $kind"
+    }
+}
+if {$buffers == 0} {
+    puts stderr "hold_buffers: no hold buffer in $odb_path"
+    exit 1
+}
+set channel [open $out_path w]
+puts $channel "Generated by scripts/hold_buffers.tcl from $odb_path"
+puts $channel "$buffers hold buffers in $chains chains"
+puts $channel ""
+puts $channel [format "%-60s %8s" "chains by the driver of their first buffer" "chains"]
+foreach source [lsort [dict keys $sources]] {
+    puts $channel [format "%-60s %8d" $source [dict get $sources $source]]
+}
+puts $channel ""
+puts $channel [format "%-60s %8s" "end pins by kind" "pins"]
+foreach kind [lsort [dict keys $kinds]] {
+    puts $channel [format "%-60s %8d" $kind [dict get $kinds $kind]]
+}
+puts $channel ""
+puts $channel [format "%-60s %8s" "end pins by unit and kind" "pins"]
+foreach key [lsort [dict keys $units]] {
+    puts $channel [format "%-60s %8d" $key [dict get $units $key]]
+}
+close $channel
+if {$failed > 0} {
+    exit 1
+}
+puts "hold_buffers: $buffers buffers in $chains chains, table in $out_path"
