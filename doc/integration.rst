@@ -17,9 +17,11 @@ partition timing    build/fdlm_part/views/fdlm_part_*.lib    slow, typical and f
                                                              with its extracted parasitics
 partition GDS       build/fdlm_part/views/fdlm_part.gds      filled on every layer, TopMetal2
                                                              outside the chip's strap corridors
-top netlist         build/fdlm_eco/results/6_final.v         routed, after the metal-only ECO
-top parasitics      build/fdlm_eco/results/6_final.spef      extracted by the flow
-top GDS             build/fdlm_eco/results/6_final.gds       the four partitions merged, filled
+top netlist         build/fdlm/results/6_final.v             routed (release 1.1: no ECO after
+                                                             the flow; 1.0.2 and 1.0.3 used
+                                                             build/fdlm_eco)
+top parasitics      build/fdlm/results/6_final.spef          extracted by the flow
+top GDS             build/fdlm/results/6_final.gds           the four partitions merged, filled
                                                              on every layer, TopMetal2 outside
                                                              the chip's strap corridors
 =================== ======================================== ==================================
@@ -235,3 +237,13 @@ them.
 
 The package's NOTE.txt gives the figures of the build that wrote it; the
 figures of each release are in its run record (``doc/releases.txt``).
+
+Release 1.1 changes both the timing model and the power. Its clock trees are
+built from ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``, so the clock-tree
+paths are longer: the partition's sign-off clock latency is 2.296 ns at the
+slow corner (1.985 ns at release 1.0.2) and the top's 3.833 ns (3.454 ns), and the
+model's clock-tree paths and port arcs move with them; the package's own
+checks (budgets within 0.5 ps, the harness within 10 ps) are rerun on it. The
+block draws 99.34 mW at the workload (125.59 mW at release 1.0.2), 21.14 mW in
+each partition and 14.78 mW in the top's own cells, and the static drop at the
+top is 0.498% (VSS) and 0.466% (VDD) (run 28, ``runs/28-release-1.1.rst``).

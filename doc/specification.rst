@@ -431,7 +431,17 @@ shift     1       1
 directly in place of every register on the reset paths, so that no scan data
 reaches a reset pin. The reset synchronizers and distribution stages are on no
 scan chain. Every clock gate is ``fdlm_clkgate`` around ``sg13g2_slgcp_1``,
-with its scan enable on ``scan_en``.
+with its scan enable on ``scan_en``. (As built, the partition's 268 gates are
+``sg13g2_slgcp_1`` cells that synthesis infers from the registers' enables,
+with the scan enable on ``scan_en``; no ``fdlm_clkgate`` is instantiated in the
+partition: ``runs/27-power-breakdown.rst``.)
+
+Clock trees are built from ``sg13g2_buf_8`` from release 1.1 (the builder's
+own choice under ``CTS_BUF_LIST``; ``sg13g2_buf_16`` before), with clusters of
+at most 8 sinks, the kit's fanout limit, 50 um across. In the partition the
+registers' clocks arrive 2.08 to 3.12 ns after the port at the slow corner,
+the memories' 0.79 ns after the registers' on average, and the tree has 8 to
+14 levels (run 28, ``runs/28/clock_tree_part.txt``).
 
 Floorplan
 ---------
@@ -533,7 +543,13 @@ the VDD strip spine to 2 um below the VSS centre spine, joined up to TopMetal1
 by stacked cut arrays 10 um long at both ends. No signal uses the channels
 above the strip. Below the VDD strip spine, over the strip's cells, the VSS
 strap widens west to 68.17 um, 2 um short of the next VDD strap of the strip
-grid. The integration notes (Outline, pins and supply) list the crossings that
+grid. From release 1.1 that part is drawn as straps of at most 28 um (three of
+21.39 um) with 2 um gaps, clear of the strip grid's straps and of the channel
+strap, and each gap is bridged by a TopMetal1 box 5 um long every 30 um, so
+that no TopMetal1 is wider than the kit's 30 um without a slit (Slt.c.TM1) and
+the western straps still join the channel strap. Where areas of the top's
+TopMetal2 fill abut, each keeps 1.5 um back from the shared edge, half the fill
+spacing of TM2Fil.b. The integration notes (Outline, pins and supply) list the crossings that
 the chip must connect.
 
 Because the spines and the vertical straps of both rails share TopMetal1, each
@@ -548,6 +564,15 @@ The static drop limit of 2% holds at 1.25 times the workload's power, so at the
 workload's power it is 1.6%, shared 0.8% to the top and 0.8% to each
 partition. The top's analysis feeds its grid at the six tap points of a rail,
 and a partition's at the tap points of its worst-placed copy.
+
+Power at the workload (sign-off, typical corner, functional mode). Release 1.1
+(run 28): 21.14 mW a partition, of it 10.41 mW in the clock network, 7.49 mW
+in the flops, 2.71 mW in the logic and 0.53 mW in the memories; the block
+99.34 mW, of it 14.78 mW in the top's own cells. Release 1.0.2 (run 25): 26.82
+mW a partition (16.11 mW clock) and 125.59 mW the block. The static drop at
+release 1.1 is 0.527% (VDD) and 0.385% (VSS) in the partition and 0.498%
+(VSS) and 0.466% (VDD) at the top. The figures of runs 13 and 15 below are
+those of the grid's design.
 
 Partition drop budget
 ~~~~~~~~~~~~~~~~~~~~~
