@@ -14,17 +14,18 @@ proc place_spare_groups {pitch share} {
     set tile_x [expr {[$rows_box dx] / $columns}]
     set tile_y [expr {[$rows_box dy] / $rows}]
     set kinds {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_dfrbp_1}
-    set instances [llength [$block getInsts]]
+    set sets [expr {max(1, round($share * [llength [$block getInsts]] / ($columns * $rows * ([llength $kinds] + 1.0))))}]
 
-    # The grid's groups
+    # Place the grid's groups
+    set spares {}
     set groups {}
-    set names {}
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
             set x [expr {[$rows_box xMin] + round(($column + 0.5) * $tile_x)}]
             set y [expr {[$rows_box yMin] + round(($row + 0.5) * $tile_y)}]
-            lappend groups [nearest_row_point $x $y]
-            lappend names "spare_${column}_${row}"
+            lassign [nearest_row_point $x $y] x y
+            lappend groups [list $x $y]
+            lappend spares {*}[spare_group "spare_${column}_${row}" $x $y $sets $kinds]
         }
     }
 
@@ -45,26 +46,12 @@ proc place_spare_groups {pitch share} {
                 }
             }
             if {!$covered} {
-                lappend groups [nearest_row_point $x $y]
-                lappend names "spare_fill_$added"
+                lassign [nearest_row_point $x $y] group_x group_y
+                lappend groups [list $group_x $group_y]
+                lappend spares {*}[spare_group "spare_fill_$added" $group_x $group_y $sets $kinds]
                 incr added
             }
         }
-    }
-
-    # Spread the share's sets over the groups, at least one a group
-    # Whole sets a group, rounded once for every group, gave release 1.1's partition one set a group, 350 spares
-    # or 0.61% of its instances, where the share asks for 1%: the sets are now counted for the whole block, and
-    # the remainder goes one set each to groups spread evenly through the list.
-    set count [llength $groups]
-    set total [expr {max($count, round($share * $instances / ([llength $kinds] + 1.0)))}]
-    set base [expr {$total / $count}]
-    set extra [expr {$total - $base * $count}]
-    set spares {}
-    for {set index 0} {$index < $count} {incr index} {
-        set sets [expr {$base + (($index + 1) * $extra / $count - $index * $extra / $count)}]
-        lassign [lindex $groups $index] x y
-        lappend spares {*}[spare_group [lindex $names $index] $x $y $sets $kinds]
     }
 
     # Join the spares to the supplies, then keep the repair steps from removing or resizing them, flops aside
