@@ -240,10 +240,10 @@ figures of each release are in its run record (``doc/releases.txt``).
 
 Release 1.1 changes both the timing model and the power. Its clock trees are
 built from ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``, so the clock-tree
-paths are longer: the partition's sign-off clock latency is 2.296 ns at the
-slow corner (1.985 ns at release 1.0.2) and the top's 3.833 ns (3.454 ns), and the
+paths are longer: the partition's sign-off clock latency is 2.299 ns at the
+slow corner (1.985 ns at release 1.0.2) and the top's 3.832 ns (3.454 ns), and the
 model's clock-tree paths and port arcs move with them; the package's own
 checks (budgets within 0.5 ps, the harness within 10 ps) are rerun on it. The
-block draws 99.34 mW at the workload (125.59 mW at release 1.0.2), 21.14 mW in
+block draws 99.35 mW at the workload (125.59 mW at release 1.0.2), 21.15 mW in
 each partition and 14.78 mW in the top's own cells, and the static drop at the
-top is 0.498% (VSS) and 0.466% (VDD) (run 28, ``runs/28-release-1.1.rst``).
+top is 0.499% (VSS) and 0.469% (VDD) (run 29, ``runs/29-release-1.1.rst``).

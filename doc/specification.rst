@@ -566,12 +566,13 @@ partition. The top's analysis feeds its grid at the six tap points of a rail,
 and a partition's at the tap points of its worst-placed copy.
 
 Power at the workload (sign-off, typical corner, functional mode). Release 1.1
-(run 28): 21.14 mW a partition, of it 10.41 mW in the clock network, 7.49 mW
+(run 29): 21.15 mW a partition, of it 10.42 mW in the clock network, 7.49 mW
 in the flops, 2.71 mW in the logic and 0.53 mW in the memories; the block
-99.34 mW, of it 14.78 mW in the top's own cells. Release 1.0.2 (run 25): 26.82
+99.35 mW, of it 14.78 mW in the top's own cells (run 28, the first build of
+this flow, within 0.01 mW of each). Release 1.0.2 (run 25): 26.82
 mW a partition (16.11 mW clock) and 125.59 mW the block. The static drop at
-release 1.1 is 0.527% (VDD) and 0.385% (VSS) in the partition and 0.498%
-(VSS) and 0.466% (VDD) at the top. The figures of runs 13 and 15 below are
+release 1.1 is 0.527% (VDD) and 0.385% (VSS) in the partition and 0.499%
+(VSS) and 0.469% (VDD) at the top. The figures of runs 13 and 15 below are
 those of the grid's design.
 
 Partition drop budget

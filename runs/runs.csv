@@ -29,3 +29,7 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 25,fdlm_eco,d32d073,20b7f04,"final (GDS; metal-only ECO on release 1.0.1's top)",+0.170 (sign-off),0.0,+0.111 (sign-off),0 (global route),"0 (router); sign-off DRC clean with main and extra rules, partitions as black boxes",312959,25-release-1.0.2.rst
 26,fdlm_part,d32d073,ede9e64,"final (GDS; release 1.0.3, stages reused from run 25's build, sign-off rerun)",+0.068 (sign-off),0.0,+0.051 (sign-off),0 (global route),"0 (router); sign-off DRC clean, extra rules included",1084717,26-release-1.0.3.rst
 26,fdlm_eco,d32d073,ede9e64,"final (GDS; release 1.0.2's ECO rerun, same database)",+0.170 (sign-off),0.0,+0.111 (sign-off),0 (global route),"0 (router); sign-off DRC clean; extra rules print 6 M3.d in the black-box view; kit's full deck on the merged GDS: markers only inside memories",312959,26-release-1.0.3.rst
+28,fdlm_part,d32d073,257ba16,"final (GDS; release 1.1 candidate, clean build)",+0.094 (sign-off),0.0,+0.048 (sign-off),0 (global route),"0 (router); sign-off DRC clean, extra rules included",1004450,28-release-1.1.rst
+28,fdlm,d32d073,257ba16,"final (GDS; no ECO; flat timing -0.069 ns)",+0.180 (sign-off),0.0,+0.129 (sign-off),0 (global route),"0 (router); sign-off DRC clean with main and extra rules; extra rules print 16 M3.d in the black-box view",294132,28-release-1.1.rst
+29,fdlm_part,d32d073,990f56b,"final (GDS; release 1.1, clean build)",+0.064 (sign-off),0.0,+0.055 (sign-off),0 (global route),"0 (router); sign-off DRC clean, extra rules included",1004426,29-release-1.1.rst
+29,fdlm,d32d073,990f56b,"final (GDS; no ECO; flat timing +0.040 ns)",+0.349 (sign-off),0.0,+0.141 (sign-off),0 (global route),"0 (router); sign-off DRC clean with main and extra rules, M3.d 0",294301,29-release-1.1.rst

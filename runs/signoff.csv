@@ -3,20 +3,20 @@ fdlm,bench_lanes,3
 fdlm,bench_latency_cycles,27
 fdlm,bench_poles,126
 fdlm,bench_step_cycles,266
-fdlm,cell_area_um2,294132
+fdlm,cell_area_um2,294301
 fdlm,core_area_um2,9.45036e+06
 fdlm,die_area_um2,9.65303e+06
 fdlm,excepted_endpoints,698
 fdlm,exceptions,24
-fdlm,hold_slack_ns,0.128755
+fdlm,hold_slack_ns,0.141254
 fdlm,max_delays_ns,7.4
 fdlm,period_ns,7.407
 fdlm,pole_capacity_shortfall,0
-fdlm,power_mw,99.3398
-fdlm,setup_slack_ns,0.179853
+fdlm,power_mw,99.3533
+fdlm,setup_slack_ns,0.349226
 fdlm,synth_cells,4391
 fdlm,timed_endpoints,11849
-fdlm,wire_length_um,2.5527e+06
+fdlm,wire_length_um,2.55271e+06
 fdlm_eco,bench_lanes,3
 fdlm_eco,bench_latency_cycles,27
 fdlm_eco,bench_poles,126
@@ -39,15 +39,15 @@ fdlm_part,bench_lanes,3
 fdlm_part,bench_latency_cycles,27
 fdlm_part,bench_poles,126
 fdlm_part,bench_step_cycles,266
-fdlm_part,cell_area_um2,1.00445e+06
+fdlm_part,cell_area_um2,1.00443e+06
 fdlm_part,core_area_um2,1.9901e+06
 fdlm_part,die_area_um2,2.02424e+06
 fdlm_part,excepted_endpoints,0
 fdlm_part,exceptions,2
-fdlm_part,hold_slack_ns,0.047515
+fdlm_part,hold_slack_ns,0.055001
 fdlm_part,period_ns,7.407
-fdlm_part,power_mw,21.139
-fdlm_part,setup_slack_ns,0.093777
+fdlm_part,power_mw,21.1446
+fdlm_part,setup_slack_ns,0.064333
 fdlm_part,synth_cells,89831
 fdlm_part,timed_endpoints,38318
-fdlm_part,wire_length_um,3.61564e+06
+fdlm_part,wire_length_um,3.61635e+06
