@@ -2,6 +2,35 @@ Arbelos-FDLM sign-off note
 ==========================
 
 Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release
+1.1, run 29 (``runs/29-release-1.1.rst``): ``make -j2 signoff`` from a clean
+checkout of 990f56b in an empty build folder, not stopped. ``fdlm_part``
+SIGNOFF PASS (28 passed; setup +0.064 ns, hold +0.055 ns, static drop 0.527%,
+goals 3 of 3: 21.145 mW at most 22.8, 1,004,426 um2 of cells at most
+1,030,000); ``fdlm`` SIGNOFF PASS (29 passed, the kit's main and extra rules on
+the merged top; setup +0.349 ns, hold +0.141 ns, static drop 0.499%, goals 7
+of 7: 99.353 mW at most 110). No ECO follows the flow. All nine
+project checks pass (scan shift, four-state reset, flat timing, clock skew,
+fill, spares, decap, the DRC marker check and the kit's full deck on the
+merged GDS), and the last step reads "verdicts: all 11 runs passed". ``make
+handoff`` built the package, its checks passing and each rejecting its case.
+``signoff/pending`` holds no open row.
+
+Release 1.1 changes the flow only, at the same RTL (d32d073), function,
+clocks, outline, pins and margins: a clock tree of ``sg13g2_buf_8``, shared
+tie cells in the partition, the top's TopMetal1 and TopMetal2 drawn for the
+kit's extra rules (run 28), the top's setup repair to a 0.4 ns margin, which
+covers the gap between its view-based timing and flat timing, and signal vias
+kept out of the partition's outer 3.36 um on three edges, so that sign-off's
+black-box band keeps no lone via pad (run 29). Open weaknesses: the
+partition's spare cells are 0.61% of its instances against the requirement's
+"about 1%" (within the checklist's 0.5 to 1.5%); a change that raised them to
+520 failed sign-off's port skew in run 29's first start, and the partition's
+port skew leaves 0.067 ns to its limit; ``scan_in[13]`` into ``u_part3``
+keeps +0.040 ns in flat timing.
+
+The record of release 1.0.3 follows.
+
+Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release
 1.0.3 (commit 5417f46), run 26 (``runs/26-release-1.0.3.rst``), and ``make handoff`` built the
 package. The layout is release 1.0.2's. ``make -j3 signoff`` ran on a copy of
 run 25's build folder, reusing every stage whose input digests were unchanged
@@ -170,8 +199,9 @@ The details are in ``doc/integration.rst``.
 - Clocks: ``core_clk`` at 135 MHz and ``hclk`` at 100 MHz, asynchronous to each
   other. The block's clock trees start at its two clock ports on the west
   edge; the chip's tree drives each port once, and takes the insertion delay
-  from the timing model's clock-tree paths (run 24, slow: core_clk 2.893 to
-  3.888 ns nominal, 2.748 to 4.082 ns derated).
+  from the timing model's clock-tree paths (release 1.1, run 29, slow:
+  core_clk 3.172 to 5.144 ns derated; release 1.0.1, run 24: 2.748 to 4.082
+  ns).
 - Resets: ``core_rst_n`` may be asserted at any time; ``hresetn`` must be
   released synchronously to ``hclk``, as AHB-Lite requires. In scan shift,
   hold ``test_mode`` at 1 and keep both resets released.

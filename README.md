@@ -11,35 +11,35 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level after the metal-only ECO, routed and filled, run 25](runs/pictures/fdlm_eco_final_25.png)
+![top level of release 1.1, routed and filled, run 29](runs/pictures/fdlm_final_29.png)
 
-**Status: release 1.0.3 is commit 5417f46. It is release
-1.0.2's layout, rebuilt and signed off again as run 26
-(`runs/26-release-1.0.3.rst`).** The partition and the top after its metal-only
-ECO (`eco/`) give SIGNOFF PASS (`fdlm_part`: setup +0.068 ns, hold +0.051 ns,
-static drop 0.601%; `signoff/fdlm_eco.toml`, with the kit's main and extra
-rules on the merged top: setup +0.170 ns, hold +0.111 ns, static drop 0.657%),
-and `make handoff` builds the package from the ECO's database. One project
-check is open: `make drc-markers` fails on six M3.d markers that the kit's
-extra rules find in sign-off's black-box view of the merged top, where three
-of each partition's via pads near its west edge are kept without the wires
-they sit on. Sign-off does not count them, and the row in `signoff/pending`
-gives its reason as `tool:`. The kit's full deck on the merged GDS as
-streamed (`make drc-merged`) stands in: it prints `Rule M3.d: 0 error(s)`, and
-its only markers lie inside the kit's memories. Also open: the repair stage's
-in-session retry after a failed legalization would hang (bounded); the top's
-hierarchical timing reads partition views without the partitions' derates
-(flat timing covers it); the ECO raised the top's VSS drop from 0.605% to
-0.657%. The sign-off note is `doc/signoff.rst`, the releases and their history
-`doc/releases.txt`, and the power and area breakdown of this layout
-`runs/27-power-breakdown.rst`.
+**Status: release 1.1 is built as run 29 (`runs/29-release-1.1.rst`): `make
+-j2 signoff` from a clean checkout of 990f56b in an empty build folder.**
+Both levels give SIGNOFF PASS (`fdlm_part`: setup +0.064 ns, hold +0.055 ns,
+static drop 0.527%; `fdlm`, with the kit's main and extra rules on the merged
+top: setup +0.349 ns, hold +0.141 ns, static drop 0.499%), with every goal
+met, and every project check passes: the last step of `make signoff`
+prints `verdicts: all 11 runs passed`, and `make handoff` builds the package.
+The release recovers power and area at the same function, clocks, outline and
+pins: 21.15 mW a partition (26.82 at release 1.0.2) and
+99.35 mW for the block (125.59), 1,004,426 um2 of partition
+cells (1,084,717), from a clock tree of `sg13g2_buf_8`, shared tie cells and a
+top drawn for the kit's extra rules without an ECO (`runs/28-release-1.1.rst`).
+Nothing is open in `signoff/pending`. Known weaknesses: the partition's spare
+cells are 0.61% of its instances (the check allows 0.5 to 1.5%; the
+requirement asks for about 1%), and its port skew leaves 0.067 ns to the
+limit; `scan_in[13]` into `u_part3` keeps +0.040 ns in flat timing.
+The sign-off note is `doc/signoff.rst`, the releases and their history
+`doc/releases.txt`, and the power and area breakdown of release 1.0.2's layout
+`runs/27-power-breakdown.rst`. Release 1.0.3 (commit 5417f46) stays buildable
+from its own commit.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), at
 RTL commit 00d1bb9 up to run 12 and d32d073 from run 13. Run 25 is release
 1.0.2's clean build; where it re-measured a figure of an earlier run, it gave
-the same value unless a row says otherwise. Run 22's partition is built from flow commit 0f7f547 (`runs/22-release.rst`), run 23's top from 0d1a014
+the same value unless a row says otherwise. Run 29 is release 1.1's clean build, from RTL d32d073 with the flow of commit 990f56b. Run 22's partition is built from flow commit 0f7f547 (`runs/22-release.rst`), run 23's top from 0d1a014
 (`runs/23-top-tree.rst`).
 
 | target | limit | result | source |
@@ -49,35 +49,35 @@ the same value unless a row says otherwise. Run 22's partition is built from flo
 | lanes, set from the first synthesis | 3 to 5, nearest 16,500 cells | 3 | run 01 |
 | pole capacity at full load | 42 x LANES = 126 | 126 | bench, `FIGURE poles` |
 | testbench at both levels | every run passes | 11 of 11 | `signoff --only bench` |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 29 / 20 | `signoff --only mutants` |
-| line and branch coverage | 90% | 99.7% and 99.3% | `signoff --only coverage` at the top |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 29 / 20 | `signoff --only mutants`, runs 22 to 29 |
+| line and branch coverage | 90% | 99.7% and 99.4% | `signoff` coverage at the top, run 29 |
 | partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9% | `signoff`, run 22 |
 | die outline | about 2.2:1, at most 9,696,000 um2 | 4,601.28 x 2,097.90 um (9,653,025 um2), 2.193 | run 22 (floorplan) |
 | channels between partitions | up to 40 um | 29.68 um, derived from the partition's width for its TopMetal2 fill (`flow/lib/channel.tcl`) | run 22 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
-| partition instances | 16,500 planned | 61,410 placed, fill, decap and taps aside (sign-off's placed cells) | `signoff`, runs 24 and 25 |
-| top instances | 12,000 planned | 13,130 besides decap, fill and antenna cells, 4 of them the partitions (`make checklist-spares`); sign-off's placed cells, fill, decap and taps aside: 14,461 | run 25, ECO database |
+| partition instances | 16,500 planned | 57,361 placed, fill, decap and taps aside (sign-off's placed cells); 61,410 at release 1.0.2 | `signoff`, run 29 |
+| top instances | 12,000 planned | sign-off's placed cells, fill, decap and taps aside: 14,235 (release 1.1); 14,461 at release 1.0.2 after its ECO | `signoff`, run 29 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.095 ns, one endpoint (run 20); -0.614 ns before the carry trees were kept (run 18) | runs 18, 20 |
 | setup after global routing, partition | | -0.172 ns at sign-off's capacitance scale | run 20 |
-| sign-off setup, slow corner | 0 ns | release 1.0.2: partition +0.068 ns, top (ECO) +0.170 ns (run 25); 1.0.1 and 1.0: the same within 6 ps | `signoff`, runs 22 to 25 |
-| sign-off hold | 0 ns | release 1.0.2: partition +0.051 ns, top (ECO) +0.111 ns, fast corner (run 25) | `signoff`, runs 22 to 25 |
-| flat timing across the hierarchy | 0 ns | met at both corners in both modes: setup +0.014 ns (slow), hold +0.051 ns (fast, inside the partitions); boundary hold +0.174 ns (fast) | `make flat-timing`, run 24 |
-| clock skew, partition / flat | | partition 0.797 ns (memories included); top core_clk 0.551 ns; flat 0.984 ns with the partitions; crossing paths -0.45 to +0.42 ns, all met (0.49 to 1.04 ns in run 22) | `make clock-skew`, runs 22 and 23 |
-| slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; clock pins at most 87.7 ps (partition) and 116.2 ps (top) against 150 ps | `signoff`, runs 22 and 23 |
-| spare cells | about 1%, 150 um reach | partition 700 (1.14%, 134.7 um); top 165 (1.26%, 141.3 um) | `make checklist-spares`, runs 22 and 23 |
-| decap in free sites | every free site after spares | every free site but those in runs narrower than the smallest decap: 42,496 in the partition, 11,025 at the top | `make checklist-decap`, run 24 |
+| sign-off setup, slow corner | 0 ns | release 1.1: partition +0.064 ns, top +0.349 ns (run 29); release 1.0.2: +0.068 and +0.170 ns (run 25) | `signoff`, runs 25 and 29 |
+| sign-off hold | 0 ns | release 1.1: partition +0.055 ns, top +0.141 ns, fast corner (run 29); release 1.0.2: +0.051 and +0.111 ns | `signoff`, runs 25 and 29 |
+| flat timing across the hierarchy | 0 ns | release 1.1: functional mode, slow setup +0.040 ns (`scan_in[13]` into `u_part3`; -0.069 ns in run 28, before the top's 0.4 ns repair margin), fast hold +0.055 ns (inside the partitions); shift mode setup +0.557 ns (slow) | `make flat-timing`, run 29 |
+| clock skew, partition / flat | | sign-off: partition 1.002 ns, port registers 0.433 ns (at most 0.5); top 0.735 ns, port registers 0.297 ns; `make clock-skew` passes (run 29) | `signoff` and `make clock-skew`, run 29 |
+| slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; clock pins at most 116.8 ps (partition, run 29) against 150 ps | `signoff`, run 29 |
+| spare cells | about 1%, 150 um reach | partition 350 (0.61%, 128.1 um), within the check's 0.5 to 1.5% but below 1% (700 and 1.14% at release 1.0.2; see run 29's record); top 165 (1.28%, 141.0 um) | `make checklist-spares`, run 29 |
+| decap in free sites | every free site after spares | every free site but those in runs narrower than the smallest decap: 42,003 in the partition, 11,695 at the top | `make checklist-decap`, run 29 |
 | scan chains per partition | 4, load time in the specification | 4, of 1,864 and 1,865 flops, 74.6 us at 25 MHz | `make sim-scan`, run 22 |
 | scan chains of the top | about 1,500 flops each | 1,185, 1,186 (core clock) and 87 (fabric clock) | `make sim-scan`, run 23 |
-| scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels, all 19 chains of the top | `make sim-scan sim-reset`, run 23 |
-| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff` and `--release`, runs 22 to 24 |
-| antenna | no violation | none at either level | `signoff --release`, runs 22 and 23 |
-| static drop | 0.8% a level | partition 0.601%; top 0.657% after the ECO (VSS; 0.605% before it) | `signoff`, run 25 |
-| power at the workload | | 125.6 mW: each partition 26.8 mW (run 22), top cells 18.3 mW (run 23) | `signoff` |
-| density, partition | the layout rules' global and window limits | met on every layer, TopMetal2 26.83% | `signoff` drc, run 22 |
-| density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 23 |
-| LVS | clean | partition pass (run 22); top pass, its own 85,089 instances, 13,898 nets and 296 ports and the partitions inside against the partition's release run (run 23) | `signoff --release`, runs 22 and 23 |
-| DRC, partition | clean | clean, the kit's extra rules included | `signoff`, run 22 |
-| DRC, top | clean | clean with the kit's main and extra rules on the merged GDS after the ECO, the partitions taken as signed off by their own run; before it, the extra rules failed Slt.c.TM1 (3) and TM2Fil.b (44) | `signoff run signoff/fdlm_eco.toml`, `make drc-extra-top`, run 25 |
+| scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels, all 4 chains of the partition and all 19 of the top | `make sim-scan sim-reset`, run 29 |
+| detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, run 29 |
+| antenna | no violation | none at either level | `signoff`, run 29 |
+| static drop | 0.8% a level | release 1.1: partition 0.527% (VDD), top 0.499% (VSS); release 1.0.2: 0.601% and 0.657% after its ECO | `signoff`, runs 25 and 29 |
+| power at the workload | partition at most 22.8 mW, top at most 110 mW (goals of release 1.1) | 99.35 mW: each partition 21.15 mW (10.42 mW of it in the clock network), the top's own cells 14.78 mW; 125.6 mW at release 1.0.2 | `signoff`, run 29 |
+| density, partition | the layout rules' global and window limits | met on every layer | `signoff` drc, run 29 |
+| density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 29 |
+| LVS | clean | pass at both levels | `signoff`, run 29 |
+| DRC, partition | clean | clean, the kit's extra rules included | `signoff`, run 29 |
+| DRC, top | clean | clean with the kit's main and extra rules on the merged GDS, partitions as black boxes signed off by their own run (`Rule M3.d: 0 error(s)`, 16 in run 28); the kit's full deck on the merged GDS as streamed: `Rule M3.d: 0 error(s)`, every extra rule 0, its only markers the memories' own 2,560 pin off-grid markers | `signoff`, `make drc-markers drc-merged`, run 29 |
 
 The plan's estimate of 16,500 instances per partition left out most of the
 arithmetic: at LANES = 3 a partition holds seven 16 x 24 multipliers and about
@@ -106,10 +106,10 @@ pytest.
 | `make place` | both levels through placement, with timing reports, pictures and floorplan checks |
 | `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is synthesized and placed on the partition's clock-tree views while the partition routes, builds its clock tree to the port registers' insertion in the final views and is repaired on those views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) clock skew and insertion delay per level and across the boundary (`make clock-skew`), the fill, spare and decap checklists, and the two DRC marker checks (`make drc-markers`, `make drc-merged`, the latter started beside the sign-off runs); the last step prints each verdict and fails unless all pass |
 | `make eco`, `make eco-cases` | release 1.0.2's metal-only ECO on the routed top (`eco/`), and its checks on release 1.0.1's database, which they must reject |
-| `make handoff` | after `make signoff`: the hand-off package, from the ECO's top, in `build/handoff` (merged GDS, abstract, netlists, SPEF, plain SDC of each mode and corner, and the timing model of each corner from the flat session with the block's on-chip variation folded in), with its checks: the plain SDC against sign-off's constraints and the model as a Liberty cell against flat timing, each also on its case in `tests/cases/`, which it must reject |
+| `make handoff` | after `make signoff`: the hand-off package, from the top's final database (release 1.0.x: the ECO's), in `build/handoff` (merged GDS, abstract, netlists, SPEF, plain SDC of each mode and corner, and the timing model of each corner from the flat session with the block's on-chip variation folded in), with its checks: the plain SDC against sign-off's constraints and the model as a Liberty cell against flat timing, each also on its case in `tests/cases/`, which it must reject |
 | `make verdicts-cases bound-cases` | the verdict reader on written verdict lines, and the time bound of the repair and refill stages on a command that does not end |
 | `make part-final`, `make top-final` | one level through fill, extraction and GDS |
-| `make drc-markers`, `make drc-markers-cases` | every marker of the ECO's sign-off DRC reports (main and extra rules) must lie inside a kit memory, so that a marker inside a partition, which sign-off does not count, still fails; the cases are a marker in the strip, run 25's six M3.d markers and the kit's deck on a lone cell, each of which it must reject |
+| `make drc-markers`, `make drc-markers-cases` | every marker of the top's sign-off DRC reports (main and extra rules) must lie inside a kit memory, so that a marker inside a partition, which sign-off does not count, still fails; the cases are a marker in the strip, run 25's six M3.d markers and the kit's deck on a lone cell, each of which it must reject |
 | `make drc-merged` | the kit's own full DRC deck (main, density and extra rules) in deep mode on the merged GDS, partitions and memories included, with the same marker check; it stands in where sign-off's black boxes hide the partitions' shapes (85 minutes at four decks) |
 | `make activity-tables` | each clock gate's flops and open fraction, and memory accesses per step, on the RTL workload run (`sim/activity/`) |
 | `make sim-cases`, `make report-cases` | the bad inputs that the netlist simulations and the timing reports must reject |
