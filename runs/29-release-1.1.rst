@@ -4,19 +4,19 @@ Run 29: release 1.1, both levels rebuilt from a clean checkout, flat timing and 
 Release 1.1 is rebuilt from run 28's flow (``runs/28-release-1.1.rst``) with
 two changes, each at a cause that run 28 found, and a third that was tried and withdrawn:
 
-================================================ ===================================================== ======================
-change (commit)                                  what run 28 found                                     figure there
-================================================ ===================================================== ======================
-the top's setup repair works to a margin of       flat timing, slow corner, functional mode: scan_in    -0.069 ns flat against
-0.4 ns in place of 0.1 ns (``SETUP_SLACK_MARGIN`` [14] and [12] into ``u_part3``'s chain heads, which  +0.180 ns or better
-in ``flow/fdlm/config.mk``, 99fcc11)              sign-off's hierarchical top run passes                in sign-off's top run
-the spare cells' sets counted for the whole        ``make checklist-spares``: one set a group, since the  350 spares, 0.61%
-partition and spread over its groups               sets a group were rounded group by group
-(``flow/lib/spares.tcl``, a9c3180)
-signal vias kept out of the partition's outer     ``make drc-markers``: lone via pads in sign-off's      16 M3.d markers
-3.36 um on its west, east and north edges         black-box band of the top, 2.255 and 2.310 um
-(``flow/fdlm_part/spines.tcl``, 062ec06)          inside the partitions' west edges
-================================================ ===================================================== ======================
+- The top's setup repair works to a margin of 0.4 ns in place of 0.1 ns
+  (``SETUP_SLACK_MARGIN`` in ``flow/fdlm/config.mk``, 99fcc11). Run 28's flat
+  timing missed by 0.069 ns at the slow corner in functional mode, on
+  ``scan_in[14]`` and ``scan_in[12]`` into chain heads of ``u_part3``, which
+  sign-off's hierarchical top run passed at +0.180 ns or better.
+- Signal vias are kept out of the partition's outer 3.36 um on its west, east
+  and north edges (``flow/fdlm_part/spines.tcl``, 062ec06). Run 28's ``make
+  drc-markers`` found 16 M3.d markers: lone via pads, 2.255 and 2.310 um
+  inside the partitions' west edges, in sign-off's black-box band of the top.
+- Tried and withdrawn: the spare cells' sets counted for the whole partition
+  and spread over its groups (``flow/lib/spares.tcl``, a9c3180). Run 28's
+  ``make checklist-spares`` counted one set a group, 350 spares or 0.61%,
+  since the sets were rounded group by group.
 
 The spare-cell change was withdrawn within the run (990f56b, below), so the
 release keeps run 28's spare cells.
