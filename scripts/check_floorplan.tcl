@@ -426,7 +426,7 @@ proc loads_through_buffers {net} {
 
 set scan_registers 0
 foreach inst $cells {
-    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_registers
     }
 }

@@ -15,9 +15,9 @@ CHECKLIST_TOP_LAYERS ?= Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 CHECKLIST_REGIONS ?= --instances fdlm_part=u_part0,u_part1,u_part2,u_part3 --strip strip
 
 # Spare-cell bounds
-# The plan asks for about 1% of the instances, read as a share that rounds to 1%, and a group within 150 um.
-CHECKLIST_SPARE_SHARE_MIN ?= 0.005
-CHECKLIST_SPARE_SHARE_MAX ?= 0.015
+# The plan asks for about 1% of the instances, read as 0.8 to 1.2%, and a group within 150 um.
+CHECKLIST_SPARE_SHARE_MIN ?= 0.008
+CHECKLIST_SPARE_SHARE_MAX ?= 0.012
 CHECKLIST_SPARE_REACH ?= 150
 
 # Dense rows
@@ -115,6 +115,7 @@ checklist_expect_decap_rows_outside := reaches outside the extent
 checklist_expect_spare_input_open := spare inputs are not tied off
 checklist_expect_spare_tied_to_logic := spare inputs are not tied off
 checklist_expect_spare_share_doubled := spare share
+checklist_expect_spare_share_flops_only := spare share
 checklist_expect_spare_corner_bare := farther than
 checklist_expect_decap_hole := in runs with bare sites
 checklist_expect_decap_pins_moved := no pin on the south edge

@@ -27,8 +27,8 @@ set database [setting SPARE_ODB]
 if {![file isfile $database] || ![file readable $database]} {
     stop "missing file $database"
 }
-set share_low [setting SPARE_SHARE_MIN 0.005]
-set share_high [setting SPARE_SHARE_MAX 0.015]
+set share_low [setting SPARE_SHARE_MIN 0.008]
+set share_high [setting SPARE_SHARE_MAX 0.012]
 set reach_um [setting SPARE_REACH 150]
 foreach value [list $share_low $share_high $reach_um] {
     if {![string is double -strict $value] || $value <= 0} {
@@ -49,7 +49,9 @@ puts "spare_cells: $design from $database"
 
 # Sort the instances
 # Decap, fill and antenna cells are physical only and are not counted as instances of the level.
-set kinds {tie nand2_2 nor2_2 inv_2 dfrbp_1}
+# A set is one tie cell with a flop set or a gate set
+set set_kinds [list [lsort {tie sdfrbp_1 a21oi_1}] [lsort {tie mux2_1 nand2_2 nor2_2 inv_2}]]
+set kinds [lsort -unique [concat {*}$set_kinds]]
 set physical {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
 set logic_count 0
 set blocks 0
@@ -120,12 +122,18 @@ foreach kind $kinds {
 
 # Check that every set is whole
 set broken {}
+set set_counts {0 0}
 dict for {key members} $sets {
-    if {[lsort $members] ne [lsort $kinds]} {
+    set found [lsearch -exact $set_kinds [lsort $members]]
+    if {$found < 0} {
         lappend broken "$key ([lsort $members])"
+    } else {
+        lset set_counts $found [expr {[lindex $set_counts $found] + 1}]
     }
 }
-puts "spare_cells: [llength $broken] sets without exactly one tie cell, NAND, NOR, inverter and flop"
+puts "spare_cells: [lindex $set_counts 0] flop sets (tie cell, scan flop, AND-OR-invert),\
+    [lindex $set_counts 1] gate sets (tie cell, multiplexer, NAND, NOR, inverter)"
+puts "spare_cells: [llength $broken] sets that are neither"
 if {[llength $broken] > 0} {
     lappend failures "[llength $broken] spare sets are not whole: [lrange $broken 0 4]"
 }

@@ -64,6 +64,10 @@ export SCAN_EXCLUDE = u_rst_sync_* u_rst_dist_* *u_sync_*
 # At 147 um, run 19's legalized groups left three cells at the strip's top row 150.9 to 151.8 um from a group.
 export SPARE_REACH = 140
 export SPARE_SHARE = 0.01
+# Release 1.1 grew from 9,724 instances at placement to 12,877 at the end (run 29), 3,153 more, almost all of them
+# tree, port and repair buffers. With its 2,308 tie cells shared, some 7,800 remain at placement, which that
+# growth takes to about 10,950.
+export SPARE_GROWTH = 1.40
 
 # Clock tree, routing and finishing, with the partition's GDS merged
 include $(FDLM_ROOT)/flow/lib/backend.mk

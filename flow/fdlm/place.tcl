@@ -25,12 +25,15 @@ stitch_chain $west {scan_in[16]} {scan_out[16]}
 stitch_chain $east {scan_in[17]} {scan_out[17]}
 stitch_chain $fabric_flops {scan_in[18]} {scan_out[18]}
 
+# Share the tie cells among nearby loads, at most eight a cell (the kit's fanout limit) and 40 um across
+share_ties {sg13g2_tiehi sg13g2_tielo} 8 40.0
+
 # Place the spare groups in one row along the strip's centre
 # A grid of 180 um tiles put two rows of groups into the 262 um strip, 2.33% of the instances in run 17 against
 # about 1%. One row keeps every cell within the reach at the fewest groups: the strip's outer rows then lie half
 # its height from the row, and the groups stand as far apart as the rest of the reach allows. Each group is
 # centred on its point, since the reach is measured to the group's centre.
-proc place_spare_row {reach share} {
+proc place_spare_row {reach share growth} {
     set block [ord::get_db_block]
     set box [rows_box]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -41,31 +44,27 @@ proc place_spare_row {reach share} {
     }
     set columns [expr {int(ceil([$box dx] / (2.0 * sqrt($reach ** 2 - $half_y ** 2))))}]
     set tile_x [expr {[$box dx] / double($columns)}]
-    set kinds {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_dfrbp_1}
-    set sets [expr {max(1, round($share * [llength [$block getInsts]] / ($columns * ([llength $kinds] + 1.0))))}]
+    set plan [spare_plan $columns [spare_base_count] $share $growth]
     set db [ord::get_db]
-    set width [[$db findMaster sg13g2_tielo] getWidth]
-    foreach kind $kinds {
-        set width [expr {$width + [[$db findMaster $kind] getWidth]}]
-    }
-    set width [expr {$width * $sets}]
     set spares {}
     for {set column 0} {$column < $columns} {incr column} {
+        set kinds [lindex $plan $column]
+        set width 0
+        foreach kind $kinds {
+            set width [expr {$width + [[$db findMaster sg13g2_tielo] getWidth]}]
+            foreach master_name [lindex $::spare_sets $kind] {
+                set width [expr {$width + [[$db findMaster $master_name] getWidth]}]
+            }
+        }
         set x [expr {[$box xMin] + round(($column + 0.5) * $tile_x - $width / 2.0)}]
         set y [expr {[$box yMin] + round($half_y)}]
         lassign [nearest_row_point $x $y] x y
-        lappend spares {*}[spare_group "spare_${column}_0" $x $y $sets $kinds]
+        lappend spares {*}[spare_group "spare_${column}_0" $x $y $kinds]
     }
-    connect_supplies
-    foreach inst $spares {
-        if {![string match *dfrbp* [[$inst getMaster] getName]]} {
-            set_dont_touch [get_cells [$inst getName]]
-        }
-    }
-    puts "Spares: [llength $spares] cells in $columns groups of $sets sets, one row\
-        [format %.1f [to_um $tile_x]] um apart"
+    keep_spares $spares
+    puts "Spares: [llength $spares] cells in $columns groups, one row [format %.1f [to_um $tile_x]] um apart"
 }
-place_spare_row $::env(SPARE_REACH) $::env(SPARE_SHARE)
+place_spare_row $::env(SPARE_REACH) $::env(SPARE_SHARE) $::env(SPARE_GROWTH)
 
 # Join the new cells to the supplies
 connect_supplies

@@ -68,9 +68,12 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
 export SCAN_CHAINS = 4
+export SCAN_RESTITCH = 1
 export SCAN_EXCLUDE =
 export SPARE_PITCH = 180
 export SPARE_SHARE = 0.01
+# Release 1.1 grew from 52,547 instances at placement to 57,377 at the end (run 29), with the tree and repairs
+export SPARE_GROWTH = 1.09
 
 # Clock tree, routing and finishing
 include $(FDLM_ROOT)/flow/lib/backend.mk

@@ -26,7 +26,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 share_ties {sg13g2_tiehi sg13g2_tielo} 8 40.0
 
 # Place the spare groups
-place_spare_groups $::env(SPARE_PITCH) $::env(SPARE_SHARE)
+place_spare_groups $::env(SPARE_PITCH) $::env(SPARE_SHARE) $::env(SPARE_GROWTH)
 
 # Join the new cells to the supplies
 connect_supplies

@@ -84,6 +84,13 @@ proc fdlm_split_clock_nets {limit} {
 
 fdlm_split_clock_nets 8
 
+# Stitch the scan chains by clock leaf
+# The stitch at placement predates the tree, so most of its steps cross leaves. Release 1.1's routed partition held
+# 678 chains of hold buffers that ended at a scan data input.
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+    restitch_by_leaf $::env(SCAN_CHAINS)
+}
+
 # Read the constraints again with the tree in place
 # The port budgets count from the mean clock arrival at the registers, which only the built tree gives.
 set ::clock_tree_built 1

@@ -54,11 +54,11 @@ proc swap_to_scan_flops {scan_enable excluded} {
     return $swapped
 }
 
-# Return the scan registers of the block
+# Return the scan registers of the block, spare flops aside
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }
@@ -204,4 +204,282 @@ proc clock_port {inst} {
         set net [$input getNet]
     }
     return ""
+}
+
+# Return a net's loads past buffers
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} {
+                lappend loads {*}[scan_loads [$output getNet]]
+            }
+        } else {
+            lappend loads $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend loads $bterm
+        }
+    }
+    return $loads
+}
+
+# Return a chain's registers and its end
+proc trace_chain {scan_in} {
+    set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
+    set flops {}
+    set end ""
+    while {$net ne "NULL" && $end eq ""} {
+        set next NULL
+        foreach load [scan_loads $net] {
+            if {[string match *dbBTerm* $load]} {
+                if {[string match scan_out* [$load getName]]} {
+                    set end [$load getName]
+                }
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                set next [$load getInst]
+            }
+        }
+        if {$end ne "" || $next eq "NULL"} {
+            break
+        }
+        lappend flops $next
+        set net [[$next findITerm Q] getNet]
+    }
+    return [list $flops $end]
+}
+
+# Count a chain's steps between clock leaves
+proc leaf_hops {flops} {
+    set hops 0
+    set previous ""
+    foreach inst $flops {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr hops
+        }
+        set previous $leaf
+    }
+    return $hops
+}
+
+# Return the clock net above a leaf
+proc clock_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return $net
+    }
+    foreach pin {A CLK} {
+        set input [[$driver getInst] findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            return [$input getNet]
+        }
+    }
+    return $net
+}
+
+# Stitch the chains again on the built clock tree, by leaf and then by position
+# The leaves' parents are walked in the same stripes as at placement, and the walk is then cut into chains of equal
+# length. A cut may fall inside a leaf, so each chain stays within one register of the others.
+proc restitch_by_leaf {chains} {
+    set block [ord::get_db_block]
+    set inputs [port_bits scan_in]
+    set outputs [port_bits scan_out]
+    if {[llength $inputs] != $chains || [llength $outputs] != $chains} {
+        utl::error FLW 922 "expected $chains scan port pairs, found [llength $inputs] and [llength $outputs]"
+    }
+
+    # Count hops as stitched
+    set flops [scan_flops]
+    set hops 0
+    set traced 0
+    foreach scan_in $inputs {
+        lassign [trace_chain $scan_in] members end
+        incr hops [leaf_hops $members]
+        incr traced [llength $members]
+    }
+    if {$traced != [llength $flops]} {
+        utl::error FLW 923 "the chains hold $traced of [llength $flops] scan registers before the new stitch"
+    }
+    puts "Scan: $hops hops between clock leaves on the chains as stitched at placement"
+
+    # Group registers by leaf and parent
+    set leaves [dict create]
+    set parents [dict create]
+    foreach inst $flops {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$leaf eq "NULL"} {
+            utl::error FLW 924 "[$inst getName] has no clock net"
+        }
+        if {![dict exists $leaves $leaf]} {
+            dict lappend parents [clock_parent $leaf] $leaf
+        }
+        lassign [$inst getLocation] x y
+        dict lappend leaves $leaf [list $inst $x $y]
+    }
+
+    # Find each parent's centre
+    set groups {}
+    dict for {parent members} $parents {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach leaf $members {
+            foreach point [dict get $leaves $leaf] {
+                incr sum_x [lindex $point 1]
+                incr sum_y [lindex $point 2]
+                incr count
+            }
+        }
+        lappend groups [list $members [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+    }
+
+    # Cut parents into stripes
+    set total [llength $flops]
+    set stripes [lrepeat $chains {}]
+    set before 0
+    foreach group [lsort -integer -index 1 $groups] {
+        set count [lindex $group 3]
+        set stripe [expr {min($chains - 1, int(($before + $count / 2.0) * $chains / $total))}]
+        lset stripes $stripe [concat [lindex $stripes $stripe] [list $group]]
+        incr before $count
+    }
+
+    # Walk each stripe north, then south
+    set order {}
+    foreach stripe $stripes {
+        set size 0
+        foreach group $stripe {
+            incr size [lindex $group 3]
+        }
+        set west {}
+        set east {}
+        set before 0
+        foreach group [lsort -integer -index 1 $stripe] {
+            if {$before + [lindex $group 3] / 2.0 < $size / 2.0} {
+                lappend west $group
+            } else {
+                lappend east $group
+            }
+            incr before [lindex $group 3]
+        }
+        foreach {half direction} [list $west -increasing $east -decreasing] {
+            foreach group [lsort -integer $direction -index 2 $half] {
+                set places {}
+                foreach leaf [lindex $group 0] {
+                    set points [dict get $leaves $leaf]
+                    set sum_y 0
+                    foreach point $points {
+                        incr sum_y [lindex $point 2]
+                    }
+                    lappend places [list $leaf [expr {$sum_y / [llength $points]}]]
+                }
+                foreach place [lsort -integer $direction -index 1 $places] {
+                    set points [lsort -integer -index 1 [dict get $leaves [lindex $place 0]]]
+                    foreach point [lsort -integer $direction -index 2 $points] {
+                        lappend order [lindex $point 0]
+                    }
+                }
+            }
+        }
+    }
+
+    # Free the scan pins
+    set old_nets [dict create]
+    foreach inst $flops {
+        set pin [$inst findITerm SCD]
+        if {[$pin getNet] ne "NULL"} {
+            dict set old_nets [[$pin getNet] getName] 1
+            $pin disconnect
+        }
+    }
+    set sinks {}
+    foreach scan_out $outputs {
+        set sink NULL
+        foreach iterm [[[$block findBTerm $scan_out] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set sink [[$iterm getInst] findITerm A]
+            }
+        }
+        if {$sink eq "NULL" || [$sink getNet] eq "NULL"} {
+            utl::error FLW 925 "$scan_out has no port buffer to drive"
+        }
+        dict set old_nets [[$sink getNet] getName] 1
+        $sink disconnect
+        lappend sinks $sink
+    }
+
+    # Stitch chains of equal length
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last [expr {($chain + 1) * $total / $chains - 1}]
+        set previous [port_input_net [lindex $inputs $chain]]
+        foreach inst [lrange $order $first $last] {
+            [$inst findITerm SCD] connect $previous
+            set previous [output_net $inst]
+        }
+        [lindex $sinks $chain] connect $previous
+    }
+
+    # Remove the old stitch's leftovers
+    # A net of the old stitch that now drives nothing goes, with the buffer that drove it, back to a net with loads.
+    set removed_nets 0
+    set removed_buffers 0
+    set names [dict keys $old_nets]
+    while {[llength $names] > 0} {
+        set names [lassign $names name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver NULL
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            continue
+        }
+        if {$driver ne "NULL"} {
+            set master [[$driver getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+                continue
+            }
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            incr removed_buffers
+            if {$input ne "NULL"} {
+                lappend names [$input getName]
+            }
+        }
+        odb::dbNet_destroy $net
+        incr removed_nets
+    }
+    puts "Scan: $removed_nets nets and $removed_buffers buffers of the old stitch removed"
+
+    # Trace new chains
+    set hops 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lassign [trace_chain [lindex $inputs $chain]] members end
+        set expected [expr {($chain + 1) * $total / $chains - $chain * $total / $chains}]
+        if {$end ne [lindex $outputs $chain] || [llength $members] != $expected} {
+            utl::error FLW 926 "[lindex $inputs $chain] reaches [expr {$end eq "" ? "nothing" : $end}] through\
+                [llength $members] registers, expected [lindex $outputs $chain] through $expected"
+        }
+        incr hops [leaf_hops $members]
+        puts "Scan: [lindex $inputs $chain] to $end through [llength $members] registers, [leaf_hops $members] hops"
+    }
+    puts "Scan: $hops hops between clock leaves on the chains stitched by leaf"
 }

@@ -1,31 +1,85 @@
 # Spare cells
 
-# Place one spare group at the centre of every tile of a grid over the rows, with every input tied low
+# Spare sets
+# Each set holds one tie cell and exactly eight inputs, the kit's fanout limit. The flop set makes a sticky status
+# bit (a scan flop, which a metal change can join to a chain, and an AND-OR-invert for its set and hold), the gate
+# set a gate on a strobe, an inverted enable and one leg of a read multiplexer.
+set ::spare_sets {
+    {sg13g2_sdfrbp_1 sg13g2_a21oi_1}
+    {sg13g2_mux2_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2}
+}
+
+# Return the sets of each group, counted for the level as a whole
+# The share is taken of the instances expected at the end of the flow, the count at placement times the growth that
+# the tree and the repairs gave the last build. Every group gets at least one set, flop sets first where there is
+# room for no more, and the sets are dealt to the groups in rounds with the two kinds spread evenly. Rounding group
+# by group gave release 1.1's partition one set a group, 0.61% of its instances.
+proc spare_plan {groups instances share growth} {
+    set target [expr {$share * $instances * $growth}]
+    set flop_size [expr {[llength [lindex $::spare_sets 0]] + 1}]
+    set gate_size [expr {[llength [lindex $::spare_sets 1]] + 1}]
+    set sets [expr {max($groups, round(2.0 * $target / ($flop_size + $gate_size)))}]
+    if {$sets == $groups} {
+        set gates [expr {min($groups, max(0, round(($target - $flop_size * $groups) / double($gate_size - $flop_size))))}]
+    } else {
+        set gates [expr {$sets / 2}]
+    }
+    set plan [lrepeat $groups {}]
+    for {set index 0} {$index < $sets} {incr index} {
+        set group [expr {$index % $groups}]
+        set step [expr {$index + $index / $groups}]
+        set kind [expr {($step + 1) * $gates / $sets > $step * $gates / $sets ? 1 : 0}]
+        lset plan $group [concat [lindex $plan $group] $kind]
+    }
+    return $plan
+}
+
+# Return the instances that a level's spares are counted against, physical cells aside
+proc spare_base_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            continue
+        }
+        incr count
+    }
+    return $count
+}
+
+# Keep the repair steps from removing or resizing the spares, flops aside
+# A dont_touch cell takes no new connection, so the supplies are joined first. A dont_touch flop stops the clock
+# tree builder.
+proc keep_spares {spares} {
+    connect_supplies
+    foreach inst $spares {
+        if {![string match *dfrbp* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
+
+# Place spare groups over a grid of tiles and in the gaps that the macros leave
 # A tile of at most pitch x pitch keeps every point within 150 um of its centre at a pitch of 200 um. A centre
 # over a macro moves to the nearest row, so every row is then sampled every 20 um, and a point farther than
-# 140 um from every group gets a group of its own. Each group repeats a set of four cells and a tie cell, whose
-# eight loads are the kit's fanout limit, until the spares make up the share of the instances. The flop stays
-# free of dont_touch, which would stop the clock tree builder.
-proc place_spare_groups {pitch share} {
+# 140 um from every group gets a group of its own.
+proc place_spare_groups {pitch share growth} {
     set block [ord::get_db_block]
     set rows_box [rows_box]
     set columns [expr {int(ceil([to_um [$rows_box dx]] / $pitch))}]
     set rows [expr {int(ceil([to_um [$rows_box dy]] / $pitch))}]
     set tile_x [expr {[$rows_box dx] / $columns}]
     set tile_y [expr {[$rows_box dy] / $rows}]
-    set kinds {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_dfrbp_1}
-    set sets [expr {max(1, round($share * [llength [$block getInsts]] / ($columns * $rows * ([llength $kinds] + 1.0))))}]
+    set instances [spare_base_count]
 
-    # Place the grid's groups
-    set spares {}
+    # Find the grid's groups
     set groups {}
+    set names {}
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
             set x [expr {[$rows_box xMin] + round(($column + 0.5) * $tile_x)}]
             set y [expr {[$rows_box yMin] + round(($row + 0.5) * $tile_y)}]
-            lassign [nearest_row_point $x $y] x y
-            lappend groups [list $x $y]
-            lappend spares {*}[spare_group "spare_${column}_${row}" $x $y $sets $kinds]
+            lappend groups [nearest_row_point $x $y]
+            lappend names "spare_${column}_${row}"
         }
     }
 
@@ -46,38 +100,38 @@ proc place_spare_groups {pitch share} {
                 }
             }
             if {!$covered} {
-                lassign [nearest_row_point $x $y] group_x group_y
-                lappend groups [list $group_x $group_y]
-                lappend spares {*}[spare_group "spare_fill_$added" $group_x $group_y $sets $kinds]
+                lappend groups [nearest_row_point $x $y]
+                lappend names "spare_fill_$added"
                 incr added
             }
         }
     }
 
-    # Join the spares to the supplies, then keep the repair steps from removing or resizing them, flops aside
-    # A dont_touch cell takes no new connection, which is why the supplies come first.
-    connect_supplies
-    foreach inst $spares {
-        if {![string match *dfrbp* [[$inst getMaster] getName]]} {
-            set_dont_touch [get_cells [$inst getName]]
-        }
+    # Place the sets
+    set plan [spare_plan [llength $groups] $instances $share $growth]
+    set spares {}
+    foreach group $groups name $names kinds $plan {
+        lassign $group x y
+        lappend spares {*}[spare_group $name $x $y $kinds]
     }
-    puts "Spares: [llength $spares] cells in [llength $groups] groups, a $columns x $rows grid of\
-        [format %.1f [to_um $tile_x]] x [format %.1f [to_um $tile_y]] um tiles and $added more in its gaps"
+    keep_spares $spares
+    puts "Spares: [llength $spares] cells in [llength $groups] groups against $instances instances, a $columns x $rows\
+        grid of [format %.1f [to_um $tile_x]] x [format %.1f [to_um $tile_y]] um tiles and $added more in its gaps"
     return $spares
 }
 
 # Create one spare group at a point, its sets side by side
-proc spare_group {prefix x y sets kinds} {
+proc spare_group {prefix x y kinds} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set cells {}
-    for {set index 0} {$index < $sets} {incr index} {
+    set index 0
+    foreach kind $kinds {
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${prefix}_${index}_tie"]
         set low [odb::dbNet_create $block "${prefix}_${index}_low"]
         [$tie findITerm L_LO] connect $low
         lappend cells $tie
-        foreach master_name $kinds {
+        foreach master_name [lindex $::spare_sets $kind] {
             set inst [odb::dbInst_create $block [$db findMaster $master_name] \
                 "${prefix}_${index}_[string range $master_name 7 end]"]
             foreach iterm [$inst getITerms] {
@@ -87,6 +141,7 @@ proc spare_group {prefix x y sets kinds} {
             }
             lappend cells $inst
         }
+        incr index
     }
     foreach inst $cells {
         $inst setLocation $x $y

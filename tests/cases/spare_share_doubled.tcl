@@ -13,7 +13,11 @@ foreach tie [$block getInsts] {
     [$copy findITerm L_LO] connect $low
     $copy setLocation $x [expr {$y + 3780}]
     $copy setPlacementStatus PLACED
-    foreach kind {nand2_2 nor2_2 inv_2 dfrbp_1} {
+    set kinds {sdfrbp_1 a21oi_1}
+    if {[$block findInst "${prefix}_mux2_1"] ne "NULL"} {
+        set kinds {mux2_1 nand2_2 nor2_2 inv_2}
+    }
+    foreach kind $kinds {
         set inst [odb::dbInst_create $block [$db findMaster sg13g2_$kind] "${prefix}9_$kind"]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -23,6 +27,6 @@ foreach tie [$block getInsts] {
         $inst setLocation $x [expr {$y + 3780}]
         $inst setPlacementStatus PLACED
     }
-    incr added 5
+    incr added [expr {[llength $kinds] + 1}]
 }
 puts "spare_share_doubled: $added spare cells added"
