@@ -42,6 +42,21 @@ $(REPORTS_BUILD)/flat/%.done: FORCE $(memory_views)
 flat-timing: $(addprefix $(REPORTS_BUILD)/flat/,$(addsuffix .done,$(FLAT_RUNS)))
 	@grep -h "^flat_timing: .*, .* clocks, \|^FAIL" $(addprefix $(REPORTS_BUILD)/flat/,$(addsuffix .log,$(FLAT_RUNS)))
 
+# Compare the top's boundary paths through the partition's slow view with flat timing, slow corner, functional mode
+BOUNDARY_VIEW ?= $(part)/views/fdlm_part_slow.lib
+BOUNDARY_TOP_ODB ?= $(top)/results/6_final.odb
+
+.PHONY: boundary-timing
+boundary-timing: $(memory_views)
+	@mkdir -p $(REPORTS_BUILD)/boundary
+	BOUNDARY_TOP_NETLIST=$(FLAT_TOP_NETLIST) BOUNDARY_PART_NETLIST=$(FLAT_PART_NETLIST) \
+	BOUNDARY_TOP_SPEF=$(FLAT_TOP_SPEF_slow) BOUNDARY_PART_SPEF=$(FLAT_PART_SPEF_slow) \
+	BOUNDARY_TOP_ODB=$(BOUNDARY_TOP_ODB) BOUNDARY_MEMORY_VIEWS=$(FLAT_MEMORY_VIEWS) BOUNDARY_VIEW=$(BOUNDARY_VIEW) \
+	BOUNDARY_THREADS=$(REPORT_THREADS) \
+	BOUNDARY_REPORT=$(REPORTS_BUILD)/boundary/slow_func.rpt \
+		sta -no_init -no_splash -exit scripts/boundary_timing.tcl 2>&1 | tee $(REPORTS_BUILD)/boundary/slow_func.log \
+		| grep -v "^Warning"
+
 # Clock skew inputs, one database after the tree for each level
 SKEW_PART_ODB ?= $(part)/results/4_cts.odb
 SKEW_TOP_ODB ?= $(top)/results/4_cts.odb

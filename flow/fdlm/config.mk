@@ -76,10 +76,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/global_route.tcl
 # outputs into the crossbar's registers, where the flow had repaired to within 0.014 ns of its 0.05 ns margin.
 export HOLD_SLACK_MARGIN = 0.15
 # The top's repair times the partitions by their views, while flat timing (scripts/flat_timing.tcl) times their
-# registers' clock paths, derated, from the mean arrival over every register of the block. Run 28 found the scan
-# inputs into u_part3 +0.180 ns or better in sign-off's top run and -0.069 ns flat (scan_in[14] to
-# u_part3/iout_data_q[23], 3.5 mm of strip wire): the top repairs setup to a margin that covers that gap.
-export SETUP_SLACK_MARGIN = 0.4
+# registers' clock paths, derated, from the mean arrival over every register of the block. With the views' setup
+# arcs derated (flow/fdlm_part/abstract.tcl), release 1.1's ten worst boundary paths still time 0.150 to 0.237 ns
+# worse flat than through the views (scripts/boundary_timing.tcl): 0.056 ns from the later reference register of
+# flat timing's port budgets, the rest from the views' scalar setup arcs, which are timed at ideal port and clock
+# slews. The top repairs setup to the flow's 0.1 ns plus that 0.237 ns.
+export SETUP_SLACK_MARGIN = 0.35
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/fdlm_part.gds
 # The repair after routing may buffer at the top: run 21's scan inputs reached u_part3 through 3.5 mm of strip wire,
 # which sizing alone left 0.060 ns short at sign-off (scan_in[15] to u_part3/scan_in[3]).
