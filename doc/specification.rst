@@ -367,7 +367,6 @@ fdlm_cfg                  core-side register bus, the top's registers, the
                           partitions' request ports
 fdlm_sync                 two-stage synchronizer
 fdlm_rst_sync             reset synchronizer, asynchronous assert
-fdlm_clkgate              clock gate around sg13g2_slgcp_1
 ========================= ===================================================
 
 A beat waits in the link's input buffer until its partition holds a credit and
@@ -380,8 +379,8 @@ The partition's units are ``fdlm_seq`` (sequencer and coefficient memory
 port), ``fdlm_lane`` (one lane), ``fdlm_state`` (state banks and their swap),
 ``fdlm_direct`` (direct unit and interpolation), ``fdlm_hist`` (wave history
 port and valid bits) and ``fdlm_part_regs`` (register decode, delays, counts
-and constants), with the memory and clock gate wrappers ``fdlm_sram_256x64``,
-``fdlm_sram_256x48`` and ``fdlm_clkgate``.
+and constants), with the memory wrappers ``fdlm_sram_256x64`` and
+``fdlm_sram_256x48``.
 
 Clocks, resets and modes
 ------------------------
@@ -430,11 +429,9 @@ shift     1       1
 ``test_mode`` stays at 1 through load and capture and selects the reset ports
 directly in place of every register on the reset paths, so that no scan data
 reaches a reset pin. The reset synchronizers and distribution stages are on no
-scan chain. Every clock gate is ``fdlm_clkgate`` around ``sg13g2_slgcp_1``,
-with its scan enable on ``scan_en``. (As built, the partition's 268 gates are
-``sg13g2_slgcp_1`` cells that synthesis infers from the registers' enables,
-with the scan enable on ``scan_en``; no ``fdlm_clkgate`` is instantiated in the
-partition: ``runs/27-power-breakdown.rst``.)
+scan chain, and neither are the two flops of each of the five ``fdlm_sync``
+synchronizers in ``fdlm_bridge``. These 24 flops of the top are the only
+functional flops off the chains.
 
 Clock trees are built from ``sg13g2_buf_8`` from release 1.1 (the builder's
 own choice under ``CTS_BUF_LIST``; ``sg13g2_buf_16`` before), with clusters of
@@ -442,6 +439,54 @@ at most 8 sinks, the kit's fanout limit, 50 um across. In the partition the
 registers' clocks arrive 2.08 to 3.12 ns after the port at the slow corner,
 the memories' 0.79 ns after the registers' on average, and the tree has 8 to
 14 levels (run 28, ``runs/28/clock_tree_part.txt``).
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``sg13g2_slgcp_1`` that synthesis infers from the
+registers' load enables. Yosys's ``clockgate`` pass gates each enable that
+serves at least four registers (``CLOCK_GATE_MIN_REGISTERS``) at both levels.
+The enable drives the cell's ``GATE`` input, and synthesis connects its
+``SCE`` input to ``scan_en``. The cell latches ``GATE`` or ``SCE`` while the
+clock is low, so with ``scan_en`` at 1 every gate is open and every register
+behind it shifts. In functional mode and in capture the gate follows the
+enable. Registers without a load enable, and enables that serve fewer than
+four registers, keep an ungated clock. No ``sg13g2_lgcp`` cell is used.
+``fdlm_clkgate`` (``rtl/fdlm_clkgate.sv``, a wrapper of ``sg13g2_slgcp_1``
+with its test enable as a port) is instantiated nowhere, and neither netlist
+contains it.
+
+========= ============== ============ ============ =========== ===========
+level     sg13g2_slgcp_1 sg13g2_lgcp  fdlm_clkgate flops gated scan flops
+========= ============== ============ ============ =========== ===========
+fdlm_part 268            0            0            6,684       7,458
+fdlm      27             0            0            1,242       2,458
+========= ============== ============ ============ =========== ===========
+
+The counts are those of the final netlists of release 1.1, run 29. The top's
+row excludes the partitions. Its 27 gates take ``core_clk`` except the three
+of ``fdlm_bridge``, which take ``hclk``.
+
+===================== ===== ===== ========================================================
+unit                  gates flops enables
+===================== ===== ===== ========================================================
+u_regs                154   1,746 register writes and count enables
+u_direct              30    1,473 multiplier enables, accumulate, write and sample strobes
+u_lane[0] to [2]      3x12  3x545 coefficient, state and exponent loads
+u_seq                 16    241   coefficient takes and slot strobes
+u_lane_sum            14    912   sum loads
+u_hist                9     201   read, restart and wave valid strobes
+partition ports       6     290   port valid strobes and the register acknowledge
+u_state               2     96    read strobes of the two state banks
+u_hist, u_regs, u_seq 1     90    beat strobe (``last_step_q``)
+u_link_rx             7     525   buffer writes, partition sends and pin valid
+u_link_tx             5     364   slot loads and order queue loads
+u_cfg                 8     259   response load, bus request, stage valids, pending loads
+u_bridge              3     78    held address, write data and response
+u_xbar                4     16    route loads on each end's sent strobe
+===================== ===== ===== ========================================================
+
+The first nine rows are in the partition, the last five at the top.
 
 Floorplan
 ---------
@@ -682,7 +727,8 @@ Test
 
 Full scan: four chains per partition and three in the top's own logic, each on
 its own port pair at the west edge and within one clock domain. Every clock gate
-is ``fdlm_clkgate`` with its test enable on ``scan_en``. A partition's 7,458
+is an inferred ``sg13g2_slgcp_1`` whose scan enable is ``scan_en``, which
+opens it in shift (see Clock gates). A partition's 7,458
 scan flops form chains of 1,864 and 1,865 flops (run 20, where synthesis keeps
 equal registers apart; 1,858 and 1,859 in run 13), which load in 74.6 us at the
 shift clock's 40 ns period. Shift mode meets timing with margin on these
