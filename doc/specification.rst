@@ -732,9 +732,28 @@ opens it in shift (see Clock gates). A partition's 7,458
 scan flops form chains of 1,864 and 1,865 flops (run 20, where synthesis keeps
 equal registers apart; 1,858 and 1,859 in run 13), which load in 74.6 us at the
 shift clock's 40 ns period. Shift mode meets timing with margin on these
-chains, so four chains per partition are kept. Spare-cell groups of
-about 1% of the instances lie on a grid so that one is within 150 um of every
-instance, and decap cells fill every free site left after the spares. Fill
+chains, so four chains per partition are kept. From release 1.2 the
+partition's chains are stitched again once the clock tree is built, by clock
+leaf and then by position, so that few shift steps cross between leaves.
+
+Spare-cell groups of 0.8 to 1.2% of each level's instances lie on a grid (in
+the partition) or in one row along the strip (at the top), so that one is
+within 150 um of every instance. The spare cells serve metal-only changes, so
+each set has one tie cell that holds exactly eight inputs low:
+
+========= ======================================= ==========================
+set       cells                                   typical use
+========= ======================================= ==========================
+flop set  ``sg13g2_sdfrbp_1``, ``sg13g2_a21oi_1`` a sticky status bit with
+                                                  its set and hold term
+gate set  ``sg13g2_mux2_1``, ``sg13g2_nand2_2``,  one leg of a read
+          ``sg13g2_nor2_2``, ``sg13g2_inv_2``     multiplexer, a gate on a
+                                                  strobe, an inverted enable
+========= ======================================= ==========================
+
+The spare flop is a scan flop with a reset, so a metal change can join it to a
+chain and to the core reset. Decap cells fill every free site left after the
+spares. Fill
 on every metal layer, TopMetal2 outside the chip's strap corridors included,
 meets the layout rules' density in every 800 um window stepped by
 400 um. The layout rules state no limit on the density gradient, so the

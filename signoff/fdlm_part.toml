@@ -67,3 +67,10 @@ figure = "clock_power_mw"
 [[goal]]
 figure = "cell_area_um2"
 max = 1030000
+
+# Port skew with margin below the limit of 0.5 ns: release 1.1 kept 0.433 ns (run 29), and its first start, with 170
+# more spare cells, failed at 0.677 ns, since the clock wires into the channels between the memories route round
+# them at three times the length that the tree builder assumes (runs/30-tree-boundary.rst)
+[[goal]]
+figure = "port_skew_ns"
+max = 0.40

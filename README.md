@@ -25,14 +25,26 @@ pins: 21.15 mW a partition (26.82 at release 1.0.2) and
 99.35 mW for the block (125.59), 1,004,426 um2 of partition
 cells (1,084,717), from a clock tree of `sg13g2_buf_8`, shared tie cells and a
 top drawn for the kit's extra rules without an ECO (`runs/28-release-1.1.rst`).
-Nothing is open in `signoff/pending`. Known weaknesses: the partition's spare
+Known weaknesses of release 1.1: the partition's spare
 cells are 0.61% of its instances (the check allows 0.5 to 1.5%; the
 requirement asks for about 1%), and its port skew leaves 0.067 ns to the
 limit; `scan_in[13]` into `u_part3` keeps +0.040 ns in flat timing.
 The sign-off note is `doc/signoff.rst`, the releases and their history
 `doc/releases.txt`, and the power and area breakdown of release 1.0.2's layout
 `runs/27-power-breakdown.rst`. Release 1.0.3 (commit 5417f46) stays buildable
-from its own commit.
+from its own commit, and release 1.1 from b3ee6b4.
+
+**The head of `main` is not signed off.** It holds the flow changes for
+release 1.2 (`runs/30-tree-boundary.rst`): spare cells counted for each level
+as a whole (flop sets with a scan flop, gate sets with a multiplexer) and
+checked at 0.8 to 1.2%, the top's tie cells shared, the partition's chains
+stitched again by clock leaf after the tree (760 to 336 hold buffers at the
+tree stage), and partition views whose check arcs carry the partition's
+derates, with the top's setup margin at 0.35 ns. No build of them has reached
+routing yet. `signoff/pending` lists the partition's new port-skew goal of
+0.40 ns, which release 1.1 misses at 0.433 ns: the clock wires into the
+channels between the memories route round them at three times the length
+that the tree builder assumes.
 
 ## Targets and results
 
