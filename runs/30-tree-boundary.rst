@@ -2,11 +2,12 @@ Run 30: port skew, view timing against flat timing, scan order and spare cells
 =============================================================================
 
 Run 30 is a set of measurements on release 1.1's complete build (run 29) and
-two partial partition builds, which decided the flow changes of 69de71a and
+three partial partition builds, which decided the flow changes of 69de71a and
 4dda54c. No build of those commits has reached routing, so none of their
 sign-off figures exists yet. The partial builds ran from synthesis to the clock
 tree stage at eight threads: one of 062ec06 (run 29's first start, with 520
-spare cells), and one of the scan change alone on top of b3ee6b4.
+spare cells), one of the scan change alone on top of b3ee6b4, and one of
+5237935 with all of them.
 
 Port skew after routing
 -----------------------
@@ -168,10 +169,33 @@ are now shared, as the partition's are. ``make checklist-spares`` takes 0.8 to
 release 1.1's sets, which are neither kind. No build has yet placed the new
 spare cells through routing.
 
+The three changes together
+--------------------------
+
+A clean clone of 5237935 ran ``make build/fdlm_part/stamps/cts.done`` and
+``global_place.checked`` (eight threads, 14:35 to 14:43 UTC). Its logs::
+
+    Ties: 4121 loads of 4121 sg13g2_tiehi cells now on 855 cells (groups of at most 8 loads, 40.0 um across); ...
+    Spares: 568 cells in 70 groups against 52197 instances, a 7 x 10 grid of 158.7 x 179.2 um tiles and 0 more in its gaps
+    Scan: 6245 hops between clock leaves on the chains as stitched at placement
+    Scan: 1588 hops between clock leaves on the chains stitched by leaf
+    [INFO RSZ-0032] Inserted 464 hold buffers.
+
+The floorplan check of the global placement passes (four chains of 1,864 and
+1,865 registers holding all 7,458 scan registers, 70 spare groups with every
+cell within 150 um). ``scripts/spare_cells.tcl`` on the tree-stage database
+counts 568 spare cells, 1.02% of its instances, in 71 flop sets and 71 gate
+sets. The repair after the tree ends at setup WNS +0.037 ns and hold WNS
++0.081 ns with 464 hold buffers, 26 of them at a scan data input
+(``runs/30/hold_buffers_cts_integrated.txt``). At the tree stage the
+registers' clock arrivals spread from 1.971 to 2.537 ns (mean 2.263 ns). That
+says nothing yet about the port skew after routing, which is where the spread
+arises.
+
 Not run
 -------
 
-No build of 69de71a or later has reached global routing, sign-off, flat
+No build of 69de71a or later has reached the partition's global routing, sign-off, flat
 timing or ``make sim-scan``. The tree change for the port skew was not tried.
 The typical view and the tree-stage views were not written through the new
 abstract script. Only the ten worst boundary paths were split by cause.
