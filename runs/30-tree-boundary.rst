@@ -192,6 +192,21 @@ registers' clock arrivals spread from 1.971 to 2.537 ns (mean 2.263 ns). That
 says nothing yet about the port skew after routing, which is where the spread
 arises.
 
+The same clone then placed the top (``make build/fdlm/stamps/place.done``,
+14:47 to 14:57 UTC)::
+
+    Ties: 2308 loads of 2308 sg13g2_tiehi cells now on 395 cells (groups of at most 8 loads, 40.0 um across); 1913 loads moved, 1913 cells removed
+    Spares: 107 cells in 33 groups, one row 138.5 um apart
+
+``scripts/spare_cells.tcl`` on its placement counts 8,434 instances and 107
+spare cells (29 flop sets, 4 gate sets), 1.27%, so it fails there, as a
+placement must: the tree and the repairs still add their buffers. Release
+1.1's top grew from 10,322 instances at placement to 12,877 at the end. The
+same growth, by ratio or by count, takes this top to 10,500 to 11,000
+instances and its spares to 0.97 to 1.02%. That is an estimate until a build
+reaches the end. At the top, whose 33 groups hold one set each, most groups
+hold a flop set, and four of them a gate set.
+
 Not run
 -------
 
