@@ -207,6 +207,24 @@ instances and its spares to 0.97 to 1.02%. That is an estimate until a build
 reaches the end. At the top, whose 33 groups hold one set each, most groups
 hold a flop set, and four of them a gate set.
 
+The partition of the same clone was then routed globally
+(``make build/fdlm_part/stamps/global_route.done``, 14:58 to 15:06 UTC; setup
+WNS -0.505 ns after the repair, release 1.1 -0.361 ns; 116 more hold buffers).
+Timed with global-route parasitics as above, its registers' clock arrivals
+show the late channel branches again, and worse than release 1.1's:
+
+================================== ================= =================
+global route, slow corner          release 1.1       5237935
+================================== ================= =================
+mean clock arrival (ns)            2.394             2.462
+clock pins over mean + 0.5 ns      78                521
+of them ``u_regs.count_q``         0                 72
+``u_regs`` range (ns)              2.138 - 2.709     2.129 - 3.093
+================================== ================= =================
+
+So this placement would very likely fail sign-off's port skew as run 29's
+first start did, and the tree fix must come before a release build.
+
 Not run
 -------
 

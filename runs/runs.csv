@@ -35,3 +35,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 29,fdlm,d32d073,990f56b,"final (GDS; no ECO; flat timing +0.040 ns)",+0.349 (sign-off),0.0,+0.141 (sign-off),0 (global route),"0 (router); sign-off DRC clean with main and extra rules, M3.d 0",294301,29-release-1.1.rst
 30,fdlm_part,d32d073,5237935,clock tree (spares 568 = 1.02%; chains by clock leaf),+0.037 (flow),,+0.081 (flow),,not run,,30-tree-boundary.rst
 30,fdlm,d32d073,5237935,placement (spares 107 = 1.27% of 8434 at placement; ties 2308 -> 395),,,,,not run,,30-tree-boundary.rst
+30,fdlm_part,d32d073,5237935,global route (u_regs.count_q up to 3.093 ns against a mean of 2.462: port skew expected to fail),-0.505 (flow),-20.7,,0 (global route),not run,,30-tree-boundary.rst
