@@ -145,17 +145,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $members_file
 
 # Check that every scan register is on a chain
+# Spare flops (instances named spare_*, placed by flow/lib/spares.tcl) stay off
+# the chains until a metal change joins one, so they are counted apart.
 set scan_registers {}
+set spare_registers 0
 foreach entry [registers_below $top] {
     lassign $entry path cell
     if {[is_scan_register $cell]} {
+        if {[string match spare_* [lindex $path end]]} {
+            incr spare_registers
+            continue
+        }
         lappend scan_registers [join $path /]
     }
 }
 if {[llength $scan_registers] != $chained} {
-    fail "trace: $chained registers on chains, but the netlist holds [llength $scan_registers] scan registers"
+    fail "trace: $chained registers on chains, but the netlist holds [llength $scan_registers] scan registers (and $spare_registers spare flops)"
 }
-puts "trace: $chains chains hold all $chained scan registers"
+puts "trace: $chains chains hold all $chained scan registers ($spare_registers spare flops are off the chains)"
 
 # Write the chain table for the bench, two words a chain
 set channel [open $folder/chains.hex w]
