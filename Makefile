@@ -201,7 +201,7 @@ $(part)/stamps/timing.done: $(part)/stamps/timing.digest $(part)/stamps/place.do
 	touch $@
 
 # Partition clock tree
-backend := flow/lib/backend.mk flow/lib/cts.tcl
+backend := flow/lib/backend.mk flow/lib/cts.tcl flow/lib/clock_balance.tcl flow/lib/global_route.tcl
 
 $(part)/stamps/cts.digest: FORCE $(part)/stamps/global_place.digest
 	$(call digest,$(part)/stamps/global_place.digest $(backend) $(part_sdc),$(tools))

@@ -75,6 +75,18 @@ export SPARE_SHARE = 0.01
 # Release 1.1 grew from 52,547 instances at placement to 57,377 at the end (run 29), with the tree and repairs
 export SPARE_GROWTH = 1.09
 
+# Clock tree balance against global-route parasitics (flow/lib/clock_balance.tcl, called from flow/lib/cts.tcl)
+# No wire crosses a memory band from south to north, so the router takes clock wires round the bands' ends, where
+# the tree builder counts a straight line. On run 30's placement a branch point was balanced when a branch's sinks
+# came over 0.15 ns before its latest sibling's: 73 buffers of sg13g2_buf_2 (0.099 to 0.24 ns a stage, median 0.112)
+# brought the spread of all 7,462 register clock pins at global routing from -0.37/+1.07 ns about the mean to
+# -0.19/+0.25 ns, and the mean arrival from 2.46 to 3.20 ns (runs/31-clock-balance.rst).
+export CLOCK_BALANCE = 1
+export CLOCK_BALANCE_ROOT = core_clk
+export CLOCK_BALANCE_TOLERANCE = 0.15
+export CLOCK_BALANCE_CELL = sg13g2_buf_2
+export CLOCK_BALANCE_STEP = 0.11
+
 # Clock tree, routing and finishing
 include $(FDLM_ROOT)/flow/lib/backend.mk
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT_DIR)/gds/$(sram).gds)

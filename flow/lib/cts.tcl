@@ -1,5 +1,7 @@
 # Clock tree additions
 
+set ::fdlm_cts_library [file dirname [file normalize [info script]]]
+
 # Split every clock net whose driver has more loads than the kit's Liberty allows
 # The tree builder leaves the root buffer of a small gated branch driving all of its leaf buffers (up to 32), since
 # such a branch needs no buffer between its levels. Each group of at most $limit loads, split by position, gets a
@@ -95,9 +97,30 @@ if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
 # The port budgets count from the mean clock arrival at the registers, which only the built tree gives.
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
-estimate_parasitics -placement
 
-# Repair setup and hold against the propagated clocks
-repair_timing_helper
+# Balance the tree against global-route parasitics (flow/lib/clock_balance.tcl)
+# Where it does, the port budgets are read again from the balanced tree, and setup and hold are repaired against
+# the same parasitics, since with placement ones the balance would read as skew.
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
+    # The flow clears the routing settings at this stage: the database keeps the top routing layer
+    if {![info exists ::env(MAX_ROUTING_LAYER)]} {
+        set level [[ord::get_db_block] getMaxRoutingLayer]
+        set ::env(MAX_ROUTING_LAYER) [[[ord::get_db_tech] findRoutingLayer $level] getName]
+    }
+    source [file join $::fdlm_cts_library global_route.tcl]
+    source [file join $::fdlm_cts_library clock_balance.tcl]
+    fdlm_balance_clock $::env(CLOCK_BALANCE_ROOT) $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELL) \
+        $::env(CLOCK_BALANCE_STEP) 2
+    global_route -allow_congestion
+    read_sdc $::env(BLOCK_SDC_FILE)
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing_helper
+    global_route -end_incremental -allow_congestion
+} else {
+    estimate_parasitics -placement
+    # Repair setup and hold against the propagated clocks
+    repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
