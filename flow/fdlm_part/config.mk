@@ -77,10 +77,11 @@ export SPARE_GROWTH = 1.09
 
 # Clock tree balance against global-route parasitics (flow/lib/clock_balance.tcl, called from flow/lib/cts.tcl)
 # No wire crosses a memory band from south to north, so the router takes clock wires round the bands' ends, where
-# the tree builder counts a straight line. On run 30's placement a branch point was balanced when a branch's sinks
-# came over 0.15 ns before its latest sibling's: 73 buffers of sg13g2_buf_2 (0.099 to 0.24 ns a stage, median 0.112)
-# brought the spread of all 7,462 register clock pins at global routing from -0.37/+1.07 ns about the mean to
-# -0.19/+0.25 ns, and the mean arrival from 2.46 to 3.20 ns (runs/31-clock-balance.rst).
+# the tree builder counts a straight line. A branch point is balanced when a branch's sinks come over 0.15 ns before
+# its latest sibling's, with stages of sg13g2_buf_2 (0.099 to 0.24 ns a stage, median 0.112, on run 30's placement).
+# On that placement, built through global routing with this stage, 68 buffers brought the spread of the 7,462
+# register clock pins about their mean from -0.37/+1.07 ns to -0.31/+0.25 ns, and the mean from 2.46 to 3.44 ns
+# (runs/31-clock-balance.rst).
 export CLOCK_BALANCE = 1
 export CLOCK_BALANCE_ROOT = core_clk
 export CLOCK_BALANCE_TOLERANCE = 0.15
