@@ -36,3 +36,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 30,fdlm_part,d32d073,5237935,clock tree (spares 568 = 1.02%; chains by clock leaf),+0.037 (flow),,+0.081 (flow),,not run,,30-tree-boundary.rst
 30,fdlm,d32d073,5237935,placement (spares 107 = 1.27% of 8434 at placement; ties 2308 -> 395),,,,,not run,,30-tree-boundary.rst
 30,fdlm_part,d32d073,5237935,global route (u_regs.count_q up to 3.093 ns against a mean of 2.462: port skew expected to fail),-0.505 (flow),-20.7,,0 (global route),not run,,30-tree-boundary.rst
+31,fdlm_part,d32d073,d478344,global route of run 30 placement with clock balance (68 buffers; clock spread -0.306/+0.247 ns; hold buffers 20),-0.404 (flow),-9.3,,0 (global route),not run,,31-clock-balance.rst
