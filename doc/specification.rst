@@ -116,7 +116,7 @@ z(n) = z(n-1) + b (u(n) - z(n-1)), and Re(r a^2 x) = Re(k z). The state word
 holds zr in bits 47:24 and zi in bits 23:0. For a real pole the word is one
 48-bit number Z, whose upper 24 bits are zr and whose lower 24 bits are
 fraction bits. A real slow pole needs them: with 24 bits alone, an update
-b (u - z) rounds to zero whenever |u - z| is below 0.5 / b, which is 0.47% of
+b (u - z) rounds to zero whenever ``|u - z|`` is below 0.5 / b, which is 0.47% of
 full scale for a 1 Hz pole.
 
 Entry update
@@ -195,14 +195,13 @@ accesses.
 Memory use per step
 ~~~~~~~~~~~~~~~~~~~
 
-======== ================ ====================================================
-instance wrapper          use
-======== ================ ====================================================
-u_coef   fdlm_sram_256x64 one read per entry, exponent words, register accesses
-u_state_a, u_state_b
-         fdlm_sram_256x48 one bank read, the other written; they swap at each beat
-u_hist   fdlm_sram_256x64 three masked writes (partner's waves), three or six reads
-======== ================ ====================================================
+==================== ================ =========================================================
+instance             wrapper          use
+==================== ================ =========================================================
+u_coef               fdlm_sram_256x64 one read per entry, exponent words, register accesses
+u_state_a, u_state_b fdlm_sram_256x48 one bank read, the other written; they swap at each beat
+u_hist               fdlm_sram_256x64 three masked writes (partner's waves), three or six reads
+==================== ================ =========================================================
 
 Every read takes two cycles: the macro's output (5.3 ns after the clock at the
 slow corner) goes straight into a register beside it.
@@ -308,7 +307,7 @@ lanes through the port registers.
 =================================================================== ======
 throughput budget per step, LANES = 4                               cycles
 =================================================================== ======
-input register and pass start, first words already fetched         3
+input register and pass start, first words already fetched          3
 42 entries per lane, 6 cycles each                                  252
 multiplier drain, group rounding, last state write                  6
 total, against 270                                                  261
@@ -316,18 +315,18 @@ total, against 270                                                  261
 
 Pole capacity is 42 x LANES entries: 126, 168 or 210 for LANES = 3, 4 or 5.
 
-======================================================================= ======
-latency budget, voltage beat at the pins to current beat at the pins   cycles
-======================================================================= ======
-link input register and end decode (top)                                1
-two pipeline stages to the partition (top)                              2
-partition input register                                                1
-direct unit, vp(n) to Ih(n+1)                                           18
-partition output register                                               1
-two pipeline stages to the link (top)                                   2
-output slot, order queue and link output register (top)                 2
-total, against 32                                                       27
-======================================================================= ======
+==================================================================== ======
+latency budget, voltage beat at the pins to current beat at the pins cycles
+==================================================================== ======
+link input register and end decode (top)                             1
+two pipeline stages to the partition (top)                           2
+partition input register                                             1
+direct unit, vp(n) to Ih(n+1)                                        18
+partition output register                                            1
+two pipeline stages to the link (top)                                2
+output slot, order queue and link output register (top)              2
+total, against 32                                                    27
+==================================================================== ======
 
 Steps and partners
 ------------------
@@ -439,6 +438,20 @@ at most 8 sinks, the kit's fanout limit, 50 um across. In the partition the
 registers' clocks arrive 2.08 to 3.12 ns after the port at the slow corner,
 the memories' 0.79 ns after the registers' on average, and the tree has 8 to
 14 levels (run 28, ``runs/28/clock_tree_part.txt``).
+
+From release 1.2 the partition's tree is balanced once more against
+global-route parasitics (``flow/lib/clock_balance.tcl``). The memories block
+Metal1 to Metal4 and only Metal5, which runs east to west, passes over them,
+so a clock wire cannot cross a memory band from south to north: the router
+takes it round the band's end, where the tree builder counts a straight line.
+The clock tree stage therefore routes the design globally, times the clock
+with those parasitics, and gives each branch point's early branches (a branch
+whose sinks arrive over 0.15 ns before its latest sibling's) stages of
+``sg13g2_buf_2``, from the leaves up, in two passes; the stage's own repair
+then runs on the same parasitics. On run 30's placement this took 68 buffers
+and brought the register clock pins from -0.37 / +1.07 ns about their mean
+at global routing to -0.31 / +0.25 ns, for a mean arrival 0.98 ns later
+(run 31, ``runs/31-clock-balance.rst``).
 
 Clock gates
 ~~~~~~~~~~~
