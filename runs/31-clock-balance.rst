@@ -117,5 +117,48 @@ and any sign-off check; those are the release build's.
 Release build
 -------------
 
-Started 16:39 UTC from 1a70eb8 with ``make -j2 signoff`` and then
-``make handoff``, in an empty build folder.
+Started at 16:39 UTC with ``make -j2 signoff`` and then ``make handoff``, from
+1a70eb8 in an empty build folder; ad42e67 (this record's early text, the
+specification, a test case, the spread scripts and ``signoff/pending`` without
+the port-skew row) was pulled into the checkout during the partition's
+detailed routing, and changes no stage's inputs. Eight threads a stage, two
+stages at a time.
+
+The partition routed clean: detailed routing reached 0 violations in its
+eighth pass (release 1.1: its eighth too). Sign-off of the partition
+(``signoff run signoff/fdlm_part.toml --record``) ends in SIGNOFF FAIL with 27
+checks passed and one failed, ``slack``:
+
+    fail setup/func/slow_1p08V_125C: -0.071108 ns (at least 0),
+    u_direct.mode_start_q[2]$_DFF_PN0_/Q to u_direct.acc_q[187]$_DFFE_PP_/D;
+    5 of 15579 endpoints miss, by 0.2116 ns in all
+
+================================== ==================== ====================
+partition sign-off, slow corner    release 1.1 (run 29) this build (run 31)
+================================== ==================== ====================
+port_skew_ns (goal 0.40)           0.433                0.273
+clock_latency_ns                   2.299                3.423
+clock_skew_ns                      1.002                0.571
+setup_slack_ns                     0.064                -0.071 (5 endpoints)
+hold_slack_ns (fast corner)        0.055                0.052
+power_mw (clock group)             21.145 (10.416)      21.379 (10.717)
+cell_area_um2                      1,004,426            994,460
+hold buffers, routed (chains)      1,561 (1,540)        634 (634)
+hold chains ending at a scan input 677                  45
+================================== ==================== ====================
+
+The hold-buffer tables are ``runs/31/hold_buffers_release11_final.txt`` and
+``runs/31/hold_buffers_release12_final.txt`` (``scripts/hold_buffers.tcl`` on
+each routed database). The port-skew goal is met with 0.127 ns to spare, and
+``clocks`` and ``goals`` pass.
+
+The failing path starts at a register of the ``core_clk_regs`` subtree, which
+the balance delayed by 7 stages at the root and 5 below its gate root, and ends
+at ``u_direct.acc_q[187]`` on the main tree: its clock arrives 3.764 ns after
+the port and the capture clock 3.133 ns, 0.63 ns against the path, the two
+ends near the opposite edges of the -0.31 / +0.25 ns spread. The repair after
+routing (sizing, pin swaps, cloning and load splitting, cells kept in their
+footprint) ended that path at +0.001 ns against its margin of 0.1 ns
+(RSZ-0062, "Unable to repair all setup violations"), and sign-off's timing read
+0.072 ns worse than the flow's on it. The partition's views and the top were
+built on this layout, so release 1.2 is not signed off by this build.
