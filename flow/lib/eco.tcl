@@ -31,11 +31,13 @@ global_route -start_incremental
 source [file join $library clock_reach.tcl]
 fdlm_clock_pin_slew 0.170 60.0
 repair_design_helper
-# A level may add buffering through ECO_SETUP_MOVE_SEQUENCE.
+# Setup repair may buffer at both levels (a level may set its own ECO_SETUP_MOVE_SEQUENCE). Without the buffer
+# move, run 31's partition ended five u_direct.acc_q endpoints at +0.001 ns against the margin of 0.1 ns and sign-off
+# at -0.071 ns; with it (six buffers) the flow met the margin and sign-off read +0.026 ns (runs/31-clock-balance.rst).
 if {[info exists ::env(ECO_SETUP_MOVE_SEQUENCE)]} {
     set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_MOVE_SEQUENCE)
 } else {
-    set ::env(SETUP_MOVE_SEQUENCE) sizedown,sizeup,swap,clone,split
+    set ::env(SETUP_MOVE_SEQUENCE) sizedown,sizeup,swap,buffer,clone,split
 }
 repair_timing_helper -setup
 repair_timing_helper -hold
