@@ -35,16 +35,19 @@ The sign-off note is `doc/signoff.rst`, the releases and their history
 from its own commit, and release 1.1 from b3ee6b4.
 
 **The head of `main` is not signed off.** It holds the flow changes for
-release 1.2 (`runs/30-tree-boundary.rst`): spare cells counted for each level
-as a whole (flop sets with a scan flop, gate sets with a multiplexer) and
-checked at 0.8 to 1.2%, the top's tie cells shared, the partition's chains
-stitched again by clock leaf after the tree (760 to 336 hold buffers at the
-tree stage), and partition views whose check arcs carry the partition's
-derates, with the top's setup margin at 0.35 ns. No build of them has reached
-routing yet. `signoff/pending` lists the partition's new port-skew goal of
-0.40 ns, which release 1.1 misses at 0.433 ns: the clock wires into the
-channels between the memories route round them at three times the length
-that the tree builder assumes.
+release 1.2: spare cells counted for each level as a whole (flop sets with a
+scan flop, gate sets with a multiplexer) and checked at 0.8 to 1.2%, the
+top's tie cells shared, the partition's chains stitched again by clock leaf
+after the tree, partition views whose check arcs carry the partition's
+derates with the top's setup margin at 0.35 ns (`runs/30-tree-boundary.rst`),
+the partition's clock tree balanced against global-route parasitics, and
+buffering in the repair after routing (`runs/31-clock-balance.rst`). Release
+1.2's first build (run 31, from 1a70eb8) meets the partition's port-skew goal
+(0.273 ns against 0.40; release 1.1 0.433) but its partition fails sign-off's
+setup by 0.071 ns on five `u_direct.acc_q` endpoints, so it is not a release.
+The repair change of 13b3496 answers that miss: rerun on run 31's routed
+partition, its sign-off setup is +0.026 ns; no clean build of 13b3496 has run
+yet.
 
 ## Targets and results
 
