@@ -162,3 +162,38 @@ footprint) ended that path at +0.001 ns against its margin of 0.1 ns
 (RSZ-0062, "Unable to repair all setup violations"), and sign-off's timing read
 0.072 ns worse than the flow's on it. The partition's views and the top were
 built on this layout, so release 1.2 is not signed off by this build.
+
+The top was placed (107 spare cells in 33 groups), built its tree, routed
+globally without overflow and routed clean in detail (0 violations) on the
+partition's views from this layout. Its repair after routing left setup at
++0.324 ns against its margin of 0.35 ns (RSZ-0062) and put in 206 hold
+buffers, and the detailed routing of that repair then stood at 80% of its
+third guides-tiles pass after 27 min 50 s on one busy thread
+(``runs/31/top_eco_excerpt.txt``). Since the partition had failed, the build
+was stopped there at 20:03 UTC, inside the stage's 2-hour bound: the top's
+sign-off, the merged DRC, the project checks (flat timing, scan shift and
+reset simulation on the final netlists among them) and the hand-off package
+were not run for this build. Why that pass stalled was not looked into.
+
+The repair after routing with buffering
+---------------------------------------
+
+A copy of the build folder reran the partition from its repair after routing
+(``make build/fdlm_part/stamps/final.done`` with ``eco.done`` and
+``final.done`` removed, four threads) with the move sequence
+``sizedown,sizeup,swap,buffer,clone,split``, which the top already uses and
+which 13b3496 makes the default of ``flow/lib/eco.tcl``. The repair added six
+buffers and ended setup at +0.101 ns in the flow against the margin of 0.1 ns;
+the routing of the repair reached 0 violations. Sign-off's timing checks on
+that layout (``signoff run signoff/fdlm_part.toml --only
+slack,corners,parasitics,clocks,electrical,goals``) pass ``slack`` (setup
++0.026 ns, hold +0.051 ns), ``corners``, ``parasitics``, ``clocks`` and
+``electrical``, and the port-skew goal; the other goals read figures that
+those checks don't measure. The full partition sign-off on the same layout
+follows.
+
+.. image:: pictures/fdlm_part_final_31.png
+   :width: 45%
+
+The partition after the repair with buffering (the copy's ``6_final.gds``,
+``scripts/layout_picture.py``).

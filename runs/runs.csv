@@ -37,3 +37,6 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 30,fdlm,d32d073,5237935,placement (spares 107 = 1.27% of 8434 at placement; ties 2308 -> 395),,,,,not run,,30-tree-boundary.rst
 30,fdlm_part,d32d073,5237935,global route (u_regs.count_q up to 3.093 ns against a mean of 2.462: port skew expected to fail),-0.505 (flow),-20.7,,0 (global route),not run,,30-tree-boundary.rst
 31,fdlm_part,d32d073,d478344,global route of run 30 placement with clock balance (68 buffers; clock spread -0.306/+0.247 ns; hold buffers 20),-0.404 (flow),-9.3,,0 (global route),not run,,31-clock-balance.rst
+31,fdlm_part,d32d073,1a70eb8,sign-off (SIGNOFF FAIL: slack; port skew 0.273 ns),-0.071 (sign-off),-0.212,+0.052 (sign-off),0 (global route),0 (router),994460,31-clock-balance.rst
+31,fdlm,d32d073,1a70eb8,repair after routing (stopped in its routing; setup +0.324 ns in the flow),,,,0 (global route),0 (router before the repair),,31-clock-balance.rst
+31,fdlm_part,d32d073,13b3496 (repair),sign-off timing of the partition's repair rerun with buffering,+0.026 (sign-off),0,+0.051 (sign-off),,0 (router),,31-clock-balance.rst
