@@ -190,7 +190,13 @@ slack,corners,parasitics,clocks,electrical,goals``) pass ``slack`` (setup
 +0.026 ns, hold +0.051 ns), ``corners``, ``parasitics``, ``clocks`` and
 ``electrical``, and the port-skew goal; the other goals read figures that
 those checks don't measure. The full partition sign-off on the same layout
-follows.
+(``signoff run signoff/fdlm_part.toml``, four jobs, 13b3496's checkout) ends
+in SIGNOFF PASS, 29 checks passed: setup +0.026 ns, hold +0.051 ns (fast
+corner), port skew 0.273 ns, clock latency 3.423 ns, 21.379 mW (clock group
+10.717), 994,484 um2 of cells. This layout came from an override on make's
+command line in a copied build folder, and no top was built on its views, so
+it is evidence for 13b3496 and not a release: release 1.2 needs a clean
+``make -j2 signoff`` and ``make handoff`` of that commit or a later one.
 
 .. image:: pictures/fdlm_part_final_31.png
    :width: 45%

@@ -40,3 +40,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 31,fdlm_part,d32d073,1a70eb8,sign-off (SIGNOFF FAIL: slack; port skew 0.273 ns),-0.071 (sign-off),-0.212,+0.052 (sign-off),0 (global route),0 (router),994460,31-clock-balance.rst
 31,fdlm,d32d073,1a70eb8,repair after routing (stopped in its routing; setup +0.324 ns in the flow),,,,0 (global route),0 (router before the repair),,31-clock-balance.rst
 31,fdlm_part,d32d073,13b3496 (repair),sign-off timing of the partition's repair rerun with buffering,+0.026 (sign-off),0,+0.051 (sign-off),,0 (router),,31-clock-balance.rst
+31,fdlm_part,d32d073,13b3496 (repair),sign-off of the repair rerun (SIGNOFF PASS; port skew 0.273 ns),+0.026 (sign-off),0,+0.051 (sign-off),,0 (router),994484,31-clock-balance.rst

@@ -45,9 +45,10 @@ buffering in the repair after routing (`runs/31-clock-balance.rst`). Release
 1.2's first build (run 31, from 1a70eb8) meets the partition's port-skew goal
 (0.273 ns against 0.40; release 1.1 0.433) but its partition fails sign-off's
 setup by 0.071 ns on five `u_direct.acc_q` endpoints, so it is not a release.
-The repair change of 13b3496 answers that miss: rerun on run 31's routed
-partition, its sign-off setup is +0.026 ns; no clean build of 13b3496 has run
-yet.
+The repair change of 13b3496 answers that miss: rerun on a copy of run 31's
+routed partition, the partition gives SIGNOFF PASS (setup +0.026 ns, hold
++0.051 ns, port skew 0.273 ns); no clean build of 13b3496 and no top on it
+has run yet.
 
 ## Targets and results
 
