@@ -46,7 +46,10 @@
       "tests/cases/slow_poles.hex",
       "tests/cases/direct_terms.hex",
       "tests/cases/random.hex",
-      "tests/cases/restarts.hex"
+      "tests/cases/restarts.hex",
+      "tests/cases/packing.hex",
+      "tests/cases/short_passes.hex",
+      "tests/cases/coef_writes.hex"
     ],
     "seconds": 3,
     "plusargs": [
@@ -60,7 +63,10 @@
       "+test=slow_poles",
       "+test=direct_terms",
       "+test=random",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=packing",
+      "+test=short_passes",
+      "+test=coef_writes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -137,7 +137,7 @@ class Entry:
 class EncodedEnd:
     """Coefficient words, counts, constants and delays of one line end."""
 
-    def __init__(self, filter_set, lanes=4):
+    def __init__(self, filter_set, lanes=4, packing="deal"):
         self.lanes = lanes
         self.filter_set = filter_set
         entries = [(f, a, r) for f, line_filter in enumerate(filter_set.filters())
@@ -146,13 +146,13 @@ class EncodedEnd:
             raise ValueError("%d entries exceed the capacity of %d lanes"
                              % (len(entries), lanes))
 
-        # Deal the entries to the lanes in filter order
+        # Deal the entries to the lanes in filter order, or fill each lane in turn
         self.counts = [[0] * FILTERS for _ in range(lanes)]
         self.entries = []
         self.words = {}
         fill = [0] * lanes
         for index, (f, a, r) in enumerate(entries):
-            lane = index % lanes
+            lane = index % lanes if packing == "deal" else index // LANE_DEPTH
             address = LANE_DEPTH * lane + fill[lane]
             fill[lane] += 1
             word, exponent = encode_pole(a, r)

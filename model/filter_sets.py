@@ -151,11 +151,12 @@ def direct_set(tau=(3.0, 4.5, 6.25)):
     return FilterSet(tv, h, yc, ti, tau)
 
 
-def random_set(rng, entries, tau):
-    """Random stable poles, residues and direct terms within range."""
-    counts = [0] * 24
-    for _ in range(entries):
-        counts[rng.randrange(24)] += 1
+def random_set(rng, entries, tau, counts=None):
+    """Random stable poles, residues and direct terms within range, with random or given counts a filter."""
+    if counts is None:
+        counts = [0] * 24
+        for _ in range(entries):
+            counts[rng.randrange(24)] += 1
     filters = []
     for f in range(24):
         poles = []

@@ -28,6 +28,7 @@ module fdlm_direct (
   output logic [1:0]        wave_mode,
   output logic [20:0]       wave,
   output logic              done,
+  output logic              group_hold,
   output logic              history_done
 );
 
@@ -44,7 +45,7 @@ module fdlm_direct (
   localparam int FOLD_GM = 57;
   localparam int FOLD_K = 66;
 
-  localparam logic [4:0] LAST_CYCLE = 5'd23;
+  localparam logic [4:0] LAST_CYCLE = 5'd27;
 
   // Count the cycles of the beat's schedule, cycle 1 being the one in which the beat is in the input register
   logic [4:0] cycle_q;
@@ -66,23 +67,14 @@ module fdlm_direct (
   // Each register holds what the decode of cycle_q would give, so that the wide adders start from a register.
   logic       phase_load_q;
   logic       phase_accumulate_q;
-  logic [1:0] phase_start_q;
+  logic [3:0] phase_start_q;
   logic       mode_accumulate_q;
-  logic [8:0] mode_start_q;
+  logic [2:0] mode_start_q;
   logic       wave_valid_q;
   logic [1:0] wave_index_q;
-  logic [2:0] vm_write_q;
-  logic       am_write_q;
-  logic [1:0] am_mode_q;
-  logic [1:0] am_mode_next;
-
-  assign am_mode_next = {cycle_next == 5'd16, cycle_next == 5'd14};
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      vm_write_q <= '0;
-      am_write_q <= 1'b0;
-      am_mode_q <= '0;
       phase_load_q <= 1'b0;
       phase_accumulate_q <= 1'b0;
       phase_start_q <= '0;
@@ -91,18 +83,14 @@ module fdlm_direct (
       wave_valid_q <= 1'b0;
       wave_index_q <= '0;
     end else begin
-      phase_load_q <= (cycle_next == 5'd3) || (cycle_next == 5'd5) || (cycle_next == 5'd20);
-      phase_accumulate_q <= (cycle_next >= 5'd3) && (cycle_next <= 5'd22);
-      phase_start_q <= {cycle_next == 5'd20, cycle_next == 5'd5};
-      mode_accumulate_q <= (cycle_next >= 5'd3) && (cycle_next <= 5'd17);
-      mode_start_q <= {cycle_next == 5'd17, cycle_next == 5'd16, cycle_next == 5'd15, cycle_next == 5'd14,
-                       cycle_next == 5'd13, cycle_next == 5'd12, cycle_next == 5'd9, cycle_next == 5'd6,
-                       cycle_next == 5'd3};
-      wave_valid_q <= (cycle_next == 5'd14) || (cycle_next == 5'd15) || (cycle_next == 5'd17);
-      wave_index_q <= {cycle_next == 5'd17, cycle_next == 5'd15};
-      vm_write_q <= {cycle_next == 5'd12, cycle_next == 5'd9, cycle_next == 5'd6};
-      am_write_q <= (cycle_next == 5'd13) || (cycle_next == 5'd14) || (cycle_next == 5'd16);
-      am_mode_q <= am_mode_next;
+      phase_load_q <= (cycle_next == 5'd3) || (cycle_next == 5'd6) || (cycle_next == 5'd8) ||
+                      (cycle_next == 5'd9) || (cycle_next == 5'd24);
+      phase_accumulate_q <= (cycle_next >= 5'd3) && (cycle_next <= 5'd26);
+      phase_start_q <= {cycle_next == 5'd24, cycle_next == 5'd9, cycle_next == 5'd8, cycle_next == 5'd3};
+      mode_accumulate_q <= (cycle_next >= 5'd9) && (cycle_next <= 5'd11);
+      mode_start_q <= {cycle_next == 5'd11, cycle_next == 5'd10, cycle_next == 5'd9};
+      wave_valid_q <= (cycle_next >= 5'd10) && (cycle_next <= 5'd12);
+      wave_index_q <= {cycle_next == 5'd12, cycle_next == 5'd11};
     end
   end
 
@@ -147,23 +135,14 @@ module fdlm_direct (
   logic [2:0][23:0] hm_next_q;
   logic [2:0][23:0] vm_q;
   logic [2:0][23:0] im_q;
-  logic [23:0]      am_q;
-  logic [23:0]      im_last_q;
+  logic [2:0][23:0] am_q;
   logic [2:0][20:0] wu_now_q;
   logic [2:0][20:0] wu_next_q;
   logic [2:0][20:0] wu_new_q;
 
   logic             restart_now;
-  logic [2:0][23:0] wu_now;
-  logic [2:0][23:0] wu_next;
 
-  // Read the waves as zero in the cycle of a restart beat, before their registers clear
   assign restart_now = beat && beat_restart;
-
-  for (genvar k = 0; k < 3; k++) begin : g_wave
-    assign wu_now[k] = restart_now ? 24'd0 : {wu_now_q[k], 3'd0};
-    assign wu_next[k] = restart_now ? 24'd0 : {wu_next_q[k], 3'd0};
-  end
 
   // Operands and products of the four multiply-accumulators
   logic [3:0][23:0] b_next;
@@ -214,43 +193,40 @@ module fdlm_direct (
     assign rounded[m] = round_sum(acc_q[m][47:11]);
   end
 
-  // Phase and mode multiply-accumulators 0 to 2
-  // Each forms hm' of mode k, then Ih of phase k, then htv' of mode k. The Ih sum takes the K terms before the Dti
-  // terms, so that sat(pyc - hm') can be registered from the stored hm' before its first use.
+  // Mode and phase multiply-accumulators 0 to 2
+  // Each forms vm of mode k, hm' of mode k and am of mode k, then Ih of phase k and htv' of mode k. vm and am come
+  // first, since the lanes wait for them. am takes vm straight from the rounding, in the cycle before vm_q holds it.
   logic [2:0][23:0] dq_q;
 
   for (genvar k = 0; k < 3; k++) begin : g_phase
     always_ff @(posedge core_clk) begin
-      if (cycle_q == 5'd8) begin
+      if (cycle_q == 5'd9) begin
         dq_q[k] <= saturate_24(27'(signed'(groups[6 + k])) - 27'(signed'(hm_next_q[k])));
       end
     end
   end
 
-  // Share one selection of the second operand, which is the same for the three from the third cycle on
+  // Share one selection of the second operand where the three take the same one
   logic [23:0] b_shared;
 
   always_comb begin
     b_shared = vp[0];
     unique case (cycle)
-      5'd3: b_shared = vp[0];
-      5'd4: b_shared = vp[1];
-      5'd5: b_shared = vp[2];
-      5'd6: b_shared = groups[0];
-      5'd7: b_shared = groups[1];
-      5'd8: b_shared = groups[2];
-      5'd9: b_shared = dq_q[0];
-      5'd10: b_shared = dq_q[1];
-      5'd11: b_shared = dq_q[2];
-      5'd12: b_shared = vm_q[0];
-      5'd13: b_shared = vm_q[1];
-      5'd14: b_shared = vm_q[2];
-      5'd15: b_shared = im_q[0];
-      5'd16: b_shared = im_q[1];
-      5'd17: b_shared = im_q[2];
-      5'd18: b_shared = vp[0];
-      5'd19: b_shared = vp[1];
-      5'd20: b_shared = vp[2];
+      5'd1, 5'd7, 5'd22: b_shared = vp[0];
+      5'd2, 5'd8, 5'd23: b_shared = vp[1];
+      5'd3, 5'd9, 5'd24: b_shared = vp[2];
+      5'd10: b_shared = groups[0];
+      5'd11: b_shared = groups[1];
+      5'd12: b_shared = groups[2];
+      5'd13: b_shared = dq_q[0];
+      5'd14: b_shared = dq_q[1];
+      5'd15: b_shared = dq_q[2];
+      5'd16: b_shared = vm_q[0];
+      5'd17: b_shared = vm_q[1];
+      5'd18: b_shared = vm_q[2];
+      5'd19: b_shared = im_q[0];
+      5'd20: b_shared = im_q[1];
+      5'd21: b_shared = im_q[2];
       default: begin
       end
     endcase
@@ -259,40 +235,45 @@ module fdlm_direct (
   for (genvar k = 0; k < 3; k++) begin : g_phase_select
     logic [15:0] a_value;
 
-    assign select[k] = (cycle >= 5'd1) && (cycle <= 5'd20);
-    assign a_next[k] = beat ? constants[DH + k] : a_value;
-    assign b_next[k] = (cycle == 5'd1) ? wu_next[k] : (cycle == 5'd2) ? wu_now[k] : b_shared;
+    assign select[k] = (cycle >= 5'd1) && (cycle <= 5'd24);
+    assign a_next[k] = beat ? constants[DTV + 3 * k] : a_value;
+    assign b_next[k] = (cycle == 5'd4) ? {wu_next_q[k], 3'd0} : (cycle == 5'd5) ? {wu_now_q[k], 3'd0} :
+                       (cycle == 5'd6) ? rounded[k] : b_shared;
 
     always_comb begin
-      a_value = constants[DH + k];
+      a_value = constants[DTV + 3 * k];
       unique case (operand_cycle)
-        5'd1: a_value = constants[DH + k];
-        5'd2: a_value = constants[EH + k];
-        5'd3: a_value = constants[FOLD_F + 3 * k];
-        5'd4: a_value = constants[FOLD_F + 3 * k + 1];
-        5'd5: a_value = constants[FOLD_F + 3 * k + 2];
-        5'd6: a_value = constants[FOLD_K + 3 * k];
-        5'd7: a_value = constants[FOLD_K + 3 * k + 1];
-        5'd8: a_value = constants[FOLD_K + 3 * k + 2];
-        5'd9: a_value = constants[DTI + 3 * k];
-        5'd10: a_value = constants[DTI + 3 * k + 1];
-        5'd11: a_value = constants[DTI + 3 * k + 2];
-        5'd12: a_value = constants[FOLD_GM + 3 * k];
-        5'd13: a_value = constants[FOLD_GM + 3 * k + 1];
-        5'd14: a_value = constants[FOLD_GM + 3 * k + 2];
-        5'd15: a_value = constants[ETI + 3 * k];
-        5'd16: a_value = constants[ETI + 3 * k + 1];
-        5'd17: a_value = constants[ETI + 3 * k + 2];
-        5'd18: a_value = constants[ETV + 3 * k];
-        5'd19: a_value = constants[ETV + 3 * k + 1];
-        5'd20: a_value = constants[ETV + 3 * k + 2];
+        5'd1: a_value = constants[DTV + 3 * k];
+        5'd2: a_value = constants[DTV + 3 * k + 1];
+        5'd3: a_value = constants[DTV + 3 * k + 2];
+        5'd4: a_value = constants[DH + k];
+        5'd5: a_value = constants[EH + k];
+        5'd6: a_value = constants[DYC + k];
+        5'd7: a_value = constants[FOLD_F + 3 * k];
+        5'd8: a_value = constants[FOLD_F + 3 * k + 1];
+        5'd9: a_value = constants[FOLD_F + 3 * k + 2];
+        5'd10: a_value = constants[FOLD_K + 3 * k];
+        5'd11: a_value = constants[FOLD_K + 3 * k + 1];
+        5'd12: a_value = constants[FOLD_K + 3 * k + 2];
+        5'd13: a_value = constants[DTI + 3 * k];
+        5'd14: a_value = constants[DTI + 3 * k + 1];
+        5'd15: a_value = constants[DTI + 3 * k + 2];
+        5'd16: a_value = constants[FOLD_GM + 3 * k];
+        5'd17: a_value = constants[FOLD_GM + 3 * k + 1];
+        5'd18: a_value = constants[FOLD_GM + 3 * k + 2];
+        5'd19: a_value = constants[ETI + 3 * k];
+        5'd20: a_value = constants[ETI + 3 * k + 1];
+        5'd21: a_value = constants[ETI + 3 * k + 2];
+        5'd22: a_value = constants[ETV + 3 * k];
+        5'd23: a_value = constants[ETV + 3 * k + 1];
+        5'd24: a_value = constants[ETV + 3 * k + 2];
         default: begin
         end
       endcase
     end
   end
 
-  // Multiply-accumulator 3 forms vm, am and hyc', and later interpolates the waves
+  // Multiply-accumulator 3 forms hyc', and interpolates the waves
   logic       interpolate_load_q;
   logic       interpolate_add_q;
   logic       interpolate_round_q;
@@ -329,14 +310,14 @@ module fdlm_direct (
   logic [15:0] a_value;
   logic [23:0] b_value;
 
-  assign select[3] = ((cycle >= 5'd1) && (cycle <= 5'd15)) || interpolate_first || interpolate_second_q;
-  assign a_next[3] = (beat && !interpolate_first && !interpolate_second_q) ? constants[DTV] : a_value;
+  assign select[3] = ((cycle >= 5'd7) && (cycle <= 5'd9)) || interpolate_first || interpolate_second_q;
+  assign a_next[3] = a_value;
   assign b_next[3] = b_value;
 
   // Split f into f[15:1] against 2 (s0 - s1) and f[0] against s0 - s1, since f is unsigned
   always_comb begin
-    a_value = constants[DTV];
-    b_value = vp[0];
+    a_value = constants[EYC];
+    b_value = vm_q[0];
     if (interpolate_first) begin
       a_value = {1'b0, fraction[15:1]};
       b_value = 24'(signed'({gap, 1'b0}));
@@ -345,40 +326,16 @@ module fdlm_direct (
       b_value = 24'(signed'(gap));
     end else begin
       unique case (operand_cycle)
-        5'd1: a_value = constants[DTV];
-        5'd2: a_value = constants[DTV + 1];
-        5'd3: a_value = constants[DTV + 2];
-        5'd4: a_value = constants[DTV + 3];
-        5'd5: a_value = constants[DTV + 4];
-        5'd6: a_value = constants[DTV + 5];
-        5'd7: a_value = constants[DTV + 6];
-        5'd8: a_value = constants[DTV + 7];
-        5'd9: a_value = constants[DTV + 8];
-        5'd10: a_value = constants[DYC];
-        5'd11: a_value = constants[DYC + 1];
-        5'd12: a_value = constants[EYC];
-        5'd13: a_value = constants[DYC + 2];
-        5'd14: a_value = constants[EYC + 1];
-        5'd15: a_value = constants[EYC + 2];
+        5'd7: a_value = constants[EYC];
+        5'd8: a_value = constants[EYC + 1];
+        5'd9: a_value = constants[EYC + 2];
         default: begin
         end
       endcase
       unique case (cycle)
-        5'd1: b_value = vp[0];
-        5'd2: b_value = vp[1];
-        5'd3: b_value = vp[2];
-        5'd4: b_value = vp[0];
-        5'd5: b_value = vp[1];
-        5'd6: b_value = vp[2];
-        5'd7: b_value = vp[0];
-        5'd8: b_value = vp[1];
-        5'd9: b_value = vp[2];
-        5'd10: b_value = vm_q[0];
-        5'd11: b_value = vm_q[1];
-        5'd12: b_value = vm_q[0];
-        5'd13: b_value = vm_q[2];
-        5'd14: b_value = vm_q[1];
-        5'd15: b_value = vm_q[2];
+        5'd7: b_value = vm_q[0];
+        5'd8: b_value = vm_q[1];
+        5'd9: b_value = vm_q[2];
         default: begin
         end
       endcase
@@ -418,8 +375,10 @@ module fdlm_direct (
 
     always_comb begin
       unique case (phase_start_q)
-        2'b01: start_value = scaled(groups[9 + k]);
-        2'b10: start_value = scaled(groups[k]);
+        4'b0001: start_value = scaled(htv_q[k]);
+        4'b0010: start_value = scaled(hyc_q[k]);
+        4'b0100: start_value = scaled(groups[9 + k]);
+        4'b1000: start_value = scaled(groups[k]);
         default: start_value = scaled(groups[3 + k]);
       endcase
     end
@@ -432,11 +391,6 @@ module fdlm_direct (
   assign preload[3] = start_value;
   assign accumulate[3] = mode_accumulate_q || interpolate_load_q || interpolate_add_q;
 
-  // List the starting terms of multiply-accumulator 3 in the order of their cycles
-  logic [8:0][23:0] mode_start;
-
-  assign mode_start = {groups[8], groups[7], hyc_q[2], groups[6], hyc_q[1], hyc_q[0], htv_q[2], htv_q[1], htv_q[0]};
-
   // Keep s1 from the first cycle of the interpolation for the start of its sum
   logic [20:0] newer_q;
 
@@ -446,18 +400,18 @@ module fdlm_direct (
     end
   end
 
-  // Start an interpolation from s1 2^16 + 2^15
+  // Start an interpolation from s1 2^16 + 2^15, and hyc' from pyc
   always_comb begin
     start_load = 1'b0;
-    start_value = scaled(htv_q[0]);
+    start_value = scaled(groups[6]);
     if (interpolate_load_q) begin
       start_load = 1'b1;
       start_value = {{11{newer_q[20]}}, newer_q, 1'b1, 15'd0};
     end else begin
       start_load = |mode_start_q;
-      for (int c = 0; c < 9; c++) begin
-        if (mode_start_q[c]) begin
-          start_value = scaled(mode_start[c]);
+      for (int k = 0; k < 3; k++) begin
+        if (mode_start_q[k]) begin
+          start_value = scaled(groups[6 + k]);
         end
       end
     end
@@ -477,42 +431,27 @@ module fdlm_direct (
     end
   end
 
-  // Take each rounded result into its register
-  logic [2:0] vm_write;
-  logic [2:0] im_write;
-  logic       am_write;
-  logic [1:0] am_mode;
-  logic [23:0] im_value;
-  logic [2:0] hyc_write;
-
-  assign hyc_write = {cycle_q == 5'd18, cycle_q == 5'd17, cycle_q == 5'd15};
-
-  // vm is written in cycles 6, 9 and 12, and am with im in cycles 13, 14 and 16
-  assign vm_write = vm_write_q;
-  assign am_write = am_write_q;
-  assign am_mode = am_mode_q;
-  assign im_write = {am_write && (am_mode == 2'd2), am_write && (am_mode == 2'd1), am_write && (am_mode == 2'd0)};
-
-  // Form im from the unrounded sum and from the rounding's limit, and pick one by the overflow
+  // Form im from the unrounded am and from the rounding's limit, and pick one by the overflow
   // The overflow test then runs beside the subtraction instead of before it.
-  logic [36:0] am_sum;
-  logic        am_wrap;
-  logic        am_over;
-  logic [23:0] am_limit;
-  logic [23:0] hm_value_q;
+  logic [2:0][23:0] im_value;
 
-  // Select hm of the next cycle's mode a cycle ahead, since hm changes only in cycle 17 and at a restart beat
-  always_ff @(posedge core_clk) begin
-    hm_value_q <= hm_q[am_mode_next];
+  for (genvar k = 0; k < 3; k++) begin : g_im
+    logic [36:0] am_sum;
+    logic        am_wrap;
+    logic        am_over;
+    logic [23:0] am_limit;
+
+    assign am_sum = acc_q[k][47:11];
+    assign am_wrap = (am_sum == {1'b1, 36'd0});
+    assign am_over = am_wrap || ((am_sum[36:24] != 13'h0000) && (am_sum[36:24] != 13'h1FFF));
+    assign am_limit = (am_sum[36] && !am_wrap) ? 24'h800000 : 24'h7FFFFF;
+    assign im_value[k] = am_over ? saturate_24(27'(signed'(am_limit)) - 27'(signed'(hm_q[k]))) :
+                                   saturate_24(27'(signed'(am_sum[24:1])) - 27'(signed'(hm_q[k])));
   end
 
-  assign am_sum = acc_q[3][47:11];
-  assign am_wrap = (am_sum == {1'b1, 36'd0});
-  assign am_over = am_wrap || ((am_sum[36:24] != 13'h0000) && (am_sum[36:24] != 13'h1FFF));
-  assign am_limit = (am_sum[36] && !am_wrap) ? 24'h800000 : 24'h7FFFFF;
-  assign im_value = am_over ? saturate_24(27'(signed'(am_limit)) - 27'(signed'(hm_value_q))) :
-                              saturate_24(27'(signed'(am_sum[24:1])) - 27'(signed'(hm_value_q)));
-
+  // Take each rounded result into its register
+  // vm is written in cycle 6, am and im in cycle 9, hyc' in cycles 10 to 12 and htv' in cycle 27. hm takes hm' once
+  // im no longer needs the old value.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       htv_q <= '0;
@@ -522,7 +461,6 @@ module fdlm_direct (
       vm_q <= '0;
       im_q <= '0;
       am_q <= '0;
-      im_last_q <= '0;
     end else begin
       for (int k = 0; k < 3; k++) begin
         if (restart_now) begin
@@ -530,70 +468,72 @@ module fdlm_direct (
           hyc_q[k] <= '0;
           hm_q[k] <= '0;
         end else begin
-          if (cycle_q == 5'd23) begin
+          if (cycle_q == 5'd27) begin
             htv_q[k] <= rounded[k];
           end
-          if (hyc_write[k]) begin
+          if (cycle_q == 5'(10 + k)) begin
             hyc_q[k] <= rounded[3];
           end
-          if (cycle_q == 5'd17) begin
+          if (cycle_q == 5'd10) begin
             hm_q[k] <= hm_next_q[k];
           end
         end
-        if (cycle_q == 5'd5) begin
+        if (cycle_q == 5'd8) begin
           hm_next_q[k] <= rounded[k];
         end
-        if (vm_write[k]) begin
-          vm_q[k] <= rounded[3];
+        if (cycle_q == 5'd6) begin
+          vm_q[k] <= rounded[k];
         end
-        if (im_write[k]) begin
-          im_q[k] <= im_value;
+        if (cycle_q == 5'd9) begin
+          am_q[k] <= rounded[k];
+          im_q[k] <= im_value[k];
         end
-      end
-      if (am_write) begin
-        am_q <= rounded[3];
-        im_last_q <= im_value;
       end
     end
   end
 
   // Tell the lanes which inputs are ready from the next cycle on
-  logic [2:0] vm_ready_q;
-  logic [2:0] im_ready_q;
+  logic vm_write;
+  logic im_write;
+  logic vm_ready_q;
+  logic im_ready_q;
+
+  assign vm_write = (cycle_q == 5'd6);
+  assign im_write = (cycle_q == 5'd9);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      vm_ready_q <= '0;
-      im_ready_q <= '0;
+      vm_ready_q <= 1'b0;
+      im_ready_q <= 1'b0;
     end else if (beat) begin
-      vm_ready_q <= '0;
-      im_ready_q <= '0;
+      vm_ready_q <= 1'b0;
+      im_ready_q <= 1'b0;
     end else begin
-      vm_ready_q <= vm_ready_q | vm_write;
-      im_ready_q <= im_ready_q | im_write;
+      vm_ready_q <= vm_ready_q || vm_write;
+      im_ready_q <= im_ready_q || im_write;
     end
   end
 
-  assign vm_ready = vm_ready_q | vm_write;
-  assign im_ready = im_ready_q | im_write;
-  assign vm_settled = vm_ready_q;
-  assign im_settled = im_ready_q;
+  assign vm_ready = {3{vm_ready_q || vm_write}};
+  assign im_ready = {3{im_ready_q || im_write}};
+  assign vm_settled = {3{vm_ready_q}};
+  assign im_settled = {3{im_ready_q}};
 
   // Give the lanes the beat's inputs and the waves as they stand in the next cycle
   // The port register holds the inputs until the pass is over, and the waves read as zero in the cycle of a restart
   // beat, so that a lane can take its first entry's input in the cycle of the beat.
   for (genvar k = 0; k < 3; k++) begin : g_inputs
     assign lane_inputs[k] = vp[k];
-    assign lane_inputs[3 + k] = wu_now[k];
+    assign lane_inputs[3 + k] = restart_now ? 24'd0 : {wu_now_q[k], 3'd0};
     assign lane_inputs[6 + k] = vm_q[k];
     assign lane_inputs[9 + k] = im_q[k];
   end
 
   // Send the history currents
-  assign current_valid = (cycle_q == 5'd20);
+  assign current_valid = (cycle_q == 5'd24);
   assign current = {rounded[2], rounded[1], rounded[0]};
 
-  // Send the three outgoing waves, adding am and im in the cycle after they are written and saturating in the next
+  // Send the three outgoing waves, adding am and im in the cycle after they are selected and saturating in the next
   logic               wave_sum_valid_q;
   logic [1:0]         wave_sum_mode_q;
   logic signed [25:0] wave_sum_q;
@@ -609,7 +549,7 @@ module fdlm_direct (
   always_ff @(posedge core_clk) begin
     if (wave_valid_q) begin
       wave_sum_mode_q <= wave_index_q;
-      wave_sum_q <= 26'(signed'(am_q)) + 26'(signed'(im_last_q)) + 26'sd4;
+      wave_sum_q <= 26'(signed'(am_q[wave_index_q])) + 26'(signed'(im_q[wave_index_q])) + 26'sd4;
     end
   end
 
@@ -659,41 +599,44 @@ module fdlm_direct (
   end
 
   assign done = done_q;
+
+  // Keep the group values through their reads in cycles 6 to 24
+  assign group_hold = (cycle >= 5'd6) && (cycle <= 5'd23);
   assign history_done = history_done_q;
 
   // Multiply-accumulator and schedule cycle at which each constant is the first operand
   function automatic logic [6:0] constant_place(input logic [6:0] index);
     if (index < 7'(DYC)) begin
-      return {2'd3, 5'(index + 7'd1)};
+      return {2'(index / 7'd3), 5'd1 + 5'(index % 7'd3)};
     end
     if (index < 7'(DH)) begin
-      return {2'd3, (index == 7'(DYC + 2)) ? 5'd13 : 5'(index + 7'd1)};
+      return {2'(index - 7'(DYC)), 5'd6};
     end
     if (index < 7'(EH)) begin
-      return {2'(index - 7'(DH)), 5'd1};
+      return {2'(index - 7'(DH)), 5'd4};
     end
     if (index < 7'(EYC)) begin
-      return {2'(index - 7'(EH)), 5'd2};
+      return {2'(index - 7'(EH)), 5'd5};
     end
     if (index < 7'(ETV)) begin
-      return {2'd3, (index == 7'(EYC)) ? 5'd12 : 5'(index - 7'(EYC) + 7'd13)};
+      return {2'd3, 5'd7 + 5'(index - 7'(EYC))};
     end
     if (index < 7'(DTI)) begin
-      return {2'((index - 7'(ETV)) / 7'd3), 5'd18 + 5'((index - 7'(ETV)) % 7'd3)};
+      return {2'((index - 7'(ETV)) / 7'd3), 5'd22 + 5'((index - 7'(ETV)) % 7'd3)};
     end
     if (index < 7'(ETI)) begin
-      return {2'((index - 7'(DTI)) / 7'd3), 5'd9 + 5'((index - 7'(DTI)) % 7'd3)};
+      return {2'((index - 7'(DTI)) / 7'd3), 5'd13 + 5'((index - 7'(DTI)) % 7'd3)};
     end
     if (index < 7'(FOLD_F)) begin
-      return {2'((index - 7'(ETI)) / 7'd3), 5'd15 + 5'((index - 7'(ETI)) % 7'd3)};
+      return {2'((index - 7'(ETI)) / 7'd3), 5'd19 + 5'((index - 7'(ETI)) % 7'd3)};
     end
     if (index < 7'(FOLD_GM)) begin
-      return {2'((index - 7'(FOLD_F)) / 7'd3), 5'd3 + 5'((index - 7'(FOLD_F)) % 7'd3)};
+      return {2'((index - 7'(FOLD_F)) / 7'd3), 5'd7 + 5'((index - 7'(FOLD_F)) % 7'd3)};
     end
     if (index < 7'(FOLD_K)) begin
-      return {2'((index - 7'(FOLD_GM)) / 7'd3), 5'd12 + 5'((index - 7'(FOLD_GM)) % 7'd3)};
+      return {2'((index - 7'(FOLD_GM)) / 7'd3), 5'd16 + 5'((index - 7'(FOLD_GM)) % 7'd3)};
     end
-    return {2'((index - 7'(FOLD_K)) / 7'd3), 5'd6 + 5'((index - 7'(FOLD_K)) % 7'd3)};
+    return {2'((index - 7'(FOLD_K)) / 7'd3), 5'd10 + 5'((index - 7'(FOLD_K)) % 7'd3)};
   endfunction
 
   // U(v) plus the rounding constant 2^11

@@ -118,9 +118,11 @@ module fdlm_lane #(
 
   // Take the input of the next entry in the cycle before its frame
   // The inputs hold their values of the next cycle, so that the first entry of a pass can take the beat's inputs
-  // in the beat's cycle.
+  // in the beat's cycle. Lane 0 takes its first input straight in the cycle of the start, so that the start need
+  // not wait a cycle more for a result that the direct unit writes in the cycle before.
   logic signed [23:0] u;
   logic signed [23:0] u_q;
+  logic signed [23:0] u_taken;
 
   always_comb begin
     u = '0;
@@ -135,7 +137,8 @@ module fdlm_lane #(
   logic signed [24:0] difference;
   logic signed [23:0] d;
 
-  assign difference = 25'(u_q) - 25'(signed'(state_q[47:24]));
+  assign u_taken = first ? u : u_q;
+  assign difference = 25'(u_taken) - 25'(signed'(state_q[47:24]));
   assign d = (difference[24] == difference[23]) ? difference[23:0] : {difference[24], {23{difference[23]}}};
 
   // Register the operands of the next cycle's product
@@ -165,7 +168,7 @@ module fdlm_lane #(
   always_ff @(posedge core_clk) begin
     if (tau[0] || first) begin
       operand_a_q <= bi;
-      operand_b_q <= restart ? u_q : d;
+      operand_b_q <= restart ? u_taken : d;
     end else if (tau[5] || waiting) begin
       operand_a_q <= next_br;
       operand_b_q <= next_zi;

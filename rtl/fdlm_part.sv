@@ -88,6 +88,21 @@ module fdlm_part #(
     end
   end
 
+  // Take a beat that arrives during the drain of the last pass once the sequencer accepts it
+  logic beat;
+  logic beat_hold_q;
+  logic accept;
+
+  assign beat = (vin_valid_q || beat_hold_q) && accept;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      beat_hold_q <= 1'b0;
+    end else begin
+      beat_hold_q <= (vin_valid_q || beat_hold_q) && !accept;
+    end
+  end
+
   // Registers
   logic                        reg_ack;
   logic [31:0]                 reg_rdata;
@@ -122,7 +137,7 @@ module fdlm_part #(
     .constant_index (constant_index),
     .constant_free  (constant_free),
     .constant_value (constant_value),
-    .beat           (vin_valid_q),
+    .beat           (beat),
     .busy           (busy),
     .counts         (counts),
     .counts_written (counts_written),
@@ -136,6 +151,7 @@ module fdlm_part #(
   logic                   credit;
   logic                   direct_done;
   logic                   history_done;
+  logic                   group_hold;
   logic [2:0]             vm_ready;
   logic [2:0]             im_ready;
   logic [2:0]             vm_settled;
@@ -172,11 +188,12 @@ module fdlm_part #(
   ) u_seq (
     .core_clk            (core_clk),
     .rst_n               (core_rst_n),
-    .beat                (vin_valid_q),
+    .beat                (beat),
     .beat_restart        (vin_restart_q),
     .direct_done         (direct_done),
     .history_done        (history_done),
     .credit              (credit),
+    .accept              (accept),
     .busy                (busy),
     .counts              (counts),
     .counts_written      (counts_written),
@@ -255,12 +272,13 @@ module fdlm_part #(
     .core_clk     (core_clk),
     .rst_n        (core_rst_n),
     .clear        (sum_clear),
-    .restart      (vin_valid_q && vin_restart_q),
+    .restart      (beat && vin_restart_q),
     .add          (sum_add),
     .group        (sum_group),
     .add_next     (sum_add_next),
     .group_next   (sum_group_next),
     .finish       (sum_finish),
+    .hold         (group_hold),
     .contribution (lane_contribution),
     .values       (groups)
   );
@@ -292,7 +310,7 @@ module fdlm_part #(
     .win_mode      (win_mode_q),
     .win_step      (win_step_q),
     .win_data      (win_data_q),
-    .beat          (vin_valid_q),
+    .beat          (beat),
     .beat_step     (vin_step_q),
     .beat_restart  (vin_restart_q),
     .delays        (delays),
@@ -313,7 +331,7 @@ module fdlm_part #(
   fdlm_direct u_direct (
     .core_clk       (core_clk),
     .rst_n          (core_rst_n),
-    .beat           (vin_valid_q),
+    .beat           (beat),
     .beat_restart   (vin_restart_q),
     .vp             (vin_data_q),
     .constants      (constants),
@@ -338,6 +356,7 @@ module fdlm_part #(
     .wave_mode      (wave_mode),
     .wave           (wave),
     .done           (direct_done),
+    .group_hold     (group_hold),
     .history_done   (history_done)
   );
 

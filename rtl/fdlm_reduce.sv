@@ -12,6 +12,7 @@ module fdlm_reduce #(
   input  logic                          add_next,
   input  logic [11:0]                   group_next,
   input  logic                          finish,
+  input  logic                          hold,
   input  logic [LANES-1:0][40:0]        contribution,
   output logic [11:0][23:0]             values
 );
@@ -72,18 +73,28 @@ module fdlm_reduce #(
   // Add the entry to its group
   assign total = base_q + 48'(signed'(lane_contribution));
 
-  // Take the rounded group values in the cycle after the last addition, before a new beat can use them
-  // A restart clears them one cycle after its beat, which is still before the direct unit reads them.
+  // Take the rounded group values after the last addition, once the direct unit has read those of its beat
+  // A restart clears them one cycle after its beat, which is still before the direct unit reads them, and drops a
+  // rounding that has not been taken, since the pass before a restart beat feeds no later beat.
   logic rounding_q;
   logic restart_q;
+  logic round;
+
+  assign round = rounding_q && !hold;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       rounding_q <= 1'b0;
       restart_q <= 1'b0;
     end else begin
-      rounding_q <= finish;
       restart_q <= restart;
+      if (restart_q) begin
+        rounding_q <= 1'b0;
+      end else if (finish) begin
+        rounding_q <= 1'b1;
+      end else if (round) begin
+        rounding_q <= 1'b0;
+      end
     end
   end
 
@@ -109,7 +120,7 @@ module fdlm_reduce #(
         value_q[g] <= '0;
       end else if (restart_q) begin
         value_q[g] <= '0;
-      end else if (rounding_q) begin
+      end else if (round) begin
         value_q[g] <= fresh_q[g] ? 24'd0 : round_sum(sum_q[g][47:11]);
       end
     end

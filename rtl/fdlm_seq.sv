@@ -10,6 +10,7 @@ module fdlm_seq #(
   input  logic                        direct_done,
   input  logic                        history_done,
   output logic                        credit,
+  output logic                        accept,
   output logic                        busy,
   input  logic [LANES-1:0][23:0][5:0] counts,
   input  logic                        counts_written,
@@ -80,19 +81,18 @@ module fdlm_seq #(
   logic       start;
   logic [5:0] slot;
   logic       final_cycle;
-  logic       pass_end;
   logic       walk_begin;
 
-  // Start the pass no earlier than the cycle after its beat
+  // Start the pass no earlier than the cycle after its beat, and once every lane's first input has settled
   // The first entry then reads the restart from its register, and not through the port registers at the edge.
-  assign start = !running_q && pending_beat_q && walk_issued_q && primed_q[1];
+  assign start = !running_q && pending_beat_q && walk_issued_q && primed_q[1] && (go_q || !any_pending);
   assign slot = slot_q | {5'd0, start};
   assign final_cycle = ending_q && (drain_q == 4'(DRAIN_CYCLES));
 
-  // End the pass for the credit a cycle before its final cycle
-  // A new beat takes at least two cycles to come back through the port registers, so it still arrives after the
-  // final cycle, and the pass starts no earlier than the cycle after its beat.
-  assign pass_end = ending_q && (drain_q == 4'(DRAIN_CYCLES - 1));
+  // Return the credit once the last entries have taken their inputs, and take the next beat from the final cycle on
+  // The port registers then hold a beat that arrives during the drain, so that the drain hides the credit's way
+  // round the solver link.
+  assign accept = !running_q || final_cycle;
   assign lane_restart = restart_q;
   assign frame_start = start;
   assign frame_stop = final_cycle;
@@ -202,16 +202,22 @@ module fdlm_seq #(
     // Check the input of the pending entry
     // A lane takes its input in the cycle before its frame. Lane 0 starts its frame in the cycle after the decision,
     // so it waits for results that have settled in their registers, while the others may use one written at the
-    // decision.
+    // decision. Lane 0 takes its first input in the cycle of the start, so no lane waits for a settled one there, and
+    // the beat's own cycle still shows the results of the last beat.
     logic [11:0] select;
     logic [2:0]  vm_present;
     logic [2:0]  im_present;
+    logic [2:0]  vm_first;
+    logic [2:0]  im_first;
 
     assign select = select_q[l];
     assign lane_input_select[l] = select;
     assign vm_present = (l == 0) ? vm_settled : vm_ready;
     assign im_present = (l == 0) ? im_settled : im_ready;
-    assign first_ready[l] = !pend_valid_q[l] || (|select[5:0]);
+    assign vm_first = beat ? 3'b000 : vm_ready;
+    assign im_first = beat ? 3'b000 : im_ready;
+    assign first_ready[l] = !pend_valid_q[l] || (|select[5:0]) || (|(select[8:6] & vm_first)) ||
+                            (|(select[11:9] & im_first));
     assign ready[l] = !pend_valid_q[l] || (|select[5:0]) || (|(select[8:6] & vm_present)) ||
                       (|(select[11:9] & im_present));
 
@@ -352,13 +358,13 @@ module fdlm_seq #(
       end
       if (credit) begin
         pass_done_q <= 1'b0;
-      end else if (pass_end) begin
+      end else if (walk_begin) begin
         pass_done_q <= 1'b1;
       end
     end
   end
 
-  assign credit = busy_q && (pass_end || pass_done_q) && direct_done && history_done;
+  assign credit = busy_q && (walk_begin || pass_done_q) && direct_done && history_done;
   assign busy = busy_q;
 
   // Prefetch each lane's first coefficient word, exponent word and state for the next pass
@@ -464,8 +470,9 @@ module fdlm_seq #(
   end
 
   // A coefficient write outside the entry frames may have changed a prefetched word
+  // A write in the cycle of the start leaves the walk alone, since the pass already runs on the prefetched words.
   assign walk_begin = running_q && slot[5] && !ending_q && !any_pending;
-  assign walk_restart = walk_begin || (coef_write_now && !(running_q && !ending_q));
+  assign walk_restart = walk_begin || (coef_write_now && ((!running_q && !start) || ending_q));
 
   logic [63:0] coef_rdata_raw;
 
@@ -601,8 +608,8 @@ module fdlm_seq #(
   end
 
   // Add each finished entry to its group in the cycle after the lane's next frame
-  // The last addition comes two cycles after the credit, and its group value is rounded before the third cycle of a
-  // new beat, when the direct unit first reads the group values.
+  // The last addition comes in the final cycle, and its group value is rounded two cycles later, before the sixth
+  // cycle of a beat taken in the final cycle, when the direct unit first reads the group values.
   logic [11:0]      group_next;
   logic             sum_add_q;
   logic [11:0]      sum_group_q;
