@@ -173,8 +173,9 @@ lane then runs only its first 42 entries.
 Partition ports
 ---------------
 
-``fdlm_part`` has LANES (default 4) lanes. Every data port is registered next
-to the port inside the partition. The clock, reset and test ports are not.
+``fdlm_part`` has LANES (default 3, which the top uses) lanes. Every data port
+is registered next to the port inside the partition. The clock, reset and test
+ports are not.
 
 ============== ===== === =======================================================
 port           width dir use

@@ -169,12 +169,13 @@ restart the kept values are 0 until the first pass ends.
 Lanes and the coefficient memory
 --------------------------------
 
-The partition has LANES lanes (3 to 5, default 4). Lane l owns the coefficient
-and state addresses 42 l to 42 l + 41. It runs COUNT_l_0 entries of filter 0,
-then COUNT_l_1 entries of filter 1, and so on to filter 23, taking consecutive
-addresses from 42 l. If the counts add up to more than 42, the lane runs its
-first 42 entries and COUNT_ERROR is set. Running filters in this order (Tv, H,
-Yc, Ti) means that each entry's input is ready, or nearly so, when it issues:
+The partition has LANES lanes (3 to 5, default 3, which the top uses). Lane l
+owns the coefficient and state addresses 42 l to 42 l + 41. It runs COUNT_l_0
+entries of filter 0, then COUNT_l_1 entries of filter 1, and so on to filter
+23, taking consecutive addresses from 42 l. If the counts add up to more than
+42, the lane runs its first 42 entries and COUNT_ERROR is set. Running filters
+in this order (Tv, H, Yc, Ti) means that each entry's input is ready, or nearly
+so, when it issues:
 
 ========== ======================================================
 input      ready
