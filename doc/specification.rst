@@ -229,6 +229,9 @@ index name     value                         used for
 66-74 K_ik     Dti_ik Dyc_k                  Ih
 ===== ======== ============================= ========================
 
+A constant X_ab of a 3 x 3 group is at the group's first index + 3a + b, for
+example F_ij at 48 + 3i + j.
+
 The unit keeps, for each mode k, htv_k, hyc_k and hm_k of the coming step, and
 the interpolated delayed waves wu_k of the present and the next step. All are 0
 after reset and on a restart beat.
