@@ -254,14 +254,25 @@ htv'_k = R(U(ptv_k) + sum_j Etv_kj vp_j(n))                                     
 hyc'_k = R(U(pyc_k) + Eyc_k vm_k(n))                                            3
 =============================================================================== =======
 
-htv, hyc and hm then take the primed values for beat n + 1. hm' and Q depend
-only on values that are known when the pass of step n - 1 ends, so the unit
-computes them then, ahead of the beat, and only the 48 multiply-accumulates of
-vm, am, Ih, htv' and hyc' follow the beat. The credit is returned when the pass
-ends; a beat that arrives before hm' and Q are ready waits for them. The inputs of the
+htv, hyc and hm then take the primed values for beat n + 1. The inputs of the
 lanes' pass for step n are vp(n), vm(n), im(n) and wu(n). The history-current
 beat carries Ih(n+1), and the three wave beats carry b(n) with the step number
 of beat n.
+
+All 75 multiply-accumulates follow the beat. Cycle 1 is the cycle in which the
+beat is in the partition's input register, and a product reaches its sum two
+cycles after its operands are taken. Multiply-accumulator m (m = 0 to 2) takes
+the operands of hm'_m in cycles 1 and 2 and stores hm'_m at the end of cycle 5.
+It then forms Ih_m(n+1) as one sum that starts from U(pti_m) in cycle 5, so Q
+is not formed on its own. The sum takes the operands of the F products in
+cycles 3 to 5, of the K products in cycles 6 to 8 and of the Dti products in
+cycles 9 to 11. The Dti products use sat_24(pyc_k - hm'_k), which is registered
+at the end of cycle 8. The Gm and Eti products follow once vm and im are
+written, and the unit's work ends when htv' is stored in cycle 23. The
+partition returns the beat's credit once the lanes' pass has reached the cycle
+before its last (see Schedule), the unit's work has ended and the delayed waves
+of all three modes have been read and interpolated (see Delayed waves). At the
+credit, wu moves on by one step.
 
 Delayed waves
 ~~~~~~~~~~~~~
