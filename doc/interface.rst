@@ -110,7 +110,8 @@ access: bursts are taken as a sequence of single transfers.
 The slave answers with ERROR, in the usual two cycles, when
 
 * ``ahb_hsize`` is not 3'b010 or ``ahb_haddr[1:0]`` is not 0,
-* the address lies outside the map below,
+* the address lies outside the map below, that is from 0x0100 to 0x0FFF or
+  from 0x5000 up,
 * the core side is in reset, or is still synchronizing the release of its
   reset or of ``hresetn``.
 
@@ -145,7 +146,8 @@ All top registers are 0 after a core reset. Unlisted words inside 0x0000 to
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-Partition p (end p) answers at 0x1000 x (p + 1) + offset, for p = 0 to 3.
+Partition p (end p) answers at 0x1000 x (p + 1) + offset, for p = 0 to 3. Its
+window spans the offsets 0x000 to 0xFFF.
 
 =============== ========== ==== ==========================================================
 offset          name       kind bits
