@@ -153,7 +153,7 @@ window spans the offsets 0x000 to 0xFFF.
 offset          name       kind bits
 =============== ========== ==== ==========================================================
 0x000 - 0x7FF   COEF       RW   coefficient memory, word ``offset[10:3]``, half ``offset[2]``
-0x800 + 4k      DELAY_k    RW   k = 0 to 2: [7:0] whole delay D, [31:16] fraction f
+0x800 + 4k      DELAY_k    RW   k = 0 to 2: [7:0] whole delay D, [31:16] fraction f, unsigned, so tau lies from D to D + 65535 / 65536
 0x900 + 128l+4f COUNT_l_f  RW   l below LANES, f = 0 to 23: [5:0] entries of filter f in lane l
 0xC00 + 4i      CONST_i    RW   i = 0 to 74: [15:0] direct-unit constant, read sign-extended
 0xE00           PSTATUS    RO   [3:0] LANES, [8] pass running
