@@ -166,8 +166,11 @@ finds one within 96 cycles. A CONST read waits until the direct unit is idle,
 which takes at most about 25 cycles after a beat. The coefficient memory and the state banks are not
 cleared by reset. Registers are 0 after a core reset, except DELAY_k, whose D
 is 3. A written D below 3 is stored as 3. A DELAY_k write takes effect at the
-partition's next voltage beat. Unlisted words of a window read 0 and ignore
-writes, and so do COUNT words of lanes at or above LANES.
+partition's next voltage beat. A CONST_i write takes effect at once. The
+direct unit reads each constant once in the work that follows a beat, so a
+write made during that work reaches that beat's results only if the constant
+is read after the write. Unlisted words of a window read 0 and ignore writes,
+and so do COUNT words of lanes at or above LANES.
 
 COUNT_ERROR is set when the counts of one lane add up to more than 42. That
 lane then runs only its first 42 entries.
