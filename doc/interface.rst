@@ -172,8 +172,9 @@ write made during that work reaches that beat's results only if the constant
 is read after the write. Unlisted words of a window read 0 and ignore writes,
 and so do COUNT words of lanes at or above LANES.
 
-COUNT_ERROR is set when the counts of one lane add up to more than 42. That
-lane then runs only its first 42 entries.
+COUNT_ERROR is set in every cycle in which the counts of a lane add up to
+more than 42, so a W1C clear holds only once the counts are back within 42.
+Such a lane runs only its first 42 entries.
 
 Partition ports
 ---------------
