@@ -172,9 +172,11 @@ write made during that work reaches that beat's results only if the constant
 is read after the write. Unlisted words of a window read 0 and ignore writes,
 and so do COUNT words of lanes at or above LANES.
 
-COUNT_ERROR is set in every cycle in which the counts of a lane add up to
-more than 42, so a W1C clear holds only once the counts are back within 42.
-Such a lane runs only its first 42 entries.
+A COUNT write to an active end leaves that end's currents undefined until its
+next restart, since an entry that starts to run reads a state bank that it did
+not write in the step before. COUNT_ERROR is set in every cycle in which the
+counts of a lane add up to more than 42, so a W1C clear holds only once the
+counts are back within 42. Such a lane runs only its first 42 entries.
 
 Partition ports
 ---------------

@@ -363,6 +363,9 @@ that were active in the wave's step. It keeps the selections of the present and
 the previous step for this, since the last waves of a step can still be on their
 way when the next step opens.
 
+An end whose partner is disabled reads undefined delayed waves until it
+restarts, so enable and disable the two ends of a line in one ENABLE write.
+
 Top level
 ---------
 
