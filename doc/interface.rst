@@ -72,8 +72,9 @@ The first step after a reset is therefore step 1.
 A beat with ``vin_first`` = 0 whose end is not above the end of the previous
 beat sets ``ORDER_ERROR`` in the ``ERRORS`` register. The first beat after a
 core reset has no previous beat and never sets the flag. A beat that sets it is
-processed normally. A beat whose end is not active is taken, dropped and sets
-``DISABLED_BEAT``. It returns no current.
+processed normally. If it is the second beat of its end in one step, that
+end's currents are undefined until its next restart. A beat whose end is not
+active is taken, dropped and sets ``DISABLED_BEAT``. It returns no current.
 
 ``vin_ready`` is a registered output. It is 0 while the core side is in reset
 and while the link's input buffer (two beats) is full. A taken beat is passed
