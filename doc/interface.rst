@@ -90,8 +90,10 @@ beat with the same ``iout_end``, carrying the history currents Ih(n+1). Current
 beats leave in the order of their voltage beats. ``iout_valid`` is 0 while the
 core side is in reset. While ``iout_ready`` is 1, each current beat is offered
 at most 32 cycles after the edge at which its voltage beat was taken; the
-throughput row below assumes that ``iout_ready`` is 1. While ``iout_ready`` is 0
-the current waits, and so, once the buffers are full, does ``vin_ready``.
+throughput row below assumes that ``iout_ready`` is 1. Once it offers a beat,
+the block holds ``iout_valid``, ``iout_end`` and ``iout_data`` while
+``iout_ready`` is 0. Later currents wait, and so, once the buffers are full,
+does ``vin_ready``.
 
 ======================================================= ===================
 figure                                                  bound
