@@ -210,7 +210,7 @@ slow corner) goes straight into a register beside it.
 Direct unit
 -----------
 
-The direct unit has three 16 x 24 multiply-accumulators and does the work that
+The direct unit has four 16 x 24 multiply-accumulators and does the work that
 follows each voltage beat. Its 75 constants are partition registers:
 
 ===== ======== ============================= ========================
