@@ -70,9 +70,11 @@ and every later beat up to the next ``vin_first`` carry the new step number.
 The first step after a reset is therefore step 1.
 
 A beat with ``vin_first`` = 0 whose end is not above the end of the previous
-beat sets ``ORDER_ERROR`` in the ``ERRORS`` register. It is processed
-normally. A beat whose end is not active is taken, dropped and sets
-``DISABLED_BEAT``. It returns no current.
+beat sets ``ORDER_ERROR`` in the ``ERRORS`` register. The first beat after a
+core reset has no previous beat and never sets the flag. A beat that sets it is
+processed normally. If it is the second beat of its end in one step, that
+end's currents are undefined until its next restart. A beat whose end is not
+active is taken, dropped and sets ``DISABLED_BEAT``. It returns no current.
 
 ``vin_ready`` is a registered output. It is 0 while the core side is in reset
 and while the link's input buffer (two beats) is full. A taken beat is passed
@@ -88,8 +90,10 @@ beat with the same ``iout_end``, carrying the history currents Ih(n+1). Current
 beats leave in the order of their voltage beats. ``iout_valid`` is 0 while the
 core side is in reset. While ``iout_ready`` is 1, each current beat is offered
 at most 32 cycles after the edge at which its voltage beat was taken; the
-throughput row below assumes that ``iout_ready`` is 1. While ``iout_ready`` is 0
-the current waits, and so, once the buffers are full, does ``vin_ready``.
+throughput row below assumes that ``iout_ready`` is 1. Once it offers a beat,
+the block holds ``iout_valid``, ``iout_end`` and ``iout_data`` while
+``iout_ready`` is 0. Later currents wait, and so, once the buffers are full,
+does ``vin_ready``.
 
 ======================================================= ===================
 figure                                                  bound
@@ -110,7 +114,8 @@ access: bursts are taken as a sequence of single transfers.
 The slave answers with ERROR, in the usual two cycles, when
 
 * ``ahb_hsize`` is not 3'b010 or ``ahb_haddr[1:0]`` is not 0,
-* the address lies outside the map below,
+* the address lies outside the map below, that is from 0x0100 to 0x0FFF or
+  from 0x5000 up,
 * the core side is in reset, or is still synchronizing the release of its
   reset or of ``hresetn``.
 
@@ -145,13 +150,14 @@ All top registers are 0 after a core reset. Unlisted words inside 0x0000 to
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-Partition p (end p) answers at 0x1000 x (p + 1) + offset, for p = 0 to 3.
+Partition p (end p) answers at 0x1000 x (p + 1) + offset, for p = 0 to 3. Its
+window spans the offsets 0x000 to 0xFFF.
 
 =============== ========== ==== ==========================================================
 offset          name       kind bits
 =============== ========== ==== ==========================================================
 0x000 - 0x7FF   COEF       RW   coefficient memory, word ``offset[10:3]``, half ``offset[2]``
-0x800 + 4k      DELAY_k    RW   k = 0 to 2: [7:0] whole delay D, [31:16] fraction f
+0x800 + 4k      DELAY_k    RW   k = 0 to 2: [7:0] whole delay D, [31:16] fraction f, unsigned, so tau lies from D to D + 65535 / 65536
 0x900 + 128l+4f COUNT_l_f  RW   l below LANES, f = 0 to 23: [5:0] entries of filter f in lane l
 0xC00 + 4i      CONST_i    RW   i = 0 to 74: [15:0] direct-unit constant, read sign-extended
 0xE00           PSTATUS    RO   [3:0] LANES, [8] pass running
@@ -164,17 +170,24 @@ finds one within 96 cycles. A CONST read waits until the direct unit is idle,
 which takes at most about 25 cycles after a beat. The coefficient memory and the state banks are not
 cleared by reset. Registers are 0 after a core reset, except DELAY_k, whose D
 is 3. A written D below 3 is stored as 3. A DELAY_k write takes effect at the
-partition's next voltage beat. Unlisted words of a window read 0 and ignore
-writes, and so do COUNT words of lanes at or above LANES.
+partition's next voltage beat. A CONST_i write takes effect at once. The
+direct unit reads each constant once in the work that follows a beat, so a
+write made during that work reaches that beat's results only if the constant
+is read after the write. Unlisted words of a window read 0 and ignore writes,
+and so do COUNT words of lanes at or above LANES.
 
-COUNT_ERROR is set when the counts of one lane add up to more than 42. That
-lane then runs only its first 42 entries.
+A COUNT write to an active end leaves that end's currents undefined until its
+next restart, since an entry that starts to run reads a state bank that it did
+not write in the step before. COUNT_ERROR is set in every cycle in which the
+counts of a lane add up to more than 42, so a W1C clear holds only once the
+counts are back within 42. Such a lane runs only its first 42 entries.
 
 Partition ports
 ---------------
 
-``fdlm_part`` has LANES (default 4) lanes. Every data port is registered next
-to the port inside the partition. The clock, reset and test ports are not.
+``fdlm_part`` has LANES (default 3, which the top uses) lanes. Every data port
+is registered next to the port inside the partition. The clock, reset and test
+ports are not.
 
 ============== ===== === =======================================================
 port           width dir use

@@ -169,12 +169,13 @@ restart the kept values are 0 until the first pass ends.
 Lanes and the coefficient memory
 --------------------------------
 
-The partition has LANES lanes (3 to 5, default 4). Lane l owns the coefficient
-and state addresses 42 l to 42 l + 41. It runs COUNT_l_0 entries of filter 0,
-then COUNT_l_1 entries of filter 1, and so on to filter 23, taking consecutive
-addresses from 42 l. If the counts add up to more than 42, the lane runs its
-first 42 entries and COUNT_ERROR is set. Running filters in this order (Tv, H,
-Yc, Ti) means that each entry's input is ready, or nearly so, when it issues:
+The partition has LANES lanes (3 to 5, default 3, which the top uses). Lane l
+owns the coefficient and state addresses 42 l to 42 l + 41. It runs COUNT_l_0
+entries of filter 0, then COUNT_l_1 entries of filter 1, and so on to filter
+23, taking consecutive addresses from 42 l. If the counts add up to more than
+42, the lane runs its first 42 entries and COUNT_ERROR is set. Running filters
+in this order (Tv, H, Yc, Ti) means that each entry's input is ready, or nearly
+so, when it issues:
 
 ========== ======================================================
 input      ready
@@ -209,7 +210,7 @@ slow corner) goes straight into a register beside it.
 Direct unit
 -----------
 
-The direct unit has three 16 x 24 multiply-accumulators and does the work that
+The direct unit has four 16 x 24 multiply-accumulators and does the work that
 follows each voltage beat. Its 75 constants are partition registers:
 
 ===== ======== ============================= ========================
@@ -227,6 +228,9 @@ index name     value                         used for
 57-65 Gm_ik    Dti_ik Eyc_k                  Ih
 66-74 K_ik     Dti_ik Dyc_k                  Ih
 ===== ======== ============================= ========================
+
+A constant X_ab of a 3 x 3 group is at the group's first index + 3a + b, for
+example F_ij at 48 + 3i + j.
 
 The unit keeps, for each mode k, htv_k, hyc_k and hm_k of the coming step, and
 the interpolated delayed waves wu_k of the present and the next step. All are 0
@@ -250,14 +254,25 @@ htv'_k = R(U(ptv_k) + sum_j Etv_kj vp_j(n))                                     
 hyc'_k = R(U(pyc_k) + Eyc_k vm_k(n))                                            3
 =============================================================================== =======
 
-htv, hyc and hm then take the primed values for beat n + 1. hm' and Q depend
-only on values that are known when the pass of step n - 1 ends, so the unit
-computes them then, ahead of the beat, and only the 48 multiply-accumulates of
-vm, am, Ih, htv' and hyc' follow the beat. The credit is returned when the pass
-ends; a beat that arrives before hm' and Q are ready waits for them. The inputs of the
+htv, hyc and hm then take the primed values for beat n + 1. The inputs of the
 lanes' pass for step n are vp(n), vm(n), im(n) and wu(n). The history-current
 beat carries Ih(n+1), and the three wave beats carry b(n) with the step number
 of beat n.
+
+All 75 multiply-accumulates follow the beat. Cycle 1 is the cycle in which the
+beat is in the partition's input register, and a product reaches its sum two
+cycles after its operands are taken. Multiply-accumulator m (m = 0 to 2) takes
+the operands of hm'_m in cycles 1 and 2 and stores hm'_m at the end of cycle 5.
+It then forms Ih_m(n+1) as one sum that starts from U(pti_m) in cycle 5, so Q
+is not formed on its own. The sum takes the operands of the F products in
+cycles 3 to 5, of the K products in cycles 6 to 8 and of the Dti products in
+cycles 9 to 11. The Dti products use sat_24(pyc_k - hm'_k), which is registered
+at the end of cycle 8. The Gm and Eti products follow once vm and im are
+written, and the unit's work ends when htv' is stored in cycle 23. The
+partition returns the beat's credit once the lanes' pass has reached the cycle
+before its last (see Schedule), the unit's work has ended and the delayed waves
+of all three modes have been read and interpolated (see Delayed waves). At the
+credit, wu moves on by one step.
 
 Delayed waves
 ~~~~~~~~~~~~~
@@ -347,6 +362,9 @@ to every end whose partner register selects it, by the enables and partners
 that were active in the wave's step. It keeps the selections of the present and
 the previous step for this, since the last waves of a step can still be on their
 way when the next step opens.
+
+An end whose partner is disabled reads undefined delayed waves until it
+restarts, so enable and disable the two ends of a line in one ENABLE write.
 
 Top level
 ---------
