@@ -46,9 +46,7 @@
       "tests/cases/direct_terms.hex",
       "tests/cases/random.hex",
       "tests/cases/restarts.hex",
-      "tests/cases/packing.hex",
-      "tests/cases/short_passes.hex",
-      "tests/cases/coef_writes.hex"
+      "tests/cases/schedule.hex"
     ],
     "seconds": 3,
     "plusargs": [
@@ -63,9 +61,7 @@
       "+test=direct_terms",
       "+test=random",
       "+test=restarts",
-      "+test=packing",
-      "+test=short_passes",
-      "+test=coef_writes"
+      "+test=schedule"
     ]
   },
   "spec": "doc/specification.rst",

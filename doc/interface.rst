@@ -160,7 +160,7 @@ offset          name       kind bits
 0x800 + 4k      DELAY_k    RW   k = 0 to 2: [7:0] whole delay D, [31:16] fraction f, unsigned, so tau lies from D to D + 65535 / 65536
 0x900 + 128l+4f COUNT_l_f  RW   l below LANES, f = 0 to 23: [5:0] entries of filter f in lane l
 0xC00 + 4i      CONST_i    RW   i = 0 to 74: [15:0] direct-unit constant, read sign-extended
-0xE00           PSTATUS    RO   [3:0] LANES, [8] pass running
+0xE00           PSTATUS    RO   [3:0] LANES, [8] beat in work, from the beat until its credit
 0xE04           PERRORS    W1C  [0] COUNT_ERROR
 =============== ========== ==== ==========================================================
 
@@ -222,9 +222,10 @@ cfg_rdata      32    out read data, valid with cfg_ack
 ============== ===== === =======================================================
 
 The top holds one beat credit for each partition after reset. A partition
-returns its credit with ``vin_credit`` one cycle before it finishes the step
-that the beat started, so that the next beat, which needs at least two cycles
-to arrive, never finds it busy. The top
+returns its credit with ``vin_credit`` once the last entries of the step's pass
+have taken their inputs, while the pass still drains. It holds a beat that
+arrives before the pass ends in its port registers and takes it in the pass's
+final cycle, so ``vin_valid`` may follow ``vin_credit`` at once. The top
 reserves an output slot for the current before it sends the beat, so
 ``iout_valid`` needs no ready. The partition sends the three waves of a step,
 modes 0, 1 and 2, as three beats. It has at most one register request open.

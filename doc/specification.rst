@@ -178,15 +178,16 @@ in this order (Tv, H, Yc, Ti) means that each entry's input is ready, or nearly
 so, when it issues:
 
 ========== ======================================================
-input      ready
+input      ready for a lane's frame
 ========== ======================================================
-vp_j       at the beat
+vp_j       from cycle 1, the cycle of the beat
 wu_k(n)    before the beat, from the previous interval
-vm_k(n)    a few cycles after the beat
-im_k(n)    about 10 cycles after the beat
+vm_k(n)    from cycle 7
+im_k(n)    from cycle 10
 ========== ======================================================
 
-A lane stalls an entry whose input is not ready. All lanes advance together,
+A pass starts once the first entry of every lane has its input, and a lane
+stalls a later entry whose input is not ready. All lanes advance together,
 one entry every 6 cycles, since each lane has one 16 x 24 multiplier and an
 entry needs six products. The coefficient memory is read in a fixed frame of six
 cycles: slot l reads the entry word of lane l, and a slot left free by the lanes
@@ -259,20 +260,24 @@ lanes' pass for step n are vp(n), vm(n), im(n) and wu(n). The history-current
 beat carries Ih(n+1), and the three wave beats carry b(n) with the step number
 of beat n.
 
-All 75 multiply-accumulates follow the beat. Cycle 1 is the cycle in which the
-beat is in the partition's input register, and a product reaches its sum two
-cycles after its operands are taken. Multiply-accumulator m (m = 0 to 2) takes
-the operands of hm'_m in cycles 1 and 2 and stores hm'_m at the end of cycle 5.
-It then forms Ih_m(n+1) as one sum that starts from U(pti_m) in cycle 5, so Q
-is not formed on its own. The sum takes the operands of the F products in
-cycles 3 to 5, of the K products in cycles 6 to 8 and of the Dti products in
-cycles 9 to 11. The Dti products use sat_24(pyc_k - hm'_k), which is registered
-at the end of cycle 8. The Gm and Eti products follow once vm and im are
-written, and the unit's work ends when htv' is stored in cycle 23. The
-partition returns the beat's credit once the lanes' pass has reached the cycle
-before its last (see Schedule), the unit's work has ended and the delayed waves
-of all three modes have been read and interpolated (see Delayed waves). At the
-credit, wu moves on by one step.
+All 75 multiply-accumulates follow the beat, in the order that the lanes need
+their inputs. Cycle 1 is the cycle in which the beat is in the partition's input
+register, and a product reaches its sum two cycles after its operands are taken.
+Multiply-accumulator k (k = 0 to 2) takes the operands of vm_k in cycles 1 to 3,
+of hm'_k in cycles 4 and 5 and of am_k in cycle 6, the last straight from the
+rounding of vm_k. vm of all three modes is written in cycle 6, hm' in cycle 8,
+and am and im in cycle 9. The same accumulator then forms Ih_k(n+1) as one sum
+that starts from U(pti_k), so Q is not formed on its own: the F, K, Dti, Gm and
+Eti products take their operands in cycles 7 to 21, and Ih(n+1) is sent in
+cycle 24. htv' follows and is stored in cycle 27, which ends the unit's work.
+Multiply-accumulator 3 forms hyc' from vm in cycles 7 to 9 and stores it in
+cycles 10 to 12, and later interpolates the delayed waves. The waves b(n) leave
+in cycles 11 to 13.
+
+The unit reads the group values of the pass of step n - 1 in cycles 6 to 24.
+The pass of step n may end before that, and its group values are then rounded
+in cycle 24. A restart beat drops a rounding that has not been taken, since its
+group values read as zero.
 
 Delayed waves
 ~~~~~~~~~~~~~
@@ -312,21 +317,28 @@ Schedule
 --------
 
 In the interval after the beat of step n the direct unit and the lanes run side
-by side. The direct unit's first results (vm, then im) are ready a few cycles
-after the beat, and Ih(n+1) leaves within the latency budget. The lanes run
-every pole entry once with the inputs of step n and finish within the
-throughput budget. The partition returns its beat credit one cycle before the
-pass's last cycle, since a new beat needs at least two cycles to reach the
-lanes through the port registers.
+by side. The lanes run every pole entry once with the inputs of step n. The
+partition returns its beat credit once the last entries of the pass have taken
+their inputs, the direct unit's work has ended and the delayed waves have been
+interpolated. A beat that arrives while the pass drains waits in the port
+registers and is taken in the pass's final cycle, so the drain hides the
+credit's way round the solver link. The next pass then starts once its first
+entries are set up (two cycles after the final cycle) and their inputs are
+present, which for an im input is cycle 10 of the beat.
 
-=================================================================== ======
-throughput budget per step, LANES = 4                               cycles
-=================================================================== ======
-input register and pass start, first words already fetched          3
-42 entries per lane, 6 cycles each                                  252
-multiplier drain, group rounding, last state write                  6
-total, against 270                                                  261
-=================================================================== ======
+==================================================== ======== ======== ========
+throughput budget per step, beats as fast as taken   LANES 3  LANES 4  LANES 5
+==================================================== ======== ======== ========
+42 entries per lane, 6 cycles each                   252      252      252
+drain, LANES + 4 cycles, to the final cycle          7        8        9
+final cycle to the next start, Tv or H entries first 3        3        3
+total, against 270                                   262      263      264
+total with a lane's first entry on vm or im          268      269      270
+==================================================== ======== ======== ========
+
+The totals are the testbench's step figures: ``workload`` and the packing part
+of ``schedule`` at LANES = 3, and the same scenarios at LANES = 4 and 5 from
+``scripts/bench_lanes.sh``.
 
 Pole capacity is 42 x LANES entries: 126, 168 or 210 for LANES = 3, 4 or 5.
 
@@ -336,11 +348,11 @@ latency budget, voltage beat at the pins to current beat at the pins cycles
 link input register and end decode (top)                             1
 two pipeline stages to the partition (top)                           2
 partition input register                                             1
-direct unit, vp(n) to Ih(n+1)                                        18
+direct unit, vp(n) to Ih(n+1)                                        22
 partition output register                                            1
 two pipeline stages to the link (top)                                2
 output slot, order queue and link output register (top)              2
-total, against 32                                                    27
+total, against 32                                                    31
 ==================================================================== ======
 
 Steps and partners

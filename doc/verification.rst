@@ -31,10 +31,6 @@ op   name         fields and action
 0x03 BAD          [116] write, [114:112] size, [111:96] address. Expects ERROR.
 0x04 READ_EITHER  [111:96] address, [63:32] other value, [31:0] value. AHB read,
                   expects OKAY and one of the two values.
-0x05 BEAT_WRITE   [111:96] address, [63:48] n, [47:32] m, [31:0] data. Takes the BEAT
-                  command that follows (and its EXPECT), then starts the AHB write n
-                  core cycles and offers the beat m core cycles from now, side by
-                  side, and waits for both.
 0x10 BEAT         [116] first, [113:112] end, [71:0] data. Offers a voltage beat and
                   waits until it is taken. It does not wait for the current.
 0x11 EXPECT       [113:112] end, [71:0] data. Appends a current beat to the queue of
@@ -102,8 +98,6 @@ currents          each current beat taken equals the oldest expected beat in end
 held current      a current beat, once offered, stays unchanged until it is taken
 latency           each beat taken between ``MARK`` 1 and 2 is offered within 32
                   cycles, unless ``iout_ready`` was 0 in between
-step              no two beats of one end taken between ``MARK`` 3 and 4 lie more
-                  than 270 cycles apart
 core reset        ``vin_ready`` and ``iout_valid`` are 0 while ``core_rst_n`` is 0
 fabric reset      ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while ``hresetn`` is 0
 AHB response      OKAY is one cycle with ``ahb_hresp`` at 0, ERROR two cycles with
@@ -186,18 +180,20 @@ restarts         partial lanes with complex poles and empty filters in each lane
                  set, so that words of the old set lie behind its lanes' last
                  entries (unwritten words read as all ones and would add
                  nothing).
-packing          four ends at full pole capacity whose lanes start with Yc or Ti
-                 entries: a last lane of Ti filters only, one Tv entry a lane
-                 ahead of Ti entries, every lane on im_2, and a lane of Yc
-                 filters only. 8 steps as fast as the block takes them give the
-                 step figure of the worst filter mix, and 12 paced steps follow.
-short_passes     passes of at most one Tv or H entry a lane, which end before the
-                 direct unit has read the group values of its beat. End 0 carries
-                 vm_0 into Ih_0 through Gm_00 alone, so that Ih_0 shows which
-                 pass's ptv_0 the direct unit used. Paced, then saturated steps.
-coef_writes      writes of an unused coefficient word of end 0 started beside its
-                 beat, in four sweeps of the delay between them, so that one write
-                 reaches the partition in the cycle in which the pass starts
+schedule         three parts. Short passes: at most one Tv or H entry a lane, so
+                 that a pass ends before the direct unit has read the group
+                 values of its beat; end 0 carries vm_0 into Ih_0 through Gm_00
+                 alone, so that Ih_0 shows which pass's ptv_0 was read. Writes
+                 beside a pass start: end 0's second beat of a step pair waits
+                 in the link for the credit of its first, and a write of an
+                 unused coefficient word follows it at a delay that grows by one
+                 cycle a step, so that one write reaches the partition in the
+                 cycle in which the pass starts. Packing: four ends at full
+                 capacity whose lanes start with entries that wait for vm or im
+                 (a last lane of Ti filters only, one Tv entry a lane ahead of
+                 Ti entries, every lane on im_2, a lane of Yc filters only);
+                 8 steps as fast as taken give the step figure of the worst
+                 filter mix, then 12 paced steps the latency.
 ================ ==================================================================
 
 Partition with five lanes

@@ -20,7 +20,6 @@ WRITE = 0x01
 READ = 0x02
 BAD = 0x03
 READ_EITHER = 0x04
-BEAT_WRITE = 0x05
 BEAT = 0x10
 EXPECT = 0x11
 PACE = 0x20
@@ -78,13 +77,6 @@ class Scenario:
             self.written.setdefault((address >> 12) - 1, set()).add(address)
         self.accesses += 1
         self.emit(WRITE, (address << 96) | (data & MASK32))
-
-    def beat_write(self, address, data, write_delay, beat_delay, end, first):
-        """A register write and a beat offered side by side, each after its own delay in core cycles."""
-        self.model.write(address, data)
-        self.accesses += 1
-        self.emit(BEAT_WRITE, (address << 96) | (write_delay << 48) | (beat_delay << 32) | (data & MASK32))
-        self.beat(end, first)
 
     def read(self, address, mask=MASK32):
         value = self.model.read(address) & mask
@@ -887,10 +879,87 @@ def class_counts(rng, spans):
     return counts
 
 
-def packing():
-    case = Scenario("packing")
-    rng = random.Random(4242)
-    standard_signals(case)
+# Delays of the writes that follow end 0's held beat, in core cycles
+START_WRITE_DELAYS = range(236, 270)
+
+
+def load_encoded(case, end, encoded):
+    """Every coefficient word, count, constant and delay of an encoded end, zeros included."""
+    base = window(end)
+    case.entries[end] = sum(sum(counts) for counts in encoded.counts)
+    for address, data in encoded.coefficient_writes(base):
+        case.write(address, data)
+    for lane in range(case.model.lanes):
+        for f in range(FILTERS):
+            case.write(base + COUNT_BASE + COUNT_STRIDE * lane + 4 * f, encoded.counts[lane][f])
+    for index, value in enumerate(encoded.constants):
+        case.write(base + CONST_BASE + 4 * index, value & 0xFFFF)
+    for k, (whole, fraction) in enumerate(encoded.delays):
+        case.write(base + DELAY_BASE + 4 * k, (fraction << 16) | whole)
+
+
+def short_pass_section(case, rng):
+    """Passes of at most one Tv or H entry a lane, which end before the direct unit has read the group values."""
+    lanes = case.model.lanes
+
+    # End 0 carries vm_0(n) = htv_0 into Ih_0(n + 1) through Gm_00 alone, so that Ih_0 shows which pass's ptv_0 the
+    # direct unit read. The other ends run one Tv or H entry a lane under random constants.
+    sets = {0: [0] * FILTERS}
+    sets[0][0] = 1
+    for end in (1, 2, 3):
+        sets[end] = [0] * FILTERS
+        for _ in range(lanes):
+            sets[end][rng.randrange(12)] += 1
+    case.comment("short passes: at most one Tv or H entry a lane, shorter than the direct unit's work after the beat")
+    for end, counts in sets.items():
+        tau = [3.0 + rng.randrange(4) + rng.randrange(65536) / 65536.0 for _ in range(3)]
+        encoded = EncodedEnd(random_set(rng, 0, tau, counts=counts), lanes)
+        if end == 0:
+            encoded.constants = [0] * CONSTANTS
+            encoded.constants[FOLD_GM] = 0x1000
+            encoded.constants[ETV] = 0x0C00
+        else:
+            encoded.constants = [rng.randrange(-0x600, 0x600) for _ in range(CONSTANTS)]
+        load_encoded(case, end, encoded)
+    paced_steps(case, 12)
+    fast_steps(case, 6)
+
+
+def start_write_section(case, rng, delays):
+    """Writes of an unused coefficient word of end 0 that reach the partition in or near the cycle of a pass start."""
+    lanes = case.model.lanes
+    line_a = line_end(lanes=lanes, tau=(3.5, 9.25, 17.75), seed=5)
+    line_b = line_end(lanes=lanes, tau=(4.25, 12.5, 40.0), seed=6)
+    case.comment("writes beside a pass start: end 0's second beat waits in the link for the credit of its first, and a "
+                 "write of an unused coefficient word follows it at a delay that grows from step to step")
+    for end, filter_set in {0: line_a, 1: line_a, 2: line_b, 3: line_b}.items():
+        load_encoded(case, end, EncodedEnd(filter_set, lanes))
+
+    # Use a word above every lane's entries and below the exponent words
+    unused = window(0) + 8 * 230
+    for delay in delays:
+        case.pace(1000)
+        case.step([0, 1, 2, 3])
+        case.beat(0, True)
+        case.wait(delay)
+        case.write(unused + 4 * (delay & 1), rng.randrange(1 << 32))
+        for end in (1, 2, 3):
+            case.beat(end, False)
+    case.drain()
+    case.read(unused)
+
+
+def class_counts(rng, spans):
+    """Counts a filter for each (entries, first filter, last filter) span, drawn at random within the span."""
+    counts = [0] * FILTERS
+    for entries, first, last in spans:
+        for _ in range(entries):
+            counts[rng.randrange(first, last + 1)] += 1
+    return counts
+
+
+def packing_section(case, rng):
+    """Ends at full capacity whose lanes start with entries that wait for vm or im."""
     lanes = case.model.lanes
     rest = LANE_DEPTH * (lanes - 1)
 
@@ -900,17 +969,12 @@ def packing():
              1: ("deal", [(lanes, 0, 8), (LANE_DEPTH * lanes - lanes, 15, 23)]),
              2: ("fill", [(LANE_DEPTH * lanes, 17, 17)]),
              3: ("fill", [(LANE_DEPTH, 14, 14), (rest, 15, 23)])}
-    case.comment("ends at full capacity: end 0 with a last lane of Ti filters, end 1 with one Tv entry a lane ahead of "
-                 "Ti entries, end 2 with every lane on im_2, end 3 with lane 0 on vm_2 and the others on im")
-    case.write(ENABLE, 0xF)
-    case.write(PARTNER, partners(1, 0, 3, 2))
+    case.comment("full capacity: end 0 with a last lane of Ti filters, end 1 with one Tv entry a lane ahead of Ti "
+                 "entries, end 2 with every lane on im_2, end 3 with lane 0 on vm_2 and the others on im")
     for end, (order, span) in spans.items():
         tau = [3.0 + rng.randrange(8) + rng.randrange(65536) / 65536.0 for _ in range(3)]
         filter_set = random_set(rng, 0, tau, counts=class_counts(rng, span))
-        encoded = EncodedEnd(filter_set, lanes, packing=order)
-        case.entries[end] = LANE_DEPTH * lanes
-        for address, data in encoded.coefficient_writes(window(end)) + encoded.register_writes(window(end)):
-            case.write(address, data)
+        load_encoded(case, end, EncodedEnd(filter_set, lanes, packing=order))
 
     case.comment("saturated steps, beats as fast as taken")
     case.mark(3)
@@ -922,74 +986,18 @@ def packing():
     case.mark(1)
     paced_steps(case, 12)
     case.mark(2)
-    case.finish()
-    return case
 
 
-def short_passes():
-    case = Scenario("short_passes")
-    rng = random.Random(1618)
+def schedule():
+    case = Scenario("schedule")
+    rng = random.Random(4242)
     standard_signals(case)
-    lanes = case.model.lanes
-
-    # End 0 carries vm_0(n) = htv_0 into Ih_0(n + 1) through Gm_00 alone, so that Ih_0 shows which pass's ptv_0 the
-    # direct unit read. The other ends run one Tv or H entry a lane under random constants.
-    sets = {0: [0] * FILTERS}
-    sets[0][0] = 1
-    for end in (1, 2, 3):
-        sets[end] = [0] * FILTERS
-        for _ in range(lanes):
-            sets[end][rng.choice(list(range(12)))] += 1
-    case.comment("passes of at most one Tv or H entry a lane, shorter than the direct unit's work after the beat")
     case.write(ENABLE, 0xF)
     case.write(PARTNER, partners(1, 0, 3, 2))
-    for end, counts in sets.items():
-        tau = [3.0 + rng.randrange(4) + rng.randrange(65536) / 65536.0 for _ in range(3)]
-        encoded = EncodedEnd(random_set(rng, 0, tau, counts=counts), lanes)
-        if end == 0:
-            encoded.constants = [0] * CONSTANTS
-            encoded.constants[FOLD_GM] = 0x1000
-            encoded.constants[ETV] = 0x0C00
-        else:
-            encoded.constants = [rng.randrange(-0x600, 0x600) for _ in range(CONSTANTS)]
-        case.entries[end] = sum(counts)
-        for address, data in encoded.coefficient_writes(window(end)) + encoded.register_writes(window(end)):
-            case.write(address, data)
-
-    case.comment("paced steps, then saturated steps")
-    case.mark(1)
-    paced_steps(case, 16)
-    case.mark(2)
-    case.mark(3)
-    fast_steps(case, 8)
-    case.mark(4)
-    case.finish()
-    return case
-
-
-def coef_writes():
-    case = Scenario("coef_writes")
-    rng = random.Random(314)
-    standard_signals(case)
-    line_a = line_end(lanes=case.model.lanes, tau=(3.5, 9.25, 17.75), seed=5)
-    line_b = line_end(lanes=case.model.lanes, tau=(4.25, 12.5, 40.0), seed=6)
-    setup_lines(case, {0: line_a, 1: line_a, 2: line_b, 3: line_b})
-
-    # Write an unused coefficient word a growing number of cycles after the beat of end 0, so that one write reaches
-    # the partition in the cycle in which its pass starts. The word lies above every lane's entries and below the
-    # exponent words.
-    unused = 8 * 230
-    case.comment("steps at one per 300 cycles, each with a write of an unused coefficient word of end 0 started "
-                 "beside its beat, a cycle later than in the step before, in four sweeps")
-    for beat_delay in range(40, 44):
-        for delay in range(32, 48):
-            case.pace(300)
-            case.beat_write(window(0) + unused + 4 * (delay & 1), rng.randrange(1 << 32), delay, beat_delay, 0,
-                                 True)
-            for end in (1, 2, 3):
-                case.beat(end, False)
+    short_pass_section(case, rng)
     case.drain()
-    case.read(window(0) + unused)
+    start_write_section(case, rng, START_WRITE_DELAYS)
+    packing_section(case, rng)
     case.finish()
     return case
 
@@ -1015,8 +1023,7 @@ def lanes5():
 
 
 SCENARIOS = [workload, core_reset, fabric_reset, backpressure, ahb_errors, delays,
-             partners_case, slow_poles, direct_terms, random_case, restarts, packing, short_passes, coef_writes,
-             lanes5]
+             partners_case, slow_poles, direct_terms, random_case, restarts, schedule, lanes5]
 
 
 def build_all():

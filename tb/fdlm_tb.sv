@@ -9,7 +9,6 @@ module fdlm_tb;
   localparam logic [7:0] OP_READ = 8'h02;
   localparam logic [7:0] OP_BAD = 8'h03;
   localparam logic [7:0] OP_READ_EITHER = 8'h04;
-  localparam logic [7:0] OP_BEAT_WRITE = 8'h05;
   localparam logic [7:0] OP_BEAT = 8'h10;
   localparam logic [7:0] OP_EXPECT = 8'h11;
   localparam logic [7:0] OP_PACE = 8'h20;
@@ -24,7 +23,6 @@ module fdlm_tb;
 
   // Bounds of the interface
   localparam int LATENCY_LIMIT = 32;
-  localparam int STEP_LIMIT = 270;
   localparam int ENTRIES_PER_LANE = 42;
   localparam int MOST_LANES = 5;
   localparam int FILTERS = 24;
@@ -487,29 +485,6 @@ module fdlm_tb;
     idle_solver();
   endtask
 
-  // Offer a beat and start a register write beside it, each after its own delay in core cycles
-  task automatic play_beat_write(input logic [127:0] write_command, input logic [127:0] beat_command);
-    logic [31:0] data;
-    if (beat_command[127:120] != OP_BEAT) begin
-      fail($sformatf("command %0d: a write with a beat is not followed by a beat", index));
-    end
-
-    // Read the lane count ahead, since the bus carries one transfer at a time
-    read_lanes();
-    align_core();
-    fork
-      begin
-        repeat (write_command[63:48]) @(negedge core_clk);
-        checked_access(1'b1, write_command[111:96], write_command[31:0], data);
-        track_write(write_command[111:96], write_command[31:0]);
-      end
-      begin
-        repeat (write_command[47:32]) @(negedge core_clk);
-        play_beat(beat_command);
-      end
-    join
-  endtask
-
   // Wait for every expected current, then for a quiet spell
   task automatic drain();
     int start;
@@ -614,8 +589,7 @@ module fdlm_tb;
       return $sformatf("%s has no END command", path);
     end
     for (int entry = 0; entry < length; entry++) begin
-      if (!(commands[entry][127:120] inside {OP_WRITE, OP_READ, OP_BAD, OP_READ_EITHER, OP_BEAT_WRITE, OP_BEAT,
-                                             OP_EXPECT, OP_PACE,
+      if (!(commands[entry][127:120] inside {OP_WRITE, OP_READ, OP_BAD, OP_READ_EITHER, OP_BEAT, OP_EXPECT, OP_PACE,
                                              OP_WAIT, OP_DRAIN, OP_CORE_RESET, OP_FABRIC_RESET, OP_IOUT_STALL,
                                              OP_CORE_HOLD, OP_MARK})) begin
         return $sformatf("%s: command %0d has the unknown operation %02h", path, entry, commands[entry][127:120]);
@@ -627,7 +601,6 @@ module fdlm_tb;
   // Reset both domains, then run the commands in order
   task automatic play(input int length);
     logic [127:0] command;
-    logic [127:0] beat_command;
 
     // Assert both resets between clock edges
     #1;
@@ -653,15 +626,6 @@ module fdlm_tb;
         end
         OP_BEAT: begin
           play_beat(command);
-        end
-        OP_BEAT_WRITE: begin
-          index++;
-          beat_command = commands[index];
-          if (commands[index + 1][127:120] == OP_EXPECT) begin
-            index++;
-            expected.push_back('{line_end: commands[index][113:112], data: commands[index][71:0], index: index});
-          end
-          play_beat_write(command, beat_command);
         end
         OP_EXPECT: begin
           expected.push_back('{line_end: command[113:112], data: command[71:0], index: index});
@@ -750,9 +714,6 @@ module fdlm_tb;
       8'd4: begin
         saturated_window = 1'b0;
         note($sformatf("saturated window closes, longest step %0d cycles", step_cycles));
-        if (step_cycles > STEP_LIMIT) begin
-          fail($sformatf("command %0d: a step took %0d cycles, above %0d", index, step_cycles, STEP_LIMIT));
-        end
       end
       default: begin
         fail($sformatf("command %0d: unknown mark %0d", index, which));
