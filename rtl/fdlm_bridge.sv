@@ -31,6 +31,7 @@ module fdlm_bridge (
   logic [31:0] wdata_q;
   logic [31:0] response_data_q;
   logic        response_tag_fabric;
+  logic        response_tag_settled_q;
 
   // Core side
   logic        alive_q;
@@ -39,6 +40,7 @@ module fdlm_bridge (
   logic        fabric_up;
   logic        echo;
   logic        request_tag_core;
+  logic        request_tag_settled_q;
   logic        accept;
 
   // Synchronize the core side's state into hclk
@@ -56,7 +58,19 @@ module fdlm_bridge (
     .q     (response_tag_fabric)
   );
 
-  assign response = pending_q && (response_tag_fabric == request_tag_q);
+  // Delay the synchronized response tag by one more stage. A core reset clears
+  // alive_q and response_tag_q together, and their crossings can deliver the
+  // tag one hclk cycle ahead of core_ready, which would end the transfer with
+  // OKAY.
+  always_ff @(posedge hclk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      response_tag_settled_q <= 1'b0;
+    end else begin
+      response_tag_settled_q <= response_tag_fabric;
+    end
+  end
+
+  assign response = pending_q && (response_tag_settled_q == request_tag_q);
 
   // Mark the fabric side up, for the core side to synchronize
   always_ff @(posedge hclk or negedge fabric_rst_n) begin
@@ -125,8 +139,20 @@ module fdlm_bridge (
     .q     (request_tag_core)
   );
 
+  // Delay the synchronized request tag by one more stage. A fabric reset clears
+  // request_tag_q and core_ready together, and their crossings can deliver the
+  // tag one core cycle ahead of echo, which would start an access from the
+  // held payload that the fabric never issued.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_tag_settled_q <= 1'b0;
+    end else begin
+      request_tag_settled_q <= request_tag_core;
+    end
+  end
+
   // Take a new request only once the bus has nothing open
-  assign accept = alive_q && echo && (request_tag_core != taken_tag_q) && !bus_open;
+  assign accept = alive_q && echo && (request_tag_settled_q != taken_tag_q) && !bus_open;
 
   // Answer with the tag of the request taken. After a clear both tags are 0,
   // so a response still due from before it leaves the tag as it was.
@@ -144,7 +170,7 @@ module fdlm_bridge (
         alive_q <= 1'b1;
       end
       if (accept) begin
-        taken_tag_q <= request_tag_core;
+        taken_tag_q <= request_tag_settled_q;
       end else if (bus_response) begin
         response_tag_q <= taken_tag_q;
       end
