@@ -492,6 +492,11 @@ lanes: $(foreach count,$(lane_counts),$(BUILD)/lanes/$(count)/stamps/synth.done)
 	tclsh flow/lib/count_cells.tcl 16500 $(foreach count,$(lane_counts),$(count) $(BUILD)/lanes/$(count)/reports/synth_stat.txt) \
 		| tee $(BUILD)/lanes/counts.txt
 
+# The register bus bridge under reset sweeps with skewed crossings, and the bad bridge that it must reject
+.PHONY: sim-bridge
+sim-bridge:
+	$(MAKE) -C tests/bridge run cases BUILD=$(abspath $(BUILD))/bridge
+
 # Bad inputs that the checks must reject, each seen to fail
 floorplan_mutations := $(sort $(wildcard tests/cases/floorplan_*.tcl))
 floorplan_settings := $(sort $(wildcard tests/cases/floorplan_*.mk))

@@ -199,6 +199,36 @@ lanes, compares every current, checks that each beat's credit returns within
 ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``, and fails when the
 command file is missing.
 
+Register bus bridge
+-------------------
+
+RTL simulation passes every synchronizer of ``fdlm_bridge`` in the same cycle,
+so the top-level testbench cannot see the skew between two crossings.
+``tests/bridge`` builds ``fdlm_ahb`` and ``fdlm_bridge`` with the reset
+synchronizers of ``fdlm`` and a core-side register bus with the timing of
+``fdlm_cfg``'s top registers. It delays ``alive_q``, ``fabric_alive_q`` and
+``core_ready`` by 3 ns, inside the crossings' 7.4 ns bound, on their way into the
+first stages of ``u_sync_alive``, ``u_sync_fabric`` and ``u_sync_echo``. The
+testbench forces those first stages to what they would capture from the delayed
+wire, so the RTL itself is simulated unchanged.
+
+The test sweeps 80 core resets across the data phase of a read that follows
+another read, 80 across that of a write, and 40 ``hresetn`` pulses across the
+40 ns from the end of a single write into the next write. It requires that
+
+* a transfer ends with OKAY only after the core side has answered it, and then
+  carries that answer's data, so every transfer whose access a core reset cut
+  short ends with ERROR,
+* each core-side access matches, in order, a request that the fabric side
+  issued, with its address, write flag and write data, and none is taken twice,
+* the port answers an undisturbed read with OKAY before the sweeps, after each
+  reset and at the end.
+
+Each reset and the reads before and after the sweeps count as one result, and
+the test ends with ``202 passed, 0 failed`` or a count of failures. It must
+also reject ``tests/cases/bridge_tags_unsettled.sv``, a bridge that uses each
+synchronized tag in the cycle in which it arrives.
+
 Surviving mutants
 -----------------
 
@@ -244,3 +274,8 @@ the five-lane test with::
   make -C tests/lanes5
 
 It builds in ``build/lanes5`` unless you give another folder as ``BUILD``.
+Run the bridge test and its bad case with::
+
+  make -C tests/bridge run cases
+
+or ``make sim-bridge``, which builds in ``build/bridge``.

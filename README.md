@@ -115,10 +115,11 @@ pytest.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the continuous-integration test: the model tests, the five-lane test, `signoff` lock, design, bench and mutants at both levels and coverage at the top, the partition through placement with its floorplan checks and their bad inputs, the bad netlists of the simulations, the verdict reader and the stage time bound on their cases, and the early sign-off of both levels |
+| `bash .ci/run` | the continuous-integration test: the model tests, the five-lane test, the bridge's reset test and its bad case, `signoff` lock, design, bench and mutants at both levels and coverage at the top, the partition through placement with its floorplan checks and their bad inputs, the bad netlists of the simulations, the verdict reader and the stage time bound on their cases, and the early sign-off of both levels |
 | `python3 -m pytest -q tests/test_model.py` | reference-model checks, including the scenario files against their generator |
 | `signoff run signoff/fdlm.toml --only lock,design,bench` | the testbench at the top level |
 | `make -C tests/lanes5` | the partition at LANES = 5 and full capacity |
+| `make sim-bridge` | the AHB port and the bridge under swept core and fabric resets with 3 ns of skew between crossings, and the bad bridge that the test must reject |
 | `make place` | both levels through placement, with timing reports, pictures and floorplan checks |
 | `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is synthesized and placed on the partition's clock-tree views while the partition routes, builds its clock tree to the port registers' insertion in the final views and is repaired on those views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) clock skew and insertion delay per level and across the boundary (`make clock-skew`), the fill, spare and decap checklists, and the two DRC marker checks (`make drc-markers`, `make drc-merged`, the latter started beside the sign-off runs); the last step prints each verdict and fails unless all pass |
 | `make eco`, `make eco-cases` | release 1.0.2's metal-only ECO on the routed top (`eco/`), and its checks on release 1.0.1's database, which they must reject |
