@@ -121,7 +121,7 @@ The slave answers with ERROR, in the usual two cycles, when
 
 Every other transfer is carried to the core side and answered with OKAY once it
 has completed there. The data phase holds ``ahb_hreadyout`` at 0 until then, for
-about 10 ``hclk`` cycles plus the time a coefficient access waits for a free
+about 11 ``hclk`` cycles plus the time a coefficient access waits for a free
 memory cycle. Writes take effect in the order in which they are answered. A
 read returns the value after every earlier write.
 

@@ -440,10 +440,11 @@ domain's reset is synchronized, on assertion as well as on release, and clears
 the bridge's flops synchronously, so that a flop sampled by running logic never
 changes at an arbitrary time. After a reset, the core side takes a new request
 only when the register bus has no access open, and a response whose tag does
-not match the request is dropped. Each side uses the other side's tag one
-register stage after its synchronizer, so that a tag cleared by a reset is never
-used before the reset state that was cleared with it, as long as the skew
-between the two crossings is below one period of the receiving clock.
+not match the request is dropped. Each side uses the other side's tag two
+register stages after its synchronizer, so that a tag cleared by a reset is never
+used before the reset state that was cleared with it. The two crossings differ
+by at most one period of the receiving clock, and a metastable first stage can
+add one more.
 
 While the core side is in reset, ``vin_ready`` and ``iout_valid`` are 0 and the
 AHB port answers every transfer with ERROR. A reset of the fabric alone aborts

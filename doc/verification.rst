@@ -241,7 +241,9 @@ another read, 80 across that of a write, and 40 ``hresetn`` pulses across the
 Each reset and the reads before and after the sweeps count as one result, and
 the test ends with ``202 passed, 0 failed`` or a count of failures. It must
 also reject ``tests/cases/bridge_tags_unsettled.sv``, a bridge that uses each
-synchronized tag in the cycle in which it arrives.
+synchronized tag in the cycle in which it arrives. The test models a fixed wire
+delay and no metastability, so the second settling stage, which covers a
+metastable first stage, is not exercised by it.
 
 Surviving mutants
 -----------------

@@ -31,6 +31,7 @@ module fdlm_bridge (
   logic [31:0] wdata_q;
   logic [31:0] response_data_q;
   logic        response_tag_fabric;
+  logic        response_tag_late_q;
   logic        response_tag_settled_q;
 
   // Core side
@@ -40,6 +41,7 @@ module fdlm_bridge (
   logic        fabric_up;
   logic        echo;
   logic        request_tag_core;
+  logic        request_tag_late_q;
   logic        request_tag_settled_q;
   logic        accept;
 
@@ -58,15 +60,18 @@ module fdlm_bridge (
     .q     (response_tag_fabric)
   );
 
-  // Delay the synchronized response tag by one more stage. A core reset clears
-  // alive_q and response_tag_q together, and their crossings can deliver the
-  // tag one hclk cycle ahead of core_ready, which would end the transfer with
-  // OKAY.
+  // Delay the synchronized response tag by two more stages. A core reset clears
+  // alive_q and response_tag_q together. Their crossings may differ by one hclk
+  // cycle, and a synchronizer whose first stage goes metastable may lose one
+  // more, so the tag could otherwise arrive ahead of core_ready and end the
+  // transfer with OKAY.
   always_ff @(posedge hclk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
+      response_tag_late_q <= 1'b0;
       response_tag_settled_q <= 1'b0;
     end else begin
-      response_tag_settled_q <= response_tag_fabric;
+      response_tag_late_q <= response_tag_fabric;
+      response_tag_settled_q <= response_tag_late_q;
     end
   end
 
@@ -139,15 +144,18 @@ module fdlm_bridge (
     .q     (request_tag_core)
   );
 
-  // Delay the synchronized request tag by one more stage. A fabric reset clears
-  // request_tag_q and core_ready together, and their crossings can deliver the
-  // tag one core cycle ahead of echo, which would start an access from the
-  // held payload that the fabric never issued.
+  // Delay the synchronized request tag by two more stages. A fabric reset
+  // clears request_tag_q and core_ready together. Their crossings may differ by
+  // one core cycle, and a metastable first stage may lose one more, so the tag
+  // could otherwise arrive ahead of echo and start an access from the held
+  // payload that the fabric never issued.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      request_tag_late_q <= 1'b0;
       request_tag_settled_q <= 1'b0;
     end else begin
-      request_tag_settled_q <= request_tag_core;
+      request_tag_late_q <= request_tag_core;
+      request_tag_settled_q <= request_tag_late_q;
     end
   end
 
