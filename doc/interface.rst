@@ -166,9 +166,10 @@ offset          name       kind bits
 
 Half 0 of a coefficient word is bits 31:0, half 1 bits 63:32. A coefficient
 access waits for a cycle in which the lanes leave the memory free, and always
-finds one within 96 cycles. A CONST read waits until the direct unit is idle,
-which takes at most about 25 cycles after a beat. The coefficient memory and the state banks are not
-cleared by reset. Registers are 0 after a core reset, except DELAY_k, whose D
+finds one within 96 cycles. A CONST read waits while the direct unit works, for
+at most 28 cycles after a beat and for a few cycles during each wave
+interpolation. The coefficient memory and the state banks are not cleared by
+reset. Registers are 0 after a core reset, except DELAY_k, whose D
 is 3. A written D below 3 is stored as 3. A DELAY_k write takes effect at the
 partition's next voltage beat. A CONST_i write takes effect at once. The
 direct unit reads each constant once in the work that follows a beat, so a
