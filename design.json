@@ -46,7 +46,8 @@
       "tests/cases/slow_poles.hex",
       "tests/cases/direct_terms.hex",
       "tests/cases/random.hex",
-      "tests/cases/restarts.hex"
+      "tests/cases/restarts.hex",
+      "tests/cases/step_wrap.hex"
     ],
     "seconds": 3,
     "plusargs": [
@@ -60,7 +61,8 @@
       "+test=slow_poles",
       "+test=direct_terms",
       "+test=random",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=step_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -180,6 +180,15 @@ restarts         partial lanes with complex poles and empty filters in each lane
                  set, so that words of the old set lie behind its lanes' last
                  entries (unwritten words read as all ones and would add
                  nothing).
+step_wrap        four ends with six entries each, beats as fast as they are
+                 taken and 524 steps, so the step number wraps twice. Line A
+                 has D = 3, 3 and 4, line B D = 7, 9 and 11. End 2 becomes its
+                 own partner in step 254 and takes end 3 again in step 511, and
+                 after each restart it must read the slots written before it as
+                 zero, while the clearing walk has not yet reached them. Ends 0,
+                 1 and 3 run from step 1 without a restart and read their
+                 partners' waves across the wrap at step 512, with their step
+                 counts at 255.
 ================ ==================================================================
 
 Partition with five lanes

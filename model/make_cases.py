@@ -870,6 +870,42 @@ def restarts():
     return case
 
 
+# Step-number wraps with few entries, so that beats follow each other by little more than a pass
+WRAP_ENTRIES = 6
+
+
+def steps_until(case, count, ends=(0, 1, 2, 3)):
+    """Steps as fast as taken until the model's step count reaches count."""
+    while case.model.step_count < count:
+        case.step(ends)
+
+
+def step_wrap():
+    case = Scenario("step_wrap")
+    standard_signals(case)
+    line_a = small_line(41, (3.25, 3.0, 4.5), entries=WRAP_ENTRIES)
+    line_b = small_line(42, (7.25, 9.5, 11.0), entries=WRAP_ENTRIES)
+    setup_lines(case, {0: line_a, 1: line_a, 2: line_b, 3: line_b})
+
+    case.comment("four ends restart in step 1, then run as fast as taken to step 253")
+    steps_until(case, 253)
+
+    case.comment("end 2 becomes its own partner and restarts in step 254, just before a wrap")
+    case.write(PARTNER, partners(1, 0, 2, 2))
+    steps_until(case, 510)
+
+    case.comment("end 2 takes end 3 again and restarts in step 255 of the second wrap")
+    case.write(PARTNER, partners(1, 0, 3, 2))
+
+    case.comment("ends 0, 1 and 3 pass the wrap to step 512 with their counts at 255")
+    steps_until(case, 524)
+    case.drain()
+    case.read(STEP)
+    case.read(ERRORS)
+    case.finish()
+    return case
+
+
 def lanes5():
     case = Scenario("lanes5", lanes=5)
     case.signals = {0: (0.88, 0.0)}
@@ -891,7 +927,8 @@ def lanes5():
 
 
 SCENARIOS = [workload, core_reset, fabric_reset, backpressure, ahb_errors, delays,
-             partners_case, slow_poles, direct_terms, random_case, restarts, lanes5]
+             partners_case, slow_poles, direct_terms, random_case, restarts, lanes5,
+             step_wrap]
 
 
 def build_all():

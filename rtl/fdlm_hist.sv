@@ -22,11 +22,14 @@ module fdlm_hist (
   localparam logic [6:0] READ_CYCLE = 7'd63;
 
   // Count the steps since the last restart from the beats' step numbers
+  // The gap between step numbers is taken at 8 bits, so that a wrap of the step number counts as one step.
   logic [7:0] since_q;
   logic [7:0] last_step_q;
+  logic [7:0] step_gap;
   logic [8:0] since_sum;
 
-  assign since_sum = 9'(since_q) + 9'(beat_step - last_step_q);
+  assign step_gap = beat_step - last_step_q;
+  assign since_sum = 9'(since_q) + 9'(step_gap);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -64,7 +64,7 @@ the same value unless a row says otherwise. Run 29 is release 1.1's clean build,
 | one end's step at full capacity | 270 cycles | 266 (LANES = 3) | bench, `FIGURE step_cycles` |
 | lanes, set from the first synthesis | 3 to 5, nearest 16,500 cells | 3 | run 01 |
 | pole capacity at full load | 42 x LANES = 126 | 126 | bench, `FIGURE poles` |
-| testbench at both levels | every run passes | 11 of 11 | `signoff --only bench` |
+| testbench at both levels | every run passes | 12 of 12 | `signoff --only bench` |
 | mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 29 / 20 | `signoff --only mutants`, runs 22 to 29 |
 | line and branch coverage | 90% | 99.7% and 99.4% | `signoff` coverage at the top, run 29 |
 | partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9% | `signoff`, run 22 |
