@@ -288,10 +288,10 @@ A sample reads as zero when its step m precedes the end's last restart, or when
 its slot has not been written since that restart. The partition counts the
 steps since the restart (at most 255) from the step numbers of its beats, and
 after a restart of step r it writes zeros into every slot, in memory cycles
-that wave writes and reads leave free. The slot of step r is kept if the partner
-has already sent its wave of step r, since that wave can arrive before this
-end's own beat of the step. The walk ends long before the first read of a slot
-that it clears.
+that wave writes and reads leave free. The slot of step r is kept if a wave of
+step r has arrived before the restart beat or arrives in its cycle, since a
+partner ahead of this end in the step can send it that early. The walk ends long
+before the first read of a slot that it clears.
 
 Schedule
 --------

@@ -199,14 +199,31 @@ The testbench cannot override ``LANES``, so ``tests/lanes5`` builds
 ``tests/cases/lanes5.hex``. Register commands in end 0's window become
 partition register requests at the offset within the window, beats of end 0
 become partition beats with the step number and restart that the top would
-give, and end 0's outgoing waves return to its own wave input, since it is its
-own partner. End 0 starts enabled. Commands that have no meaning at this level
-are counted and skipped: accesses outside end 0's window other than writes to
-``ENABLE`` and ``PARTNER``, ``BAD``, ``FABRIC_RESET`` and ``IOUT_STALL``. The test requires 210 configured entries and ``PSTATUS`` reading 5
-lanes, compares every current, checks that each beat's credit returns within
-262 cycles, and requires at least one coefficient read while a pass runs. It
-ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``, and fails when the
-command file is missing.
+give, and end 0's outgoing waves return to its own wave input while it is its
+own partner. End 0 starts enabled and as its own partner. When ``PARTNER``
+gives end 0 another partner, the testbench presents instead the waves of the
+command file's WAVE commands, which only this testbench knows. Commands that
+have no meaning at this level are counted and skipped: accesses outside end 0's
+window other than writes to ``ENABLE`` and ``PARTNER``, ``BAD``,
+``FABRIC_RESET`` and ``IOUT_STALL``. The test requires 210 configured entries
+and ``PSTATUS`` reading 5 lanes, compares every current, checks that each beat's credit returns within
+262 cycles, and requires at least one coefficient read while a pass runs and
+at least one WAVE command. It ends with ``1 passed, 0 failed`` or ``0 passed, 1
+failed``, and fails when the command file is missing.
+
+==== ============ ==================================================================
+op   name         fields and action
+==== ============ ==================================================================
+0x12 WAVE         [116] with the next beat, [113:112] mode, [103:96] step, [20:0]
+                  wave. Presents the wave at the partition's wave input for one
+                  cycle, at once or, with [116] set, in the cycle of the next beat.
+                  Fails while end 0 is its own partner.
+==== ============ ==================================================================
+
+The case ends with three restarts of end 0 at D = 3, in which the new partner's
+wave of one mode (0, 1, then 2) arrives in the cycle of the restart beat and
+the other two modes a few cycles later, followed by five steps with all three
+waves after each beat.
 
 Surviving mutants
 -----------------

@@ -906,6 +906,49 @@ def step_wrap():
     return case
 
 
+# Waves of a partner that the partition testbench does not hold
+WAVE = 0x12
+WAVE_LIMIT = 1 << 18
+
+
+def partner_waves(case, rng, opening):
+    """Random waves of the current step, or of the step that the next beat opens, written to end 0's history."""
+    step = (case.model.step + int(opening)) % 256
+    waves = [rng.randrange(-WAVE_LIMIT, WAVE_LIMIT) for _ in range(3)]
+    case.model.parts[0].write_wave(step, case.model.step_count + int(opening), waves)
+    return step, waves
+
+
+def wave(case, step, mode, data, with_beat=False):
+    case.emit(WAVE, (int(with_beat) << 116) | (mode << 112) | (step << 96) | (data & 0x1FFFFF))
+
+
+def same_cycle_waves(case):
+    case.comment("D = 3 in every mode, and end 0 takes the waves of partners outside the bench")
+    rng = random.Random(35)
+    for k in range(3):
+        case.write(window(0) + DELAY_BASE + 4 * k, 3)
+    for mode in range(3):
+        case.comment("restart with the new partner's wave of mode %d in the cycle of the beat, the others later" % mode)
+        case.write(PARTNER, partners(mode + 1, 0, 0, 0))
+        step, waves = partner_waves(case, rng, opening=True)
+        case.pace()
+        wave(case, step, mode, waves[mode], with_beat=True)
+        case.beat(0, True)
+        for gap, k in zip((2, 1), [k for k in range(3) if k != mode]):
+            case.wait(gap)
+            wave(case, step, k, waves[k])
+
+        case.comment("five steps with the partner's waves after each beat")
+        for _ in range(5):
+            case.pace()
+            case.beat(0, True)
+            step, waves = partner_waves(case, rng, opening=False)
+            case.wait(4)
+            for k in range(3):
+                wave(case, step, k, waves[k])
+
+
 def lanes5():
     case = Scenario("lanes5", lanes=5)
     case.signals = {0: (0.88, 0.0)}
@@ -922,6 +965,7 @@ def lanes5():
         case.beat(0, True)
         if index % 3 == 2:
             case.coefficient_reads(rng, [0], 1)
+    same_cycle_waves(case)
     case.finish()
     return case
 

@@ -152,12 +152,12 @@ module fdlm_hist (
   end
 
   // Remember the step of the latest wave, to keep one of this very step across a restart
-  // A partner ahead of this end in the step can deliver its wave before this end's restart beat.
+  // A partner ahead of this end in the step can deliver its wave before this end's restart beat or in its cycle.
   logic       recent_q;
   logic [7:0] recent_step_q;
   logic       keep;
 
-  assign keep = recent_q && (recent_step_q == beat_step);
+  assign keep = (recent_q && (recent_step_q == beat_step)) || (win_valid && (win_step == beat_step));
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,9 +172,10 @@ module fdlm_hist (
   end
 
   // Clear the history after a restart
-  // A restart beat of step r starts a walk that writes zeros to slot r, unless a wave of step r came first, and then
-  // to slots r + 1 to r + 255, in the cycles that the port has free. Slot r + k is cleared about k cycles after the
-  // beat, long before the partner's wave of step r + k, and a read of a step before r is masked by the step count.
+  // A restart beat of step r starts a walk that writes zeros to slot r, unless a wave of step r came first or comes
+  // with the beat, and then to slots r + 1 to r + 255, in the cycles that the port has free. Slot r + k is cleared
+  // about k cycles after the beat, long before the partner's wave of step r + k, and a read of a step before r is
+  // masked by the step count.
   // A wave that arrives for the slot due next is kept, and the walk passes over that slot.
   logic       sweep_q;
   logic [7:0] sweep_slot_q;

@@ -13,6 +13,7 @@ module fdlm_part_tb #(
   localparam logic [7:0] OP_READ_EITHER = 8'h04;
   localparam logic [7:0] OP_BEAT = 8'h10;
   localparam logic [7:0] OP_EXPECT = 8'h11;
+  localparam logic [7:0] OP_WAVE = 8'h12;
   localparam logic [7:0] OP_PACE = 8'h20;
   localparam logic [7:0] OP_WAIT = 8'h21;
   localparam logic [7:0] OP_DRAIN = 8'h22;
@@ -139,6 +140,9 @@ module fdlm_part_tb #(
   int pace_mark = 0;
   bit pace_started = 1'b0;
   logic [31:0] wave_line [WAVE_DELAY];
+  logic [31:0] wave_in = '0;
+  logic [31:0] wave_with_beat = '0;
+  int waves_sent = 0;
 
   task automatic finish(input string reason);
     if (!failed) begin
@@ -189,6 +193,8 @@ module fdlm_part_tb #(
     active_partner = '0;
     restart_due = 1'b0;
     step = '0;
+    wave_in = '0;
+    wave_with_beat = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int filter = 0; filter < FILTERS; filter++) begin
         counts[lane][filter] = 0;
@@ -293,9 +299,6 @@ module fdlm_part_tb #(
       skipped++;
       return;
     end
-    if (active_partner != 2'd0) begin
-      finish($sformatf("command %0d: end 0's partner is %0d, but this bench loops end 0 to itself", index, active_partner));
-    end
     while (credits == 0) begin
       @(negedge core_clk);
     end
@@ -306,7 +309,12 @@ module fdlm_part_tb #(
     vin_step = step;
     vin_restart = restart_due;
     vin_data = command[71:0];
+    if (wave_with_beat[31]) begin
+      present_wave(wave_with_beat);
+      wave_with_beat = '0;
+    end
     @(negedge core_clk);
+    wave_in = '0;
     credits--;
     busy = 1'b1;
     beat_edge = core_cycle;
@@ -316,6 +324,27 @@ module fdlm_part_tb #(
     vin_step = 8'($urandom);
     vin_restart = 1'($urandom);
     vin_data = {8'($urandom), $urandom, $urandom};
+  endtask
+
+  // Present a wave of another partner at the wave input for one cycle
+  task automatic present_wave(input logic [31:0] wave);
+    if (active_partner == 2'd0) begin
+      finish($sformatf("command %0d: a wave command while end 0 is its own partner", index));
+    end
+    wave_in = wave;
+    waves_sent++;
+  endtask
+
+  task automatic play_wave(input logic [127:0] command);
+    logic [31:0] wave;
+    wave = {1'b1, command[113:112], command[103:96], command[20:0]};
+    if (command[116]) begin
+      wave_with_beat = wave;
+      return;
+    end
+    present_wave(wave);
+    @(negedge core_clk);
+    wave_in = '0;
   endtask
 
   task automatic drain();
@@ -343,8 +372,8 @@ module fdlm_part_tb #(
       @(negedge core_clk);
       #(SAMPLE_DELAY);
 
-      // Deliver end 0's own waves back to it, as its partner
-      {win_valid, win_mode, win_step, win_data} = wave_line[WAVE_DELAY - 1][31:0];
+      // Deliver end 0's own waves back to it while it is its own partner, else the waves of the command file
+      {win_valid, win_mode, win_step, win_data} = (active_partner == 2'd0) ? wave_line[WAVE_DELAY - 1][31:0] : wave_in;
       for (int stage = WAVE_DELAY - 1; stage > 0; stage--) begin
         wave_line[stage] = wave_line[stage - 1];
       end
@@ -441,6 +470,9 @@ module fdlm_part_tb #(
           end
           expected.push_back('{data: command[71:0], index: index});
         end
+        OP_WAVE: begin
+          play_wave(command);
+        end
         OP_PACE: begin
           if (pace_started) begin
             while (core_cycle < pace_mark + int'(command[31:0])) begin
@@ -491,6 +523,7 @@ module fdlm_part_tb #(
     note($sformatf("%0d beats, %0d currents checked, longest step %0d cycles, worst partition latency %0d cycles",
                    beats, currents, longest_step, worst_latency));
     note($sformatf("%0d coefficient reads while a pass ran, %0d commands with no meaning at this level", busy_reads, skipped));
+    note($sformatf("%0d waves of another partner presented", waves_sent));
     if (lanes_read != LANES) begin
       finish($sformatf("PSTATUS read %0d lanes, expected %0d", lanes_read, LANES));
     end else if (most_entries != ENTRIES_PER_LANE * LANES) begin
@@ -499,6 +532,8 @@ module fdlm_part_tb #(
       finish("no beat or current was checked");
     end else if (busy_reads == 0) begin
       finish("no coefficient was read while a pass ran");
+    end else if (waves_sent == 0) begin
+      finish("no wave of another partner was presented");
     end
     if (failed) begin
       return;
