@@ -180,20 +180,29 @@ restarts         partial lanes with complex poles and empty filters in each lane
                  set, so that words of the old set lie behind its lanes' last
                  entries (unwritten words read as all ones and would add
                  nothing).
-schedule         three parts. Short passes: at most one Tv or H entry a lane, so
+schedule         four parts, each loaded while the ends are disabled, so that every
+                 end restarts. Short passes: at most one Tv or H entry a lane, so
                  that a pass ends before the direct unit has read the group
                  values of its beat; end 0 carries vm_0 into Ih_0 through Gm_00
                  alone, so that Ih_0 shows which pass's ptv_0 was read. Writes
-                 beside a pass start: end 0's second beat of a step pair waits
-                 in the link for the credit of its first, and a write of an
-                 unused coefficient word follows it at a delay that grows by one
-                 cycle a step, so that one write reaches the partition in the
-                 cycle in which the pass starts. Packing: four ends at full
-                 capacity whose lanes start with entries that wait for vm or im
-                 (a last lane of Ti filters only, one Tv entry a lane ahead of
-                 Ti entries, every lane on im_2, a lane of Yc filters only);
-                 8 steps as fast as taken give the step figure of the worst
-                 filter mix, then 12 paced steps the latency.
+                 beside a pass start: end 0's beat of the next step waits in the
+                 link for the credit of its last one, and a write of an unused
+                 coefficient word follows it at a delay that grows by one cycle
+                 a step, so that one write reaches the partition in the cycle in
+                 which the pass starts. Packing: four ends at full capacity
+                 whose lanes start with entries that wait for vm or im (a last
+                 lane of Ti filters only, one Tv entry a lane ahead of Ti
+                 entries, every lane on im_2, a lane of Yc filters only); 8
+                 steps as fast as taken give the step figure of the worst filter
+                 mix, then 12 paced steps the latency. Step wraps: six entries
+                 an end, beats as fast as taken up to step 524, so the step
+                 number wraps twice. Line A has D = 3, 3 and 4, line B D = 7, 9
+                 and 11. End 2 becomes its own partner in step 254 and takes end
+                 3 again in step 511, and after each restart it must read the
+                 slots written before it as zero, while the clearing walk has
+                 not yet reached them. Ends 0, 1 and 3 run without a restart
+                 from the part's start and read their partners' waves across
+                 the wrap at step 512, with their step counts at 255.
 ================ ==================================================================
 
 Partition with five lanes
@@ -204,14 +213,31 @@ The testbench cannot override ``LANES``, so ``tests/lanes5`` builds
 ``tests/cases/lanes5.hex``. Register commands in end 0's window become
 partition register requests at the offset within the window, beats of end 0
 become partition beats with the step number and restart that the top would
-give, and end 0's outgoing waves return to its own wave input, since it is its
-own partner. End 0 starts enabled. Commands that have no meaning at this level
-are counted and skipped: accesses outside end 0's window other than writes to
-``ENABLE`` and ``PARTNER``, ``BAD``, ``FABRIC_RESET`` and ``IOUT_STALL``. The test requires 210 configured entries and ``PSTATUS`` reading 5
-lanes, compares every current, checks that each beat's credit returns within
-262 cycles, and requires at least one coefficient read while a pass runs. It
-ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``, and fails when the
-command file is missing.
+give, and end 0's outgoing waves return to its own wave input while it is its
+own partner. End 0 starts enabled and as its own partner. When ``PARTNER``
+gives end 0 another partner, the testbench presents instead the waves of the
+command file's WAVE commands, which only this testbench knows. Commands that
+have no meaning at this level are counted and skipped: accesses outside end 0's
+window other than writes to ``ENABLE`` and ``PARTNER``, ``BAD``,
+``FABRIC_RESET`` and ``IOUT_STALL``. The test requires 210 configured entries
+and ``PSTATUS`` reading 5 lanes, compares every current, checks that each beat's credit returns within
+262 cycles, and requires at least one coefficient read while a pass runs and
+at least one WAVE command. It ends with ``1 passed, 0 failed`` or ``0 passed, 1
+failed``, and fails when the command file is missing.
+
+==== ============ ==================================================================
+op   name         fields and action
+==== ============ ==================================================================
+0x12 WAVE         [116] with the next beat, [113:112] mode, [103:96] step, [20:0]
+                  wave. Presents the wave at the partition's wave input for one
+                  cycle, at once or, with [116] set, in the cycle of the next beat.
+                  Fails while end 0 is its own partner.
+==== ============ ==================================================================
+
+The case ends with three restarts of end 0 at D = 3, in which the new partner's
+wave of one mode (0, 1, then 2) arrives in the cycle of the restart beat and
+the other two modes a few cycles later, followed by five steps with all three
+waves after each beat.
 
 Register bus bridge
 -------------------

@@ -932,8 +932,7 @@ def start_write_section(case, rng, delays):
     line_b = line_end(lanes=lanes, tau=(4.25, 12.5, 40.0), seed=6)
     case.comment("writes beside a pass start: end 0's second beat waits in the link for the credit of its first, and a "
                  "write of an unused coefficient word follows it at a delay that grows from step to step")
-    for end, filter_set in {0: line_a, 1: line_a, 2: line_b, 3: line_b}.items():
-        load_encoded(case, end, EncodedEnd(filter_set, lanes))
+    load_sets(case, {0: line_a, 1: line_a, 2: line_b, 3: line_b})
 
     # Use a word above every lane's entries and below the exponent words
     unused = window(0) + 8 * 230
@@ -971,10 +970,13 @@ def packing_section(case, rng):
              3: ("fill", [(LANE_DEPTH, 14, 14), (rest, 15, 23)])}
     case.comment("full capacity: end 0 with a last lane of Ti filters, end 1 with one Tv entry a lane ahead of Ti "
                  "entries, end 2 with every lane on im_2, end 3 with lane 0 on vm_2 and the others on im")
+    case.drain()
+    case.write(ENABLE, 0x0)
     for end, (order, span) in spans.items():
         tau = [3.0 + rng.randrange(8) + rng.randrange(65536) / 65536.0 for _ in range(3)]
         filter_set = random_set(rng, 0, tau, counts=class_counts(rng, span))
         load_encoded(case, end, EncodedEnd(filter_set, lanes, packing=order))
+    case.write(ENABLE, 0xF)
 
     case.comment("saturated steps, beats as fast as taken")
     case.mark(3)
@@ -988,6 +990,50 @@ def packing_section(case, rng):
     case.mark(2)
 
 
+# Step-number wraps with few entries, so that beats follow each other by little more than a pass
+WRAP_ENTRIES = 6
+
+
+def steps_until(case, count, ends=(0, 1, 2, 3)):
+    """Steps as fast as taken until the model's step count reaches count."""
+    while case.model.step_count < count:
+        case.step(ends)
+
+
+def step_wrap_section(case):
+    """Counts of steps since a restart across wraps of the step number, from a saturated count and near a restart."""
+    line_a = small_line(41, (3.25, 3.0, 4.5), entries=WRAP_ENTRIES)
+    line_b = small_line(42, (7.25, 9.5, 11.0), entries=WRAP_ENTRIES)
+    case.comment("step-number wraps: four ends with %d entries restart, then run as fast as taken to step 253"
+                 % WRAP_ENTRIES)
+    load_sets(case, {0: line_a, 1: line_a, 2: line_b, 3: line_b})
+    if case.model.step_count >= 253:
+        raise AssertionError("%s: the wrap part starts at step %d, after 253" % (case.name, case.model.step_count))
+    steps_until(case, 253)
+
+    case.comment("end 2 becomes its own partner and restarts in step 254, just before a wrap")
+    case.write(PARTNER, partners(1, 0, 2, 2))
+    steps_until(case, 510)
+
+    case.comment("end 2 takes end 3 again and restarts in step 255 of the second wrap")
+    case.write(PARTNER, partners(1, 0, 3, 2))
+
+    case.comment("ends 0, 1 and 3 pass the wrap to step 512 with their counts at 255")
+    steps_until(case, 524)
+    case.drain()
+    case.read(STEP)
+    case.read(ERRORS)
+
+
+def load_sets(case, sets, packing="deal"):
+    """New filter sets for every end, loaded while the ends are disabled, so that each restarts at its next beat."""
+    case.drain()
+    case.write(ENABLE, 0x0)
+    for end, filter_set in sets.items():
+        load_encoded(case, end, EncodedEnd(filter_set, case.model.lanes, packing=packing))
+    case.write(ENABLE, 0xF)
+
+
 def schedule():
     case = Scenario("schedule")
     rng = random.Random(4242)
@@ -998,8 +1044,52 @@ def schedule():
     case.drain()
     start_write_section(case, rng, START_WRITE_DELAYS)
     packing_section(case, rng)
+    step_wrap_section(case)
     case.finish()
     return case
+
+
+# Waves of a partner that the partition testbench does not hold
+WAVE = 0x12
+WAVE_LIMIT = 1 << 18
+
+
+def partner_waves(case, rng, opening):
+    """Random waves of the current step, or of the step that the next beat opens, written to end 0's history."""
+    step = (case.model.step + int(opening)) % 256
+    waves = [rng.randrange(-WAVE_LIMIT, WAVE_LIMIT) for _ in range(3)]
+    case.model.parts[0].write_wave(step, case.model.step_count + int(opening), waves)
+    return step, waves
+
+
+def wave(case, step, mode, data, with_beat=False):
+    case.emit(WAVE, (int(with_beat) << 116) | (mode << 112) | (step << 96) | (data & 0x1FFFFF))
+
+
+def same_cycle_waves(case):
+    case.comment("D = 3 in every mode, and end 0 takes the waves of partners outside the bench")
+    rng = random.Random(35)
+    for k in range(3):
+        case.write(window(0) + DELAY_BASE + 4 * k, 3)
+    for mode in range(3):
+        case.comment("restart with the new partner's wave of mode %d in the cycle of the beat, the others later" % mode)
+        case.write(PARTNER, partners(mode + 1, 0, 0, 0))
+        step, waves = partner_waves(case, rng, opening=True)
+        case.pace()
+        wave(case, step, mode, waves[mode], with_beat=True)
+        case.beat(0, True)
+        for gap, k in zip((2, 1), [k for k in range(3) if k != mode]):
+            case.wait(gap)
+            wave(case, step, k, waves[k])
+
+        case.comment("five steps with the partner's waves after each beat")
+        for _ in range(5):
+            case.pace()
+            case.beat(0, True)
+            step, waves = partner_waves(case, rng, opening=False)
+            case.wait(4)
+            for k in range(3):
+                wave(case, step, k, waves[k])
 
 
 def lanes5():
@@ -1018,6 +1108,7 @@ def lanes5():
         case.beat(0, True)
         if index % 3 == 2:
             case.coefficient_reads(rng, [0], 1)
+    same_cycle_waves(case)
     case.finish()
     return case
 
