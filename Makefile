@@ -438,9 +438,6 @@ $(top)/stamps/final.done: $(top)/stamps/final.digest $(top)/stamps/eco.done
 		--layers $(top_gds_fill_layers) --keep-out fdlm_part --maximum $(top_gds_fill_maximum) --threads 3
 	touch $@
 
-# Release 1.0.2's metal-only ECO on the final top
-include eco/eco.mk
-
 .PHONY: top-cts top-global-route top-route top-eco top-final
 top-cts: $(top)/stamps/cts.done
 top-global-route: $(top)/stamps/global_route.done
@@ -554,7 +551,7 @@ signoff-top: $(top)/stamps/final.done signoff-part
 # The project's own checks on the final databases of both levels, each ending its log with a verdict line
 # Flat timing reads the netlists and extractions of the sign-off runs: the flow's final netlists leave out the antenna
 # diodes, whose pins their extractions name. From release 1.1 the top's final database is the release's, with no ECO
-# after it (release 1.0.x's metal-only ECO, eco/eco.mk, stays buildable as make eco).
+# after it.
 signoff_out := $(BUILD)/signoff
 final_databases := SKEW_PART_ODB=$(part)/results/6_final.odb SKEW_PART_SPEF=$(part)/results/6_final.spef \
 	SKEW_TOP_ODB=$(top)/results/6_final.odb SKEW_TOP_SPEF=$(top)/results/6_final.spef FLAT_FAIL_ON_VIOLATION=1 \
