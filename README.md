@@ -119,11 +119,11 @@ pytest.
 | `python3 -m pytest -q tests/test_model.py` | reference-model checks, including the scenario files against their generator |
 | `signoff run signoff/fdlm.toml --only lock,design,bench` | the testbench at the top level |
 | `make -C tests/lanes5` | the partition at LANES = 5 and full capacity |
+| `scripts/bench_lanes.sh LANES OUT [CASE ...]` | the top-level testbench with the partitions at LANES = 4 or 5 (the RTL copied into OUT with its default changed), for the step figures of each lane count |
 | `make sim-bridge` | the AHB port and the bridge under swept core and fabric resets with 3 ns of skew between crossings, and the bad bridge that the test must reject |
 | `make place` | both levels through placement, with timing reports, pictures and floorplan checks |
 | `make -j2 signoff` | both levels from synthesis to GDS, the partition built once and placed four times by the top, which is synthesized and placed on the partition's clock-tree views while the partition routes, builds its clock tree to the port registers' insertion in the final views and is repaired on those views, then `signoff` at each level and the project's own checks: the scan shift through every chain and the four-state reset simulation of both final netlists (`make sim`), flat timing across the hierarchy (`make flat-timing`) clock skew and insertion delay per level and across the boundary (`make clock-skew`), the fill, spare and decap checklists, and the two DRC marker checks (`make drc-markers`, `make drc-merged`, the latter started beside the sign-off runs); the last step prints each verdict and fails unless all pass |
-| `make eco`, `make eco-cases` | release 1.0.2's metal-only ECO on the routed top (`eco/`), and its checks on release 1.0.1's database, which they must reject |
-| `make handoff` | after `make signoff`: the hand-off package, from the top's final database (release 1.0.x: the ECO's), in `build/handoff` (merged GDS, abstract, netlists, SPEF, plain SDC of each mode and corner, and the timing model of each corner from the flat session with the block's on-chip variation folded in), with its checks: the plain SDC against sign-off's constraints and the model as a Liberty cell against flat timing, each also on its case in `tests/cases/`, which it must reject |
+| `make handoff` | after `make signoff`: the hand-off package, from the top's final database, in `build/handoff` (merged GDS, abstract, netlists, SPEF, plain SDC of each mode and corner, and the timing model of each corner from the flat session with the block's on-chip variation folded in), with its checks: the plain SDC against sign-off's constraints and the model as a Liberty cell against flat timing, each also on its case in `tests/cases/`, which it must reject |
 | `make verdicts-cases bound-cases` | the verdict reader on written verdict lines, and the time bound of the repair and refill stages on a command that does not end |
 | `make part-final`, `make top-final` | one level through fill, extraction and GDS |
 | `make drc-markers`, `make drc-markers-cases` | every marker of the top's sign-off DRC reports (main and extra rules) must lie inside a kit memory, so that a marker inside a partition, which sign-off does not count, still fails; the cases are a marker in the strip, run 25's six M3.d markers and the kit's deck on a lone cell, each of which it must reject |
@@ -150,7 +150,7 @@ a stage reruns when the content of its inputs changes. The scenario files in
 | `flow/` | synthesis, floorplan, power grid, spare, placement, clock-tree, routing, decap and fill scripts per block |
 | `scripts/` | the project's own checks of the floorplan, scan chains and constraints, flat timing, clock skew and density gradient, and the fit of layer capacitance to an extraction |
 | `sim/` | the scan-shift and four-state reset simulations of the netlists |
-| `eco/` | release 1.0.2's metal-only ECO of the top and its make stage |
-| `signoff/` | sign-off configurations (`fdlm_eco.toml` is the top's release configuration), the locked limits and the open items |
+| `eco/` | release 1.0.2's metal-only ECO of the top and its make stage, outside the build and CI; `make eco` runs at commit 5417f46 (release 1.0.3), where `eco/eco.mk` is included |
+| `signoff/` | sign-off configurations (`fdlm.toml` and `fdlm_part.toml` for the release; `fdlm_eco.toml` is release 1.0.2's ECO, used at 5417f46), the locked limits and the open items |
 | `doc/` | specification, interface, verification, design review, integration notes, sign-off note |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
