@@ -181,8 +181,8 @@ restarts         partial lanes with complex poles and empty filters in each lane
                  entries (unwritten words read as all ones and would add
                  nothing).
 schedule         four parts, each loaded while the ends are disabled, so that every
-                 end restarts. Short passes: at most one Tv or H entry a lane, so
-                 that a pass ends before the direct unit has read the group
+                 end restarts. Short passes: at most one Tv or H entry a lane,
+                 and no entry at all in end 2, so that a pass ends before the direct unit has read the group
                  values of its beat; end 0 carries vm_0 into Ih_0 through Gm_00
                  alone, so that Ih_0 shows which pass's ptv_0 was read. Writes
                  beside a pass start: end 0's beat of the next step waits in the

@@ -903,14 +903,15 @@ def short_pass_section(case, rng):
     lanes = case.model.lanes
 
     # End 0 carries vm_0(n) = htv_0 into Ih_0(n + 1) through Gm_00 alone, so that Ih_0 shows which pass's ptv_0 the
-    # direct unit read. The other ends run one Tv or H entry a lane under random constants.
-    sets = {0: [0] * FILTERS}
+    # direct unit read. Ends 1 and 3 run one Tv or H entry a lane under random constants, and end 2 none at all.
+    sets = {0: [0] * FILTERS, 2: [0] * FILTERS}
     sets[0][0] = 1
-    for end in (1, 2, 3):
+    for end in (1, 3):
         sets[end] = [0] * FILTERS
         for _ in range(lanes):
             sets[end][rng.randrange(12)] += 1
-    case.comment("short passes: at most one Tv or H entry a lane, shorter than the direct unit's work after the beat")
+    case.comment("short passes: at most one Tv or H entry a lane, or none, shorter than the direct unit's work after the "
+                 "beat")
     for end, counts in sets.items():
         tau = [3.0 + rng.randrange(4) + rng.randrange(65536) / 65536.0 for _ in range(3)]
         encoded = EncodedEnd(random_set(rng, 0, tau, counts=counts), lanes)
