@@ -519,12 +519,12 @@ module fdlm_direct (
   assign vm_settled = {3{vm_ready_q}};
   assign im_settled = {3{im_ready_q}};
 
-  // Give the lanes the beat's inputs and the waves as they stand in the next cycle
-  // The port register holds the inputs until the pass is over, and the waves read as zero in the cycle of a restart
-  // beat, so that a lane can take its first entry's input in the cycle of the beat.
+  // Give the lanes the beat's inputs and the waves
+  // The port register holds the inputs until the pass is over. No lane takes an input before the cycle after the
+  // beat, when a restart has cleared the waves.
   for (genvar k = 0; k < 3; k++) begin : g_inputs
     assign lane_inputs[k] = vp[k];
-    assign lane_inputs[3 + k] = restart_now ? 24'd0 : {wu_now_q[k], 3'd0};
+    assign lane_inputs[3 + k] = {wu_now_q[k], 3'd0};
     assign lane_inputs[6 + k] = vm_q[k];
     assign lane_inputs[9 + k] = im_q[k];
   end

@@ -122,7 +122,6 @@ module fdlm_lane #(
   // not wait a cycle more for a result that the direct unit writes in the cycle before.
   logic signed [23:0] u;
   logic signed [23:0] u_q;
-  logic signed [23:0] u_taken;
 
   always_comb begin
     u = '0;
@@ -133,13 +132,20 @@ module fdlm_lane #(
     end
   end
 
-  // Form d = sat(u - zr), which is u after a restart
+  // Form d = sat(u - zr), which is u after a restart, from the taken input and for lane 0's first entry from the
+  // input itself
   logic signed [24:0] difference;
   logic signed [23:0] d;
+  logic signed [24:0] first_difference;
+  logic signed [23:0] first_d;
+  logic signed [23:0] first_operand;
 
-  assign u_taken = first ? u : u_q;
-  assign difference = 25'(u_taken) - 25'(signed'(state_q[47:24]));
+  assign difference = 25'(u_q) - 25'(signed'(state_q[47:24]));
   assign d = (difference[24] == difference[23]) ? difference[23:0] : {difference[24], {23{difference[23]}}};
+  assign first_difference = 25'(u) - 25'(signed'(state_q[47:24]));
+  assign first_d = (first_difference[24] == first_difference[23]) ? first_difference[23:0] :
+                   {first_difference[24], {23{first_difference[23]}}};
+  assign first_operand = restart ? u : first_d;
 
   // Register the operands of the next cycle's product
   // The frame multiplies br zi, bi d, br d and bi zi of its entry, then kr zr' of the entry before and ki zi' of its
@@ -168,7 +174,7 @@ module fdlm_lane #(
   always_ff @(posedge core_clk) begin
     if (tau[0] || first) begin
       operand_a_q <= bi;
-      operand_b_q <= restart ? u_taken : d;
+      operand_b_q <= first ? first_operand : (restart ? u_q : d);
     end else if (tau[5] || waiting) begin
       operand_a_q <= next_br;
       operand_b_q <= next_zi;

@@ -77,6 +77,7 @@ module fdlm_seq #(
   logic       walk_issued_q;
   logic [1:0] primed_q;
   logic       counts_settled_q;
+  logic       final_q;
 
   logic       start;
   logic [5:0] slot;
@@ -87,7 +88,7 @@ module fdlm_seq #(
   // The first entry then reads the restart from its register, and not through the port registers at the edge.
   assign start = !running_q && pending_beat_q && walk_issued_q && primed_q[1] && (go_q || !any_pending);
   assign slot = slot_q | {5'd0, start};
-  assign final_cycle = ending_q && (drain_q == 4'(DRAIN_CYCLES));
+  assign final_cycle = final_q;
 
   // Return the credit once the last entries have taken their inputs, and take the next beat from the final cycle on
   // The port registers then hold a beat that arrives during the drain, so that the drain hides the credit's way
@@ -319,7 +320,9 @@ module fdlm_seq #(
       pass_done_q <= 1'b0;
       primed_q <= 2'b00;
       counts_settled_q <= 1'b0;
+      final_q <= 1'b0;
     end else begin
+      final_q <= ending_q && (drain_q == 4'(DRAIN_CYCLES - 1));
       counts_settled_q <= counts_written;
       if (counts_settled_q || final_cycle) begin
         primed_q <= 2'b00;
