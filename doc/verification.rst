@@ -274,10 +274,12 @@ metastable first stage, is not exercised by it.
 Surviving mutants
 -----------------
 
-On the RTL of commit 00d1bb9 the mutant check catches 28 of 30 and 19 of 20 at
-the top and 29 of 30 and 20 of 20 at the partition. The four survivors were
-traced by hand and with a monitor over all eleven runs, and none of them can
-change an output that the bench sees. This is an argument, not a proof.
+On the RTL of commit d3a9003 the mutant check catches 28 of 30 and 19 of 20 at
+the top and 30 of 30 and 20 of 20 at the partition. The three survivors at the
+top are those of the table's first three rows, which were traced by hand and
+with a monitor over the runs of commit 00d1bb9; none of them can change an
+output that the bench sees. This is an argument, not a proof. The last row is
+the partition's survivor at 00d1bb9, which the current runs catch.
 
 ======================================= =========================================
 mutant                                  why no output changes

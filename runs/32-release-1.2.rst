@@ -2,11 +2,20 @@ Run 32: release 1.2, the repaired RTL laid out again
 =====================================================
 
 Run 32 is release 1.2's build: ``make -j2 signoff`` and ``make handoff`` from a
-clean clone of 166ff5c in an empty build folder. The RTL changes from d32d073,
+clean clone of d3a9003 in an empty build folder. The RTL changes from d32d073,
 which every earlier release carries, to the repairs below, and the flow is run
 31's with buffering in the repair after routing (13b3496). The commits after
-166ff5c change tests, documents, CI and the Makefile's ECO include only, and
-were pulled into the clone before the sign-off runs.
+d3a9003 change tests, documents and records only, and were pulled into the
+clone before the sign-off runs.
+
+A first build of 166ff5c was stopped in the partition's clock-tree stage: its
+placement missed setup by 0.912 ns on a path that the repairs had made, from
+``u_seq.drain_q`` through the sequencer's accept, the beat and the restart's
+override of the waves into lane 0's first operand (38 cells), and the tree
+stage's repair began at -4.758 ns on global-route parasitics. d3a9003 cuts the
+beat out of those paths (the final cycle registered, the override dropped since
+no lane takes an input in the beat's cycle, lane 0's first operand formed by a
+subtractor of its own) without a change of function.
 
 RTL repairs
 -----------
