@@ -41,3 +41,8 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 31,fdlm,d32d073,1a70eb8,repair after routing (stopped in its routing; setup +0.324 ns in the flow),,,,0 (global route),0 (router before the repair),,31-clock-balance.rst
 31,fdlm_part,d32d073,13b3496 (repair),sign-off timing of the partition's repair rerun with buffering,+0.026 (sign-off),0,+0.051 (sign-off),,0 (router),,31-clock-balance.rst
 31,fdlm_part,d32d073,13b3496 (repair),sign-off of the repair rerun (SIGNOFF PASS; port skew 0.273 ns),+0.026 (sign-off),0,+0.051 (sign-off),,0 (router),994484,31-clock-balance.rst
+32,fdlm_part,166ff5c,166ff5c,clock tree (stopped; placement -0.912 ns on the beat's path into lane 0),-4.758 (tree stage before repair),-359.0,,,,,32-release-1.2.rst
+32,fdlm_part,d3a9003,d3a9003,placement,+0.242,0,+0.154,,,,32-release-1.2.rst
+32,fdlm_part,d3a9003,d3a9003,global route,-0.519,-9.3,,0,,,32-release-1.2.rst
+32,fdlm_part,d3a9003,d3a9003,detailed route (extracted),-0.059,-0.059,+0.052,,0 (router),,32-release-1.2.rst
+32,fdlm_part,d3a9003,8c825eb,repair after routing (stopped: DPL-0036 in the first antenna round),,,,,0 (router before the antenna round),,32-release-1.2.rst

@@ -34,21 +34,28 @@ The sign-off note is `doc/signoff.rst`, the releases and their history
 `runs/27-power-breakdown.rst`. Release 1.0.3 (commit 5417f46) stays buildable
 from its own commit, and release 1.1 from b3ee6b4.
 
-**The head of `main` is not signed off.** It holds the flow changes for
-release 1.2: spare cells counted for each level as a whole (flop sets with a
-scan flop, gate sets with a multiplexer) and checked at 0.8 to 1.2%, the
-top's tie cells shared, the partition's chains stitched again by clock leaf
-after the tree, partition views whose check arcs carry the partition's
-derates with the top's setup margin at 0.35 ns (`runs/30-tree-boundary.rst`),
-the partition's clock tree balanced against global-route parasitics, and
-buffering in the repair after routing (`runs/31-clock-balance.rst`). Release
-1.2's first build (run 31, from 1a70eb8) meets the partition's port-skew goal
-(0.273 ns against 0.40; release 1.1 0.433) but its partition fails sign-off's
-setup by 0.071 ns on five `u_direct.acc_q` endpoints, so it is not a release.
-The repair change of 13b3496 answers that miss: rerun on a copy of run 31's
-routed partition, the partition gives SIGNOFF PASS (setup +0.026 ns, hold
-+0.051 ns, port skew 0.273 ns); no clean build of 13b3496 and no top on it
-has run yet.
+**The head of `main` is not signed off.** It holds the RTL repairs of
+`runs/32-release-1.2.rst` and the flow changes for release 1.2 since release
+1.1 (spare cells for each level as a whole, shared ties at the top, chains
+stitched by clock leaf, partition views with derated check arcs, the
+partition's clock tree balanced against global-route parasitics, buffering in
+the repair after routing: `runs/30-tree-boundary.rst`,
+`runs/31-clock-balance.rst`). The repairs: the prefetch walk no longer restarts
+inside a pass, a short pass no longer replaces the group values before the
+direct unit has read them, the step count since a restart wraps correctly, a
+partner wave in the cycle of a restart beat is kept, one end's step at full
+capacity takes at most 268 cycles for any filter mix (284 before; the latency
+is 31 cycles, 27 before), and a reset of one clock domain can no longer
+complete or repeat a register access. Every run of the testbench, the
+five-lane test and the bridge test pass, and each new case fails on the old
+RTL. Run 32's build of the repaired RTL placed and routed the partition clean
+(setup -0.059 ns at one endpoint after routing, before the repair stage), but
+the repair after routing stopped in its first antenna round (DPL-0036, two
+diodes without a legal site), also with the wider clearing of 8c825eb. No
+level of the repaired RTL has been signed off, and release 1.1 stays the
+signed-off release.
+
+![partition of run 32, routed, before the repair stage](runs/pictures/fdlm_part_routed_32.png)
 
 ## Targets and results
 
@@ -60,12 +67,12 @@ the same value unless a row says otherwise. Run 29 is release 1.1's clean build,
 
 | target | limit | result | source |
 |---|---|---|---|
-| latency, voltage beat to current beat | 32 cycles | 27 | bench, `FIGURE latency_cycles` |
-| one end's step at full capacity | 270 cycles | 266 (LANES = 3) | bench, `FIGURE step_cycles` |
+| latency, voltage beat to current beat | 32 cycles | 31 at the head (27 at release 1.1) | bench, `FIGURE latency_cycles` |
+| one end's step at full capacity | 270 cycles | head: 268 for the worst filter mix (`schedule`, lanes that start with Yc or Ti entries), 262 for the workload (LANES = 3); 269 and 263 at LANES = 4, 270 and 264 at LANES = 5 (`scripts/bench_lanes.sh`); release 1.1: 266 for the workload, 284 for the worst mix | bench, `FIGURE step_cycles` |
 | lanes, set from the first synthesis | 3 to 5, nearest 16,500 cells | 3 | run 01 |
 | pole capacity at full load | 42 x LANES = 126 | 126 | bench, `FIGURE poles` |
-| testbench at both levels | every run passes | 12 of 12 | `signoff --only bench` |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 19, partition 29 / 20 | `signoff --only mutants`, runs 22 to 29 |
+| testbench at both levels | every run passes | 12 of 12 at the head | `signoff --only bench` |
+| mutants, all / control | 26 of 30 / 14 of 20 | head (d3a9003): top 28 / 19, partition 30 / 20; runs 22 to 29: top 28 / 19, partition 29 / 20 | `signoff --only mutants` |
 | line and branch coverage | 90% | 99.7% and 99.4% | `signoff` coverage at the top, run 29 |
 | partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9% | `signoff`, run 22 |
 | die outline | about 2.2:1, at most 9,696,000 um2 | 4,601.28 x 2,097.90 um (9,653,025 um2), 2.193 | run 22 (floorplan) |
