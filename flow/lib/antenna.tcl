@@ -49,9 +49,7 @@ proc repair_antenna_rounds {rounds} {
             break
         }
         incr round
-        # Clear 36 by 12 um, as the repair's own first clearing does: run 32's partition left a diode of a memory's
-        # address pin without room (DPL-0036) with 12 by 4 um, which ends inside the memory's 10 um halo.
-        set removed [clear_spacers_beside [fdlm_antenna_gates $nets] 36.0 12.0]
+        set removed [clear_spacers_beside [fdlm_antenna_gates $nets] 12.0 4.0]
         puts "Antenna round $round: [llength $nets] nets over the limit, $removed capacitor and fill cells taken out\
             beside them"
         repair_antennas
