@@ -46,7 +46,8 @@ is, so nothing was cleared beside that pin. The repair's own first clearing,
 same 36 by 12 um. The rerun from the repair took out 2,392 cells beside the
 nine nets (560 before) and stopped on the same two diodes, ``ANTENNA_149`` and
 ``ANTENNA_150`` (``runs/32/eco_antenna_round_excerpt.txt``), so the clearing
-is not the cause, or not the whole of it. Which nets those diodes serve and
+is not the cause, or not the whole of it; the next commit returns the rounds to
+12 by 4 um. Which nets those diodes serve and
 where ``repair_antennas`` put them was not found: the session holds them only
 in memory, and the run stopped before writing a database. The partition's
 sign-off, the top's tree, routing and sign-off, the project checks and

@@ -51,7 +51,8 @@ five-lane test and the bridge test pass, and each new case fails on the old
 RTL. Run 32's build of the repaired RTL placed and routed the partition clean
 (setup -0.059 ns at one endpoint after routing, before the repair stage), but
 the repair after routing stopped in its first antenna round (DPL-0036, two
-diodes without a legal site), also with the wider clearing of 8c825eb. No
+diodes without a legal site), also with a wider clearing tried in 8c825eb
+and taken back after it. No
 level of the repaired RTL has been signed off, and release 1.1 stays the
 signed-off release.
 
