@@ -80,6 +80,9 @@ module fdlm_seq #(
   logic       final_q;
 
   logic       start;
+  logic       any_pending;
+  logic       all_ready;
+  logic       all_first_ready;
   logic [5:0] slot;
   logic       final_cycle;
   logic       walk_begin;
@@ -299,10 +302,6 @@ module fdlm_seq #(
   end
 
   // Decide each frame one cycle ahead, the first one from the first entries and the inputs present at the beat
-  logic any_pending;
-  logic all_ready;
-  logic all_first_ready;
-
   assign any_pending = |pend_valid_q;
   assign all_ready = &ready;
   assign all_first_ready = &first_ready;
