@@ -57,6 +57,11 @@ Layout picture of the routed partition before its repair:
 ``runs/pictures/fdlm_part_routed_32.png``. Excerpts:
 ``runs/32/timing_place_excerpt.txt``, ``runs/32/routed_partition_excerpt.txt``.
 
+After the run, ``make top-early`` (CI) stopped in read_slang's strict
+elaboration of the top on ``any_pending`` used before its declaration in
+``fdlm_seq``; 32da4cb moves the declaration, and ``make top-early`` then
+passes. Every other step of ``.ci/run`` passed on a clean clone of bec04a1.
+
 Open
 ----
 
