@@ -71,8 +71,8 @@ puts "decap_sites: smallest decap cell [$narrowest getName], $narrowest_sites si
 
 # Find the sites that the antenna repair after routing cleared
 # flow/lib/antenna.tcl takes out the capacitors within 12 um across and 4 um up and down of every gate on a net
-# over the antenna limit, and places only fill cells after routing, so the gates of every net with a diode mark
-# the sites it may have cleared.
+# over the antenna limit, and 28 um up and down of a memory's gate pin to reach the rows below its halo, so the
+# gates of every net with a diode mark the sites it may have cleared.
 set cleared {}
 set diode_nets [dict create]
 foreach inst [$block getInsts] {
@@ -92,9 +92,15 @@ foreach net [dict values $diode_nets] {
         if {![$iterm isInputSignal] || [[$gate getMaster] getType] eq "CORE_ANTENNACELL"} {
             continue
         }
-        set box [$gate getBBox]
-        lappend cleared [list [expr {[$box xMin] - 12 * $dbu}] [expr {[$box yMin] - 4 * $dbu}] \
-            [expr {[$box xMax] + 12 * $dbu}] [expr {[$box yMax] + 4 * $dbu}]]
+        if {[[$gate getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            set reach_y 28
+        } else {
+            set box [$gate getBBox]
+            set reach_y 4
+        }
+        lappend cleared [list [expr {[$box xMin] - 12 * $dbu}] [expr {[$box yMin] - $reach_y * $dbu}] \
+            [expr {[$box xMax] + 12 * $dbu}] [expr {[$box yMax] + $reach_y * $dbu}]]
     }
 }
 puts "decap_sites: [dict size $diode_nets] nets carry antenna diodes, [llength $cleared] gates on them"

@@ -87,12 +87,14 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 set antenna_nets [fdlm_antenna_nets $::env(REPORTS_DIR)/5_5_eco_antennas.log]
 # The area is 36 by 12 um: with 12 by 4 um, run 22's legalization below failed once (DPL-0036), and the session
 # then looped in the next instance creation of its first antenna round (see the legalization below).
+# Beside a memory's gate pins the area also takes in the rows below its halo (flow/lib/antenna.tcl).
 set beside [concat $changed [fdlm_antenna_gates $antenna_nets]]
 set cleared [clear_spacers_beside $beside 36.0 12.0]
+incr cleared [fdlm_clear_spacers_in [fdlm_antenna_boxes $antenna_nets 36.0 12.0]]
 puts "ECO: [llength $changed] cells new or resized, [llength $antenna_nets] nets over the antenna rule,\
     $cleared capacitor and fill cells taken out beside them"
 if {[llength $antenna_nets] > 0} {
-    repair_antennas
+    fdlm_repair_antennas "the repair's first antenna repair"
 }
 
 # Let only new and resized cells move
