@@ -232,7 +232,7 @@ routing := flow/lib/global_route.tcl flow/lib/decap.tcl flow/lib/cut_spacing.tcl
 ECO_TIME_LIMIT := 7200
 bounded = timeout --kill-after=60 $(1) $(3) || { status=$$?; if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
 	echo "$(2): stopped after $(1) s without an end (status $$status)"; fi; exit $$status; }
-eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl flow/lib/clock_reach.tcl flow/lib/fill_gaps.tcl
+eco := flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/antenna.tcl flow/lib/clock_reach.tcl flow/lib/fill_gaps.tcl flow/lib/macro_pins.tcl
 define eco_steps
 $(call orfs_script,$(1),flow/lib/extract.tcl,5_4_extract) EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_1_grt.sdc \
 	EXTRACT_SPEF=5_4_routed.spef EXTRACT_REPORT=5_4_routed.txt

@@ -30,6 +30,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source [file join $library clock_reach.tcl]
 fdlm_clock_pin_slew 0.170 60.0
+# Tie cells beside their memory pins, and a buffer beside each memory pin over 0.45 ns at the slow corner
+# (flow/lib/macro_pins.tcl). Sign-off's memory pin limits are 0.595, 0.476 and 0.38 ns at the slow, typical and
+# fast corners, and a wire-bound slew scales about as the limits do (run 32: 0.669, 0.533 and 0.434 ns on one pin),
+# so 0.45 ns at the slow corner leaves about a quarter of each limit for the estimate of the new wires.
+source [file join $library macro_pins.tcl]
+set ::fdlm_eco_moved {}
+fdlm_macro_ties 20.0
+fdlm_macro_pin_slew 0.45 60.0 sg13g2_buf_4
 repair_design_helper
 # Setup repair may buffer at both levels (a level may set its own ECO_SETUP_MOVE_SEQUENCE). Without the buffer
 # move, run 31's partition ended five u_direct.acc_q endpoints at +0.001 ns against the margin of 0.1 ns and sign-off
@@ -70,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $moved new cells off the rows moved onto the nearest row"
 
-# Clear the capacitors and fill cells beside every new or resized cell and every gate of a net over the antenna
+# Clear the capacitors and fill cells beside every new, resized or moved cell and every gate of a net over the antenna
 # rule, and give those nets their diodes
 # The capacitors cover every free site, so only the cleared sites take the new cells and diodes, and the rest of
 # the routed rows keep their cells. Detailed routing left the antenna repair to this step, so that one routing
@@ -78,7 +86,8 @@ puts "ECO: $moved new cells off the rows moved onto the nearest row"
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
+        [lsearch -exact $::fdlm_eco_moved $name] >= 0} {
         lappend changed $inst
     }
 }
@@ -91,18 +100,19 @@ set antenna_nets [fdlm_antenna_nets $::env(REPORTS_DIR)/5_5_eco_antennas.log]
 set beside [concat $changed [fdlm_antenna_gates $antenna_nets]]
 set cleared [clear_spacers_beside $beside 36.0 12.0]
 incr cleared [fdlm_clear_spacers_in [fdlm_antenna_boxes $antenna_nets 36.0 12.0]]
-puts "ECO: [llength $changed] cells new or resized, [llength $antenna_nets] nets over the antenna rule,\
+puts "ECO: [llength $changed] cells new, resized or moved, [llength $antenna_nets] nets over the antenna rule,\
     $cleared capacitor and fill cells taken out beside them"
 if {[llength $antenna_nets] > 0} {
     fdlm_repair_antennas "the repair's first antenna repair"
 }
 
-# Let only new and resized cells move
+# Let only new, resized and moved cells move
 set kept {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [lsearch -exact $::fdlm_eco_moved $name] < 0} {
         $inst setPlacementStatus LOCKED
         lappend kept $inst
     }
