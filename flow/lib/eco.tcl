@@ -157,6 +157,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach name $::fdlm_eco_rewired {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 973 "the clock net $name is not in the database"
+    }
+    dict set touched [$net getId] $net
+}
 set rerouted 0
 foreach net [dict values $touched] {
     set wire [$net getWire]
