@@ -144,6 +144,7 @@ proc fdlm_clock_pin_slew {limit reach} {
                         }
                     }
                     odb::dbInst_destroy $old
+                    set ::fdlm_eco_rewired [lsearch -all -inline -exact -not $::fdlm_eco_rewired [$net getName]]
                     odb::dbNet_destroy $net
                     break
                 }
