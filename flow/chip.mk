@@ -16,6 +16,11 @@ export TOP_STRIP = 260
 
 # Starting utilization of a partition, standard cells after synthesis and macros over the core
 export START_UTILIZATION = 0.53
+# Standard-cell area from which the outline is drawn: the partition netlist of runs 20 to 31 (runs/20-part-final.rst),
+# whose 1,120.32 x 1,806.84 um outline the outline limit of 2,031,500 um2 holds (signoff/fdlm_part.limits.toml).
+# The RTL repairs of release 1.2 synthesize to 738,760 um2, which would draw 1,127.04 x 1,818.18 um (2,049,162 um2),
+# so the outline stays and the partition starts at 53.6%.
+export OUTLINE_CELL_AREA = 724798
 
 # Supply spines on the die's horizontal centre line, tapped where the chip's TopMetal2 straps cross them
 # The chip's straps alternate VDD and VSS at this pitch, evenly about the die's vertical centre line.

@@ -18,7 +18,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(START_UTILIZATION)}]
+set outline_area $cell_area
+if {[info exists ::env(OUTLINE_CELL_AREA)] && $::env(OUTLINE_CELL_AREA) ne ""} {
+    set outline_area $::env(OUTLINE_CELL_AREA)
+}
+set core_area [expr {($outline_area + $macro_area) / $::env(START_UTILIZATION)}]
 
 # Solve for the core width that makes the whole die come out at the target aspect
 # Die width 4 w + 3 channels + 2 margins, die height h + strip + 2 margins, with h = core area / core width plus the core margins.
@@ -67,8 +71,8 @@ set partition_y [expr {$die_margin_y + $strip}]
 set spine_y [expr {$die_height / 2.0 - $partition_y}]
 set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
 
-puts [format "Outline: standard cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%" \
-    $cell_area $macro_area $core_area [expr {100 * $::env(START_UTILIZATION)}]]
+puts [format "Outline: standard cells %.0f um2 (outline drawn for %.0f um2), macros %.0f um2, core %.0f um2 at %.0f%%" \
+    $cell_area $outline_area $macro_area $core_area [expr {100 * $::env(START_UTILIZATION)}]]
 puts [format "Outline: partition %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
     $width $height $core_width $core_height [expr {100 * $utilization}]]
 puts [format "Outline: die %.2f x %.2f um with %.2f um channels, aspect %.3f, partition at y = %.2f um, spines at y = %.2f um in the partition" \
