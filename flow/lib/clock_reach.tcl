@@ -1,20 +1,6 @@
 # Clock pins beyond their leaf buffer's reach
 
-# The net into a clock buffer that drives a net, or NULL where the driver is no buffer (a clock gate, a port)
-proc fdlm_clock_reach_source {driver} {
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        return NULL
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-# Nets whose clock pins moved to a new buffer beside their driver: their wires are dropped with the others
+# Nets whose clock pins moved to another driver: their wires are dropped with the others
 set ::fdlm_eco_rewired {}
 
 # Give the register and memory clock pins whose slew is over the limit a buffer of the leaf's own cell beside them
@@ -24,8 +10,7 @@ set ::fdlm_eco_rewired {}
 # stood between 136 and 148 ps. Those pins read 0.18 to 0.21 ns at the slow corner and every other one under
 # 0.17 ns, so the limit is taken at the slow corner. The pins over it are grouped by net and by place, each group
 # within reach of one buffer, and the buffer stands at the group's centre; the repair that follows times the
-# registers behind it. Where the net's driver is a buffer, the new buffer is driven from that buffer's input, so
-# that the pins keep their level in the tree.
+# registers behind it.
 proc fdlm_clock_pin_slew {limit reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -109,52 +94,157 @@ proc fdlm_clock_pin_slew {limit reach} {
                 utl::error FLW 962 "no buffer $name on [$net getName]"
             }
             $new_net setSigType CLOCK
-            # Where the net's driver is a buffer, the new buffer takes the driver's input and so stands beside the
-            # driver in the tree, at its level: in series, run 32's partition put two such buffers (0.45 ns) in the
-            # clock path of the port register u_seq.last_active_q[0], whose clock then came 0.587 ns after the port
-            # registers' mean at sign-off (limit 0.5 ns).
-            set source [fdlm_clock_reach_source $driver]
-            set mode "after [[$driver getInst] getName]"
-            if {$source ne "NULL"} {
-                set buffer_input NULL
-                foreach iterm [$new_net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        foreach input [[$iterm getInst] getITerms] {
-                            if {[$input isInputSignal]} {
-                                set buffer_input $input
-                            }
-                        }
-                    }
-                }
-                if {$buffer_input eq "NULL"} {
-                    utl::error FLW 963 "no input pin on the buffer $name"
-                }
-                $buffer_input disconnect
-                $buffer_input connect $source
-                set mode "beside [[$driver getInst] getName], from [$source getName]"
-                # A driver left without loads goes, with its net
-                if {[llength [$net getITerms]] == 1} {
-                    set old [$driver getInst]
-                    puts [format "Clock reach: %s (%s) at %.1f %.1f um drives %d clock pins of %s, in place of %s,\
-                        from %s" $name $cell $x $y [llength $group] [$net getName] [$old getName] [$source getName]]
-                    incr added
-                    foreach iterm [$old getITerms] {
-                        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                            $iterm disconnect
-                        }
-                    }
-                    odb::dbInst_destroy $old
-                    set ::fdlm_eco_rewired [lsearch -all -inline -exact -not $::fdlm_eco_rewired [$net getName]]
-                    odb::dbNet_destroy $net
-                    break
-                }
-                lappend ::fdlm_eco_rewired [$net getName]
-            }
-            puts [format "Clock reach: %s (%s) at %.1f %.1f um drives %d clock pins of %s, %s" $name $cell $x $y \
-                [llength $group] [$net getName] $mode]
+            puts [format "Clock reach: %s (%s) at %.1f %.1f um drives %d clock pins of %s" $name $cell $x $y \
+                [llength $group] [$net getName]]
             incr added
         }
     }
     puts "Clock reach: $added buffers for the clock pins over [format %.0f [expr {1e3 * $limit}]] ps"
     return $added
+}
+
+# Drive a clock reach buffer from its driver's input, beside the driver in the tree, where the driver is a buffer
+# Return 1 if the buffer moved. A driver left without loads goes, with its net.
+proc fdlm_clock_reach_lift {buffer} {
+    set input NULL
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        }
+    }
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    set source NULL
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set source [$iterm getNet]
+        }
+    }
+    if {$source eq "NULL"} {
+        return 0
+    }
+    $input disconnect
+    $input connect $source
+    puts "Clock reach: [$buffer getName] now beside [[$driver getInst] getName], from [$source getName]"
+    if {[llength [$net getITerms]] == 1} {
+        set old [$driver getInst]
+        puts "Clock reach: [$old getName] drives nothing now and is removed with [$net getName]"
+        foreach iterm [$old getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                $iterm disconnect
+            }
+        }
+        odb::dbInst_destroy $old
+        set ::fdlm_eco_rewired [lsearch -all -inline -exact -not $::fdlm_eco_rewired [$net getName]]
+        odb::dbNet_destroy $net
+    } else {
+        lappend ::fdlm_eco_rewired [$net getName]
+    }
+    return 1
+}
+
+# Lift the clock reach buffers in the clock path of every port register whose clock arrives more than spread ns
+# after the port registers' mean at the slow corner
+# A clock reach buffer adds a stage to its pins' clock. Run 32's partition put two of them in series (before a clock
+# gate and before the register, 0.45 ns together) into the clock of the port register u_seq.last_active_q[0], which
+# then came 0.587 ns after the port registers' mean at sign-off (limit 0.5 ns). Lifted beside their drivers, they keep
+# the pins' level in the tree; only these are lifted, since the wire to a lifted buffer becomes a new net, which the
+# repair estimates from placement: lifting all 34 of that partition's buffers left a setup miss of 0.162 ns behind a
+# register whose lifted buffer stood 600 um from its source.
+# The port registers are those that sign-off counts: behind every input but the clock and test ports (the reset
+# among them), and ahead of every output.
+proc fdlm_clock_reach_ports {skip spread} {
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        set kept 1
+        foreach pattern $skip {
+            if {[string match $pattern $name]} {
+                set kept 0
+            }
+        }
+        if {$kept} {
+            lappend inputs $port
+        }
+    }
+    set registers [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set ports [dict create]
+    foreach pin [get_pins -of_objects [lsort -unique $registers]] {
+        if {[get_property $pin is_register_clock]} {
+            dict set ports $pin 1
+        }
+    }
+    if {[dict size $ports] == 0} {
+        utl::error FLW 964 "no port register found"
+    }
+    # Take each register clock pin from the database, whose names the timing pins find
+    set block [ord::get_db_block]
+    set sum 0.0
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin eq "NULL" || $pin eq "" || ![dict exists $ports $pin]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            lappend arrivals [list $iterm $pin $arrival]
+            set sum [expr {$sum + $arrival}]
+        }
+    }
+    if {[llength $arrivals] != [dict size $ports]} {
+        utl::error FLW 965 "[llength $arrivals] of [dict size $ports] port register clock pins found in the database"
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set lifted 0
+    set done [dict create]
+    foreach item $arrivals {
+        lassign $item iterm pin arrival
+        if {$arrival <= $mean + $spread} {
+            continue
+        }
+        set name [$iterm getName]
+        # Walk the clock path up to the port
+        set before $lifted
+        for {set step 0} {$step < 40 && $iterm ne "NULL"} {incr step} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {[string match clkreach_* [$inst getName]] && ![dict exists $done [$inst getName]]} {
+                dict set done [$inst getName] 1
+                incr lifted [fdlm_clock_reach_lift $inst]
+            }
+            # A clock gate's clock input, or a buffer's only input
+            set iterm [$inst findITerm CLK]
+            if {$iterm eq "NULL"} {
+                set inputs [lmap input [$inst getITerms] {
+                    expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? $input : [continue]}
+                }]
+                set iterm [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+            }
+        }
+        if {$lifted > $before} {
+            puts [format "Clock reach: port register pin %s from %.3f to %.3f ns, mean %.3f ns" $name $arrival \
+                [get_property $pin arrival_max_rise] $mean]
+        }
+    }
+    puts [format "Clock reach: %d port registers, mean arrival %.3f ns, %d buffers lifted" [llength $arrivals] $mean \
+        $lifted]
+    return $lifted
 }

@@ -30,6 +30,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source [file join $library clock_reach.tcl]
 fdlm_clock_pin_slew 0.170 60.0
+# Sign-off holds the partition's port registers' clocks within 0.5 ns of their mean. On run 32's partition the
+# register over it (0.587 ns at sign-off) read 0.295 ns over the mean here, before its clock reach buffers' wires
+# were routed, and the registers that passed behind such buffers at most 0.212 ns, so 0.25 ns is taken.
+if {[$block getName] eq "fdlm_part"} {
+    fdlm_clock_reach_ports {core_clk scan_* test_mode} 0.25
+}
 # Tie cells beside their memory pins, and a buffer beside each memory pin over 0.45 ns at the slow corner
 # (flow/lib/macro_pins.tcl). Sign-off's memory pin limits are 0.595, 0.476 and 0.38 ns at the slow, typical and
 # fast corners, and a wire-bound slew scales about as the limits do (run 32: 0.669, 0.533 and 0.434 ns on one pin),
