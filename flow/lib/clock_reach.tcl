@@ -126,6 +126,12 @@ proc fdlm_clock_reach_lift {buffer} {
     if {$source eq "NULL"} {
         return 0
     }
+    # Keep the source within the kit's fanout limit of 8
+    set loads [llength [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads >= 8} {
+        puts "Clock reach: [$buffer getName] stays, [$source getName] drives $loads pins"
+        return 0
+    }
     $input disconnect
     $input connect $source
     puts "Clock reach: [$buffer getName] now beside [[$driver getInst] getName], from [$source getName]"
