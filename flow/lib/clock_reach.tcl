@@ -135,6 +135,21 @@ proc fdlm_clock_reach_lift {buffer} {
     $input disconnect
     $input connect $source
     puts "Clock reach: [$buffer getName] now beside [[$driver getInst] getName], from [$source getName]"
+    # A weaker source driver takes the buffer's own cell
+    # On the copy of run 32's partition one buffer went onto the net of a sg13g2_buf_2 balance buffer, whose slew
+    # then reached 0.45 ns: the lifted register came later than before, and a memory behind the same balance buffer
+    # missed hold at A_ADDR[6] by 0.042 ns.
+    set upstream [$source getFirstOutput]
+    if {$upstream ne "NULL"} {
+        set upstream_inst [$upstream getInst]
+        set upstream_cell [[$upstream_inst getMaster] getName]
+        set own_cell [[$buffer getMaster] getName]
+        if {[regexp {^sg13g2_buf_(\d+)$} $upstream_cell -> upstream_size] &&
+            [regexp {^sg13g2_buf_(\d+)$} $own_cell -> own_size] && $upstream_size < $own_size} {
+            $upstream_inst swapMaster [$buffer getMaster]
+            puts "Clock reach: [$upstream_inst getName] resized from $upstream_cell to $own_cell"
+        }
+    }
     if {[llength [$net getITerms]] == 1} {
         set old [$driver getInst]
         puts "Clock reach: [$old getName] drives nothing now and is removed with [$net getName]"
