@@ -46,3 +46,9 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 32,fdlm_part,d3a9003,d3a9003,global route,-0.519,-9.3,,0,,,32-release-1.2.rst
 32,fdlm_part,d3a9003,d3a9003,detailed route (extracted),-0.059,-0.059,+0.052,,0 (router),,32-release-1.2.rst
 32,fdlm_part,d3a9003,8c825eb,repair after routing (stopped: DPL-0036 in the first antenna round),,,,,0 (router before the antenna round),,32-release-1.2.rst
+33,fdlm_part,d3a9003,a2d3e2f,repair after routing on a copy of run 32's routed partition (antenna round passes),+0.120,0,+0.082,,0 (router),,33-release-1.2.rst
+33,fdlm_part,d3a9003,28c6a2b,repair after routing on the copy (sign-off: electrical passes; hold and port skew 0.664 ns fail),+0.090,0,-0.042,,0 (router),,33-release-1.2.rst
+33,fdlm_part,32da4cb,0d0ca8a,clock tree (rel38; repair on the flow's estimate),-2.692 (tree stage),-66.0,,,,,33-release-1.2.rst
+33,fdlm_part,32da4cb,0d0ca8a,global route (rel38),-0.488,-8.9,,0,,,33-release-1.2.rst
+33,fdlm_part,32da4cb,0d0ca8a,detailed route (rel38; extracted),-0.051,-0.111,-0.069,,0 (router),,33-release-1.2.rst
+33,fdlm_part,32da4cb,9cfc264,repair after routing (rel38; extracted),-0.569,-3.122,-0.525,,0 (router),,33-release-1.2.rst

@@ -34,27 +34,32 @@ The sign-off note is `doc/signoff.rst`, the releases and their history
 `runs/27-power-breakdown.rst`. Release 1.0.3 (commit 5417f46) stays buildable
 from its own commit, and release 1.1 from b3ee6b4.
 
-**The head of `main` is not signed off.** It holds the RTL repairs of
-`runs/32-release-1.2.rst` and the flow changes for release 1.2 since release
-1.1 (spare cells for each level as a whole, shared ties at the top, chains
-stitched by clock leaf, partition views with derated check arcs, the
+**The head of `main` is not signed off.** It holds the RTL
+repairs of `runs/32-release-1.2.rst` and the flow changes for release 1.2 since
+release 1.1 (spare cells for each level as a whole, shared ties at the top,
+chains stitched by clock leaf, partition views with derated check arcs, the
 partition's clock tree balanced against global-route parasitics, buffering in
 the repair after routing: `runs/30-tree-boundary.rst`,
-`runs/31-clock-balance.rst`). The repairs: the prefetch walk no longer restarts
-inside a pass, a short pass no longer replaces the group values before the
-direct unit has read them, the step count since a restart wraps correctly, a
-partner wave in the cycle of a restart beat is kept, one end's step at full
-capacity takes at most 268 cycles for any filter mix (284 before; the latency
-is 31 cycles, 27 before), and a reset of one clock domain can no longer
-complete or repeat a register access. Every run of the testbench, the
-five-lane test and the bridge test pass, and each new case fails on the old
-RTL. Run 32's build of the repaired RTL placed and routed the partition clean
-(setup -0.059 ns at one endpoint after routing, before the repair stage), but
-the repair after routing stopped in its first antenna round (DPL-0036, two
-diodes without a legal site), also with a wider clearing tried in 8c825eb
-and taken back after it. No
-level of the repaired RTL has been signed off, and release 1.1 stays the
-signed-off release.
+`runs/31-clock-balance.rst`; and those of run 33 below). The repairs: the
+prefetch walk no longer restarts inside a pass, a short pass no longer replaces
+the group values before the direct unit has read them, the step count since a
+restart wraps correctly, a partner wave in the cycle of a restart beat is kept,
+one end's step at full capacity takes at most 268 cycles for any filter mix
+(284 before; the latency is 31 cycles, 27 before), and a reset of one clock
+domain can no longer complete or repeat a register access. Every run of the
+testbench, the five-lane test and the bridge test pass, and each new case fails
+on the old RTL. Run 33 (`runs/33-release-1.2.rst`) took the layout past run
+32's stop: the antenna rounds now reach the rows below a memory's halo, the
+repair after routing moves tie cells beside their memory pins and buffers slow
+memory pins, lifts the clock reach buffers of late port registers beside their
+drivers, and the partition outline stays release 1.1's (1,120.32 x 1,806.84
+um), since the repaired netlist would have drawn it over the outline limit.
+Run 33's build (rel38) routed the partition clean, but its repair after
+routing left setup at -0.569 ns and hold at -0.525 ns in the flow's own
+extraction, from clock reach buffers lifted onto a weak balance buffer, so it
+cannot pass sign-off; ea59ce6 answers that and is tried on a copy of that
+partition (exp38 in the record). No level of the repaired RTL has been signed
+off, and release 1.1 stays the signed-off release.
 
 ![partition of run 32, routed, before the repair stage](runs/pictures/fdlm_part_routed_32.png)
 
@@ -75,7 +80,7 @@ the same value unless a row says otherwise. Run 29 is release 1.1's clean build,
 | testbench at both levels | every run passes | 12 of 12 at the head | `signoff --only bench` |
 | mutants, all / control | 26 of 30 / 14 of 20 | head (d3a9003): top 28 / 19, partition 30 / 20; runs 22 to 29: top 28 / 19, partition 29 / 20 | `signoff --only mutants` |
 | line and branch coverage | 90% | 99.7% and 99.4% | `signoff` coverage at the top, run 29 |
-| partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9% | `signoff`, run 22 |
+| partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9%; the repaired RTL starts at 53.6% in the same outline (`OUTLINE_CELL_AREA`, run 33) | `signoff`, run 22; run 33 |
 | die outline | about 2.2:1, at most 9,696,000 um2 | 4,601.28 x 2,097.90 um (9,653,025 um2), 2.193 | run 22 (floorplan) |
 | channels between partitions | up to 40 um | 29.68 um, derived from the partition's width for its TopMetal2 fill (`flow/lib/channel.tcl`) | run 22 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
