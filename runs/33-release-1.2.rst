@@ -144,6 +144,9 @@ setup passed there, hold missed by 0.042 ns at a memory behind such a buffer
 and port skew read 0.664 ns). ea59ce6 gives such a source driver the lifted
 buffer's cell; exp38 runs that repair on rel38's routed partition.
 
+Layout picture of rel38's partition after its repair, filled:
+``runs/pictures/fdlm_part_final_33.png``.
+
 __RESULT38__
 
 Open

@@ -61,7 +61,7 @@ cannot pass sign-off; ea59ce6 answers that and is tried on a copy of that
 partition (exp38 in the record). No level of the repaired RTL has been signed
 off, and release 1.1 stays the signed-off release.
 
-![partition of run 32, routed, before the repair stage](runs/pictures/fdlm_part_routed_32.png)
+![partition of run 33 (rel38) after its repair after routing, filled; it misses timing](runs/pictures/fdlm_part_final_33.png)
 
 ## Targets and results
 
