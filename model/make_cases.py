@@ -1027,9 +1027,15 @@ def step_wrap_section(case):
 
 
 def load_sets(case, sets, packing="deal"):
-    """New filter sets for every end, loaded while the ends are disabled, so that each restarts at its next beat."""
+    """New filter sets for every end, loaded while the ends are disabled, so that each restarts at its next beat.
+
+    An enable takes effect at a first beat, so a step passes while the ends are disabled: without it the ends would
+    run on with new counts and no restart, and their currents would rest on filter states that were never written.
+    """
     case.drain()
     case.write(ENABLE, 0x0)
+    case.step([0])
+    case.drain()
     for end, filter_set in sets.items():
         load_encoded(case, end, EncodedEnd(filter_set, case.model.lanes, packing=packing))
     case.write(ENABLE, 0xF)
