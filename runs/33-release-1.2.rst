@@ -144,10 +144,32 @@ setup passed there, hold missed by 0.042 ns at a memory behind such a buffer
 and port skew read 0.664 ns). ea59ce6 gives such a source driver the lifted
 buffer's cell; exp38 runs that repair on rel38's routed partition.
 
+rel38's partition sign-off (``runs/33/rel38_signoff_part.txt``) failed
+``slack`` (hold -0.525 ns), ``clocks`` (port skew 0.916 ns at
+``u_seq.select_q[12]``) and ``gatesim``: the ``schedule`` run failed at
+command 2472 on the synthesized and the final netlist for every initial state
+drawn (seed1, seed2, seed3, ones). The RTL failed the same way under Verilator
+with ``--x-initial unique`` and random register and memory contents, and passed
+with the state memories filled with zeros. The lanes read, in end 0's first
+pass after ``load_sets``, filter states of entries that had never been written:
+that pass was no restart, since an enable takes effect at a ``vin_first`` beat
+(``doc/interface.rst``) and the case disabled and enabled the ends between two
+steps. The RTL follows the interface, and the case's currents rested on
+zero-filled memories. 147e7f1 lets a step pass while the ends are disabled;
+the regenerated ``schedule`` passes on the RTL with zero and with three random
+initial states, with the same figures (268 and 31 cycles), and the top's bench
+passes (16 of 16 items). The gate-level runs of the new case and the mutant
+draws were not run again.
+
 Layout picture of rel38's partition after its repair, filled:
 ``runs/pictures/fdlm_part_final_33.png``.
 
-__RESULT38__
+exp38 ran ea59ce6's repair on a copy of rel38's routed partition
+(``runs/33/exp38_partition_repair.txt``). It lifted the same nine buffers,
+resized ``clkbal_1429003`` to ``sg13g2_buf_8``, and ended, extracted, at setup
+-0.101 ns (``u_direct.acc_q[43]``), hold -0.031 ns (fast corner,
+``u_seq.pend_filter_q[8]``) and 3 slew misses: far closer than rel38's -0.569
+and -0.525 ns, but not met. __ROUND2__
 
 Open
 ----
@@ -168,4 +190,5 @@ Open
   32's larger outline; why the restored outline's tree needs twice the
   balance was not looked into.
 * One clean ``make -j2 signoff`` of one commit, the project checks and ``make
-  handoff`` on the repaired RTL are still to be run.
+  handoff`` on the repaired RTL are still to be run, and so are the gate-level
+  runs and the mutant draws of the corrected ``schedule`` case.
