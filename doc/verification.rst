@@ -180,8 +180,11 @@ restarts         partial lanes with complex poles and empty filters in each lane
                  set, so that words of the old set lie behind its lanes' last
                  entries (unwritten words read as all ones and would add
                  nothing).
-schedule         four parts, each loaded while the ends are disabled, so that every
-                 end restarts. Short passes: at most one Tv or H entry a lane,
+schedule         four parts, each loaded while the ends are disabled for a step,
+                 so that every end restarts (an enable takes effect at a first
+                 beat, and the case's currents hold with any power-up contents
+                 of the memories: Verilator with random initial state passes it
+                 for seeds 1 to 3). Short passes: at most one Tv or H entry a lane,
                  and no entry at all in end 2, so that a pass ends before the direct unit has read the group
                  values of its beat; end 0 carries vm_0 into Ih_0 through Gm_00
                  alone, so that Ih_0 shows which pass's ptv_0 was read. Writes

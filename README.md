@@ -58,7 +58,10 @@ Run 33's build (rel38) routed the partition clean, but its repair after
 routing left setup at -0.569 ns and hold at -0.525 ns in the flow's own
 extraction, from clock reach buffers lifted onto a weak balance buffer, so it
 cannot pass sign-off; ea59ce6 answers that and is tried on a copy of that
-partition (exp38 in the record). No level of the repaired RTL has been signed
+partition (exp38 in the record). Its sign-off also failed the `schedule` run
+in gate-level simulation: the case had disabled and enabled the ends between
+two steps, which restarts nothing, and relied on zero-filled memories; the
+corrected case (147e7f1) passes on the RTL with random initial state. No level of the repaired RTL has been signed
 off, and release 1.1 stays the signed-off release.
 
 ![partition of run 33 (rel38) after its repair after routing, filled; it misses timing](runs/pictures/fdlm_part_final_33.png)
