@@ -169,7 +169,12 @@ exp38 ran ea59ce6's repair on a copy of rel38's routed partition
 resized ``clkbal_1429003`` to ``sg13g2_buf_8``, and ended, extracted, at setup
 -0.101 ns (``u_direct.acc_q[43]``), hold -0.031 ns (fast corner,
 ``u_seq.pend_filter_q[8]``) and 3 slew misses: far closer than rel38's -0.569
-and -0.525 ns, but not met. __ROUND2__
+and -0.525 ns, but not met. A second round of the same repair on exp38's repaired database (its
+``5_5_eco.odb`` as the input) started at 15:58: it lifted three more buffers for
+``u_seq.select_q[12]``, ``[15]`` and ``[29]`` (still 0.28 to 0.36 ns over the
+mean), resized two more balance buffers, added 8 hold buffers, and was still
+routing when the session's records were written; its result is not in this
+record.
 
 Open
 ----
