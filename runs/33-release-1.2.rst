@@ -170,11 +170,20 @@ resized ``clkbal_1429003`` to ``sg13g2_buf_8``, and ended, extracted, at setup
 -0.101 ns (``u_direct.acc_q[43]``), hold -0.031 ns (fast corner,
 ``u_seq.pend_filter_q[8]``) and 3 slew misses: far closer than rel38's -0.569
 and -0.525 ns, but not met. A second round of the same repair on exp38's repaired database (its
-``5_5_eco.odb`` as the input) started at 15:58: it lifted three more buffers for
+``5_5_eco.odb`` as the input, 15:58 to 16:40 UTC) lifted three more buffers for
 ``u_seq.select_q[12]``, ``[15]`` and ``[29]`` (still 0.28 to 0.36 ns over the
-mean), resized two more balance buffers, added 8 hold buffers, and was still
-routing when the session's records were written; its result is not in this
-record.
+mean), resized two more balance buffers and added 8 hold buffers. Extracted:
+setup -0.085 ns at ``u_seq.g_lane[1].next_entry_q[15]`` (2 endpoints, TNS
+-0.095 ns), hold +0.094 ns (slow) and +0.080 ns (fast), 3 slew misses. It was
+neither filled nor signed off.
+
+============================== ============ ============ ===========
+partition after the repair     setup (ns)   hold (ns)    slew misses
+============================== ============ ============ ===========
+rel38 (9cfc264)                -0.569       -0.525       8
+exp38, one round (ea59ce6)     -0.101       -0.031       3
+exp38, two rounds              -0.085       +0.080       3
+============================== ============ ============ ===========
 
 Open
 ----

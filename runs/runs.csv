@@ -52,3 +52,5 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 33,fdlm_part,32da4cb,0d0ca8a,global route (rel38),-0.488,-8.9,,0,,,33-release-1.2.rst
 33,fdlm_part,32da4cb,0d0ca8a,detailed route (rel38; extracted),-0.051,-0.111,-0.069,,0 (router),,33-release-1.2.rst
 33,fdlm_part,32da4cb,9cfc264,repair after routing (rel38; extracted),-0.569,-3.122,-0.525,,0 (router),,33-release-1.2.rst
+33,fdlm_part,32da4cb,ea59ce6,repair after routing on a copy of rel38's routed partition (exp38; extracted),-0.101,-0.196,-0.031,,0 (router),,33-release-1.2.rst
+33,fdlm_part,32da4cb,ea59ce6,second repair round on exp38's result (extracted),-0.085,-0.095,+0.080,,0 (router),,33-release-1.2.rst
