@@ -57,8 +57,10 @@ um), since the repaired netlist would have drawn it over the outline limit.
 Run 33's build (rel38) routed the partition clean, but its repair after
 routing left setup at -0.569 ns and hold at -0.525 ns in the flow's own
 extraction, from clock reach buffers lifted onto a weak balance buffer, so it
-cannot pass sign-off; ea59ce6 answers that and is tried on a copy of that
-partition (exp38 in the record). Its sign-off also failed the `schedule` run
+cannot pass sign-off. ea59ce6 gives such a balance buffer the lifted
+buffer's cell: on a copy of that routed partition its repair came to -0.101 ns
+setup and -0.031 ns hold after one round and -0.085 ns and +0.080 ns after a
+second, still short of sign-off. Its sign-off also failed the `schedule` run
 in gate-level simulation: the case had disabled and enabled the ends between
 two steps, which restarts nothing, and relied on zero-filled memories; the
 corrected case (147e7f1) passes on the RTL with random initial state. No level of the repaired RTL has been signed
