@@ -144,9 +144,13 @@ setup passed there, hold missed by 0.042 ns at a memory behind such a buffer
 and port skew read 0.664 ns). ea59ce6 gives such a source driver the lifted
 buffer's cell; exp38 runs that repair on rel38's routed partition.
 
-rel38's partition sign-off (``runs/33/rel38_signoff_part.txt``) failed
-``slack`` (hold -0.525 ns), ``clocks`` (port skew 0.916 ns at
-``u_seq.select_q[12]``) and ``gatesim``: the ``schedule`` run failed at
+rel38's partition sign-off (``runs/33/rel38_signoff_part.txt``) passed 24
+checks, DRC, LVS, antenna, routing and static drop among them, and on the
+restored outline its goals of die area (2,024,200 um2), cell area (1,027,800
+um2 against 1,030,000, a margin of 2,200 um2) and power (21.15 mW against
+22.8). It failed ``slack`` (setup -0.569 ns, hold -0.525 ns), ``clocks`` and
+the port-skew goal (0.916 ns at ``u_seq.select_q[12]``, limit 0.5, goal 0.4)
+and ``gatesim``: the ``schedule`` run failed at
 command 2472 on the synthesized and the final netlist for every initial state
 drawn (seed1, seed2, seed3, ones). The RTL failed the same way under Verilator
 with ``--x-initial unique`` and random register and memory contents, and passed
