@@ -166,9 +166,14 @@ offset          name       kind bits
 
 Half 0 of a coefficient word is bits 31:0, half 1 bits 63:32. A coefficient
 access waits for a cycle in which the lanes leave the memory free, and always
-finds one within 96 cycles. A CONST read waits while the direct unit works, for
-at most 28 cycles after a beat and for a few cycles during each wave
-interpolation. The coefficient memory and the state banks are not cleared by
+finds one within 96 cycles. No register access delays a pass. An entry reads
+its coefficient word when it issues, but each lane reads its first entry word
+and exponent word ahead of the pass, from the end of the pass before. A write
+between two passes has those words read again, unless the next pass starts
+first, so a write that changes a lane's first entry word or exponent word
+reaches the next pass or the one after it. A CONST read waits while the
+direct unit works, for at most 28 cycles after a beat and for a few cycles
+during each wave interpolation. The coefficient memory and the state banks are not cleared by
 reset. Registers are 0 after a core reset, except DELAY_k, whose D
 is 3. A written D below 3 is stored as 3. A DELAY_k write takes effect at the
 partition's next voltage beat. A CONST_i write takes effect at once. The

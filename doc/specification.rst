@@ -308,10 +308,14 @@ A sample reads as zero when its step m precedes the end's last restart, or when
 its slot has not been written since that restart. The partition counts the
 steps since the restart (at most 255) from the step numbers of its beats, and
 after a restart of step r it writes zeros into every slot, in memory cycles
-that wave writes and reads leave free. The slot of step r is kept if a wave of
-step r has arrived before the restart beat or arrives in its cycle, since a
-partner ahead of this end in the step can send it that early. The walk ends long
-before the first read of a slot that it clears.
+that wave writes and reads leave free. The walk starts when the restart beat
+reaches the port registers, before the sequencer takes it. The slot of step r
+is kept if a wave of step r has arrived before the restart beat or arrives in
+its cycle, since a partner ahead of this end in the step can send it that
+early. A wave that arrives after the restart beat is never cleared by the walk:
+one for a slot that the walk has yet to reach is written at once, and the walk
+later clears only that slot's other modes. The walk ends long before the first
+read of a slot that it clears.
 
 Schedule
 --------

@@ -7,6 +7,7 @@ module fdlm_hist (
   input  logic [1:0]       win_mode,
   input  logic [7:0]       win_step,
   input  logic [20:0]      win_data,
+  input  logic             arrive,
   input  logic             beat,
   input  logic [7:0]       beat_step,
   input  logic             beat_restart,
@@ -172,28 +173,54 @@ module fdlm_hist (
   end
 
   // Clear the history after a restart
-  // A restart beat of step r starts a walk that writes zeros to slot r, unless a wave of step r came first or comes
-  // with the beat, and then to slots r + 1 to r + 255, in the cycles that the port has free. Slot r + k is cleared
-  // about k cycles after the beat, long before the partner's wave of step r + k, and a read of a step before r is
-  // masked by the step count.
-  // A wave that arrives for the slot due next is kept, and the walk passes over that slot.
+  // A restart beat of step r starts a walk as soon as it reaches the port registers, before the sequencer takes it.
+  // The walk writes zeros to slot r, unless a wave of step r came first or comes with the beat, and then to slots
+  // r + 1 to r + 255, in the cycles that the port has free. Slot r + k is cleared about k cycles after the beat, long
+  // before the partner's wave of step r + k, and a read of a step before r is masked by the step count.
+  // A wave for the slot due next is written with zeros in the other modes, and the walk passes over that slot. A wave
+  // for a later slot of the steps after r is written as it comes, and the walk then clears only the slot's other
+  // modes. One such slot can wait ahead of the walk: a second one would need the partner's waves of two more steps
+  // within the walk's first cycles, and a partner's beats lie further apart than its delayed-wave reads.
   logic       sweep_q;
   logic [7:0] sweep_slot_q;
   logic [7:0] sweep_end_q;
+  logic       ahead_q;
+  logic [7:0] ahead_slot_q;
+  logic [2:0] ahead_modes_q;
+
+  logic       sweep_start;
+  logic [7:0] start_slot;
+  logic [7:0] wave_offset;
+  logic [7:0] walk_offset;
+  logic [2:0] wave_modes;
+  logic       wave_due;
+  logic       wave_ahead;
+  logic       ahead_match;
+  logic       ahead_due;
   logic       sweep_write;
   logic       sweep_pass;
 
-  assign sweep_write = sweep_q && !win_valid && !read_now;
-  assign sweep_pass = sweep_q && win_valid && (win_step == sweep_slot_q);
+  assign sweep_start = arrive && beat_restart;
+  assign start_slot = keep ? beat_step + 8'd1 : beat_step;
+  assign wave_modes = 3'b001 << win_mode;
+  assign wave_offset = win_step - (sweep_start ? beat_step : sweep_end_q);
+  assign walk_offset = sweep_start ? start_slot - beat_step : sweep_slot_q - sweep_end_q;
+  assign ahead_match = ahead_q && !sweep_start && (ahead_slot_q == win_step);
+  assign wave_due = (sweep_q || sweep_start) && (wave_offset == walk_offset);
+  assign wave_ahead = (sweep_q || sweep_start) && !wave_offset[7] && (wave_offset > walk_offset);
+  assign ahead_due = ahead_q && (ahead_slot_q == sweep_slot_q);
+
+  assign sweep_write = sweep_q && !sweep_start && !win_valid && !read_now;
+  assign sweep_pass = win_valid && wave_due && !ahead_match;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_q <= 1'b0;
       sweep_slot_q <= '0;
       sweep_end_q <= '0;
-    end else if (beat && beat_restart) begin
+    end else if (sweep_start) begin
       sweep_q <= 1'b1;
-      sweep_slot_q <= keep ? beat_step + 8'd1 : beat_step;
+      sweep_slot_q <= start_slot + 8'(sweep_pass);
       sweep_end_q <= beat_step;
     end else if (sweep_write || sweep_pass) begin
       sweep_slot_q <= sweep_slot_q + 8'd1;
@@ -203,14 +230,41 @@ module fdlm_hist (
     end
   end
 
-  // Write a wave beat under its mode's mask, and give writes the port first
+  // Hold the modes of the slot that waits ahead of the walk
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_q <= 1'b0;
+      ahead_slot_q <= '0;
+      ahead_modes_q <= '0;
+    end else if (win_valid && (ahead_match || (wave_ahead && (!ahead_q || sweep_start)))) begin
+      ahead_q <= 1'b1;
+      ahead_slot_q <= win_step;
+      ahead_modes_q <= (ahead_match ? ahead_modes_q : 3'b000) | wave_modes;
+    end else if (sweep_start || (sweep_write && ahead_due)) begin
+      ahead_q <= 1'b0;
+    end
+  end
+
+  // Write a wave beat under its mode's mask, with zeros in the other modes where it opens a slot of the walk
   logic [63:0] write_data;
   logic [63:0] write_mask;
+  logic [2:0]  mask_modes;
   logic [7:0]  address;
   logic [63:0] rdata_raw;
 
-  assign write_data = win_valid ? {1'b0, win_data, win_data, win_data} : 64'd0;
-  assign write_mask = win_valid ? {1'b0, {21{win_mode == 2'd2}}, {21{win_mode == 2'd1}}, {21{win_mode == 2'd0}}} : {64{1'b1}};
+  always_comb begin
+    if (win_valid) begin
+      mask_modes = sweep_pass ? 3'b111 : wave_modes;
+    end else if (ahead_due) begin
+      mask_modes = ~ahead_modes_q;
+    end else begin
+      mask_modes = 3'b111;
+    end
+  end
+
+  assign write_data = {1'b0, {21{win_valid && (win_mode == 2'd2)}} & win_data,
+                       {21{win_valid && (win_mode == 2'd1)}} & win_data, {21{win_valid && (win_mode == 2'd0)}} & win_data};
+  assign write_mask = {1'b0, {21{mask_modes[2]}}, {21{mask_modes[1]}}, {21{mask_modes[0]}}};
   assign address = win_valid ? win_step : read_now ? read_slot : sweep_slot_q;
 
   fdlm_sram_256x64 u_hist (

@@ -310,6 +310,7 @@ module fdlm_part #(
     .win_mode      (win_mode_q),
     .win_step      (win_step_q),
     .win_data      (win_data_q),
+    .arrive        (vin_valid_q),
     .beat          (beat),
     .beat_step     (vin_step_q),
     .beat_restart  (vin_restart_q),

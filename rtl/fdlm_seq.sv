@@ -370,15 +370,20 @@ module fdlm_seq #(
   assign busy = busy_q;
 
   // Prefetch each lane's first coefficient word, exponent word and state for the next pass
-  // The walk runs after reset, from the frame after the last entry, and again after a coefficient write
-  // that could have changed those words.
+  // The walk runs after reset and from the frame after the last entry, and the pass waits for it. A coefficient write
+  // between passes walks again to refresh the words, but the pass does not wait for that walk: its start stops the
+  // walk and drops the reads still in flight, so that each lane keeps whole words, new or old.
   logic       walk_q;
   logic [3:0] walk_step_q;
   logic       walk_state;
   logic       walk_go;
   logic [2:0] walk_lane;
   logic [7:0] walk_address;
-  logic       walk_restart;
+  logic       walk_refresh;
+  logic       refresh_first_q;
+  logic       refresh_second_q;
+  logic       started_q;
+  logic       refresh_drop;
 
   assign walk_lane = (walk_step_q < 4'(LANES)) ? 3'(walk_step_q) : 3'(walk_step_q - 4'(LANES));
   assign walk_address = first_address[walk_lane];
@@ -389,10 +394,15 @@ module fdlm_seq #(
       walk_q <= 1'b1;
       walk_step_q <= '0;
       walk_issued_q <= 1'b0;
-    end else if (walk_restart) begin
+    end else if (walk_begin) begin
       walk_q <= 1'b1;
       walk_step_q <= '0;
       walk_issued_q <= 1'b0;
+    end else if (walk_refresh) begin
+      walk_q <= 1'b1;
+      walk_step_q <= '0;
+    end else if (start) begin
+      walk_q <= 1'b0;
     end else if (walk_go) begin
       if (walk_step_q == 4'(2 * LANES - 1)) begin
         walk_q <= 1'b0;
@@ -427,7 +437,7 @@ module fdlm_seq #(
     end
   end
 
-  assign walk_go = walk_q && !any_entry && !any_urgent && !(walk_state && state_write);
+  assign walk_go = walk_q && !start && !any_entry && !any_urgent && !(walk_state && state_write);
   assign register_grant = request_q && !any_entry && !any_urgent && !walk_q;
 
   always_comb begin
@@ -471,10 +481,25 @@ module fdlm_seq #(
     end
   end
 
-  // A coefficient write outside the entry frames may have changed a prefetched word
+  // Refresh the prefetched words after a coefficient write between passes
   // A write in the cycle of the start leaves the walk alone, since the pass already runs on the prefetched words.
   assign walk_begin = running_q && slot[5] && !ending_q && !any_pending;
-  assign walk_restart = walk_begin || (coef_write_now && ((!running_q && !start) || ending_q));
+  assign walk_refresh = coef_write_now && ((!running_q && !start) || ending_q);
+
+  // Drop the refresh reads that a start overtakes
+  assign refresh_drop = refresh_second_q && (start || started_q);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_first_q <= 1'b0;
+      refresh_second_q <= 1'b0;
+      started_q <= 1'b0;
+    end else begin
+      refresh_first_q <= walk_go && walk_issued_q;
+      refresh_second_q <= refresh_first_q;
+      started_q <= start;
+    end
+  end
 
   logic [63:0] coef_rdata_raw;
 
@@ -551,8 +576,9 @@ module fdlm_seq #(
   assign coef_rdata = coef_rdata_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_load
-    assign lane_load_coef[l] = second_valid_q && (second_kind_q == READ_ENTRY) && (second_lane_q == 3'(l));
-    assign lane_load_exponent[l] = second_valid_q && (second_kind_q == READ_EXPONENT) && (second_lane_q == 3'(l));
+    assign lane_load_coef[l] = second_valid_q && !refresh_drop && (second_kind_q == READ_ENTRY) && (second_lane_q == 3'(l));
+    assign lane_load_exponent[l] = second_valid_q && !refresh_drop && (second_kind_q == READ_EXPONENT) &&
+                                   (second_lane_q == 3'(l));
   end
 
   // Read states from the running pass's bank, or the first states of the next pass from the other one
@@ -590,7 +616,7 @@ module fdlm_seq #(
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_state_load
-    assign lane_load_state[l] = state_second_q && (state_second_lane_q == 3'(l));
+    assign lane_load_state[l] = state_second_q && !refresh_drop && (state_second_lane_q == 3'(l));
   end
 
   assign state_swap = start;
