@@ -242,6 +242,17 @@ wave of one mode (0, 1, then 2) arrives in the cycle of the restart beat and
 the other two modes a few cycles later, followed by five steps with all three
 waves after each beat.
 
+Three more restarts follow, with every beat sent in the cycle after the
+partition's credit, so that a restart beat of step r waits in the port
+registers while the last pass drains. In the first, the partner's wave of step
+r + 1 in mode 2 arrives in the cycle after the restart beat and the three waves
+of step r in the next three cycles. In the second, the three waves of step r
+come first and the wave of step r + 1 follows them. In the third, an idle
+partition takes the restart beat at once and the wave of step r + 1 arrives in
+the next cycle. The remaining waves of each step follow its beat by a few
+cycles. Every wave in these restarts arrives after the restart beat, so the
+currents hold only if the clearing walk keeps all of them.
+
 Register bus bridge
 -------------------
 

@@ -1099,6 +1099,64 @@ def same_cycle_waves(case):
                 wave(case, step, k, waves[k])
 
 
+def partner_steps(case, rng, count, early=None):
+    """Beats as early as the credit allows, each followed by the partner's waves of its step.
+
+    early holds the step, waves and mode of a wave that came before the step's beat, whose waves are then not drawn
+    again and whose early mode is not sent again.
+    """
+    for _ in range(count):
+        case.beat(0, True)
+        if early and early[0] == case.model.step:
+            step, waves, sent = early
+        else:
+            step, waves = partner_waves(case, rng, opening=False)
+            sent = None
+        case.wait(4)
+        for k in range(3):
+            if k != sent:
+                wave(case, step, k, waves[k])
+
+
+def waiting_restart_waves(case):
+    rng = random.Random(40)
+    case.comment("restart beats that wait in the port registers while the last pass drains, with waves of the restart "
+                 "step and of the next step arriving before the partition takes the beat")
+    partner_steps(case, rng, 2)
+
+    # Restart r, then w_2(r + 1) and the three waves of r
+    case.write(PARTNER, partners(1, 0, 0, 0))
+    case.beat(0, True)
+    next_step, next_waves = partner_waves(case, rng, opening=True)
+    wave(case, next_step, 2, next_waves[2])
+    step, waves = partner_waves(case, rng, opening=False)
+    for k in range(3):
+        wave(case, step, k, waves[k])
+    partner_steps(case, rng, 5, (next_step, next_waves, 2))
+
+    # Restart r, then the three waves of r and w_2(r + 1)
+    case.write(PARTNER, partners(2, 0, 0, 0))
+    case.beat(0, True)
+    step, waves = partner_waves(case, rng, opening=False)
+    for k in range(3):
+        wave(case, step, k, waves[k])
+    next_step, next_waves = partner_waves(case, rng, opening=True)
+    wave(case, next_step, 2, next_waves[2])
+    partner_steps(case, rng, 5, (next_step, next_waves, 2))
+
+    case.comment("restart beat taken at once by an idle partition, with w_2(r + 1) in the next cycle")
+    case.write(PARTNER, partners(3, 0, 0, 0))
+    case.wait(400)
+    case.beat(0, True)
+    next_step, next_waves = partner_waves(case, rng, opening=True)
+    wave(case, next_step, 2, next_waves[2])
+    step, waves = partner_waves(case, rng, opening=False)
+    case.wait(2)
+    for k in range(3):
+        wave(case, step, k, waves[k])
+    partner_steps(case, rng, 5, (next_step, next_waves, 2))
+
+
 def lanes5():
     case = Scenario("lanes5", lanes=5)
     case.signals = {0: (0.88, 0.0)}
@@ -1116,6 +1174,7 @@ def lanes5():
         if index % 3 == 2:
             case.coefficient_reads(rng, [0], 1)
     same_cycle_waves(case)
+    waiting_restart_waves(case)
     case.finish()
     return case
 
