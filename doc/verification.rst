@@ -184,7 +184,7 @@ restarts         partial lanes with complex poles and empty filters in each lane
                  set, so that words of the old set lie behind its lanes' last
                  entries (unwritten words read as all ones and would add
                  nothing).
-schedule         four parts, each loaded while the ends are disabled for a step,
+schedule         five parts, each loaded while the ends are disabled for a step,
                  so that every end restarts (an enable takes effect at a first
                  beat, and the case's currents hold with any power-up contents
                  of the memories: Verilator with random initial state passes it
@@ -201,10 +201,18 @@ schedule         four parts, each loaded while the ends are disabled for a step,
                  lane of Ti filters only, one Tv entry a lane ahead of Ti
                  entries, every lane on im_2, a lane of Yc filters only); 8
                  steps as fast as taken give the step figure of the worst filter
-                 mix, then 12 paced steps the latency. Step wraps: six entries
-                 an end, beats as fast as taken up to step 524, so the step
-                 number wraps twice. Line A has D = 3, 3 and 4, line B D = 7, 9
-                 and 11. End 2 becomes its own partner in step 254 and takes end
+                 mix, then 12 paced steps the latency. Coefficient writes:
+                 four ends at full capacity, each with a last lane of Ti
+                 filters and random filters in the other lanes, run 40 paced
+                 steps and 17 steps as fast as taken, while AHB writes give
+                 the ends' coefficient words the values that they hold. The
+                 writes follow each step's beats (in the fast steps, the beats
+                 of ends 0 and 1), so that some reach a partition between the
+                 final cycle of one pass and the start of the next. Step
+                 wraps: six entries an end, beats as fast as taken up to step
+                 524, so the step number wraps twice. Line A has D = 3, 3 and
+                 4, line B D = 7, 9 and 11. End 2 becomes its own partner in
+                 step 254 and takes end
                  3 again in step 511, and after each restart it must read the
                  slots written before it as zero, while the clearing walk has
                  not yet reached them. Ends 0, 1 and 3 run without a restart

@@ -991,6 +991,67 @@ def packing_section(case, rng):
     case.mark(2)
 
 
+# Coefficient writes a step, at about 26 core cycles each. A paced step has room for 10, and a saturated step for
+# about 10 between the beat of end 1 and the cycle in which the beat of end 2 can be taken. Neither count is a
+# multiple of four, so the first write after a step's beats goes to another end in each step.
+PACED_WRITES = 9
+SATURATED_WRITES = 7
+
+
+def rewrite_coefficients(case, words, count):
+    """Writes of the next coefficient words in turn, each with the value that it already holds."""
+    for _ in range(count):
+        end, address = words.pop(0)
+        words.append((end, address))
+        case.write(address, case.model.read(address))
+
+
+def coefficient_write_section(case, rng):
+    """Coefficient writes to the running ends throughout paced and saturated steps of the worst filter mix."""
+    lanes = case.model.lanes
+    rest = LANE_DEPTH * (lanes - 1)
+    case.comment("coefficient writes while the passes run: four ends at full capacity, each with a last lane of Ti "
+                 "filters and random filters in the other lanes")
+    sets = {}
+    for end in range(4):
+        tau = [3.0 + rng.randrange(8) + rng.randrange(65536) / 65536.0 for _ in range(3)]
+        sets[end] = random_set(rng, 0, tau, counts=class_counts(rng, [(rest, 0, 23), (LANE_DEPTH, 15, 23)]))
+    load_sets(case, sets, packing="fill")
+
+    # Take the ends in turn, and each end's coefficient words in random order
+    lists = []
+    for end in range(4):
+        encoded = EncodedEnd(sets[end], lanes, packing="fill")
+        addresses = [address for address, _ in encoded.coefficient_writes(window(end))]
+        rng.shuffle(addresses)
+        lists.append(addresses)
+    words = [(end, lists[end][index]) for index in range(min(map(len, lists))) for end in range(4)]
+
+    case.comment("paced steps at one step per 270 cycles, with coefficient writes after each step's beats")
+    case.mark(1)
+    for _ in range(40):
+        case.pace()
+        case.step([0, 1, 2, 3])
+        rewrite_coefficients(case, words, PACED_WRITES)
+    case.mark(2)
+    case.drain()
+
+    # Send the writes while the beats of ends 0 and 1 wait in the link, so that the beat of end 2 after them still
+    # waits for the link to take it and no take depends on how long the writes last. The first step, without
+    # writes, starts the four passes together.
+    case.comment("saturated steps, beats as fast as taken, with coefficient writes after the beats of ends 0 and 1")
+    case.mark(3)
+    case.step([0, 1, 2, 3])
+    for _ in range(16):
+        case.beat(0, True)
+        case.beat(1, False)
+        rewrite_coefficients(case, words, SATURATED_WRITES)
+        case.beat(2, False)
+        case.beat(3, False)
+    case.mark(4)
+    case.drain()
+
+
 # Step-number wraps with few entries, so that beats follow each other by little more than a pass
 WRAP_ENTRIES = 6
 
@@ -1051,6 +1112,7 @@ def schedule():
     case.drain()
     start_write_section(case, rng, START_WRITE_DELAYS)
     packing_section(case, rng)
+    coefficient_write_section(case, rng)
     step_wrap_section(case)
     case.finish()
     return case
