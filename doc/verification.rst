@@ -98,6 +98,9 @@ currents          each current beat taken equals the oldest expected beat in end
 held current      a current beat, once offered, stays unchanged until it is taken
 latency           each beat taken between ``MARK`` 1 and 2 is offered within 32
                   cycles, unless ``iout_ready`` was 0 in between
+step              each beat taken between ``MARK`` 3 and 4 is taken within 270
+                  cycles of the previous beat of its end in the window, unless
+                  ``iout_ready`` was 0 in between
 core reset        ``vin_ready`` and ``iout_valid`` are 0 while ``core_rst_n`` is 0
 fabric reset      ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while ``hresetn`` is 0
 AHB response      OKAY is one cycle with ``ahb_hresp`` at 0, ERROR two cycles with
@@ -121,7 +124,8 @@ figure               measured as
                      its current is first offered
 ``step_cycles``      longest interval between two beats of one end, both taken
                      between ``MARK`` 3 and 4, while beats are offered as fast as
-                     they are taken
+                     they are taken, leaving out intervals in which
+                     ``iout_ready`` was 0
 ``poles``            entries configured for end 0 by the ``COUNT`` writes of the run,
                      at most 42 for each lane
 ``lanes``            ``PSTATUS[3:0]`` of partition 0
@@ -180,7 +184,7 @@ restarts         partial lanes with complex poles and empty filters in each lane
                  set, so that words of the old set lie behind its lanes' last
                  entries (unwritten words read as all ones and would add
                  nothing).
-schedule         four parts, each loaded while the ends are disabled for a step,
+schedule         five parts, each loaded while the ends are disabled for a step,
                  so that every end restarts (an enable takes effect at a first
                  beat, and the case's currents hold with any power-up contents
                  of the memories: Verilator with random initial state passes it
@@ -197,10 +201,18 @@ schedule         four parts, each loaded while the ends are disabled for a step,
                  lane of Ti filters only, one Tv entry a lane ahead of Ti
                  entries, every lane on im_2, a lane of Yc filters only); 8
                  steps as fast as taken give the step figure of the worst filter
-                 mix, then 12 paced steps the latency. Step wraps: six entries
-                 an end, beats as fast as taken up to step 524, so the step
-                 number wraps twice. Line A has D = 3, 3 and 4, line B D = 7, 9
-                 and 11. End 2 becomes its own partner in step 254 and takes end
+                 mix, then 12 paced steps the latency. Coefficient writes:
+                 four ends at full capacity, each with a last lane of Ti
+                 filters and random filters in the other lanes, run 40 paced
+                 steps and 17 steps as fast as taken, while AHB writes give
+                 the ends' coefficient words the values that they hold. The
+                 writes follow each step's beats (in the fast steps, the beats
+                 of ends 0 and 1), so that some reach a partition between the
+                 final cycle of one pass and the start of the next. Step
+                 wraps: six entries an end, beats as fast as taken up to step
+                 524, so the step number wraps twice. Line A has D = 3, 3 and
+                 4, line B D = 7, 9 and 11. End 2 becomes its own partner in
+                 step 254 and takes end
                  3 again in step 511, and after each restart it must read the
                  slots written before it as zero, while the clearing walk has
                  not yet reached them. Ends 0, 1 and 3 run without a restart
@@ -241,6 +253,17 @@ The case ends with three restarts of end 0 at D = 3, in which the new partner's
 wave of one mode (0, 1, then 2) arrives in the cycle of the restart beat and
 the other two modes a few cycles later, followed by five steps with all three
 waves after each beat.
+
+Three more restarts follow, with every beat sent in the cycle after the
+partition's credit, so that a restart beat of step r waits in the port
+registers while the last pass drains. In the first, the partner's wave of step
+r + 1 in mode 2 arrives in the cycle after the restart beat and the three waves
+of step r in the next three cycles. In the second, the three waves of step r
+come first and the wave of step r + 1 follows them. In the third, an idle
+partition takes the restart beat at once and the wave of step r + 1 arrives in
+the next cycle. The remaining waves of each step follow its beat by a few
+cycles. Every wave in these restarts arrives after the restart beat, so the
+currents hold only if the clearing walk keeps all of them.
 
 Register bus bridge
 -------------------

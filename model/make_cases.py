@@ -991,6 +991,67 @@ def packing_section(case, rng):
     case.mark(2)
 
 
+# Coefficient writes a step, at about 26 core cycles each. A paced step has room for 10, and a saturated step for
+# about 10 between the beat of end 1 and the cycle in which the beat of end 2 can be taken. Neither count is a
+# multiple of four, so the first write after a step's beats goes to another end in each step.
+PACED_WRITES = 9
+SATURATED_WRITES = 7
+
+
+def rewrite_coefficients(case, words, count):
+    """Writes of the next coefficient words in turn, each with the value that it already holds."""
+    for _ in range(count):
+        end, address = words.pop(0)
+        words.append((end, address))
+        case.write(address, case.model.read(address))
+
+
+def coefficient_write_section(case, rng):
+    """Coefficient writes to the running ends throughout paced and saturated steps of the worst filter mix."""
+    lanes = case.model.lanes
+    rest = LANE_DEPTH * (lanes - 1)
+    case.comment("coefficient writes while the passes run: four ends at full capacity, each with a last lane of Ti "
+                 "filters and random filters in the other lanes")
+    sets = {}
+    for end in range(4):
+        tau = [3.0 + rng.randrange(8) + rng.randrange(65536) / 65536.0 for _ in range(3)]
+        sets[end] = random_set(rng, 0, tau, counts=class_counts(rng, [(rest, 0, 23), (LANE_DEPTH, 15, 23)]))
+    load_sets(case, sets, packing="fill")
+
+    # Take the ends in turn, and each end's coefficient words in random order
+    lists = []
+    for end in range(4):
+        encoded = EncodedEnd(sets[end], lanes, packing="fill")
+        addresses = [address for address, _ in encoded.coefficient_writes(window(end))]
+        rng.shuffle(addresses)
+        lists.append(addresses)
+    words = [(end, lists[end][index]) for index in range(min(map(len, lists))) for end in range(4)]
+
+    case.comment("paced steps at one step per 270 cycles, with coefficient writes after each step's beats")
+    case.mark(1)
+    for _ in range(40):
+        case.pace()
+        case.step([0, 1, 2, 3])
+        rewrite_coefficients(case, words, PACED_WRITES)
+    case.mark(2)
+    case.drain()
+
+    # Send the writes while the beats of ends 0 and 1 wait in the link, so that the beat of end 2 after them still
+    # waits for the link to take it and no take depends on how long the writes last. The first step, without
+    # writes, starts the four passes together.
+    case.comment("saturated steps, beats as fast as taken, with coefficient writes after the beats of ends 0 and 1")
+    case.mark(3)
+    case.step([0, 1, 2, 3])
+    for _ in range(16):
+        case.beat(0, True)
+        case.beat(1, False)
+        rewrite_coefficients(case, words, SATURATED_WRITES)
+        case.beat(2, False)
+        case.beat(3, False)
+    case.mark(4)
+    case.drain()
+
+
 # Step-number wraps with few entries, so that beats follow each other by little more than a pass
 WRAP_ENTRIES = 6
 
@@ -1051,6 +1112,7 @@ def schedule():
     case.drain()
     start_write_section(case, rng, START_WRITE_DELAYS)
     packing_section(case, rng)
+    coefficient_write_section(case, rng)
     step_wrap_section(case)
     case.finish()
     return case
@@ -1099,6 +1161,64 @@ def same_cycle_waves(case):
                 wave(case, step, k, waves[k])
 
 
+def partner_steps(case, rng, count, early=None):
+    """Beats as early as the credit allows, each followed by the partner's waves of its step.
+
+    early holds the step, waves and mode of a wave that came before the step's beat, whose waves are then not drawn
+    again and whose early mode is not sent again.
+    """
+    for _ in range(count):
+        case.beat(0, True)
+        if early and early[0] == case.model.step:
+            step, waves, sent = early
+        else:
+            step, waves = partner_waves(case, rng, opening=False)
+            sent = None
+        case.wait(4)
+        for k in range(3):
+            if k != sent:
+                wave(case, step, k, waves[k])
+
+
+def waiting_restart_waves(case):
+    rng = random.Random(40)
+    case.comment("restart beats that wait in the port registers while the last pass drains, with waves of the restart "
+                 "step and of the next step arriving before the partition takes the beat")
+    partner_steps(case, rng, 2)
+
+    # Restart r, then w_2(r + 1) and the three waves of r
+    case.write(PARTNER, partners(1, 0, 0, 0))
+    case.beat(0, True)
+    next_step, next_waves = partner_waves(case, rng, opening=True)
+    wave(case, next_step, 2, next_waves[2])
+    step, waves = partner_waves(case, rng, opening=False)
+    for k in range(3):
+        wave(case, step, k, waves[k])
+    partner_steps(case, rng, 5, (next_step, next_waves, 2))
+
+    # Restart r, then the three waves of r and w_2(r + 1)
+    case.write(PARTNER, partners(2, 0, 0, 0))
+    case.beat(0, True)
+    step, waves = partner_waves(case, rng, opening=False)
+    for k in range(3):
+        wave(case, step, k, waves[k])
+    next_step, next_waves = partner_waves(case, rng, opening=True)
+    wave(case, next_step, 2, next_waves[2])
+    partner_steps(case, rng, 5, (next_step, next_waves, 2))
+
+    case.comment("restart beat taken at once by an idle partition, with w_2(r + 1) in the next cycle")
+    case.write(PARTNER, partners(3, 0, 0, 0))
+    case.wait(400)
+    case.beat(0, True)
+    next_step, next_waves = partner_waves(case, rng, opening=True)
+    wave(case, next_step, 2, next_waves[2])
+    step, waves = partner_waves(case, rng, opening=False)
+    case.wait(2)
+    for k in range(3):
+        wave(case, step, k, waves[k])
+    partner_steps(case, rng, 5, (next_step, next_waves, 2))
+
+
 def lanes5():
     case = Scenario("lanes5", lanes=5)
     case.signals = {0: (0.88, 0.0)}
@@ -1116,6 +1236,7 @@ def lanes5():
         if index % 3 == 2:
             case.coefficient_reads(rng, [0], 1)
     same_cycle_waves(case)
+    waiting_restart_waves(case)
     case.finish()
     return case
 
