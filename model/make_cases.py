@@ -973,6 +973,8 @@ def packing_section(case, rng):
                  "entries, end 2 with every lane on im_2, end 3 with lane 0 on vm_2 and the others on im")
     case.drain()
     case.write(ENABLE, 0x0)
+    case.step([0])
+    case.drain()
     for end, (order, span) in spans.items():
         tau = [3.0 + rng.randrange(8) + rng.randrange(65536) / 65536.0 for _ in range(3)]
         filter_set = random_set(rng, 0, tau, counts=class_counts(rng, span))

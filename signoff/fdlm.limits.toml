@@ -88,6 +88,16 @@ max = 270
 figure = "bench_latency_cycles"
 max = 32
 
+# The same two bounds over every run of the testbench, so that the worst filter
+# mix and the register traffic of the scenario runs are held to them too
+[[goal]]
+figure = "bench_max_step_cycles"
+max = 270
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 32
+
 # Lanes within the accepted range
 [[goal]]
 figure = "bench_lanes"
