@@ -328,7 +328,8 @@ interpolated. A beat that arrives while the pass drains waits in the port
 registers and is taken in the pass's final cycle, so the drain hides the
 credit's way round the solver link. The next pass then starts once its first
 entries are set up (two cycles after the final cycle) and their inputs are
-present, which for an im input is cycle 10 of the beat.
+present, which for an im input is cycle 10 of the beat. Register accesses
+never delay the start.
 
 ==================================================== ======== ======== ========
 throughput budget per step, beats as fast as taken   LANES 3  LANES 4  LANES 5

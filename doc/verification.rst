@@ -184,8 +184,8 @@ restarts         partial lanes with complex poles and empty filters in each lane
                  set, so that words of the old set lie behind its lanes' last
                  entries (unwritten words read as all ones and would add
                  nothing).
-schedule         five parts, each loaded while the ends are disabled for a step,
-                 so that every end restarts (an enable takes effect at a first
+schedule         five parts, each loaded before the ends' first step or while
+                 they are disabled for a step, so that every end restarts (an enable takes effect at a first
                  beat, and the case's currents hold with any power-up contents
                  of the memories: Verilator with random initial state passes it
                  for seeds 1 to 3). Short passes: at most one Tv or H entry a lane,
