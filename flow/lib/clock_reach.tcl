@@ -227,6 +227,8 @@ proc fdlm_clock_reach_ports {skip spread} {
         utl::error FLW 965 "[llength $arrivals] of [dict size $ports] port register clock pins found in the database"
     }
     set mean [expr {$sum / [llength $arrivals]}]
+    set ::fdlm_port_clock_pins $ports
+    set ::fdlm_port_clock_mean $mean
     set lifted 0
     set done [dict create]
     foreach item $arrivals {
@@ -268,4 +270,196 @@ proc fdlm_clock_reach_ports {skip spread} {
     puts [format "Clock reach: %d port registers, mean arrival %.3f ns, %d buffers lifted" [llength $arrivals] $mean \
         $lifted]
     return $lifted
+}
+
+# Put a buffer of the first cell beside a register's clock pin, and return it
+proc fdlm_clock_delay_insert {inst name cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_iterm [$inst findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -net [sta::find_net [$clock_net getName]] \
+        -load_pins [list [sta::find_pin [$inst getName]/CLK]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    set buffer_net [$clock_iterm getNet]
+    if {$buffer_net eq "NULL" || [$buffer_net getId] == [$clock_net getId] || [$buffer_net getFirstOutput] eq "NULL"} {
+        utl::error FLW 966 "no buffer $name at [$clock_iterm getName]"
+    }
+    $buffer_net setSigType CLOCK
+    return [[$buffer_net getFirstOutput] getInst]
+}
+
+# Take a clock buffer out again, and drive the register's clock pin from the buffer's input net
+proc fdlm_clock_delay_remove {inst buffer} {
+    set clock_iterm [$inst findITerm CLK]
+    set buffer_net [$clock_iterm getNet]
+    set clock_net NULL
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set clock_net [$iterm getNet]
+        }
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $clock_net
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+}
+
+# Return a register's worst hold slack over its data inputs, and the worst setup slack of the paths it launches
+proc fdlm_register_slacks {inst} {
+    set hold INF
+    set launched INF
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SCD SCE}} {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF" && ($hold eq "INF" || $slack < $hold)} {
+                set hold $slack
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && ($launched eq "INF" || $slack < $launched)} {
+                set launched $slack
+            }
+        }
+    }
+    return [list [expr {$hold eq "INF" ? 1e9 : $hold}] [expr {$launched eq "INF" ? 1e9 : $launched}]]
+}
+
+# Delay the clock of a register that misses setup because its clock comes early
+# A register whose capture clock arrives well before its launching register's can miss setup on a path that sizing
+# no longer shortens: on the copy of run 33's partition two u_seq.g_lane[1].next_entry_q endpoints kept -0.085 ns
+# through two repair rounds, with their clock 0.537 ns before the launching register's. A buffer beside the register's
+# clock pin moves its clock later. Each cell is tried from the fastest, and one is kept only where the register's hold
+# slack, the setup slack of the paths that it launches and its clock pin's slew stay within their margins, and a port
+# register stays within spread ns of the port registers' mean (fdlm_clock_reach_ports). Otherwise the buffer goes again.
+proc fdlm_clock_skew_setup {cells target margin slew_limit spread count} {
+    set block [ord::get_db_block]
+    # Take the endpoints' names before any edit, which leaves the paths found invalid
+    set ends [lmap end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+        -slack_max $target] { get_full_name [get_property $end endpoint] }]
+    set added 0
+    set tried 0
+    foreach end $ends {
+        set pin [sta::find_pin $end]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getMTerm] getName] ne "D"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set clock_iterm [$inst findITerm CLK]
+        if {![[$inst getMaster] isSequential] || $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+            continue
+        }
+        set clock_pin [sta::find_pin [$inst getName]/CLK]
+        set setup [get_property $pin slack_max]
+        set port [expr {[info exists ::fdlm_port_clock_pins] && [dict exists $::fdlm_port_clock_pins $clock_pin]}]
+        set buffer [fdlm_clock_delay_insert $inst clkskew_$tried [lindex $cells 0]]
+        incr tried
+        set kept ""
+        foreach cell $cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            set new_setup [get_property $pin slack_max]
+            lassign [fdlm_register_slacks $inst] hold launched
+            set slew [get_property $clock_pin slew_max]
+            set late [get_property $clock_pin arrival_max_rise]
+            set fits [expr {$new_setup > $setup && $hold >= $margin && $launched >= $margin && $slew <= $slew_limit &&
+                (!$port || $late <= $::fdlm_port_clock_mean + $spread)}]
+            puts [format "Clock skew: %s with %s, setup %.3f to %.3f ns, hold %.3f ns, launched %.3f ns, slew %.3f ns%s" \
+                [$iterm getName] $cell $setup $new_setup $hold $launched $slew [expr {$fits ? "" : ", refused"}]]
+            if {!$fits} {
+                break
+            }
+            set kept $cell
+            if {$new_setup >= $target} {
+                break
+            }
+        }
+        if {$kept eq ""} {
+            fdlm_clock_delay_remove $inst $buffer
+            continue
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $kept]
+        incr added
+    }
+    puts "Clock skew: [llength $ends] endpoints under $target ns, $added of $tried registers take a clock buffer"
+    return $added
+}
+
+# Delay the clock of every port register that comes more than spread ns before the port registers' mean
+# Sign-off holds the port registers within 0.5 ns of their mean, and the partition's goal is 0.4 ns. On the copy of
+# run 33's partition, after its clock reach buffers were lifted, the worst port register came early:
+# u_state.read_q[1] at 0.468 ns before the mean. Each register takes the fastest cell that brings it within the
+# spread, or the slowest that its hold slack, the setup slack of the paths that it launches and its clock pin's
+# slew allow.
+proc fdlm_clock_port_early {cells spread margin slew_limit} {
+    if {![info exists ::fdlm_port_clock_pins]} {
+        utl::error FLW 967 "the port registers are not known: run fdlm_clock_reach_ports first"
+    }
+    set block [ord::get_db_block]
+    set sum 0.0
+    set arrivals {}
+    foreach pin [dict keys $::fdlm_port_clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        lappend arrivals [list $pin $arrival]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set early [lsort -real -index 1 [lmap item $arrivals {
+        expr {[lindex $item 1] < $mean - $spread ? $item : [continue]}
+    }]]
+    set added 0
+    set short 0
+    foreach item $early {
+        lassign $item clock_pin arrival
+        set clock_iterm [sta::sta_to_db_pin $clock_pin]
+        set inst [$clock_iterm getInst]
+        set buffer [fdlm_clock_delay_insert $inst clkport_$added [lindex $cells 0]]
+        set kept ""
+        foreach cell $cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            lassign [fdlm_register_slacks $inst] hold launched
+            set slew [get_property $clock_pin slew_max]
+            set late [get_property $clock_pin arrival_max_rise]
+            set fits [expr {$hold >= $margin && $launched >= $margin && $slew <= $slew_limit && $late <= $mean + $spread}]
+            puts [format "Clock port: %s with %s, from %.3f to %.3f ns, mean %.3f ns, hold %.3f ns, launched %.3f ns,\
+                slew %.3f ns%s" [$clock_iterm getName] $cell $arrival $late $mean $hold $launched $slew \
+                [expr {$fits ? "" : ", refused"}]]
+            if {!$fits} {
+                break
+            }
+            set kept $cell
+            if {$late >= $mean - $spread} {
+                break
+            }
+        }
+        if {$kept eq ""} {
+            fdlm_clock_delay_remove $inst $buffer
+            incr short
+            continue
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $kept]
+        if {[get_property $clock_pin arrival_max_rise] < $mean - $spread} {
+            incr short
+        }
+        incr added
+    }
+    puts [format "Clock port: %d port registers more than %.2f ns before the mean of %.3f ns, %d take a clock buffer,\
+        %d stay early" [llength $early] $spread $mean $added $short]
+    return $added
 }

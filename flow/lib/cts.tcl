@@ -114,7 +114,9 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
     global_route -allow_congestion
     read_sdc $::env(BLOCK_SDC_FILE)
     estimate_parasitics -global_routing
-    global_route -start_incremental
+    # The repair's incremental routing must also allow congestion: without it rel40's partition stopped in the
+    # repair on GRT-0232, after all three global routes of the balance had ended with congestion.
+    global_route -start_incremental -allow_congestion
     repair_timing_helper
     global_route -end_incremental -allow_congestion
 } else {

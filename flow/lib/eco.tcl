@@ -54,6 +54,14 @@ if {[info exists ::env(ECO_SETUP_MOVE_SEQUENCE)]} {
     set ::env(SETUP_MOVE_SEQUENCE) sizedown,sizeup,swap,buffer,clone,split
 }
 repair_timing_helper -setup
+
+# Delay the clock of early port registers, and of registers whose setup miss comes from an early clock
+# (flow/lib/clock_reach.tcl). The port registers are brought within 0.3 ns of their mean, 0.1 ns inside the goal.
+set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+if {[$block getName] eq "fdlm_part"} {
+    fdlm_clock_port_early $delay_cells 0.30 0.05 0.170
+}
+fdlm_clock_skew_setup $delay_cells 0.1 0.05 0.170 0.25 50
 repair_timing_helper -hold
 
 # Bring new cells that repair put off the rows onto the nearest row
