@@ -312,9 +312,10 @@ that wave writes and reads leave free. The walk starts when the restart beat
 reaches the port registers, before the sequencer takes it. The slot of step r
 is kept if a wave of step r has arrived before the restart beat or arrives in
 its cycle, since a partner ahead of this end in the step can send it that
-early. A wave that arrives after the restart beat is never cleared by the walk:
-one for a slot that the walk has yet to reach is written at once, and the walk
-later clears only that slot's other modes. The walk ends long before the first
+early. A wave of a later step that arrives in the cycle of the restart beat or
+after it is never cleared by the walk: one for a slot that the walk has yet to
+reach is written at once, and the walk later clears only that slot's other
+modes. Waves of later steps that arrived before the restart beat are cleared. The walk ends long before the first
 read of a slot that it clears.
 
 Schedule

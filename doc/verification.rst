@@ -254,16 +254,18 @@ wave of one mode (0, 1, then 2) arrives in the cycle of the restart beat and
 the other two modes a few cycles later, followed by five steps with all three
 waves after each beat.
 
-Three more restarts follow, with every beat sent in the cycle after the
+Four more restarts follow, with every beat sent in the cycle after the
 partition's credit, so that a restart beat of step r waits in the port
 registers while the last pass drains. In the first, the partner's wave of step
 r + 1 in mode 2 arrives in the cycle after the restart beat and the three waves
 of step r in the next three cycles. In the second, the three waves of step r
 come first and the wave of step r + 1 follows them. In the third, an idle
 partition takes the restart beat at once and the wave of step r + 1 arrives in
-the next cycle. The remaining waves of each step follow its beat by a few
-cycles. Every wave in these restarts arrives after the restart beat, so the
-currents hold only if the clearing walk keeps all of them.
+the next cycle. In the fourth, an idle partition takes the restart beat
+together with the wave of step r + 1 in mode 1. The remaining waves of each step
+follow its beat by a few cycles. Every wave in these restarts arrives in the
+restart beat's cycle or after it, so the currents hold only if the clearing walk
+keeps all of them.
 
 Register bus bridge
 -------------------
@@ -299,6 +301,25 @@ metastable first stage, is not exercised by it.
 
 Surviving mutants
 -----------------
+
+On the RTL of commit bdedcfa the partition's draw catches 29 of 30 and 19 of
+20 (``signoff run signoff/fdlm_part.toml --only coverage,mutants`` on commit
+fd6f7a8). Both survivors lie in the history's clearing walk, in logic that only
+a wave for the slot that the walk clears next, or a wave of the next step in the
+restart beat's own cycle, reaches. The top never delivers such a wave, since a
+partner's wave follows its beat by more than 20 cycles, while the walk clears a
+slot a cycle. The five-lane test drives both inputs at the partition's ports and
+fails with either mutant applied by hand:
+
+================================================ ===========================
+mutant                                           five-lane test
+================================================ ===========================
+``sweep_q || sweep_start`` inverted in           fails at command 901
+``wave_due`` (``fdlm_hist.sv``)
+bit 1 of ``start_slot - beat_step`` stuck at 1   fails at command 1019 (the
+in ``walk_offset`` (``fdlm_hist.sv``)            restart with w_1(r + 1) in
+                                                 the beat's cycle)
+================================================ ===========================
 
 On the RTL of commit d3a9003 the mutant check catches 28 of 30 and 19 of 20 at
 the top and 30 of 30 and 20 of 20 at the partition. The three survivors at the

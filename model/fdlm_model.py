@@ -268,7 +268,7 @@ class Partition:
         # deliver before this end's own beat of that step.
         for slot in range(SLOTS):
             written = self.history_step[slot]
-            if written is None or written < self.step_count:
+            if written is None or written != self.step_count:
                 self.valid[slot] = False
 
     def beat(self, step, step_count, restart, vp):

@@ -1220,6 +1220,21 @@ def waiting_restart_waves(case):
         wave(case, step, k, waves[k])
     partner_steps(case, rng, 5, (next_step, next_waves, 2))
 
+    # The model takes the wave after the beat, as the partition does with a wave in the beat's own cycle
+    case.comment("restart beat taken at once by an idle partition, with w_1(r + 1) in its own cycle")
+    case.write(PARTNER, partners(1, 0, 0, 0))
+    case.wait(400)
+    next_step = (case.model.step + 2) % 256
+    next_waves = [rng.randrange(-WAVE_LIMIT, WAVE_LIMIT) for _ in range(3)]
+    wave(case, next_step, 1, next_waves[1], with_beat=True)
+    case.beat(0, True)
+    case.model.parts[0].write_wave(next_step, case.model.step_count + 1, next_waves)
+    step, waves = partner_waves(case, rng, opening=False)
+    case.wait(2)
+    for k in range(3):
+        wave(case, step, k, waves[k])
+    partner_steps(case, rng, 5, (next_step, next_waves, 1))
+
 
 def lanes5():
     case = Scenario("lanes5", lanes=5)
