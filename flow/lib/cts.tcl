@@ -114,11 +114,10 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
     global_route -allow_congestion
     read_sdc $::env(BLOCK_SDC_FILE)
     estimate_parasitics -global_routing
-    # The repair's incremental routing must also allow congestion: without it rel40's partition stopped in the
-    # repair on GRT-0232, after all three global routes of the balance had ended with congestion.
-    global_route -start_incremental -allow_congestion
+    # Repair outside incremental routing, as the global-route stage does, since global routing follows anyway
+    # rel40's partition, whose balance routes each ended with congestion, stopped in the repair's incremental
+    # routing on GRT-0232, and with congestion allowed there on GRT-0228 (an edge usage of 65535).
     repair_timing_helper
-    global_route -end_incremental -allow_congestion
 } else {
     estimate_parasitics -placement
     # Repair setup and hold against the propagated clocks
