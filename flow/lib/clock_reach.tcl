@@ -380,8 +380,9 @@ proc fdlm_clock_skew_setup {cells target margin slew_limit spread count} {
             set late [get_property $clock_pin arrival_max_rise]
             set fits [expr {$new_setup > $setup && $hold >= $margin && $launched >= $margin && $slew <= $slew_limit &&
                 (!$port || $late <= $::fdlm_port_clock_mean + $spread)}]
-            puts [format "Clock skew: %s with %s, setup %.3f to %.3f ns, hold %.3f ns, launched %.3f ns, slew %.3f ns%s" \
-                [$iterm getName] $cell $setup $new_setup $hold $launched $slew [expr {$fits ? "" : ", refused"}]]
+            puts [format "Clock skew: %s with %s, setup %.3f to %.3f ns, hold %.3f ns, launched %.3f ns, slew %.3f ns,\
+                clock %.3f ns%s%s" [$iterm getName] $cell $setup $new_setup $hold $launched $slew $late \
+                [expr {$port ? " (port register)" : ""}] [expr {$fits ? "" : ", refused"}]]
             if {!$fits} {
                 break
             }

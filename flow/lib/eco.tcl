@@ -57,11 +57,14 @@ repair_timing_helper -setup
 
 # Delay the clock of early port registers, and of registers whose setup miss comes from an early clock
 # (flow/lib/clock_reach.tcl). The port registers are brought within 0.3 ns of their mean, 0.1 ns inside the goal.
+# Registers are taken up to 0.25 ns of setup slack, since the routed wires take some of it: from run 33's routed
+# partition, with 0.1 ns the repair's result read -0.105 ns once extracted (u_direct.acc_q[43]), with 0.25 ns
+# (29 buffers) -0.014 ns.
 set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 if {[$block getName] eq "fdlm_part"} {
     fdlm_clock_port_early $delay_cells 0.30 0.05 0.170
 }
-fdlm_clock_skew_setup $delay_cells 0.1 0.05 0.170 0.25 50
+fdlm_clock_skew_setup $delay_cells 0.25 0.05 0.170 0.25 100
 repair_timing_helper -hold
 
 # Bring new cells that repair put off the rows onto the nearest row
