@@ -49,7 +49,10 @@ The packing part of ``schedule`` now restarts its ends through a disabled step,
 as the other parts do. All twelve runs of the testbench pass on fd6f7a8 (``signoff run
 signoff/fdlm.toml --only lock,design,bench``: bench 16 of 16), and so do
 ``schedule``, ``restarts``, ``workload`` and ``random`` from three random
-initial states under Verilator, the five-lane test and the model's tests.
+initial states under Verilator, the five-lane test and the model's tests. At
+LANES = 4 and 5 (``scripts/bench_lanes.sh`` on 43ae710) ``schedule`` takes
+269 and 270 cycles a step and ``workload`` 263 and 264, with 31 cycles of
+latency, as before the repairs.
 
 The mutant check of ``fdlm_part`` on fd6f7a8 (coverage passed) caught 29 of 30
 and 19 of 20, with two survivors in the walk's new logic, which the top cannot

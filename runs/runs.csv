@@ -54,3 +54,7 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 33,fdlm_part,32da4cb,9cfc264,repair after routing (rel38; extracted),-0.569,-3.122,-0.525,,0 (router),,33-release-1.2.rst
 33,fdlm_part,32da4cb,ea59ce6,repair after routing on a copy of rel38's routed partition (exp38; extracted),-0.101,-0.196,-0.031,,0 (router),,33-release-1.2.rst
 33,fdlm_part,32da4cb,ea59ce6,second repair round on exp38's result (extracted),-0.085,-0.095,+0.080,,0 (router),,33-release-1.2.rst
+34,fdlm_part,bdedcfa,1ff0c6d,clock tree (rel40; estimate on the balance's global routes),-1.489,-45.6,+0.080,,,,34-release-1.2.rst
+34,fdlm_part,bdedcfa,1ff0c6d,global route (rel40),-0.266,-13.2,+0.081,0,,,34-release-1.2.rst
+34,fdlm_part,32da4cb,1629ec9,repair after routing on rel38's routed partition (exp41; sign-off slack),-0.105,-0.166,-0.006,,0 (router),,34-release-1.2.rst
+34,fdlm_part,32da4cb,7f5c488,repair after routing on rel38's routed partition (exp42; sign-off slack),-0.014,-0.014,-0.005,,0 (router),,34-release-1.2.rst

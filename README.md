@@ -34,37 +34,25 @@ The sign-off note is `doc/signoff.rst`, the releases and their history
 `runs/27-power-breakdown.rst`. Release 1.0.3 (commit 5417f46) stays buildable
 from its own commit, and release 1.1 from b3ee6b4.
 
-**The head of `main` is not signed off.** It holds the RTL
-repairs of `runs/32-release-1.2.rst` and the flow changes for release 1.2 since
-release 1.1 (spare cells for each level as a whole, shared ties at the top,
-chains stitched by clock leaf, partition views with derated check arcs, the
-partition's clock tree balanced against global-route parasitics, buffering in
-the repair after routing: `runs/30-tree-boundary.rst`,
-`runs/31-clock-balance.rst`; and those of run 33 below). The repairs: the
-prefetch walk no longer restarts inside a pass, a short pass no longer replaces
-the group values before the direct unit has read them, the step count since a
-restart wraps correctly, a partner wave in the cycle of a restart beat is kept,
-one end's step at full capacity takes at most 268 cycles for any filter mix
-(284 before; the latency is 31 cycles, 27 before), and a reset of one clock
-domain can no longer complete or repeat a register access. Every run of the
+**The head of `main` is not signed off.** It holds the RTL repairs of
+`runs/32-release-1.2.rst` and `runs/34-release-1.2.rst` and the flow changes
+for release 1.2 since release 1.1 (spare cells for each level as a whole,
+shared ties at the top, chains stitched by clock leaf, partition views with
+derated check arcs, the partition's clock tree balanced against global-route
+parasitics, buffering and clock delays in the repair after routing:
+`runs/30-tree-boundary.rst`, `runs/31-clock-balance.rst`,
+`runs/33-release-1.2.rst`, `runs/34-release-1.2.rst`). The repairs: the
+prefetch walk no longer restarts inside a pass, and a coefficient write between
+passes no longer delays a pass; a short pass no longer replaces the group values
+before the direct unit has read them; the step count since a restart wraps
+correctly; a partner wave that arrives in the cycle of a restart beat or while
+the beat waits in the port registers is kept; one end's step at full capacity
+takes at most 268 cycles for any filter mix, register traffic included (284
+before; the latency is 31 cycles, 27 before); and a reset of one clock domain
+can no longer complete or repeat a register access. Every run of the
 testbench, the five-lane test and the bridge test pass, and each new case fails
-on the old RTL. Run 33 (`runs/33-release-1.2.rst`) took the layout past run
-32's stop: the antenna rounds now reach the rows below a memory's halo, the
-repair after routing moves tie cells beside their memory pins and buffers slow
-memory pins, lifts the clock reach buffers of late port registers beside their
-drivers, and the partition outline stays release 1.1's (1,120.32 x 1,806.84
-um), since the repaired netlist would have drawn it over the outline limit.
-Run 33's build (rel38) routed the partition clean, but its repair after
-routing left setup at -0.569 ns and hold at -0.525 ns in the flow's own
-extraction, from clock reach buffers lifted onto a weak balance buffer, so it
-cannot pass sign-off. ea59ce6 gives such a balance buffer the lifted
-buffer's cell: on a copy of that routed partition its repair came to -0.101 ns
-setup and -0.031 ns hold after one round and -0.085 ns and +0.080 ns after a
-second, still short of sign-off. Its sign-off also failed the `schedule` run
-in gate-level simulation: the case had disabled and enabled the ends between
-two steps, which restarts nothing, and relied on zero-filled memories; the
-corrected case (147e7f1) passes on the RTL with random initial state. No level of the repaired RTL has been signed
-off, and release 1.1 stays the signed-off release.
+on the RTL before its repair. RUN34_STATUS No level of the repaired RTL has
+been signed off, and release 1.1 stays the signed-off release.
 
 ![partition of run 33 (rel38) after its repair after routing, filled; it misses timing](runs/pictures/fdlm_part_final_33.png)
 
