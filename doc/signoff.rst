@@ -1,11 +1,12 @@
 Arbelos-FDLM sign-off note
 ==========================
 
-Release 1.2, which carries the RTL repairs of ``runs/32-release-1.2.rst``, is
-not signed off. Run 33 (``runs/33-release-1.2.rst``) laid it out on the
-outline of release 1.1, and its partition missed setup (-0.569 ns) and hold
-(-0.525 ns) in the flow's own extraction after the repair after routing, so no
-sign-off of the repaired RTL has passed. The verdict below is release 1.1's.
+Release 1.2, which carries the RTL repairs of ``runs/32-release-1.2.rst`` and
+``runs/34-release-1.2.rst``, is not signed off. Run 34 laid out its RTL
+(bdedcfa): the partition routed clean but read -0.369 ns setup and -0.125 ns
+hold in the flow's extraction before the repair after routing, whose result
+was not known when the record was written. No sign-off of the repaired RTL has
+passed. The verdict below is release 1.1's.
 
 Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release
 1.1, run 29 (``runs/29-release-1.1.rst``): ``make -j2 signoff`` from a clean

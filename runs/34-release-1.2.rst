@@ -137,3 +137,43 @@ late register, ``u_seq.sum_finish_q`` (4.541 ns against a mean of 4.108 ns),
 which the flow can lift only when a clock reach buffer lies in its path. Sign-off
 reads the skew from the midpoint of early and late arrival, the flow from the
 late one, so the flow's figures stand about 0.25 ns above sign-off's.
+
+The copy's layout after that repair, filled (exp42, before its second round):
+
+.. image:: pictures/fdlm_part_exp42_34.png
+   :width: 45%
+
+rel40's partition
+-----------------
+
+rel40's partition routed with 0 violations in 1 h 29 min (1 h 16 min in
+rel38, with a copy's repair running beside it). Its extraction
+(``runs/34/rel40_routed_extraction.txt``) reads much worse than rel38's:
+
+================================ ================ ================
+extraction after routing         rel38            rel40
+================================ ================ ================
+setup, slow corner               -0.051 ns        -0.369 ns
+hold, worst corner               -0.069 ns        -0.125 ns (slow)
+slew misses (flow's view)        36               19
+================================ ================ ================
+
+Both misses are at memory pins, whose hold times at the slow corner are large
+(0.851 ns at ``u_hist``'s ``A_BM[15]``) and whose clocks came 0.76 ns after
+the launching registers' (``runs/34/rel40_memory_hold.txt``):
+
+* setup -0.369 ns at ``u_seq.u_coef.u_sram/A_ADDR[0]``, from
+  ``u_seq.slot_q[1]``, through seven ``sg13g2_dlygate4sd3_1`` hold buffers
+  (4.4 ns together), two of them on the shared end of every path to the pin,
+  where the fast corner's shortest path, from ``u_seq.walk_step_q[2]``, keeps
+  0.419 ns of hold slack;
+* hold -0.125 ns at the slow corner on ``u_hist.u_hist.u_sram/A_BM[15]`` to
+  ``[19]``, from ``u_hist.ahead_modes_q[0]``, the held modes of bdedcfa's new
+  slot ahead of the walk, through four cells.
+
+The repair after routing cannot take hold buffers out (a removed buffer
+merges two routed nets, which stopped incremental routing on run 13's
+database), so the setup miss at ``u_coef`` is expected to stay. It and the
+port-skew goal are the next work; rel40's repair after routing was running
+when this record was written, and its top had been placed (the top's tree
+stage waits for the partition's final views).

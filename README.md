@@ -51,10 +51,18 @@ takes at most 268 cycles for any filter mix, register traffic included (284
 before; the latency is 31 cycles, 27 before); and a reset of one clock domain
 can no longer complete or repeat a register access. Every run of the
 testbench, the five-lane test and the bridge test pass, and each new case fails
-on the RTL before its repair. RUN34_STATUS No level of the repaired RTL has
+on the RTL before its repair. Run 34 (`runs/34-release-1.2.rst`) laid out the
+repaired RTL (rel40): the partition's tree stage now repairs outside incremental
+routing (it had stopped on GRT-0232 and GRT-0228), and it routed clean, but its
+extraction reads -0.369 ns setup at the coefficient memory's address, behind
+hold buffers for the memories' large hold times at the slow corner, and -0.125
+ns hold at the history memory's mask pins. The repair after routing now delays
+the clocks of early port registers and of registers short of setup slack; on a
+copy of run 33's routed partition sign-off then read -0.014 ns setup, -0.005 ns
+hold and a port skew of 0.433 ns (goal 0.40). No level of the repaired RTL has
 been signed off, and release 1.1 stays the signed-off release.
 
-![partition of run 33 (rel38) after its repair after routing, filled; it misses timing](runs/pictures/fdlm_part_final_33.png)
+![run 33's routed partition after run 34's repair after routing (exp42), filled; it misses timing by 0.014 ns](runs/pictures/fdlm_part_exp42_34.png)
 
 ## Targets and results
 
