@@ -4,8 +4,9 @@ Arbelos-FDLM sign-off note
 Release 1.2, which carries the RTL repairs of ``runs/32-release-1.2.rst`` and
 ``runs/34-release-1.2.rst``, is not signed off. Run 34 laid out its RTL
 (bdedcfa): the partition routed clean but read -0.369 ns setup and -0.125 ns
-hold in the flow's extraction before the repair after routing, whose result
-was not known when the record was written. No sign-off of the repaired RTL has
+hold in the flow's extraction before the repair after routing and +0.117 ns
+and +0.050 ns after it; its sign-off had not run when the record was written.
+No sign-off of the repaired RTL has
 passed. The verdict below is release 1.1's.
 
 Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release

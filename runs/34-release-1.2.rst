@@ -171,9 +171,15 @@ the launching registers' (``runs/34/rel40_memory_hold.txt``):
   ``[19]``, from ``u_hist.ahead_modes_q[0]``, the held modes of bdedcfa's new
   slot ahead of the walk, through four cells.
 
-The repair after routing cannot take hold buffers out (a removed buffer
-merges two routed nets, which stopped incremental routing on run 13's
-database), so the setup miss at ``u_coef`` is expected to stay. It and the
-port-skew goal are the next work; rel40's repair after routing was running
-when this record was written, and its top had been placed (the top's tree
-stage waits for the partition's final views).
+The repair after routing (7f5c488, ``runs/34/rel40_repair.txt``) then
+resized and buffered the ``u_coef`` address path (estimate +0.029 ns), put
+clock buffers beside 20 registers short of setup slack (no port register lay
+more than 0.3 ns before the mean of 3.646 ns), lifted 4 clock reach buffers,
+added 134 hold buffers and routed clean after one antenna round. Its
+extraction reads setup +0.117 ns and hold +0.148 ns at the slow corner, hold
++0.050 ns at the fast corner, and 3 slew misses in the flow's own check (which
+sign-off's electrical check passed on both copies). This is the first routed
+partition of the repaired RTL without a timing miss in the flow's extraction.
+Its fill, its sign-off and the top (placed, whose tree stage waits for the
+partition's final views) had not ended when this record was written, so the
+port-skew goal and the sign-off verdict are unknown.

@@ -59,3 +59,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 34,fdlm_part,32da4cb,1629ec9,repair after routing on rel38's routed partition (exp41; sign-off slack),-0.105,-0.166,-0.006,,0 (router),,34-release-1.2.rst
 34,fdlm_part,32da4cb,7f5c488,repair after routing on rel38's routed partition (exp42; sign-off slack),-0.014,-0.014,-0.005,,0 (router),,34-release-1.2.rst
 34,fdlm_part,bdedcfa,1ff0c6d,detailed route (rel40; extracted),-0.369,-0.394,-0.125,,0 (router),,34-release-1.2.rst
+34,fdlm_part,bdedcfa,7f5c488,repair after routing (rel40; extracted),+0.117,0.000,+0.050,,0 (router),,34-release-1.2.rst

@@ -56,10 +56,13 @@ repaired RTL (rel40): the partition's tree stage now repairs outside incremental
 routing (it had stopped on GRT-0232 and GRT-0228), and it routed clean, but its
 extraction reads -0.369 ns setup at the coefficient memory's address, behind
 hold buffers for the memories' large hold times at the slow corner, and -0.125
-ns hold at the history memory's mask pins. The repair after routing now delays
-the clocks of early port registers and of registers short of setup slack; on a
-copy of run 33's routed partition sign-off then read -0.014 ns setup, -0.005 ns
-hold and a port skew of 0.433 ns (goal 0.40). No level of the repaired RTL has
+ns hold at the history memory's mask pins. The repair after routing, which now
+delays the clocks of early port registers and of registers short of setup
+slack, brought it to +0.117 ns setup and +0.050 ns hold in the flow's
+extraction; its fill, sign-off and the top had not ended when the record was
+written. On a copy of run 33's routed partition the same repair read -0.014
+ns setup, -0.005 ns hold and a port skew of 0.433 ns (goal 0.40) at sign-off.
+No level of the repaired RTL has
 been signed off, and release 1.1 stays the signed-off release.
 
 ![run 33's routed partition after run 34's repair after routing (exp42), filled; it misses timing by 0.014 ns](runs/pictures/fdlm_part_exp42_34.png)
