@@ -98,9 +98,6 @@ currents          each current beat taken equals the oldest expected beat in end
 held current      a current beat, once offered, stays unchanged until it is taken
 latency           each beat taken between ``MARK`` 1 and 2 is offered within 32
                   cycles, unless ``iout_ready`` was 0 in between
-step              each beat taken between ``MARK`` 3 and 4 is taken within 270
-                  cycles of the previous beat of its end in the window, unless
-                  ``iout_ready`` was 0 in between
 core reset        ``vin_ready`` and ``iout_valid`` are 0 while ``core_rst_n`` is 0
 fabric reset      ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while ``hresetn`` is 0
 AHB response      OKAY is one cycle with ``ahb_hresp`` at 0, ERROR two cycles with
@@ -124,12 +121,16 @@ figure               measured as
                      its current is first offered
 ``step_cycles``      longest interval between two beats of one end, both taken
                      between ``MARK`` 3 and 4, while beats are offered as fast as
-                     they are taken, leaving out intervals in which
-                     ``iout_ready`` was 0
+                     they are taken
 ``poles``            entries configured for end 0 by the ``COUNT`` writes of the run,
                      at most 42 for each lane
 ``lanes``            ``PSTATUS[3:0]`` of partition 0
 ==================== ==============================================================
+
+The testbench is locked with the sign-off limits and reports these figures
+without failing on them; the limits of ``signoff/fdlm.limits.toml`` bound
+``step_cycles`` at 270 and ``latency_cycles`` at 32, for the workload run and,
+through ``bench_max_step_cycles`` and ``bench_max_latency_cycles``, for every run.
 
 Runs
 ----

@@ -43,8 +43,12 @@ values to the running ends, one Ti lane     offered 35 cycles after its      lat
 an end, 40 paced and 17 saturated steps     voltage beat, above 32
 =========================================== ================================ ==========================
 
-The testbench now also fails a saturated step above 270 cycles (seen to fail on
+The testbench then also failed a saturated step above 270 cycles (seen to fail on
 a copy of ``workload.hex`` with a wait of 300 cycles in its saturated window).
+That change was taken out again after this run: the testbench is a locked file
+and sign-off's lock check failed on it; the sign-off limits
+``bench_max_step_cycles`` and ``bench_max_latency_cycles`` bound the figures of
+every run instead.
 The packing part of ``schedule`` now restarts its ends through a disabled step,
 as the other parts do. All twelve runs of the testbench pass on fd6f7a8 (``signoff run
 signoff/fdlm.toml --only lock,design,bench``: bench 16 of 16), and so do
