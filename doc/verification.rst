@@ -322,12 +322,19 @@ in ``walk_offset`` (``fdlm_hist.sv``)            restart with w_1(r + 1) in
                                                  the beat's cycle)
 ================================================ ===========================
 
-On the RTL of commit d3a9003 the mutant check catches 28 of 30 and 19 of 20 at
-the top and 30 of 30 and 20 of 20 at the partition. The three survivors at the
-top are those of the table's first three rows, which were traced by hand and
-with a monitor over the runs of commit 00d1bb9; none of them can change an
-output that the bench sees. This is an argument, not a proof. The last row is
-the partition's survivor at 00d1bb9, which the current runs catch.
+On the RTL of commit d3a9003 the mutant check catches 30 of 30 and 20 of 20 at
+the partition. On the RTL of commit bdedcfa it catches 28 of 30 and 18 of 20 at
+the top (``signoff run signoff/fdlm.toml --only lock,design,bench,coverage,mutants``
+on commit c7a6b45). The four survivors at the top are those of the table's
+first four rows, and none of them can change an output that the bench sees.
+This is an argument, not a proof. The first three were traced by hand and with
+a monitor over the runs of commit 00d1bb9. The fourth was traced by hand and
+with a monitor over the twelve runs of commit c7a6b45, in which no wave of a
+step after a restart arrived within 59 cycles of the walk's start. The
+five-lane test fails at command 907 with the fourth applied by hand, in the
+restart whose wave of step r + 1 arrives in the cycle after the restart beat.
+The last row is the partition's survivor at 00d1bb9, which the current runs
+catch.
 
 ======================================= =========================================
 mutant                                  why no output changes
@@ -345,6 +352,13 @@ mutant                                  why no output changes
 lane reset stage                        (functional mode); nothing reaches it
                                         before the bridge's reset handshake,
                                         about ten cycles after the release
+``ahead_q`` load condition stuck at 0   the partner's beat of step r + 1 leaves
+in ``u_part1.u_hist``                   the link's buffer after the restart beat
+                                        of step r, and its wave leaves in cycle
+                                        11 of that beat and passes three
+                                        registers, so it arrives at least 14
+                                        cycles after the walk starts, when the
+                                        walk has passed slot r + 1
 partition ``walk_q`` stuck at 0 when    a running walk is never blocked: after a
 the walk cannot issue                   pass it starts only with no entry
                                         pending, and after a reset or a
