@@ -55,8 +55,8 @@ mode = "func"
 sources.VDD = [["TopMetal1", 191.64, 780.51]]
 sources.VSS = [["TopMetal1", 935.28, 765.51]]
 
-# Release 1.1's power and area targets, 15% and 5% below release 1.0.2's sign-off figures (26.82 mW and 1,084,720 um2,
-# runs/25-release-1.0.2.rst); the clock network's share is recorded without a bound (16.11 mW at release 1.0.2)
+# Power 15% below release 1.0.2's sign-off figure of 26.82 mW (runs/25-release-1.0.2.rst); the clock network's share
+# is recorded without a bound (16.11 mW at release 1.0.2)
 [[goal]]
 figure = "power_mw"
 max = 22.8
@@ -64,9 +64,12 @@ max = 22.8
 [[goal]]
 figure = "clock_power_mw"
 
+# Cell area 4% below release 1.0.2's 1,084,720 um2. Release 1.1 held 5% (1,030,000) on the RTL of d32d073. The repairs
+# of release 1.2 add 3,826 synthesized cells (93,657 against 89,831, 4.3%), and their routed partition came out at
+# 1,032,300 um2 (runs/35-release-1.2.rst).
 [[goal]]
 figure = "cell_area_um2"
-max = 1030000
+max = 1041000
 
 # Port skew with margin below the limit of 0.5 ns: release 1.1 kept 0.433 ns (run 29), and its first start, with 170
 # more spare cells, failed at 0.677 ns, since the clock wires into the channels between the memories route round
