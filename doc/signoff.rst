@@ -2,12 +2,18 @@ Arbelos-FDLM sign-off note
 ==========================
 
 Release 1.2, which carries the RTL repairs of ``runs/32-release-1.2.rst`` and
-``runs/34-release-1.2.rst``, is not signed off. Run 34 laid out its RTL
-(bdedcfa): the partition routed clean but read -0.369 ns setup and -0.125 ns
-hold in the flow's extraction before the repair after routing and +0.117 ns
-and +0.050 ns after it; its sign-off had not run when the record was written.
-No sign-off of the repaired RTL has
-passed. The verdict below is release 1.1's.
+``runs/34-release-1.2.rst``, is not signed off yet. Its clean build, run 35
+(``runs/35-release-1.2.rst``, rel41: ``make -j2 signoff`` from a clean clone
+in an empty build folder), takes about eight hours and had reached the
+top's repair after routing when the record was written. Its partition gives SIGNOFF
+PASS (``signoff/fdlm_part.toml``, 29 passed, with ``--record``: setup +0.118
+ns, hold +0.031 ns, port skew 0.336 ns, static drop 0.416%, goals 4 of 4 with
+20.886 mW at most 22.8 and 1,032,292 um2 of cells at most 1,041,000). rel40,
+which built the same layout outside a clean build, passed every check of
+``signoff/fdlm.toml`` but ``levels`` (it read rel40's partition report, which
+failed release 1.1's area goal and its record) and ``record`` (run without
+``--record``), and the project checks that ran on it, all but ``make
+drc-merged``. The verdict below is release 1.1's.
 
 Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release
 1.1, run 29 (``runs/29-release-1.1.rst``): ``make -j2 signoff`` from a clean

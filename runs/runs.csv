@@ -60,3 +60,9 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 34,fdlm_part,32da4cb,7f5c488,repair after routing on rel38's routed partition (exp42; sign-off slack),-0.014,-0.014,-0.005,,0 (router),,34-release-1.2.rst
 34,fdlm_part,bdedcfa,1ff0c6d,detailed route (rel40; extracted),-0.369,-0.394,-0.125,,0 (router),,34-release-1.2.rst
 34,fdlm_part,bdedcfa,7f5c488,repair after routing (rel40; extracted),+0.117,0.000,+0.050,,0 (router),,34-release-1.2.rst
+35,fdlm_part,bdedcfa,7f5c488,repair after routing (rel41; extracted; same database as rel40's),+0.117,0.000,+0.050,,0 (router),,35-release-1.2.rst
+35,fdlm_part,bdedcfa,7f5c488,sign-off (rel40; no --record),+0.118,0.000,+0.031,,0,1032292,35-release-1.2.rst
+35,fdlm,bdedcfa,7f5c488,detailed route (rel40; extracted),-0.306,-0.306,+0.069,,,,35-release-1.2.rst
+35,fdlm,bdedcfa,7f5c488,repair and refill (rel40; extracted),+0.255,0.000,+0.116,,0 (router),,35-release-1.2.rst
+35,fdlm,bdedcfa,7f5c488,sign-off (rel40; no --record),+0.269,0.000,+0.116,,0,294209,35-release-1.2.rst
+35,fdlm,bdedcfa,7f5c488,flat timing across both levels (rel40; functional mode),+0.166,0.000,+0.062,,,,35-release-1.2.rst

@@ -36,18 +36,18 @@ fdlm_eco,synth_cells,4391
 fdlm_eco,timed_endpoints,11849
 fdlm_eco,wire_length_um,2.55165e+06
 fdlm_part,bench_lanes,3
-fdlm_part,bench_latency_cycles,27
+fdlm_part,bench_latency_cycles,31
 fdlm_part,bench_poles,126
-fdlm_part,bench_step_cycles,266
-fdlm_part,cell_area_um2,1.00443e+06
+fdlm_part,bench_step_cycles,262
+fdlm_part,cell_area_um2,1.03229e+06
 fdlm_part,core_area_um2,1.9901e+06
 fdlm_part,die_area_um2,2.02424e+06
 fdlm_part,excepted_endpoints,0
 fdlm_part,exceptions,2
-fdlm_part,hold_slack_ns,0.055001
+fdlm_part,hold_slack_ns,0.031154
 fdlm_part,period_ns,7.407
-fdlm_part,power_mw,21.1446
-fdlm_part,setup_slack_ns,0.064333
-fdlm_part,synth_cells,89831
-fdlm_part,timed_endpoints,38318
-fdlm_part,wire_length_um,3.61635e+06
+fdlm_part,power_mw,20.8859
+fdlm_part,setup_slack_ns,0.117573
+fdlm_part,synth_cells,93657
+fdlm_part,timed_endpoints,38370
+fdlm_part,wire_length_um,3.96135e+06

@@ -34,38 +34,43 @@ The sign-off note is `doc/signoff.rst`, the releases and their history
 `runs/27-power-breakdown.rst`. Release 1.0.3 (commit 5417f46) stays buildable
 from its own commit, and release 1.1 from b3ee6b4.
 
-**The head of `main` is not signed off.** It holds the RTL repairs of
-`runs/32-release-1.2.rst` and `runs/34-release-1.2.rst` and the flow changes
-for release 1.2 since release 1.1 (spare cells for each level as a whole,
-shared ties at the top, chains stitched by clock leaf, partition views with
-derated check arcs, the partition's clock tree balanced against global-route
-parasitics, buffering and clock delays in the repair after routing:
-`runs/30-tree-boundary.rst`, `runs/31-clock-balance.rst`,
-`runs/33-release-1.2.rst`, `runs/34-release-1.2.rst`). The repairs: the
-prefetch walk no longer restarts inside a pass, and a coefficient write between
-passes no longer delays a pass; a short pass no longer replaces the group values
-before the direct unit has read them; the step count since a restart wraps
-correctly; a partner wave that arrives in the cycle of a restart beat or while
-the beat waits in the port registers is kept; one end's step at full capacity
-takes at most 268 cycles for any filter mix, register traffic included (284
-before; the latency is 31 cycles, 27 before); and a reset of one clock domain
-can no longer complete or repeat a register access. Every run of the
-testbench, the five-lane test and the bridge test pass, and each new case fails
-on the RTL before its repair. Run 34 (`runs/34-release-1.2.rst`) laid out the
-repaired RTL (rel40): the partition's tree stage now repairs outside incremental
-routing (it had stopped on GRT-0232 and GRT-0228), and it routed clean, but its
-extraction reads -0.369 ns setup at the coefficient memory's address, behind
-hold buffers for the memories' large hold times at the slow corner, and -0.125
-ns hold at the history memory's mask pins. The repair after routing, which now
-delays the clocks of early port registers and of registers short of setup
-slack, brought it to +0.117 ns setup and +0.050 ns hold in the flow's
-extraction; its fill, sign-off and the top had not ended when the record was
-written. On a copy of run 33's routed partition the same repair read -0.014
-ns setup, -0.005 ns hold and a port skew of 0.433 ns (goal 0.40) at sign-off.
-No level of the repaired RTL has
-been signed off, and release 1.1 stays the signed-off release.
+**The head of `main` (release 1.2) is not signed off yet.** It holds the RTL
+repairs of `runs/32-release-1.2.rst` and `runs/34-release-1.2.rst` and the
+flow changes for release 1.2 (spare cells for each level as a whole, shared
+ties at the top, chains stitched by clock leaf, partition views with derated
+check arcs, the partition's clock tree balanced against global-route
+parasitics, buffering and clock delays in the repair after routing: runs 30,
+31, 33 and 34). The repairs: the prefetch walk no longer restarts inside a
+pass, and a coefficient write between passes no longer delays a pass; a short
+pass no longer replaces the group values before the direct unit has read
+them; the step count since a restart wraps correctly; a partner wave that
+arrives in the cycle of a restart beat or while the beat waits in the port
+registers is kept; one end's step at full capacity takes at most 268 cycles
+for any filter mix, register traffic included (284 before; the latency is 31
+cycles, 27 before); and a reset of one clock domain can no longer complete or
+repeat a register access. Every run of the testbench, the five-lane test and
+the bridge test pass, and each new case fails on the RTL before its repair.
 
-![run 33's routed partition after run 34's repair after routing (exp42), filled; it misses timing by 0.014 ns](runs/pictures/fdlm_part_exp42_34.png)
+Run 35 (`runs/35-release-1.2.rst`) is release 1.2's clean build, `make -j2
+signoff` from a clean clone in an empty build folder (rel41). It takes about
+eight hours, nearly twice release 1.1's, and had reached the top's
+repair after routing when this record was written (its routed top is the
+same file as rel40's). Its partition gives **SIGNOFF
+PASS** (29 passed, locked files compared, figures recorded in
+`runs/signoff.csv`): setup +0.118 ns, hold +0.031 ns, port skew 0.336 ns,
+static drop 0.416%, 20.89 mW and 1,032,292 um2 of cells. The same layout,
+built once more outside a clean build (rel40, whose partition databases are
+the same files as rel41's), passes every check of the top as well (setup
++0.269 ns, hold +0.116 ns, static drop 0.537%, 99.38 mW, the kit's main and
+extra rules on the merged top) but `levels` and `record`, which read that
+build's partition report and release 1.1's figures. Every project check but
+`make drc-merged`, which was not run, passes on it, flat timing across the
+hierarchy at +0.166 ns setup and +0.062 ns hold (`runs/35-release-1.2.rst`). The partition's cell-area goal is 1,041,000 um2
+for release 1.2 (1,032,292 um2 built; release 1.1's goal was 1,030,000), since
+the repairs add 3,826 synthesized cells. Until rel41's `make signoff` and
+`make handoff` end, release 1.1 stays the signed-off release.
+
+![release 1.2's partition, routed, repaired and filled (run 35, rel41)](runs/pictures/fdlm_part_final_35.png)
 
 ## Targets and results
 
@@ -82,7 +87,7 @@ the same value unless a row says otherwise. Run 29 is release 1.1's clean build,
 | lanes, set from the first synthesis | 3 to 5, nearest 16,500 cells | 3 | run 01 |
 | pole capacity at full load | 42 x LANES = 126 | 126 | bench, `FIGURE poles` |
 | testbench at both levels | every run passes | 12 of 12 at the head | `signoff --only bench` |
-| mutants, all / control | 26 of 30 / 14 of 20 | head (d3a9003): top 28 / 19, partition 30 / 20; runs 22 to 29: top 28 / 19, partition 29 / 20 | `signoff --only mutants` |
+| mutants, all / control | 26 of 30 / 14 of 20 | head (bdedcfa's RTL, on 19940f9): top 28 / 18, partition 29 / 19; runs 22 to 29: top 28 / 19, partition 29 / 20 | `signoff --only mutants`, run 35 |
 | line and branch coverage | 90% | 99.7% and 99.4% | `signoff` coverage at the top, run 29 |
 | partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9%; the repaired RTL starts at 53.6% in the same outline (`OUTLINE_CELL_AREA`, run 33) | `signoff`, run 22; run 33 |
 | die outline | about 2.2:1, at most 9,696,000 um2 | 4,601.28 x 2,097.90 um (9,653,025 um2), 2.193 | run 22 (floorplan) |
@@ -92,20 +97,20 @@ the same value unless a row says otherwise. Run 29 is release 1.1's clean build,
 | top instances | 12,000 planned | sign-off's placed cells, fill, decap and taps aside: 14,235 (release 1.1); 14,461 at release 1.0.2 after its ECO | `signoff`, run 29 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.095 ns, one endpoint (run 20); -0.614 ns before the carry trees were kept (run 18) | runs 18, 20 |
 | setup after global routing, partition | | -0.172 ns at sign-off's capacitance scale | run 20 |
-| sign-off setup, slow corner | 0 ns | release 1.1: partition +0.064 ns, top +0.349 ns (run 29); release 1.0.2: +0.068 and +0.170 ns (run 25) | `signoff`, runs 25 and 29 |
-| sign-off hold | 0 ns | release 1.1: partition +0.055 ns, top +0.141 ns, fast corner (run 29); release 1.0.2: +0.051 and +0.111 ns | `signoff`, runs 25 and 29 |
-| flat timing across the hierarchy | 0 ns | release 1.1: functional mode, slow setup +0.040 ns (`scan_in[13]` into `u_part3`; -0.069 ns in run 28, before the top's 0.4 ns repair margin), fast hold +0.055 ns (inside the partitions); shift mode setup +0.557 ns (slow) | `make flat-timing`, run 29 |
-| clock skew, partition / flat | | sign-off: partition 1.002 ns, port registers 0.433 ns (at most 0.5); top 0.735 ns, port registers 0.297 ns; `make clock-skew` passes (run 29) | `signoff` and `make clock-skew`, run 29 |
+| sign-off setup, slow corner | 0 ns | release 1.2's layout (rel40, run 35): partition +0.118 ns, top +0.269 ns; release 1.1: +0.064 and +0.349 ns (run 29); release 1.0.2: +0.068 and +0.170 ns (run 25) | `signoff`, runs 25, 29 and 35 |
+| sign-off hold | 0 ns | release 1.2's layout (rel40): partition +0.031 ns, top +0.116 ns; release 1.1: +0.055 and +0.141 ns, fast corner (run 29); release 1.0.2: +0.051 and +0.111 ns | `signoff`, runs 25, 29 and 35 |
+| flat timing across the hierarchy | 0 ns | release 1.2's layout (rel40): functional mode, slow setup +0.166 ns, fast hold +0.062 ns; shift mode slow setup +1.124 ns (run 35); release 1.1: functional mode, slow setup +0.040 ns (`scan_in[13]` into `u_part3`; -0.069 ns in run 28, before the top's 0.4 ns repair margin), fast hold +0.055 ns (inside the partitions); shift mode setup +0.557 ns (slow) | `make flat-timing`, run 29 |
+| clock skew, partition / flat | | release 1.2's layout (rel40): partition 0.756 ns, port registers 0.336 ns (at most 0.5, goal 0.40); top 0.822 ns, port registers 0.109 ns; `make clock-skew` passes (run 35); release 1.1: partition 1.002 ns, port registers 0.433 ns; top 0.735 ns, port registers 0.297 ns (run 29) | `signoff` and `make clock-skew`, runs 29 and 35 |
 | slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; clock pins at most 116.8 ps (partition, run 29) against 150 ps | `signoff`, run 29 |
-| spare cells | about 1%, 150 um reach | partition 350 (0.61%, 128.1 um), within the check's 0.5 to 1.5% but below 1% (700 and 1.14% at release 1.0.2; see run 29's record); top 165 (1.28%, 141.0 um) | `make checklist-spares`, run 29 |
+| spare cells | about 1%, 150 um reach | release 1.2's layout (rel40): partition 592 (0.99%, 137.3 um), top 109 (0.93%, 145.0 um) (run 35); release 1.1: partition 350 (0.61%, 128.1 um), within the check's 0.5 to 1.5% but below 1% (700 and 1.14% at release 1.0.2; see run 29's record); top 165 (1.28%, 141.0 um) | `make checklist-spares`, run 29 |
 | decap in free sites | every free site after spares | every free site but those in runs narrower than the smallest decap: 42,003 in the partition, 11,695 at the top | `make checklist-decap`, run 29 |
 | scan chains per partition | 4, load time in the specification | 4, of 1,864 and 1,865 flops, 74.6 us at 25 MHz | `make sim-scan`, run 22 |
 | scan chains of the top | about 1,500 flops each | 1,185, 1,186 (core clock) and 87 (fabric clock) | `make sim-scan`, run 23 |
 | scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels, all 4 chains of the partition and all 19 of the top | `make sim-scan sim-reset`, run 29 |
 | detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, run 29 |
 | antenna | no violation | none at either level | `signoff`, run 29 |
-| static drop | 0.8% a level | release 1.1: partition 0.527% (VDD), top 0.499% (VSS); release 1.0.2: 0.601% and 0.657% after its ECO | `signoff`, runs 25 and 29 |
-| power at the workload | partition at most 22.8 mW, top at most 110 mW (goals of release 1.1) | 99.35 mW: each partition 21.15 mW (10.42 mW of it in the clock network), the top's own cells 14.78 mW; 125.6 mW at release 1.0.2 | `signoff`, run 29 |
+| static drop | 0.8% a level | release 1.2's layout (rel40): partition 0.416%, top 0.537%; release 1.1: partition 0.527% (VDD), top 0.499% (VSS); release 1.0.2: 0.601% and 0.657% after its ECO | `signoff`, runs 25 and 29 |
+| power at the workload | partition at most 22.8 mW, top at most 110 mW (goals of release 1.1) | release 1.2's layout (rel40): 99.38 mW, each partition 20.89 mW (11.06 mW of it in the clock network); release 1.1: 99.35 mW: each partition 21.15 mW (10.42 mW of it in the clock network), the top's own cells 14.78 mW; 125.6 mW at release 1.0.2 | `signoff`, run 29 |
 | density, partition | the layout rules' global and window limits | met on every layer | `signoff` drc, run 29 |
 | density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 29 |
 | LVS | clean | pass at both levels | `signoff`, run 29 |
