@@ -206,8 +206,15 @@ data and capture-clock delays better than flat timing in setup and in hold.
 timing at the constraints' operating point: the model as written is timed as
 a cell in a harness with the package's constraints, an input's setup and
 recovery arcs take the setup difference and its hold and removal arcs the
-hold difference, and an output's delay tables take the setup difference over
-the late derate. The chip applies its own derates to the model's delay
+hold difference. An output has one delay table for both checks, which the
+chip derates by 1.05 for setup and by 0.95 for hold: it takes the shift that
+leaves the same error in both, (setup difference - hold difference) / (1.05 +
+0.95), and the setup difference over the late derate where flat timing gives
+no hold figure. Run 35's slow model showed why: with the setup shift alone,
+``ahb_hrdata[4]`` read hold 12.1 ps below flat timing, and the harness check
+failed; with the shared shift, the largest error of an output is 6.4 ps at
+the slow corner and 2.7 ps at the fast one (computed from that run's harness
+and flat slacks). The chip applies its own derates to the model's delay
 tables as to its cells, and the model is calibrated for derates of 0.95 and
 1.05 on cell and net delays, those of the package's constraints. The
 clock-tree paths are left as written; multiplied by those derates they are
@@ -226,8 +233,8 @@ reading, not an independent derivation; the clock-tree paths and the
 calibration's size (``build/handoff/work/calibration_CORNER.txt``) are
 independent figures. The model gives each output one clock-to-output table,
 so both setup and hold at the chip's receiving registers read it: the
-calibration makes it exact at the constraints' load of 10 fF (20 fF on
-AHB-Lite), and the table's slope carries it to other loads.
+calibration brings both within the check's 10 ps at the constraints' load of
+10 fF (20 fF on AHB-Lite), and the table's slope carries it to other loads.
 
 The partitions' own views stay as they are and serve only the top's sign-off.
 They come from the same writer, so the top's hierarchical timing of paths into

@@ -1,19 +1,39 @@
 Arbelos-FDLM sign-off note
 ==========================
 
-Release 1.2, which carries the RTL repairs of ``runs/32-release-1.2.rst`` and
-``runs/34-release-1.2.rst``, is not signed off yet. Its clean build, run 35
-(``runs/35-release-1.2.rst``, rel41: ``make -j2 signoff`` from a clean clone
-in an empty build folder), takes about eight hours and had reached the
-top's repair after routing when the record was written. Its partition gives SIGNOFF
-PASS (``signoff/fdlm_part.toml``, 29 passed, with ``--record``: setup +0.118
-ns, hold +0.031 ns, port skew 0.336 ns, static drop 0.416%, goals 4 of 4 with
-20.886 mW at most 22.8 and 1,032,292 um2 of cells at most 1,041,000). rel40,
-which built the same layout outside a clean build, passed every check of
-``signoff/fdlm.toml`` but ``levels`` (it read rel40's partition report, which
-failed release 1.1's area goal and its record) and ``record`` (run without
-``--record``), and the project checks that ran on it, all but ``make
-drc-merged``. The verdict below is release 1.1's.
+Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release
+1.2, run 35 (``runs/35-release-1.2.rst``, build rel41): ``make -j2 signoff``
+from a clean clone of c7a6b45 in an empty build folder, moved to 19940f9 and
+c5c0a82 (which change no stage's input), stopped once by the end of a working
+session in the top's repair after routing and started again in the same
+clone and folder, where make reran only that stage and those after it.
+``fdlm_part`` SIGNOFF PASS (29 passed, lock 3 of 3, with ``--record``; setup
++0.118 ns, hold +0.031 ns, port skew 0.336 ns, static drop 0.416%, goals 4 of
+4: 20.886 mW at most 22.8, 1,032,292 um2 of cells at most 1,041,000);
+``fdlm`` SIGNOFF PASS (30 passed, lock 3 of 3, the kit's main and extra rules
+on the merged top, with ``--record``; setup +0.269 ns, hold +0.116 ns, port
+skew 0.109 ns, static drop 0.537%, goals 9 of 9: 99.379 mW at most 110). No
+ECO follows the flow. All nine project checks pass (scan shift, four-state
+reset, flat timing, clock skew, fill, spares, decap, the DRC marker check and
+the kit's full deck on the merged GDS), and the last step reads "verdicts: all
+11 runs passed". ``make handoff`` built the package, its checks passing and
+each rejecting its case, once the hand-off model's calibration gave each
+output one shift for setup and hold together (its first start failed the
+model's check on ``ahb_hrdata[4]``, hold 12.1 ps below flat timing against a
+tolerance of 10 ps; ``doc/integration.rst``). ``signoff/pending`` holds no open row.
+
+Release 1.2 carries the RTL repairs of ``runs/32-release-1.2.rst`` and
+``runs/34-release-1.2.rst`` (bdedcfa) and the flow changes of runs 30, 31, 33
+and 34, at the same clocks, outlines, pins and margins as release 1.1. The
+partition's cell-area goal is 1,041,000 um2 for it (release 1.1's was
+1,030,000), since the repairs add 3,826 synthesized cells. Open weaknesses:
+the mutant draws leave four survivors at the top (14, 22, 91 and 98) and two
+in the partition (26 and 105). ``doc/verification.rst`` (Surviving mutants)
+argues that the top cannot reach or see any of them; these are arguments, not
+proofs. The five-lane test fails with each of the partition's two. A
+clean build takes about eight hours, nearly twice release 1.1's.
+
+The record of release 1.1 follows.
 
 Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release
 1.1, run 29 (``runs/29-release-1.1.rst``): ``make -j2 signoff`` from a clean

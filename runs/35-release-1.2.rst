@@ -27,8 +27,13 @@ rel41        c7a6b45,  ``make -j2 signoff`` from a clean clone in an empty
                        partition's detailed routing. 19940f9 changes only
                        ``signoff/fdlm_part.toml`` and documents, which no
                        stage's input digest holds, and make reran no stage.
-                       It was in the top's repair after routing when this
-                       record was written
+                       It was stopped at 05:47 by the end of a working
+                       session, in the top's repair after routing, and
+                       resumed at 06:36 with ``make -j2 signoff`` in the same
+                       clone and build folder (moved to c5c0a82, which
+                       changes only documents and ``runs/``): make reran the
+                       stopped stage and every stage after it, and no stage
+                       before it
 rel40        7f5c488   run 34's build (moved through four commits, no clean
              (c7a6b45) build). Its partition's repair after routing and fill
                        were run 34's; its views, its top from the clock
@@ -62,17 +67,27 @@ top synthesis to placement          01:12 - 01:17   5 min
 top clock tree                      04:29 - 04:30   1 min
 top global routing                  04:30 - 04:35   5 min
 top detailed routing                04:35 - 05:44  69 min
+top repair after routing            05:44 - 05:47  stopped
+(resumed) partition sign-off        06:36 - 07:42  66 min
+top repair after routing            06:36 - 07:50  74 min
+top fill, GDS                       07:50 - 07:54   4 min
+top sign-off (--record)             07:54 - 09:13  79 min
+kit's full deck on the merged GDS   07:54 - 10:29 155 min
+project checks                      10:29 - 11:00  31 min
 =================================== ============= =========
 
 rel40's top took 6 minutes for its clock tree and global routing, 64 for
 detailed routing (a 30-minute tail at 50% of the fourth pass, as in run 33),
 70 for its repair after routing (two antenna rounds) and 5 for fill and GDS.
-Its sign-off run took 94 minutes beside rel41's stages (37 in run 29), and
-run 29's kit deck on the merged GDS 75 minutes. Added up, a clean build of
-release 1.2 takes about eight hours, nearly twice release 1.1's (run 29: 4 h
-10 min), so it cannot end in one working session. The build folder is kept,
-and make resumes at the stage that was stopped, since each stage's inputs are
-compared by content.
+Added up, a clean build of release 1.2 takes about eight hours, nearly twice
+release 1.1's (run 29: 4 h 10 min), so it cannot end in one working session.
+rel41 was stopped by the end of the session at 05:47, three minutes into the
+top's repair after routing. The build folder was kept, and ``make -j2
+signoff`` was started again at 06:36 in the same clone: since each stage's
+inputs are compared by content, make reran only the stopped stage and those
+after it. It also reran the partition's sign-off run, which ``make signoff``
+always runs (phony target), beside the top's repair. Without the stop the
+build would have ended about an hour earlier.
 
 Partition sign-off
 ------------------
@@ -85,6 +100,10 @@ files beside the clone (``runs/35/rel41_part_signoff.txt``)::
     PASS  goals        4 of 4 items passed, 0 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS fdlm_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The resumed ``make -j2 signoff`` ran it once more, from 06:36 to 07:42, with
+the same verdict and the same figures, and wrote them to ``runs/signoff.csv``
+again; the excerpt is the first run's.
 
 Its figures are rel40's below, digit for digit, and ``runs/signoff.csv`` now
 holds them for the partition (the top's rows are still release 1.1's).
@@ -130,15 +149,18 @@ rel41's partition, routed, repaired and filled:
 Top
 ---
 
-rel40's top placed at 20:28 on 2026-12-25 (clone at 7f5c488) and was taken up
-again at 01:21 with the clone at c7a6b45, once the partition's views had been
-written (each corner in a session of its own). rel41's top repeats its clock
-tree database (``4_1_cts.odb``) and its routed database (``5_2_route.odb``,
-SHA-1 34d61a50) are the same files as rel40's. Its global-route database
-differs from rel40's as a file, with the same log figures line by line; the
-difference was not traced further.
-
-The flow's extraction of rel40's top (``runs/35/rel40_top_extraction.txt``):
+rel41's top placed at 01:17, beside the partition, from the early views, and
+took up its clock tree at 04:29 on the partition's final views (each corner
+written in a session of its own). Its clock-tree database (``4_1_cts.odb``),
+routed database (``5_2_route.odb``, SHA-1 34d61a50), repaired database
+(``5_5_eco.odb``, 3c2ed5e6) and final database (``6_final.odb``, b5201e6c) are
+the same files as rel40's, the build of run 34 finished outside a clean build
+(its top placed at 20:28 on 2026-12-25 and was taken up again at 01:21 with
+the clone at c7a6b45). Only the global-route database differs from rel40's as
+a file, with the same log figures line by line; the difference was not traced
+further. The flow's reports after routing and after the repair
+(``5_4_routed.txt``, ``5_6_eco.txt``) are the same files in both builds
+(``runs/35/rel40_top_extraction.txt``):
 
 ================================ ==================== ====================
 extraction                       after routing        after repair, refill
@@ -152,23 +174,27 @@ The setup miss after routing lay on ``u_part3/scan_in[0]`` and ``[3]``, which
 the repair resized (22 cells) with 116 hold buffers and 60 slew buffers. Two
 antenna rounds left no net over the rule.
 
-``signoff run signoff/fdlm.toml`` on rel40's top, beside rel40's partition
-report, gave SIGNOFF FAIL with 28 checks passed and failed only ``levels``,
-which reads the partition's report (FAIL above), and ``record``, run without
-``--record`` (``runs/35/rel40_top_signoff.txt``)::
+rel41's ``make -j2 signoff`` ran ``signoff run signoff/fdlm.toml -j 8
+--record`` from 07:54 to 09:13, with the locked files beside the clone and
+rel41's partition report (SIGNOFF PASS) beside it
+(``runs/35/rel41_top_signoff.txt``)::
 
-    FAIL  levels       0 of 1 items passed, 0 s
-            fail fdlm_part: build/signoff/fdlm_part/report.json says FAIL
-    FAIL  record       18 of 20 items passed, 0 s
-            fail bench_latency_cycles: 31, recorded as 27 (within 0.54)
-            fail excepted_endpoints: 702, recorded as 698 (within 0.02)
+    PASS  drc          3 of 3 items passed, 4712 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fdlm: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every other check passed, ``drc`` with the kit's main and extra rules on the
-merged top, and the goals 9 of 9:
+``drc`` ran the kit's main and extra rules on the merged top, the partitions
+as black boxes signed off by their own run. The mutant draws left survivors
+14, 22, 91 and 98 (28 of 30 and 18 of 20, as in continuous integration; see
+Function checks). rel40's sign-off run, without ``--record`` and beside rel40's
+failing partition report, had given the same figures and failed only
+``levels`` and ``record`` (``runs/35/rel40_top_signoff.txt``).
 
 ========================== =============== ===============
-figure                     release 1.1     rel40
-                           (run 29)
+figure                     release 1.1     release 1.2
+                           (run 29)        (rel41)
 ========================== =============== ===============
 setup, slow corner         +0.349 ns       +0.269 ns
 hold, worst corner         +0.141 ns       +0.116 ns
@@ -176,33 +202,80 @@ port skew                  0.297 ns        0.109 ns
 static drop                0.499%          0.537%
 power at the workload      99.35 mW        99.38 mW
 top cells (placed)         14,235          13,077
+top cell area              294,301 um2     294,209 um2
+top wire length            2.553 m         2.578 m
 ========================== =============== ===============
 
-The project checks on rel40's final databases (run by hand, as ``make
-signoff`` runs them, each with its own log):
+The project checks ran in ``make -j2 signoff`` after both sign-off runs and
+the kit's full deck, on rel41's final databases of both levels, each with its
+own log (``runs/35/rel41_project_checks.txt``, ``runs/35/rel41_flat_timing.txt``):
 
 ================ ======= =====================================================
 check            verdict figures
 ================ ======= =====================================================
 flat-timing      PASS    functional mode: slow setup +0.166 ns, hold +0.196
                          ns; fast hold +0.062 ns; shift mode: slow setup
-                         +1.124 ns (``runs/35/rel40_flat_timing.txt``)
+                         +1.124 ns, fast hold +0.062 ns
 clock-skew       PASS    boundary skew of every partition
 sim-scan         PASS    all 4 chains of the partition and all 19 of the top
 sim-reset        PASS    no unknown control output after reset at either level
-checklist-fill   PASS    density gradient within 20 points on 7 layers
+checklist-fill   PASS    density gradient within 20 points on 7 layers at both
+                         levels, and the windows of the top's 5 regions
 checklist-spares PASS    partition 592 spares (0.99%), farthest cell 137.3 um;
                          top 109 (0.93%), 145.0 um
 checklist-decap  PASS    every free site but those in runs narrower than
                          ``sg13g2_decap_4``
 drc-markers      PASS    no marker in the 10 reports of the top's sign-off
-drc-merged       not run the kit's full deck on the merged GDS (75 minutes
-                         in run 29) did not fit in the session
+drc-merged       PASS    the kit's full deck on the merged GDS as streamed
+                         (9,304 s, 4,489 in run 29): ``Rule M3.d: 0
+                         error(s)``, every rule of the extra deck 0; its only
+                         markers the 2,560 ``metal1_pin_Offgrid`` inside the
+                         16 memory copies, as in run 29
 ================ ======= =====================================================
 
-.. image:: pictures/fdlm_final_rel40_35.png
-   :alt: rel40's top, routed, repaired and filled
+The last step of ``make -j2 signoff`` reads every verdict
+(``runs/35/rel41_verdicts.txt``)::
 
+    PASS build/signoff/fdlm_part.log: SIGNOFF PASS fdlm_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS build/signoff/fdlm.log: SIGNOFF PASS fdlm: 30 passed; not applicable: frozen, rebuilt, faults, record
+    ...
+    PASS build/signoff/drc-merged.log: PASS drc-merged
+    verdicts: all 11 runs passed
+
+The figures of every project check equal those that the same checks gave on
+rel40's final databases, run by hand before (``runs/35/rel40_project_checks.txt``,
+``runs/35/rel40_flat_timing.txt``).
+
+.. image:: pictures/fdlm_final_35.png
+   :alt: release 1.2's top (rel41), routed, repaired and filled
+
+
+Hand-off
+--------
+
+``make handoff`` started in the same clone at 11:00, after ``make -j2
+signoff``, and failed at 11:13 on the slow model's check against flat timing::
+
+    handoff_harness: ahb_hrdata[4] hold: 0.4185 against 0.4306 (-0.0121 ns)
+    FAIL handoff_harness: 1 figures of the slow model differ from flat timing by more than 0.01 ns
+
+An output's clock-to-output table serves both the chip's setup check, derated
+by 1.05, and its hold check, derated by 0.95, and ``scripts/handoff_calibrate.tcl``
+shifted it by the setup difference alone. For ``ahb_hrdata[4]`` the model as
+written read setup 91.5 ps below flat timing and hold 70.7 ps above it, so the
+setup shift (-87.1 ps) left hold 12.1 ps short, pessimistic but outside the
+check's 10 ps. The calibration now gives each output the shift that leaves
+the same error in setup and hold, (setup difference - hold difference) /
+(1.05 + 0.95); from the run's own harness and flat slacks, the largest error
+of an output falls from 12.1 to 6.4 ps at the slow corner and from 5.2 to
+2.7 ps at the fast one. The check and its tolerance are unchanged.
+
+``make handoff`` with the repaired calibration, run again in the clone once
+it had moved to the commit that brings the repair, passed:
+both models within 0.01 ns of flat timing at all 563 port slacks and every
+clock-tree path, the plain constraints equal to sign-off's within 0.0005 ns in
+both modes and corners, and each check rejecting its case
+(``runs/35/rel41_handoff_NOTE.txt``, ``runs/35/rel41_handoff_SHA256SUMS``).
 
 Function checks
 ---------------
@@ -225,23 +298,24 @@ argument, not a proof.
 Open
 ----
 
-* rel41's ``make -j2 signoff`` had not ended: it was in the top's repair
-  after routing, started at 05:44, when this record was written. That stage,
-  the top's fill, the top's sign-off run, ``make drc-merged``, the
-  project checks and ``make handoff`` are still to run. The build folder is
-  kept for the next start of ``make -j2 signoff`` in the same clone, which
-  reruns only the stage that was stopped.
-* The top's figures above are rel40's. rel41's partition is the same file as
-  rel40's (``6_final.odb``, SHA-1 8d835fa4), its GDS matches rel40's in
-  every record but the write dates, and both sign-off runs read the same
-  partition figures.
-* rel40's runs had no locked files beside them (``lock`` N/A) and no
-  ``--record``. ``make drc-merged`` did not run on rel40's top.
+* rel41 is a clean build resumed once: the session's end stopped it three
+  minutes into the top's repair after routing, and the second start of
+  ``make -j2 signoff`` in the same clone reran that stage and every one
+  after it. The stages that ran before the stop were not run again.
 * The partition's area goal moved from 1,030,000 to 1,041,000 um2 for the
   repaired RTL. The built area is 2.8% above release 1.1's.
 * A clean build takes about eight hours, so ``make -j2 signoff`` and ``make
   handoff`` no longer end within one working session. Run 29 took 4 h 10 min.
   The partition's tree stage (42 minutes, 7 in run 29), detailed routing (90
-  minutes, 49) and repair after routing (75 minutes, 35) and the top's detailed
-  routing (64 minutes, 18) grew with the repaired RTL and the flow changes of
-  runs 30 to 34. Each was read from its log; none was shortened.
+  minutes, 49) and repair after routing (75 minutes, 35), the top's detailed
+  routing (69 minutes, 18) and the kit's full deck on the merged GDS (155
+  minutes, 75; most of it in the deck of extra and density rules, which
+  prints nothing until it ends) grew with the repaired RTL and the flow
+  changes of runs 30 to 34. Each was read from its log; none was shortened.
+* The hand-off model's input setup arcs take shifts of up to 5.2 ns at the
+  slow corner (3.7 ns in run 29) from the calibration, for ports whose arcs
+  as written differ that much from flat timing. The model's check passes
+  with them; the cause was not traced.
+* The mutant survivors at the top (14, 22, 91, 98) and in the partition (26,
+  105) stand, argued in ``doc/verification.rst``; the arguments are not
+  proofs.

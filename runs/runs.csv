@@ -66,3 +66,6 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 35,fdlm,bdedcfa,7f5c488,repair and refill (rel40; extracted),+0.255,0.000,+0.116,,0 (router),,35-release-1.2.rst
 35,fdlm,bdedcfa,7f5c488,sign-off (rel40; no --record),+0.269,0.000,+0.116,,0,294209,35-release-1.2.rst
 35,fdlm,bdedcfa,7f5c488,flat timing across both levels (rel40; functional mode),+0.166,0.000,+0.062,,,,35-release-1.2.rst
+35,fdlm_part,bdedcfa,7f5c488,"sign-off (rel41; release 1.2, clean build; --record)",+0.118,0.000,+0.031,,"0; sign-off DRC clean, extra rules included",1032292,35-release-1.2.rst
+35,fdlm,bdedcfa,7f5c488,"sign-off (rel41; release 1.2, clean build resumed once; --record; no ECO)",+0.269,0.000,+0.116,,"0; sign-off DRC clean with main and extra rules; kit's full deck on the merged GDS, M3.d 0",294209,35-release-1.2.rst
+35,fdlm,bdedcfa,7f5c488,"flat timing across both levels (rel41; functional mode)",+0.166,0.000,+0.062,,,,35-release-1.2.rst

@@ -1,22 +1,22 @@
 name,figure,value
 fdlm,bench_lanes,3
-fdlm,bench_latency_cycles,27
+fdlm,bench_latency_cycles,31
 fdlm,bench_poles,126
-fdlm,bench_step_cycles,266
-fdlm,cell_area_um2,294301
+fdlm,bench_step_cycles,262
+fdlm,cell_area_um2,294209
 fdlm,core_area_um2,9.45036e+06
 fdlm,die_area_um2,9.65303e+06
-fdlm,excepted_endpoints,698
+fdlm,excepted_endpoints,702
 fdlm,exceptions,24
-fdlm,hold_slack_ns,0.141254
+fdlm,hold_slack_ns,0.116184
 fdlm,max_delays_ns,7.4
 fdlm,period_ns,7.407
 fdlm,pole_capacity_shortfall,0
-fdlm,power_mw,99.3533
-fdlm,setup_slack_ns,0.349226
-fdlm,synth_cells,4391
-fdlm,timed_endpoints,11849
-fdlm,wire_length_um,2.55271e+06
+fdlm,power_mw,99.3792
+fdlm,setup_slack_ns,0.268577
+fdlm,synth_cells,4402
+fdlm,timed_endpoints,11873
+fdlm,wire_length_um,2.57796e+06
 fdlm_eco,bench_lanes,3
 fdlm_eco,bench_latency_cycles,27
 fdlm_eco,bench_poles,126

@@ -6,10 +6,14 @@
 # This shifts each port's arcs by its difference at the constraints' operating point: the model as written, timed as
 # a cell in the harness (scripts/handoff_harness.tcl, HANDOFF_HARNESS_ONLY), against flat timing of the same
 # constraints. An input's setup and recovery arcs take the setup difference, its hold and removal arcs the hold
-# difference; an output's delay tables (not its transitions) take the setup difference divided by the late derate.
+# difference. An output's delay tables (not its transitions) are one table for both checks, which the chip derates
+# by the late factor for setup and by the early one for hold: the shift that meets flat timing's setup slack is the
+# setup difference divided by the late derate, the one that meets its hold slack the hold difference, negated,
+# divided by the early derate. Where the two differ, the output takes the shift that leaves the same error in both,
+# (setup difference - hold difference) / (late + early); with no hold figure, the setup shift.
 # Clock-tree paths are left as written. Every shift is listed in the report.
 # Usage: tclsh handoff_calibrate.tcl MODEL HARNESS_SLACKS FLAT_SLACKS SDC OUTPUT REPORT, with SDC the constraints of
-# both timings, whose late cell derate the chip applies to the model's delay tables
+# both timings, whose late and early cell derates the chip applies to the model's delay tables
 
 proc stop {text} {
     puts "FAIL handoff_calibrate: $text"
@@ -27,12 +31,17 @@ foreach file [list $model_file $harness_file $flat_file $sdc_file] {
 }
 set input [open $sdc_file]
 set late ""
+set early ""
 foreach line [split [read $input] "\n"] {
     regexp {^\s*set_timing_derate\s+-late\s+(?:-cell_delay\s+)?([0-9.]+)\s*$} $line -> late
+    regexp {^\s*set_timing_derate\s+-early\s+(?:-cell_delay\s+)?([0-9.]+)\s*$} $line -> early
 }
 close $input
 if {![string is double -strict $late] || $late <= 0} {
     stop "no late cell derate in $sdc_file"
+}
+if {![string is double -strict $early] || $early <= 0} {
+    stop "no early cell derate in $sdc_file"
 }
 if {[catch {
     set harness [read_port_slacks $harness_file]
@@ -106,9 +115,14 @@ foreach line $lines {
                 }
             }
             rising_edge - falling_edge - combinational {
-                if {[dict exists $shifts $pin setup]} {
+                if {[dict exists $shifts $pin setup] && [dict exists $shifts $pin hold]} {
+                    set delta [expr {([dict get $shifts $pin setup] - [dict get $shifts $pin hold]) / ($late + $early)}]
+                    set tables {cell_rise cell_fall}
+                } elseif {[dict exists $shifts $pin setup]} {
                     set delta [expr {[dict get $shifts $pin setup] / $late}]
                     set tables {cell_rise cell_fall}
+                } elseif {[dict exists $shifts $pin hold]} {
+                    stop "$pin has a hold figure and no setup figure"
                 }
             }
             min_clock_tree_path - max_clock_tree_path {

@@ -11,64 +11,52 @@ direct unit. The top level, `fdlm`, places four copies above a strip that holds
 the solver link, the wave crossbar and an AHB-Lite register port on the fabric
 clock.
 
-![top level of release 1.1, routed and filled, run 29](runs/pictures/fdlm_final_29.png)
+![top level of release 1.2, routed, repaired and filled, run 35](runs/pictures/fdlm_final_35.png)
 
-**Status: release 1.1 is built as run 29 (`runs/29-release-1.1.rst`): `make
--j2 signoff` from a clean checkout of 990f56b in an empty build folder.**
-Both levels give SIGNOFF PASS (`fdlm_part`: setup +0.064 ns, hold +0.055 ns,
-static drop 0.527%; `fdlm`, with the kit's main and extra rules on the merged
-top: setup +0.349 ns, hold +0.141 ns, static drop 0.499%), with every goal
-met, and every project check passes: the last step of `make signoff`
-prints `verdicts: all 11 runs passed`, and `make handoff` builds the package.
-The release recovers power and area at the same function, clocks, outline and
-pins: 21.15 mW a partition (26.82 at release 1.0.2) and
-99.35 mW for the block (125.59), 1,004,426 um2 of partition
-cells (1,084,717), from a clock tree of `sg13g2_buf_8`, shared tie cells and a
-top drawn for the kit's extra rules without an ECO (`runs/28-release-1.1.rst`).
-Known weaknesses of release 1.1: the partition's spare
-cells are 0.61% of its instances (the check allows 0.5 to 1.5%; the
-requirement asks for about 1%), and its port skew leaves 0.067 ns to the
-limit; `scan_in[13]` into `u_part3` keeps +0.040 ns in flat timing.
+**Status: release 1.2 is built as run 35 (`runs/35-release-1.2.rst`): `make
+-j2 signoff` from a clean clone of c7a6b45 in an empty build folder (rel41),
+stopped once by the end of a working session in the top's repair after
+routing and started again in the same clone and folder, where make reran only
+that stage and those after it.** Both levels give SIGNOFF PASS with the
+locked limits compared and the figures recorded in `runs/signoff.csv`
+(`fdlm_part`, 29 passed: setup +0.118 ns, hold +0.031 ns, port skew 0.336 ns,
+static drop 0.416%, 20.89 mW and 1,032,292 um2 of cells; `fdlm`, 30 passed,
+with the kit's main and extra rules on the merged top: setup +0.269 ns, hold
++0.116 ns, static drop 0.537%, 99.38 mW), with every goal met, and every project check passes: the last step of `make
+signoff` prints `verdicts: all 11 runs passed`, and `make handoff` builds the package
+(its model's calibration was repaired for this release: run 35's record).
+The build takes about eight hours, nearly twice release 1.1's, so it no
+longer ends within one working session.
+
+Release 1.2 holds the RTL repairs of `runs/32-release-1.2.rst` and
+`runs/34-release-1.2.rst` (bdedcfa) and the flow changes of runs 30, 31, 33
+and 34 (spare cells for each level as a whole, shared ties at the top, chains
+stitched by clock leaf, partition views with derated check arcs, the
+partition's clock tree balanced against global-route parasitics, buffering and
+clock delays in the repair after routing). The repairs: the prefetch walk no
+longer restarts inside a pass, and a coefficient write between passes no
+longer delays a pass; a short pass no longer replaces the group values before
+the direct unit has read them; the step count since a restart wraps
+correctly; a partner wave that arrives in the cycle of a restart beat or while
+the beat waits in the port registers is kept; one end's step at full capacity
+takes at most 268 cycles for any filter mix, register traffic included (284
+before; the latency is 31 cycles, 27 before); and a reset of one clock domain
+can no longer complete or repeat a register access. Every run of the
+testbench, the five-lane test and the bridge test pass, and each new case
+fails on the RTL before its repair. The partition's cell-area goal is
+1,041,000 um2 for release 1.2 (release 1.1's was 1,030,000), since the repairs
+add 3,826 synthesized cells. Known weaknesses: the mutant draws leave four
+survivors at the top and two in the partition, argued unreachable at the top
+in `doc/verification.rst` (arguments, not proofs).
+
 The sign-off note is `doc/signoff.rst`, the releases and their history
 `doc/releases.txt`, and the power and area breakdown of release 1.0.2's layout
-`runs/27-power-breakdown.rst`. Release 1.0.3 (commit 5417f46) stays buildable
-from its own commit, and release 1.1 from b3ee6b4.
-
-**The head of `main` (release 1.2) is not signed off yet.** It holds the RTL
-repairs of `runs/32-release-1.2.rst` and `runs/34-release-1.2.rst` and the
-flow changes for release 1.2 (spare cells for each level as a whole, shared
-ties at the top, chains stitched by clock leaf, partition views with derated
-check arcs, the partition's clock tree balanced against global-route
-parasitics, buffering and clock delays in the repair after routing: runs 30,
-31, 33 and 34). The repairs: the prefetch walk no longer restarts inside a
-pass, and a coefficient write between passes no longer delays a pass; a short
-pass no longer replaces the group values before the direct unit has read
-them; the step count since a restart wraps correctly; a partner wave that
-arrives in the cycle of a restart beat or while the beat waits in the port
-registers is kept; one end's step at full capacity takes at most 268 cycles
-for any filter mix, register traffic included (284 before; the latency is 31
-cycles, 27 before); and a reset of one clock domain can no longer complete or
-repeat a register access. Every run of the testbench, the five-lane test and
-the bridge test pass, and each new case fails on the RTL before its repair.
-
-Run 35 (`runs/35-release-1.2.rst`) is release 1.2's clean build, `make -j2
-signoff` from a clean clone in an empty build folder (rel41). It takes about
-eight hours, nearly twice release 1.1's, and had reached the top's
-repair after routing when this record was written (its routed top is the
-same file as rel40's). Its partition gives **SIGNOFF
-PASS** (29 passed, locked files compared, figures recorded in
-`runs/signoff.csv`): setup +0.118 ns, hold +0.031 ns, port skew 0.336 ns,
-static drop 0.416%, 20.89 mW and 1,032,292 um2 of cells. The same layout,
-built once more outside a clean build (rel40, whose partition databases are
-the same files as rel41's), passes every check of the top as well (setup
-+0.269 ns, hold +0.116 ns, static drop 0.537%, 99.38 mW, the kit's main and
-extra rules on the merged top) but `levels` and `record`, which read that
-build's partition report and release 1.1's figures. Every project check but
-`make drc-merged`, which was not run, passes on it, flat timing across the
-hierarchy at +0.166 ns setup and +0.062 ns hold (`runs/35-release-1.2.rst`). The partition's cell-area goal is 1,041,000 um2
-for release 1.2 (1,032,292 um2 built; release 1.1's goal was 1,030,000), since
-the repairs add 3,826 synthesized cells. Until rel41's `make signoff` and
-`make handoff` end, release 1.1 stays the signed-off release.
+`runs/27-power-breakdown.rst`. Release 1.1 (run 29, `runs/29-release-1.1.rst`)
+stays buildable from b3ee6b4, release 1.0.3 from 5417f46. Release 1.1 gave
+SIGNOFF PASS at both levels at RTL d32d073, which carries the defects that
+release 1.2 repairs: 21.15 mW a partition and 99.35 mW for the block, from a
+clock tree of `sg13g2_buf_8`, shared tie cells and a top drawn for the kit's
+extra rules without an ECO (`runs/28-release-1.1.rst`).
 
 ![release 1.2's partition, routed, repaired and filled (run 35, rel41)](runs/pictures/fdlm_part_final_35.png)
 
@@ -88,33 +76,33 @@ the same value unless a row says otherwise. Run 29 is release 1.1's clean build,
 | pole capacity at full load | 42 x LANES = 126 | 126 | bench, `FIGURE poles` |
 | testbench at both levels | every run passes | 12 of 12 at the head | `signoff --only bench` |
 | mutants, all / control | 26 of 30 / 14 of 20 | head (bdedcfa's RTL, on 19940f9): top 28 / 18, partition 29 / 19; runs 22 to 29: top 28 / 19, partition 29 / 20 | `signoff --only mutants`, run 35 |
-| line and branch coverage | 90% | 99.7% and 99.4% | `signoff` coverage at the top, run 29 |
+| line and branch coverage | 90% | release 1.2: 99.26% and 98.99% at the top, 99.30% and 99.07% in the partition (run 35); release 1.1: 99.7% and 99.4% at the top (run 29) | `signoff` coverage, runs 29 and 35 |
 | partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9%; the repaired RTL starts at 53.6% in the same outline (`OUTLINE_CELL_AREA`, run 33) | `signoff`, run 22; run 33 |
 | die outline | about 2.2:1, at most 9,696,000 um2 | 4,601.28 x 2,097.90 um (9,653,025 um2), 2.193 | run 22 (floorplan) |
 | channels between partitions | up to 40 um | 29.68 um, derived from the partition's width for its TopMetal2 fill (`flow/lib/channel.tcl`) | run 22 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
-| partition instances | 16,500 planned | 57,361 placed, fill, decap and taps aside (sign-off's placed cells); 61,410 at release 1.0.2 | `signoff`, run 29 |
-| top instances | 12,000 planned | sign-off's placed cells, fill, decap and taps aside: 14,235 (release 1.1); 14,461 at release 1.0.2 after its ECO | `signoff`, run 29 |
+| partition instances | 16,500 planned | release 1.2: 59,830 placed, fill, decap and taps aside (sign-off's placed cells, run 35); release 1.1: 57,361; 61,410 at release 1.0.2 | `signoff`, runs 29 and 35 |
+| top instances | 12,000 planned | sign-off's placed cells, fill, decap and taps aside: 13,077 (release 1.2, run 35); 14,235 (release 1.1); 14,461 at release 1.0.2 after its ECO | `signoff`, runs 29 and 35 |
 | setup at placement, slow corner, partition | WNS -0.37 ns | -0.095 ns, one endpoint (run 20); -0.614 ns before the carry trees were kept (run 18) | runs 18, 20 |
 | setup after global routing, partition | | -0.172 ns at sign-off's capacitance scale | run 20 |
-| sign-off setup, slow corner | 0 ns | release 1.2's layout (rel40, run 35): partition +0.118 ns, top +0.269 ns; release 1.1: +0.064 and +0.349 ns (run 29); release 1.0.2: +0.068 and +0.170 ns (run 25) | `signoff`, runs 25, 29 and 35 |
-| sign-off hold | 0 ns | release 1.2's layout (rel40): partition +0.031 ns, top +0.116 ns; release 1.1: +0.055 and +0.141 ns, fast corner (run 29); release 1.0.2: +0.051 and +0.111 ns | `signoff`, runs 25, 29 and 35 |
-| flat timing across the hierarchy | 0 ns | release 1.2's layout (rel40): functional mode, slow setup +0.166 ns, fast hold +0.062 ns; shift mode slow setup +1.124 ns (run 35); release 1.1: functional mode, slow setup +0.040 ns (`scan_in[13]` into `u_part3`; -0.069 ns in run 28, before the top's 0.4 ns repair margin), fast hold +0.055 ns (inside the partitions); shift mode setup +0.557 ns (slow) | `make flat-timing`, run 29 |
-| clock skew, partition / flat | | release 1.2's layout (rel40): partition 0.756 ns, port registers 0.336 ns (at most 0.5, goal 0.40); top 0.822 ns, port registers 0.109 ns; `make clock-skew` passes (run 35); release 1.1: partition 1.002 ns, port registers 0.433 ns; top 0.735 ns, port registers 0.297 ns (run 29) | `signoff` and `make clock-skew`, runs 29 and 35 |
+| sign-off setup, slow corner | 0 ns | release 1.2 (rel41, run 35): partition +0.118 ns, top +0.269 ns; release 1.1: +0.064 and +0.349 ns (run 29); release 1.0.2: +0.068 and +0.170 ns (run 25) | `signoff`, runs 25, 29 and 35 |
+| sign-off hold | 0 ns | release 1.2 (rel41): partition +0.031 ns, top +0.116 ns; release 1.1: +0.055 and +0.141 ns, fast corner (run 29); release 1.0.2: +0.051 and +0.111 ns | `signoff`, runs 25, 29 and 35 |
+| flat timing across the hierarchy | 0 ns | release 1.2 (rel41): functional mode, slow setup +0.166 ns, fast hold +0.062 ns; shift mode slow setup +1.124 ns (run 35); release 1.1: functional mode, slow setup +0.040 ns (`scan_in[13]` into `u_part3`; -0.069 ns in run 28, before the top's 0.4 ns repair margin), fast hold +0.055 ns (inside the partitions); shift mode setup +0.557 ns (slow) | `make flat-timing`, run 29 |
+| clock skew, partition / flat | | release 1.2 (rel41): partition 0.756 ns, port registers 0.336 ns (at most 0.5, goal 0.40); top 0.822 ns, port registers 0.109 ns; `make clock-skew` passes (run 35); release 1.1: partition 1.002 ns, port registers 0.433 ns; top 0.735 ns, port registers 0.297 ns (run 29) | `signoff` and `make clock-skew`, runs 29 and 35 |
 | slew, capacitance, fanout | no miss | 0, 0, 0 at both levels; clock pins at most 116.8 ps (partition, run 29) against 150 ps | `signoff`, run 29 |
-| spare cells | about 1%, 150 um reach | release 1.2's layout (rel40): partition 592 (0.99%, 137.3 um), top 109 (0.93%, 145.0 um) (run 35); release 1.1: partition 350 (0.61%, 128.1 um), within the check's 0.5 to 1.5% but below 1% (700 and 1.14% at release 1.0.2; see run 29's record); top 165 (1.28%, 141.0 um) | `make checklist-spares`, run 29 |
+| spare cells | about 1%, 150 um reach | release 1.2 (rel41): partition 592 (0.99%, 137.3 um), top 109 (0.93%, 145.0 um) (run 35); release 1.1: partition 350 (0.61%, 128.1 um), within the check's 0.5 to 1.5% but below 1% (700 and 1.14% at release 1.0.2; see run 29's record); top 165 (1.28%, 141.0 um) | `make checklist-spares`, run 29 |
 | decap in free sites | every free site after spares | every free site but those in runs narrower than the smallest decap: 42,003 in the partition, 11,695 at the top | `make checklist-decap`, run 29 |
 | scan chains per partition | 4, load time in the specification | 4, of 1,864 and 1,865 flops, 74.6 us at 25 MHz | `make sim-scan`, run 22 |
 | scan chains of the top | about 1,500 flops each | 1,185, 1,186 (core clock) and 87 (fabric clock) | `make sim-scan`, run 23 |
 | scan shift and four-state reset, final netlists | every chain delivers, no unknown output | pass at both levels, all 4 chains of the partition and all 19 of the top | `make sim-scan sim-reset`, run 29 |
 | detailed routing | no violation | 0 at both levels, also after the repair stage | `signoff`, run 29 |
 | antenna | no violation | none at either level | `signoff`, run 29 |
-| static drop | 0.8% a level | release 1.2's layout (rel40): partition 0.416%, top 0.537%; release 1.1: partition 0.527% (VDD), top 0.499% (VSS); release 1.0.2: 0.601% and 0.657% after its ECO | `signoff`, runs 25 and 29 |
-| power at the workload | partition at most 22.8 mW, top at most 110 mW (goals of release 1.1) | release 1.2's layout (rel40): 99.38 mW, each partition 20.89 mW (11.06 mW of it in the clock network); release 1.1: 99.35 mW: each partition 21.15 mW (10.42 mW of it in the clock network), the top's own cells 14.78 mW; 125.6 mW at release 1.0.2 | `signoff`, run 29 |
-| density, partition | the layout rules' global and window limits | met on every layer | `signoff` drc, run 29 |
+| static drop | 0.8% a level | release 1.2 (rel41, run 35): partition 0.416%, top 0.537%; release 1.1: partition 0.527% (VDD), top 0.499% (VSS); release 1.0.2: 0.601% and 0.657% after its ECO | `signoff`, runs 25 and 29 |
+| power at the workload | partition at most 22.8 mW, top at most 110 mW (goals of release 1.1) | release 1.2 (rel41, run 35): 99.38 mW, each partition 20.89 mW (11.06 mW of it in the clock network); release 1.1: 99.35 mW: each partition 21.15 mW (10.42 mW of it in the clock network), the top's own cells 14.78 mW; 125.6 mW at release 1.0.2 | `signoff`, run 29 |
+| density, partition | the layout rules' global and window limits | met on every layer | `signoff` drc, runs 29 and 35 |
 | density gradient | 20 points | within at both levels and in the top's five regions | `make checklist-fill`, run 29 |
-| LVS | clean | pass at both levels | `signoff`, run 29 |
-| DRC, partition | clean | clean, the kit's extra rules included | `signoff`, run 29 |
+| LVS | clean | pass at both levels | `signoff`, runs 29 and 35 |
+| DRC, partition | clean | clean, the kit's extra rules included | `signoff`, runs 29 and 35 |
 | DRC, top | clean | clean with the kit's main and extra rules on the merged GDS, partitions as black boxes signed off by their own run (`Rule M3.d: 0 error(s)`, 16 in run 28); the kit's full deck on the merged GDS as streamed: `Rule M3.d: 0 error(s)`, every extra rule 0, its only markers the memories' own 2,560 pin off-grid markers | `signoff`, `make drc-markers drc-merged`, run 29 |
 
 The plan's estimate of 16,500 instances per partition left out most of the
