@@ -270,8 +270,9 @@ the same error in setup and hold, (setup difference - hold difference) /
 of an output falls from 12.1 to 6.4 ps at the slow corner and from 5.2 to
 2.7 ps at the fast one. The check and its tolerance are unchanged.
 
-``make handoff`` with the repaired calibration, run again in the clone once
-it had moved to the commit that brings the repair, passed:
+``make handoff`` with the repaired calibration, run again in the clone at
+c88bff3, the commit that brings the repair (its note and checksums written
+once more at fd51dab, which changes only ``doc/releases.txt``), passed:
 both models within 0.01 ns of flat timing at all 563 port slacks and every
 clock-tree path, the plain constraints equal to sign-off's within 0.0005 ns in
 both modes and corners, and each check rejecting its case
