@@ -22,9 +22,10 @@ locked limits compared and the figures recorded in `runs/signoff.csv`
 (`fdlm_part`, 29 passed: setup +0.118 ns, hold +0.031 ns, port skew 0.336 ns,
 static drop 0.416%, 20.89 mW and 1,032,292 um2 of cells; `fdlm`, 30 passed,
 with the kit's main and extra rules on the merged top: setup +0.269 ns, hold
-+0.116 ns, static drop 0.537%, 99.38 mW), with every goal met, and every project check passes: the last step of `make
-signoff` prints `verdicts: all 11 runs passed`, and `make handoff` builds the package
-(its model's calibration was repaired for this release: run 35's record).
++0.116 ns, static drop 0.537%, 99.38 mW), with every goal met, and every
+project check passes: the last step of `make signoff` prints `verdicts: all
+11 runs passed`, and `make handoff` builds the package (its model's
+calibration was repaired for this release: run 35's record).
 The build takes about eight hours, nearly twice release 1.1's, so it no
 longer ends within one working session.
 
