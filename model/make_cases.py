@@ -1166,19 +1166,21 @@ def same_cycle_waves(case):
 def partner_steps(case, rng, count, early=None):
     """Beats as early as the credit allows, each followed by the partner's waves of its step.
 
-    early holds the step, waves and mode of a wave that came before the step's beat, whose waves are then not drawn
-    again and whose early mode is not sent again.
+    early maps the step of waves that came before the step's beat to those waves and the modes already sent; their
+    waves are then not drawn again and those modes are not sent again.
     """
+    early = early or {}
     for _ in range(count):
         case.beat(0, True)
-        if early and early[0] == case.model.step:
-            step, waves, sent = early
+        if case.model.step in early:
+            step = case.model.step
+            waves, sent = early[step]
         else:
             step, waves = partner_waves(case, rng, opening=False)
-            sent = None
+            sent = set()
         case.wait(4)
         for k in range(3):
-            if k != sent:
+            if k not in sent:
                 wave(case, step, k, waves[k])
 
 
@@ -1196,7 +1198,7 @@ def waiting_restart_waves(case):
     step, waves = partner_waves(case, rng, opening=False)
     for k in range(3):
         wave(case, step, k, waves[k])
-    partner_steps(case, rng, 5, (next_step, next_waves, 2))
+    partner_steps(case, rng, 5, {next_step: (next_waves, {2})})
 
     # Restart r, then the three waves of r and w_2(r + 1)
     case.write(PARTNER, partners(2, 0, 0, 0))
@@ -1206,7 +1208,7 @@ def waiting_restart_waves(case):
         wave(case, step, k, waves[k])
     next_step, next_waves = partner_waves(case, rng, opening=True)
     wave(case, next_step, 2, next_waves[2])
-    partner_steps(case, rng, 5, (next_step, next_waves, 2))
+    partner_steps(case, rng, 5, {next_step: (next_waves, {2})})
 
     case.comment("restart beat taken at once by an idle partition, with w_2(r + 1) in the next cycle")
     case.write(PARTNER, partners(3, 0, 0, 0))
@@ -1218,7 +1220,7 @@ def waiting_restart_waves(case):
     case.wait(2)
     for k in range(3):
         wave(case, step, k, waves[k])
-    partner_steps(case, rng, 5, (next_step, next_waves, 2))
+    partner_steps(case, rng, 5, {next_step: (next_waves, {2})})
 
     # The model takes the wave after the beat, as the partition does with a wave in the beat's own cycle
     case.comment("restart beat taken at once by an idle partition, with w_1(r + 1) in its own cycle")
@@ -1233,7 +1235,93 @@ def waiting_restart_waves(case):
     case.wait(2)
     for k in range(3):
         wave(case, step, k, waves[k])
-    partner_steps(case, rng, 5, (next_step, next_waves, 1))
+    partner_steps(case, rng, 5, {next_step: (next_waves, {1})})
+
+
+def waves_ahead_of_walk(case, rng, modes):
+    """Restart r, then one wave of each later step r + 1, r + 2 and on in the next cycles, then the three waves of r.
+
+    Each of these waves arrives after the restart beat, so the clearing walk must keep every one of them.
+    """
+    case.beat(0, True)
+    early = {}
+    for ahead, mode in enumerate(modes, start=1):
+        step = (case.model.step + ahead) % 256
+        waves = [rng.randrange(-WAVE_LIMIT, WAVE_LIMIT) for _ in range(3)]
+        case.model.parts[0].write_wave(step, case.model.step_count + ahead, waves)
+        wave(case, step, mode, waves[mode])
+        early[step] = (waves, {mode})
+    step, waves = partner_waves(case, rng, opening=False)
+    for k in range(3):
+        wave(case, step, k, waves[k])
+    partner_steps(case, rng, len(modes) + 4, early)
+
+
+def waves_before_restart(case, rng, later):
+    """The three waves of step r while the pass of step r - 1 runs, then waves of later steps, then the restart beat.
+
+    The waves wait 60 cycles after the beat of step r - 1, so that the partition has taken that beat.
+    later lists (steps ahead of r, mode) of the waves of later steps. The slot of step r is kept, and the waves of the
+    later steps, which arrive before the restart beat, are cleared: the model never takes them, and the partner sends
+    all three waves of each of those steps again after its beat.
+    """
+    case.wait(60)
+    step, waves = partner_waves(case, rng, opening=True)
+    for k in range(3):
+        wave(case, step, k, waves[k])
+    for ahead, mode in later:
+        wave(case, (step + ahead) % 256, mode, rng.randrange(-WAVE_LIMIT, WAVE_LIMIT))
+    case.beat(0, True)
+    partner_steps(case, rng, max(ahead for ahead, _ in later) + 4)
+
+
+def history_restarts():
+    """Restart rules of the wave history at the partition's ports (specification, Delayed waves)."""
+    case = Scenario("lanes5_restarts", lanes=5)
+    case.signals = {0: (0.88, 0.0)}
+    case.comment("partition window of end 0 only, LANES = 5 at full capacity")
+    case.comment("end 0 is enabled, is its own partner and restarts at its first beat")
+    case.model.write(ENABLE, 0x1)
+    case.model.write(PARTNER, partners(0, 0, 0, 0))
+    encoded = EncodedEnd(line_end(lanes=5, tau=(3.5, 7.25, 12.0), seed=21), 5)
+    case.configure(0, encoded)
+    case.read(window(0) + PSTATUS, PSTATUS_LANES)
+    rng = random.Random(43)
+    for index in range(8):
+        case.pace()
+        case.beat(0, True)
+        if index % 3 == 2:
+            case.coefficient_reads(rng, [0], 1)
+
+    case.comment("D = 3 in every mode, and end 0 takes the waves of partners outside the bench")
+    for k in range(3):
+        case.write(window(0) + DELAY_BASE + 4 * k, 3)
+
+    case.comment("restart beat taken at once by an idle partition, then w_1(r + 1) and w_1(r + 2) in the next two "
+                 "cycles, then the three waves of r")
+    case.write(PARTNER, partners(1, 0, 0, 0))
+    case.wait(400)
+    waves_ahead_of_walk(case, rng, (1, 1))
+
+    case.comment("restart beat that waits in the port registers while the last pass drains, then w_1(r + 1), "
+                 "w_0(r + 2) and w_2(r + 3) in the next three cycles, then the three waves of r")
+    case.write(PARTNER, partners(2, 0, 0, 0))
+    waves_ahead_of_walk(case, rng, (1, 0, 2))
+
+    case.comment("the three waves of r while the pass of r - 1 runs, then w_0(r + 1), then the restart beat of r, "
+                 "taken in the cycle after the credit")
+    partner_steps(case, rng, 2)
+    case.beat(0, True)
+    case.write(PARTNER, partners(3, 0, 0, 0))
+    waves_before_restart(case, rng, [(1, 0)])
+
+    case.comment("the three waves of r while the pass of r - 1 runs, then w_0(r + 1) and w_2(r + 3), then the "
+                 "restart beat of r")
+    case.beat(0, True)
+    case.write(PARTNER, partners(1, 0, 0, 0))
+    waves_before_restart(case, rng, [(1, 0), (3, 2)])
+    case.finish()
+    return case
 
 
 def lanes5():
@@ -1259,7 +1347,8 @@ def lanes5():
 
 
 SCENARIOS = [workload, core_reset, fabric_reset, backpressure, ahb_errors, delays,
-             partners_case, slow_poles, direct_terms, random_case, restarts, schedule, lanes5]
+             partners_case, slow_poles, direct_terms, random_case, restarts, schedule, lanes5,
+             history_restarts]
 
 
 def build_all():

@@ -152,66 +152,50 @@ module fdlm_hist (
     end
   end
 
-  // Remember the step of the latest wave, to keep one of this very step across a restart
-  // A partner ahead of this end in the step can deliver its wave before this end's restart beat or in its cycle.
-  logic       recent_q;
-  logic [7:0] recent_step_q;
-  logic       keep;
-
-  assign keep = (recent_q && (recent_step_q == beat_step)) || (win_valid && (win_step == beat_step));
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      recent_q <= 1'b0;
-      recent_step_q <= '0;
-    end else if (win_valid) begin
-      recent_q <= 1'b1;
-      recent_step_q <= win_step;
-    end else if (beat) begin
-      recent_q <= 1'b0;
-    end
-  end
-
   // Clear the history after a restart
   // A restart beat of step r starts a walk as soon as it reaches the port registers, before the sequencer takes it.
-  // The walk writes zeros to slot r, unless a wave of step r came first or comes with the beat, and then to slots
-  // r + 1 to r + 255, in the cycles that the port has free. Slot r + k is cleared about k cycles after the beat, long
-  // before the partner's wave of step r + k, and a read of a step before r is masked by the step count.
-  // A wave for the slot due next is written with zeros in the other modes, and the walk passes over that slot. A wave
-  // for a later slot of the steps after r is written as it comes, and the walk then clears only the slot's other
-  // modes. One such slot can wait ahead of the walk: a second one would need the partner's waves of two more steps
-  // within the walk's first cycles, and a partner's beats lie further apart than its delayed-wave reads.
-  logic       sweep_q;
-  logic [7:0] sweep_slot_q;
-  logic [7:0] sweep_end_q;
-  logic       ahead_q;
-  logic [7:0] ahead_slot_q;
-  logic [2:0] ahead_modes_q;
+  // The walk visits slots r to r + 255 in turn and writes zeros to each slot that is not marked, in the cycles that
+  // the port has free. Slot r + k is cleared about k cycles after the beat, long before the partner's wave of step
+  // r + k, and a read of a step before r is masked by the step count.
+  // Outside a walk, a slot is marked when a wave of its step arrives, and the marks are dropped when the sequencer
+  // takes a beat. A restart beat of step r keeps slot r marked if a wave of step r arrived since the last beat that
+  // the sequencer took or arrives in the restart beat's cycle, marks the slot of a wave in that cycle, and drops every
+  // other mark, so that waves of other steps that arrived before the restart beat are cleared.
+  // During the walk, a slot is marked once the walk has cleared it or a wave has written it, and the walk passes over
+  // marked slots. A wave to an unmarked slot is written with zeros in the other modes. A wave that arrives in the
+  // restart beat's cycle or after it is thus never cleared, for any number of waves and steps ahead of the walk. A
+  // beat that the sequencer takes during the walk leaves the marks.
+  logic [255:0] marked_q;
+  logic         sweep_q;
+  logic [7:0]   sweep_slot_q;
+  logic [7:0]   sweep_end_q;
 
-  logic       sweep_start;
-  logic [7:0] start_slot;
-  logic [7:0] wave_offset;
-  logic [7:0] walk_offset;
-  logic [2:0] wave_modes;
-  logic       wave_due;
-  logic       wave_ahead;
-  logic       ahead_match;
-  logic       ahead_due;
-  logic       sweep_write;
-  logic       sweep_pass;
+  logic         sweep_start;
+  logic         keep;
+  logic         wave_opens;
+  logic         walk_marked;
+  logic         wave_at_walk;
+  logic         sweep_write;
+  logic         sweep_advance;
+  logic [255:0] wave_mark;
+  logic [255:0] walk_mark;
+  logic [255:0] keep_mark;
+  logic [2:0]   wave_modes;
 
   assign sweep_start = arrive && beat_restart;
-  assign start_slot = keep ? beat_step + 8'd1 : beat_step;
+  assign keep = marked_q[beat_step] || (win_valid && (win_step == beat_step));
   assign wave_modes = 3'b001 << win_mode;
-  assign wave_offset = win_step - (sweep_start ? beat_step : sweep_end_q);
-  assign walk_offset = sweep_start ? start_slot - beat_step : sweep_slot_q - sweep_end_q;
-  assign ahead_match = ahead_q && !sweep_start && (ahead_slot_q == win_step);
-  assign wave_due = (sweep_q || sweep_start) && (wave_offset == walk_offset);
-  assign wave_ahead = (sweep_q || sweep_start) && !wave_offset[7] && (wave_offset > walk_offset);
-  assign ahead_due = ahead_q && (ahead_slot_q == sweep_slot_q);
+  assign wave_mark = 256'(win_valid) << win_step;
+  assign walk_mark = 256'(1'b1) << sweep_slot_q;
+  assign keep_mark = 256'(keep) << beat_step;
+  assign walk_marked = marked_q[sweep_slot_q];
+  assign wave_at_walk = win_valid && (win_step == sweep_slot_q);
 
-  assign sweep_write = sweep_q && !sweep_start && !win_valid && !read_now;
-  assign sweep_pass = win_valid && wave_due && !ahead_match;
+  // A wave in the restart beat's cycle opens its slot unless it is of step r, whose slot is kept
+  assign wave_opens = win_valid && (sweep_start ? (win_step != beat_step) : (sweep_q && !marked_q[win_step]));
+
+  assign sweep_write = sweep_q && !sweep_start && !walk_marked && !win_valid && !read_now;
+  assign sweep_advance = sweep_q && !sweep_start && (walk_marked || wave_at_walk || sweep_write);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,9 +204,9 @@ module fdlm_hist (
       sweep_end_q <= '0;
     end else if (sweep_start) begin
       sweep_q <= 1'b1;
-      sweep_slot_q <= start_slot + 8'(sweep_pass);
+      sweep_slot_q <= beat_step;
       sweep_end_q <= beat_step;
-    end else if (sweep_write || sweep_pass) begin
+    end else if (sweep_advance) begin
       sweep_slot_q <= sweep_slot_q + 8'd1;
       if (sweep_slot_q + 8'd1 == sweep_end_q) begin
         sweep_q <= 1'b0;
@@ -230,18 +214,15 @@ module fdlm_hist (
     end
   end
 
-  // Hold the modes of the slot that waits ahead of the walk
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ahead_q <= 1'b0;
-      ahead_slot_q <= '0;
-      ahead_modes_q <= '0;
-    end else if (win_valid && (ahead_match || (wave_ahead && (!ahead_q || sweep_start)))) begin
-      ahead_q <= 1'b1;
-      ahead_slot_q <= win_step;
-      ahead_modes_q <= (ahead_match ? ahead_modes_q : 3'b000) | wave_modes;
-    end else if (sweep_start || (sweep_write && ahead_due)) begin
-      ahead_q <= 1'b0;
+      marked_q <= '0;
+    end else if (sweep_start) begin
+      marked_q <= keep_mark | wave_mark;
+    end else if (beat && !sweep_q) begin
+      marked_q <= wave_mark;
+    end else begin
+      marked_q <= marked_q | wave_mark | ({256{sweep_write}} & walk_mark);
     end
   end
 
@@ -252,15 +233,7 @@ module fdlm_hist (
   logic [7:0]  address;
   logic [63:0] rdata_raw;
 
-  always_comb begin
-    if (win_valid) begin
-      mask_modes = sweep_pass ? 3'b111 : wave_modes;
-    end else if (ahead_due) begin
-      mask_modes = ~ahead_modes_q;
-    end else begin
-      mask_modes = 3'b111;
-    end
-  end
+  assign mask_modes = (win_valid && !wave_opens) ? wave_modes : 3'b111;
 
   assign write_data = {1'b0, {21{win_valid && (win_mode == 2'd2)}} & win_data,
                        {21{win_valid && (win_mode == 2'd1)}} & win_data, {21{win_valid && (win_mode == 2'd0)}} & win_data};

@@ -41,7 +41,8 @@ module fdlm_part_tb #(
   localparam int PSTATUS_OFFSET = 'hE00;
 
   // Bench settings
-  localparam string CASE_FILE = "tests/cases/lanes5.hex";
+  // The case file comes from +case=NAME (tests/cases/NAME.hex), lanes5 by default
+  string CASE_FILE = "tests/cases/lanes5.hex";
   localparam int COMMAND_DEPTH = 65536;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int WAVE_DELAY = 3;
@@ -420,12 +421,16 @@ module fdlm_part_tb #(
   // Command player
   initial begin : player
     int length;
+    string case_name;
     for (int entry = 0; entry < COMMAND_DEPTH; entry++) begin
       commands[entry] = '0;
     end
     clear_state();
 
     // Read the command file
+    if ($value$plusargs("case=%s", case_name)) begin
+      CASE_FILE = {"tests/cases/", case_name, ".hex"};
+    end
     $readmemh(CASE_FILE, commands);
     length = 0;
     while (length < COMMAND_DEPTH && commands[length][127:120] != OP_END) begin
