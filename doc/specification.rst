@@ -312,11 +312,15 @@ that wave writes and reads leave free. The walk starts when the restart beat
 reaches the port registers, before the sequencer takes it. The slot of step r
 is kept if a wave of step r has arrived before the restart beat or arrives in
 its cycle, since a partner ahead of this end in the step can send it that
-early. A wave of a later step that arrives in the cycle of the restart beat or
-after it is never cleared by the walk: one for a slot that the walk has yet to
-reach is written at once, and the walk later clears only that slot's other
-modes. Waves of later steps that arrived before the restart beat are cleared. The walk ends long before the first
-read of a slot that it clears.
+early; a wave counts from the end's last beat that the sequencer took, or,
+while the walk of an earlier restart runs, from that restart. A wave of a
+later step that arrives in the cycle of the restart beat or after it is never
+cleared by the walk, however many such waves and steps arrive ahead of the
+walk: the partition marks each slot that a wave writes or the walk clears, a
+wave to an unmarked slot is written with zeros in the slot's other modes, and
+the walk passes over marked slots. Waves of later steps that arrived before
+the restart beat are cleared. The walk ends long before the first read of a
+slot that it clears.
 
 Schedule
 --------

@@ -268,6 +268,27 @@ follow its beat by a few cycles. Every wave in these restarts arrives in the
 restart beat's cycle or after it, so the currents hold only if the clearing walk
 keeps all of them.
 
+``tests/lanes5`` then plays ``tests/cases/lanes5_restarts.hex`` in a second run
+of the same testbench (``+case=lanes5_restarts``), with the same configuration,
+D = 3 in every mode and four restarts that test the history's restart rules at
+the partition's ports. In the first, an idle partition takes the restart beat
+of step r and the partner's waves w_1(r + 1) and w_1(r + 2) arrive in the next
+two cycles, ahead of the clearing walk, followed by the three waves of step r.
+In the second, the restart beat waits in the port registers while the last
+pass drains, and w_1(r + 1), w_0(r + 2) and w_2(r + 3) arrive in the next three
+cycles. In the third, the three waves of step r arrive while the pass of step
+r - 1 runs, 60 cycles after its beat, then w_0(r + 1), and then the restart
+beat of step r, which the partition takes in the cycle after its credit. The
+fourth is the third with w_0(r + 1) and w_2(r + 3). After each restart, the
+beats of the following steps come as early as the credit allows, each followed
+after four cycles by the partner's waves of its step that were not sent early.
+The currents hold only if the walk keeps every wave that arrives after the
+restart beat, keeps slot r, and clears the waves of later steps that arrived
+before the restart beat, which the partner sends again after their beats. On
+the RTL of commit c5c0a82, which kept only the latest wave's step and one slot
+ahead of the walk, the case fails at command 696, and each of the four
+restarts alone fails as well; on the RTL of commit 067d04b it passes.
+
 Register bus bridge
 -------------------
 
@@ -303,38 +324,28 @@ metastable first stage, is not exercised by it.
 Surviving mutants
 -----------------
 
-On the RTL of commit bdedcfa the partition's draw catches 29 of 30 and 19 of
-20 (``signoff run signoff/fdlm_part.toml --only coverage,mutants`` on commit
-fd6f7a8). Both survivors lie in the history's clearing walk, in logic that only
-a wave for the slot that the walk clears next, or a wave of the next step in the
-restart beat's own cycle, reaches. The top never delivers such a wave, since a
-partner's wave follows its beat by more than 20 cycles, while the walk clears a
-slot a cycle. The five-lane test drives both inputs at the partition's ports and
-fails with either mutant applied by hand:
+On the RTL of commit 067d04b the partition's draw catches 30 of 30 and 20 of
+20, and the top's catches 27 of 30 and 19 of 20, with four of the control draw
+judged equivalent by the check (``signoff run signoff/fdlm_part.toml --only
+lock,design,bench,mutants`` and ``signoff run signoff/fdlm.toml --only
+lock,design,bench,mutants,coverage`` on that commit). Three survivors of the top
+are arguments of earlier releases, whose rows below still hold for this RTL:
+the first three rows (mutants 22, 97 and 14 of this draw), traced by hand and
+with a monitor over the runs of commit 00d1bb9.
 
-================================================ ===========================
-mutant                                           five-lane test
-================================================ ===========================
-``sweep_q || sweep_start`` inverted in           fails at command 901
-``wave_due`` (``fdlm_hist.sv``)
-bit 1 of ``start_slot - beat_step`` stuck at 1   fails at command 1019 (the
-in ``walk_offset`` (``fdlm_hist.sv``)            restart with w_1(r + 1) in
-                                                 the beat's cycle)
-================================================ ===========================
-
-On the RTL of commit d3a9003 the mutant check catches 30 of 30 and 20 of 20 at
-the partition. On the RTL of commit bdedcfa it catches 28 of 30 and 18 of 20 at
-the top (``signoff run signoff/fdlm.toml --only lock,design,bench,coverage,mutants``
-on commit c7a6b45). The four survivors at the top are those of the table's
-first four rows, and none of them can change an output that the bench sees.
-This is an argument, not a proof. The first three were traced by hand and with
-a monitor over the runs of commit 00d1bb9. The fourth was traced by hand and
-with a monitor over the twelve runs of commit c7a6b45, in which no wave of a
-step after a restart arrived within 59 cycles of the walk's start. The
-five-lane test fails at command 907 with the fourth applied by hand, in the
-restart whose wave of step r + 1 arrives in the cycle after the restart beat.
-The last row is the partition's survivor at 00d1bb9, which the current runs
-catch.
+The fourth survivor, mutant 2, inverts the restart condition of the history's
+marks in ``u_part2.u_hist``, so that a mark lasts one cycle, except the restart
+slot's. It changes the memory only where, during a walk, a wave or the walk
+meets a slot that a wave wrote two or more cycles before. A monitor added to a
+scratch copy of this RTL, over the twelve runs of the testbench, found no such
+wave, and the walk meeting such a slot twice, both in ``restarts``: in
+``u_part2``, the walks of the restarts of steps 140 and 154 reach slot r - 1,
+which the partner's waves of step r - 1 wrote after the restart beat. The
+mutant clears that slot, as the RTL of commit c5c0a82 did. The slot is read
+next for step r + 255, and the walks of the next restarts (steps 147 and 161)
+clear it first. This is an argument with a monitor, not a proof. The five-lane
+test fails with the mutant applied by hand, at command 907 of ``lanes5`` and at
+command 690 of ``lanes5_restarts``.
 
 ======================================= =========================================
 mutant                                  why no output changes
@@ -352,18 +363,13 @@ mutant                                  why no output changes
 lane reset stage                        (functional mode); nothing reaches it
                                         before the bridge's reset handshake,
                                         about ten cycles after the release
-``ahead_q`` load condition stuck at 0   the partner's beat of step r + 1 leaves
-in ``u_part1.u_hist``                   the link's buffer after the restart beat
-                                        of step r, and its wave leaves in cycle
-                                        11 of that beat and passes three
-                                        registers, so it arrives at least 14
-                                        cycles after the walk starts, when the
-                                        walk has passed slot r + 1
-partition ``walk_q`` stuck at 0 when    a running walk is never blocked: after a
-the walk cannot issue                   pass it starts only with no entry
-                                        pending, and after a reset or a
-                                        coefficient write no pass starts before
-                                        it ends
+``sweep_start`` inverted as the         at the top, a partner's waves of a step
+condition of the marks' restart load    arrive in three consecutive cycles, so
+in ``u_part2.u_hist``                   each wave of a burst still sees the mark
+                                        of the one before; the only slot that
+                                        the walk meets after a wave is slot
+                                        r - 1, which no read reaches before the
+                                        next restart's walk
 ======================================= =========================================
 
 Running

@@ -64,12 +64,14 @@ max = 22.8
 [[goal]]
 figure = "clock_power_mw"
 
-# Cell area 4% below release 1.0.2's 1,084,720 um2. Release 1.1 held 5% (1,030,000) on the RTL of d32d073. The repairs
-# of release 1.2 add 3,826 synthesized cells (93,657 against 89,831, 4.3%), and their routed partition came out at
-# 1,032,300 um2 (runs/35-release-1.2.rst).
+# Cell area 1.2% below release 1.0.2's 1,084,720 um2. Release 1.1 held 5% (1,030,000) on the RTL of d32d073, and
+# release 1.2 4% (1,041,000), since its repairs add 3,826 synthesized cells (93,657 against 89,831) and its routed
+# partition came out at 1,032,292 um2 (runs/35-release-1.2.rst). The history's marks per slot (067d04b) add 4,459
+# synthesized cells (98,120 against 93,661) and 29,920 um2 at placement (1,242,800 against 1,212,880 um2, memories
+# included; runs/36-release-1.3.rst), which would put the routed partition near 1,062,000 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 1041000
+max = 1072000
 
 # Port skew with margin below the limit of 0.5 ns: release 1.1 kept 0.433 ns (run 29), and its first start, with 170
 # more spare cells, failed at 0.677 ns, since the clock wires into the channels between the memories route round

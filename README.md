@@ -13,7 +13,22 @@ clock.
 
 ![top level of release 1.2, routed, repaired and filled, run 35](runs/pictures/fdlm_final_35.png)
 
-**Status: release 1.2 is built as run 35 (`runs/35-release-1.2.rst`): `make
+**Status: main's head carries one RTL repair after release 1.2 and is not
+signed off.** The wave history keeps every partner wave that arrives after a
+restart beat, however many waves and steps arrive ahead of its clearing walk,
+and keeps the restart step's slot whatever waves of other steps arrived before
+the beat (067d04b; the five-lane test's `lanes5_restarts` case, which fails
+on release 1.2's RTL). Every run of the testbench, the five-lane test and the
+bridge test passes at the head; its mutant draws leave four survivors at the
+top and none in the partition, argued in `doc/verification.rst` (arguments,
+not proofs). The partition's cell-area goal is 1,072,000 um2 for the head,
+since the marks add 4,459 synthesized cells. Its clean
+build, run 36 (`runs/36-release-1.3.rst`), lays it out with the repairs of
+release 1.2 and has not ended: a clean build takes about eight hours, more
+than one working session. Until it signs off, release 1.2 below is the
+signed-off release, built from c7a6b45 and recorded at fd51dab.
+
+**Release 1.2 is built as run 35 (`runs/35-release-1.2.rst`): `make
 -j2 signoff` from a clean clone of c7a6b45 in an empty build folder (rel41),
 stopped once by the end of a working session in the top's repair after
 routing and started again in the same clone and folder, where make reran only
@@ -48,7 +63,7 @@ fails on the RTL before its repair. The partition's cell-area goal is
 1,041,000 um2 for release 1.2 (release 1.1's was 1,030,000), since the repairs
 add 3,826 synthesized cells. Known weaknesses: the mutant draws leave four
 survivors at the top and two in the partition, argued unreachable at the top
-in `doc/verification.rst` (arguments, not proofs).
+in `doc/verification.rst` as of fd51dab (arguments, not proofs).
 
 The sign-off note is `doc/signoff.rst`, the releases and their history
 `doc/releases.txt`, and the power and area breakdown of release 1.0.2's layout
@@ -76,7 +91,7 @@ the same value unless a row says otherwise. Run 29 is release 1.1's clean build,
 | lanes, set from the first synthesis | 3 to 5, nearest 16,500 cells | 3 | run 01 |
 | pole capacity at full load | 42 x LANES = 126 | 126 | bench, `FIGURE poles` |
 | testbench at both levels | every run passes | 12 of 12 at the head | `signoff --only bench` |
-| mutants, all / control | 26 of 30 / 14 of 20 | head (bdedcfa's RTL, on 19940f9): top 28 / 18, partition 29 / 19; runs 22 to 29: top 28 / 19, partition 29 / 20 | `signoff --only mutants`, run 35 |
+| mutants, all / control | 26 of 30 / 14 of 20 | head (067d04b): top 27 / 19 (four control mutants equivalent), partition 30 / 20; release 1.2 (bdedcfa's RTL, on 19940f9): top 28 / 18, partition 29 / 19; runs 22 to 29: top 28 / 19, partition 29 / 20 | `signoff --only mutants`, runs 35 and 36 |
 | line and branch coverage | 90% | release 1.2: 99.26% and 98.99% at the top, 99.30% and 99.07% in the partition (run 35); release 1.1: 99.7% and 99.4% at the top (run 29) | `signoff` coverage, runs 29 and 35 |
 | partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9%; the repaired RTL starts at 53.6% in the same outline (`OUTLINE_CELL_AREA`, run 33) | `signoff`, run 22; run 33 |
 | die outline | about 2.2:1, at most 9,696,000 um2 | 4,601.28 x 2,097.90 um (9,653,025 um2), 2.193 | run 22 (floorplan) |
@@ -129,7 +144,7 @@ pytest.
 | `bash .ci/run` | the continuous-integration test: the model tests, the five-lane test, the bridge's reset test and its bad case, `signoff` lock, design, bench and mutants at both levels and coverage at the top, the partition through placement with its floorplan checks and their bad inputs, the bad netlists of the simulations, the verdict reader and the stage time bound on their cases, and the early sign-off of both levels |
 | `python3 -m pytest -q tests/test_model.py` | reference-model checks, including the scenario files against their generator |
 | `signoff run signoff/fdlm.toml --only lock,design,bench` | the testbench at the top level |
-| `make -C tests/lanes5` | the partition at LANES = 5 and full capacity |
+| `make -C tests/lanes5` | the partition at LANES = 5 and full capacity: the five-lane workload with the partner link's restarts (`lanes5`), and the wave history's restart rules at the partition's ports (`lanes5_restarts`) |
 | `scripts/bench_lanes.sh LANES OUT [CASE ...]` | the top-level testbench with the partitions at LANES = 4 or 5 (the RTL copied into OUT with its default changed), for the step figures of each lane count |
 | `make sim-bridge` | the AHB port and the bridge under swept core and fabric resets with 3 ns of skew between crossings, and the bad bridge that the test must reject |
 | `make place` | both levels through placement, with timing reports, pictures and floorplan checks |
