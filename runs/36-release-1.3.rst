@@ -1,0 +1,148 @@
+Run 36: the wave history's marks per slot, and a clean build of them
+=====================================================================
+
+Run 36 repairs two losses of partner waves at the partition's ports, which the
+restart rules of the specification (Delayed waves) forbid, and starts a clean
+build of the repaired RTL with release 1.2's flow (rel42). The record is
+written while the build runs; the sections below say what had ended.
+
+The repair
+----------
+
+On the RTL of c5c0a82 (bdedcfa's), ``fdlm_hist`` remembered the step of the
+latest wave only (``recent_q``, ``recent_step_q``) and one slot that a wave of
+a later step had written ahead of the clearing walk (``ahead_q``,
+``ahead_slot_q``, ``ahead_modes_q``). Two inputs that the partition's ports
+allow, though the top never delivers them, lost waves:
+
+* a restart beat of step r followed by waves of steps r + 1 and r + 2 in the
+  next two cycles: the second wave was written under its mode's mask while
+  ``ahead_q`` held slot r + 1, and the walk then wrote zeros over all three
+  modes of slot r + 2;
+* the waves of step r during the pass of step r - 1, then a wave of step
+  r + 1, then the restart beat of step r: ``keep`` compared the beat's step
+  with the latest wave's step only, so the walk cleared slot r.
+
+067d04b replaces both registers by a mark for each of the 256 slots
+(``marked_q``):
+
+* outside a walk, a slot is marked when a wave of its step arrives, and the
+  marks are dropped when the sequencer takes a beat;
+* a restart beat of step r keeps slot r marked if a wave of step r is marked
+  or arrives in the beat's cycle, marks the slot of a wave in that cycle, and
+  drops every other mark;
+* during the walk, the walk marks each slot that it clears and passes over
+  marked slots, and a wave to an unmarked slot writes zeros into the other
+  modes and marks the slot.
+
+The walk still visits slots r to r + 255 in order, in the memory cycles that
+waves and reads leave free; it now also passes a marked slot in a busy cycle.
+One behaviour differs beyond the two cases: a wave of a step before r that
+arrives after the restart beat is kept, where c5c0a82's walk cleared it at its
+end. The specification reads a sample as zero only when its step precedes the
+restart or its slot has not been written since the restart, and the model
+(``model/fdlm_model.py``, ``valid``) keeps such a wave, so the repaired RTL
+agrees with both. The top delivers such waves: a monitor (below) saw
+``u_part2`` take waves of step r - 1 after the restart beats of steps 140 and
+154 in ``restarts``; the slot is next read for step r + 255, and the next
+restarts clear it first, so no current changes.
+
+Tests
+-----
+
+``model/make_cases.py`` writes ``tests/cases/lanes5_restarts.hex``, which
+``tests/lanes5`` plays after ``lanes5`` (``+case=`` selects the file). Four
+restarts of a five-lane partition at D = 3 follow its configuration:
+
+1. an idle partition takes the restart beat, then w_1(r + 1) and w_1(r + 2)
+   arrive in the next two cycles, then the three waves of step r;
+2. the restart beat waits in the port registers while the last pass drains,
+   then w_1(r + 1), w_0(r + 2) and w_2(r + 3) arrive in the next three cycles;
+3. the three waves of step r arrive during the pass of step r - 1, then
+   w_0(r + 1), then the restart beat of step r;
+4. as 3, with w_0(r + 1) and w_2(r + 3).
+
+Each restart is followed by beats as early as the credit allows, each with
+the partner's waves of its step that were not sent early.
+
+========================================== ======================== ==============
+run (made here)                            c5c0a82's RTL            067d04b
+========================================== ======================== ==============
+``make -C tests/lanes5``, ``lanes5``       passes                   passes
+``lanes5_restarts``                        fails at command 696     passes: 41
+                                           (expected                beats, 41
+                                           fe93bdf3b83f006fbc, got  currents
+                                           006fcaf5944dfc9871)
+restart 1 alone (scratch case file)        fails at command 696     passes
+restart 2 alone                            fails at command 696     passes
+restart 3 alone                            fails at command 700     passes
+restart 4 alone                            fails at command 701     passes
+========================================== ======================== ==============
+
+The single-restart files were written by a scratch script that calls the same
+functions for one restart each, and were not committed.
+
+Function checks on 067d04b:
+
+========================================= =====================================
+check                                     result
+========================================= =====================================
+partition: ``signoff run``, ``--only``     PASS: lock 3, design 14, bench 15,
+lock, design, bench, mutants              mutants 30 of 30 and 20 of 20
+top: ``signoff run``, ``--only`` lock,    PASS: lock 3, design 14, coverage 3,
+design, bench, mutants, coverage          bench 16; mutants 27 of 30 and 19 of
+                                          20 (four control mutants equivalent)
+``pytest tests/test_model.py``            7 passed, among them every case file
+                                          against its generator
+``make -C tests/bridge run cases``        202 passed, 0 failed; the bad bridge
+                                          rejected
+========================================= =====================================
+
+The top's survivors are 2, 14, 22 and 97. 14, 22 and 97 are the ``test_mode``,
+``index_q[17]`` and ``primed_q`` mutants argued since run 22. Mutant 2 inverts
+the restart condition of the marks' load in ``u_part2.u_hist``, so that a
+mark lasts one cycle, except slot r's. A monitor in a scratch copy of the RTL
+(not committed) printed, over the twelve runs of the top's testbench, every
+wave during a walk to a slot that a wave had written two or more cycles
+before, every slot that the walk passed for such a wave, and every wave ahead
+of the walk. It found no such wave; the walk passed two such slots, both slot
+r - 1 of ``u_part2`` in ``restarts``, written by the partner's waves of step
+r - 1 after the restart beats of steps 140 and 154 (the three waves ahead of
+the walk). Under the mutant the walk clears those slots, which no read
+reaches before the next restart's walk. Applied by hand, the mutant fails
+``lanes5`` at command 907 and ``lanes5_restarts`` at command 690.
+``doc/verification.rst`` (Surviving mutants) holds the argument.
+
+Area
+----
+
+=================================== ================ ================
+figure                              rel41 (bdedcfa)  rel42 (067d04b)
+=================================== ================ ================
+synthesized cells                   93,661           98,120
+synthesized flip-flops              7,464            7,699
+synthesized standard-cell area      743,305 um2      769,814 um2
+design area at placement, memories  1,212,880 um2    1,242,800 um2
+included                            (61%)            (62%)
+=================================== ================ ================
+
+The outline stays 1,120.32 x 1,806.84 um (``OUTLINE_CELL_AREA``), and the
+partition starts at 55.2% (53.8% for bdedcfa). The partition's cell-area goal
+becomes 1,072,000 um2 (``signoff/fdlm_part.toml``), 1.2% below release
+1.0.2's 1,084,720 um2, since the routed partition would come near 1,062,000
+um2 at release 1.2's growth from placement.
+
+Build
+-----
+
+rel42 runs ``make -j2 signoff`` from a clean clone of 067d04b in an empty
+build folder, started at 11:56 UTC on 2026-12-26, followed by ``make
+handoff``. A clean build takes about eight hours (run 35), more than one
+working session, so the build will be stopped and resumed in the same clone
+and folder, where make reruns only the stopped stage and those after it.
+
+=================================== ============= =========
+stage                               UTC           time
+=================================== ============= =========
+partition synthesis to placement    11:56 - 12:09  13 min
+=================================== ============= =========
