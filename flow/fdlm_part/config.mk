@@ -57,6 +57,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FOOTPRINT_TCL = $(BLOCK_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/macros.tcl
+# Rows of the history, coefficient and lane bands between the memories (3.78 um each); the port band takes the rest
+# These are the heights that macros.tcl derived from release 1.2's netlist (runs 34 and 35: 52.92, 408.24 and 90.72
+# um), kept as the floorplan. The band of a cell is the memory or pin that first reaches it through the netlist, so a
+# small change moves large areas: the history's marks per slot (067d04b), which join the port registers to the
+# history unit, moved 115,000 um2 into the port band, the bands would have come out 41.58, 317.52 and 49.14 um high,
+# and lane 2 missed setup by 1.14 ns at global route (0.27 ns in release 1.2) across the narrower lane band
+# (runs/36-release-1.3.rst). Leave it empty to size the bands from the netlist.
+export MACRO_BAND_ROWS = 14 108 24
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export TAPCELL_TCL = $(FDLM_ROOT)/flow/lib/rows.tcl

@@ -104,12 +104,30 @@ foreach band {history coefficient lane} {
     dict set heights $band [expr {$rows * $row_height}]
 }
 dict set heights port [expr {$free_height - [dict get $heights history] - [dict get $heights coefficient] - [dict get $heights lane]}]
+foreach band $bands {
+    puts [format "Bands: %-12s cells %8.0f um2, rows %7.2f um high from the netlist" $band \
+        [expr {[dict get $area $band] / [$block getDbUnitsPerMicron] ** 2}] [to_um [dict get $heights $band]]]
+}
+
+# Take the floorplan's band heights where the configuration gives them (MACRO_BAND_ROWS)
+if {[info exists ::env(MACRO_BAND_ROWS)] && [string trim $::env(MACRO_BAND_ROWS)] ne ""} {
+    set rows_given $::env(MACRO_BAND_ROWS)
+    if {[llength $rows_given] != 3} {
+        utl::error FLW 931 "MACRO_BAND_ROWS needs the rows of the history, coefficient and lane bands, not '$rows_given'"
+    }
+    foreach band {history coefficient lane} rows $rows_given {
+        if {![string is integer -strict $rows] || $rows * $row_height < $minimum} {
+            utl::error FLW 932 "MACRO_BAND_ROWS gives the $band band '$rows' rows, below the least of [expr {int($minimum / $row_height)}]"
+        }
+        dict set heights $band [expr {$rows * $row_height}]
+    }
+    dict set heights port [expr {$free_height - [dict get $heights history] - [dict get $heights coefficient] - [dict get $heights lane]}]
+    foreach band $bands {
+        puts [format "Bands: %-12s rows %7.2f um high as the floorplan gives them" $band [to_um [dict get $heights $band]]]
+    }
+}
 if {[dict get $heights port] < $minimum} {
     utl::error FLW 930 "the port band is left with [to_um [dict get $heights port]] um"
-}
-foreach band $bands {
-    puts [format "Bands: %-12s cells %8.0f um2, rows %7.2f um high" $band \
-        [expr {[dict get $area $band] / [$block getDbUnitsPerMicron] ** 2}] [to_um [dict get $heights $band]]]
 }
 puts [format "Bands: corridors %.2f um, east region %.2f um wide" [to_um $corridor] [to_um $east_width]]
 
