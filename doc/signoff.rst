@@ -5,8 +5,9 @@ Main's head is not signed off. It carries one RTL repair after release 1.2,
 the wave history's marks per slot (067d04b), which keep every partner wave that
 arrives after a restart beat and the restart step's slot at the partition's
 ports (``doc/verification.rst``, the five-lane test's ``lanes5_restarts``).
-Its clean build is run 36 (``runs/36-release-1.3.rst``), which had not ended
-when this note was written. The verdict below is release 1.2's, whose RTL
+Its clean build is run 36 (``runs/36-release-1.3.rst``, rel43 from ad27a4d,
+which keeps release 1.2's band heights between the partition's memories),
+which had not ended when this note was written. The verdict below is release 1.2's, whose RTL
 (bdedcfa) lacks that repair.
 
 Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release

@@ -132,17 +132,59 @@ becomes 1,072,000 um2 (``signoff/fdlm_part.toml``), 1.2% below release
 1.0.2's 1,084,720 um2, since the routed partition would come near 1,062,000
 um2 at release 1.2's growth from placement.
 
+Floorplan
+---------
+
+rel42, the first clean build of 067d04b, was stopped in the partition's
+detailed routing. ``flow/fdlm_part/macros.tcl`` sizes the history,
+coefficient and lane bands between the memories from the cells that each
+memory or pin reaches first through the netlist. The marks join the port
+registers to the history unit, and that moved about 115,000 um2 of cells into
+the port band:
+
+=============== ========================= =========================
+band            rel41 (bdedcfa)           rel42 (067d04b)
+=============== ========================= =========================
+history         34,700 um2, 52.92 um      27,169 um2, 41.58 um
+coefficient     271,797 um2, 408.24 um    217,394 um2, 317.52 um
+lane            111,919 um2, 90.72 um     88,399 um2, 49.14 um
+port            466,402 um2, 694.72 um    581,776 um2, 838.36 um
+=============== ========================= =========================
+
+The state banks moved 102 and 144 um north (``u_state_b`` from y = 712.28 to
+855.9 um), and the lane band between them shrank to 49.14 um. At global
+route the stage's repair left setup at -1.144 ns (rel41: -0.266 ns), on 172
+endpoints (68), all of the worst in lane 2. The worst path,
+``u_lane[2].u_core.u_q[1]`` to ``operand_b_q[5]``, read -1.138 ns in a
+session of its own on the global-route database: it ran from y = 775 um
+to 998, out to x = 937 um through four wire buffers, back to y = 805 and up
+to the capture register at y = 1,210 um, about 1.5 ns of wire and buffer
+delay, and its capture clock arrived 0.53 ns before its launch clock. The
+marks' own paths met (0.062 ns into ``marked_q``, 0.071 ns into the memory's
+mask pins). The 256 mark registers were placed at x = 1,039 +- 49 um,
+y = 435 +- 178 um, by the port registers, 1,250 um below the history memory.
+
+ad27a4d keeps release 1.2's band heights as the floorplan
+(``MACRO_BAND_ROWS`` = 14, 108 and 24 rows of 3.78 um in
+``flow/fdlm_part/config.mk``); ``macros.tcl`` still prints the heights that
+the netlist would give. On rel42's netlist the memories then land where
+release 1.2 had them.
+
 Build
 -----
 
-rel42 runs ``make -j2 signoff`` from a clean clone of 067d04b in an empty
-build folder, started at 11:56 UTC on 2026-12-26, followed by ``make
-handoff``. A clean build takes about eight hours (run 35), more than one
-working session, so the build will be stopped and resumed in the same clone
-and folder, where make reruns only the stopped stage and those after it.
+rel43 runs ``make -j2 signoff`` from a clean clone of ad27a4d in an empty
+build folder, started at 12:45 UTC on 2026-12-26, followed by ``make
+handoff``. rel42 (067d04b, started 11:56) was stopped at 12:44 in the
+partition's detailed routing, and its folder kept. A clean build takes about
+eight hours (run 35), more than one working session, so rel43 will be stopped
+and resumed in the same clone and folder, where make reruns only the stopped
+stage and those after it.
 
 =================================== ============= =========
-stage                               UTC           time
+stage (rel42)                       UTC           time
 =================================== ============= =========
 partition synthesis to placement    11:56 - 12:09  13 min
+partition clock tree                12:09 - 12:23  14 min
+partition global routing            12:28 - 12:40  12 min
 =================================== ============= =========

@@ -22,9 +22,11 @@ on release 1.2's RTL). Every run of the testbench, the five-lane test and the
 bridge test passes at the head; its mutant draws leave four survivors at the
 top and none in the partition, argued in `doc/verification.rst` (arguments,
 not proofs). The partition's cell-area goal is 1,072,000 um2 for the head,
-since the marks add 4,459 synthesized cells. Its clean
-build, run 36 (`runs/36-release-1.3.rst`), lays it out with the repairs of
-release 1.2 and has not ended: a clean build takes about eight hours, more
+since the marks add 4,459 synthesized cells. The
+partition's floorplan keeps release 1.2's band heights between its memories
+(ad27a4d), since the netlist's own sizing moved the state banks after the
+repair. Its clean build, run 36 (`runs/36-release-1.3.rst`, rel43 from
+ad27a4d), lays it out with the repairs of release 1.2 and has not ended: a clean build takes about eight hours, more
 than one working session. Until it signs off, release 1.2 below is the
 signed-off release, built from c7a6b45 and recorded at fd51dab.
 
