@@ -458,9 +458,12 @@ place: part-checks part-timing top-checks top-timing
 
 # Continuous integration: the partition through global placement, then sign-off's early checks on it
 .PHONY: ci-flow
-ci-flow: $(part)/stamps/synth.checked $(part)/stamps/global_place.checked
+# The early sign-off runs even when the checks of the global placement fail, and the target then fails after it
+ci-flow: $(part)/stamps/synth.checked $(part)/stamps/global_place.done
+	@status=0; $(MAKE) --no-print-directory $(part)/stamps/global_place.checked || status=$$?; \
 	signoff run signoff/fdlm_part.toml -j $(NUM_CORES) --early $(part)/results/3_3_place_gp.odb \
-		--out $(BUILD)/signoff/fdlm_part.early.ci
+		--out $(BUILD)/signoff/fdlm_part.early.ci || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "ci-flow: a check failed (status $$status)"; fi; exit $$status
 
 # Continuous integration: the top synthesized with the partition as a black box, then sign-off's early checks on it
 .PHONY: top-early
@@ -499,9 +502,23 @@ floorplan_mutations := $(sort $(wildcard tests/cases/floorplan_*.tcl))
 floorplan_settings := $(sort $(wildcard tests/cases/floorplan_*.mk))
 floorplan_constraints := $(sort $(wildcard tests/cases/floorplan_*.sdc))
 
+# A case must fail on a line of its own: the checks run once on the placed partition itself, and a case whose only
+# FAIL lines are those of that run is not taken as rejected.
+case_rejected = grep "^FAIL" $(part)/cases/$(1).log | grep -vxF -f $(part)/cases/$(2).fails \
+	|| { echo "$(1): the check failed only where the placed partition itself fails"; exit 1; }
+
 .PHONY: floorplan-cases
 floorplan-cases: $(part)/stamps/place.done
 	@mkdir -p $(part)/cases
+	@$(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,case_base_floorplan) \
+		CHECK_ODB=$(abspath $(part)/results/3_place.odb) CHECK_PLACEMENT=legal $(part_settings) \
+		> $(part)/cases/base_floorplan.log 2>&1 || true
+	@grep "^FAIL" $(part)/cases/base_floorplan.log > $(part)/cases/base_floorplan.fails || true
+	@$(call orfs_script,fdlm_part,scripts/check_constraints.tcl,case_base_constraints) CHECK_ODB=3_place.odb \
+		$(part_checks) > $(part)/cases/base_constraints.log 2>&1 || true
+	@grep "^FAIL" $(part)/cases/base_constraints.log > $(part)/cases/base_constraints.fails || true
+	@echo "== the placed partition's own FAIL lines, which no case may count on:"; \
+		cat $(part)/cases/base_floorplan.fails $(part)/cases/base_constraints.fails
 	@for mutation in $(floorplan_mutations); do \
 		name=$$(basename $$mutation .tcl); \
 		echo "== $$name"; \
@@ -511,7 +528,7 @@ floorplan-cases: $(part)/stamps/place.done
 			CHECK_ODB=$(abspath $(part)/cases)/$$name.odb CHECK_PLACEMENT=legal $(part_settings) \
 			>> $(part)/cases/$$name.log 2>&1; then \
 			echo "$$name: the check passed a bad input"; exit 1; fi; \
-		grep "^FAIL" $(part)/cases/$$name.log; \
+		$(call case_rejected,$$name,base_floorplan); \
 	done
 	@for settings in $(floorplan_settings); do \
 		name=$$(basename $$settings .mk); \
@@ -520,7 +537,7 @@ floorplan-cases: $(part)/stamps/place.done
 			CHECK_ODB=$(abspath $(part)/results/3_place.odb) CHECK_PLACEMENT=legal CHECK_LEVEL=partition \
 			CHECK_SETTINGS="$(part_config) $(part)/outline.mk $$settings" > $(part)/cases/$$name.log 2>&1; then \
 			echo "$$name: the check passed a bad input"; exit 1; fi; \
-		grep "^FAIL" $(part)/cases/$$name.log; \
+		$(call case_rejected,$$name,base_floorplan); \
 	done
 	@for sdc in $(floorplan_constraints); do \
 		name=$$(basename $$sdc .sdc); \
@@ -528,7 +545,7 @@ floorplan-cases: $(part)/stamps/place.done
 		if $(call orfs_script,fdlm_part,scripts/check_constraints.tcl,case_$$name) \
 			CHECK_ODB=3_place.odb CHECK_SDC_FILES=$(CURDIR)/$$sdc > $(part)/cases/$$name.log 2>&1; then \
 			echo "$$name: the check passed a bad input"; exit 1; fi; \
-		grep "^FAIL" $(part)/cases/$$name.log; \
+		$(call case_rejected,$$name,base_constraints); \
 	done
 	@echo "floorplan-cases: every bad input was rejected"
 
