@@ -7,7 +7,10 @@ arrives after a restart beat and the restart step's slot at the partition's
 ports (``doc/verification.rst``, the five-lane test's ``lanes5_restarts``).
 Its clean build is run 36 (``runs/36-release-1.3.rst``, rel43 from ad27a4d,
 which keeps release 1.2's band heights between the partition's memories),
-which had not ended when this note was written. The verdict below is release 1.2's, whose RTL
+which had not ended when this note was written. One item is open at the head
+(``signoff/pending``): the marks take the partition's starting utilization to
+55.2% in the outline that the locked outline limit holds, against the
+requirement's 53%, and the project's floorplan check fails on it. The verdict below is release 1.2's, whose RTL
 (bdedcfa) lacks that repair.
 
 Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release

@@ -22,7 +22,10 @@ on release 1.2's RTL). Every run of the testbench, the five-lane test and the
 bridge test passes at the head; its mutant draws leave four survivors at the
 top and none in the partition, argued in `doc/verification.rst` (arguments,
 not proofs). The partition's cell-area goal is 1,072,000 um2 for the head,
-since the marks add 4,459 synthesized cells. The
+since the marks add 4,459 synthesized cells. They also take the partition's
+starting utilization to 55.2% in the outline that the locked outline limit
+holds, against the requirement's 53%: the floorplan check fails on it, in CI
+too, and `signoff/pending` lists it. The
 partition's floorplan keeps release 1.2's band heights between its memories
 (ad27a4d), since the netlist's own sizing moved the state banks after the
 repair. Its clean build, run 36 (`runs/36-release-1.3.rst`, rel43 from
@@ -95,7 +98,7 @@ the same value unless a row says otherwise. Run 29 is release 1.1's clean build,
 | testbench at both levels | every run passes | 12 of 12 at the head | `signoff --only bench` |
 | mutants, all / control | 26 of 30 / 14 of 20 | head (067d04b): top 27 / 19 (four control mutants equivalent), partition 30 / 20; release 1.2 (bdedcfa's RTL, on 19940f9): top 28 / 18, partition 29 / 19; runs 22 to 29: top 28 / 19, partition 29 / 20 | `signoff --only mutants`, runs 35 and 36 |
 | line and branch coverage | 90% | release 1.2: 99.26% and 98.99% at the top, 99.30% and 99.07% in the partition (run 35); release 1.1: 99.7% and 99.4% at the top (run 29) | `signoff` coverage, runs 29 and 35 |
-| partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9%; the repaired RTL starts at 53.6% in the same outline (`OUTLINE_CELL_AREA`, run 33) | `signoff`, run 22; run 33 |
+| partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9%; release 1.2's RTL starts at 53.6% in the same outline (`OUTLINE_CELL_AREA`, run 33); the head starts at 55.2%, outside the floorplan check's 1 point, which fails (open in `signoff/pending`) | `signoff`, run 22; run 33 |
 | die outline | about 2.2:1, at most 9,696,000 um2 | 4,601.28 x 2,097.90 um (9,653,025 um2), 2.193 | run 22 (floorplan) |
 | channels between partitions | up to 40 um | 29.68 um, derived from the partition's width for its TopMetal2 fill (`flow/lib/channel.tcl`) | run 22 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
