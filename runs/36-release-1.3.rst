@@ -137,7 +137,13 @@ made small enough to stay within the point: 256 registers alone add about
 12,500 um2, and the check allows about 1,400 um2 more than release 1.2's
 netlist. 320b11c lets CI's early sign-off, floorplan cases and netlist cases
 run past the failing check, and makes each floorplan case fail on a line
-that the placed partition itself does not print. The partition's cell-area goal
+that the placed partition itself does not print. In a clone of 320b11c
+(``make ci-flow``, ``make -k part-checks floorplan-cases``, ``make sim-cases
+SIM_STAGE=3_place``, three threads): the early sign-off passed its three
+checks after the failing floorplan check, and ``ci-flow`` failed; every
+floorplan case was rejected on lines of its own; the netlist cases passed. A
+scratch case that changes nothing was refused with "the check failed only
+where the placed partition itself fails". The partition's cell-area goal
 becomes 1,072,000 um2 (``signoff/fdlm_part.toml``), 1.2% below release
 1.0.2's 1,084,720 um2, since the routed partition would come near 1,062,000
 um2 at release 1.2's growth from placement.
