@@ -72,7 +72,13 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BLOCK_FLOW)/spines.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The target density of global placement. 0.62 served release 1.2, whose cells filled 53% of the free rows. The
+# history's marks (067d04b) take that to 55%, and with 0.62 rel43's placement spread the direct unit across the
+# lower state bank: 88 of its registers above the bank (10 in release 1.2), the fourth multiplier's wires round the
+# bank at up to 0.17 pF, and a global route of the placement with ideal clocks read -3.59 ns (release 1.2's: -2.40).
+# At 0.66, on the same floorplan and netlist, 19 registers lay above the bank and the same route read -1.78 ns
+# (runs/36-release-1.3.rst).
+export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
 export SCAN_CHAINS = 4
