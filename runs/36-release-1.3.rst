@@ -186,16 +186,50 @@ ad27a4d keeps release 1.2's band heights as the floorplan
 the netlist would give. On rel42's netlist the memories then land where
 release 1.2 had them.
 
+Placement density
+-----------------
+
+rel43, the clean build of ad27a4d (started 12:45), placed the repaired netlist
+on release 1.2's floorplan at the target density of 0.62 and was stopped at
+14:08 after its tree stage. That stage's repair, which times the tree on
+global-route parasitics, stopped at -5.273 ns on
+``u_direct.g_mac[3].u_mul.high_q[20]`` (rel41: -1.489 ns, rel42: -3.722 ns).
+The placement had spread the direct unit across the lower state bank: 88 of
+its registers lay above ``u_state_b`` (rel41: 10), and the fourth
+multiplier's partial products ran between y = 670 and 865 um, round the bank,
+on ``xor2_1``, ``nand2_2`` and ``a21o_1`` drivers at 0.15 to 0.17 pF and up
+to 2.05 ns of slew.
+
+Timing of each placement in a session of its own, slow corner, functional
+mode, ideal clocks (the worst setup slack):
+
+============================= ============ ============ ============ ==============
+database                      rel41        rel42        rel43        0.66 on rel43's
+                              (bdedcfa)    (067d04b)    (ad27a4d)    floorplan
+============================= ============ ============ ============ ==============
+placement parasitics          +0.008 ns    -0.184 ns    -0.330 ns    -0.25 ns
+after a global route of the   -2.40 ns     not run      -3.59 ns     -1.78 ns
+placement (no overflow)
+direct-unit registers above   10           not counted  88           19
+``u_state_b``
+============================= ============ ============ ============ ==============
+
+The marks take the partition's cells from 53% to 55% of the free rows,
+nearer the target of 0.62. The placement at 0.66 was one scratch run at four
+threads on rel43's floorplan and netlist. 19e9d24 sets ``PLACE_DENSITY`` to
+0.66.
+
 Build
 -----
 
-rel43 runs ``make -j2 signoff`` from a clean clone of ad27a4d in an empty
-build folder, started at 12:45 UTC on 2026-12-26, followed by ``make
+rel44 runs ``make -j2 signoff`` from a clean clone of 19e9d24 in an empty
+build folder, started at 14:08 UTC on 2026-12-26, followed by ``make
 handoff``. rel42 (067d04b, started 11:56) was stopped at 12:44 in the
-partition's detailed routing, and its folder kept. A clean build takes about
-eight hours (run 35), more than one working session, so rel43 will be stopped
-and resumed in the same clone and folder, where make reruns only the stopped
-stage and those after it.
+partition's detailed routing and rel43 (ad27a4d, started 12:45) at 14:08
+after the partition's tree stage; both folders are kept. A clean build takes
+about eight hours (run 35), more than one working session, so rel44 will be
+stopped and resumed in the same clone and folder, where make reruns only the
+stopped stage and those after it.
 
 =================================== ============= =========
 stage (rel42)                       UTC           time

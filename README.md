@@ -28,8 +28,8 @@ holds, against the requirement's 53%: the floorplan check fails on it, in CI
 too, and `signoff/pending` lists it. The
 partition's floorplan keeps release 1.2's band heights between its memories
 (ad27a4d), since the netlist's own sizing moved the state banks after the
-repair. Its clean build, run 36 (`runs/36-release-1.3.rst`, rel43 from
-ad27a4d), lays it out with the repairs of release 1.2 and has not ended: a clean build takes about eight hours, more
+repair, and places at a target density of 0.66 (19e9d24). Its clean build,
+run 36 (`runs/36-release-1.3.rst`, rel44 from 19e9d24), lays it out with the repairs of release 1.2 and has not ended: a clean build takes about eight hours, more
 than one working session. Until it signs off, release 1.2 below is the
 signed-off release, built from c7a6b45 and recorded at fd51dab.
 
