@@ -76,9 +76,10 @@ export POST_PDN_TCL = $(BLOCK_FLOW)/spines.tcl
 # history's marks (067d04b) take that to 55%, and with 0.62 rel43's placement spread the direct unit across the
 # lower state bank: 88 of its registers above the bank (10 in release 1.2), the fourth multiplier's wires round the
 # bank at up to 0.17 pF, and a global route of the placement with ideal clocks read -3.59 ns (release 1.2's: -2.40).
-# At 0.66, on the same floorplan and netlist, 19 registers lay above the bank and the same route read -1.78 ns
-# (runs/36-release-1.3.rst).
-export PLACE_DENSITY = 0.66
+# At 0.66, on the same floorplan and netlist, 19 registers lay above the bank and the same route read -1.78 ns, but
+# rel44's global route after the clock tree and its repairs overflowed (410, mostly Metal2 and Metal3), and the flow
+# stopped there (GRT-0116). 0.64 lies between the two (runs/36-release-1.3.rst).
+export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FDLM_ROOT)/flow/lib/connect.tcl
 export SCAN_CHAINS = 4
