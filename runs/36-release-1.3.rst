@@ -216,25 +216,79 @@ direct-unit registers above   10           not counted  88           19
 
 The marks take the partition's cells from 53% to 55% of the free rows,
 nearer the target of 0.62. The placement at 0.66 was one scratch run at four
-threads on rel43's floorplan and netlist. 19e9d24 sets ``PLACE_DENSITY`` to
-0.66.
+threads on rel43's floorplan and netlist. 19e9d24 set ``PLACE_DENSITY`` to
+0.66, and 4116735 to 0.64 after rel44 (below).
+
+Placement at 0.66
+-----------------
+
+rel44 (19e9d24, 0.66, started 14:08) placed the partition exactly as the
+scratch run had (the same ``3_place.odb``). Its tree stage's repair stopped
+at -4.714 ns on ``u_seq.g_lane[0].next_entry_q[15]``, and the global route
+that follows, after the tree, its 329 balance buffers and the repairs,
+overflowed and stopped the flow at 16:04 (``GRT-0116``):
+
+=========== ========================= =========================
+layer       rel41 overflow (usage)    rel44 overflow (usage)
+=========== ========================= =========================
+Metal2      0 (stage figure not kept) 131 (64.20%)
+Metal3      0                         175 (54.07%)
+Metal4      0                         70 (31.97%)
+Metal5      0                         34 (14.44%)
+total       0 (36.93%), 5.09 m        410 (39.17%), 5.41 m
+=========== ========================= =========================
+
+Clock tree
+----------
+
+The tree stage balances the clock tree's branch points on global-route
+parasitics (``flow/lib/clock_balance.tcl``, since run 31): a branch whose
+sinks arrive on average more than 0.15 ns before its latest sibling gets a
+chain of ``sg13g2_buf_2`` ahead of it. It inserted 91 buffers in rel41, 121
+in rel42, 449 in rel43 and 329 in rel44. Timed on a global route of each
+tree database in a session of its own (slow corner, functional mode):
+
+=============================== ================ ================
+figure                          rel41            rel44
+=============================== ================ ================
+clock latency, earliest sink    3.04 ns          3.50 ns
+clock latency, latest sink      4.18 ns          5.94 ns
+worst setup before the repairs  -1.51 ns         -2.72 ns
+=============================== ================ ================
+
+In rel44 the clock of ``u_lane_sum.sum_q[103]`` passes 21 balance buffers
+(about 2.3 ns), and the root of the separate register tree
+(``clkbuf_regs_0_core_clk``) 16. The chains make the tree later without
+making it narrower; why the balance asks for so much more here than in
+rel41 was not traced (one reading: a single late sink, such as a memory's
+clock pin round its band, sets the latest sibling for every branch beside
+it).
 
 Build
 -----
 
-rel44 runs ``make -j2 signoff`` from a clean clone of 19e9d24 in an empty
-build folder, started at 14:08 UTC on 2026-12-26, followed by ``make
-handoff``. rel42 (067d04b, started 11:56) was stopped at 12:44 in the
-partition's detailed routing and rel43 (ad27a4d, started 12:45) at 14:08
-after the partition's tree stage; both folders are kept. A clean build takes
-about eight hours (run 35), more than one working session, so rel44 will be
-stopped and resumed in the same clone and folder, where make reruns only the
-stopped stage and those after it.
+Two builds run side by side from 16:05, each with ``make -j2 signoff`` and
+``make handoff``:
+
+* rel43 (ad27a4d: release 1.2's floorplan, density 0.62), stopped at 14:08 in
+  its tree stage and resumed in the same clone and folder: make reruns the
+  tree stage and every stage after it;
+* rel45 (4116735: density 0.64) from a clean clone in an empty folder.
+
+rel42 (067d04b) and rel44 (19e9d24) are kept. A clean build takes about
+eight hours (run 35), more than one working session; each is resumed in its
+own clone and folder, where make reruns only the stopped stage and those
+after it. None had reached the partition's global route when this record was
+written.
 
 =================================== ============= =========
-stage (rel42)                       UTC           time
+stage                               UTC           time
 =================================== ============= =========
-partition synthesis to placement    11:56 - 12:09  13 min
-partition clock tree                12:09 - 12:23  14 min
-partition global routing            12:28 - 12:40  12 min
+rel42 partition synthesis to place  11:56 - 12:09  13 min
+rel42 partition clock tree          12:09 - 12:23  14 min
+rel42 partition global routing      12:28 - 12:40  12 min
+rel43 partition synthesis to place  12:45 - 12:56  11 min
+rel44 partition synthesis to place  14:08 - 14:23  15 min
+rel44 partition clock tree          14:23 - 15:53  90 min
+rel44 partition global routing      15:58 - 16:04  failed
 =================================== ============= =========
