@@ -69,3 +69,11 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 35,fdlm_part,bdedcfa,7f5c488,"sign-off (rel41; release 1.2, clean build; --record)",+0.118,0.000,+0.031,,"0; sign-off DRC clean, extra rules included",1032292,35-release-1.2.rst
 35,fdlm,bdedcfa,7f5c488,"sign-off (rel41; release 1.2, clean build resumed once; --record; no ECO)",+0.269,0.000,+0.116,,"0; sign-off DRC clean with main and extra rules; kit's full deck on the merged GDS, M3.d 0",294209,35-release-1.2.rst
 35,fdlm,bdedcfa,7f5c488,"flat timing across both levels (rel41; functional mode)",+0.166,0.000,+0.062,,,,35-release-1.2.rst
+36,fdlm_part,067d04b,067d04b,"placement (rel42; ideal clocks, placement parasitics)",-0.184,-1.32,,,,914739,36-release-1.3.rst
+36,fdlm_part,067d04b,067d04b,"clock tree (rel42; repair on the flow's estimate)",-3.722 (tree stage),-192.9,,,,,36-release-1.3.rst
+36,fdlm_part,067d04b,067d04b,"global route (rel42; stopped in detailed routing)",-1.144,-30.2,+0.050,0,,,36-release-1.3.rst
+36,fdlm_part,067d04b,ad27a4d,"placement (rel43; ideal clocks, placement parasitics)",-0.330,-1.07,,,,914739,36-release-1.3.rst
+36,fdlm_part,067d04b,ad27a4d,"clock tree (rel43; repair on the flow's estimate; stopped in its hold repair)",-5.273 (tree stage),-215.0,,,,,36-release-1.3.rst
+36,fdlm_part,067d04b,19e9d24,"placement (rel44; ideal clocks, placement parasitics)",-0.25,,,,,914739,36-release-1.3.rst
+36,fdlm_part,067d04b,19e9d24,"clock tree (rel44; repair on the flow's estimate)",-4.714 (tree stage),-384.3,-0.091,,,,36-release-1.3.rst
+36,fdlm_part,067d04b,19e9d24,"global route (rel44; failed, GRT-0116)",,,,410,,,36-release-1.3.rst
