@@ -275,6 +275,12 @@ Two builds run side by side from 16:05, each with ``make -j2 signoff`` and
   tree stage and every stage after it;
 * rel45 (4116735: density 0.64) from a clean clone in an empty folder.
 
+rel45 placed at 16:22. Timed in a session of its own (slow corner,
+functional mode, ideal clocks), its placement reads -0.21 ns with placement
+parasitics and -2.32 ns after a global route of the placement (no overflow,
+28.22%), against rel41's +0.008 and -2.40 ns; 37 of the direct unit's
+registers lie above ``u_state_b`` (rel41: 10, rel43: 88, rel44: 19).
+
 rel42 (067d04b) and rel44 (19e9d24) are kept. A clean build takes about
 eight hours (run 35), more than one working session; each is resumed in its
 own clone and folder, where make reruns only the stopped stage and those
