@@ -281,6 +281,13 @@ parasitics and -2.32 ns after a global route of the placement (no overflow,
 28.22%), against rel41's +0.008 and -2.40 ns; 37 of the direct unit's
 registers lie above ``u_state_b`` (rel41: 10, rel43: 88, rel44: 19).
 
+At 17:22 both were in their tree stage's hold repair. rel45's balance put in
+319 buffers, and the stage's setup repair ended at -3.946 ns on
+``u_seq.g_lane[0]`` (started at -6.187 ns). rel43's repeated its first start
+exactly: 449 balance buffers and -5.273 ns on ``u_direct.g_mac[3]``. For
+comparison, rel41's ended at -1.489 ns and rel42's at -3.722 ns; rel41's
+global-route stage then repaired to -0.266 ns and rel42's to -1.144 ns.
+
 rel42 (067d04b) and rel44 (19e9d24) are kept. A clean build takes about
 eight hours (run 35), more than one working session; each is resumed in its
 own clone and folder, where make reruns only the stopped stage and those
