@@ -288,6 +288,10 @@ exactly: 449 balance buffers and -5.273 ns on ``u_direct.g_mac[3]``. For
 comparison, rel41's ended at -1.489 ns and rel42's at -3.722 ns; rel41's
 global-route stage then repaired to -0.266 ns and rel42's to -1.144 ns.
 
+rel45's global route after its tree stage overflowed as rel44's had: 610
+(39.41% usage), ``GRT-0116`` at 17:45, so the flow stopped there. rel43's
+(density 0.62) had not ended when this record was written.
+
 rel42 (067d04b) and rel44 (19e9d24) are kept. A clean build takes about
 eight hours (run 35), more than one working session; each is resumed in its
 own clone and folder, where make reruns only the stopped stage and those

@@ -80,3 +80,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 36,fdlm_part,067d04b,4116735,"placement (rel45; ideal clocks, placement parasitics; -2.32 after a global route of the placement)",-0.21,,,0,,914739,36-release-1.3.rst
 36,fdlm_part,067d04b,ad27a4d,"clock tree (rel43 resumed; repair on the flow's estimate; the same figures as its first start)",-5.273 (tree stage),-215.0,,,,,36-release-1.3.rst
 36,fdlm_part,067d04b,4116735,"clock tree (rel45; repair on the flow's estimate)",-3.946 (tree stage),-213.6,,,,,36-release-1.3.rst
+36,fdlm_part,067d04b,4116735,"global route (rel45; failed, GRT-0116)",,,,610,,,36-release-1.3.rst
