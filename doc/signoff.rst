@@ -7,8 +7,9 @@ arrives after a restart beat and the restart step's slot at the partition's
 ports (``doc/verification.rst``, the five-lane test's ``lanes5_restarts``).
 Its clean build is run 36 (``runs/36-release-1.3.rst``, rel45 from 4116735,
 which keeps release 1.2's band heights between the partition's memories and
-places at a target density of 0.64, beside rel43 from ad27a4d at 0.62),
-which had not ended when this note was written. One item is open at the head
+places at a target density of 0.64, beside rel43 from ad27a4d at 0.62). rel45's
+partition overflowed at global route (610), and rel43 had not ended when
+this note was written. One item is open at the head
 (``signoff/pending``): the marks take the partition's starting utilization to
 55.2% in the outline that the locked outline limit holds, against the
 requirement's 53%, and the project's floorplan check fails on it. The verdict below is release 1.2's, whose RTL

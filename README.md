@@ -31,8 +31,9 @@ partition's floorplan keeps release 1.2's band heights between its memories
 repair, and places at a target density of 0.64 (4116735; 0.62 in release 1.2,
 0.66 overflowed at global route). Run 36 (`runs/36-release-1.3.rst`) lays it
 out with the repairs of release 1.2 in two builds side by side, rel45 from
-4116735 and rel43 from ad27a4d (density 0.62), and neither has ended: a clean
-build takes about eight hours, more than one working session. Until it signs off, release 1.2 below is the
+4116735 and rel43 from ad27a4d (density 0.62): rel45's partition overflowed at
+the global route after its clock tree (610), as 0.66 had, and rel43 has not
+ended. A clean build takes about eight hours, more than one working session. Until it signs off, release 1.2 below is the
 signed-off release, built from c7a6b45 and recorded at fd51dab.
 
 **Release 1.2 is built as run 35 (`runs/35-release-1.2.rst`): `make
