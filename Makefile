@@ -73,7 +73,8 @@ part_sdc := constraints/fdlm_part_func.sdc constraints/fdlm_part_shift.sdc
 part_config := flow/chip.mk flow/fdlm_part/config.mk
 part_checks := CHECK_SDC_FILES="$(addprefix $(CURDIR)/,$(part_sdc))"
 part_floorplan := $(addprefix flow/fdlm_part/,outline.tcl pins.tcl macros.tcl pdn.tcl spines.tcl place.tcl)
-part_settings := CHECK_LEVEL=partition CHECK_SETTINGS="$(part_config) $(part)/outline.mk"
+check_config := flow/checks.mk
+part_settings := CHECK_LEVEL=partition CHECK_SETTINGS="$(part_config) $(part)/outline.mk $(check_config)"
 
 $(part)/stamps/synth.digest: FORCE $(memory_views)
 	$(call digest,$(part_rtl) $(firstword $(part_sdc)) $(part_config) $(memory_views) flow/lib/synth.tcl \
@@ -116,7 +117,7 @@ $(part)/stamps/global_place.done: $(part)/stamps/global_place.digest | $(part)/s
 
 # Constraint and floorplan checks on the global placement
 $(part)/stamps/place_check.digest: FORCE
-	$(call digest,scripts/check_constraints.tcl scripts/check_floorplan.tcl $(part_sdc) $(part_config),$(tools))
+	$(call digest,scripts/check_constraints.tcl scripts/check_floorplan.tcl $(check_config) flow/listed_misses.txt $(part_sdc) $(part_config),$(tools))
 
 $(part)/stamps/global_place.checked: $(part)/stamps/place_check.digest $(part)/stamps/global_place.done
 	@echo "== fdlm_part: checks of the global placement"
@@ -310,7 +311,7 @@ top_sdc := constraints/fdlm_func.sdc constraints/fdlm_shift.sdc
 top_config := flow/chip.mk flow/fdlm/config.mk
 top_checks := CHECK_SDC_FILES="$(addprefix $(CURDIR)/,$(top_sdc))"
 top_floorplan := $(addprefix flow/fdlm/,outline.tcl pins.tcl macros.tcl pdn.tcl spines.tcl place.tcl)
-top_settings := CHECK_LEVEL=top CHECK_SETTINGS="$(top_config) $(top)/outline.mk" CHECK_INTERFACE=doc/interface.rst
+top_settings := CHECK_LEVEL=top CHECK_SETTINGS="$(top_config) $(top)/outline.mk $(check_config)" CHECK_INTERFACE=doc/interface.rst
 part_views := $(addprefix $(part)/views/fdlm_part,.lef _slow.lib _fast.lib _typ.lib)
 early_part_views := $(addprefix $(early_views)/fdlm_part,.lef _slow.lib _fast.lib _typ.lib)
 
@@ -355,7 +356,7 @@ $(top)/stamps/place.done: $(top)/stamps/place.digest | $(top)/stamps/floorplan.d
 
 # Constraint and floorplan checks on the placement
 $(top)/stamps/place_check.digest: FORCE
-	$(call digest,scripts/check_constraints.tcl scripts/check_floorplan.tcl $(top_sdc) $(top_config) doc/interface.rst,$(tools))
+	$(call digest,scripts/check_constraints.tcl scripts/check_floorplan.tcl $(check_config) flow/listed_misses.txt $(top_sdc) $(top_config) doc/interface.rst,$(tools))
 
 $(top)/stamps/place.checked: $(top)/stamps/place_check.digest $(top)/stamps/place.done
 	@echo "== fdlm: checks of the placement"
@@ -535,7 +536,7 @@ floorplan-cases: $(part)/stamps/place.done
 		echo "== $$name"; \
 		if $(call orfs_script,fdlm_part,scripts/check_floorplan.tcl,case_$$name) \
 			CHECK_ODB=$(abspath $(part)/results/3_place.odb) CHECK_PLACEMENT=legal CHECK_LEVEL=partition \
-			CHECK_SETTINGS="$(part_config) $(part)/outline.mk $$settings" > $(part)/cases/$$name.log 2>&1; then \
+			CHECK_SETTINGS="$(part_config) $(part)/outline.mk $(check_config) $$settings" > $(part)/cases/$$name.log 2>&1; then \
 			echo "$$name: the check passed a bad input"; exit 1; fi; \
 		$(call case_rejected,$$name,base_floorplan); \
 	done

@@ -12,9 +12,16 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
+# A failing line that LISTED_MISSES names for this level is printed as MISS and does not fail the check, and a
+# listed line that no longer fails does: each listing stands for a row of signoff/pending and holds its exact text.
+set listed {}
+set listed_seen {}
 proc report {passed text} {
     if {$passed} {
         puts "PASS $text"
+    } elseif {[lsearch -exact $::listed $text] >= 0} {
+        puts "MISS $text (a listed miss: [setting LISTED_MISSES])"
+        lappend ::listed_seen $text
     } else {
         puts "FAIL $text"
         incr ::failures
@@ -39,6 +46,30 @@ proc setting {name} {
         return ""
     }
     return [dict get $::settings $name]
+}
+
+# Listed misses of this level, one a line as LEVEL: TEXT, where TEXT is the check's own line after FAIL
+foreach file [setting LISTED_MISSES] {
+    if {![file readable $file]} {
+        report 0 "listed misses $file can be read"
+        continue
+    }
+    set channel [open $file]
+    set number 0
+    foreach line [split [read $channel] "\n"] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^(partition|top): (\S.*\S)\s*$} $line -> listed_level text]} {
+            report 0 "listed misses $file line $number is a LEVEL: TEXT line"
+            continue
+        }
+        if {$listed_level eq $level} {
+            lappend listed $text
+        }
+    }
+    close $channel
 }
 
 # Targets of each level
@@ -515,7 +546,16 @@ foreach cell $cells {
 report [expr {[llength $spares] > 0 && $far == 0}] \
     "[llength $spares] spare groups, every cell within $spare_reach um of one ($far are not)"
 
+foreach text $listed {
+    if {[lsearch -exact $listed_seen $text] < 0} {
+        report 0 "listed miss not seen failing, so its listing is out of date: $text"
+    }
+}
 if {$failures > 0} {
     utl::error FLW 980 "check_floorplan: $failures checks failed"
 }
-puts "check_floorplan: all checks passed"
+if {[llength $listed_seen] > 0} {
+    puts "check_floorplan: every check passed except the listed misses ([llength $listed_seen])"
+} else {
+    puts "check_floorplan: all checks passed"
+}
