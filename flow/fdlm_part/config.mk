@@ -96,12 +96,15 @@ export SPARE_GROWTH = 1.09
 # its latest sibling's, with stages of sg13g2_buf_2 (0.099 to 0.24 ns a stage, median 0.112, on run 30's placement).
 # On that placement, built through global routing with this stage, 68 buffers brought the spread of the 7,462
 # register clock pins about their mean from -0.37/+1.07 ns to -0.31/+0.25 ns, and the mean from 2.46 to 3.44 ns
-# (runs/31-clock-balance.rst).
+# (runs/31-clock-balance.rst). No branch is delayed past the 0.9 quantile of the register clock pins' arrivals:
+# balanced to the latest sibling alone, the latest pin of the tree set every branch point's delay, and release
+# 1.3's partition took 319 to 449 buffers and overflowed at global routing (runs/37-balance-target.rst).
 export CLOCK_BALANCE = 1
 export CLOCK_BALANCE_ROOT = core_clk
 export CLOCK_BALANCE_TOLERANCE = 0.15
 export CLOCK_BALANCE_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_STEP = 0.11
+export CLOCK_BALANCE_QUANTILE = 0.9
 
 # Clock tree, routing and finishing
 include $(FDLM_ROOT)/flow/lib/backend.mk

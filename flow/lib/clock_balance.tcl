@@ -8,6 +8,13 @@
 # branch point of the tree is balanced: a branch whose sinks arrive on average more than $tolerance ns before its
 # latest sibling branch gets buffers ahead of it. Branches are balanced from the leaves up, so a delay put at a high
 # branch point moves its whole subtree alike.
+#
+# No branch is delayed past a target: the given quantile of the register clock pins' arrivals in that pass. A
+# sibling later than the target, such as a memory's clock pin at the end of the tree builder's delay chain or a few
+# registers routed round a band, then sets no delay above it. Balancing to the latest sibling alone carried the
+# latest pin of the tree up to every branch point: on release 1.3's placement the coefficient memory's clock pin,
+# 0.61 ns after the registers' mean, lifted the whole tree by 0.49 ns with 319 buffers, and global routing then
+# overflowed (runs/37-balance-target.rst).
 
 # Return the clock output of a tree cell (buffer, inverter or clock gate) on a clock net, or NULL
 proc fdlm_tree_output {inst} {
@@ -38,8 +45,9 @@ proc fdlm_pin_arrival {iterm} {
 
 # Gather the sinks' arrivals below a clock net, and the branch points' plans
 # Returns {sum count}. Each branch (a tree cell on the net) whose sinks' mean arrival lies more than the tolerance
-# before the latest branch of the net is entered in ::fdlm_balance_plan with the delay it lacks.
-proc fdlm_balance_net {net tolerance depth} {
+# before the latest branch of the net, or before the target where that comes first, is entered in
+# ::fdlm_balance_plan with the delay it lacks.
+proc fdlm_balance_net {net tolerance target depth} {
     if {$depth > 64} {
         utl::error FLW 1011 "clock tree deeper than 64 levels at [$net getName]"
     }
@@ -57,7 +65,7 @@ proc fdlm_balance_net {net tolerance depth} {
             continue
         }
         if {$output ne "NULL"} {
-            lassign [fdlm_balance_net [$output getNet] $tolerance [expr {$depth + 1}]] branch_sum branch_count
+            lassign [fdlm_balance_net [$output getNet] $tolerance $target [expr {$depth + 1}]] branch_sum branch_count
             if {$branch_count > 0} {
                 lappend branches [list $iterm [expr {$branch_sum / $branch_count}] $branch_count]
                 set sum [expr {$sum + $branch_sum}]
@@ -75,7 +83,7 @@ proc fdlm_balance_net {net tolerance depth} {
     if {[llength $branches] < 2} {
         return [list $sum $count]
     }
-    set latest [tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 1 }]]
+    set latest [tcl::mathfunc::min $target [tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 1 }]]]
     foreach branch $branches {
         lassign $branch iterm mean weight
         set lack [expr {$latest - $mean}]
@@ -119,9 +127,49 @@ proc fdlm_delay_branch {net iterm stages cell} {
     }
 }
 
+# Return the given quantile of the clock arrivals at the register clock pins below a clock net
+proc fdlm_register_quantile {net quantile depth} {
+    set arrivals [lsort -real [fdlm_register_arrivals $net $depth]]
+    if {[llength $arrivals] == 0} {
+        utl::error FLW 1015 "no register clock pin below [$net getName]"
+    }
+    set index [expr {min([llength $arrivals] - 1, int(floor($quantile * [llength $arrivals])))}]
+    return [list [lindex $arrivals $index] [llength $arrivals]]
+}
+
+proc fdlm_register_arrivals {net depth} {
+    if {$depth > 64} {
+        utl::error FLW 1011 "clock tree deeper than 64 levels at [$net getName]"
+    }
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [fdlm_tree_output $inst]
+        if {$output ne "NULL" && [string match *lgcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        if {$output ne "NULL"} {
+            lappend arrivals {*}[fdlm_register_arrivals [$output getNet] [expr {$depth + 1}]]
+        } elseif {[[$inst getMaster] isSequential]} {
+            set arrival [fdlm_pin_arrival $iterm]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+    }
+    return $arrivals
+}
+
 # Route the design globally, time the clock with those parasitics and balance the tree's branch points
 # $step is the delay that one stage of $cell adds in the tree, taken as a first estimate; each pass measures again.
-proc fdlm_balance_clock {root tolerance cell step passes} {
+# $quantile sets each pass's target among the register clock pins' arrivals (1 takes the latest of them).
+proc fdlm_balance_clock {root tolerance cell step passes quantile} {
+    if {![string is double -strict $quantile] || $quantile <= 0 || $quantile > 1} {
+        utl::error FLW 1016 "clock balance quantile '$quantile' is not in (0, 1]"
+    }
     set block [ord::get_db_block]
     set ::fdlm_balance_added 0
     for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -132,7 +180,8 @@ proc fdlm_balance_clock {root tolerance cell step passes} {
         if {$net eq "NULL"} {
             utl::error FLW 1013 "no clock net $root"
         }
-        lassign [fdlm_balance_net $net $tolerance 0] sum count
+        lassign [fdlm_register_quantile $net $quantile 0] target registers
+        lassign [fdlm_balance_net $net $tolerance $target 0] sum count
         if {$count == 0} {
             utl::error FLW 1014 "no clock sink below $root"
         }
@@ -144,7 +193,9 @@ proc fdlm_balance_clock {root tolerance cell step passes} {
                 fdlm_delay_branch $branch_net $iterm $stages $cell
             }
         }
-        puts [format "Clock balance: pass %d, %d branches short of their latest sibling by over %.2f ns, %d buffers" \
+        puts [format "Clock balance: pass %d, target %.3f ns (quantile %.2f of %d register clock pins), projected mean %.3f ns over %d sinks" \
+            $pass $target $quantile $registers [expr {$sum / $count}] $count]
+        puts [format "Clock balance: pass %d, %d branches short of their latest sibling or the target by over %.2f ns, %d buffers" \
             $pass [llength $::fdlm_balance_plan] $tolerance [expr {$::fdlm_balance_added - $before}]]
         if {$::fdlm_balance_added == $before} {
             break

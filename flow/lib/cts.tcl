@@ -110,7 +110,7 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
     source [file join $::fdlm_cts_library global_route.tcl]
     source [file join $::fdlm_cts_library clock_balance.tcl]
     fdlm_balance_clock $::env(CLOCK_BALANCE_ROOT) $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELL) \
-        $::env(CLOCK_BALANCE_STEP) 2
+        $::env(CLOCK_BALANCE_STEP) 2 $::env(CLOCK_BALANCE_QUANTILE)
     global_route -allow_congestion
     read_sdc $::env(BLOCK_SDC_FILE)
     estimate_parasitics -global_routing
