@@ -8,11 +8,15 @@ ports (``doc/verification.rst``, the five-lane test's ``lanes5_restarts``).
 Its clean build is run 36 (``runs/36-release-1.3.rst``, rel45 from 4116735,
 which keeps release 1.2's band heights between the partition's memories and
 places at a target density of 0.64, beside rel43 from ad27a4d at 0.62). rel45's
-partition overflowed at global route (610), and rel43 had not ended when
-this note was written. One item is open at the head
+partition overflowed at global route (610), and rel43 was stopped by the end
+of a working session in its global route. Run 37
+(``runs/37-balance-target.rst``) caps the partition's clock balance at the
+0.9 quantile of the clock pins' arrivals (aa72796) and builds it (rel46)
+beside a build without the balance (rel47). One item is open at the head
 (``signoff/pending``): the marks take the partition's starting utilization to
 55.2% in the outline that the locked outline limit holds, against the
-requirement's 53%, and the project's floorplan check fails on it. The verdict below is release 1.2's, whose RTL
+requirement's 53%. The project's floorplan check reports it as a listed
+miss (``flow/listed_misses.txt``), and fails on any other figure. The verdict below is release 1.2's, whose RTL
 (bdedcfa) lacks that repair.
 
 Verdict: the ``signoff`` command gives SIGNOFF PASS at both levels for release

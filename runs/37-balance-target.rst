@@ -1,0 +1,120 @@
+Run 37: the clock balance's target, and two partition builds from it
+====================================================================
+
+Run 36's builds of the marks per slot (rel43, rel44, rel45) all stopped at or
+before the partition's global route: rel44 (density 0.66) and rel45 (0.64)
+overflowed there (410 and 610, GRT-0116), and the tree stage's repair had
+ended at -3.9 to -5.3 ns against release 1.2's -1.489 ns. Their tree stages
+added 319 to 449 balance buffers, against 91 in release 1.2 (rel41). Run 37
+traces the balance on rel45's databases with scripts outside the build, and
+changes the balance's rule (aa72796). Two partition builds then start from
+clean clones side by side: rel46 with the new rule, and rel47 without the
+balance stage (9fd0f8a, a commit outside main). The record is written while
+they run; the sections below say what had ended.
+
+All figures are at the slow corner, with the flow's estimates after a global
+route (``estimate_parasitics -global_routing``), without the repair that
+follows the balance in the flow, unless a line says otherwise.
+
+Where the balance buffers went
+------------------------------
+
+``flow/lib/clock_balance.tcl`` balanced each branch point of the tree, from
+the leaves up, to the latest of its branches: a branch whose sinks arrived on
+average more than 0.15 ns before that latest sibling got a chain of
+``sg13g2_buf_2``. A balanced subtree's mean then lies within the tolerance of
+its latest pin, and its parent balances to that, so the latest pin of the
+whole tree sets the delay at every level.
+
+rel45's tree-stage database (``4_1_cts.odb``) with its 319 balance buffers
+removed, routed globally with the platform's global-route settings (the
+tree's non-default rule kept), shows it. The root net's two branches came to
+3.108 ns (the register tree, 996 sinks) and 3.445 ns (the rest, 6,704 sinks),
+and at each level below, down to a leaf net, the latest branch is the one that
+holds the coefficient memory: on that leaf net a clock gate's 64 registers
+(2.810 ns) sit beside a branch of 6 sinks (3.445 ns once balanced inside)
+behind the tree builder's delay chain, which also clocks the coefficient and
+history memories. Before any balance, the coefficient memory's clock pin came
+to 3.570 ns, the latest of the 7,700 clock pins of registers and memories,
+whose mean was 2.955 ns (from 2.485 ns, 0.10 and 0.90 quantiles 2.776 and
+3.115 ns). The same pin on rel41's database came to 3.278 ns, against a mean
+of 2.850 ns.
+
+The new rule
+------------
+
+aa72796 caps the balance at a target: each pass takes the 0.9 quantile of the
+register clock pins' arrivals (``CLOCK_BALANCE_QUANTILE``; the script takes
+every sequential cell's clock pin, so the four memories' pins count among the
+7,700), and no branch is delayed past it. A later sibling, such as a memory's clock pin or a few
+registers routed round a band, then sets no delay above the target. A
+quantile of 1 takes the latest register pin. A quantile outside (0, 1] stops
+the stage (FLW-1016).
+
+On rel45's tree-stage database stripped of its balance buffers, routed with
+the flow's own settings (``flow/lib/global_route.tcl``: its layer
+adjustments, and the tree's non-default rule taken off):
+
+=========================== ======= ============================================= ================= ============
+balance                     buffers clock pins (ns): min / mean / max             setup WNS / TNS   hold WNS
+=========================== ======= ============================================= ================= ============
+none                        0       2.789 / 3.638 / 5.752 (0.9 quantile 4.112)    -3.547 / -483.8   -1.927
+latest sibling (quantile 1) 374     not measured                                  not measured      not measured
+quantile 0.9                235     not measured                                  not measured      not measured
+=========================== ======= ============================================= ================= ============
+
+That database carries the repair that followed the old balance, so its
+figures without the balance are not a tree as the builder leaves it. On
+rel45's placement (``3_place.odb``) with the tree built again by the flow's
+command (``clock_tree_synthesis`` with the flow's arguments, then the
+flow's split of wide clock nets, without the scan restitch):
+
+============================== ========== ============================================ =============== ==============
+tree                           tree cells clock pins (ns): min / mean / max            setup WNS / TNS hold WNS / TNS
+============================== ========== ============================================ =============== ==============
+as built                       2,581      2.453 / 2.959 / 3.735 (p10 2.739, p90 3.186) -4.139 / -844.2 -0.646 / -26.0
+as built, ``-balance_levels``  2,581      the same figures                             the same        the same
+buffers every 100 um, not 250  2,875      2.980 / 3.404 / 4.321 (p10 3.168, p90 3.634) -4.016 / -787.7 -0.893 / -20.0
+as built, then balanced at 0.9 2,678      3.006 / 3.311 / 4.015 (p10 3.173, p90 3.458) -4.728 / -836.3 -0.572 / -15.9
+============================== ========== ============================================ =============== ==============
+
+The balance at 0.9 took 97 buffers in its two passes (79 and 18). It narrowed
+the middle of the spread (0.10 to 0.90 quantiles from 0.447 to 0.285 ns),
+raised the mean by 0.35 ns, and cost the worst setup path 0.59 ns before any
+repair, while TNS and hold improved a little. The memories' clock pins came to
+3.02 to 3.78 ns as built and 3.38 to 3.99 ns after the balance.
+
+The worst path and the overflow
+-------------------------------
+
+On the stripped database the worst setup path runs from
+``u_seq.pend_filter_q[4]`` to ``u_seq.g_lane[0].next_entry_q[15]`` (-3.547
+ns): 9.37 ns from the launching clock pin to the data pin, against a period of
+7.407 ns. Its launching register drives 0.548 pF (a slew of 1.73 ns), and a
+``nor3_2`` on it 0.153 pF (1.23 ns), both wires that the global route takes
+round the memory bands. Its launching clock passes a clock gate and that
+gate's subtree, whose last buffer drives 0.370 pF (0.538 ns of wire to the
+register); its capturing clock passes the register tree behind six of the tree
+builder's delay buffers.
+
+rel45's global route after the tree stage ended with 610 overflow (Metal2 127,
+Metal3 285, Metal4 142, Metal5 56; at most 2 on any edge) over a demand of
+572,484, against 0 over 536,379 in rel41. 407 of the 610 lie on gcells of no
+capacity, and most of it lies round the state memories' east ends (x 600 to
+800 um, y 700 to 1,000 um) and west of them (x 0 to 300 um). The memories
+stand where rel41 placed them, and as many signal nets span the state band
+(96 with pins below y = 700 um and above y = 1,000 um, against 99 in rel41).
+
+Not done: the overflow was not traced to nets, and no global route of rel41's
+or rel45's placement without a tree had ended when this record was written.
+
+Builds
+------
+
+Both from clean clones in empty build folders, ``make -j2 signoff`` at eight
+threads a stage, started at 19:32:
+
+* rel46: aa72796 (main), the balance capped at the 0.9 quantile.
+* rel47: 9fd0f8a, the same with ``CLOCK_BALANCE = 0``.
+
+Their results follow as they end.

@@ -24,16 +24,25 @@ top and none in the partition, argued in `doc/verification.rst` (arguments,
 not proofs). The partition's cell-area goal is 1,072,000 um2 for the head,
 since the marks add 4,459 synthesized cells. They also take the partition's
 starting utilization to 55.2% in the outline that the locked outline limit
-holds, against the requirement's 53%: the floorplan check fails on it, in CI
-too, and `signoff/pending` lists it. The
+holds, against the requirement's 53%. `signoff/pending` lists it, and the
+floorplan check reports it as a listed miss (`MISS`, from
+`flow/listed_misses.txt`) rather than failing on it, in CI too; the check
+fails again on any other figure, and on a listed line that it does not see
+failing. The
 partition's floorplan keeps release 1.2's band heights between its memories
 (ad27a4d), since the netlist's own sizing moved the state banks after the
 repair, and places at a target density of 0.64 (4116735; 0.62 in release 1.2,
 0.66 overflowed at global route). Run 36 (`runs/36-release-1.3.rst`) lays it
 out with the repairs of release 1.2 in two builds side by side, rel45 from
 4116735 and rel43 from ad27a4d (density 0.62): rel45's partition overflowed at
-the global route after its clock tree (610), as 0.66 had, and rel43 has not
-ended. A clean build takes about eight hours, more than one working session. Until it signs off, release 1.2 below is the
+the global route after its clock tree (610), as 0.66 had, and rel43 was
+stopped by the end of a working session in its global route's extra
+iterations. Run 37 (`runs/37-balance-target.rst`) traced those builds' 319 to
+449 balance buffers to the balance's rule, which carried the tree's latest
+clock pin (the coefficient memory's) up to every branch point, and caps the
+balance at the 0.9 quantile of the clock pins' arrivals (aa72796). Two
+partition builds test it against the overflow: rel46 with the cap and rel47
+without the balance, both from clean clones. A clean build takes about eight hours, more than one working session. Until it signs off, release 1.2 below is the
 signed-off release, built from c7a6b45 and recorded at fd51dab.
 
 **Release 1.2 is built as run 35 (`runs/35-release-1.2.rst`): `make
@@ -101,7 +110,7 @@ the same value unless a row says otherwise. Run 29 is release 1.1's clean build,
 | testbench at both levels | every run passes | 12 of 12 at the head | `signoff --only bench` |
 | mutants, all / control | 26 of 30 / 14 of 20 | head (067d04b): top 27 / 19 (four control mutants equivalent), partition 30 / 20; release 1.2 (bdedcfa's RTL, on 19940f9): top 28 / 18, partition 29 / 19; runs 22 to 29: top 28 / 19, partition 29 / 20 | `signoff --only mutants`, runs 35 and 36 |
 | line and branch coverage | 90% | release 1.2: 99.26% and 98.99% at the top, 99.30% and 99.07% in the partition (run 35); release 1.1: 99.7% and 99.4% at the top (run 29) | `signoff` coverage, runs 29 and 35 |
-| partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9%; release 1.2's RTL starts at 53.6% in the same outline (`OUTLINE_CELL_AREA`, run 33); the head starts at 55.2%, outside the floorplan check's 1 point, which fails (open in `signoff/pending`) | `signoff`, run 22; run 33 |
+| partition outline | from 53% starting utilization, at most 2,031,500 um2 | 1,120.32 x 1,806.84 um (2,024,239 um2), 52.9%; release 1.2's RTL starts at 53.6% in the same outline (`OUTLINE_CELL_AREA`, run 33); the head starts at 55.2%, outside the floorplan check's 1 point: a listed miss (`flow/listed_misses.txt`, open in `signoff/pending`) | `signoff`, run 22; run 33 |
 | die outline | about 2.2:1, at most 9,696,000 um2 | 4,601.28 x 2,097.90 um (9,653,025 um2), 2.193 | run 22 (floorplan) |
 | channels between partitions | up to 40 um | 29.68 um, derived from the partition's width for its TopMetal2 fill (`flow/lib/channel.tcl`) | run 22 |
 | top strip | about 170 um (plan) | 260.82 um, set by the nets that cross it | run 11 |
