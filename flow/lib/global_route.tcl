@@ -2,9 +2,12 @@
 
 # Leave Metal2 and Metal3 room for pin access
 # The placer read a lighter adjustment, which global routing replaces here. Heavier settings (0.65 on Metal2 and
-# 0.5 on Metal3) left the partition's global routing overflowing over the memories.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.25
+# 0.5 on Metal3) left the partition's global routing overflowing over the memories. With the history's marks per
+# slot (067d04b), 0.3 on Metal2 and 0.25 on Metal3 overflowed too (610 and 628, GRT-0116, rel45 and rel47): more
+# nets cross the state memories, and the router takes them round the memories' ends, where the lane band's
+# horizontal tracks ran out. On rel45's clock tree database, 0.2 and 0.15 left 3 (runs/37-balance-target.rst).
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
 
 # Route the clock nets without the tree's non-default rule
