@@ -105,8 +105,62 @@ capacity, and most of it lies round the state memories' east ends (x 600 to
 stand where rel41 placed them, and as many signal nets span the state band
 (96 with pins below y = 700 um and above y = 1,000 um, against 99 in rel41).
 
-Not done: the overflow was not traced to nets, and no global route of rel41's
-or rel45's placement without a tree had ended when this record was written.
+Not done: no global route of rel41's or rel45's placement without a tree
+ended (both were stopped after 25 minutes in the routing of the unbuilt clock
+net, 1,017 and 1,262 terminals).
+
+Where the overflow comes from
+-----------------------------
+
+The 407 units of overflow on gcells of no capacity belong to 24 nets, each
+crossing 15 to 29 such gcells. Those read on rel45's tree-stage database
+(``4_1_cts.odb``) join cells in the band between the two state memories
+(y 845 to 916 um) to cells north of ``u_state_a`` (y 1,075 to 1,306 um), at x
+280 to 450 um, where the memory spans x 167.5 to 764.0 um: the router ran
+them straight over the memory, where no vertical track exists, rather than
+round its ends.
+
+Counted on the placements (``3_place.odb``), nets with pins on both sides of a
+memory and all their pins within its x span, which the router must take round
+an end:
+
+========== =================== =====
+memory     rel41 (release 1.2) rel45
+========== =================== =====
+u_state_b  213                 198
+u_state_a  213                 288
+u_coef     108                 155
+u_hist     0                   0
+========== =================== =====
+
+The named registers of each unit, counted by band (``u_seq`` 117 in the band
+between the state memories against 5 in rel41, ``u_hist`` 123 against 5),
+point to two moves, read from the counts and not traced further: the
+sequencer's coefficient registers followed lane 0, which the placement spread
+across ``u_state_a``, and part of the history unit followed the marks, which
+sit south by the wave ports. The nets that end
+round ``u_state_a`` leave the band between the state memories along it, and
+that band's horizontal tracks ran out at its ends (x 600 to 800 um, and west
+of 300 um).
+
+Global-route capacity
+---------------------
+
+Global routing of rel45's tree-stage database with the flow's settings and 30
+congestion iterations, then the extra iterations, reproduced the flow's
+overflow, and lighter adjustments on Metal2 and Metal3 routed it:
+
+======================================= ======= ============== =====================
+adjustments (Metal2, Metal3, Metal4-5)  demand  overflow       at most on one edge
+======================================= ======= ============== =====================
+0.3, 0.25, 0.1 (the flow's)             570,714 601            5 H, 5 V
+0.2, 0.15, 0.1                          551,121 3 (Metal5)     1 H
+======================================= ======= ============== =====================
+
+7cc321d sets 0.2 and 0.15 in ``flow/lib/global_route.tcl``, which the
+partition's balance and its global route read (the top has its own). More
+tracks on Metal2 and Metal3 may slow detailed routing, which the builds
+measure.
 
 Builds
 ------
@@ -115,6 +169,12 @@ Both from clean clones in empty build folders, ``make -j2 signoff`` at eight
 threads a stage, started at 19:32:
 
 * rel46: aa72796 (main), the balance capped at the 0.9 quantile.
-* rel47: 9fd0f8a, the same with ``CLOCK_BALANCE = 0``.
+* rel47: 9fd0f8a, the same with ``CLOCK_BALANCE = 0``. Its tree stage,
+  repaired on placement parasitics, ended at -0.053 ns; its global route then
+  overflowed (628, GRT-0116), as rel45's had with the balance.
 
-Their results follow as they end.
+Both were then stopped (rel46 in its tree stage), moved in the same clones
+and folders to the commits with the new adjustments, 7cc321d (rel46) and
+a41f961 (rel47, outside main), and started again at 20:16; make reran the
+tree stage and the stages after it, since the adjustments are an input of
+both. Their results follow as they end.
