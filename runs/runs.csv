@@ -81,3 +81,6 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 36,fdlm_part,067d04b,ad27a4d,"clock tree (rel43 resumed; repair on the flow's estimate; the same figures as its first start)",-5.273 (tree stage),-215.0,,,,,36-release-1.3.rst
 36,fdlm_part,067d04b,4116735,"clock tree (rel45; repair on the flow's estimate)",-3.946 (tree stage),-213.6,,,,,36-release-1.3.rst
 36,fdlm_part,067d04b,4116735,"global route (rel45; failed, GRT-0116)",,,,610,,,36-release-1.3.rst
+37,fdlm_part,067d04b,9fd0f8a,"clock tree (rel47; no balance, repair on placement parasitics)",-0.053 (tree stage),-4.7,,,,,37-balance-target.rst
+37,fdlm_part,067d04b,9fd0f8a,"global route (rel47; failed, GRT-0116)",,,,628,,,37-balance-target.rst
+37,fdlm_part,067d04b,a41f961,"global route (rel47 moved to a41f961, adjustments 0.2 and 0.15; failed, GRT-0116)",,,,5,,,37-balance-target.rst
