@@ -150,16 +150,24 @@ Global routing of rel45's tree-stage database with the flow's settings and 30
 congestion iterations, then the extra iterations, reproduced the flow's
 overflow, and lighter adjustments on Metal2 and Metal3 routed it:
 
-======================================= ======= ============== =====================
-adjustments (Metal2, Metal3, Metal4-5)  demand  overflow       at most on one edge
-======================================= ======= ============== =====================
-0.3, 0.25, 0.1 (the flow's)             570,714 601            5 H, 5 V
-0.2, 0.15, 0.1                          551,121 3 (Metal5)     1 H
-======================================= ======= ============== =====================
+Global routing of rel47's clock tree database in the same way, the flow's
+pin access first (the last row repeats the flow's own global route of it,
+whose figures it matched exactly):
 
-7cc321d sets 0.2 and 0.15 in ``flow/lib/global_route.tcl``, which the
-partition's balance and its global route read (the top has its own). More
-tracks on Metal2 and Metal3 may slow detailed routing, which the builds
+============================================== ======= ============== =====================
+adjustments (Metal2, Metal3, Metal4, Metal5)   demand  overflow       extra iterations
+============================================== ======= ============== =====================
+0.2, 0.15, 0.1, 0.0                            549,386 0              30
+0.2, 0.1, 0.1, 0.0                             547,486 0              11
+0.2, 0.1, 0.1, 0.1                             551,042 1 (Metal5)     30
+============================================== ======= ============== =====================
+
+fa44c41 sets 0.2, 0.1, 0.1 and none on Metal5 in ``flow/lib/global_route.tcl``,
+which the partition's balance and its global route read (the top has its
+own). Metal5 was 8 to 10% used in every route above. The last units of
+overflow all lay in the band between the state memories at x 655 to 741 um,
+where a TopMetal1 strap's via stacks to the rails take horizontal tracks.
+More tracks on Metal2 and Metal3 may slow detailed routing, which the builds
 measure.
 
 Builds
@@ -177,4 +185,19 @@ Both were then stopped (rel46 in its tree stage), moved in the same clones
 and folders to the commits with the new adjustments, 7cc321d (rel46) and
 a41f961 (rel47, outside main), and started again at 20:16; make reran the
 tree stage and the stages after it, since the adjustments are an input of
-both. Their results follow as they end.
+both.
+
+* rel46 at 7cc321d: the balance took 77 buffers (50 and 27; targets 2.536 and
+  2.573 ns), and the tree stage's repair on the global-route estimate ended
+  at -1.805 ns (TNS -66.3 ns) on a clock gate's enable (``_179244_/GATE``),
+  against -3.946 ns in rel45. Its global route then ended at 5 overflow
+  (GRT-0116).
+* rel47 at a41f961: 5 overflow (GRT-0116); moved to a59e648 (0.1 on Metal3):
+  1 (GRT-0116).
+
+Both were moved again to the adjustments of fa44c41 (rel46 at fa44c41, rel47
+at 07209e4, outside main) and started at 21:16 and 21:18. rel46's earlier
+make was still running the top's stages after its partition had failed, and
+a second make had started beside it in the same folder; both were stopped
+within a minute, before either had finished a stage, and rel46 was started
+once more. Their results follow as they end.

@@ -84,3 +84,6 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 37,fdlm_part,067d04b,9fd0f8a,"clock tree (rel47; no balance, repair on placement parasitics)",-0.053 (tree stage),-4.7,,,,,37-balance-target.rst
 37,fdlm_part,067d04b,9fd0f8a,"global route (rel47; failed, GRT-0116)",,,,628,,,37-balance-target.rst
 37,fdlm_part,067d04b,a41f961,"global route (rel47 moved to a41f961, adjustments 0.2 and 0.15; failed, GRT-0116)",,,,5,,,37-balance-target.rst
+37,fdlm_part,067d04b,a59e648,"global route (rel47 moved to a59e648, 0.1 on Metal3; failed, GRT-0116)",,,,1,,,37-balance-target.rst
+37,fdlm_part,067d04b,7cc321d,"clock tree (rel46; balance at the 0.9 quantile, 77 buffers; repair on the global-route estimate)",-1.805 (tree stage),-66.3,,,,,37-balance-target.rst
+37,fdlm_part,067d04b,7cc321d,"global route (rel46; failed, GRT-0116)",,,,5,,,37-balance-target.rst
