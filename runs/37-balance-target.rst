@@ -196,7 +196,7 @@ both.
   1 (GRT-0116).
 
 Both were moved again to the adjustments of fa44c41 (rel46 at fa44c41, rel47
-at 07209e4, outside main) and started at 21:16 and 21:18. rel46's earlier
+at 07209e4, outside main) and started at 21:16. rel46's earlier
 make was still running the top's stages after its partition had failed, and
 a second make had started beside it in the same folder; both were stopped
 within a minute, before either had finished a stage, and rel46 was started
