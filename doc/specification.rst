@@ -495,7 +495,12 @@ whose sinks arrive over 0.15 ns before its latest sibling's) stages of
 then runs on the same parasitics. On run 30's placement this took 68 buffers
 and brought the register clock pins from -0.37 / +1.07 ns about their mean
 at global routing to -0.31 / +0.25 ns, for a mean arrival 0.98 ns later
-(run 31, ``runs/31-clock-balance.rst``).
+(run 31, ``runs/31-clock-balance.rst``). From aa72796 no branch is delayed
+past the 0.9 quantile of the clock pins' arrivals in that pass, so that a late
+sibling, such as a memory's clock pin at the end of the tree builder's delay
+chain, sets no delay above it: balanced to the latest sibling alone, the
+coefficient memory's pin set every branch point's delay, and the partition
+took 319 to 449 buffers (run 37, ``runs/37-balance-target.rst``).
 
 Clock gates
 ~~~~~~~~~~~
