@@ -200,4 +200,21 @@ at 07209e4, outside main) and started at 21:16. rel46's earlier
 make was still running the top's stages after its partition had failed, and
 a second make had started beside it in the same folder; both were stopped
 within a minute, before either had finished a stage, and rel46 was started
-once more. Their results follow as they end.
+once more.
+
+Both global routes then ended at 0 overflow (demand 547,150 in rel46 and
+547,486 in rel47, against 572,484 in rel45), and the stage's repair on the
+global-route estimate left:
+
+===================================== ======================== ==================== ====================
+build                                 tree stage, setup (ns)   global route, setup  global route, hold
+===================================== ======================== ==================== ====================
+rel46, fa44c41 (balance, 63 buffers)  -1.306 (TNS -54.9)       -0.610 (TNS -16.3)   +0.080, met
+rel47, 07209e4 (no balance)           -0.053 (placement est.)  -0.665 (TNS -26.6)   -0.295, not repaired
+release 1.2 (rel41)                   -1.489                   -0.266               met
+===================================== ======================== ==================== ====================
+
+rel46's tree stage took 14 minutes, against 45 at 7cc321d, where its balance
+routes had overflowed. rel46 goes on as run 37's build of the head; rel47 was
+stopped at 21:49 in its detailed route. rel46's later stages follow as they
+end.

@@ -87,3 +87,6 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 37,fdlm_part,067d04b,a59e648,"global route (rel47 moved to a59e648, 0.1 on Metal3; failed, GRT-0116)",,,,1,,,37-balance-target.rst
 37,fdlm_part,067d04b,7cc321d,"clock tree (rel46; balance at the 0.9 quantile, 77 buffers; repair on the global-route estimate)",-1.805 (tree stage),-66.3,,,,,37-balance-target.rst
 37,fdlm_part,067d04b,7cc321d,"global route (rel46; failed, GRT-0116)",,,,5,,,37-balance-target.rst
+37,fdlm_part,067d04b,07209e4,"global route (rel47 at 07209e4, no balance; repair on the global-route estimate; stopped in detailed routing)",-0.665,-26.6,-0.295,0,,,37-balance-target.rst
+37,fdlm_part,067d04b,fa44c41,"clock tree (rel46 at fa44c41; balance 63 buffers; repair on the global-route estimate)",-1.306 (tree stage),-54.9,,,,,37-balance-target.rst
+37,fdlm_part,067d04b,fa44c41,"global route (rel46; repair on the global-route estimate)",-0.610,-16.3,0.080,0,,,37-balance-target.rst
