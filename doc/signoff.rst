@@ -5,14 +5,13 @@ Main's head is not signed off. It carries one RTL repair after release 1.2,
 the wave history's marks per slot (067d04b), which keep every partner wave that
 arrives after a restart beat and the restart step's slot at the partition's
 ports (``doc/verification.rst``, the five-lane test's ``lanes5_restarts``).
-Its clean build is run 36 (``runs/36-release-1.3.rst``, rel45 from 4116735,
-which keeps release 1.2's band heights between the partition's memories and
-places at a target density of 0.64, beside rel43 from ad27a4d at 0.62). rel45's
-partition overflowed at global route (610), and rel43 was stopped by the end
-of a working session in its global route. Run 37
-(``runs/37-balance-target.rst``) caps the partition's clock balance at the
-0.9 quantile of the clock pins' arrivals (aa72796) and builds it (rel46)
-beside a build without the balance (rel47). One item is open at the head
+Its builds are run 36 (``runs/36-release-1.3.rst``), whose partitions
+overflowed at global route or were stopped before it ended, and run 37
+(``runs/37-balance-target.rst``), which caps the partition's clock balance at
+the 0.9 quantile of the clock pins' arrivals (aa72796) and lightens its
+global-route layer adjustments (fa44c41): rel46 routed the partition
+globally at 0 overflow, and its detailed routing had not ended when this note
+was written. One item is open at the head
 (``signoff/pending``): the marks take the partition's starting utilization to
 55.2% in the outline that the locked outline limit holds, against the
 requirement's 53%. The project's floorplan check reports it as a listed

@@ -32,17 +32,20 @@ failing. The
 partition's floorplan keeps release 1.2's band heights between its memories
 (ad27a4d), since the netlist's own sizing moved the state banks after the
 repair, and places at a target density of 0.64 (4116735; 0.62 in release 1.2,
-0.66 overflowed at global route). Run 36 (`runs/36-release-1.3.rst`) lays it
-out with the repairs of release 1.2 in two builds side by side, rel45 from
-4116735 and rel43 from ad27a4d (density 0.62): rel45's partition overflowed at
-the global route after its clock tree (610), as 0.66 had, and rel43 was
-stopped by the end of a working session in its global route's extra
-iterations. Run 37 (`runs/37-balance-target.rst`) traced those builds' 319 to
-449 balance buffers to the balance's rule, which carried the tree's latest
-clock pin (the coefficient memory's) up to every branch point, and caps the
-balance at the 0.9 quantile of the clock pins' arrivals (aa72796). Two
-partition builds test it against the overflow: rel46 with the cap and rel47
-without the balance, both from clean clones. A clean build takes about eight hours, more than one working session. Until it signs off, release 1.2 below is the
+0.66 overflowed at global route). Run 36 (`runs/36-release-1.3.rst`) built it
+with the repairs of release 1.2: each partition build overflowed at global
+route or was stopped before it ended (rel45: 610). Run 37
+(`runs/37-balance-target.rst`) caps the partition's clock balance at the 0.9
+quantile of the clock pins' arrivals (aa72796), since balancing to the latest
+sibling carried the coefficient memory's clock pin up to every branch point
+(319 to 449 buffers), and lightens the partition's global-route layer
+adjustments to 0.2 on Metal2, 0.1 on Metal3 and none on Metal5 (fa44c41),
+since more nets of the repaired netlist cross the state memories and the
+tracks at their ends ran out (with the balance or without it). rel46, started
+from a clean clone and moved to fa44c41 before its clock tree stage, routed
+globally at 0 overflow, with setup at -0.610 ns and hold met on the flow's
+estimate (release 1.2: -0.266 ns); its detailed routing and the stages after
+it had not ended when this was written. A clean build takes about eight hours, more than one working session. Until it signs off, release 1.2 below is the
 signed-off release, built from c7a6b45 and recorded at fd51dab.
 
 **Release 1.2 is built as run 35 (`runs/35-release-1.2.rst`): `make
