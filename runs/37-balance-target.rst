@@ -49,7 +49,8 @@ every sequential cell's clock pin, so the four memories' pins count among the
 7,700), and no branch is delayed past it. A later sibling, such as a memory's clock pin or a few
 registers routed round a band, then sets no delay above the target. A
 quantile of 1 takes the latest register pin. A quantile outside (0, 1] stops
-the stage (FLW-1016).
+the stage (FLW-1016; seen with 1.5, in a session that called the procedure
+alone).
 
 On rel45's tree-stage database stripped of its balance buffers, routed with
 the flow's own settings (``flow/lib/global_route.tcl``: its layer
