@@ -220,6 +220,16 @@ routes had overflowed. rel46 goes on as run 37's build of the head; rel47 was
 stopped at 21:49 in its detailed route. rel46's later stages follow as they
 end.
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a clean clone of f04ea28 with an empty HOME: 10 steps
+passed, none failed (model, lanes5, bridge, flow-part, early-top, floorplan,
+netlist-cases, verdicts, and sign-off's function checks of both levels). The
+floorplan checks of the placed partition printed the starting utilization
+(55.2% against 53%) as a listed miss, and every floorplan case, the two
+listing cases included, was rejected on a line of its own.
+
 .. image:: pictures/fdlm_part_grt_37.png
    :width: 450
 
