@@ -220,6 +220,14 @@ routes had overflowed. rel46 goes on as run 37's build of the head; rel47 was
 stopped at 21:49 in its detailed route. rel46's later stages follow as they
 end.
 
+.. image:: pictures/fdlm_part_grt_37.png
+   :width: 450
+
+rel46's partition after its global route (``5_1_grt.odb``, drawn by
+``flow/lib/picture.tcl`` at 900 pixels): the history and coefficient
+memories at the top, the state memories below the middle, with the supply
+spines on the centre line crossing ``u_state_b``.
+
 Continuous integration
 ----------------------
 
@@ -229,11 +237,3 @@ netlist-cases, verdicts, and sign-off's function checks of both levels). The
 floorplan checks of the placed partition printed the starting utilization
 (55.2% against 53%) as a listed miss, and every floorplan case, the two
 listing cases included, was rejected on a line of its own.
-
-.. image:: pictures/fdlm_part_grt_37.png
-   :width: 450
-
-rel46's partition after its global route (``5_1_grt.odb``, drawn by
-``flow/lib/picture.tcl`` at 900 pixels): the history and coefficient
-memories at the top, the state memories below the middle, with the supply
-spines on the centre line crossing ``u_state_b``.
