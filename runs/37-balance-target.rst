@@ -215,7 +215,7 @@ rel47, 07209e4 (no balance)           -0.053 (placement est.)  -0.665 (TNS -26.6
 release 1.2 (rel41)                   -1.489                   -0.266               met
 ===================================== ======================== ==================== ====================
 
-rel46's tree stage took 14 minutes, against 45 at 7cc321d, where its balance
+rel46's tree stage took 13 minutes, against 48 at 7cc321d, where its balance
 routes had overflowed. rel46 goes on as run 37's build of the head; rel47 was
 stopped at 21:49 in its detailed route. rel46's later stages follow as they
 end.
