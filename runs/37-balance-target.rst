@@ -217,8 +217,24 @@ release 1.2 (rel41)                   -1.489                   -0.266           
 
 rel46's tree stage took 13 minutes, against 48 at 7cc321d, where its balance
 routes had overflowed. rel46 goes on as run 37's build of the head; rel47 was
-stopped at 21:49 in its detailed route. rel46's later stages follow as they
-end.
+stopped at 21:49 in its detailed route.
+
+rel46's detailed route (``5_2_route``, eight threads; CI ran beside it from
+21:49 to 22:34) had not ended when this record was written, and the end of the
+working session stops it, so that it reruns whole when the build is started
+again. Its violations after each iteration, against release 1.2's (rel41):
+
+========= ============================= ===================
+iteration rel46                         release 1.2 (rel41)
+========= ============================= ===================
+0th       50,630                        35,192
+1st       32,007                        19,242
+2nd       30,207                        18,684
+3rd       9,029 at 80% of it, at 23:49  1,122
+========= ============================= ===================
+
+Its iterations took 32, 33 and 34 minutes by the router's own count (rel41:
+22, 21 and 19), with 4.1 to 4.3 hours of processor time each against 2.5 to 2.7.
 
 .. image:: pictures/fdlm_part_grt_37.png
    :width: 450

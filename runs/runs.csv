@@ -90,3 +90,4 @@ run,level,rtl,flow,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 37,fdlm_part,067d04b,07209e4,"global route (rel47 at 07209e4, no balance; repair on the global-route estimate; stopped in detailed routing)",-0.665,-26.6,-0.295,0,,,37-balance-target.rst
 37,fdlm_part,067d04b,fa44c41,"clock tree (rel46 at fa44c41; balance 63 buffers; repair on the global-route estimate)",-1.306 (tree stage),-54.9,,,,,37-balance-target.rst
 37,fdlm_part,067d04b,fa44c41,"global route (rel46; repair on the global-route estimate)",-0.610,-16.3,0.080,0,,,37-balance-target.rst
+37,fdlm_part,067d04b,fa44c41,"detailed route (rel46; stopped by the end of the working session in its 3rd iteration, 9,029 violations at 80% of it)",,,,0,"30,207 after the 2nd iteration",,37-balance-target.rst
