@@ -10,8 +10,8 @@ overflowed at global route or were stopped before it ended, and run 37
 (``runs/37-balance-target.rst``), which caps the partition's clock balance at
 the 0.9 quantile of the clock pins' arrivals (aa72796) and lightens its
 global-route layer adjustments (fa44c41): rel46 routed the partition
-globally at 0 overflow, and its detailed routing had not ended when this note
-was written. One item is open at the head
+globally at 0 overflow, and the end of a working session stopped its detailed
+route in the third iteration. One item is open at the head
 (``signoff/pending``): the marks take the partition's starting utilization to
 55.2% in the outline that the locked outline limit holds, against the
 requirement's 53%. The project's floorplan check reports it as a listed

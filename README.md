@@ -44,8 +44,10 @@ since more nets of the repaired netlist cross the state memories and the
 tracks at their ends ran out (with the balance or without it). rel46, started
 from a clean clone and moved to fa44c41 before its clock tree stage, routed
 globally at 0 overflow, with setup at -0.610 ns and hold met on the flow's
-estimate (release 1.2: -0.266 ns); its detailed routing and the stages after
-it had not ended when this was written. A clean build takes about eight hours, more than one working session. Until it signs off, release 1.2 below is the
+estimate (release 1.2: -0.266 ns). Its detailed route was in its third
+iteration (9,029 violations at 80% of it, against 1,122 after release 1.2's
+third) when the working session ended it; it reruns whole when the build is
+started again. A clean build takes about eight hours, more than one working session. Until it signs off, release 1.2 below is the
 signed-off release, built from c7a6b45 and recorded at fd51dab.
 
 **Release 1.2 is built as run 35 (`runs/35-release-1.2.rst`): `make
